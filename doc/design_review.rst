@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the requirements and the
+plan as it then stood. Each row gives the failing case that was shown, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are those of the top-level testbench (``+test=NAME``). Unit
+tests are under ``tests/unit``.
+
+============ ======== ===================================================== ===================================================== ===========================================
+finding      severity failing case                                          fix                                                   covered by
+============ ======== ===================================================== ===================================================== ===========================================
+DR-1         serious  A box that passes all 512 classifiers needs up to     Two corner reads a cycle (port B always, port A when  Bench run ``workload`` (all-stages-pass
+                      4,096 corner-read cycles on one port, against 2,048   the builder is idle), at most 4 cycles a classifier.  boxes included, ``box_interval_cycles``
+                      before its integral image is overwritten.             The builder of image n+2 waits for cascade n.         against 600); engine unit test cycles/box.
+DR-2         serious  With slots from the frame row, a box at shadow row    Slots from the free-running line counter L, which     Bench run ``edges`` (row 199 box with a
+                      199 reads the next frame's rows 0 to 7.               no frame start resets. Boxes above row 0 are not      back-to-back frame, box at row 0).
+                                                                            proposed.
+DR-3         serious  A w = 12 box dispatched mid-row reads its bottom      Dispatch only after the shadow row is completely      Bench runs ``frames`` and ``contention``;
+                      word before the packer writes it.                     written, with a two-sided age window.                 dispatcher unit test.
+DR-4         serious  A one-cycle core pulse is missed by axi_clk, and a    No single-cycle pulse crosses. Events cross as        Bench runs ``axi``, ``cascade_write``;
+                      one-axi-cycle strobe writes a cascade entry twice.    toggles, values from holding registers.               axi_regs unit test.
+DR-5         serious  An external divider puts axi_clk 0.1 to 0.2 ns late,  Phase window of plus or minus 0.2 ns stated in the    Sign-off timing of mode func (hold and
+                      beyond the 50 ps hold uncertainty.                    integration notes and modelled as source latency.     setup at slow and fast corners).
+DR-6         serious  A request that loses its bank is overwritten by the   Credit flow control with a 4-entry request FIFO per   Assertion in line_store (no overflow,
+                      two behind it, so the resampler waits forever.        engine at the spine edge.                             6-cycle uncontended latency); bench run
+                                                                                                                                  ``contention``; line_store unit test.
+DR-7         serious  The partition had no scan_en or test_mode, and a      Both enter unregistered; the partition's reset        Scan shift simulation through every
+                      registered boundary reset clears it on every 0        synchronizer is bypassed in test mode.                chain (own script); mode shift timing.
+                      shifted.
+DR-8         serious  A cascade reload during detection mixes old and new   Commits only while enable is clear and nothing is in  Bench runs ``cascade_write`` and
+                      classifiers in one box.                               flight, others get SLVERR, response after all four.   ``enable``.
+DR-9         serious  Four banks in a 1.1 mm spine leave about 690 tracks   Wider spine, engine-facing registers at mid-height,   Top floorplan script's cut-line report.
+                      for about 840 north-south signals.                    cut-line count from the floorplan script.
+DR-10        serious  Two engines and the channel fill the strip with no    About 5.2 by 1.3 mm, 15 um insets, 30 um channel,     Top floorplan script and its CI check.
+                      core inset.                                           set again from the first synthesis.
+DR-11        minor    SRAM input hold of 0.85 to 1.03 ns at slow misses     Hold budget at both corners, delay cells on the       Sign-off timing, hold at slow and fast.
+                      by 0.6 ns.                                            macro input pins.
+DR-12        minor    "Nearest 17,000 within 16 to 24" misstated the        LANES nearest 17,000 among values within 2,400        Specification, Engine schedule; cell
+                      throughput floor.                                     cycles a box.                                         counts at first synthesis.
+DR-13        minor    27% of sweep pairs fall outside the patch.            An edge outside the patch reads as zero.              Model self-test; sweep unit test.
+DR-14        minor    floor(u w / 64) is not mirror-symmetric for 50 of 53  Sampling at pixel centres, floor((2u+1) w / 128).     Model self-test (all widths).
+                      widths.
+DR-15        minor    Column 320 and beyond overwrites word 0 of the next   Only columns 0 to 319 of rows 0 to 199 are written;   Bench run ``edges`` (long row, missing
+                      slot.                                                 the frame gets a geometry error.                      line start).
+DR-16        minor    A frame start just after a reset is dropped.          The window is stated in pix_clk edges and tested on   Bench run ``reset_min``.
+                                                                            both sides.
+DR-17        minor    core_rst_n drops res_valid without a handshake.       The interface states that an offered record is lost   Bench run ``resets``.
+                                                                            and which reset the receiver must share.
+R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
+                      dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
+R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513
+                      the core reads as a new commit (after 513 commits).   the port, after the other side has blocked the        commits); axi_regs unit test.
+                                                                            crossings, and both ends realign before the block
+                                                                            lifts.
+R2-3         serious  "Detection disabled" had two meanings, so a cascade   Clearing enable stops proposals at once; setting it   Bench run ``enable``.
+                      write could land during a live frame.                 waits for a frame start. Commits need enable clear,
+                                                                            detection inactive and nothing in flight.
+R2-4         serious  The projection had no defined start value, so boxes   Row 0 of every frame ignores the stored value.        Bench run ``proj_init`` and the sign-off's
+                      depended on old SRAM contents.                                                                              random-start netlist runs; model self-test.
+============ ======== ===================================================== ===================================================== ===========================================
