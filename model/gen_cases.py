@@ -1,0 +1,771 @@
+#!/usr/bin/env python3
+"""Narrows-VDET test-case generator"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import vdet_model as vm  # noqa: E402
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+DARK_THRESH = 48
+EDGE_THRESH = 500
+ROAD = 104
+SHADOW = 24
+OUTLINE = 52
+RIM = 232
+
+CASCADE_SEED = 512
+STAGE_COUNT = 24
+SYM_PERCENTILE = 70
+
+
+# Scene painting
+
+def road(rng):
+    rows = np.arange(vm.HEIGHT)[:, None]
+    image = ROAD + (rows * 8) // vm.HEIGHT + rng.integers(-3, 4, size=(vm.HEIGHT, vm.WIDTH))
+    return image.astype(np.int64)
+
+
+def body_texture(rng, rows, w, symmetric=True, clutter=False):
+    base = int(rng.integers(150, 215))
+    half = (w + 1) // 2
+    left = base + rng.integers(-5, 6, size=(rows, half))
+
+    # rear window, lights and bumper
+    window_top = max(1, rows // 5)
+    window_bottom = max(window_top + 1, rows // 2)
+    inset = max(2, w // 6)
+    left[window_top:window_bottom, inset:] = int(rng.integers(78, 110)) + rng.integers(-4, 5, size=(window_bottom - window_top, half - inset))
+    if rows > 5 and w >= 16:
+        light = (rows * 2) // 3
+        left[light:light + 2, 2:2 + max(2, w // 8)] = int(rng.integers(236, 256))
+    left[-2:, :] = max(base - 50, 70)
+
+    # mirror the left half so the body is symmetric about its centre
+    body = np.concatenate([left, left[:, :w - half][:, ::-1]], axis=1)
+    if not symmetric:
+        body[:, half:] += rng.integers(-12, 13, size=(rows, w - half))
+    if clutter:
+        for _ in range(int(rng.integers(2, 5))):
+            x = int(rng.integers(2, max(3, w // 2)))
+            y = int(rng.integers(0, max(1, rows - 2)))
+            body[y:y + int(rng.integers(2, 5)), x:x + int(rng.integers(2, max(3, w // 3)))] = int(rng.integers(64, 256))
+    return np.clip(body, 64, 255)
+
+
+def paint_vehicle(image, rng, xs, w, y_shadow, body_rows, shadow_rows=3, symmetric=True,
+                  clutter=False, left_edge=True, right_edge=True, outline=OUTLINE):
+    top = y_shadow - body_rows
+    body = body_texture(rng, body_rows, w, symmetric, clutter)
+
+    # strong outline and rim at each side
+    rim = RIM + rng.integers(-8, 9, size=body_rows)
+    edge = outline + rng.integers(0, 7, size=body_rows)
+    if left_edge:
+        body[:, 0] = edge
+        body[:, 1] = rim
+    else:
+        fade(body, ROAD)
+    if right_edge:
+        body[:, -1] = edge
+        body[:, -2] = rim
+    else:
+        flipped = body[:, ::-1].copy()
+        fade(flipped, ROAD)
+        body[:, :] = flipped[:, ::-1]
+
+    visible = max(0, -top)
+    image[max(top, 0):y_shadow, xs:xs + w] = body[visible:]
+    paint_shadow(image, rng, xs, w, y_shadow, shadow_rows)
+
+
+def paint_mirror_vehicle(image, rng, xs, y_shadow, body_rows, shadow_rows=3):
+    # A 64-column box samples every image column and row exactly once, so the
+    # body can be drawn as the patch itself. It is mirrored about patch column
+    # centre for offsets 5 to reach and random elsewhere, which makes the
+    # sweep prefer a half-width above 0.
+    centre = int(rng.integers(22, 42))
+    reach = int(rng.integers(8, 31))
+    columns = int(rng.integers(70, 190)) + rng.integers(-40, 41, size=64)
+    body = columns[None, :] + rng.integers(-6, 7, size=(body_rows, 64))
+    for d in range(5, reach + 1):
+        if centre - d >= 0 and centre + d <= 62:
+            body[:, centre + d] = body[:, centre - d]
+    body = np.clip(body, 64, 200)
+
+    # outline and rim at both sides, road in the last column
+    body[:, 0] = body[:, 62] = OUTLINE + rng.integers(0, 7, size=body_rows)
+    body[:, 1] = body[:, 61] = RIM + rng.integers(-8, 9, size=body_rows)
+    body[:, 63] = ROAD
+
+    top = y_shadow - body_rows
+    visible = max(0, -top)
+    image[max(top, 0):y_shadow, xs:xs + 64] = body[visible:]
+    paint_shadow(image, rng, xs, 64, y_shadow, shadow_rows)
+
+
+def paint_any(image, rng, xs, w, y_shadow, body_rows, shadow_rows=3, **options):
+    if w == 64:
+        paint_mirror_vehicle(image, rng, xs, y_shadow, body_rows, shadow_rows)
+    else:
+        paint_vehicle(image, rng, xs, w, y_shadow, body_rows, shadow_rows, **options)
+
+
+def fade(body, level):
+    # ramp the left third from the road level, which keeps that side below EDGE_THRESH
+    span = max(body.shape[1] // 3, 4)
+    weights = np.arange(span) / span
+    body[:, :span] = np.round(level + (body[:, span:span + 1] - level) * weights).astype(np.int64)
+
+
+def paint_shadow(image, rng, xs, w, y_shadow, rows):
+    rows = min(rows, vm.HEIGHT - y_shadow)
+    image[y_shadow:y_shadow + rows, xs:xs + w] = SHADOW + rng.integers(-12, 12, size=(rows, w))
+
+
+class Placer:
+    def __init__(self):
+        self.taken = np.zeros((vm.HEIGHT, vm.WIDTH), dtype=bool)
+
+    def free(self, x0, x1, y0, y1):
+        x0, y0 = max(x0, 0), max(y0, 0)
+        return not self.taken[y0:y1 + 1, x0:x1 + 1].any()
+
+    def take(self, x0, x1, y0, y1):
+        self.taken[max(y0, 0):y1 + 1, max(x0, 0):x1 + 1] = True
+
+
+def place_vehicles(image, rng, placer, widths, style=None, y_range=(0, 196), tries=4000):
+    boxes = []
+    for w in widths:
+        h = w >> 1
+        for _ in range(tries):
+            body_rows = max(h + int(rng.integers(3, 8)), 10)
+            shadow_rows = int(rng.integers(2, 5))
+            low = max(y_range[0], body_rows)
+            if low > y_range[1]:
+                continue
+            y = int(rng.integers(low, y_range[1] + 1))
+            xs = int(rng.integers(3, vm.WIDTH - w - 3))
+            area = (xs - 5, xs + w + 4, y - body_rows - 2, y + shadow_rows + 9)
+            if placer.free(*area):
+                placer.take(*area)
+                options = style(rng) if style else {}
+                paint_any(image, rng, xs, w, y, body_rows, shadow_rows, **options)
+                boxes.append((y, xs, w))
+                break
+        else:
+            raise RuntimeError("no room for a vehicle of width %d" % w)
+    return boxes
+
+
+def mixed_style(rng):
+    draw = rng.random()
+    if draw < 0.55:
+        return {}
+    if draw < 0.8:
+        return {"clutter": True}
+    return {"symmetric": False, "clutter": True}
+
+
+def place_distractors(image, rng, placer, kinds):
+    for kind in kinds:
+        for _ in range(4000):
+            y = int(rng.integers(20, 190))
+            if kind == "stain":
+                w = int(rng.integers(16, 40))
+            elif kind == "narrow":
+                w = int(rng.integers(6, 12))
+            elif kind == "truck":
+                w = int(rng.integers(66, 80))
+            else:
+                w = int(rng.integers(14, 40))
+            xs = int(rng.integers(3, vm.WIDTH - w - 3))
+            body_rows = 12
+            area = (xs - 5, xs + w + 4, y - body_rows - 2, y + 12)
+            if y - body_rows < 0 or not placer.free(*area):
+                continue
+            placer.take(*area)
+            if kind == "stain":
+                paint_shadow(image, rng, xs, w, y, 3)
+            elif kind == "half":
+                paint_vehicle(image, rng, xs, w, y, body_rows, right_edge=bool(rng.integers(2)),
+                              left_edge=False)
+            else:
+                paint_vehicle(image, rng, xs, w, y, body_rows)
+            break
+
+
+# Pixel stream
+
+def frame_rows(image, frame_flags=0x300):
+    rows = []
+    for y in range(image.shape[0]):
+        flags = frame_flags if y == 0 else 0x100
+        rows.append((flags, [int(value) for value in image[y]]))
+    return rows
+
+
+def stream(rows, row_gap=0, idle_rate=0.0, rng=None):
+    words = []
+    for flags, pixels in rows:
+        for index, pixel in enumerate(pixels):
+            if idle_rate and rng.random() < idle_rate:
+                words.append(vm.IDLE)
+            words.append((flags if index == 0 else 0) | (pixel & 0xFF))
+        words.extend([vm.IDLE] * row_gap)
+    return words
+
+
+def idle(count):
+    return [vm.IDLE] * count
+
+
+# Cases
+
+def case_frames(rng):
+    images = []
+    intended = []
+    for frame in range(2):
+        image = road(rng)
+        placer = Placer()
+        widths = [12, 14, 16, 19, 22, 26, 31, 37, 44, 52, 58, 64] if frame == 0 else \
+                 [12, 13, 17, 21, 24, 28, 34, 40, 47, 55, 63, 64]
+        rng.shuffle(widths)
+        wide = [w for w in widths if w >= 40]
+        narrow = [w for w in widths if w < 40]
+        boxes = place_vehicles(image, rng, placer, wide + narrow, mixed_style, (12, 193))
+        place_distractors(image, rng, placer, ["stain", "narrow", "truck", "half"])
+        images.append(image)
+        intended += [(frame + 1, y, x0, w) for y, x0, w in boxes]
+
+    words = idle(16) + stream(frame_rows(images[0], 0x300), row_gap=4) + idle(64) \
+        + stream(frame_rows(images[1], 0x200), row_gap=4) + idle(32)
+    return words, intended
+
+
+def case_workload(rng):
+    image = road(rng)
+    intended = []
+
+    # lanes of narrow vehicles stacked from top to bottom
+    lanes = []
+    x = 3
+    while True:
+        w = int(rng.integers(12, 19))
+        if x + w > vm.WIDTH - 3:
+            break
+        lanes.append((x, w))
+        x += w + int(rng.integers(3, 5))
+
+    for xs, w in lanes:
+        period = int(rng.integers(3, 6))
+        y = int(rng.integers(2, 2 + period))
+        top = 0
+        shadow_rows = []
+        while y < vm.HEIGHT:
+            shadow_rows.append(y)
+            y += period + int(rng.integers(0, 2))
+        for y_shadow in shadow_rows:
+            rows = y_shadow - top
+            if rows > 0:
+                options = mixed_style(rng)
+                body = body_texture(rng, rows, w, options.get("symmetric", True), options.get("clutter", False))
+                body[:, 0] = body[:, -1] = OUTLINE + rng.integers(0, 7, size=rows)
+                body[:, 1] = body[:, -2] = RIM + rng.integers(-8, 9, size=rows)
+                image[top:y_shadow, xs:xs + w] = body
+            paint_shadow(image, rng, xs, w, y_shadow, 1)
+            top = y_shadow + 1
+            if y_shadow - (w >> 1) + 1 >= 0:
+                intended.append((1, y_shadow, xs, w))
+        if top < vm.HEIGHT:
+            rows = vm.HEIGHT - top
+            body = body_texture(rng, rows, w)
+            body[:, 0] = body[:, -1] = OUTLINE
+            body[:, 1] = body[:, -2] = RIM
+            image[top:, xs:xs + w] = body
+
+    intended.sort(key=lambda box: (box[1], box[2]))
+    words = idle(16) + stream(frame_rows(image, 0x300)) + idle(16)
+    return words, intended
+
+
+def case_edges(rng):
+    intended = []
+
+    # frame 1: box with its top at row 0, one too close to the top, box at row 199
+    first = road(rng)
+    placer = Placer()
+    paint_vehicle(first, rng, 20, 20, 9, 9, 3)
+    placer.take(15, 45, 0, 20)
+    paint_vehicle(first, rng, 60, 12, 5, 5, 3)
+    placer.take(55, 77, 0, 16)
+    paint_vehicle(first, rng, 100, 30, 13, 13, 3)
+    placer.take(95, 135, 0, 24)
+    paint_vehicle(first, rng, 150, 16, 6, 6, 3)
+    placer.take(145, 171, 0, 16)
+    paint_vehicle(first, rng, 200, 40, 199, 24, 1)
+    placer.take(195, 245, 170, 199)
+    paint_vehicle(first, rng, 262, 24, 199, 16, 1, clutter=True)
+    placer.take(257, 291, 178, 199)
+    intended += [(1, 9, 20, 20), (1, 5, 60, 12), (1, 199, 200, 40), (1, 199, 262, 24)]
+    intended += [(1, y, x0, w) for y, x0, w in place_vehicles(first, rng, placer, [18, 33], mixed_style, (40, 160))]
+
+    # frame 2: long row, missing line start and short row
+    second = road(rng)
+    paint_vehicle(second, rng, 30, 24, 40, 16, 3)
+    paint_vehicle(second, rng, 120, 36, 60, 22, 3)
+    paint_vehicle(second, rng, 200, 20, 95, 14, 3)
+    paint_vehicle(second, rng, 60, 28, 150, 18, 3)
+    paint_vehicle(second, rng, 263, 32, 140, 20, 1)
+    paint_vehicle(second, rng, 180, 44, 185, 26, 3)
+    rows = frame_rows(second, 0x200)
+    rows[50] = (rows[50][0], rows[50][1] + [int(v) for v in rng.integers(0, 256, size=12)])
+    rows[100] = (0, rows[100][1])
+    rows[140] = (rows[140][0], rows[140][1][:296])
+    # rows after the missing line start arrive one row early
+    intended += [(2, 40, 30, 24), (2, 60, 120, 36), (2, 95, 200, 20), (2, 139, 263, 32),
+                 (2, 149, 60, 28), (2, 184, 180, 44)]
+
+    # frame 3 ends early, frame 4 holds a single row
+    third = road(rng)
+    paint_vehicle(third, rng, 140, 26, 30, 16, 3)
+    intended += [(3, 30, 140, 26)]
+    fourth = road(rng)
+
+    words = [0x100 | 17, 3, 250, vm.IDLE, 0x100 | 9] + idle(8)
+    words += stream(frame_rows(first, 0x300)) + stream(rows) + idle(40)
+    words += stream(frame_rows(third, 0x300)[:48]) + idle(8) + stream(frame_rows(fourth, 0x300)[:1]) + idle(8)
+    return words, intended
+
+
+def case_contention(rng):
+    image = road(rng)
+    intended = []
+    groups = [
+        (60, [40, 24, 32, 16, 48, 20, 12]),
+        (130, [16] * 8),
+        (192, [12, 30, 22, 64, 18, 26]),
+    ]
+    for y, widths in groups:
+        gap = (vm.WIDTH - 6 - sum(widths)) // len(widths)
+        x = 3 + gap // 2
+        for w in widths:
+            body_rows = max((w >> 1) + 4, 10)
+            paint_any(image, rng, x, w, y, body_rows, 2, **mixed_style(rng))
+            intended.append((1, y, x, w))
+            x += w + gap
+
+    second = road(rng)
+    for y, widths in [(90, [20] * 10), (150, [28, 14, 36, 22, 44, 12]), (194, [64, 64, 64, 64])]:
+        gap = (vm.WIDTH - 6 - sum(widths)) // len(widths)
+        x = 3 + gap // 2
+        for w in widths:
+            paint_any(second, rng, x, w, y, max((w >> 1) + 4, 10), 2, **mixed_style(rng))
+            intended.append((2, y, x, w))
+            x += w + gap
+
+    words = idle(16) + stream(frame_rows(image), idle_rate=0.02, rng=rng) + idle(64) \
+        + stream(frame_rows(second)) + idle(16)
+    return words, intended
+
+
+def case_proj_init(rng):
+    intended = []
+
+    # frame 1: strong edges in the last rows, no shadow below them
+    first = road(rng)
+    columns = [(20, 12), (70, 13), (120, 12), (180, 14), (240, 12), (280, 13)]
+    for xs, w in columns:
+        paint_vehicle(first, rng, xs, w, 200, 30, 0, outline=16)
+    paint_vehicle(first, rng, 100, 24, 11, 11, 3)
+    intended.append((1, 11, 100, 24))
+    placer = Placer()
+    placer.take(0, 319, 150, 199)
+    placer.take(90, 130, 0, 20)
+    intended += [(1, y, x0, w) for y, x0, w in place_vehicles(first, rng, placer, [20, 36, 48], None, (40, 140))]
+
+    # frame 2: dark runs under the old edges near the top, real vehicles lower down
+    second = road(rng)
+    for xs, w in columns:
+        y = (w >> 1) - 1
+        paint_shadow(second, rng, xs, w, y, 2)
+    placer = Placer()
+    placer.take(0, 319, 0, 30)
+    intended += [(2, y, x0, w) for y, x0, w in place_vehicles(second, rng, placer, [16, 28, 44, 22], None, (60, 190))]
+
+    words = idle(16) + stream(frame_rows(first)) + idle(64) + stream(frame_rows(second)) + idle(16)
+    return words, intended
+
+
+def case_small(rng, frames, widths):
+    intended = []
+    words = idle(16)
+    for frame in range(frames):
+        image = road(rng)
+        placer = Placer()
+        boxes = place_vehicles(image, rng, placer, widths[frame], mixed_style, (20, 190))
+        intended += [(frame + 1, y, x0, w) for y, x0, w in boxes]
+        words += stream(frame_rows(image), row_gap=2) + idle(64)
+    return words, intended
+
+
+CASES = {
+    "frames": (101, case_frames, 512),
+    "workload": (202, case_workload, 512),
+    "edges": (303, case_edges, 0x3FF),
+    "contention": (404, case_contention, 512),
+    "proj_init": (505, case_proj_init, 512),
+    "cascade": (606, lambda rng: case_small(rng, 1, [[20, 44, 14, 30, 60, 24]]), 400),
+    "resets": (707, lambda rng: case_small(rng, 2, [[16, 36, 52, 24, 12, 64], [40, 20, 28, 64, 18]]), 512),
+}
+
+
+# Cascade
+
+def features(boxes):
+    """Padded integral images and norms of the tuning boxes."""
+    padded = np.zeros((len(boxes), 17, 33), dtype=np.int64)
+    norms = np.zeros(len(boxes), dtype=np.int64)
+    for index, q in enumerate(boxes):
+        padded[index, 1:, 1:] = vm.integral(q)
+        norms[index] = vm.norm(q)
+    return padded, norms
+
+
+def rect_sums(padded, x, y, width_minus_1, height_minus_1):
+    x1 = min(x + width_minus_1, 31)
+    y1 = min(y + height_minus_1, 15)
+    return (padded[:, y1 + 1, x1 + 1] - padded[:, y, x1 + 1]
+            - padded[:, y1 + 1, x] + padded[:, y, x]) & 0xFFFF
+
+
+def random_entry(rng, padded, norms):
+    kind = rng.random()
+    if kind < 0.5:
+        # two halves of one region, B weighted twice
+        x = int(rng.integers(0, 30))
+        y = int(rng.integers(0, 14))
+        width = int(rng.integers(2, 33 - x)) & ~1 or 2
+        height = int(rng.integers(2, 17 - y))
+        a = (x, y, width - 1, height - 1)
+        if rng.random() < 0.5:
+            b = (x, y, width // 2 - 1, height - 1)
+        else:
+            b = (x, y, width - 1, max(height // 2, 1) - 1)
+        shift = 1
+    elif kind < 0.97:
+        # free rectangles, some reaching past column 31 or row 15
+        a = (int(rng.integers(0, 32)), int(rng.integers(0, 16)), int(rng.integers(0, 32)), int(rng.integers(0, 16)))
+        b = (int(rng.integers(0, 32)), int(rng.integers(0, 16)), int(rng.integers(0, 32)), int(rng.integers(0, 16)))
+        shift = int(rng.integers(0, 4))
+    else:
+        # equal rectangles give f = 0 against thr = 0, which takes vote_hi
+        a = b = (int(rng.integers(0, 32)), int(rng.integers(0, 16)), int(rng.integers(0, 32)), int(rng.integers(0, 16)))
+        shift = 0
+
+    f = rect_sums(padded, *a) - (rect_sums(padded, *b) << shift)
+    if a == b:
+        t = 0
+    else:
+        ratio = (4 * f) / norms
+        t = int(np.clip(np.round(np.quantile(ratio, rng.uniform(0.15, 0.85))), -1024, 1023))
+    thr = (t * norms) >> 2
+    vote_lo = int(rng.integers(-24, 25))
+    vote_hi = int(rng.integers(-24, 25))
+    entry = vm.Entry(0, a[0], a[1], a[2], a[3], b[0], b[1], b[2], b[3], shift, t, vote_lo, vote_hi)
+    return entry, f < thr
+
+
+def stage_pass_target(stage):
+    return 0.90 if stage < 4 else 0.98
+
+
+def weighted_quantile(values, weights, fraction):
+    order = np.argsort(values, kind="stable")
+    cumulative = np.cumsum(weights[order])
+    index = int(np.searchsorted(cumulative, fraction * cumulative[-1]))
+    return values[order][min(index, len(values) - 1)]
+
+
+def build_cascade(rng, boxes, weights):
+    padded, norms = features(boxes)
+
+    # split 512 entries into stages, short stages first
+    sizes = [int(rng.integers(8, 13)) for _ in range(4)]
+    remaining = vm.CASCADE_ENTRIES - sum(sizes)
+    later = STAGE_COUNT - len(sizes)
+    cuts = np.sort(rng.choice(np.arange(1, remaining), size=later - 1, replace=False))
+    sizes += list(np.diff(np.concatenate([[0], cuts, [remaining]])).astype(int))
+
+    entries = []
+    alive = np.ones(len(boxes), dtype=bool)
+    for stage, size in enumerate(sizes):
+        stage_entries = []
+        sums = np.zeros(len(boxes), dtype=np.int64)
+        for _ in range(size):
+            entry, below = random_entry(rng, padded, norms)
+            stage_entries.append(entry)
+            sums += np.where(below, entry.vote_lo, entry.vote_hi)
+
+        # shift every vote of the stage so that the target share of survivors passes
+        wanted = stage_pass_target(stage)
+        bias_total = 0
+        if alive.any():
+            bias_total = -int(weighted_quantile(sums[alive], weights[alive], 1.0 - wanted))
+        shares = [bias_total // size + (1 if index < bias_total % size else 0) for index in range(size)]
+        tuned = []
+        for index, (entry, share) in enumerate(zip(stage_entries, shares)):
+            entry = entry._replace(vote_lo=int(np.clip(entry.vote_lo + share, -64, 63)),
+                                   vote_hi=int(np.clip(entry.vote_hi + share, -64, 63)),
+                                   last=int(index == size - 1))
+            tuned.append(entry)
+        entries += tuned
+
+        sums = np.zeros(len(boxes), dtype=np.int64)
+        for entry in tuned:
+            f = rect_sums(padded, entry.ax, entry.ay, entry.aw, entry.ah) \
+                - (rect_sums(padded, entry.bx, entry.by, entry.bw, entry.bh) << entry.shift)
+            sums += np.where(f < (entry.t * norms) >> 2, entry.vote_lo, entry.vote_hi)
+        alive &= sums >= 0
+
+    assert len(entries) == vm.CASCADE_ENTRIES
+    return entries
+
+
+# Output
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def histogram_text(results):
+    histogram = vm.stage_histogram(results)
+    passed = ", ".join("%d:%d" % (key, histogram[key]) for key in sorted(histogram) if key >= 0)
+    rejected = ", ".join("%d:%d" % (-1 - key, histogram[key]) for key in sorted(histogram) if key < 0)
+    return "passed all (stages:count) %s | rejected after (stages:count) %s" % (passed or "-", rejected or "-")
+
+
+README_HEAD = """\
+.. Generated by model/gen_cases.py. Edit the generator, not this file.
+
+Test cases
+==========
+
+Each folder holds one case of the top-level testbench. The pixel stream
+starts right after the reset that precedes it, and the records come from the
+reference model (``model/vdet_model.py``) in proposal order. The testbench
+matches records by frame, y, x0 and w, because the order between engines is
+not fixed. You can regenerate the cases and check them against a fresh run
+of the model with these commands::
+
+    python3 model/gen_cases.py
+    python3 model/vdet_model.py --quiet tests/cases/*/
+
+Files
+-----
+
+Every line of a ``.hex`` file is one value in hexadecimal.
+
+=============  ==============================================================
+file           contents
+=============  ==============================================================
+pixels.hex     one line per ``pix_clk`` cycle, 3 digits. 400 is an idle
+               cycle. Otherwise bit 9 is ``pix_frame_start``, bit 8
+               ``pix_line_start`` and bits 7:0 ``pix_data``.
+cascade.hex    512 cascade entries of 16 digits, entry 0 first
+regs.hex       DARK_THRESH, EDGE_THRESH, SYM_MAX and CASCADE_LEN, 8 digits
+expected.hex   one 64-bit record per proposed box, 16 digits
+counts.hex     frame starts, proposed boxes and frames with a geometry
+               error, 8 digits
+=============  ==============================================================
+
+Scenes and registers
+--------------------
+
+The scenes are a grey road with mild noise and vehicles painted as
+rectangles. Each vehicle has a dark outline and a bright rim at both sides,
+which build up the column edge projection, and a dark shadow band directly
+under it in the same columns, so the first row of the shadow proposes the
+box. Vehicles 64 columns wide are drawn in patch coordinates with a partly
+mirrored body, which gives half-widths above 0.
+
+Every case holds the same cascade of %(stages)d stages over 512 entries. Its
+thresholds and votes are tuned on the boxes of all cases, so that a share of
+the boxes passes every stage and the others are rejected early or late. The
+registers are the same in every case except ``CASCADE_LEN``:
+
+=============  ========
+register       value
+=============  ========
+DARK_THRESH    %(dark)d
+EDGE_THRESH    %(edge)d
+SYM_MAX        %(sym)d
+=============  ========
+
+Summary
+-------
+
+============  ======  =========  =========  =======  ============  ===========
+case          frames  proposals  geometry   vehicle  cascade pass  CASCADE_LEN
+                                 errors
+============  ======  =========  =========  =======  ============  ===========
+%(table)s
+============  ======  =========  =========  =======  ============  ===========
+
+Cases
+-----
+"""
+
+DESCRIPTIONS = {
+    "frames": """\
+Two normal frames with 12 vehicles each, of widths 12 to 64, a mix of
+symmetric bodies and bodies with asymmetric clutter, so some records have the
+vehicle bit set and some do not. Each frame also contains runs that must not
+propose a box: a dark stain without edges, a run narrower than 12 columns, a
+truck shadow wider than 64 columns and a vehicle with a weak side. The
+first frame start carries the line-start bit as well, the second does not.
+Rows are followed by 4 idle cycles. Used by the frames run.""",
+    "workload": """\
+The sustained workload. One frame of narrow vehicles (12 to 18 columns)
+stacked in lanes from top to bottom, each with a one-row shadow every 3 to 6
+rows, gives over 600 boxes with no two runs of adjacent rows in one lane.
+Pixels arrive on every cycle. The box queue stays full, so the testbench
+expects drops, and a share of the boxes passes every stage. Used by the
+workload run.""",
+    "edges": """\
+Frame geometry and borders. A few pixels come before the first frame start
+and are ignored. Frame 1 has boxes whose top row is row 0, runs one row too
+high to be proposed, and two boxes on shadow row 199, and it is followed
+back to back by frame 2. Frame 2 contains a long row of 332 pixels (row 50),
+a missing line start (row 100, so every later row arrives one row early) and
+a short row of 296 pixels whose last run is closed by the end of the row
+(row 139 as received). Frame 3 stops after 48 rows, and frame 4 contains a
+single row, so geometry errors are counted for frames 2 and 3.
+``CASCADE_LEN`` is 1023, which acts as 512. Used by the edges run.""",
+    "contention": """\
+Rows of 4 to 10 vehicles that share one shadow row, so their boxes are
+dispatched together and read the same line-store banks while the packer
+writes. One group has eight boxes of the same width, so all of them read the
+same lines. The first frame has about 2% idle cycles among its pixels. Used
+by the contention run.""",
+    "proj_init": """\
+Frame 1 ends with strong vertical edges in its last 30 rows and has no
+shadow below them. Frame 2 has dark runs under the same columns in its first
+rows, placed at the highest row that may propose. A projection carried over
+from frame 1 would propose them, so none of them appears in ``expected.hex``.
+Frame 1 also has a box near the top, which must not depend on the power-up
+contents of the projection memory. Used by the proj_init run.""",
+    "cascade": """\
+One frame with six vehicles, used while the cascade is rewritten and
+reloaded. ``CASCADE_LEN`` is 400, so the last stage ends at entry 399 without
+its last bit. Used by the cascade_write run.""",
+    "resets": """\
+Two frames with six and five vehicles, used by the resets and reset_min runs,
+which replay them around each reset.""",
+}
+
+
+def generate(out_dir, only=None):
+    regs_base = dict(dark_thresh=DARK_THRESH, edge_thresh=EDGE_THRESH, sym_max=0xFFFFF)
+    scan_regs = vm.make_regs(cascade_len=0, **regs_base)
+
+    # scenes and proposals
+    scenes = {}
+    for name, (seed, builder, cascade_len) in CASES.items():
+        rng = np.random.default_rng(seed)
+        words, intended = builder(rng)
+        front = vm.FrontEnd(scan_regs).run(words)
+        scenes[name] = (words, intended, front, cascade_len)
+        proposed = [tuple(p) for p in front.proposals]
+        missing = [box for box in intended if box not in proposed]
+        extra = [box for box in proposed if box not in intended]
+        print("scene %-10s %6d cycles, %3d frames, %4d proposals (%d intended, %d missing, %d extra)"
+              % (name, len(words), front.frame, len(proposed), len(intended), len(missing), len(extra)))
+        for box in missing:
+            print("  missing %s" % (box,))
+        for box in extra:
+            print("  extra %s" % (box,))
+        if missing or extra:
+            raise SystemExit("gen_cases: scene %s does not propose the intended boxes" % name)
+
+    # cascade and SYM_MAX from the tuning scenes
+    # The workload has ten times the boxes of all other scenes together, so
+    # both groups get half of the weight to keep the other cases mixed too.
+    patches = []
+    symmetry = []
+    group = []
+    for name, scene in scenes.items():
+        front = scene[2]
+        for p in front.proposals:
+            q = vm.patch(front.images[p.frame], p.x0, p.w, p.y)
+            patches.append(q)
+            symmetry.append(vm.sweep(q).sym_score)
+            group.append(name == "workload")
+    group = np.array(group)
+    weights = np.where(group, 0.5 / group.sum(), 0.5 / (~group).sum())
+    print("tuning cascade on %d boxes of all scenes" % len(patches))
+    entries = build_cascade(np.random.default_rng(CASCADE_SEED), patches, weights)
+    sym_max = int(weighted_quantile(np.array(symmetry), weights, SYM_PERCENTILE / 100))
+    print("  SYM_MAX %d" % sym_max)
+
+    # records
+    rows = []
+    failures = 0
+    for name, (words, intended, front, cascade_len) in scenes.items():
+        if only and name not in only:
+            continue
+        regs = vm.make_regs(dark_thresh=DARK_THRESH, edge_thresh=EDGE_THRESH, sym_max=sym_max,
+                            cascade_len=cascade_len)
+        front, results = vm.run_stream(words, regs, entries)
+        incomplete = [r.proposal for r in results if not r.complete]
+        if incomplete:
+            print("  case %s: boxes sample unwritten words: %s" % (name, incomplete))
+            failures += 1
+
+        case_dir = os.path.join(out_dir, name)
+        os.makedirs(case_dir, exist_ok=True)
+        write_hex(os.path.join(case_dir, "pixels.hex"), words, 3)
+        write_hex(os.path.join(case_dir, "cascade.hex"), [vm.encode_entry(e) for e in entries], 16)
+        write_hex(os.path.join(case_dir, "regs.hex"), regs, 8)
+        write_hex(os.path.join(case_dir, "expected.hex"), [r.record for r in results], 8 * 2)
+        write_hex(os.path.join(case_dir, "counts.hex"), vm.counts(front), 8)
+
+        vehicles = sum(1 for r in results if r.vehicle)
+        passes = sum(1 for r in results if r.cascade.passed)
+        print("case %-10s frames=%d proposals=%d geometry_errors=%d vehicle=%d cascade_pass=%d"
+              % (name, front.frame, len(results), front.geometry_errors, vehicles, passes))
+        print("  %s" % histogram_text(results))
+        rows.append("%-12s  %6d  %9d  %9d  %7d  %12d  %11d"
+                    % (name, front.frame, len(results), front.geometry_errors, vehicles, passes,
+                       regs.cascade_len))
+
+    if not only:
+        stages = sum(e.last for e in entries)
+        text = README_HEAD % dict(stages=stages, dark=DARK_THRESH, edge=EDGE_THRESH, sym=sym_max,
+                                  table="\n".join(rows))
+        for name in CASES:
+            text += "\n%s\n%s\n\n%s\n" % (name, "~" * len(name), DESCRIPTIONS[name])
+        with open(os.path.join(out_dir, "README.rst"), "w") as handle:
+            handle.write(text)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the Narrows-VDET test cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder of the cases")
+    parser.add_argument("--only", nargs="*", help="write only these cases (README.rst is left alone)")
+    args = parser.parse_args()
+    return 1 if generate(args.out, args.only) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
