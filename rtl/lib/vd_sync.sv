@@ -1,0 +1,26 @@
+// Flop synchronizer chain
+
+module vd_sync #(
+  parameter int STAGES      = 2,
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // shift d in at the bottom
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= STAGES'({stage, d});
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
