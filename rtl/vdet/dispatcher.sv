@@ -1,0 +1,255 @@
+// Box dispatcher
+
+module dispatcher (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+
+  input  logic             prop_valid,
+  input  logic [3:0]       prop_frame,
+  input  logic [7:0]       prop_y,
+  input  logic [8:0]       prop_x0,
+  input  logic [6:0]       prop_w,
+  input  logic [15:0]      prop_line,
+
+  input  logic [15:0]      line_cur,
+  input  logic             line_cur_valid,
+  input  logic [15:0]      line_done,
+  input  logic             line_done_valid,
+
+  output logic [3:0]       task_valid,
+  output logic [3:0][33:0] task_data,
+  input  logic [3:0]       task_credit,
+
+  output logic [31:0]      proposed,
+  output logic [31:0]      dropped,
+  output logic [31:0]      stale,
+  output logic             busy
+);
+
+  localparam int ENGINES   = 4;
+  localparam int DEPTH     = 16;
+  localparam int MAX_AGE   = 43;
+  localparam int HAND_OVER = 7;
+
+  typedef struct packed {
+    logic [3:0]  frame;
+    logic [7:0]  y;
+    logic [8:0]  x0;
+    logic [6:0]  w;
+    logic [15:0] line;
+  } box_t;
+
+  // Box queue
+
+  box_t                queue [DEPTH];
+  logic [3:0]          write_ptr;
+  logic [3:0]          read_ptr;
+  logic [4:0]          count;
+  logic                push;
+  logic                pop;
+
+  assign push = prop_valid && (count != 5'(DEPTH));
+
+  // Clock each entry only when it is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    box_t entry;
+
+    vd_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push && (write_ptr == 4'(i))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= '{frame: prop_frame, y: prop_y, x0: prop_x0, w: prop_w, line: prop_line};
+      end
+    end
+
+    assign queue[i] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 4'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 4'd1;
+      end
+      count <= count + 5'(push) - 5'(pop);
+    end
+  end
+
+  // Head checks
+
+  box_t        head;
+  logic        head_loaded;
+  logic        head_ready;
+  logic        head_measured;
+  logic        head_checked;
+  logic [5:0]  head_slot;
+  logic [15:0] head_top;
+  logic [15:0] head_age;
+  logic [15:0] head_lead;
+  logic        head_stale;
+  logic        head_done;
+  logic [5:0]  line_slot_value;
+
+  line_slot u_head_slot (
+    .line (head.line),
+    .slot (line_slot_value)
+  );
+
+  // Load the head and derive its slot and top line. From then on, measure
+  // its age and lead in one cycle and judge them in the next, so the
+  // judgement lags line_cur and line_done by two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head          <= '0;
+      head_slot     <= '0;
+      head_top      <= '0;
+      head_age      <= '0;
+      head_lead     <= '0;
+      head_stale    <= 1'b0;
+      head_done     <= 1'b0;
+      head_loaded   <= 1'b0;
+      head_ready    <= 1'b0;
+      head_measured <= 1'b0;
+      head_checked  <= 1'b0;
+    end else if (pop) begin
+      head_loaded   <= 1'b0;
+      head_ready    <= 1'b0;
+      head_measured <= 1'b0;
+      head_checked  <= 1'b0;
+    end else if (head_ready) begin
+      head_age      <= line_cur - head_top;
+      head_lead     <= line_done - head.line;
+      head_stale    <= line_cur_valid && (head_age > 16'(MAX_AGE));
+      head_done     <= line_done_valid && (head_lead < 16'h8000);
+      head_measured <= 1'b1;
+      head_checked  <= head_measured;
+    end else if (head_loaded) begin
+      head_slot  <= line_slot_value;
+      head_top   <= head.line - 16'(head.w[6:1]) + 16'd1;
+      head_ready <= 1'b1;
+    end else if (count != 5'd0) begin
+      head        <= queue[read_ptr];
+      head_loaded <= 1'b1;
+    end
+  end
+
+  // Engine choice
+
+  logic [ENGINES-1:0][2:0] credits;
+  logic [ENGINES-1:0]      has_credit;
+  logic [ENGINES-1:0]      pick;
+  logic [1:0]              last_engine;
+  logic                    drop_stale;
+  logic                    send;
+
+  assign drop_stale = head_checked && head_stale;
+  assign send       = head_checked && !head_stale && head_done && (has_credit != '0);
+  assign pop        = drop_stale || send;
+
+  // round-robin after the engine used last
+  always_comb begin
+    pick = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      has_credit[e] = credits[e] != 3'd0;
+    end
+    for (int step = ENGINES; step >= 1; step--) begin
+      if (has_credit[2'(last_engine + 2'(step))]) begin
+        pick = '0;
+        pick[2'(last_engine + 2'(step))] = 1'b1;
+      end
+    end
+  end
+
+  // count credits, one held per engine after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits     <= {ENGINES{3'd1}};
+      last_engine <= 2'd3;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        credits[e] <= credits[e] + 3'(task_credit[e]) - 3'(send && pick[e]);
+        if (send && pick[e]) begin
+          last_engine <= 2'(e);
+        end
+      end
+    end
+  end
+
+  // Task hand-over
+
+  logic [33:0] task_word;
+  logic [2:0]  hand_over;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      task_valid <= '0;
+      task_word  <= '0;
+    end else begin
+      task_valid <= send ? pick : 4'd0;
+      if (send) begin
+        task_word <= {head.frame, head.y, head.x0, head.w, head_slot};
+      end
+    end
+  end
+
+  assign task_data = {ENGINES{task_word}};
+
+  // Stay busy until the engine can show that it holds the box
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_over <= '0;
+    end else if (send) begin
+      hand_over <= 3'(HAND_OVER);
+    end else if (hand_over != 3'd0) begin
+      hand_over <= hand_over - 3'd1;
+    end
+  end
+
+  assign busy = prop_valid || (count != 5'd0) || (hand_over != 3'd0);
+
+  // Counters
+
+  event_counter u_proposed (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_valid (prop_valid),
+    .count       (proposed)
+  );
+
+  event_counter u_dropped (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_valid (prop_valid && !push),
+    .count       (dropped)
+  );
+
+  event_counter u_stale (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_valid (drop_stale),
+    .count       (stale)
+  );
+
+  // Checks
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_check
+    credit_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      task_credit[e] |-> (credits[e] != 3'd7));
+  end
+
+endmodule

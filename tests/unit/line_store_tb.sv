@@ -1,0 +1,391 @@
+// Line store unit bench
+
+`timescale 1ns/1ps
+
+module line_store_tb;
+
+  localparam int ENGINES    = 4;
+  localparam int ROWS       = 110;
+  localparam int WATCHDOG   = 400000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+  int   errors = 0;
+
+  always #4 clk = ~clk;
+
+  logic             px_valid = 1'b0;
+  logic [7:0]       px_data = '0;
+  logic [8:0]       px_col = '0;
+  logic [15:0]      px_line = '0;
+  logic             row_close = 1'b0;
+  logic [3:0]       ls_req_valid = '0;
+  logic [3:0][5:0]  ls_req_slot = '0;
+  logic [3:0][5:0]  ls_req_word = '0;
+  logic [3:0]       ls_credit;
+  logic [3:0]       ls_rd_valid;
+  logic [3:0][63:0] ls_rd_data;
+  logic [15:0]      line_done;
+  logic             line_done_valid;
+
+  line_store dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_en         (1'b0),
+    .px_valid        (px_valid),
+    .px_data         (px_data),
+    .px_col          (px_col),
+    .px_line         (px_line),
+    .row_close       (row_close),
+    .ls_req_valid    (ls_req_valid),
+    .ls_req_slot     (ls_req_slot),
+    .ls_req_word     (ls_req_word),
+    .ls_credit       (ls_credit),
+    .ls_rd_valid     (ls_rd_valid),
+    .ls_rd_data      (ls_rd_data),
+    .line_done       (line_done),
+    .line_done_valid (line_done_valid)
+  );
+
+  // report a mismatch
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("line_store_tb: ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // Pixel of line L at column c
+  function automatic logic [7:0] pixel(input int line, input int col);
+    return 8'((line * 37) ^ (col * 11) ^ (col >> 3) ^ 8'h5A);
+  endfunction
+
+  // Model of the banks, filled as the packer completes words
+  logic [63:0] model [4][512];
+  bit          model_written [4][512];
+
+  function automatic int word_address(input int slot, input int word);
+    return (slot / 4) * 40 + word;
+  endfunction
+
+  // Pixel source
+
+  int  row_length [int];
+  bit  pause_pixels = 1'b0;
+  bit  pixels_paused = 1'b0;
+  bit  pixels_done = 1'b0;
+  int  rows_sent = 0;
+
+  task automatic send_row(input int line, input int length, input bit abandon);
+    for (int col = 0; col < length; col++) begin
+      while ($urandom_range(2) == 0) begin
+        @(posedge clk);
+        px_valid  <= 1'b0;
+        row_close <= 1'b0;
+      end
+      @(posedge clk);
+      px_valid  <= 1'b1;
+      px_data   <= pixel(line, col);
+      px_col    <= 9'(col);
+      px_line   <= 16'(line);
+      row_close <= (col == 0) && (line > 0) && (row_length[line - 1] < 320);
+      if (col % 8 == 7) begin
+        model[line % 4][word_address(line % 48, col / 8)]         = {pixel(line, col), pixel(line, col - 1),
+                                                                     pixel(line, col - 2), pixel(line, col - 3),
+                                                                     pixel(line, col - 4), pixel(line, col - 5),
+                                                                     pixel(line, col - 6), pixel(line, col - 7)};
+        model_written[line % 4][word_address(line % 48, col / 8)] = 1'b1;
+      end
+    end
+    @(posedge clk);
+    px_valid  <= 1'b0;
+    row_close <= 1'b0;
+    if (abandon) begin
+      @(posedge clk);
+      row_close <= 1'b1;
+      @(posedge clk);
+      row_close <= 1'b0;
+    end
+  endtask
+
+  initial begin : pixel_source
+    @(posedge rst_n);
+    repeat (10) @(posedge clk);
+    for (int line = 0; line < ROWS; line++) begin
+      int length;
+      bit abandon;
+      while (pause_pixels) begin
+        pixels_paused = 1'b1;
+        @(posedge clk);
+      end
+      pixels_paused = 1'b0;
+      length  = ($urandom_range(9) == 0) ? int'($urandom_range(319, 20)) : 320;
+      abandon = (length < 320) && ($urandom_range(1) == 0);
+      row_length[line] = length;
+      send_row(line, length, abandon);
+      rows_sent++;
+      if (line % 25 == 24) begin
+        $display("line_store_tb: %0d rows sent", line + 1);
+      end
+    end
+    pixels_done = 1'b1;
+  end
+
+  // line_done is never ahead of the packer and follows a full row within 3 cycles
+  int last_full_line = -1;
+  int last_full_cycle = 0;
+
+  always @(posedge clk) begin
+    if (px_valid && (px_col == 9'd319)) begin
+      last_full_line  = int'(px_line);
+      last_full_cycle = cycle;
+    end
+    if (rst_n && line_done_valid) begin
+      int done;
+      done = int'(line_done);
+      if (!row_length.exists(done)) begin
+        fail($sformatf("line_done %0d names a line that never started", done));
+      end else if (row_length[done] == 320 && done > last_full_line) begin
+        fail($sformatf("line_done %0d before its last pixel", done));
+      end
+    end
+    if (last_full_line >= 0 && cycle == last_full_cycle + 3
+        && (!line_done_valid || int'(line_done) < last_full_line)) begin
+      fail($sformatf("line %0d not done 3 cycles after its last pixel", last_full_line));
+    end
+  end
+
+  // Behavioural engines
+
+  typedef struct {
+    int          issued;
+    bit          alone;
+    bit          checked;
+    logic [63:0] data;
+    int          bank;
+  } pending_t;
+
+  pending_t pending [ENGINES][$];
+  int  credits [ENGINES];
+  int  returned [ENGINES];
+  int  exact_latency_checks = 0;
+  int  latency_max = 0;
+  int  mode = 0;
+  int  target_slot = 0;
+  int  busy_engine = 0;
+  bit  single_outstanding = 1'b0;
+
+  localparam int MODE_IDLE     = 0;
+  localparam int MODE_RANDOM   = 1;
+  localparam int MODE_SINGLE   = 2;
+  localparam int MODE_ONE_BANK = 3;
+  localparam int MODE_PACKED   = 4;
+
+  // pick a line that is done and still inside the 44-line window
+  function automatic int pick_line();
+    int newest;
+    int oldest;
+    newest = int'(line_done);
+    oldest = (newest > 40) ? newest - 40 : 0;
+    return int'($urandom_range(newest, oldest));
+  endfunction
+
+  task automatic issue(input int e, input int slot, input int word);
+    pending_t request;
+    int bank;
+    int addr;
+    bank = slot % 4;
+    addr = word_address(slot, word);
+    request.issued  = cycle + 1;
+    request.alone   = mode == MODE_SINGLE;
+    request.checked = model_written[bank][addr];
+    request.data    = model[bank][addr];
+    request.bank    = bank;
+    pending[e].push_back(request);
+    credits[e]--;
+    ls_req_valid[e] <= 1'b1;
+    ls_req_slot[e]  <= 6'(slot);
+    ls_req_word[e]  <= 6'(word);
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    ls_req_valid <= '0;
+    if (rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (ls_credit[e]) begin
+          credits[e]++;
+        end
+        if (ls_rd_valid[e]) begin
+          if (pending[e].size() == 0) begin
+            fail($sformatf("engine %0d: data without a request", e));
+          end else begin
+            pending_t request;
+            int latency;
+            request = pending[e].pop_front();
+            latency = cycle - request.issued;
+            returned[e]++;
+            if (latency > latency_max) begin
+              latency_max = latency;
+            end
+            if (latency < 5) begin
+              fail($sformatf("engine %0d: latency %0d", e, latency));
+            end
+            if (request.checked && ls_rd_data[e] !== request.data) begin
+              fail($sformatf("engine %0d: data %h, expected %h", e, ls_rd_data[e], request.data));
+            end
+            if (request.alone) begin
+              exact_latency_checks++;
+              single_outstanding = 1'b0;
+              if (latency != 5) begin
+                fail($sformatf("engine %0d: uncontended latency %0d", e, latency));
+              end
+            end
+          end
+        end
+      end
+
+      // issue the next requests of the current mode
+      for (int e = 0; e < ENGINES; e++) begin
+        if (credits[e] > 0 && line_done_valid) begin
+          case (mode)
+            MODE_RANDOM: begin
+              if ($urandom_range(3) == 0) begin
+                issue(e, pick_line() % 48, int'($urandom_range(39)));
+              end
+            end
+            MODE_ONE_BANK: begin
+              issue(e, target_slot, int'($urandom_range(39)));
+            end
+            MODE_PACKED: begin
+              if (int'(px_line) >= 4) begin
+                issue(e, (int'(px_line) - 4) % 48, int'($urandom_range(39)));
+              end
+            end
+            MODE_SINGLE: begin
+              if (e == busy_engine && !single_outstanding && $urandom_range(3) == 0) begin
+                single_outstanding = 1'b1;
+                issue(e, pick_line() % 48, int'($urandom_range(39)));
+              end
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // wait until every engine has all its data and credits back
+  task automatic drain();
+    int waited;
+    waited = 0;
+    mode = MODE_IDLE;
+    while (waited < 100 && (pending[0].size() + pending[1].size() + pending[2].size()
+                            + pending[3].size() != 0 || credits[0] + credits[1] + credits[2] + credits[3] != 16)) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (2) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (pending[e].size() != 0) begin
+        fail($sformatf("engine %0d: %0d requests lost", e, pending[e].size()));
+      end
+      if (credits[e] != 4) begin
+        fail($sformatf("engine %0d: %0d credits after draining", e, credits[e]));
+      end
+    end
+  endtask
+
+  // Sequence
+
+  initial begin : sequence_main
+    int served [ENGINES];
+    for (int e = 0; e < ENGINES; e++) begin
+      credits[e]  = 4;
+      returned[e] = 0;
+    end
+    repeat (12) @(posedge clk);
+    rst_n <= 1'b1;
+
+    // random reads while the packer writes
+    wait (line_done_valid && line_done >= 16'd8);
+    $display("line_store_tb: random reads while rows are packed");
+    mode = MODE_RANDOM;
+    wait (rows_sent >= 40);
+    drain();
+
+    // one request at a time with the packer paused
+    $display("line_store_tb: uncontended latency");
+    pause_pixels = 1'b1;
+    wait (pixels_paused);
+    repeat (10) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      busy_engine = e;
+      mode = MODE_SINGLE;
+      repeat (300) @(posedge clk);
+      mode = MODE_IDLE;
+      repeat (10) @(posedge clk);
+    end
+    drain();
+
+    // all engines on one bank, packer paused: round-robin shares the bank
+    $display("line_store_tb: four engines on one bank");
+    target_slot = int'(line_done) % 48;
+    for (int e = 0; e < ENGINES; e++) begin
+      served[e] = returned[e];
+    end
+    mode = MODE_ONE_BANK;
+    repeat (400) @(posedge clk);
+    drain();
+    for (int e = 0; e < ENGINES; e++) begin
+      served[e] = returned[e] - served[e];
+    end
+    $display("line_store_tb: words served per engine %0d %0d %0d %0d", served[0], served[1], served[2], served[3]);
+    for (int e = 1; e < ENGINES; e++) begin
+      if (served[e] > served[0] + 1 || served[e] + 1 < served[0]) begin
+        fail("bank not shared evenly");
+      end
+    end
+    if (served[0] < 90) begin
+      fail("bank throughput below one word a cycle");
+    end
+
+    // all engines on the bank that the packer is writing
+    $display("line_store_tb: one bank against the packer");
+    pause_pixels = 1'b0;
+    repeat (50) @(posedge clk);
+    mode = MODE_PACKED;
+    repeat (3000) @(posedge clk);
+    drain();
+
+    // random to the end of the rows
+    $display("line_store_tb: random reads to the end");
+    mode = MODE_RANDOM;
+    wait (pixels_done);
+    drain();
+
+    $display("line_store_tb: %0d words returned, %0d exact latency checks, longest latency %0d",
+             returned[0] + returned[1] + returned[2] + returned[3], exact_latency_checks, latency_max);
+    if (exact_latency_checks < 40) begin
+      fail("too few uncontended requests");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("line_store_tb: %0d errors", errors);
+      $display("BENCH FAIL");
+      $error("line_store_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin : watchdog
+    #(WATCHDOG * 8);
+    $display("line_store_tb: watchdog expired");
+    $display("BENCH FAIL");
+    $error("line_store_tb watchdog");
+    $finish;
+  end
+
+endmodule
