@@ -1,0 +1,26 @@
+# Tool commands and the rules that call them
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+VIEWER  ?= openroad
+
+# Thread count of every synthesis and layout run
+TOOL_THREADS ?= 8
+
+# $(call synthesize,LOG): synthesis by tools/synth.tcl, set up through SYNTH_* variables in the environment
+define synthesize
+$(SYNTH) --run-record $(basename $(1)).run.json tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+grep -E "FLOW-04[0-2]" $(1) || true
+endef
+
+# $(call layout,SCRIPT,LOG): one layout stage
+define layout
+$(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# $(call picture,SCRIPT,LOG): a picture from a DEF, drawn offscreen
+define picture
+QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
