@@ -1,0 +1,93 @@
+# Engine partition settings
+
+set design vdet_engine
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set threads $::env(FLOW_THREADS)
+
+# Views at the slow corner, as the make fragment lists them
+set lefs $::env(FLOW_LEFS)
+set libs $::env(FLOW_LIBS)
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set site CoreSite
+set utilization 0.54
+set aspect_ratio [expr {620.0 / 1950.0}]
+set core_inset {15.12 15.36}
+set macro_halo 20.0
+set min_channel 40.0
+set band_height 120.0
+set sweep_width 160.0
+
+# Macros by master and name: edge, end of the edge, and room left to the core's east side.
+# North macros face their pins south (R0), south ones north (MX).
+set macros {
+  {RM_IHPSG13_2P_512x32_c2_bm_bist *patch_mem*    north east 100.0}
+  {RM_IHPSG13_2P_512x32_c2_bm_bist *integral_mem* north west 0.0}
+  {RM_IHPSG13_1P_512x64_c2_bm_bist *cascade_mem*  south west 0.0}
+}
+
+# Tracks
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Ports on the east edge, south to north; core_clk sits at the middle of the edge
+set pin_layer Metal3
+set pin_pitch 1.26
+set pin_group_gap 5.04
+set pin_anchor core_clk
+set pin_groups {
+  {test_mode scan_en scan_in* scan_out*}
+  {task_valid task_data* task_credit}
+  {cl_valid cl_addr* cl_data* cl_ack}
+  {ls_req_valid ls_req_slot* ls_req_word* ls_credit}
+  {core_clk core_rst_n}
+  {ls_rd_valid ls_rd_data*}
+  {rec_valid rec_data* rec_credit}
+  {cfg_cascade_len* cfg_sym_max* idle}
+}
+
+# Power grid
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set metal5_width 1.8
+set metal5_pitch 37.8
+set metal5_offset 9.45
+set macro_strap_width 2.0
+set macro_strap_pitch 18.0
+set macro_strap_offset 6.0
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set clock_gate_cell sg13g2_slgcp_1
+set sync_module vd_sync
+set rtl_files $::env(FLOW_RTL)
+
+# Repair
+set max_fanout 8
+set max_utilization 85
+set setup_margin 0.0
+
+# Drop analysis at the slow corner's supply
+set supply_voltage 1.08
