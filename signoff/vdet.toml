@@ -1,0 +1,40 @@
+include = "signoff/vdet.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+patience = 3
+
+[files]
+synth = "build/vdet/synth.v"
+def = "build/vdet/final.def"
+gds = "build/vdet/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdet.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdet.shift.sdc"]
+
+# The flow platform's copy of this view sets an output load limit that no driver meets, so the kit's own is named.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "vdet_engine"
+lef = "build/vdet_engine/vdet_engine.lef"
+gds = "build/vdet_engine/final.gds"
+lib = { slow = "build/vdet_engine/vdet_engine_slow.lib", typical = "build/vdet_engine/vdet_engine_typ.lib", fast = "build/vdet_engine/vdet_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched by location after the first global placement"

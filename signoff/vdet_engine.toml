@@ -1,0 +1,43 @@
+include = "signoff/vdet_engine.limits.toml"
+design = "designs/vdet_engine.json"
+
+[files]
+synth = "build/vdet_engine/synth.v"
+def = "build/vdet_engine/final.def"
+gds = "build/vdet_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdet_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdet_engine.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The flow platform's copy of this view sets an output load limit that no driver meets, so the kit's own is named.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+# Reset synchronizer, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the reset port is sampled as data by the partition's own synchronizer"
+
+# Reset bypass, shift mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test mode drives the internal reset from the port and the tester holds it inactive while shifting"
