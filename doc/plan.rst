@@ -58,7 +58,9 @@ updated. The update is
 
 where ``Pold(x)`` is the value the column holds. P is 16 bits wide and never
 exceeds 2,047. Because row 0 ignores the stored value, no record depends on
-the memory's contents at power-up or on an earlier frame.
+the memory's contents at power-up or on an earlier frame, unless row 0 is
+short and leaves columns that row 1 then reads (a frame with a geometry
+error).
 
 Shadow search
 ~~~~~~~~~~~~~
@@ -71,8 +73,9 @@ DARK_THRESH``.
   ``dark`` set. It is closed by the first column that is not dark, by
   column 319, or by the end of the row.
 - The run continues a shadow when any of its columns was dark in the
-  previous row of the same frame (in row 0 nothing continues). Only the
-  first row of a shadow can propose a box.
+  previous row of the same frame (in row 0 nothing continues). A column that
+  the previous row did not update counts as not dark. Only the first row of
+  a shadow can propose a box.
 - ``w = xe - xs + 1`` and ``h = w >> 1``. The run is a candidate when
   12 <= w <= 64, it does not continue a shadow, and ``y - h + 1 >= 0``.
 - ``left = max P(x)`` over the updated columns in ``xs-2 .. xs+2`` and
@@ -135,7 +138,8 @@ With ``S1 = sum q`` and ``S2 = sum q^2`` over the 2,048 patch pixels:
 - ``mean = S1 >> 11`` and ``ex2 = S2 >> 11``,
 - ``var = ex2 - mean^2`` (never negative),
 - ``norm = max(isqrt(var * 256), 1)``, where isqrt is the floor of the
-  square root. norm is the standard deviation in 1/16 steps, at most 2,039.
+  square root. norm is the standard deviation in 1/16 steps. It fits 12 bits: the
+  floors let it reach 2,055 (1,028 pixels at 255 and the rest at 0).
 
 Haar cascade
 ~~~~~~~~~~~~
@@ -290,7 +294,8 @@ Line-store organisation
 Line ``L`` of the free-running line counter is kept in bank ``L mod 4`` at
 word ``((L mod 48) >> 2) * 40 + (column >> 3)``, byte ``column mod 8``. A
 word is written when its eighth pixel arrives. A partial word at the end of a
-short row is not written. An engine addresses a line by its slot ``L mod
+short row is not written, so a box that needs it reads what the bank held
+before (a frame with a geometry error). An engine addresses a line by its slot ``L mod
 48`` and a word 0 to 39. The bank is ``slot mod 4`` and the address ``(slot >>
 2) * 40 + word``.
 
