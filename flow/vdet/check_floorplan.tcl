@@ -1,0 +1,240 @@
+# Top-level floorplan check
+
+source flow/load.tcl
+
+set database $::env(FLOW_CHECK_DB)
+if {![file exists $database]} {
+  puts "FAIL no database $database"
+  exit 1
+}
+read_db $database
+
+set failures 0
+set checks 0
+
+proc verdict {name problems {detail ""}} {
+  incr ::checks
+  if {[llength $problems] == 0} {
+    puts "CHECK $name: PASS $detail"
+    return
+  }
+  incr ::failures
+  puts "CHECK $name: FAIL [llength $problems] problem(s) $detail"
+  foreach problem [lrange $problems 0 9] { puts "  $problem" }
+}
+
+proc box_text {box} {
+  return [format "%.2f %.2f %.2f %.2f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set engine_insts {}
+set memory_insts {}
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] eq $engine_master} { lappend engine_insts $inst } else { lappend memory_insts $inst }
+}
+
+# Check the utilization against the target, or the spine widened for the cut
+set problems {}
+set summary $results/reports/floorplan.txt
+array set plan {}
+if {[file exists $summary]} {
+  set channel [open $summary]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] >= 2} { set plan([lindex $line 0]) [lrange $line 1 end] }
+  }
+  close $channel
+}
+foreach key {utilization_pct spine_um area_spine_width_um cut_demand cut_supply} {
+  if {![info exists plan($key)]} { lappend problems "the floorplan summary $summary has no $key" }
+}
+set cell_area 0.0
+foreach inst [std_cells] {
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+set blocked_area 0.0
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set blocked_area [expr {$blocked_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+set free_area [expr {[microns [$core getDX]] * [microns [$core getDY]] - $blocked_area}]
+set placed [expr {100.0 * $cell_area / $free_area}]
+set detail [format "(now %.1f%%)" $placed]
+if {![llength $problems]} {
+  set target [expr {100.0 * $utilization}]
+  lassign $plan(spine_um) spine_x0 spine_x1
+  set widened [expr {$spine_x1 - $spine_x0 > $plan(area_spine_width_um) + 1.0}]
+  if {!$widened && abs($plan(utilization_pct) - $target) > 2.0} {
+    lappend problems "floorplan utilization $plan(utilization_pct)% against $target%"
+  }
+  if {$widened && $plan(cut_supply) < $plan(cut_demand)} {
+    lappend problems "the spine was widened, yet the strips give $plan(cut_supply) tracks for $plan(cut_demand) nets"
+  }
+  if {$widened && $plan(utilization_pct) > $target} {
+    lappend problems "the spine was widened, yet the utilization is $plan(utilization_pct)%"
+  }
+  set detail [format "(target %.0f%%, floorplan %s%%%s, now %.1f%%)" $target $plan(utilization_pct) \
+    [expr {$widened ? " with the spine widened for the cut" : ""}] $placed]
+}
+verdict utilization $problems $detail
+
+# Check each engine's corner, orientation, channel and port edge
+set problems {}
+if {[llength $engine_insts] != [llength $engines]} {
+  lappend problems "[llength $engine_insts] instances of $engine_master, [llength $engines] expected"
+}
+set column(west) {}
+set column(east) {}
+foreach entry $engines {
+  lassign $entry name side half orientation
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "no engine $name"
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orientation} { lappend problems "$name is [$inst getOrient], $orientation expected" }
+  if {$side eq "west" && [$box xMin] != [$core xMin]} { lappend problems "$name ([box_text $box]) is off the core's west edge" }
+  if {$side eq "east" && [$box xMax] != [$core xMax]} { lappend problems "$name ([box_text $box]) is off the core's east edge" }
+  if {$half eq "south" && [$box yMin] != [$core yMin]} { lappend problems "$name ([box_text $box]) is off the core's south edge" }
+  if {$half eq "north" && [$box yMax] != [$core yMax]} { lappend problems "$name ([box_text $box]) is off the core's north edge" }
+  lappend column($side) $box
+
+  # Every signal pin must lie on the edge that faces the spine
+  set edge [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
+  set astray 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMin] > $edge || [$pin_box xMax] < $edge} { incr astray }
+  }
+  if {$astray} { lappend problems "$name has $astray signal pins off its $side edge toward the spine" }
+}
+foreach side {west east} {
+  if {[llength $column($side)] != 2} { continue }
+  lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column($side)] lower upper
+  set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
+  if {$channel < 0.0 || $channel > $engine_channel_max} {
+    lappend problems [format "the %s engines stand %.2f um apart, 0 to %.1f um expected" $side $channel $engine_channel_max]
+  }
+}
+verdict engines $problems "([llength $engine_insts] engines, channel at most $engine_channel_max um)"
+
+# Check that the pixel port lies on the north edge and every other port on the south edge
+set problems {}
+set ports 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  incr ports
+  set name [$bterm getName]
+  set edge [expr {[string match pix_* $name] ? "north" : "south"}]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} { lappend problems "$name has no pin" }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$edge eq "north" && [$box yMax] != [$die yMax] || $edge eq "south" && [$box yMin] != [$die yMin]} {
+        lappend problems "$name at [box_text $box] is off the $edge edge"
+      }
+      if {$level < 1 || $level > $top_level} { lappend problems "$name is on [[$box getTechLayer] getName]" }
+    }
+  }
+}
+verdict ports $problems "($ports signal ports, pix_* north, the rest south)"
+
+# Check that every memory turns its pin edge toward the logic: the projection memory south, each bank
+# toward the bank that shares its channel
+proc pin_side {inst} {
+  set sum 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { continue }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr pins
+  }
+  set box [$inst getBBox]
+  return [expr {$sum / $pins < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north"}]
+}
+
+set problems {}
+foreach inst $memory_insts {
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    if {$side ne "south"} { lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, away from the logic" }
+    continue
+  }
+  set partner ""
+  foreach other $memory_insts {
+    if {$other eq $inst || [[$other getMaster] getName] ne $bank_master} { continue }
+    set other_box [$other getBBox]
+    if {$side eq "north" && [$other_box yMin] >= [$box yMax] && [pin_side $other] eq "south"} {
+      if {$partner eq "" || [$other_box yMin] < [[$partner getBBox] yMin]} { set partner $other }
+    }
+    if {$side eq "south" && [$other_box yMax] <= [$box yMin] && [pin_side $other] eq "north"} {
+      if {$partner eq "" || [$other_box yMax] > [[$partner getBBox] yMax]} { set partner $other }
+    }
+  }
+  if {$partner eq ""} {
+    lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, where no bank faces it back"
+  }
+}
+verdict macros $problems "([llength $memory_insts] memories)"
+
+# Check the routing layers and the supply pins
+set problems {}
+set min_level [[block] getMinRoutingLayer]
+set max_level [[block] getMaxRoutingLayer]
+if {$min_level < 1 || $max_level > $top_level} {
+  lappend problems "signals may use routing levels $min_level to $max_level"
+}
+lassign [split $signal_layers -] low high
+if {[[$tech findLayer $high] getRoutingLevel] > $top_level} { lappend problems "settings route signals up to $high" }
+set supply_level [[$tech findLayer $supply_pin_layer] getRoutingLevel]
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+          lappend problems "[$net getName] has a wire on [$layer getName]"
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { continue }
+  foreach shape [$wire getGeometry] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      lappend problems "[$net getName] is routed on [$layer getName]"
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend problems "no supply port $name"
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+        lappend problems "$name has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict layers $problems "(signals $signal_layers, supply up to $supply_pin_layer)"
+
+if {$failures} {
+  puts "FAIL $failures of $checks checks on $database"
+  exit 1
+}
+puts "PASS $checks checks on $database"

@@ -1,0 +1,444 @@
+# Top-level floorplan
+
+source flow/load.tcl
+source flow/vdet/cut.tcl
+
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $rc_script
+
+# Return the area that a cell will take once scan is in
+set db [ord::get_db]
+proc scan_cell_area {inst} {
+  set master [$inst getMaster]
+  set index [lsearch -exact $::scan_cells [$master getName]]
+  if {$index >= 0 && $index % 2 == 0} {
+    set master [$::db findMaster [lindex $::scan_cells [expr {$index + 1}]]]
+  }
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Measure the cells as synthesized and as they will stand after the scan swap
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [std_cells] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set scan_area [expr {$scan_area + [scan_cell_area $inst]}]
+}
+
+# Find the engines and the spine macros by master and name
+proc find_insts {master_name pattern count} {
+  set found {}
+  foreach inst [macro_insts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern $name]} { lappend found $inst }
+  }
+  if {[llength $found] != $count} {
+    error "floorplan: [llength $found] instances of $master_name match $pattern, $count expected"
+  }
+  return $found
+}
+
+# Measure the engines' abstract and the memories
+set engine_master_db [$db findMaster $engine_master]
+if {$engine_master_db eq "NULL"} { error "floorplan: no abstract of $engine_master" }
+set engine_width [microns [$engine_master_db getWidth]]
+set engine_height [microns [$engine_master_db getHeight]]
+find_insts $engine_master * [llength $engines]
+lassign $proj_memory proj_master proj_pattern
+set proj_inst [find_insts $proj_master $proj_pattern 1]
+set proj_width [microns [[$proj_inst getMaster] getWidth]]
+set proj_height [microns [[$proj_inst getMaster] getHeight]]
+set bank_master_db [$db findMaster $bank_master]
+set bank_width [microns [$bank_master_db getWidth]]
+set bank_height [microns [$bank_master_db getHeight]]
+set sram_area [expr {$proj_width * $proj_height + [llength $banks] * $bank_width * $bank_height}]
+set engine_area [expr {[llength $engines] * $engine_width * $engine_height}]
+puts [format "Standard cells %.0f um2 (%.0f um2 with scan flops), memories %.0f um2, engines %.0f x %.2f um" \
+  $cell_area $scan_area $sram_area $engine_width $engine_height]
+
+# Stack the engines two high with the channel between them
+lassign $track_pitch pitch_x pitch_y
+set core_height [expr {ceil((2 * $engine_height + $engine_channel) / $site_height - 1e-6) * $site_height}]
+set engine_channel [expr {$core_height - 2 * $engine_height}]
+
+# Size the spine for the utilization once scan is in
+set free_area [expr {$scan_area / $utilization}]
+set core_width [expr {($free_area + $sram_area + $engine_area) / $core_height}]
+set spine_width [expr {ceil(($core_width - 2 * $engine_width) / $pitch_x) * $pitch_x}]
+set area_spine_width $spine_width
+
+# Stack the banks from the south band up
+set stack_y [list $south_band]
+foreach gap [list $bank_channel $stack_gap $bank_channel] {
+  lappend stack_y [expr {[lindex $stack_y end] + $bank_height + $gap}]
+}
+set stack_top [expr {[lindex $stack_y end] + $bank_height}]
+set north_band [expr {$core_height - $stack_top}]
+if {$north_band < $north_band_min} {
+  error [format "floorplan: the north band is %.1f um, under %.1f um" $north_band $north_band_min]
+}
+
+# Lay out the strip for a spine width
+proc lay_out_strip {spine_width} {
+  global core_inset core_height engine_width engine_height pitch_x pitch_y site engines track_layers
+  global core_x0 core_y0 core_x1 core_y1 spine_x0 spine_x1 die_width die_height
+
+  foreach inst [macro_insts] { $inst setPlacementStatus UNPLACED }
+  lassign $core_inset inset_y inset_x
+  set core_width [expr {2 * $engine_width + $spine_width}]
+  set die_width [expr {$core_width + 2 * $inset_x}]
+  set die_height [expr {$core_height + 2 * $inset_y}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $inset_x $inset_y [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]
+  set core [[block] getCoreArea]
+  set core_x0 [microns [$core xMin]]
+  set core_y0 [microns [$core yMin]]
+  set core_x1 [microns [$core xMax]]
+  set core_y1 [microns [$core yMax]]
+
+  foreach layer $track_layers {
+    make_tracks $layer -x_pitch $pitch_x -y_pitch $pitch_y -x_offset 0 -y_offset 0
+  }
+  make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
+  make_tracks TopMetal2 -x_pitch 4.0 -y_pitch 4.0 -x_offset 2.0 -y_offset 2.0
+
+  # Place the engines in the corners, port edges toward the spine
+  set spine_x0 [expr {$core_x0 + $engine_width}]
+  set spine_x1 [expr {$core_x1 - $engine_width}]
+  foreach entry $engines {
+    lassign $entry name side half orientation
+    set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $engine_width}]
+    set y [expr {$half eq "south" ? $core_y0 : $core_y1 - $engine_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  }
+
+  # Centre the bank stack in the spine
+  set middle [expr {($spine_x0 + $spine_x1) / 2.0}]
+  set bank_x [expr {round(($middle - $::bank_width / 2.0) / $pitch_x) * $pitch_x}]
+  foreach entry $::banks y $::stack_y {
+    lassign $entry pattern orientation
+    set inst [find_insts $::bank_master $pattern 1]
+    place_macro -macro_name [$inst getName] -location [list $bank_x [expr {$core_y0 + $y}]] \
+      -orientation $orientation -exact
+  }
+
+  # Put the projection memory at the north edge east of the middle, pins facing south
+  set proj_x [expr {round($middle / $pitch_x) * $pitch_x}]
+  place_macro -macro_name [$::proj_inst getName] -location [list $proj_x [expr {$core_y1 - $::proj_height}]] \
+    -orientation R0 -exact
+  foreach inst [macro_insts] { $inst setPlacementStatus FIRM }
+}
+
+lay_out_strip $spine_width
+
+# Order the ports of the edge groups
+proc bit_index {name} {
+  if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
+  return -1
+}
+
+proc compare_bits {a b} {
+  set base_a [regsub {\[\d+\]$} $a ""]
+  set base_b [regsub {\[\d+\]$} $b ""]
+  if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+  return [expr {[bit_index $a] - [bit_index $b]}]
+}
+
+# List the signal ports
+set ports {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  lappend ports [$bterm getName]
+}
+
+# Collect the ports of an edge by group, each port once
+set placed_ports {}
+proc edge_order {groups} {
+  global ports placed_ports
+  set ordered {}
+  set starts {}
+  foreach group $groups {
+    lappend starts [llength $ordered]
+    foreach pattern $group {
+      set matched {}
+      foreach port $ports {
+        if {[string match $pattern $port] && [lsearch -exact $placed_ports $port] < 0} { lappend matched $port }
+      }
+      if {[llength $matched] == 0} { error "floorplan: no port matches $pattern" }
+      set matched [lsort -command compare_bits $matched]
+      lappend ordered {*}$matched
+      lappend placed_ports {*}$matched
+    }
+  }
+  return [list $ordered $starts]
+}
+
+# Place the ports of one edge in order, centred on an x
+proc place_edge {groups edge centre} {
+  global pin_pitch pin_group_gap pin_layer pitch_x die_height
+  lassign [edge_order $groups] ordered starts
+  set offsets {}
+  set offset 0.0
+  for {set i 0} {$i < [llength $ordered]} {incr i} {
+    if {$i > 0} {
+      set offset [expr {$offset + $pin_pitch}]
+      if {$i in $starts} { set offset [expr {$offset + $pin_group_gap}] }
+    }
+    lappend offsets $offset
+  }
+  set pin_length 0.8
+  set y [expr {$edge eq "north" ? $die_height - $pin_length / 2.0 : $pin_length / 2.0}]
+  set first [expr {round(($centre - $offset / 2.0) / $pitch_x) * $pitch_x}]
+  foreach port $ordered offset $offsets {
+    place_pin -pin_name $port -layer $pin_layer -location [list [expr {$first + $offset}] $y] \
+      -pin_size [list 0.2 $pin_length]
+  }
+  puts [format "Placed %d ports on the %s edge from %.2f to %.2f um" [llength $ordered] $edge \
+    $first [expr {$first + [lindex $offsets end]}]]
+}
+
+# Put the pixel port over the front end west of the projection memory, the rest on the south edge
+place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
+place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
+foreach port $ports {
+  if {[lsearch -exact $placed_ports $port] < 0} { error "floorplan: port $port is in no pin group" }
+}
+
+# Return the fence of a guide: its rows, and as wide as its cells need at the guide density
+proc guide_box {area cells} {
+  global core_y0 spine_x0 spine_x1 stack_y bank_height sram_halo engine_halo site_height pitch_x guide_density
+  set needed 0.0
+  foreach inst $cells { set needed [expr {$needed + [scan_cell_area $inst]}] }
+  set needed [expr {$needed / $guide_density}]
+
+  # Take the rows clear of the halos
+  switch -glob $area {
+    middle {
+      set y0 [expr {$core_y0 + [lindex $stack_y 1] + $bank_height + $sram_halo}]
+      set y1 [expr {$core_y0 + [lindex $stack_y 2] - $sram_halo}]
+    }
+    channel_a - channel_b {
+      set lower [expr {$area eq "channel_a" ? 0 : 2}]
+      set y0 [expr {$core_y0 + [lindex $stack_y $lower] + $bank_height + $sram_halo}]
+      set y1 [expr {$core_y0 + [lindex $stack_y [expr {$lower + 1}]] - $sram_halo}]
+    }
+    port:* {
+      set engine [[block] findInst [string range $area 5 end]]
+      set low ""
+      set high ""
+      foreach iterm [$engine getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+        set pin_box [$iterm getBBox]
+        if {$low eq "" || [$pin_box yMin] < $low} { set low [$pin_box yMin] }
+        if {$high eq "" || [$pin_box yMax] > $high} { set high [$pin_box yMax] }
+      }
+      set y0 [microns $low]
+      set y1 [microns $high]
+    }
+    default { error "floorplan: unknown guide area $area" }
+  }
+  set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $site_height - 1e-6) * $site_height}]
+  set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $site_height + 1e-6) * $site_height}]
+  set width [expr {ceil($needed / ($y1 - $y0) / $pitch_x) * $pitch_x}]
+
+  # Stand the port fences against their engine, run a channel fence under the whole bank in the
+  # middle rows of the channel, and centre the others in the spine
+  if {[string match channel_* $area]} {
+    set bank [find_insts $::bank_master [lindex $::banks $lower 0] 1]
+    set x0 [microns [[$bank getBBox] xMin]]
+    set x1 [microns [[$bank getBBox] xMax]]
+    set rows [expr {ceil($needed / ($x1 - $x0) / $site_height)}]
+    set spare [expr {round(($y1 - $y0) / $site_height) - $rows}]
+    if {$spare > 0} {
+      set y0 [expr {$y0 + floor($spare / 2.0) * $site_height}]
+      set y1 [expr {$y0 + $rows * $site_height}]
+    }
+  } elseif {[string match port:* $area]} {
+    set box [$engine getBBox]
+    if {[microns [$box xMax]] <= $spine_x0 + 1e-3} {
+      set x0 [expr {$spine_x0 + $engine_halo}]
+      set x1 [expr {$x0 + $width}]
+    } else {
+      set x1 [expr {$spine_x1 - $engine_halo}]
+      set x0 [expr {$x1 - $width}]
+    }
+  } else {
+    set middle [expr {round(($spine_x0 + $spine_x1) / 2.0 / $pitch_x) * $pitch_x}]
+    set x0 [expr {$middle - ceil($width / 2.0 / $pitch_x) * $pitch_x}]
+    set x1 [expr {$x0 + $width}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Collect the registers and gates of each guide by name
+set guided {}
+foreach inst [std_cells] {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach guide $guides {
+    lassign $guide group area patterns
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { set hit 1; break }
+    }
+    if {$hit} {
+      dict lappend guided $group $inst
+      break
+    }
+  }
+}
+
+# Pull into each guide the gates that feed its registers alone, such as the hold multiplexers of
+# enabled flops. The placer keeps every other cell out of a fence, so these would land outside it.
+proc pull_fanin {cells claimed_name depth} {
+  upvar $claimed_name claimed
+  foreach inst $cells { set member([$inst getName]) 1 }
+  for {set level 0} {$level < $depth} {incr level} {
+    set added {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} { continue }
+          set candidate [$driver getInst]
+          set name [$candidate getName]
+          if {[[$candidate getMaster] isBlock] || [info exists member($name)] || [info exists claimed($name)]} { continue }
+          set alone 1
+          foreach output [$candidate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+            if {[llength [[$output getNet] getBTerms]]} { set alone 0 }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![info exists member([[$load getInst] getName])]} { set alone 0 }
+            }
+          }
+          if {$alone} {
+            set member($name) 1
+            lappend added $candidate
+          }
+        }
+      }
+    }
+    if {![llength $added]} { break }
+    lappend cells {*}$added
+  }
+  foreach inst $cells { set claimed([$inst getName]) 1 }
+  return $cells
+}
+
+# Extend every guide, each cell joining one guide at most
+array set claimed {}
+dict for {group cells} $guided {
+  foreach inst $cells { set claimed([$inst getName]) 1 }
+}
+dict for {group cells} $guided {
+  dict set guided $group [pull_fanin $cells claimed $guide_fanin_depth]
+}
+
+# Estimate the cut across the stack, with guided cells anchored in their areas
+proc estimate_cut {} {
+  global guides guided anchors reports
+  array unset anchors
+  foreach guide $guides {
+    lassign $guide group area patterns
+    if {![dict exists $guided $group]} { continue }
+    lassign [guide_box $area [dict get $guided $group]] x0 y0 x1 y1
+    foreach inst [dict get $guided $group] { set anchors([$inst getName]) [expr {($y0 + $y1) / 2.0}] }
+  }
+  estimate_cell_y anchors estimated
+  return [report_cut estimated floorplan $reports/cut_floorplan.txt]
+}
+
+lassign [estimate_cut] demand supply
+
+# Widen the spine until the strips carry the estimate, which depends on heights alone and so holds
+# for any width
+if {$supply < $demand} {
+  lassign [cut_supply] supply tracks strip_width
+  set layer_tracks [expr {$tracks / $strip_width}]
+  set needed [expr {$demand / ($layer_tracks * (1.0 - $cut_track_use))}]
+  set spine_width [expr {ceil(($spine_width + $needed - $strip_width) / $pitch_x) * $pitch_x}]
+  puts [format "Spine widened from %.2f to %.2f um for the cut" $area_spine_width $spine_width]
+  set placed_ports {}
+  lay_out_strip $spine_width
+  place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
+  place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
+  lassign [estimate_cut] demand supply
+}
+
+# Report the strip
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set free_area [expr {$core_area - $sram_area - $engine_area}]
+puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, engine channel %.2f um" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $engine_channel]
+puts [format "Spine %.2f to %.2f um (%.2f um wide, %.2f um for the utilization alone)" \
+  $spine_x0 $spine_x1 [expr {$spine_x1 - $spine_x0}] $area_spine_width]
+puts [format "Utilization %.1f%% with scan flops, %.1f%% as synthesized" \
+  [expr {100.0 * $scan_area / $free_area}] [expr {100.0 * $cell_area / $free_area}]]
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  puts [format "%s %s (%s) at %.2f %.2f to %.2f %.2f" \
+    [expr {[[$inst getMaster] getName] eq $engine_master ? "Engine" : "Macro"}] [$inst getName] \
+    [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Cut the rows under the macros, then block the memories' halos and all beside the spine
+cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
+
+# Block a rectangle clipped to the core
+proc add_blockage {x0 y0 x1 y1} {
+  set x0 [expr {max($x0, $::core_x0)}]
+  set y0 [expr {max($y0, $::core_y0)}]
+  set x1 [expr {min($x1, $::core_x1)}]
+  set y1 [expr {min($y1, $::core_y1)}]
+  if {$x1 <= $x0 || $y1 <= $y0} { return }
+  odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] eq $engine_master} { continue }
+  set box [$inst getBBox]
+  add_blockage [expr {[microns [$box xMin]] - $sram_halo}] [expr {[microns [$box yMin]] - $sram_halo}] \
+               [expr {[microns [$box xMax]] + $sram_halo}] [expr {[microns [$box yMax]] + $sram_halo}]
+}
+add_blockage $core_x0 $core_y0 [expr {$spine_x0 + $engine_halo}] $core_y1
+add_blockage [expr {$spine_x1 - $engine_halo}] $core_y0 $core_x1 $core_y1
+
+# Fence each guide's cells
+foreach guide $guides {
+  lassign $guide group area patterns
+  if {![dict exists $guided $group]} { error "floorplan: guide $group matches no cell" }
+  lassign [guide_box $area [dict get $guided $group]] x0 y0 x1 y1
+  set region [odb::dbRegion_create [block] $group]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set members [odb::dbGroup_create $region $group]
+  foreach inst [dict get $guided $group] { $members addInst $inst }
+  puts [format "Guide %s: %d cells in %.1f %.1f %.1f %.1f" $group [llength [dict get $guided $group]] $x0 $y0 $x1 $y1]
+}
+
+# Keep signals at or below the top signal layer
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Write the summary that the floorplan check reads
+set summary [open $reports/floorplan.txt w]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "scan_cell_area_um2 %.1f" $scan_area]
+puts $summary [format "macro_area_um2 %.1f" $sram_area]
+puts $summary [format "engine_area_um2 %.1f" $engine_area]
+puts $summary [format "die_um %.2f %.2f" $die_width $die_height]
+puts $summary [format "core_um %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $summary [format "spine_um %.2f %.2f" $spine_x0 $spine_x1]
+puts $summary [format "area_spine_width_um %.2f" $area_spine_width]
+puts $summary [format "engine_channel_um %.2f" $engine_channel]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * $scan_area / $free_area}]]
+puts $summary [format "synth_utilization_pct %.2f" [expr {100.0 * $cell_area / $free_area}]]
+puts $summary "cut_demand $demand"
+puts $summary "cut_supply $supply"
+close $summary
+
+save_stage 1_floorplan

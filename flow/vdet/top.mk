@@ -1,0 +1,124 @@
+# Layout of the top level, to a placed database
+
+VDET_DIR        ?= build/vdet
+VDET_SETTINGS   ?= flow/vdet/settings.tcl
+VDET_JSON       ?= design.json
+VDET_SDC        ?= constraints/vdet.func.sdc
+VDET_THREADS    ?= 4
+VDET_RTL        ?= $(if $(wildcard $(VDET_JSON)),\
+                     $(filter-out rtl/vdet_engine/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VDET_JSON))),\
+                     $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/kit/ihp/*.sv)) $(sort $(wildcard rtl/vdet/*.sv)))
+
+# The partition as a hard macro: its abstract and, once written, its slow-corner timing view
+ENGINE_DIR      ?= build/vdet_engine
+ENGINE_RTL_TOP  ?= rtl/vdet_engine/vdet_engine.sv
+ENGINE_LEF      ?= $(ENGINE_DIR)/vdet_engine.lef
+ENGINE_LIB      ?= $(firstword $(wildcard $(ENGINE_DIR)/vdet_engine_slow.lib $(ENGINE_DIR)/vdet_engine.lib))
+ENGINE_VIEW_SDC ?= constraints/vdet_engine.func.sdc
+
+KIT_DIR         ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VDET_CELL_LIBS  := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+VDET_CELL_LEFS  := $(KIT_DIR)/lef/sg13g2_tech.lef \
+                   $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+                   $(KIT_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+ENGINE_VIEW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+ENGINE_VIEW_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef \
+                    $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+                    $(KIT_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                    $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+VDET_DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+                   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# The layout reads the partition's own view where there is one, else the one made here from its placement
+VDET_ENGINE_LIB  = $(or $(ENGINE_LIB),$(VDET_DIR)/engine/vdet_engine_slow.lib)
+VDET_LIBS        = $(VDET_CELL_LIBS) $(VDET_ENGINE_LIB)
+VDET_LEFS        = $(VDET_CELL_LEFS) $(ENGINE_LEF)
+
+vdet_env = FLOW_SETTINGS=$(VDET_SETTINGS) FLOW_RESULTS=$(VDET_DIR) FLOW_NETLIST=$(VDET_DIR)/synth.v \
+           FLOW_SDC=$(VDET_SDC) FLOW_THREADS=$(VDET_THREADS) FLOW_RTL="$(VDET_RTL)" \
+           FLOW_LIBS="$(VDET_LIBS)" FLOW_LEFS="$(VDET_LEFS)" FLOW_HOOKS=$(LAYOUT_HOOKS)
+
+# Every run of the top takes the top's thread count
+$(VDET_DIR)/% vdet_check: TOOL_THREADS = $(VDET_THREADS)
+
+.PHONY: vdet_synth vdet_floorplan vdet_place vdet_timing vdet_cut vdet_picture vdet_guide_picture vdet_check \
+        vdet_engine_view
+
+vdet_synth: $(VDET_DIR)/synth.v
+vdet_floorplan: $(VDET_DIR)/1_floorplan.odb
+vdet_place: $(VDET_DIR)/8_dpl.odb
+vdet_timing: $(VDET_DIR)/reports/8_dpl.timing.txt
+vdet_cut: $(VDET_DIR)/reports/cut_8_dpl.txt
+vdet_picture: $(VDET_DIR)/reports/8_dpl.png
+vdet_engine_view: $(VDET_DIR)/engine/vdet_engine_slow.lib
+
+# Black box of the partition, for synthesis without its timing view
+$(VDET_DIR)/vdet_engine_stub.sv: $(ENGINE_RTL_TOP) flow/vdet/engine_stub.py
+	mkdir -p $(VDET_DIR)
+	python3 flow/vdet/engine_stub.py vdet_engine $(ENGINE_RTL_TOP) $@
+
+# Timing view of the placed partition, for as long as the partition has none of its own
+$(VDET_DIR)/engine/vdet_engine_slow.lib: $(ENGINE_DIR)/8_dpl.odb $(ENGINE_VIEW_SDC) flow/vdet/engine_view.tcl
+	mkdir -p $(VDET_DIR)/engine
+	grep -v "set_driving_cell" $(ENGINE_VIEW_SDC) > $(VDET_DIR)/engine/vdet_engine.view.sdc
+	FLOW_ENGINE_DB=$(ENGINE_DIR)/8_dpl.odb FLOW_ENGINE_SDC=$(VDET_DIR)/engine/vdet_engine.view.sdc \
+	  FLOW_ENGINE_LIBS="$(ENGINE_VIEW_LIBS)" FLOW_ENGINE_LEFS="$(ENGINE_VIEW_LEFS)" FLOW_ENGINE_VIEW=$@ \
+	  $(vdet_env) $(call layout,flow/vdet/engine_view.tcl,$(VDET_DIR)/engine/view.log)
+
+# Layout stages, each from the database of the one before
+VDET_COMMON := flow/load.tcl $(VDET_SETTINGS) $(LAYOUT_HOOKS)
+
+$(VDET_DIR)/1_floorplan.odb: $(VDET_DIR)/synth.v $(ENGINE_LEF) $(VDET_ENGINE_LIB) flow/vdet/floorplan.tcl flow/vdet/cut.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/floorplan.tcl,$(VDET_DIR)/1_floorplan.log)
+	grep -E "^(Die|Spine|Engine|Cut|Utilization)" $(VDET_DIR)/1_floorplan.log
+
+$(VDET_DIR)/2_scan.odb: $(VDET_DIR)/1_floorplan.odb flow/scan_swap.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/scan_swap.tcl,$(VDET_DIR)/2_scan.log)
+
+$(VDET_DIR)/3_pdn.odb: $(VDET_DIR)/2_scan.odb flow/vdet/pdn.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/pdn.tcl,$(VDET_DIR)/3_pdn.log)
+
+$(VDET_DIR)/4_gpl.odb: $(VDET_DIR)/3_pdn.odb flow/vdet/global_place.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/global_place.tcl,$(VDET_DIR)/4_gpl.log)
+
+$(VDET_DIR)/5_stitch.odb: $(VDET_DIR)/4_gpl.odb flow/scan_stitch.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/scan_stitch.tcl,$(VDET_DIR)/5_stitch.log)
+
+$(VDET_DIR)/6_gpl_again.odb: $(VDET_DIR)/5_stitch.odb flow/vdet/place_again.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/place_again.tcl,$(VDET_DIR)/6_gpl_again.log)
+
+$(VDET_DIR)/7_resize.odb: $(VDET_DIR)/6_gpl_again.odb flow/vdet/resize.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/resize.tcl,$(VDET_DIR)/7_resize.log)
+
+$(VDET_DIR)/8_dpl.odb: $(VDET_DIR)/7_resize.odb flow/detail_place.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/detail_place.tcl,$(VDET_DIR)/8_dpl.log)
+
+# Reports and picture of the placed top
+$(VDET_DIR)/reports/8_dpl.timing.txt: $(VDET_DIR)/8_dpl.odb $(VDET_ENGINE_LIB) flow/report_timing.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_REPORT_STAGE=8_dpl $(call layout,flow/report_timing.tcl,$(VDET_DIR)/8_dpl.timing.log)
+	cat $@
+
+$(VDET_DIR)/reports/8_dpl.png: $(VDET_DIR)/8_dpl.odb flow/vdet/picture.tcl
+	$(vdet_env) FLOW_PICTURE_STAGE=8_dpl $(call picture,flow/vdet/picture.tcl,$(VDET_DIR)/picture.log)
+
+# The guide's copy of the picture, marked with its source
+vdet_guide_picture: $(VDET_DIR)/reports/8_dpl.png flow/vdet/stamp_png.py
+	python3 flow/vdet/stamp_png.py $< doc/images/vdet_placed.png \
+	  "Generated by flow/vdet/picture.tcl from the placed top (8_dpl.def); refresh with make vdet_guide_picture"
+
+$(VDET_DIR)/reports/cut_%.txt: $(VDET_DIR)/%.odb flow/vdet/report_cut.tcl flow/vdet/cut.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_REPORT_STAGE=$* $(call layout,flow/vdet/report_cut.tcl,$(VDET_DIR)/cut_$*.log)
+	grep -E "^Cut" $(VDET_DIR)/cut_$*.log
+
+# Floorplan targets of the top
+VDET_CHECK_DB ?= $(VDET_DIR)/8_dpl.odb
+
+vdet_check: $(VDET_CHECK_DB)
+	$(vdet_env) FLOW_CHECK_DB=$(VDET_CHECK_DB) $(call layout,flow/vdet/check_floorplan.tcl,$(VDET_DIR)/check_floorplan.log)
+	grep -E "^(PASS|FAIL|CHECK)" $(VDET_DIR)/check_floorplan.log
