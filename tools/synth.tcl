@@ -33,7 +33,12 @@ foreach file [setting SYNTH_FILES] { read_rtl -top $top $file }
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] $sdc
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Write the inner stages too when the equivalence check asks for them
+set options [list -effort [setting SYNTH_EFFORT medium]]
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  lappend options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$options
 
 report_results                > $reports/synth_results.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt

@@ -6,6 +6,9 @@ SIM     ?= poppy
 EQUIV   ?= eqcheck
 VIEWER  ?= openroad
 
+# Router settings that OpenROAD's commands do not cover, sourced by the layout scripts
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
 # Thread count of every synthesis and layout run
 TOOL_THREADS ?= 8
 
