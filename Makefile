@@ -12,11 +12,13 @@ include flow/vdet/top.mk
 include tools/top.mk
 include tools/ref.mk
 include port/port.mk
+include flow/ci.mk
+include tools/equiv.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
 
-.PHONY: all cases test unit bench early ci signoff place synth
+.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth
 
 all: engine_place vdet_place
 
@@ -50,3 +52,23 @@ bench:
 early: $(ENGINE_DIR)/4_gpl.def $(VDET_DIR)/synth.v
 	$(SIGNOFF) run signoff/vdet_engine.toml --early $(ENGINE_DIR)/4_gpl.def --out build/signoff/early.vdet_engine
 	$(SIGNOFF) run signoff/vdet.toml --early $(VDET_DIR)/synth.v --out build/signoff/early.vdet
+
+# Both port checks on the synthesized netlists
+port_checks: $(REF_DIR)/vdet.v $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
+	tclsh port/check_map.tcl $(REF_DIR)/vdet.v $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
+	port/check_records.sh $(REF_DIR)/vdet.v $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
+
+# Sign-off groups that need only the sources
+ci_signoff:
+	$(SIGNOFF) run signoff/vdet.toml --only lock,design,bench,mutants --out build/signoff/ci.vdet
+	$(SIGNOFF) run signoff/vdet_engine.toml --only lock,design,bench --out build/signoff/ci.vdet_engine
+
+# What CI runs on every landing
+ci:
+	$(MAKE) test
+	$(MAKE) ci_signoff
+	$(MAKE) engine_place engine_gpl_check engine_equiv engine_check
+	$(MAKE) vdet_synth vdet_equiv
+	$(MAKE) early
+	$(MAKE) port_checks
+	tests/xprop/run.sh $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
