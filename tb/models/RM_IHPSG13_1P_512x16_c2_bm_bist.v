@@ -1,0 +1,49 @@
+// RM_IHPSG13_1P_512x16_c2_bm_bist functional model
+
+module RM_IHPSG13_1P_512x16_c2_bm_bist (
+  input  wire              A_CLK,
+  input  wire              A_MEN,
+  input  wire              A_WEN,
+  input  wire              A_REN,
+  input  wire [8:0]        A_ADDR,
+  input  wire [15:0] A_DIN,
+  input  wire              A_DLY,
+  output wire [15:0] A_DOUT,
+  input  wire [15:0] A_BM,
+  input  wire              A_BIST_CLK,
+  input  wire              A_BIST_EN,
+  input  wire              A_BIST_MEN,
+  input  wire              A_BIST_WEN,
+  input  wire              A_BIST_REN,
+  input  wire [8:0]        A_BIST_ADDR,
+  input  wire [15:0] A_BIST_DIN,
+  input  wire [15:0] A_BIST_BM
+);
+
+  reg [15:0] memory [0:511];
+  reg [15:0] read_data;
+
+  wire              clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire              enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire              write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire              read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [8:0]        address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [15:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [15:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire [15:0] merged = (memory[address] & ~mask) | (data & mask);
+
+  // write through the bit mask, read or write through
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= merged;
+      if (read) begin
+        read_data <= merged;
+      end
+    end else if (enable && read) begin
+      read_data <= memory[address];
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
