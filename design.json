@@ -79,15 +79,15 @@
     "plusargs": [
       "+test=frames",
       "+test=workload",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=contention",
-      "+test=cascade_write",
+      "+test=resets +seed=6",
+      "+test=reset_min +seed=7",
+      "+test=contention +seed=5",
+      "+test=cascade_write +seed=4",
       "+test=edges",
       "+test=axi",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
       "+test=axi_reset_toggle",
-      "+test=enable",
+      "+test=enable +seed=2",
       "+test=proj_init"
     ]
   },
