@@ -44,6 +44,7 @@ if {![file exists $summary]} {
 }
 set cell_area 0.0
 foreach inst [std_cells] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
@@ -303,14 +304,24 @@ foreach net [[block] getNets] {
     }
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-      lappend problems "[$net getName] is routed on [$layer getName]"
+}
+
+# Read the signal wires' layers from the router's summary, once the design is routed
+set routed 0
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  with_output_to_variable summary { report_wire_length -summary -detailed_route }
+  set layers_seen 0
+  foreach {line name length} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)um} $summary] {
+    incr layers_seen
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || ([$layer getRoutingLevel] > $top_level && $length > 0)} {
+      lappend problems "signal wires on $name: $length um"
     }
   }
+  if {!$layers_seen} { lappend problems "no wire length by layer could be read" }
 }
 foreach name {VDD VSS} {
   set bterm [[block] findBTerm $name]

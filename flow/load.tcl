@@ -5,14 +5,36 @@ set_thread_count $threads
 file mkdir $reports
 
 foreach lef $lefs { read_lef $lef }
-foreach lib $libs { read_liberty $lib }
+
+# Read the slow views, or the corners that the stage names
+if {![info exists ::env(FLOW_CORNERS)] || $::env(FLOW_CORNERS) eq ""} {
+  foreach lib $libs { read_liberty $lib }
+} elseif {[llength $::env(FLOW_CORNERS)] == 1} {
+  foreach lib [dict get $corner_libs $::env(FLOW_CORNERS)] { read_liberty $lib }
+} else {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+# Load the router's own settings, where the make include names a file of them
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
+
+proc run_hook {name} {
+  if {[llength [info procs ::hook_$name]]} { ::hook_$name }
+}
 
 proc load_stage {stage} {
+  # Start from another stage where the make rule names one, for a level with stages of its own between
+  if {[info exists ::env(FLOW_INPUT_STAGE)] && $::env(FLOW_INPUT_STAGE) ne ""} { set stage $::env(FLOW_INPUT_STAGE) }
   puts "Loading $::results/$stage.odb"
   read_db $::results/$stage.odb
   read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $::rc_script
   set_dont_use $::dont_use
+  run_hook after_load
 }
 
 proc save_stage {stage} {

@@ -13,6 +13,12 @@ set libs $::env(FLOW_LIBS)
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Views of every corner, for the stages after the tree and for the timing views
+set corner_libs [dict create slow $libs]
+foreach {corner variable} {fast FLOW_FAST_LIBS typ FLOW_TYP_LIBS} {
+  if {[info exists ::env($variable)]} { dict set corner_libs $corner $::env($variable) }
+}
+
 # Floorplan
 set site CoreSite
 set utilization 0.54
@@ -85,9 +91,33 @@ set sync_module vd_sync
 set rtl_files $::env(FLOW_RTL)
 
 # Repair
+set port_buffer_cell sg13g2_buf_4
 set max_fanout 8
 set max_utilization 85
 set setup_margin 0.0
+
+# Clock tree
+set clock_port core_clk
+set cluster_size 8
+set max_skew 0.15
+set macro_clock_pins {A_CLK B_CLK}
+set register_cell_pattern sg13g2_sdf*
+set clock_buffer sg13g2_buf_4
+
+# Repair after the tree, at the slow and fast corners
+set hold_margin 0.1
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair of the routed layout on extracted wires
+set eco_hold_margin 0.1
+
+# Extraction, as sign-off does it
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Drop analysis at the slow corner's supply
 set supply_voltage 1.08

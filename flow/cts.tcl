@@ -1,0 +1,187 @@
+# Clock tree
+
+source flow/load.tcl
+load_stage 8_dpl
+
+set clock_net [[[block] findBTerm $clock_port] getNet]
+set_max_fanout $max_fanout [current_design]
+
+# Take the memories' clock pins off the clock while the tree is built.
+# The builder would give them a tree of their own, clocked apart from the registers that read them.
+set macro_pins {}
+foreach inst [macro_insts] {
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $clock_net} { continue }
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Memory clock pins held out of the tree: [llength $macro_pins]"
+
+# Build the tree
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+report_cts -out_file $reports/9_cts.cts.txt
+
+proc is_register {inst} { return [string match $::register_cell_pattern [[$inst getMaster] getName]] }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# Find the registers that a memory port's outputs feed, through two gates at most
+proc read_registers {inst port} {
+  set found {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match "${port}_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet] 0
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net depth]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || $cell eq $inst} { continue }
+      if {[is_register $cell]} {
+        lappend found $cell
+      } elseif {$depth < 2} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] [expr {$depth + 1}] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Hang each memory clock pin on the tree beside its read registers.
+# A copy of the leaf buffer that clocks most of them joins the same parent net, so the memory and its
+# read registers see the same depth of tree.
+set hung {}
+set unread {}
+set copies 0
+foreach iterm $macro_pins {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set port [lindex [split $pin _] 0]
+  set leaves {}
+  foreach register [read_registers $inst $port] {
+    dict incr leaves [[$register findITerm CLK] getNet]
+  }
+  set chosen NULL
+  foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+    set leaf_driver [driver_of $leaf]
+    if {$leaf_driver eq "NULL"} { continue }
+    set parent_input [input_of [$leaf_driver getInst]]
+    if {$parent_input eq "NULL"} { continue }
+    if {[load_count [$parent_input getNet]] < $cluster_size} {
+      set chosen $leaf_driver
+      break
+    }
+  }
+
+  if {$chosen eq "NULL"} {
+    lappend unread $iterm
+    continue
+  }
+
+  set leaf_buffer [$chosen getInst]
+  set parent [[input_of $leaf_buffer] getNet]
+  set name "clkmacro_${copies}_$clock_port"
+  set copy [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create [block] "${name}_net"]
+  $net setSigType CLOCK
+  foreach pin_term [$copy getITerms] {
+    switch [$pin_term getIoType] {
+      INPUT { $pin_term connect $parent }
+      OUTPUT { $pin_term connect $net }
+    }
+  }
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  dict set hung $inst $net
+  incr copies
+  puts "[$inst getName]/$pin hangs on [$parent getName] beside [$leaf_buffer getName]"
+}
+
+# Let a write-only port share the clock of the other port of its memory
+foreach iterm $unread {
+  set inst [$iterm getInst]
+  if {![dict exists $hung $inst]} {
+    error "cts: no leaf of the tree can take [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect [dict get $hung $inst]
+  puts "[$inst getName]/[[$iterm getMTerm] getName] joins [[dict get $hung $inst] getName]"
+}
+
+# Give a tree to every gated clock that drives registers straight from its gate
+set mended 0
+foreach inst [std_cells] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { continue }
+  set direct 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_register [$load getInst]]} { incr direct }
+  }
+  if {$direct == 0} { continue }
+  set gate_name [string map {\\ "" / _ [ _ ] _} [$inst getName]]
+  insert_buffer -net [$net getName] -buffer_cell $clock_buffer -buffer_name clkgate_$gate_name -net_name clkgate_${gate_name}_net
+  incr mended
+}
+puts "Gated clocks given a buffer: $mended"
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+# Report the widest nets of the clock and of the reset and scan enable trees
+set widest_clock 0
+set widest_signal {0 none}
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set count [load_count $net]
+  if {[$net getSigType] eq "CLOCK"} {
+    set widest_clock [expr {max($widest_clock, $count)}]
+  } elseif {$count > [lindex $widest_signal 0]} {
+    set widest_signal [list $count [$net getName]]
+  }
+}
+puts "Widest clock net: $widest_clock loads"
+puts "Widest signal net: [lindex $widest_signal 0] loads ([lindex $widest_signal 1])"
+if {$widest_clock > $max_fanout || [lindex $widest_signal 0] > $max_fanout} {
+  error "cts: a net drives more than $max_fanout loads"
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_wns
+report_worst_slack -min
+
+save_stage 9_cts
