@@ -316,3 +316,612 @@ An engine finishes a box every 2,048 cycles of sweep plus about 60 cycles of
 row loads and reduction, and its cascade (at most 2,304 cycles with the
 builder's writes) runs in parallel. Four engines therefore average under 600
 cycles a box. The sustained workload of the testbench measures it.
+
+Floorplan
+---------
+
+The top level is a strip between the image pipeline to the north and the
+system interconnect to the south. The four engines fill its corners, and the
+spine between them holds the top's logic and memories. Unless another report
+is named, the figures here come from the floorplan summary of each level
+(``reports/floorplan.txt`` in ``build/vdet`` and ``build/vdet_engine``).
+
+Engines
+~~~~~~~
+
+=========== =========== ============ ================
+instance    corner      orientation  pin edge faces
+=========== =========== ============ ================
+u_engine0   north-west  R0           east
+u_engine1   south-west  MX           east
+u_engine2   north-east  MY           west
+u_engine3   south-east  R180         west
+=========== =========== ============ ================
+
+Each engine is flush with the core's west or east edge and with its north or
+south edge. The two engines of a side abut across a channel of 15.12 um (four
+rows), which may grow to 30 um at most, and cells are kept off the engines
+and that channel. All signal pins of the partition lie on its east edge, so
+these orientations turn every pin edge toward the spine and no engine's bus
+passes over another engine. ``core_clk`` sits at the middle of the pin edge,
+so a mirrored copy has its clock and line-store pins at the same place within
+its outline.
+
+Spine
+~~~~~
+
+The four line-store banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 by
+191.34 um) are centred in the spine in two pairs that stand back to back.
+The outer banks face their pins toward the bands, and the inner ones face
+theirs into the gap between the pairs. A bank whose pins face north is
+mirrored (MX). The bands, from the core's south edge:
+
+=============== ============ ==================================================
+band            height (um)  contents
+=============== ============ ==================================================
+south band      211.68       AXI4-Lite slave, event counters, result output
+                             FIFO, capture flops of ``u_bank0``, south pins
+u_bank0 (R0)    191.34       pins facing south
+u_bank1 (MX)    191.34       pins facing north
+gap             241.92       capture flops of banks 1 and 2, crossbar
+                             registers of every engine, cascade entry
+u_bank2 (R0)    191.34       pins facing south
+u_bank3 (MX)    191.34       pins facing north
+north band      240.12       ``u_edge_proj/u_proj_mem`` against the north edge
+                             (R0, pins facing south), capture flops of
+                             ``u_bank3``, pixel front end, shadow search, pixel
+                             pins
+=============== ============ ==================================================
+
+The event counters stand at the foot of the south band beside the AXI
+registers that read them, so that only their events cross the stack. The
+registers that serve one engine (its result FIFO entries and its line-store
+return register) are fenced beside that engine's pins. The request FIFOs,
+the box queue and the task word are not fenced. The strips between the bank
+stack and the engines carry every north-south net, because the banks block
+Metal1 to Metal4.
+
+At the top, memories keep a halo of 10.08 um and the engines one of 5.04 um
+toward the spine. In the partition each memory has a halo of 20 um, which is
+also a hard placement blockage, and a gap of less than 40 um between two
+halos or between a halo and the core edge is closed to cells. The partition's
+memories stand against its long edges, flush with the core, each with its
+pins toward the middle:
+
+================== =================================== ============ ======
+instance           master                              place        turn
+================== =================================== ============ ======
+u_patch_mem        RM_IHPSG13_2P_512x32_c2_bm_bist     north, east  R0
+u_integral_mem     RM_IHPSG13_2P_512x32_c2_bm_bist     north, west  R0
+u_cascade_mem      RM_IHPSG13_1P_512x64_c2_bm_bist     south, west  MX
+================== =================================== ============ ======
+
+``u_patch_mem`` stands 100 um short of the east edge, which leaves room for
+the port registers and the resampler beside the pins.
+
+Pins
+~~~~
+
+============= ====== ====== ======================= ==============================
+level         edge   layer  pitch                   groups in order
+============= ====== ====== ======================= ==============================
+vdet_engine   east   Metal3 1.26 um, 5.04 um        south to north: test and scan,
+                            between groups          task, cascade load, line-store
+                                                    request, ``core_clk`` and
+                                                    ``core_rst_n``, line-store
+                                                    data, record, configuration
+                                                    and ``idle``
+vdet          north  Metal4 1.92 um, 9.6 um         ``pix_clk`` and ``pix_rst_n``,
+                            between groups          pixel port, over the front end
+vdet          south  Metal4 1.92 um, 9.6 um         west to east: scan, AXI clock
+                            between groups          and reset, AXI write, AXI
+                                                    response, AXI read, core clock
+                                                    and reset, result, test
+                                                    controls, centred on the spine
+============= ====== ====== ======================= ==============================
+
+Sizes
+~~~~~
+
+Die and core follow from the measured cell areas. The partition is sized so
+that its synthesized cells fill 54% of the core less its memories. The top is
+sized so that its cells, counted after the scan swap, fill 50% of the spine
+less its memories:
+
+=============================================== =================
+figure                                          area (um2)
+=============================================== =================
+partition standard cells, synthesized           561,111
+partition memories                              451,403
+partition core, 451,403 + 561,111 / 0.54        1,490,496
+top standard cells with scan flops              398,323
+top standard cells, synthesized                 330,566
+top memories                                    645,719
+spine, 645,719 + 398,323 / 0.50                 1,442,364
+=============================================== =================
+
+The strip's core is two engines and their channel high, and two engines and
+the spine wide. The insets are 15.36 um east and west and 15.12 um north and
+south. Solving these areas for a die of 4:1 gives the first column below,
+and the second is the floorplan as built:
+
+========================= ===================== ======================
+figure                    4:1 strip (um)        as built (um)
+========================= ===================== ======================
+partition core            2,271.2 x 656.3       2,165.28 x 691.74
+partition die             2,301.9 x 686.5       2,196.00 x 721.98
+top core height           1,388.1               1,459.08
+spine width               1,039.1               1,350.24
+top core                  5,642.8 x 1,388.1     5,742.24 x 1,459.08
+top die                   5,673.5 x 1,418.4     5,772.96 x 1,489.32
+die aspect                4.00                  3.88
+========================= ===================== ======================
+
+The layout sizes the partition first, from its own planned outline of 1,950
+by 620 um, and rounds the width up to the site (0.48 um) and the height to
+the row (3.78 um). The engine is therefore narrower and taller than the 4:1
+solution asks. With this engine, 50% at the top needs a spine of only
+943.20 um, which would give a die of 5,365.92 by 1,489.32 um (3.6:1). The
+spine is set instead by the nets across the bank stack (see below), which
+brings the strip close to 4:1 and leaves the spine sparsely filled.
+
+============= ========= ============================ =========================
+level         planned   at the floorplan             later
+============= ========= ============================ =========================
+vdet_engine   54%       53.6%                        71.6% in the final layout,
+                                                     fill cells not counted
+vdet          50%       28.6% with scan flops,       not yet measured on the
+                        23.8% as synthesized         current layout
+============= ========= ============================ =========================
+
+In the partition, scan flops, port buffers and repair add about 10 points,
+and the clock tree and hold repair about 8 more (Layout flow, section
+Floorplan).
+
+Cut across the bank stack
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A horizontal line through a bank meets 784.48 um of macro, over which Metal1
+to Metal4 are blocked, so every net that crosses the line passes through the
+strips beside the bank. The vertical layers Metal2 and Metal4 both have a
+pitch of 0.48 um, which gives 4.17 tracks per um of strip. Half of them are
+kept for the strips' own cells. The floorplan estimates the demand with the
+pins, memories and fenced registers anchored and every other cell at the mean
+height of its neighbours. The busiest line runs through ``u_bank1``, 514 um
+above the die's south edge (``reports/cut_floorplan.txt``):
+
+================== =====
+nets by group      count
+================== =====
+result records     215
+bank read data     198
+cascade entry      186
+packer             87
+configuration      82
+requests           41
+scan               32
+task               14
+pixel front end    6
+total              861
+================== =====
+
+Only 33 of these nets cross the whole stack. The lines through the other
+banks carry 670, 690 and 468 nets. The estimate alone asks for 861 / (4.17
+x 0.5) = 413 um of strips, which is a spine of about 1,200 um. After
+placement the four lines carry 707, 1,001, 1,070 and 856 nets, with 54
+across the whole stack (``reports/cut_8_dpl.txt``), so the busiest line then
+runs through ``u_bank2`` and needs 513 um of strips. The placed top was
+globally routed with two stacks. In the first three rows below the pairs
+faced each other across a channel, and the first two are as the Top-level
+layout guide reports them in its section Known limits:
+
+=========== =========== ============== ==========================================
+spine (um)  strips (um) usable tracks  global route
+=========== =========== ============== ==========================================
+965.28      180.80      376            10% of the die over capacity
+1,356.96    572.48      1,192          2.6% of the die over capacity, 140% at
+                                       the worst place
+1,500.00    715.52      1,490          2.2% of the die over capacity, 149% at
+                                       the worst place, in a bank channel
+1,350.24    565.76      1,178          0.7% of the die over capacity, 142% at
+                                       the worst place (``build/vdet/11_grt.log``)
+=========== =========== ============== ==========================================
+
+Widening the spine past the cut did not clear the overflow while the pairs
+faced a channel, because the worst places lay inside the stack (in the gap
+between the pairs at 1,357 um, at the lower channel at 1,500 um) rather than
+in the strips. With the pairs back to back, the outer banks' read data and
+each engine's return data cross half the stack once. The settings fix the
+spine at 1,350 um, which leaves the strips 10% more tracks than the placed
+count asks for. The worst place now lies at the pin edge of ``u_engine0``,
+not in the stack.
+
+Power
+-----
+
+Each level has its own grid, and the partition's supply pins are its top
+straps:
+
+============= ========== =================================================
+level         layer      shape
+============= ========== =================================================
+vdet_engine   Metal1     rails along the rows, 0.44 um
+vdet_engine   Metal5     straps of 1.8 um every 37.8 um, and 2 um every
+                         18 um over each memory, across its Metal4 pins
+                         ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+vdet_engine   TopMetal1  straps of 2.2 um at up to 75.6 um, the supply pins
+vdet          Metal1     rails along the rows, with via stacks to TopMetal1
+vdet          Metal5     straps of 1.8 um every 37.8 um in the spine, and
+                         2 um every 18 um over each memory
+vdet          TopMetal1  straps of 10 um every 37.8 um, in the spine only
+vdet          TopMetal2  straps of 10 um every 40 um over the whole core,
+                         the supply pins
+============= ========== =================================================
+
+TopMetal1 is left out over the engines because their pins are TopMetal1
+straps. A macro grid joins them to the TopMetal2 straps above with vias
+alone. A second macro grid crosses the memories' Metal4 pins with Metal5
+straps, at both levels.
+
+The drop limit is 2% of the supply at the slow corner (1.08 V). It is split
+into 1% for the top grid and 1% inside each engine, and each level is judged
+with its own supply pins as ideal sources:
+
+=========================================== ====== ====== ===================================
+case                                        VDD    VSS    report
+=========================================== ====== ====== ===================================
+partition, placed, default activity (42 mW) 0.59%  0.56%  ``build/vdet_engine/8_dpl.ir.log``
+partition, final, workload (37 mW, typical) 0.064% 0.053% ``build/signoff/vdet_engine``
+top alone, placed, engines left out (46 mW) 0.51%  0.31%  *Top-level layout*, section
+                                                          *Placement results*
+=========================================== ====== ====== ===================================
+
+The top is fed from the system interconnect at eight points a net, on the
+southmost TopMetal2 strap of each net. The power-grid stage spaces them
+evenly along the core and writes them to
+``build/vdet/reports/power_sources.txt`` in the form that the sign-off
+configuration takes:
+
+====== ============ ==================================================
+net    strap y (um) feed points x (um)
+====== ============ ==================================================
+VDD    41.12        374.25 to 5,398.71, every 717.78
+VSS    21.12        the same
+====== ============ ==================================================
+
+The top's drop has not yet been measured with the engines' current, which
+must be done before the top is signed off.
+
+Clocks and resets
+-----------------
+
+============ =========== ============================== ============ ==========
+clock        period (ns) source                         setup        hold
+                                                        uncertainty  uncertainty
+============ =========== ============================== ============ ==========
+core_clk     8.417       port, 118.8 MHz                0.253 ns     0.050 ns
+axi_clk      16.834      ``core_clk`` divided by two    0.506 ns     0.050 ns
+                         outside the block
+pix_clk      33.67       port, asynchronous             1.011 ns     0.050 ns
+shift clock  40.0        one tester clock into all      1.2 ns       0.050 ns
+                         three clock ports
+============ =========== ============================== ============ ==========
+
+Because ``axi_clk`` is divided from ``core_clk``, the two clocks are timed
+as one system. The system clock controller must keep every rising edge of
+``axi_clk`` within 0.2 ns of a rising edge of ``core_clk`` at the ports. The
+constraints model this window as a source latency of -0.2 ns early and
++0.2 ns late on ``axi_clk``, so every path between the two clocks is timed
+with the whole error. Inside the block, the layout balances the AXI tree
+against the core tree with delay cells at its root. In the current run their
+mean arrivals at the registers are 2.26 ns for ``core_clk`` and 2.23 ns for
+``axi_clk`` (``build/vdet/9_balance.log``).
+
+Resets
+~~~~~~
+
+The core and AXI domains sample their reset ports as data, each with a
+two-stage synchronizer on its own clock and two more hold stages:
+
+========================================================= =====================
+step                                                      cycles after the port
+========================================================= =====================
+the domain blocks its crossings to the other domain       2 after the fall
+the domain's registers are cleared                        4 after the fall
+the registers are released and the crossings unblocked    2 after the rise
+========================================================= =====================
+
+The block comes two cycles before the clear, so the other domain never takes
+a change caused by the reset itself for an event. Both ends of each toggle
+return to their reset values while the block holds, so nothing is taken for
+an event when it lifts. The pixel domain is reset at once when ``pix_rst_n``
+falls and released two ``pix_clk`` cycles after it rises. A bridge
+synchronizer carries the pixel reset into the read side of the pixel FIFO and
+the core reset into its write side, so either reset empties both ends. The
+partition samples ``core_rst_n`` with its own synchronizer and the same
+timing, so top and partition leave reset at most one cycle apart. The
+minimum reset lengths and what a reset of one domain does are stated in the
+Interface specification, section Clocks and resets.
+
+Crossings
+~~~~~~~~~
+
+=========== =========== ===================================== ===========================================
+from        to          signals and scheme                    bound
+=========== =========== ===================================== ===========================================
+pix_clk     core_clk    FIFO write pointer, 4 bits of Gray    max delay of 8.417 ns without clock
+                        code, each through a ``vd_sync``      latency, no hold check
+pix_clk     core_clk    FIFO entries, 8 of 10 bits, read      the same
+                        only after the pointer shows them
+pix_clk     core_clk    pixel reset into the FIFO read side,  the same
+                        through a bridge synchronizer
+core_clk    pix_clk     core reset into the FIFO write side,  the same
+                        through a bridge synchronizer
+core_clk    axi_clk     counter values, status, commit        setup and hold of related clocks with the
+                        acknowledge toggle, block             0.2 ns window
+axi_clk     core_clk    register values, cascade entry,       the same
+                        commit request toggle, block
+ports       each domain ``core_rst_n``, ``axi_rst_n``,        max delay of 8.417 ns from the port, no
+                        ``pix_rst_n``, through synchronizers  hold check
+=========== =========== ===================================== ===========================================
+
+The bound on the pixel crossing keeps every bit of a Gray pointer within one
+core cycle of the others, so the synchronized pointer is never more than one
+step off. The FIFO has no full flag because the reader takes one entry every
+core cycle, four times the write rate. Between the core and AXI domains no
+single-cycle pulse crosses. Events cross as toggles, and values are read
+from holding registers. The partition has one clock, and its only crossing
+is its reset synchronizer.
+
+Test and shift modes
+~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` makes every internal reset follow its port directly, with the
+synchronizers, hold stages, bridges and crossing blocks bypassed, so the
+tester controls the resets. ``scan_en`` selects the scan data of every flop
+and opens every clock gate through its test enable. In functional mode both
+are 0, and the functional constraints hold them there by case analysis. In
+shift mode both are 1, one 25 MHz clock drives all three clock ports, and
+the tester holds the reset ports high. Only shift is constrained for test,
+so capture at speed is not timed.
+
+Budgets
+-------
+
+Setup
+~~~~~
+
+Every clock loses 3% of its period to setup uncertainty, and the data path
+is derated by 5%:
+
+=========================================== ============
+step                                        ns
+=========================================== ============
+``core_clk`` period                         8.417
+less 3% setup uncertainty                   8.164
+data path at nominal delay, 8.164 / 1.05    7.775
+=========================================== ============
+
+The 7.775 ns must cover clock-to-output, logic, wire and the capture flop's
+setup. Each nanosecond of clock latency that launch and capture do not share
+costs another 0.1 ns, because the capture clock is derated early by 5%. A
+memory
+read uses 6.3 to 6.9 ns of this for the macro's clock-to-output at the slow
+corner, so every memory output is registered beside its pins. The worst path
+of the partition is such a read (``u_patch_mem`` into its read register),
+with 0.489 ns of slack at sign-off. Paths between ``core_clk`` and
+``axi_clk`` get one core period less the 0.2 ns window and the capture
+clock's uncertainty, which leaves 7.711 ns from core to AXI and 7.964 ns from
+AXI to core.
+
+Hold
+~~~~
+
+Hold carries 50 ps of uncertainty, and the early derate of 5%. Paths between
+``core_clk`` and ``axi_clk`` need 0.2 ns more for the phase window. The
+memories' inputs dominate:
+
+========= ===================== ============================================
+corner    SRAM input hold (ns)  what it means
+========= ===================== ============================================
+slow      0.85 to 1.03          about 0.3 ns of flop clock-to-output leaves
+                                0.6 to 0.8 ns to be made up by delay cells
+fast      0.34 to 0.40          the delay cells inserted for the slow corner
+                                run much faster, so hold must be repaired at
+                                both corners together
+========= ===================== ============================================
+
+The layout repairs hold at the slow and fast corners together with a margin
+of 0.1 ns. At sign-off the partition has 0.343 ns of hold slack at the slow
+corner and 0.108 ns at the fast one (``build/signoff/vdet_engine``). The top
+meets hold with 0.100 ns after its clock tree and with 0.068 ns on its
+global routes (``build/vdet/11_grt.log``).
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints give the outside world a share of the period at each port.
+It is counted from the mean arrival of the clock at the block's registers,
+so the tree's insertion delay is not charged to the port. What remains
+inside is the period less the outside share and the setup uncertainty:
+
+====================== ========== ============= ============== =================================
+ports                  clock      outside (ns)  inside (ns)    first or last register
+====================== ========== ============= ============== =================================
+``pix_*`` inputs       pix_clk    13.5          19.16          input registers of ``pix_cdc``,
+                                                               north band
+AXI inputs             axi_clk    8.4           7.93           AXI slave, south band
+AXI outputs            axi_clk    8.4           7.93           AXI slave, south band
+``res_ready``          core_clk   3.8           4.36           output FIFO, south band
+``res_*`` outputs      core_clk   3.8           4.36           output FIFO registers
+``scan_*`` ports       core_clk   4.2           3.96           first and last flops of the
+                                                               chains
+all ports in shift     shift      10.0          28.8           as above
+====================== ========== ============= ============== =================================
+
+The AXI ports also carry the 0.2 ns window of ``axi_clk``. Every input is
+driven by ``sg13g2_buf_4`` and every output drives 10 fF.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition gives the top 4.2 ns of the core period on each side. At the
+partition's inputs the top has 4.2 ns from its launching register to the
+pin, and at the outputs 4.2 ns from the pin to its capturing register. Every
+partition port is registered near the east edge, so the 3.96 ns left inside
+covers a port buffer and a short wire. At the top, the 4.2 ns covers the
+clock-to-output of the register and the wire across the spine:
+
+======================================= ======================= ======================
+top-side register                       placed                  longest wire to a pin
+======================================= ======================= ======================
+result FIFO entries, return register    fenced beside the pins  under 0.1 mm
+request FIFO                            spine                   about 0.6 mm
+cascade entry                           gap between the pairs   about 1.5 mm
+task word                               east side of the spine  about 1.6 mm
+configuration                           AXI slave, south band   about 2.2 mm
+======================================= ======================= ======================
+
+Timed on the placed top after its clock tree, against the engines' own
+timing views, the worst path into an engine has 3.05 ns of slack and the
+worst path out of one has 3.51 ns (``build/vdet/10_repair.odb``). The
+slowest input path, from the ``CASCADE_LEN`` register to ``u_engine2``,
+reaches the pin 3.47 ns after its launching clock, 0.48 ns of it
+clock-to-output, which leaves 0.73 ns of the budget.
+
+Line-store read latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read returns six cycles after the engine's request when nothing contends.
+The registers of each cycle stand where the wire of the next cycle is
+shortest:
+
+===== ==================================== ===================================== ==========================
+cycle register                             instance                              placed
+===== ==================================== ===================================== ==========================
+0     request register                     ``ls_req_*`` of the engine            partition, at its pins
+1     request FIFO entry                   ``u_line_store/fifo_entry``           spine
+2     FIFO head through the arbiter onto   ``u_line_store/u_bankN/u_mem``        bank
+      the bank pins, sampled by the macro
+3     capture flops of the read data       ``u_line_store/u_bankN/rdata``        beside the bank's pins
+4     crossbar output register             ``u_line_store/g_return[e]``          gap between the pairs
+                                           ``.cross_data``
+5     return register on the wire          ``u_line_store/g_return[e]``          beside the engine's pins
+                                           ``.return_data``
+6     engine input register                ``ls_rd_data_q`` of the engine        partition, at its pins
+===== ==================================== ===================================== ==========================
+
+Cycle 3 takes the macro's clock-to-output of up to 6.9 ns, so its flops
+stand against the pin edge. Cycle 4 carries the outer banks' data across
+half the stack, and cycle 5 is the long wire from the gap to the spine
+edge. An assertion in ``line_store`` checks the six cycles during the
+bench runs.
+
+Box rate
+~~~~~~~~
+
+============================================== ====================
+figure                                         cycles
+============================================== ====================
+sweep, 32 rows of 64 cycles                    2,048
+row loads and reduction, estimated             about 60
+one box in one engine, estimated               about 2,108
+four engines, estimated                        about 527 a box
+target                                         600 a box, or 2,400
+                                               a box in each engine
+measured on the sustained workload             523 a record
+============================================== ====================
+
+The measured 523 cycles mean 2,092 cycles a box in each engine, so the
+overhead is 44 cycles. The cascade (at most 2,304 cycles with the builder's
+writes) runs beside the sweep. The figure comes from the bench run
+``workload`` under sign-off (``build/signoff/c.bench``).
+
+Cells and lanes
+~~~~~~~~~~~~~~~
+
+================= ========== ============================ ==========
+level             estimate   synthesized                  sign-off
+                                                          limit
+================= ========== ============================ ==========
+vdet_engine       17,000     24,054 cells, 8,503          34,000
+                             registers
+vdet              15,000     15,813 cells, 4,668          30,000
+                             registers, engines as
+                             macros
+================= ========== ============================ ==========
+
+The counts are those of ``reports/synth_counts.txt`` of each level. Each
+engine must finish a box in 2,400 cycles so that four engines average 600. A
+patch row takes ``ceil(32 / LANES) * 32`` cycles, so 32 rows take 2,048
+cycles from 16 to 31 lanes and at least 3,072 below 16. ``LANES`` of 16 is
+therefore the smallest value that fits. Because the row time is the same up
+to 31 lanes and the cells grow with the lanes, 16 is also the value nearest
+17,000 cells.
+
+The engine still synthesizes to about 24,000 cells. The estimate undercounted
+the sweep, which keeps 256 accumulators (32 axes by 8 offset groups, or 16
+groups in each of 16 lanes) of 15 bits, and two shifting copies of the edge
+row (46 entries of 8 bits each) beside the edge-row buffer. The sweep holds
+5,559 of the engine's 8,503 registers, of which 4,016 are in the lanes, 736
+in the two shifting copies and 496 in the buffer.
+
+Scan
+----
+
+Every flop becomes a scan flop after the floorplan, and the chains are
+stitched by place after the first global placement:
+
+============= ======= ====================== ============================ ===========================
+level         chains  ports                  flops per chain              clocks
+============= ======= ====================== ============================ ===========================
+vdet_engine   4       ``scan_in[3:0]``,      2,125, 2,126, 2,126, 2,126   ``core_clk``
+                      ``scan_out[3:0]``
+vdet          4       ``scan_in[3:0]``,      1,167 each                   ``core_clk``, ``axi_clk``,
+                      ``scan_out[3:0]``                                   ``pix_clk``
+vdet          16      ``scan_in[19:4]``,     those of the engine chain
+                      ``scan_out[19:4]``
+============= ======= ====================== ============================ ===========================
+
+Chain ``4 + 4e + c`` of the top runs through chain ``c`` of ``u_engine<e>``,
+and the RTL wires it through the top. The longest chain has 2,126 flops, so
+one load takes 85 us at 25 MHz.
+
+Where a chain passes from a flop of one clock to a flop of another, a lockup
+latch must be placed between them. In shift mode one tester clock drives all
+three clock ports, but it reaches the registers through trees of different
+delay (about 0.5 ns for ``pix_clk`` against a mean of 2.26 ns for
+``core_clk`` in the current run), so a step from a ``pix_clk`` flop to a
+``core_clk`` flop would miss hold by more than a nanosecond. The partition
+has one clock and needs none. The stitch places no lockup latch yet, and the
+stitched top of the current build changes clock 74 times along its four
+chains (38, 0, 34 and 2), so the top's shift is open.
+
+A chain must not end on the first stage of a synchronizer, because
+``scan_out`` would then load that stage and carry its unsettled value off the
+block. The stitch keeps every ``vd_sync`` flop off the end of a chain.
+
+Port
+----
+
+The RTL reaches kit cells only through five wrappers: ``vd_clock_gate``,
+``vd_sram_1p_512x64``, ``vd_sram_1p_512x16``, ``vd_sram_2p_512x32`` and
+``vd_sync``. Each kit has its own copy of the first four, with identical
+ports and cycle behaviour, and ``vd_sync`` holds plain flops that both kits
+share. The sky130 copies are written by hand, and the IHP copies are
+generated from the pin table by ``port/map_kit.tcl``. The mapping table
+``port/mapping.tsv`` is generated by ``port/make_mapping.tcl`` from the
+sky130 reference netlist. It pairs each of the reference's 25 memory macros
+and 244 clock gates with its IHP instance, 269 rows in all. The Kit port
+document describes the tables and the checks in detail.
+
+=================== ============================================ ==================================
+check               compares                                     result
+=================== ============================================ ==================================
+first port check    the reference netlist with the mapping       pass, 269 of 269 rows found, no
+                    table and both IHP netlists                  sky130 cell in the IHP netlists
+second port check   the box records of the reference and of      pass, 492 records on each kit,
+                    the IHP netlists on the sustained workload   identical, each one of the model's
+                                                                 698, with 206 boxes dropped and
+                                                                 none stale
+=================== ============================================ ==================================
