@@ -14,6 +14,7 @@ include tools/ref.mk
 include port/port.mk
 include flow/ci.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
