@@ -78,12 +78,19 @@ module line_store (
     end
   end
 
-  // collect bytes 0 to 6 of the word
+  // Collect bytes 0 to 6 of the word with one compare a byte. A write
+  // through a variable part-select reads as a shift by a negative offset in
+  // the Yosys netlist, which Verilator gets wrong, and bytes 1 to 6 would
+  // then be lost in the mutant runs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_bytes <= '0;
     end else if (px_valid && !word_end) begin
-      word_bytes[px_col[2:0] * 8 +: 8] <= px_data;
+      for (int i = 0; i < 7; i++) begin
+        if (px_col[2:0] == 3'(i)) begin
+          word_bytes[i * 8 +: 8] <= px_data;
+        end
+      end
     end
   end
 
