@@ -73,3 +73,26 @@ ci:
 	$(MAKE) early
 	$(MAKE) port_checks
 	tests/xprop/run.sh $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
+
+# Every level from the sources to GDS, its whole sign-off, then the project's own scripts.
+# Each step runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_STEPS = \
+  "$(MAKE) engine_final engine_gds engine_views engine_abstract" \
+  "$(SIGNOFF) run signoff/vdet_engine.toml --out build/signoff/vdet_engine" \
+  "$(MAKE) vdet_final vdet_gds" \
+  "$(SIGNOFF) run signoff/vdet.toml --out build/signoff/vdet" \
+  "$(MAKE) ref_sky130" \
+  "tclsh port/check_map.tcl $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
+  "port/check_records.sh $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
+  "tests/xprop/run.sh $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
+  "tests/scan/run.sh $(ENGINE_DIR)/final.v $(VDET_DIR)/final.v" \
+  "$(MAKE) flat_timing"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  bash -c "$$step" || { echo "signoff: FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed step(s) failed"; \
+	test $$failed -eq 0
