@@ -70,7 +70,7 @@ failed=0
 # run the bench in the simulator
 for seed in "${seeds[@]}"; do
   echo "wrappers: simulator, seed $seed"
-  if poppy sim -f "$work/files.f" --timescale 1ns/1ps --top tb --seed "$seed" > "$work/sim_$seed.log" 2>&1 \
+  if tools/sim_rtl.sh "$work/files.f" tb "$seed" > "$work/sim_$seed.log" 2>&1 \
       && grep -qx "BENCH PASS" "$work/sim_$seed.log"; then
     grep "^wrappers:" "$work/sim_$seed.log"
     passed=$((passed + 1))
