@@ -39,6 +39,12 @@ lef = "build/vdet_engine/vdet_engine.lef"
 gds = "build/vdet_engine/final.gds"
 lib = { slow = "build/vdet_engine/vdet_engine_slow.lib", typical = "build/vdet_engine/vdet_engine_typ.lib", fast = "build/vdet_engine/vdet_engine_fast.lib" }
 
+# The top is fed from the system interconnect along its south edge, at eight points a net on the
+# southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.
+[power]
+sources.VDD = [["TopMetal2", 374.25, 41.12], ["TopMetal2", 1092.03, 41.12], ["TopMetal2", 1809.81, 41.12], ["TopMetal2", 2527.59, 41.12], ["TopMetal2", 3245.37, 41.12], ["TopMetal2", 3963.15, 41.12], ["TopMetal2", 4680.93, 41.12], ["TopMetal2", 5398.71, 41.12]]
+sources.VSS = [["TopMetal2", 374.25, 21.12], ["TopMetal2", 1092.03, 21.12], ["TopMetal2", 1809.81, 21.12], ["TopMetal2", 2527.59, 21.12], ["TopMetal2", 3245.37, 21.12], ["TopMetal2", 3963.15, 21.12], ["TopMetal2", 4680.93, 21.12], ["TopMetal2", 5398.71, 21.12]]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -64,3 +70,55 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Reset ports
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+to = ["u_clk_rst.u_core_sync.stage", "u_clk_rst.u_axi_sync.stage"]
+modes = ["func"]
+reason = "the core and AXI reset ports are sampled as data by two-stage synchronizers, which assert the domains' resets synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_engine*.core_rst_n"]
+modes = ["func"]
+reason = "each partition samples the reset port with its own two-stage synchronizer, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_clk_rst.u_pix_sync.stage"]
+modes = ["func"]
+reason = "the pixel reset is asserted asynchronously and released through its synchronizer"
+
+# Reset bridges of the pixel FIFO
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.core_port_later", "u_clk_rst.u_core_sync.stage[1]"]
+to = ["u_pix_cdc.u_core_rst_bridge.stage"]
+modes = ["func"]
+reason = "a core reset clears the FIFO's write side through a reset synchronizer in the pixel domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_rst.u_pix_sync.stage[1]"]
+to = ["u_pix_cdc.u_pix_rst_bridge.stage"]
+modes = ["func"]
+reason = "a pixel reset clears the FIFO's read side through a reset synchronizer in the core domain"
+
+# Pixel FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_cdc.write_gray"]
+to = ["u_pix_cdc.g_gray_sync*"]
+modes = ["func"]
+reason = "the FIFO's write pointer crosses in Gray code through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pix_cdc.entry"]
+to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_start"]
+modes = ["func"]
+reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
