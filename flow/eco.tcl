@@ -28,12 +28,21 @@ proc net_pins {} {
 # Time the routed wires as extracted
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/13_fill.spef
-read_spef $results/13_fill.spef
+read_extracted $results/13_fill.spef
 slacks "Routed"
 
 set repair_setup [expr {[sta::worst_slack -max] < $setup_margin}]
 set repair_hold [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 set repair_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0}]
+
+# Keep a margin on slew and load where the settings give one, and then repair limits and setup in
+# any case, because the buffers for the margin can cost setup on paths that met it
+set design_margins {}
+if {[info exists eco_slew_margin]} {
+  lappend design_margins -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set repair_limits 1
+  set repair_setup 1
+}
 if {$repair_setup || $repair_hold || $repair_limits} {
   # Repair on the extracted wires, moving only new and resized cells
   set before [net_pins]
@@ -41,7 +50,7 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   foreach inst [std_cells] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
-  if {$repair_limits} { repair_design -max_utilization $max_utilization }
+  if {$repair_limits} { repair_design {*}$design_margins -max_utilization $max_utilization }
   if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_pin_swap }
   if {$repair_hold} { repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization }
 
@@ -77,7 +86,7 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   # Time the repaired layout as extracted
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/14_eco.spef
-  read_spef $results/14_eco.spef
+  read_extracted $results/14_eco.spef
   slacks "Repaired"
 } else {
   puts "Nothing to repair"

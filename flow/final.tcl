@@ -15,7 +15,7 @@ puts "Wrote $results/final.odb, final.def and final.v from $stage"
 # Time the extracted layout at every loaded corner
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_extracted $results/final.spef
 
 set summary [open $reports/final.timing.txt w]
 puts $summary [format "wns_ns %.3f" [sta::worst_slack -max]]

@@ -37,6 +37,28 @@ proc load_stage {stage} {
   run_hook after_load
 }
 
+# Read an extracted SPEF at every loaded corner. Where the settings give a capacitance spread for a
+# corner (spef_scales), a copy with that unit is read for it, as sign-off scales the kit's nominal
+# rules at its slow and fast corners.
+proc read_extracted {spef} {
+  set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : ""}]
+  if {![info exists ::spef_scales] || [llength $corners] < 2} {
+    read_spef $spef
+    return
+  }
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  foreach corner $corners {
+    set scale [expr {[dict exists $::spef_scales $corner] ? [dict get $::spef_scales $corner] : 1.0}]
+    set copy [file rootname $spef].$corner.spef
+    set channel [open $copy w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $copy
+  }
+}
+
 proc save_stage {stage} {
   puts "Writing $::results/$stage.odb"
   write_db $::results/$stage.odb

@@ -146,8 +146,8 @@ foreach bterm [[block] getBTerms] {
 }
 verdict ports $problems "($ports signal ports, pix_* north, the rest south)"
 
-# Check that every memory turns its pin edge toward the logic: the projection memory south, each bank
-# toward the bank that shares its channel
+# Check that every memory turns its pin edge toward the logic: the projection memory south, and each
+# bank toward a band or the gap between the pairs, with room for its registers before the next bank
 proc pin_side {inst} {
   set sum 0.0
   set pins 0
@@ -169,19 +169,16 @@ foreach inst $memory_insts {
     if {$side ne "south"} { lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, away from the logic" }
     continue
   }
-  set partner ""
+  set room [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
   foreach other $memory_insts {
     if {$other eq $inst || [[$other getMaster] getName] ne $bank_master} { continue }
     set other_box [$other getBBox]
-    if {$side eq "north" && [$other_box yMin] >= [$box yMax] && [pin_side $other] eq "south"} {
-      if {$partner eq "" || [$other_box yMin] < [[$partner getBBox] yMin]} { set partner $other }
-    }
-    if {$side eq "south" && [$other_box yMax] <= [$box yMin] && [pin_side $other] eq "north"} {
-      if {$partner eq "" || [$other_box yMax] > [[$partner getBBox] yMax]} { set partner $other }
-    }
+    if {$side eq "north" && [$other_box yMin] >= [$box yMax]} { set room [expr {min($room, [$other_box yMin] - [$box yMax])}] }
+    if {$side eq "south" && [$other_box yMax] <= [$box yMin]} { set room [expr {min($room, [$box yMin] - [$other_box yMax])}] }
   }
-  if {$partner eq ""} {
-    lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, where no bank faces it back"
+  if {[microns $room] < $bank_pin_room} {
+    lappend problems [format "%s (%s) faces its pins %s, with %.1f um before the next bank or edge" \
+      [$inst getName] [$inst getOrient] $side [microns $room]]
   }
 }
 verdict macros $problems "([llength $memory_insts] memories)"

@@ -182,7 +182,7 @@ proc report_cut {cell_y label {report ""}} {
       lappend counts $count
     }
     set crossing $counts
-    lappend spans [list [string map {\\ ""} [$net getName]] $low $high]
+    lappend spans [list [string map {\\ ""} [$net getName]] $low $high $net]
   }
   set demand [tcl::mathfunc::max {*}$crossing]
 
@@ -192,6 +192,23 @@ proc report_cut {cell_y label {report ""}} {
   foreach span $spans {
     lassign $span name low high
     if {$low < $busiest && $high > $busiest} { dict incr buses [regsub -all {\[\d+\]} $name {[*]}] }
+  }
+
+  # Sort the nets across each line by what they join, when a report is asked for
+  set group_counts {}
+  set routes {}
+  if {$report ne ""} {
+    foreach span $spans {
+      lassign $span name low high net
+      set hits {}
+      foreach line $lines { lappend hits [expr {$low < $line && $high > $line}] }
+      if {[lsearch -exact $hits 1] < 0} { continue }
+      lassign [cut_group $net] group route
+      foreach line $lines hit $hits {
+        if {$hit} { dict incr group_counts [list $group $line] }
+      }
+      if {$low < $busiest && $high > $busiest} { dict incr routes [list $group [regsub -all {\[\d+\]} $route {}]] }
+    }
   }
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $buses]
   lassign [cut_supply] supply tracks width
@@ -211,7 +228,85 @@ proc report_cut {cell_y label {report ""}} {
     puts $channel "cut_tracks $tracks"
     puts $channel [format "strip_width_um %.2f" $width]
     foreach {name count} [lrange $ranked 0 59] { puts $channel [format "bus %5d %s" $count $name] }
+    foreach entry [concat $::cut_groups {{other {}}}] {
+      set group [lindex $entry 0]
+      set counts {}
+      foreach line $lines {
+        lappend counts [expr {[dict exists $group_counts [list $group $line]] ? [dict get $group_counts [list $group $line]] : 0}]
+      }
+      puts $channel [format "group %-24s %s" $group [join $counts " "]]
+    }
+    foreach {key count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $routes] 0 159] {
+      puts $channel [format "route %5d %-22s %s" $count [lindex $key 0] [lindex $key 1]]
+    }
     close $channel
   }
   return [list $demand $supply]
+}
+
+# Return the register group or block pin that an instance stands for, or "" for an unnamed gate.
+# Bit indices are dropped, generate indices kept.
+proc unit_label {inst {pin ""}} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] eq $::engine_master} {
+      return "$name/[regsub -all {\[\d+\]} $pin {}]"
+    }
+    return [regsub {/u_mem$} $name {}]
+  }
+  if {![string match u_* $name]} { return "" }
+  set name [regsub {\$.*$} $name {}]
+  set parts [split $name /]
+  set leaf [regsub -all {\[\d+\]$} [regsub -all {(\[\d+\])+$} [lindex $parts end] {}] {}]
+  return [join [lrange [lreplace $parts end end $leaf] 0 2] /]
+}
+
+# Collect the named cells, block pins and ports behind or ahead of a net, through unnamed gates
+proc trace_labels {net direction {depth 6}} {
+  set labels {}
+  set pending [list $net 0]
+  array set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current level]
+    if {[info exists seen([$current getName])]} { continue }
+    set seen([$current getName]) 1
+    foreach bterm [$current getBTerms] {
+      set io [$bterm getIoType]
+      if {($direction eq "back" && $io eq "INPUT") || ($direction eq "ahead" && $io eq "OUTPUT")} {
+        lappend labels "port:[regsub -all {\[\d+\]} [$bterm getName] {}]"
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {$direction eq "back" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set label [unit_label $inst [[$iterm getMTerm] getName]]
+      if {$label ne ""} {
+        lappend labels $label
+        continue
+      }
+      if {$level >= $depth} { continue }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} { continue }
+        if {$direction eq "back" ? [$other isInputSignal] : [$other isOutputSignal]} {
+          lappend pending $other_net [expr {$level + 1}]
+        }
+      }
+    }
+  }
+  return [lsort -unique $labels]
+}
+
+# Sort a crossing net into the first group whose pattern matches its sources and sinks
+proc cut_group {net} {
+  set from [trace_labels $net back]
+  set to [trace_labels $net ahead]
+  set route "[join $from ,] -> [join $to ,]"
+  foreach entry $::cut_groups {
+    lassign $entry group patterns
+    foreach pattern $patterns {
+      if {[string match $pattern $route]} { return [list $group $route] }
+    }
+  }
+  return [list other $route]
 }

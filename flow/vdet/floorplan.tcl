@@ -72,7 +72,7 @@ set area_spine_width $spine_width
 
 # Stack the banks from the south band up
 set stack_y [list $south_band]
-foreach gap [list $bank_channel $stack_gap $bank_channel] {
+foreach gap $stack_gaps {
   lappend stack_y [expr {[lindex $stack_y end] + $bank_height + $gap}]
 }
 set stack_top [expr {[lindex $stack_y end] + $bank_height}]
@@ -210,21 +210,30 @@ foreach port $ports {
 
 # Return the fence of a guide: its rows, and as wide as its cells need at the guide density
 proc guide_box {area cells} {
-  global core_y0 spine_x0 spine_x1 stack_y bank_height sram_halo engine_halo site_height pitch_x guide_density
+  global core_y0 core_y1 spine_x0 spine_x1 stack_y bank_height sram_halo engine_halo site_height pitch_x guide_density
   set needed 0.0
   foreach inst $cells { set needed [expr {$needed + [scan_cell_area $inst]}] }
   set needed [expr {$needed / $guide_density}]
 
   # Take the rows clear of the halos
+  set bank [find_insts $::bank_master [lindex $::banks 0 0] 1]
+  set bank_x0 [microns [[$bank getBBox] xMin]]
+  set bank_x1 [microns [[$bank getBBox] xMax]]
   switch -glob $area {
-    middle {
+    gap {
       set y0 [expr {$core_y0 + [lindex $stack_y 1] + $bank_height + $sram_halo}]
       set y1 [expr {$core_y0 + [lindex $stack_y 2] - $sram_halo}]
     }
-    channel_a - channel_b {
-      set lower [expr {$area eq "channel_a" ? 0 : 2}]
-      set y0 [expr {$core_y0 + [lindex $stack_y $lower] + $bank_height + $sram_halo}]
-      set y1 [expr {$core_y0 + [lindex $stack_y [expr {$lower + 1}]] - $sram_halo}]
+    south {
+      set y0 $core_y0
+      set y1 [expr {$core_y0 + [lindex $stack_y 0] - $sram_halo}]
+    }
+    pins:* {
+      set bank [find_insts $::bank_master [string range $area 5 end] 1]
+      set box [$bank getBBox]
+      set pins_north [expr {[$bank getOrient] eq "MX"}]
+      set y0 [expr {$pins_north ? [microns [$box yMax]] + $sram_halo : $core_y0}]
+      set y1 [expr {$pins_north ? $core_y1 : [microns [$box yMin]] - $sram_halo}]
     }
     port:* {
       set engine [[block] findInst [string range $area 5 end]]
@@ -245,19 +254,8 @@ proc guide_box {area cells} {
   set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $site_height + 1e-6) * $site_height}]
   set width [expr {ceil($needed / ($y1 - $y0) / $pitch_x) * $pitch_x}]
 
-  # Stand the port fences against their engine, run a channel fence under the whole bank in the
-  # middle rows of the channel, and centre the others in the spine
-  if {[string match channel_* $area]} {
-    set bank [find_insts $::bank_master [lindex $::banks $lower 0] 1]
-    set x0 [microns [[$bank getBBox] xMin]]
-    set x1 [microns [[$bank getBBox] xMax]]
-    set rows [expr {ceil($needed / ($x1 - $x0) / $site_height)}]
-    set spare [expr {round(($y1 - $y0) / $site_height) - $rows}]
-    if {$spare > 0} {
-      set y0 [expr {$y0 + floor($spare / 2.0) * $site_height}]
-      set y1 [expr {$y0 + $rows * $site_height}]
-    }
-  } elseif {[string match port:* $area]} {
+  # Stand the port fences against their engine, and give the others the banks' width
+  if {[string match port:* $area]} {
     set box [$engine getBBox]
     if {[microns [$box xMax]] <= $spine_x0 + 1e-3} {
       set x0 [expr {$spine_x0 + $engine_halo}]
@@ -266,12 +264,28 @@ proc guide_box {area cells} {
       set x1 [expr {$spine_x1 - $engine_halo}]
       set x0 [expr {$x1 - $width}]
     }
-  } else {
-    set middle [expr {round(($spine_x0 + $spine_x1) / 2.0 / $pitch_x) * $pitch_x}]
-    set x0 [expr {$middle - ceil($width / 2.0 / $pitch_x) * $pitch_x}]
-    set x1 [expr {$x0 + $width}]
+    return [list $x0 $y0 $x1 $y1]
   }
-  return [list $x0 $y0 $x1 $y1]
+  # The gap fence takes the whole gap, so that no other logic draws its wires through the gap's
+  # ends. The others take the rows they need beside a bank's pins or at the foot of the band.
+  set rows [expr {ceil($needed / ($bank_x1 - $bank_x0) / $site_height)}]
+  if {[string match pins:* $area] && !$pins_north} {
+    set y0 [expr {$y1 - $rows * $site_height}]
+  } elseif {$area ne "gap"} {
+    set y1 [expr {$y0 + $rows * $site_height}]
+  }
+  return [list $bank_x0 $y0 $bank_x1 $y1]
+}
+
+# Match a cell name against a guide pattern. A final index range such as fifo_entry[0:51] takes
+# the flattened bits of one engine; brackets elsewhere are literal.
+proc guide_match {pattern name} {
+  if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pattern -> base low high]} {
+    set base [string map {[ \\[ ] \\]} $base]
+    if {![regexp {^(.*)\[(\d+)\](\$.*)?$} $name -> stem index]} { return 0 }
+    return [expr {[string match $base $stem] && $index >= $low && $index <= $high}]
+  }
+  return [string match [string map {[ \\[ ] \\]} $pattern] $name]
 }
 
 # Collect the registers and gates of each guide by name
@@ -282,7 +296,7 @@ foreach inst [std_cells] {
     lassign $guide group area patterns
     set hit 0
     foreach pattern $patterns {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { set hit 1; break }
+      if {[guide_match $pattern $name]} { set hit 1; break }
     }
     if {$hit} {
       dict lappend guided $group $inst
@@ -355,9 +369,18 @@ proc estimate_cut {} {
 
 lassign [estimate_cut] demand supply
 
-# Widen the spine until the strips carry the estimate, which depends on heights alone and so holds
-# for any width
-if {$supply < $demand} {
+# Take the spine width that the settings give, which global-route trials set. Without one, widen
+# the spine until the strips carry the estimate, which depends on heights alone and so holds for
+# any width.
+if {[info exists fixed_spine_width]} {
+  set spine_width [expr {round($fixed_spine_width / $pitch_x) * $pitch_x}]
+  puts [format "Spine set to %.2f um (%.2f um for the utilization alone)" $spine_width $area_spine_width]
+  set placed_ports {}
+  lay_out_strip $spine_width
+  place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
+  place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
+  lassign [estimate_cut] demand supply
+} elseif {$supply < $demand} {
   lassign [cut_supply] supply tracks strip_width
   set layer_tracks [expr {$tracks / $strip_width}]
   set needed [expr {$demand / ($layer_tracks * (1.0 - $cut_track_use))}]
@@ -399,11 +422,19 @@ proc add_blockage {x0 y0 x1 y1} {
   odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
+# Stop a memory's halo at a memory that stands back to back with it, so that no blockage covers a macro
 foreach inst [macro_insts] {
   if {[[$inst getMaster] getName] eq $engine_master} { continue }
   set box [$inst getBBox]
-  add_blockage [expr {[microns [$box xMin]] - $sram_halo}] [expr {[microns [$box yMin]] - $sram_halo}] \
-               [expr {[microns [$box xMax]] + $sram_halo}] [expr {[microns [$box yMax]] + $sram_halo}]
+  set y0 [expr {[microns [$box yMin]] - $sram_halo}]
+  set y1 [expr {[microns [$box yMax]] + $sram_halo}]
+  foreach other [macro_insts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} { continue }
+    if {[$other_box yMax] <= [$box yMin]} { set y0 [expr {max($y0, [microns [$other_box yMax]])}] }
+    if {[$other_box yMin] >= [$box yMax]} { set y1 [expr {min($y1, [microns [$other_box yMin]])}] }
+  }
+  add_blockage [expr {[microns [$box xMin]] - $sram_halo}] $y0 [expr {[microns [$box xMax]] + $sram_halo}] $y1
 }
 add_blockage $core_x0 $core_y0 [expr {$spine_x0 + $engine_halo}] $core_y1
 add_blockage [expr {$spine_x1 - $engine_halo}] $core_y0 $core_x1 $core_y1

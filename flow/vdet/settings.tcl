@@ -13,6 +13,12 @@ set libs $::env(FLOW_LIBS)
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Views of every corner, for the stages after the tree
+set corner_libs [dict create slow $libs]
+foreach {corner variable} {fast FLOW_FAST_LIBS typ FLOW_TYP_LIBS} {
+  if {[info exists ::env($variable)]} { dict set corner_libs $corner $::env($variable) }
+}
+
 # Floorplan
 set site CoreSite
 set site_height 3.78
@@ -33,36 +39,44 @@ set engines {
   {u_engine3 east south R180}
 }
 
-# Spine macros by master and name. The banks are stacked from south to north in pairs whose pin
-# edges face a shared channel, so the lower bank of a pair is mirrored (MX) and the upper is not.
+# Spine macros by master and name. The banks are stacked from south to north in two pairs that
+# stand back to back, so that the inner banks face their pins into the gap between the pairs and the
+# outer ones face the bands (bank0 south, bank3 north, mirrored MX where the pins face north).
 set proj_memory {RM_IHPSG13_1P_512x16_c2_bm_bist *u_proj_mem*}
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set banks {
-  {*u_bank0* MX}
-  {*u_bank1* R0}
-  {*u_bank2* MX}
-  {*u_bank3* R0}
+  {*u_bank0* R0}
+  {*u_bank1* MX}
+  {*u_bank2* R0}
+  {*u_bank3* MX}
 }
-set bank_channel 90.72
-set stack_gap 60.48
+set stack_gaps {0.0 241.92 0.0}
+set bank_pin_room 150.0
 
 # Bands of the spine, as heights from the core's south edge and down from its north edge
-set south_band 196.56
+set south_band 211.68
 set north_band_min 211.68
 
-# Placement guidance by register name: group, area, and name patterns, whose brackets are literal.
-# Every guide is a fence sized for its own cells at the guide density, because the placer closes a
-# region to all other cells. The front end and the host side follow their ports and memories unguided.
-# The crossbar registers of the south engines sit in the lower channel and those of the north engines
-# in the upper one, so that each bank's data crosses the stack once.
+# Placement guidance by register name: group, area, and name patterns, whose brackets are literal
+# but for a final index range over flattened bits. Every guide is a fence sized for its own cells at
+# the guide density, because the placer closes a region to all other cells. The front end, the
+# dispatcher and the AXI registers follow their ports and memories unguided.
+# - The outer banks' capture registers stand in the rows beside their pins.
+# - The event counters sit at the foot of the south band beside the AXI registers that read them,
+#   so that only their events cross the stack.
+# - The gap between the pairs holds the inner banks' capture registers, every engine's crossbar
+#   register and the cascade entry that every engine shares, so that the read data of the outer
+#   banks and the return data of each engine cross half the stack once.
+# - Each engine's result FIFO and line-store return register stand beside its ports.
 set guides {
-  {shared    middle         {u_dispatcher/task_word* u_dispatcher/task_valid* u_cascade_load/cl_*}}
-  {capture_a channel_a      {u_line_store/u_bank0/* u_line_store/u_bank1/* u_line_store/g_return[1].cross_* u_line_store/g_return[1].u_cross_gate/* u_line_store/g_return[3].cross_* u_line_store/g_return[3].u_cross_gate/*}}
-  {capture_b channel_b      {u_line_store/u_bank2/* u_line_store/u_bank3/* u_line_store/g_return[0].cross_* u_line_store/g_return[0].u_cross_gate/* u_line_store/g_return[2].cross_* u_line_store/g_return[2].u_cross_gate/*}}
-  {port_e0   port:u_engine0 {u_result_merge/g_in[0].* u_line_store/g_return[0].return_data*}}
-  {port_e1   port:u_engine1 {u_result_merge/g_in[1].* u_line_store/g_return[1].return_data*}}
-  {port_e2   port:u_engine2 {u_result_merge/g_in[2].* u_line_store/g_return[2].return_data*}}
-  {port_e3   port:u_engine3 {u_result_merge/g_in[3].* u_line_store/g_return[3].return_data*}}
+  {host      south           {u_dispatcher/u_proposed/* u_dispatcher/u_dropped/* u_dispatcher/u_stale/* u_frame_ctl/frames* u_frame_ctl/geom_errors* u_result_merge/u_records/*}}
+  {capture_0 pins:*u_bank0*  {u_line_store/u_bank0/*}}
+  {capture_3 pins:*u_bank3*  {u_line_store/u_bank3/*}}
+  {gap       gap             {u_line_store/u_bank1/* u_line_store/u_bank2/* u_line_store/g_return[*].cross_* u_line_store/g_return[*].u_cross_gate/* u_cascade_load/cl_*}}
+  {port_e0   port:u_engine0  {u_result_merge/g_in[0].* u_line_store/g_return[0].return_data*}}
+  {port_e1   port:u_engine1  {u_result_merge/g_in[1].* u_line_store/g_return[1].return_data*}}
+  {port_e2   port:u_engine2  {u_result_merge/g_in[2].* u_line_store/g_return[2].return_data*}}
+  {port_e3   port:u_engine3  {u_result_merge/g_in[3].* u_line_store/g_return[3].return_data*}}
 }
 set guide_density 0.6
 set guide_fanin_depth 3
@@ -71,6 +85,23 @@ set guide_fanin_depth 3
 # the strips' own cells take
 set cut_layers {Metal2 Metal4}
 set cut_track_use 0.5
+
+# Spine width from global-route trials (runs vdet-r6 and vdet-r8). Without it the floorplan widens
+# the spine until the strips carry the cut estimate.
+set fixed_spine_width 1350.0
+
+# Groups of the nets across the stack, by the first pattern that matches "sources -> sinks"
+set cut_groups {
+  {packer     {*u_frame_ctl/px_* *u_line_store/write_* *u_line_store/word_bytes* *u_line_store/open_line* *u_line_store/line_* *u_line_store/row_open*}}
+  {return     {*u_bank* *cross_* *return_* *ls_rd_* *data_engine* *data_valid* *grant_*}}
+  {request    {*ls_req_* *fifo_* *ls_credit* *ahead*}}
+  {records    {*rec_* *u_result_merge* *port:res_*}}
+  {cascade    {*cl_* *cascade_hi* *cascade_lo* *cascade_addr* *u_cascade_load*}}
+  {config     {*cfg_* *u_axi_regs*}}
+  {task       {*task_* *u_dispatcher* *idle*}}
+  {front      {*u_shadow_search* *u_edge_proj* *u_frame_ctl* *u_pix_cdc*}}
+  {scan       {*scan_* *test_mode*}}
+}
 
 # Tracks
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -134,9 +165,13 @@ set sync_module vd_sync
 set rtl_files $::env(FLOW_RTL)
 
 # Repair
+set port_buffer_cell sg13g2_buf_4
+set clock_ports {core_clk axi_clk pix_clk}
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set tie_separation 1.0
+set max_fanout 8
 # The repair counts the engines and memories against the whole core, which they fill to 87% before
 # any buffer, so its bound sits higher than at the partition.
-set max_fanout 8
 set max_utilization 95
 set slew_margin 20
 set cap_margin 20
@@ -144,3 +179,43 @@ set setup_margin 0.0
 
 # Drop analysis at the slow corner's supply
 set supply_voltage 1.08
+
+# Clock tree
+# The memories hang on the register tree of core_clk. The engines' clock pins stay on the tree,
+# which balances them by the insertion delay of their timing view.
+set clock_port core_clk
+set cluster_size 8
+set max_skew 0.15
+set macro_clock_pins {A_CLK}
+set register_cell_pattern sg13g2_sdf*
+set clock_buffer sg13g2_buf_4
+
+# AXI and pixel clocks against the core clock, to 50 ps, with delay cells until the gap is under 0.3 ns
+set balanced_clocks {axi_clk pix_clk}
+set reference_clock core_clk
+set balance_delay_cell sg13g2_dlygate4sd3_1
+set balance_coarse_step 0.3
+set balance_tolerance 0.05
+set balance_steps 16
+
+# Repair after the tree, at the slow and fast corners
+set hold_margin 0.1
+
+# Routing
+# Metal2 and Metal4 carry every net across the bank stack, so they keep more of their tracks than
+# at the partition.
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair of the routed layout on extracted wires, with margins on slew and load for the long wires
+# of the spine
+set eco_hold_margin 0.05
+set eco_slew_margin 25
+set eco_cap_margin 20
+
+# Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
+# maximum and minimum rule sets at the slow and fast corners
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_scales {slow 1.12 fast 0.88}

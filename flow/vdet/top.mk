@@ -25,6 +25,9 @@ VDET_CELL_LEFS  := $(KIT_DIR)/lef/sg13g2_tech.lef \
                    $(KIT_DIR)/lef/sg13g2_stdcell.lef \
                    $(KIT_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                    $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+VDET_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+VDET_GDS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach macro,$(VDET_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(ENGINE_DIR)/final.gds
 ENGINE_VIEW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                     $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -40,15 +43,22 @@ VDET_ENGINE_LIB  = $(or $(ENGINE_LIB),$(VDET_DIR)/engine/vdet_engine_slow.lib)
 VDET_LIBS        = $(VDET_CELL_LIBS) $(VDET_ENGINE_LIB)
 VDET_LEFS        = $(VDET_CELL_LEFS) $(ENGINE_LEF)
 
+# Views of the fast and typical corners, for the stages after the tree
+vdet_corner_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(VDET_MACROS),$(SRAM_DIR)/lib/$(macro)_$(2).lib) \
+                   $(ENGINE_DIR)/vdet_engine_$(3).lib
+VDET_FAST_LIBS   = $(call vdet_corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)
+VDET_TYP_LIBS    = $(call vdet_corner_libs,typ_1p20V_25C,typ_1p20V_25C,typ)
+
 vdet_env = FLOW_SETTINGS=$(VDET_SETTINGS) FLOW_RESULTS=$(VDET_DIR) FLOW_NETLIST=$(VDET_DIR)/synth.v \
            FLOW_SDC=$(VDET_SDC) FLOW_THREADS=$(VDET_THREADS) FLOW_RTL="$(VDET_RTL)" \
-           FLOW_LIBS="$(VDET_LIBS)" FLOW_LEFS="$(VDET_LEFS)" FLOW_HOOKS=$(LAYOUT_HOOKS)
+           FLOW_LIBS="$(VDET_LIBS)" FLOW_FAST_LIBS="$(VDET_FAST_LIBS)" FLOW_TYP_LIBS="$(VDET_TYP_LIBS)" \
+           FLOW_LEFS="$(VDET_LEFS)" FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 # Every run of the top takes the top's thread count
 $(VDET_DIR)/% vdet_check: TOOL_THREADS = $(VDET_THREADS)
 
 .PHONY: vdet_synth vdet_floorplan vdet_place vdet_timing vdet_cut vdet_picture vdet_guide_picture vdet_check \
-        vdet_engine_view
+        vdet_engine_view vdet_cts vdet_route vdet_final vdet_gds vdet_slack
 
 vdet_synth: $(VDET_DIR)/synth.v
 vdet_floorplan: $(VDET_DIR)/1_floorplan.odb
@@ -57,6 +67,10 @@ vdet_timing: $(VDET_DIR)/reports/8_dpl.timing.txt
 vdet_cut: $(VDET_DIR)/reports/cut_8_dpl.txt
 vdet_picture: $(VDET_DIR)/reports/8_dpl.png
 vdet_engine_view: $(VDET_DIR)/engine/vdet_engine_slow.lib
+vdet_cts: $(VDET_DIR)/10_repair.odb
+vdet_route: $(VDET_DIR)/12_drt.odb
+vdet_final: $(VDET_DIR)/final.odb
+vdet_gds: $(VDET_DIR)/final.gds $(VDET_DIR)/reports/final.png
 
 # Black box of the partition, for synthesis without its timing view
 $(VDET_DIR)/vdet_engine_stub.sv: $(ENGINE_RTL_TOP) flow/vdet/engine_stub.py
@@ -99,6 +113,57 @@ $(VDET_DIR)/7_resize.odb: $(VDET_DIR)/6_gpl_again.odb flow/vdet/resize.tcl $(VDE
 $(VDET_DIR)/8_dpl.odb: $(VDET_DIR)/7_resize.odb flow/detail_place.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/detail_place.tcl,$(VDET_DIR)/8_dpl.log)
 
+# Clock tree and repair at the slow and fast corners
+$(VDET_DIR)/9_cts.odb: $(VDET_DIR)/8_dpl.odb flow/cts.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/cts.tcl,$(VDET_DIR)/9_cts.log)
+	grep -E "^(Memory clock|Gated clocks|Widest)" $(VDET_DIR)/9_cts.log
+
+$(VDET_DIR)/9_balance.odb: $(VDET_DIR)/9_cts.odb flow/vdet/balance_clocks.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/balance_clocks.tcl,$(VDET_DIR)/9_balance.log)
+	grep -E "^(Mean clock arrival|Delay cells)" $(VDET_DIR)/9_balance.log
+
+$(VDET_DIR)/10_repair.odb: $(VDET_DIR)/9_balance.odb flow/cts_repair.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_INPUT_STAGE=9_balance $(call layout,flow/cts_repair.tcl,$(VDET_DIR)/10_repair.log)
+	grep -E "^(Before|After) repair" $(VDET_DIR)/10_repair.log
+
+# Diodes at the engines' pins, then global and detailed route, fill and the repair on extracted wires
+$(VDET_DIR)/10_diodes.odb: $(VDET_DIR)/10_repair.odb flow/vdet/engine_diodes.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/vdet/engine_diodes.tcl,$(VDET_DIR)/10_diodes.log)
+	grep -E "^Engine diodes" $(VDET_DIR)/10_diodes.log
+
+$(VDET_DIR)/11_grt.odb: $(VDET_DIR)/10_diodes.odb flow/global_route.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_INPUT_STAGE=10_diodes $(call layout,flow/global_route.tcl,$(VDET_DIR)/11_grt.log)
+	grep -E "^(Input port diodes|Global route|After repair)" $(VDET_DIR)/11_grt.log
+
+$(VDET_DIR)/12_drt.odb: $(VDET_DIR)/11_grt.odb flow/detail_route.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" $(call layout,flow/detail_route.tcl,$(VDET_DIR)/12_drt.log)
+
+$(VDET_DIR)/13_fill.odb: $(VDET_DIR)/12_drt.odb flow/fill.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" $(call layout,flow/fill.tcl,$(VDET_DIR)/13_fill.log)
+
+$(VDET_DIR)/14_eco.odb: $(VDET_DIR)/13_fill.odb flow/eco.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" $(call layout,flow/eco.tcl,$(VDET_DIR)/14_eco.log)
+	grep -E "^(Routed|Nets routed again|Nothing to repair)" $(VDET_DIR)/14_eco.log
+
+# Final database, DEF and netlist, and the extracted timing
+$(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/14_eco.odb flow/final.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_FINAL_STAGE=14_eco $(call layout,flow/final.tcl,$(VDET_DIR)/final.log)
+	cat $(VDET_DIR)/reports/final.timing.txt
+
+# GDS with the kit's cells, the memories and the partition's own layout
+$(VDET_DIR)/final.gds: $(VDET_DIR)/final.def $(VDET_GDS) flow/merge_gds.py
+	python3 flow/merge_gds.py --def $(VDET_DIR)/final.def --tech $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map \
+	  --lef $(abspath $(VDET_LEFS)) --gds $(VDET_GDS) --allow-empty '$(ENGINE_GDS_EMPTY)' --out $@ > $(VDET_DIR)/gds.log 2>&1 \
+	  || { tail -n 30 $(VDET_DIR)/gds.log; exit 1; }
+	tail -n 1 $(VDET_DIR)/gds.log
+
+$(VDET_DIR)/reports/final.png: $(VDET_DIR)/final.def flow/vdet/picture.tcl
+	$(vdet_env) FLOW_PICTURE_STAGE=final $(call picture,flow/vdet/picture.tcl,$(VDET_DIR)/picture_final.log)
+
+# Timing and electrical sign-off of the routed top, between layouts
+vdet_slack: $(VDET_DIR)/final.def $(VDET_DIR)/final.gds
+	$(SIGNOFF) run signoff/vdet.toml --only slack,electrical --out build/signoff/top.slack
+
 # Reports and picture of the placed top
 $(VDET_DIR)/reports/8_dpl.timing.txt: $(VDET_DIR)/8_dpl.odb $(VDET_ENGINE_LIB) flow/report_timing.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_REPORT_STAGE=8_dpl $(call layout,flow/report_timing.tcl,$(VDET_DIR)/8_dpl.timing.log)
@@ -122,3 +187,7 @@ VDET_CHECK_DB ?= $(VDET_DIR)/8_dpl.odb
 vdet_check: $(VDET_CHECK_DB)
 	$(vdet_env) FLOW_CHECK_DB=$(VDET_CHECK_DB) $(call layout,flow/vdet/check_floorplan.tcl,$(VDET_DIR)/check_floorplan.log)
 	grep -E "^(PASS|FAIL|CHECK)" $(VDET_DIR)/check_floorplan.log
+
+# Trial global route of a placed stage
+$(VDET_DIR)/reports/route_%.congestion.rpt: $(VDET_DIR)/%.odb flow/vdet/route_probe.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_REPORT_STAGE=$* $(call layout,flow/vdet/route_probe.tcl,$(VDET_DIR)/route_$*.log)
