@@ -3,3 +3,13 @@ eng-r1,2026-12-22,vdet_engine,final,0.444,0.000,0.026,0,0,,first routed layout; 
 eng-r2,2026-12-22,vdet_engine,final,0.489,0.000,0.058,0,0,,port buffers at the resize stage; slack and electrical pass
 eng-r3,2026-12-22,vdet_engine,signoff,0.489,0.000,0.058,0,0,742530,whole sign-off: layout and decks pass; bench and sdc failed on configuration; record needs --record
 eng-r4,2026-12-23,vdet_engine,signoff,0.489,0.000,0.108,0,0,748999,routed-layout repair to 0.1 ns hold (889 hold cells); whole sign-off with --record: 25 checks pass; design gatesim and mutants open outside the layout
+vdet-r1,2026-12-22,vdet,8_dpl,0.722,0.000,-0.664,2.1% of die over 100%,,,partition's final views; spine 1357.44 um (28.4%); 1082 nets across the bank 1 line
+vdet-r2,2026-12-22,vdet,8_dpl,0.016,0.000,-0.370,2.9% of die over 100%,,,fences for host and dispatcher and request FIFOs at 1357.44 um; worse congestion
+vdet-r3,2026-12-22,vdet,8_dpl,-1.504,-1.504,-0.403,5.5% of die over 100%,,,spine 1150.08 um; vertical layers overflow
+vdet-r4,2026-12-22,vdet,11_grt,0.647,0.000,0.100,817 nets on 577 tracks,,,AXI clock balanced to the core tree; global route stops at the channel between banks 0 and 1
+vdet-r5,2026-12-22,vdet,12_drt,-0.225,0.000,-0.084,2.2% of die over 100%,14879,,channel relief; spine 1500 um (24.7%) routes globally but not in detail
+vdet-r6,2026-12-23,vdet,final,0.210,0.000,0.092,0.7% of die over 100%,0,477904,banks back to back; spine 1350.24 um (28.6%); routed with 0 markers
+vdet-r7,2026-12-23,vdet,signoff slack,0.077,0.000,0.010,0.6% of die over 100%,0,,sign-off timing and electrical pass after the pixel tree balance and the extraction spread in the routed repair
+vdet-r8,2026-12-23,vdet,12_drt,-0.034,0.000,0.073,0.5% of die over 100%,30,,spine 1299.84 um (30.2%) leaves 30 markers after 1187 s; 1249.92 um stops at global route
+vdet-r9,2026-12-23,vdet,final,-0.331,-0.331,0.085,0.5% of die over 100%,0,475736,halos stopped at the next bank for the CI placement check; setup repaired after limits; gap fence kept whole
+vdet-r10,2026-12-23,vdet,signoff slack,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475736,sign-off timing and electrical fail on one bank 1 read and three memory pins; shift hold at fast corner

@@ -1,5 +1,5 @@
 vdet-r1: placed top on the partition's final views
-=================================================
+==================================================
 
 The top was placed again once the partition had written its final abstract
 (2196.00 x 722.10 um) and timing views. The floorplan widened the spine to
@@ -7,7 +7,7 @@ The top was placed again once the partition had written its final abstract
 trial global route of the placed database (``route_probe.tcl``) and the cut
 report judged it::
 
-    make vdet_place vdet_cut vdet_timing build/vdet/reports/route_8_dpl.rpt
+    make vdet_place vdet_cut vdet_timing build/vdet/reports/route_8_dpl.congestion.rpt
 
 Result
 ------
@@ -26,17 +26,17 @@ bank 1 and the gap (vertical)::
 The cut report now sorts the nets across each bank line by what they join.
 On the busiest line, through bank 1, 1082 nets cross:
 
-================  =====  ===========================================================
-group             nets   largest contributors
-================  =====  ===========================================================
-line-store return 324    bank 0/1 data to the upper crossbars, bank 2/3 data down
-cascade load      200    ``cl_data`` from the gap to the south engines, AXI staging up
-task              185    dispatcher queue entries spread over the line, task word
-records           135    north engines' FIFO entries to the merge register
-packer            99     ``write_data`` to banks 0 and 1
-configuration     81     ``sym_max`` and ``cascade_len`` to both engine pairs
-request, scan     52
-================  =====  ===========================================================
+=================  ====  =============================================================
+group              nets  largest contributors
+=================  ====  =============================================================
+line-store return  324   bank 0/1 data to the upper crossbars, bank 2/3 data down
+cascade load       200   ``cl_data`` from the gap to the south engines, AXI staging up
+task               185   dispatcher queue entries spread over the line, task word
+records            135   north engines' FIFO entries to the merge register
+packer             99    ``write_data`` to banks 0 and 1
+configuration      81    ``sym_max`` and ``cascade_len`` to both engine pairs
+request, scan      52
+=================  ====  =============================================================
 
 Diagnosis
 ---------

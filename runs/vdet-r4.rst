@@ -18,15 +18,15 @@ every path from the AXI registers into the core domain missed hold by up to
 delay cells. ``balance_clocks.tcl`` now adds delay cells at the root of
 ``axi_clk`` until its mean register arrival meets that of ``core_clk``:
 
-==========================  ==========  ==========
-figure (slow corner)        tree alone  balanced
-==========================  ==========  ==========
-core_clk mean arrival (ns)  2.387       2.250
-axi_clk mean arrival (ns)   0.412       2.344
-delay cells at the root     0           3
-setup WNS after repair (ns) 0.077       0.647
-hold WNS after repair (ns)  -1.835      0.100
-==========================  ==========  ==========
+===========================  ==========  ========
+figure (slow corner)         tree alone  balanced
+===========================  ==========  ========
+core_clk mean arrival (ns)   2.387       2.250
+axi_clk mean arrival (ns)    0.412       2.344
+delay cells at the root      0           3
+setup WNS after repair (ns)  0.077       0.647
+hold WNS after repair (ns)   -1.835      0.100
+===========================  ==========  ========
 
 The memory clock pins hang on leaves of the register tree next to their read
 registers, and no clock net drives more than 8 loads.

@@ -14,12 +14,17 @@ sdc = ["constraints/vdet_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/vdet_engine.shift.sdc"]
 
+# The kit's SRAM models delay their inputs through specify blocks, which a reading without delays
+# (mutants) leaves undriven, so a plain functional model of the same ports stands in.
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 # The flow platform's copy of this view sets an output load limit that no driver meets, so the kit's own is named.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Port budgets of the spine: the partition's constraints give the top 4.2 ns of the period on each side,
@@ -34,6 +39,7 @@ load_ff = 10
 # The bench runs the partition inside the top, whose line store uses this memory.
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
