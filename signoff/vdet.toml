@@ -122,3 +122,8 @@ from = ["u_pix_cdc.entry"]
 to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_start"]
 modes = ["func"]
 reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
+
+# The top holds over 10,000 cells, so its decks run the main rules as a release does; the partitions
+# run the extra rules in their own sign-off.
+[decks]
+extra_rules = false
