@@ -14,3 +14,4 @@ vdet-r8,2026-12-23,vdet,12_drt,-0.034,0.000,0.073,0.5% of die over 100%,30,,spin
 vdet-r9,2026-12-23,vdet,final,-0.331,-0.331,0.085,0.5% of die over 100%,0,475736,halos stopped at the next bank for the CI placement check; setup repaired after limits; gap fence kept whole
 vdet-r10,2026-12-23,vdet,signoff slack,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475736,sign-off timing and electrical fail on one bank 1 read and three memory pins; shift hold at fast corner
 vdet-s1,2026-12-23,vdet,signoff,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475736,whole sign-off: 27 checks pass; slack and electrical open; levels waits on the partition
+vdet-r11,2026-12-23,vdet,signoff slack,0.063,0.000,0.066,0.5% of die over 100%,0,,sign-off repairs after the routed repair: 41 shift-hold delay cells between clocks and buffers at three memory pins; sign-off timing and electrical pass

@@ -145,9 +145,20 @@ $(VDET_DIR)/14_eco.odb: $(VDET_DIR)/13_fill.odb flow/eco.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_CORNERS="slow fast" $(call layout,flow/eco.tcl,$(VDET_DIR)/14_eco.log)
 	grep -E "^(Routed|Nets routed again|Nothing to repair)" $(VDET_DIR)/14_eco.log
 
+# Sign-off repairs: hold in the shift mode at its fast and typical corners, then the memory pins
+$(VDET_DIR)/15_eco_shift.odb: $(VDET_DIR)/14_eco.odb flow/vdet/eco_signoff.tcl constraints/vdet.shift.sdc $(VDET_COMMON)
+	$(vdet_env) FLOW_SDC=constraints/vdet.shift.sdc FLOW_CORNERS="fast typ" FLOW_ECO_STEP=shift FLOW_ECO_INPUT=14_eco \
+	  FLOW_ECO_OUTPUT=15_eco_shift $(call layout,flow/vdet/eco_signoff.tcl,$(VDET_DIR)/15_eco_shift.log)
+	grep -E "^(Routed|Shift hold|Nets routed again|Repaired)" $(VDET_DIR)/15_eco_shift.log
+
+$(VDET_DIR)/16_eco_pins.odb: $(VDET_DIR)/15_eco_shift.odb flow/vdet/eco_signoff.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_ECO_STEP=pins FLOW_ECO_INPUT=15_eco_shift \
+	  FLOW_ECO_OUTPUT=16_eco_pins $(call layout,flow/vdet/eco_signoff.tcl,$(VDET_DIR)/16_eco_pins.log)
+	grep -E "^(Routed|Read|Pin|Nets routed again|Repaired)" $(VDET_DIR)/16_eco_pins.log
+
 # Final database, DEF and netlist, and the extracted timing
-$(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/14_eco.odb flow/final.tcl $(VDET_COMMON)
-	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_FINAL_STAGE=14_eco $(call layout,flow/final.tcl,$(VDET_DIR)/final.log)
+$(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/16_eco_pins.odb flow/final.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_FINAL_STAGE=16_eco_pins $(call layout,flow/final.tcl,$(VDET_DIR)/final.log)
 	cat $(VDET_DIR)/reports/final.timing.txt
 
 # GDS with the kit's cells, the memories and the partition's own layout

@@ -1,0 +1,195 @@
+# Sign-off repairs of the routed top
+
+set ::clock_tree_built 1
+source flow/load.tcl
+set step $::env(FLOW_ECO_STEP)
+set input_stage $::env(FLOW_ECO_INPUT)
+set output_stage $::env(FLOW_ECO_OUTPUT)
+load_stage $input_stage
+
+proc slacks {label} {
+  puts [format "%s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" $label \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+proc net_pins {} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc only_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Time the routed wires as extracted
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/$output_stage.in.spef
+read_extracted $results/$output_stage.in.spef
+slacks "Routed ($step)"
+
+set before [net_pins]
+set masters {}
+foreach inst [std_cells] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+remove_fillers
+global_route -start_incremental
+
+if {$step eq "shift"} {
+  # Pad the shift-mode hold misses alone, because each delay cell also lengthens a functional path.
+  # Paths between two clocks get a delay cell at the endpoint up to the wider margin, paths within
+  # one clock only where they miss.
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_shift_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    if {$launch eq "" || $capture eq ""} { continue }
+    if {[get_full_name $launch] eq [get_full_name $capture] && [get_property $path slack] >= 0} { continue }
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin direction] ne "input"} { continue }
+    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold
+    incr padded
+  }
+  puts "Shift hold delay cells: $padded"
+} else {
+  set added 0
+
+  # Collect memory reads that miss setup
+  set reads {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set iterm [[block] findITerm [get_full_name [get_property $point pin]]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$master getName] ne $engine_master} {
+        lappend reads $iterm
+        break
+      }
+    }
+  }
+
+  # Drop the repeater chain of each read and drive its first gate from a buffer at the memory pin
+  foreach mem_iterm [lsort -unique $reads] {
+    set net [$mem_iterm getNet]
+    set chain {}
+    set inverting 0
+    set sink ""
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1} { break }
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      if {![is_repeater $inst]} { set sink $load; break }
+      lappend chain $inst
+      if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { set inverting [expr {!$inverting}] }
+      set net [[only_output $inst] getNet]
+    }
+    set mem_name "[[$mem_iterm getInst] getName]/[[$mem_iterm getMTerm] getName]"
+    if {$sink eq "" || $inverting} {
+      puts "Read $mem_name: chain left as it stands"
+      continue
+    }
+    set chain_nets {}
+    foreach inst $chain {
+      lappend chain_nets [[only_output $inst] getNet]
+      odb::dbInst_destroy $inst
+    }
+    $sink disconnect
+    foreach chain_net $chain_nets { odb::dbNet_destroy $chain_net }
+    $sink connect [$mem_iterm getNet]
+    set buffer [insert_buffer -buffer_cell $eco_pin_buffer -load_pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] \
+      -location [pin_centre $mem_iterm] -buffer_name eco_read -net_name eco_read]
+
+    # Put the buffer in the fence of its load, or the legalizer moves it out of the gap
+    set group [[$sink getInst] getGroup]
+    if {$group ne "NULL"} { $group addInst [[block] findInst [get_full_name $buffer]] }
+    puts "Read $mem_name: [llength $chain] repeaters dropped, buffer at the pin drives [[$sink getInst] getName]"
+    incr added
+  }
+
+  # Buffer every memory pin over its slew or load limit, at the pin
+  set limit_pins {}
+  report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/$output_stage.limits.txt
+  set channel [open $reports/$output_stage.limits.txt]
+  set limit_report [read $channel]
+  close $channel
+  foreach line [split $limit_report "\n"] {
+    if {[regexp {^(\S+/u_mem/\S+)\s} $line -> name]} { lappend limit_pins $name }
+  }
+  foreach name [lsort -unique $limit_pins] {
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL"} { continue }
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell $eco_pin_buffer -net [get_nets [[$iterm getNet] getName]] \
+        -location [pin_centre $iterm] -buffer_name eco_drive -net_name eco_drive
+    } else {
+      insert_buffer -buffer_cell $eco_pin_buffer -load_pins [get_pins $name] \
+        -location [pin_centre $iterm] -buffer_name eco_pin -net_name eco_pin
+    }
+    puts "Pin $name: buffer placed at the pin"
+    incr added
+  }
+  puts "Pin buffers: $added"
+}
+
+# Legalize the new and resized cells, leaving the rest where they stand
+set held {}
+foreach inst [std_cells] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Route again every net whose pins changed or moved
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+  set net [[block] findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "Nets routed again: $touched"
+global_route -end_incremental
+detailed_route -output_drc $reports/$output_stage.drc.txt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+check_antennas -report_file $reports/$output_stage.antenna.txt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Time the repaired layout as extracted
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/$output_stage.spef
+read_extracted $results/$output_stage.spef
+slacks "Repaired ($step)"
+report_check_types -max_slew -max_capacitance -violators > $reports/$output_stage.drv.txt
+
+save_stage $output_stage
