@@ -141,7 +141,18 @@ class Placer:
         self.taken[max(y0, 0):y1 + 1, max(x0, 0):x1 + 1] = True
 
 
-def place_vehicles(image, rng, placer, widths, style=None, y_range=(0, 196), tries=4000):
+def first_free(placer, rng, w, y_range, above, below):
+    # topmost free slot, then the first free column from a random start
+    start = int(rng.integers(3, vm.WIDTH - w - 3))
+    columns = list(range(start, vm.WIDTH - w - 3)) + list(range(3, start))
+    for y in range(y_range[0], y_range[1] + 1):
+        for xs in columns:
+            if placer.free(xs - 5, xs + w + 4, y - above, y + below):
+                return y, xs
+    return None
+
+
+def place_vehicles(image, rng, placer, widths, style=None, y_range=(0, 196), tries=4000, packed=False):
     boxes = []
     for w in widths:
         h = w >> 1
@@ -151,8 +162,14 @@ def place_vehicles(image, rng, placer, widths, style=None, y_range=(0, 196), tri
             low = max(y_range[0], body_rows)
             if low > y_range[1]:
                 continue
-            y = int(rng.integers(low, y_range[1] + 1))
-            xs = int(rng.integers(3, vm.WIDTH - w - 3))
+            if packed:
+                slot = first_free(placer, rng, w, (low, y_range[1]), body_rows + 2, shadow_rows + 9)
+                if slot is None:
+                    continue
+                y, xs = slot
+            else:
+                y = int(rng.integers(low, y_range[1] + 1))
+                xs = int(rng.integers(3, vm.WIDTH - w - 3))
             area = (xs - 5, xs + w + 4, y - body_rows - 2, y + shadow_rows + 9)
             if placer.free(*area):
                 placer.take(*area)
@@ -174,10 +191,10 @@ def mixed_style(rng):
     return {"symmetric": False, "clutter": True}
 
 
-def place_distractors(image, rng, placer, kinds):
+def place_distractors(image, rng, placer, kinds, y_range=(20, 189), packed=False):
     for kind in kinds:
         for _ in range(4000):
-            y = int(rng.integers(20, 190))
+            y = int(rng.integers(y_range[0], y_range[1] + 1))
             if kind == "stain":
                 w = int(rng.integers(16, 40))
             elif kind == "narrow":
@@ -188,6 +205,11 @@ def place_distractors(image, rng, placer, kinds):
                 w = int(rng.integers(14, 40))
             xs = int(rng.integers(3, vm.WIDTH - w - 3))
             body_rows = 12
+            if packed:
+                slot = first_free(placer, rng, w, (max(y_range[0], body_rows), y_range[1]), body_rows + 2, 12)
+                if slot is None:
+                    continue
+                y, xs = slot
             area = (xs - 5, xs + w + 4, y - body_rows - 2, y + 12)
             if y - body_rows < 0 or not placer.free(*area):
                 continue
@@ -228,9 +250,14 @@ def idle(count):
 
 
 # Cases
+#
+# A frame costs the testbench about 2.2 ms of simulated time, so every scene
+# but the edges case keeps its vehicles in the top rows and its frames stop
+# a few rows below the last shadow. A frame that stops early and is followed
+# by a frame start counts as a geometry error.
 
 def case_frames(rng):
-    images = []
+    words = idle(16)
     intended = []
     for frame in range(2):
         image = road(rng)
@@ -240,13 +267,13 @@ def case_frames(rng):
         rng.shuffle(widths)
         wide = [w for w in widths if w >= 40]
         narrow = [w for w in widths if w < 40]
-        boxes = place_vehicles(image, rng, placer, wide + narrow, mixed_style, (12, 193))
-        place_distractors(image, rng, placer, ["stain", "narrow", "truck", "half"])
-        images.append(image)
+        boxes = place_vehicles(image, rng, placer, sorted(wide, reverse=True) + narrow, mixed_style,
+                               (12, FRAMES_ROWS - 6), packed=True)
+        place_distractors(image, rng, placer, ["stain", "narrow", "truck", "half"], (14, FRAMES_ROWS - 6),
+                          packed=True)
         intended += [(frame + 1, y, x0, w) for y, x0, w in boxes]
-
-    words = idle(16) + stream(frame_rows(images[0], 0x300), row_gap=4) + idle(64) \
-        + stream(frame_rows(images[1], 0x200), row_gap=4) + idle(32)
+        words += stream(frame_rows(image, 0x300 if frame == 0 else 0x200)[:FRAMES_ROWS], row_gap=4)
+        words += idle(64 if frame == 0 else 32)
     return words, intended
 
 
@@ -282,7 +309,7 @@ def case_workload(rng):
                 image[top:y_shadow, xs:xs + w] = body
             paint_shadow(image, rng, xs, w, y_shadow, 1)
             top = y_shadow + 1
-            if y_shadow - (w >> 1) + 1 >= 0:
+            if y_shadow - (w >> 1) + 1 >= 0 and y_shadow < WORKLOAD_ROWS:
                 intended.append((1, y_shadow, xs, w))
         if top < vm.HEIGHT:
             rows = vm.HEIGHT - top
@@ -292,7 +319,7 @@ def case_workload(rng):
             image[top:, xs:xs + w] = body
 
     intended.sort(key=lambda box: (box[1], box[2]))
-    words = idle(16) + stream(frame_rows(image, 0x300)) + idle(16)
+    words = idle(16) + stream(frame_rows(image, 0x300)[:WORKLOAD_ROWS]) + idle(16)
     return words, intended
 
 
@@ -315,81 +342,70 @@ def case_edges(rng):
     paint_vehicle(first, rng, 262, 24, 199, 16, 1, clutter=True)
     placer.take(257, 291, 178, 199)
     intended += [(1, 9, 20, 20), (1, 5, 60, 12), (1, 199, 200, 40), (1, 199, 262, 24)]
-    intended += [(1, y, x0, w) for y, x0, w in place_vehicles(first, rng, placer, [18, 33], mixed_style, (40, 160))]
+    intended += [(1, y, x0, w) for y, x0, w in place_vehicles(first, rng, placer, [18, 33], mixed_style, (24, 40))]
 
-    # frame 2: long row, missing line start and short row
+    # frame 2: long row, missing line start and short row, then it stops early
     second = road(rng)
-    paint_vehicle(second, rng, 30, 24, 40, 16, 3)
-    paint_vehicle(second, rng, 120, 36, 60, 22, 3)
-    paint_vehicle(second, rng, 200, 20, 95, 14, 3)
-    paint_vehicle(second, rng, 60, 28, 150, 18, 3)
-    paint_vehicle(second, rng, 263, 32, 140, 20, 1)
-    paint_vehicle(second, rng, 180, 44, 185, 26, 3)
-    rows = frame_rows(second, 0x200)
-    rows[50] = (rows[50][0], rows[50][1] + [int(v) for v in rng.integers(0, 256, size=12)])
-    rows[100] = (0, rows[100][1])
-    rows[140] = (rows[140][0], rows[140][1][:296])
+    paint_vehicle(second, rng, 30, 24, 16, 13, 3)
+    paint_vehicle(second, rng, 120, 36, 24, 22, 3)
+    paint_vehicle(second, rng, 200, 20, 36, 14, 3)
+    paint_vehicle(second, rng, 263, 32, 46, 18, 1)
+    paint_vehicle(second, rng, 60, 28, 44, 18, 3)
+    rows = frame_rows(second, 0x200)[:EDGES_ROWS]
+    rows[20] = (rows[20][0], rows[20][1] + [int(v) for v in rng.integers(0, 256, size=12)])
+    rows[30] = (0, rows[30][1])
+    rows[46] = (rows[46][0], rows[46][1][:296])
     # rows after the missing line start arrive one row early
-    intended += [(2, 40, 30, 24), (2, 60, 120, 36), (2, 95, 200, 20), (2, 139, 263, 32),
-                 (2, 149, 60, 28), (2, 184, 180, 44)]
+    intended += [(2, 16, 30, 24), (2, 24, 120, 36), (2, 35, 200, 20), (2, 43, 60, 28), (2, 45, 263, 32)]
 
-    # frame 3 ends early, frame 4 holds a single row
+    # frame 3 holds a single row
     third = road(rng)
-    paint_vehicle(third, rng, 140, 26, 30, 16, 3)
-    intended += [(3, 30, 140, 26)]
-    fourth = road(rng)
 
     words = [0x100 | 17, 3, 250, vm.IDLE, 0x100 | 9] + idle(8)
     words += stream(frame_rows(first, 0x300)) + stream(rows) + idle(40)
-    words += stream(frame_rows(third, 0x300)[:48]) + idle(8) + stream(frame_rows(fourth, 0x300)[:1]) + idle(8)
+    words += stream(frame_rows(third, 0x300)[:1]) + idle(8)
     return words, intended
 
 
 def case_contention(rng):
-    image = road(rng)
     intended = []
-    groups = [
-        (60, [40, 24, 32, 16, 48, 20, 12]),
-        (130, [16] * 8),
-        (192, [12, 30, 22, 64, 18, 26]),
+    words = idle(16)
+    frames = [
+        [(38, [12, 30, 22, 64, 18, 26]), (68, [40, 24, 32, 16, 48, 20, 12]), (84, [16] * 8), (100, [20] * 10)],
+        [(38, [64, 64, 64, 64]), (66, [28, 14, 36, 22, 44, 12])],
     ]
-    for y, widths in groups:
-        gap = (vm.WIDTH - 6 - sum(widths)) // len(widths)
-        x = 3 + gap // 2
-        for w in widths:
-            body_rows = max((w >> 1) + 4, 10)
-            paint_any(image, rng, x, w, y, body_rows, 2, **mixed_style(rng))
-            intended.append((1, y, x, w))
-            x += w + gap
-
-    second = road(rng)
-    for y, widths in [(90, [20] * 10), (150, [28, 14, 36, 22, 44, 12]), (194, [64, 64, 64, 64])]:
-        gap = (vm.WIDTH - 6 - sum(widths)) // len(widths)
-        x = 3 + gap // 2
-        for w in widths:
-            paint_any(second, rng, x, w, y, max((w >> 1) + 4, 10), 2, **mixed_style(rng))
-            intended.append((2, y, x, w))
-            x += w + gap
-
-    words = idle(16) + stream(frame_rows(image), idle_rate=0.02, rng=rng) + idle(64) \
-        + stream(frame_rows(second)) + idle(16)
+    for frame, groups in enumerate(frames):
+        image = road(rng)
+        for y, widths in groups:
+            gap = (vm.WIDTH - 6 - sum(widths)) // len(widths)
+            x = 3 + gap // 2
+            for w in widths:
+                paint_any(image, rng, x, w, y, max((w >> 1) + 4, 10), 2, **mixed_style(rng))
+                intended.append((frame + 1, y, x, w))
+                x += w + gap
+        rows = frame_rows(image)[:groups[-1][0] + 4]
+        if frame == 0:
+            words += stream(rows, idle_rate=0.02, rng=rng) + idle(64)
+        else:
+            words += stream(rows) + idle(16)
     return words, intended
 
 
 def case_proj_init(rng):
     intended = []
 
-    # frame 1: strong edges in the last rows, no shadow below them
+    # frame 1: a box near the top and vehicles, then strong edges in its last 30 rows with no shadow below
     first = road(rng)
-    columns = [(20, 12), (70, 13), (120, 12), (180, 14), (240, 12), (280, 13)]
-    for xs, w in columns:
-        paint_vehicle(first, rng, xs, w, 200, 30, 0, outline=16)
     paint_vehicle(first, rng, 100, 24, 11, 11, 3)
     intended.append((1, 11, 100, 24))
     placer = Placer()
-    placer.take(0, 319, 150, 199)
     placer.take(90, 130, 0, 20)
-    intended += [(1, y, x0, w) for y, x0, w in place_vehicles(first, rng, placer, [20, 36, 48], None, (40, 140))]
+    boxes = place_vehicles(first, rng, placer, [48, 36, 20], None, (26, 60), packed=True)
+    intended += [(1, y, x0, w) for y, x0, w in boxes]
+    first_rows = max(y for y, _, _ in boxes) + 36
+    columns = [(20, 12), (70, 13), (120, 12), (180, 14), (240, 12), (280, 13)]
+    for xs, w in columns:
+        paint_vehicle(first, rng, xs, w, first_rows, 30, 0, outline=16)
 
     # frame 2: dark runs under the old edges near the top, real vehicles lower down
     second = road(rng)
@@ -397,10 +413,20 @@ def case_proj_init(rng):
         y = (w >> 1) - 1
         paint_shadow(second, rng, xs, w, y, 2)
     placer = Placer()
-    placer.take(0, 319, 0, 30)
-    intended += [(2, y, x0, w) for y, x0, w in place_vehicles(second, rng, placer, [16, 28, 44, 22], None, (60, 190))]
+    placer.take(0, 319, 0, 12)
+    boxes = place_vehicles(second, rng, placer, [44, 28, 22, 16], None, (26, 80), packed=True)
+    intended += [(2, y, x0, w) for y, x0, w in boxes]
+    second_rows = max(y for y, _, _ in boxes) + 4
 
-    words = idle(16) + stream(frame_rows(first)) + idle(64) + stream(frame_rows(second)) + idle(16)
+    # frame 2 as rows that continue frame 1 must propose every dark run under the old edges
+    carried = stream(frame_rows(first)[:first_rows]) + stream([(0x100, row) for _, row in frame_rows(second)[:8]])
+    regs = vm.make_regs(dark_thresh=DARK_THRESH, edge_thresh=EDGE_THRESH)
+    proposed = {(p.x0, p.w) for p in vm.FrontEnd(regs).run(carried).proposals if p.y >= first_rows}
+    if not all(column in proposed for column in columns):
+        raise RuntimeError("a carried-over projection would not propose every dark run of frame 2")
+
+    words = idle(16) + stream(frame_rows(first)[:first_rows]) + idle(64) \
+        + stream(frame_rows(second)[:second_rows]) + idle(16)
     return words, intended
 
 
@@ -410,20 +436,27 @@ def case_small(rng, frames, widths):
     for frame in range(frames):
         image = road(rng)
         placer = Placer()
-        boxes = place_vehicles(image, rng, placer, widths[frame], mixed_style, (20, 190))
+        boxes = place_vehicles(image, rng, placer, sorted(widths[frame], reverse=True), mixed_style, (10, 120),
+                               packed=True)
         intended += [(frame + 1, y, x0, w) for y, x0, w in boxes]
-        words += stream(frame_rows(image), row_gap=2) + idle(64)
+        rows = max(y for y, _, _ in boxes) + 4
+        words += stream(frame_rows(image)[:rows], row_gap=2) + idle(64)
     return words, intended
 
+
+# rows streamed of each shortened frame
+FRAMES_ROWS = 78
+WORKLOAD_ROWS = 72
+EDGES_ROWS = 50
 
 CASES = {
     "frames": (101, case_frames, 512),
     "workload": (202, case_workload, 512),
     "edges": (303, case_edges, 0x3FF),
-    "contention": (404, case_contention, 512),
-    "proj_init": (505, case_proj_init, 512),
-    "cascade": (606, lambda rng: case_small(rng, 1, [[20, 44, 14, 30, 60, 24]]), 400),
-    "resets": (707, lambda rng: case_small(rng, 2, [[16, 36, 52, 24, 12, 64], [40, 20, 28, 64, 18]]), 512),
+    "contention": (404, case_contention, 128),
+    "proj_init": (505, case_proj_init, 64),
+    "cascade": (606, lambda rng: case_small(rng, 1, [[20, 44, 14, 30, 60, 24]]), 100),
+    "resets": (707, lambda rng: case_small(rng, 2, [[16, 36, 52, 24, 12, 64], [40, 20, 28, 64, 18]]), 64),
 }
 
 
@@ -627,50 +660,55 @@ Cases
 
 DESCRIPTIONS = {
     "frames": """\
-Two normal frames with 12 vehicles each, of widths 12 to 64, a mix of
-symmetric bodies and bodies with asymmetric clutter, so some records have the
-vehicle bit set and some do not. Each frame also contains runs that must not
-propose a box: a dark stain without edges, a run narrower than 12 columns, a
-truck shadow wider than 64 columns and a vehicle with a weak side. The
-first frame start carries the line-start bit as well, the second does not.
-Rows are followed by 4 idle cycles. Used by the frames run.""",
+Two frames with 12 vehicles each, of widths 12 to 64, a mix of symmetric
+bodies and bodies with asymmetric clutter, so some records have the vehicle
+bit set and some do not. Each frame also contains runs that must not propose
+a box: a dark stain without edges, a run narrower than 12 columns, a truck
+shadow wider than 64 columns and a vehicle with a weak side. The vehicles are
+packed into the top rows and each frame stops after 78 rows, so frame 1
+counts as a geometry error. The first frame start carries the line-start bit
+as well, the second does not. Rows are followed by 4 idle cycles. Used by the
+frames run.""",
     "workload": """\
-The sustained workload. One frame of narrow vehicles (12 to 18 columns)
-stacked in lanes from top to bottom, each with a one-row shadow every 3 to 6
-rows, gives over 600 boxes with no two runs of adjacent rows in one lane.
-Pixels arrive on every cycle. The box queue stays full, so the testbench
-expects drops, and a share of the boxes passes every stage. Used by the
-workload run.""",
+The sustained workload. Narrow vehicles (12 to 18 columns) stacked in lanes
+from the top, each with a one-row shadow every 3 to 6 rows, give over 200
+boxes in the 72 rows that are streamed, with no two runs of adjacent rows in
+one lane. Pixels arrive on every cycle. The box queue stays full, so the
+testbench expects drops, and a share of the boxes passes every stage. Used by
+the workload and backpressure runs.""",
     "edges": """\
 Frame geometry and borders. A few pixels come before the first frame start
-and are ignored. Frame 1 has boxes whose top row is row 0, runs one row too
-high to be proposed, and two boxes on shadow row 199, and it is followed
-back to back by frame 2. Frame 2 contains a long row of 332 pixels (row 50),
-a missing line start (row 100, so every later row arrives one row early) and
-a short row of 296 pixels whose last run is closed by the end of the row
-(row 139 as received). Frame 3 stops after 48 rows, and frame 4 contains a
-single row, so geometry errors are counted for frames 2 and 3.
-``CASCADE_LEN`` is 1023, which acts as 512. Used by the edges run.""",
+and are ignored. Frame 1 is complete. It has boxes whose top row is row 0,
+runs one row too high to be proposed, and two boxes on shadow row 199, and it
+is followed back to back by frame 2. Frame 2 contains a long row of 332
+pixels (row 20), a missing line start (row 30, so every later row arrives one
+row early) and a short row of 296 pixels whose last run is closed by the end
+of the row (row 45 as received), and it stops after 50 rows. Frame 3 holds a
+single row, so a geometry error is counted for frame 2 alone.
+``CASCADE_LEN`` is 1023, which acts as 512. Used by the edges and reset_min
+runs.""",
     "contention": """\
 Rows of 4 to 10 vehicles that share one shadow row, so their boxes are
 dispatched together and read the same line-store banks while the packer
 writes. One group has eight boxes of the same width, so all of them read the
-same lines. The first frame has about 2% idle cycles among its pixels. Used
-by the contention run.""",
+same lines. The first frame has about 2% idle cycles among its pixels. Each
+frame stops 4 rows below its last group. Used by the contention run.""",
     "proj_init": """\
 Frame 1 ends with strong vertical edges in its last 30 rows and has no
 shadow below them. Frame 2 has dark runs under the same columns in its first
-rows, placed at the highest row that may propose. A projection carried over
-from frame 1 would propose them, so none of them appears in ``expected.hex``.
-Frame 1 also has a box near the top, which must not depend on the power-up
-contents of the projection memory. Used by the proj_init run.""",
+rows, placed at the highest row that may propose. The generator checks that
+the same rows streamed as a continuation of frame 1 would propose every one
+of them, and none of them appears in ``expected.hex``. Frame 1 also has a box
+near the top, which must not depend on the power-up contents of the
+projection memory. Used by the proj_init run.""",
     "cascade": """\
 One frame with six vehicles, used while the cascade is rewritten and
-reloaded. ``CASCADE_LEN`` is 400, so the last stage ends at entry 399 without
-its last bit. Used by the cascade_write run.""",
+reloaded. ``CASCADE_LEN`` is 100, and the generator checks that entry 99
+has no last bit, so the last stage ends there without it. Used by the
+cascade_write and axi_reset_toggle runs.""",
     "resets": """\
-Two frames with six and five vehicles, used by the resets and reset_min runs,
-which replay them around each reset.""",
+Two short frames with six and five vehicles, used by the resets, enable and
+axi runs, which replay them around each reset.""",
 }
 
 
@@ -716,6 +754,11 @@ def generate(out_dir, only=None):
     entries = build_cascade(np.random.default_rng(CASCADE_SEED), patches, weights)
     sym_max = int(weighted_quantile(np.array(symmetry), weights, SYM_PERCENTILE / 100))
     print("  SYM_MAX %d" % sym_max)
+
+    # The cascade case must end its last stage on an entry without the last bit
+    cascade_len = CASES["cascade"][2]
+    if entries[cascade_len - 1].last:
+        raise SystemExit("gen_cases: entry %d of the cascade ends a stage" % (cascade_len - 1))
 
     # records
     rows = []

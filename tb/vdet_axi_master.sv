@@ -312,6 +312,26 @@ module vdet_axi_master (
     end
   endtask
 
+  // offer a write for a few cycles while the AXI reset is low, then withdraw it
+  task automatic offer_in_reset(input logic [7:0] addr, input logic [31:0] data, input int cycles,
+                                output bit answered);
+    answered = 1'b0;
+    tick();
+    awvalid = 1'b1;
+    awaddr  = addr;
+    wvalid  = 1'b1;
+    wdata   = data;
+    wstrb   = 4'hf;
+    bready  = 1'b1;
+    repeat (cycles) begin
+      tick();
+      if (bvalid_seen) answered = 1'b1;
+    end
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    bready  = 1'b0;
+  endtask
+
   // one process runs every transfer, so the protocol code exists once
   localparam int WRITE      = 0;
   localparam int READ       = 1;

@@ -37,6 +37,7 @@ module vdet_tb;
   localparam int AXI_RESET_MIN  = 8;
 
   localparam int BOX_INTERVAL_LIMIT = 600;
+  localparam int WINDOW_RECORDS     = 100;
   localparam int ALL_ROWS           = 1000;
 
   // single-entry cascades with a known outcome, whatever the patch
@@ -107,6 +108,7 @@ module vdet_tb;
   logic [63:0] case_cascade [512];
   logic [31:0] case_counts [3];
   logic [31:0] random_state;
+  int          cascade_loaded;
 
   vdet dut (
     .core_clk        (core_clk),
@@ -459,9 +461,13 @@ module vdet_tb;
   task automatic load_cascade(input int length);
     logic [1:0] resp [3];
     axi.ready_delay = 0;
+    // start each write in the cycle after the last response
     for (int i = 0; i < length; i++) begin
+      axi.immediate = (i > 0);
       axi.write(CASCADE_ADDR, 32'(i), 4'hf, TOGETHER, resp[0]);
+      axi.immediate = 1'b1;
       axi.write(CASCADE_LO, case_cascade[i][31:0], 4'hf, TOGETHER, resp[1]);
+      axi.immediate = 1'b1;
       axi.write(CASCADE_HI, case_cascade[i][63:32], 4'hf, TOGETHER, resp[2]);
       if (resp[0] !== OKAY || resp[1] !== OKAY || resp[2] !== OKAY)
         fail($sformatf("commit of entry %0d answered %0d, %0d, %0d", i, resp[0], resp[1], resp[2]));
@@ -552,10 +558,10 @@ module vdet_tb;
     pix.wait_played();
     polls = 0;
     forever begin
-      repeat (200) @(posedge axi_clk);
+      repeat (64) @(posedge axi_clk);
       read_status(status);
       if (status[BUSY] === 1'b0) break;
-      if (++polls > 2000) begin
+      if (++polls > 6000) begin
         fail("STATUS.busy never cleared");
         break;
       end
@@ -588,7 +594,10 @@ module vdet_tb;
 
   // Start-up
 
+  // Keep the design's assertions off until every reset has acted. From a random start the core and
+  // AXI domains run for up to four cycles before their synchronized resets assert.
   initial begin
+    $assertoff;
     core_rst_n = 1'b0;
     pix_rst_n  = 1'b0;
     axi_rst_n  = 1'b0;
@@ -627,6 +636,7 @@ module vdet_tb;
       pix_rst_n  = 1'b1;
       axi_rst_n  = 1'b1;
     end
+    $asserton;
     pix.noise = 1'b0;
     check.ready_mode = READY_HIGH;
     repeat (8) @(posedge core_clk);
@@ -638,7 +648,8 @@ module vdet_tb;
   task automatic configure(input string name);
     load_case(name);
     load_registers();
-    load_cascade((case_regs[3] > 512) ? 512 : int'(case_regs[3]));
+    cascade_loaded = (case_regs[3] > 512) ? 512 : int'(case_regs[3]);
+    load_cascade(cascade_loaded);
   endtask
 
   // Runs
@@ -697,7 +708,7 @@ module vdet_tb;
     // take the interval over the records that left while proposals were still coming
     first = 8;
     last  = check.transfers_until(stream_end) - 1;
-    if (last - first < 16) begin
+    if (last - first < WINDOW_RECORDS) begin
       fail($sformatf("only %0d records before the end of the stream", last + 1));
     end else begin
       interval = (check.time_of(last) - check.time_of(first)) / core_period / real'(last - first);
@@ -723,7 +734,8 @@ module vdet_tb;
     cut = rows_for_boxes(2, 2) + 1;
     while (check.boxes_in_rows(2, cut, cut + 1) != 0) cut++;
     rows      = rows_for_boxes(1, 1) + 1;
-    next_box_rows = rows_for_boxes(2, 3);
+    next_box_rows = cut + 2;
+    while (check.boxes_in_rows(2, cut, next_box_rows - 1) == 0 && next_box_rows < 200) next_box_rows++;
 
     // pix reset alone: boxes proposed before it are still verified
     note($sformatf("pix reset alone in row %0d", cut));
@@ -781,7 +793,22 @@ module vdet_tb;
     read_counter(BOXES_PROPOSED, earlier);
     play_frame(2, next_box_rows, AS_MODEL);
     wait_row(2, cut, 160);
-    pulse_resets(0, 0, 1, 0, 0, 12, -1, 0);
+
+    // Let the boxes in flight finish first. CASCADE_LEN returns to 0 with the AXI reset, and the
+    // interface leaves open which length a box in flight then uses.
+    do read_status(value); while (value[BUSY] === 1'b1);
+    if (pix.position >= pix.row_first(2, next_box_rows - 1))
+      fail("the engines were still busy when the next box of frame 2 was due");
+    fork
+      pulse_resets(0, 0, 1, 0, 0, 12, -1, 0);
+      begin
+        bit answered;
+        wait (axi_rst_n === 1'b0);
+        repeat (6) @(posedge axi_clk);
+        axi.offer_in_reset(DARK_THRESH, 32'h5a, 3, answered);
+        if (answered) fail("a write offered in AXI reset was answered");
+      end
+    join
     axi.immediate = 1'b1;
     read_reg(CTRL, value);
     if (value !== 0) fail($sformatf("CTRL reads 0x%08x right after an AXI reset", value));
@@ -884,8 +911,8 @@ module vdet_tb;
       check_short_frame($sformatf("all resets released in core cycle %0d", phase), rows);
     end
 
-    // a longer frame at the end
-    rows = rows_for_boxes(1, 4);
+    // a frame with two boxes at the end
+    rows = rows_for_boxes(1, 2);
     note($sformatf("%0d rows after the resets", rows));
     pulse_resets(1, 1, 0, PIX_RESET_MIN, CORE_RESET_MIN, 0, -1, 0);
     play_after_release(1, rows, 8, AS_MODEL);
@@ -1113,8 +1140,8 @@ module vdet_tb;
     note("read beside write checked");
 
     // counters read while they count
-    configure("frames");
-    expect_reg(CASCADE_HI, case_cascade[511][63:32], "CASCADE_HI after the load");
+    configure("resets");
+    expect_reg(CASCADE_HI, case_cascade[cascade_loaded - 1][63:32], "CASCADE_HI after the load");
     check.ready_mode    = READY_RANDOM;
     check.ready_percent = 60;
     set_enable(1);
@@ -1139,6 +1166,52 @@ module vdet_tb;
     check.expect_rows(frame_number, rows - 1);
     expect_counters(1, 0, check.boxes_in_rows(2, 0, rows - 1), 0, 0, check.transfers);
     note($sformatf("%0d counter reads while counting", reads));
+
+    test_mode_resets();
+  endtask
+
+  // In test mode every internal reset follows its port, so a pulse that no clock edge samples still acts
+  task automatic test_mode_resets();
+    logic [31:0] value;
+
+    settle();
+    write_reg(DARK_THRESH, 32'h33, OKAY);
+    set_enable(1);
+    read_reg(FRAMES, value);
+    if (value === 0) fail("FRAMES reads 0 before the test-mode resets");
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b1;
+    repeat (4) @(posedge pix_clk);
+
+    // pulse each reset port for a quarter of a core cycle, between two core_clk rises
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    axi_rst_n = 1'b0;
+    #(core_period / 4.0);
+    axi_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    frame_number = 0;
+    while (pix_clearance(0.0) < 4.0) #(1.0);
+    pix_rst_n = 1'b0;
+    #(1.0);
+    pix_rst_n = 1'b1;
+
+    // leave test mode once every synchronizer has filled again
+    repeat (4) @(posedge pix_clk);
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b0;
+    repeat (8) @(posedge axi_clk);
+    expect_reg(CTRL, 32'd0, "CTRL after a short AXI reset in test mode");
+    expect_reg(DARK_THRESH, 32'd40, "DARK_THRESH after a short AXI reset in test mode");
+    expect_reg(FRAMES, 32'd0, "FRAMES after a short core reset in test mode");
+    expect_reg(RECORDS, 32'd0, "RECORDS after a short core reset in test mode");
+    note("test-mode resets checked");
   endtask
 
   // result port held for more than the line-store depth
@@ -1155,10 +1228,10 @@ module vdet_tb;
     configure("workload");
     set_enable(1);
 
-    // hold for 64 rows, then run 48 more so that the queue drains against the window
-    hold_from = 30;
-    hold_rows = 64;
-    rows      = hold_from + hold_rows + 48;
+    // hold past the 43-line window, then let the queue drain for the rest of the case
+    hold_from = 8;
+    hold_rows = 48;
+    rows      = hold_from + hold_rows + 16;
     play_frame(1, rows, AS_MODEL);
     wait_row(1, hold_from, 0);
     check.ready_mode = READY_LOW;
@@ -1284,10 +1357,10 @@ module vdet_tb;
 
     // watchdog in simulated time, about twice what a passing run takes
     case (test)
-      "frames", "edges", "contention", "proj_init": limit_us = 8000.0;
-      "resets": limit_us = 6000.0;
-      "workload", "reset_min", "cascade_write", "enable": limit_us = 4000.0;
-      default: limit_us = 3000.0;
+      "edges": limit_us = 6000.0;
+      "frames", "contention", "reset_min", "resets", "proj_init": limit_us = 4000.0;
+      "workload", "backpressure": limit_us = 2000.0;
+      default: limit_us = 1500.0;
     endcase
     limit_us = limit_us * core_period / 8.417;
     fork
