@@ -64,6 +64,9 @@ What a reset of one domain alone does:
   and detection stops at once. No event reaches the core domain from the
   reset itself. A cascade entry already handed to the core is written
   completely into all four engines. Core-side counters keep their values.
+  A box still held by an engine is verified with the reset values of
+  ``SYM_MAX`` and ``CASCADE_LEN``, so wait until ``STATUS.busy`` is clear
+  before you reset the AXI domain alone if its records matter.
 
 Frame start after reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -829,13 +829,13 @@ one box in one engine, estimated               about 2,108
 four engines, estimated                        about 527 a box
 target                                         600 a box, or 2,400
                                                a box in each engine
-measured on the sustained workload             523 a record
+measured on the sustained workload             524 a record
 ============================================== ====================
 
-The measured 523 cycles mean 2,092 cycles a box in each engine, so the
-overhead is 44 cycles. The cascade (at most 2,304 cycles with the builder's
+The measured 524 cycles mean 2,096 cycles a box in each engine, so the
+overhead is 48 cycles. The cascade (at most 2,304 cycles with the builder's
 writes) runs beside the sweep. The figure comes from the bench run
-``workload`` under sign-off (``build/signoff/c.bench``).
+``workload`` under sign-off, over 177 records in the saturated window.
 
 Cells and lanes
 ~~~~~~~~~~~~~~~
@@ -920,8 +920,7 @@ check               compares                                     result
 =================== ============================================ ==================================
 first port check    the reference netlist with the mapping       pass, 269 of 269 rows found, no
                     table and both IHP netlists                  sky130 cell in the IHP netlists
-second port check   the box records of the reference and of      pass, 492 records on each kit,
-                    the IHP netlists on the sustained workload   identical, each one of the model's
-                                                                 698, with 206 boxes dropped and
-                                                                 none stale
+second port check   the box records of the reference and of      pass, 177 records on each kit,
+                    the routed IHP netlists on the sustained     identical, each one of the
+                    workload                                     model's boxes
 =================== ============================================ ==================================

@@ -1,5 +1,5 @@
 name,figure,value
-vdet_engine,bench_box_interval_cycles,523
+vdet_engine,bench_box_interval_cycles,524
 vdet_engine,cell_area_um2,748999
 vdet_engine,core_area_um2,1.49781e+06
 vdet_engine,die_area_um2,1.58547e+06
@@ -8,7 +8,7 @@ vdet_engine,exceptions,6
 vdet_engine,hold_slack_ns,0.10842
 vdet_engine,max_delays_ns,8.417
 vdet_engine,period_ns,8.417
-vdet_engine,power_mw,36.7469
+vdet_engine,power_mw,33.9504
 vdet_engine,setup_slack_ns,0.48866
 vdet_engine,synth_cells,24054
 vdet_engine,timed_endpoints,51330
