@@ -15,3 +15,5 @@ vdet-r9,2026-12-23,vdet,final,-0.331,-0.331,0.085,0.5% of die over 100%,0,475736
 vdet-r10,2026-12-23,vdet,signoff slack,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475736,sign-off timing and electrical fail on one bank 1 read and three memory pins; shift hold at fast corner
 vdet-s1,2026-12-23,vdet,signoff,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475736,whole sign-off: 27 checks pass; slack and electrical open; levels waits on the partition
 vdet-r11,2026-12-23,vdet,signoff slack,0.063,0.000,0.066,0.5% of die over 100%,0,,sign-off repairs after the routed repair: 41 shift-hold delay cells between clocks and buffers at three memory pins; sign-off timing and electrical pass
+eng-s2,2026-12-23,vdet_engine,signoff,0.489,0.000,0.108,0,0,749000,whole sign-off open on mutants only; gate simulation passes with assertions held off until reset
+vdet-s2,2026-12-23,vdet,signoff,0.063,0.000,0.066,0.5% of die over 100%,0,476390,whole sign-off open only on levels; flat timing 48 of 48
