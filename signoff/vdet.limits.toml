@@ -60,3 +60,11 @@ output_ns = [0.0, 3.8]
 [[goal]]
 figure = "bench_box_interval_cycles"
 max = 600
+
+# Outline at the specification's starting utilization of 50% at the top: the spine holds
+# the top's memories plus its scan-inserted standard cells / 0.50, and with four partitions
+# at 54% the 4:1 strip's die is 5,673 x 1,418 um, 8.047 mm2. The bound adds 0.6% for
+# rounding to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 8100000

@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at the specification's starting utilization of 54%: memories plus synthesized
+# standard cells / 0.54 give a core of 1.49 mm2, and the die of a partition shaped for a
+# 4:1 strip is 1.580 mm2. The bound adds 0.6% for rounding to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 1590000
