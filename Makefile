@@ -15,11 +15,12 @@ include port/port.mk
 include flow/ci.mk
 include tools/equiv.mk
 include tools/flat.mk
+include flow/handoff.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
 
-.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth
+.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff
 
 all: engine_place vdet_place
 
