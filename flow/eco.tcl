@@ -26,8 +26,7 @@ proc net_pins {} {
 }
 
 # Time the routed wires as extracted
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/13_fill.spef
+extract_routed $results/13_fill.spef
 read_extracted $results/13_fill.spef
 slacks "Routed"
 
@@ -84,8 +83,7 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   check_placement -verbose
 
   # Time the repaired layout as extracted
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $results/14_eco.spef
+  extract_routed $results/14_eco.spef
   read_extracted $results/14_eco.spef
   slacks "Repaired"
 } else {

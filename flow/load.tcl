@@ -6,6 +6,14 @@ file mkdir $reports
 
 foreach lef $lefs { read_lef $lef }
 
+# Keep the LEF's resistance and capacitance of every layer for extraction. The platform's RC script
+# gives the vias a tenth of the LEF's resistance for estimates, and every database written after it
+# carries those values, while sign-off extracts with the LEF's.
+set lef_layer_rc {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set lef_layer_rc [$layer getName] [list [$layer getResistance] [$layer getCapacitance]]
+}
+
 # Read the slow views, or the corners that the stage names
 if {![info exists ::env(FLOW_CORNERS)] || $::env(FLOW_CORNERS) eq ""} {
   foreach lib $libs { read_liberty $lib }
@@ -37,26 +45,50 @@ proc load_stage {stage} {
   run_hook after_load
 }
 
-# Read an extracted SPEF at every loaded corner. Where the settings give a capacitance spread for a
-# corner (spef_scales), a copy with that unit is read for it, as sign-off scales the kit's nominal
-# rules at its slow and fast corners.
+# Extract the routed wires with the LEF's layer values, write the SPEF and give the estimates their
+# values back
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name values} $::lef_layer_rc {
+    set layer [$tech findLayer $name]
+    lappend kept $layer [$layer getResistance] [$layer getCapacitance]
+    $layer setResistance [lindex $values 0]
+    $layer setCapacitance [lindex $values 1]
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach {layer resistance capacitance} $kept {
+    $layer setResistance $resistance
+    $layer setCapacitance $capacitance
+  }
+}
+
+# Read an extracted SPEF at every loaded corner, the slow one where the stage names none. Where the
+# settings give a capacitance spread for a corner (spef_scales), a copy with that unit is read for
+# it, as sign-off scales the kit's nominal rules at its slow and fast corners.
+# The constraints are then read again, because the port delays count from the register whose clock
+# arrives nearest the mean, and sign-off picks it with the extracted wires in place.
 proc read_extracted {spef} {
-  set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : ""}]
-  if {![info exists ::spef_scales] || [llength $corners] < 2} {
-    read_spef $spef
-    return
-  }
-  set channel [open $spef]
-  set text [read $channel]
-  close $channel
-  foreach corner $corners {
-    set scale [expr {[dict exists $::spef_scales $corner] ? [dict get $::spef_scales $corner] : 1.0}]
-    set copy [file rootname $spef].$corner.spef
-    set channel [open $copy w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  set corners [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne "" ? $::env(FLOW_CORNERS) : "slow"}]
+  set text ""
+  if {[info exists ::spef_scales]} {
+    set channel [open $spef]
+    set text [read $channel]
     close $channel
-    read_spef -corner $corner $copy
   }
+  foreach corner $corners {
+    set file $spef
+    if {[info exists ::spef_scales] && [dict exists $::spef_scales $corner]} {
+      set file [file rootname $spef].$corner.spef
+      set channel [open $file w]
+      puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::spef_scales $corner] PF"]
+      close $channel
+    }
+    if {[llength $corners] > 1} { read_spef -corner $corner $file } else { read_spef $file }
+  }
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {

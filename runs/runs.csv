@@ -17,3 +17,4 @@ vdet-s1,2026-12-23,vdet,signoff,-0.329,-0.329,-0.084,0.5% of die over 100%,0,475
 vdet-r11,2026-12-23,vdet,signoff slack,0.063,0.000,0.066,0.5% of die over 100%,0,,sign-off repairs after the routed repair: 41 shift-hold delay cells between clocks and buffers at three memory pins; sign-off timing and electrical pass
 eng-s2,2026-12-23,vdet_engine,signoff,0.489,0.000,0.108,0,0,749000,whole sign-off open on mutants only; gate simulation passes with assertions held off until reset
 vdet-s2,2026-12-23,vdet,signoff,0.063,0.000,0.066,0.5% of die over 100%,0,476390,whole sign-off open only on levels; flat timing 48 of 48
+sta-r1,2026-12-23,vdet,16_eco_pins,0.046,,-0.056,,,,flow timing read one corner a session with the LEF via resistance; within 20 ps of sign-off on the worst register paths, port paths against another clock 0.12 ns low

@@ -116,8 +116,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repair of the routed layout on extracted wires
 set eco_hold_margin 0.1
 
-# Extraction, as sign-off does it
+# Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
+# maximum and minimum rule sets at the slow and fast corners
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_scales {slow 1.12 fast 0.88}
 
 # Drop analysis at the slow corner's supply
 set supply_voltage 1.08

@@ -44,8 +44,7 @@ proc only_output {inst} {
 }
 
 # Time the routed wires as extracted
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/$output_stage.in.spef
+extract_routed $results/$output_stage.in.spef
 read_extracted $results/$output_stage.in.spef
 slacks "Routed ($step)"
 
@@ -186,8 +185,7 @@ global_connect
 check_placement -verbose
 
 # Time the repaired layout as extracted
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/$output_stage.spef
+extract_routed $results/$output_stage.spef
 read_extracted $results/$output_stage.spef
 slacks "Repaired ($step)"
 report_check_types -max_slew -max_capacitance -violators > $reports/$output_stage.drv.txt

@@ -218,10 +218,11 @@ set eco_cap_margin 20
 # Sign-off repairs after the routed repair: hold in the shift mode, then buffers at the memory pins
 # that break a limit and at the reads that miss setup
 set eco_pin_buffer sg13g2_buf_4
-# The flow reads shift-mode hold up to 0.125 ns better than sign-off on paths between two clocks
-# (run vdet-r11), so those paths get a delay cell up to a wider margin. Paths within one clock
-# agree with sign-off and get one only where they miss.
-set eco_shift_hold_margin 0.2
+# Paths between two clocks get a delay cell up to this margin, paths within one clock only where
+# they miss. With the LEF's via resistance in extraction the flow reads hold between clocks within
+# 12 ps of sign-off and never better than it by more than 40 ps on any path (run sta-r1), so the
+# margin is that of the routed repair.
+set eco_shift_hold_margin 0.05
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 
 # Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
