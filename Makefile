@@ -20,7 +20,7 @@ include flow/handoff.mk
 VDET_JSON := design.json
 SIGNOFF ?= signoff
 
-.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff
+.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff reference
 
 all: engine_place vdet_place
 

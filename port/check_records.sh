@@ -9,7 +9,7 @@ ihp_top=${2:-build/vdet/synth.v}
 ihp_engine=${3:-build/vdet_engine/synth.v}
 case_folder=${CASE:-tests/cases/workload}
 limit=${PORT_TIMEOUT:-3600}
-work=build/v1/port
+work=${PORT_WORK:-build/v1/port}
 problems=()
 
 problem() {
