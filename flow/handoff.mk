@@ -7,12 +7,6 @@ HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift
 
-# Capacitance of each extraction corner against the kit's nominal rules, as the top's settings give it
-# (spef_scales), applied at both levels
-HANDOFF_SCALE_slow := 1.12
-HANDOFF_SCALE_typ  := 1
-HANDOFF_SCALE_fast := 0.88
-
 # The top reads the partition's hand-off views, one corner a session
 HANDOFF_ENGINE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(ENGINE)/$(ENGINE)_$(corner).lib) \
                         $(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).lef
@@ -48,11 +42,10 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# Scale the nominal extraction for each corner
-$(HANDOFF_DIR)/$(1)/$(1).%.spef: $(2)/final.spef
+# Scale the nominal extraction for each corner by the level's settings
+$(HANDOFF_DIR)/$(1)/$(1).%.spef: $(2)/final.spef flow/handoff_spef.tcl
 	mkdir -p $$(@D)
-	sed '1,40s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(HANDOFF_SCALE_$$*) PF/' $$< > $$@
-	grep -m1 '^\*C_UNIT' $$@
+	$$(handoff_env_$(1)) tclsh flow/handoff_spef.tcl $$* $$< $$@
 
 # Write the abstract and both netlists. At the top this also checks that the layout holds the
 # partition's handed-off abstract, so that no view of the top pairs with another partition.

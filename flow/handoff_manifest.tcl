@@ -34,7 +34,7 @@ foreach corner $corners {
 }
 foreach corner $corners {
   lappend views [list "SPEF, $corner" $level.$corner.spef \
-    "extract_parasitics with the kit's nominal rules (flow/final.tcl), capacitance unit scaled for the corner" \
+    "extract_parasitics with the kit's nominal rules (flow/final.tcl), capacitance unit scaled by the level's spef_scales (flow/handoff_spef.tcl)" \
     $final/final.spef ""]
 }
 foreach mode $modes {
