@@ -10,6 +10,7 @@ ihp_engine=${3:-build/vdet_engine/synth.v}
 case_folder=${CASE:-tests/cases/workload}
 limit=${PORT_TIMEOUT:-3600}
 work=${PORT_WORK:-build/v1/port}
+case $work in /*) ;; *) work=$work ;; esac
 problems=()
 
 problem() {
@@ -71,9 +72,9 @@ touch "$work/ihp/macro_params.svh"
   echo "+define+FUNCTIONAL"
   echo "+define+UNIT_DELAY="
   echo "+define+MACRO_PARAMS"
-  echo "+incdir+$root/$work/sky130"
+  echo "+incdir+$work/sky130"
   echo "$root/tests/port/records_tb.sv"
-  echo "$root/$work/sky130/vdet.v"
+  echo "$work/sky130/vdet.v"
   printf '%s\n' "${sky130_models[@]}"
   echo "-v $sky130_cells"
 } > "$work/sky130/files.f"
@@ -81,8 +82,8 @@ touch "$work/ihp/macro_params.svh"
   echo "+define+FUNCTIONAL"
   printf '%s\n' "${ihp_models[@]}"
   echo "-v $ihp_cells"
-  echo "$root/$work/ihp/vdet.v"
-  echo "$root/$work/ihp/vdet_engine.v"
+  echo "$work/ihp/vdet.v"
+  echo "$work/ihp/vdet_engine.v"
   echo "$root/tests/port/records_tb.sv"
 } > "$work/ihp/files.f"
 
