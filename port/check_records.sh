@@ -10,7 +10,7 @@ ihp_engine=${3:-build/vdet_engine/synth.v}
 case_folder=${CASE:-tests/cases/workload}
 limit=${PORT_TIMEOUT:-3600}
 work=${PORT_WORK:-build/v1/port}
-case $work in /*) ;; *) work=$work ;; esac
+case $work in /*) ;; *) work=$root/$work ;; esac
 problems=()
 
 problem() {
