@@ -13,8 +13,7 @@ write_verilog -remove_cells $fill_cells $results/final.v
 puts "Wrote $results/final.odb, final.def and final.v from $stage"
 
 # Time the extracted layout at every loaded corner
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
+extract_routed $results/final.spef
 read_extracted $results/final.spef
 
 set summary [open $reports/final.timing.txt w]
