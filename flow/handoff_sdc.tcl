@@ -8,8 +8,9 @@ set output $::env(HANDOFF_SDC)
 # Read the layout and the parasitics of every corner
 puts "Loading $database"
 read_db $database
-foreach {corner spef} $::env(HANDOFF_SPEFS) {
-  read_spef -corner $corner $spef
+set spefs $::env(HANDOFF_SPEFS)
+foreach {corner spef} $spefs {
+  if {[llength $spefs] > 2} { read_spef -corner $corner $spef } else { read_spef $spef }
 }
 
 # Read the mode's constraints, which place the port delays at the registers' mean clock arrival.
