@@ -42,8 +42,16 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
+# Extract the final layout again, with the via resistance that sign-off uses. Layouts finished before
+# the flow extracted so carry a lower one in their own SPEF.
+$(HANDOFF_WORK)/$(1)/nominal.spef: $(2)/final.odb flow/handoff_extract.tcl $$(handoff_needs_$(1))
+	mkdir -p $$(@D)
+	$$(handoff_env_$(1)) HANDOFF_DB=$(2)/final.odb HANDOFF_NOMINAL_SPEF=$$@ \
+	  $$(call layout,flow/handoff_extract.tcl,$(HANDOFF_WORK)/$(1)/extract.log)
+	grep -E "^Handoff" $(HANDOFF_WORK)/$(1)/extract.log
+
 # Scale the nominal extraction for each corner by the level's settings
-$(HANDOFF_DIR)/$(1)/$(1).%.spef: $(2)/final.spef flow/handoff_spef.tcl
+$(HANDOFF_DIR)/$(1)/$(1).%.spef: $(HANDOFF_WORK)/$(1)/nominal.spef flow/handoff_spef.tcl
 	mkdir -p $$(@D)
 	$$(handoff_env_$(1)) tclsh flow/handoff_spef.tcl $$* $$< $$@
 

@@ -34,8 +34,8 @@ foreach corner $corners {
 }
 foreach corner $corners {
   lappend views [list "SPEF, $corner" $level.$corner.spef \
-    "extract_parasitics with the kit's nominal rules (flow/final.tcl), capacitance unit scaled by the level's spef_scales (flow/handoff_spef.tcl)" \
-    $final/final.spef ""]
+    "extract_routed, the kit's nominal rules with the LEF's layer values (flow/handoff_extract.tcl), capacitance unit scaled by the level's spef_scales (flow/handoff_spef.tcl)" \
+    $final/final.odb $work/extract.log]
 }
 foreach mode $modes {
   lappend views [list "SDC, $mode" $level.$mode.sdc \
@@ -47,7 +47,7 @@ puts "Hand-off of $level"
 puts ""
 puts "Made by make handoff at commit $commit, [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
 puts "Sources:"
-foreach source [list $final/final.odb $final/final.def $final/final.spef $final/final.gds] {
+foreach source [list $final/final.odb $final/final.def $final/final.gds] {
   puts "  $source  md5 [digest $source]  [stamp $source]"
 }
 puts ""
