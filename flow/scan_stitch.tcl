@@ -1,4 +1,4 @@
-# Scan stitch by location
+# Scan stitch by clock tree and location
 
 source flow/load.tcl
 load_stage 4_gpl
@@ -25,19 +25,82 @@ proc in_synchronizer {inst} {
   return 0
 }
 
-# Collect the scan flops with their places
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# Trace a clock pin back to its clock port through buffers, inverters and clock gates.
+# The result is the port's name, with a leading ~ where an odd number of inverters lies between,
+# and the clock gates passed on the way.
+proc clock_tree {iterm} {
+  set inverted 0
+  set gates {}
+  set net [$iterm getNet]
+  while {1} {
+    if {$net eq "NULL"} { error "scan stitch: the clock of [pin_name $iterm] is unconnected" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [expr {$inverted ? "~" : ""}][$bterm getName] $gates]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { error "scan stitch: clock net [$net getName] of [pin_name $iterm] has no driver" }
+    set inst [$driver getInst]
+    set cell [get_lib_cells [[$inst getMaster] getName]]
+    if {[get_property $cell is_clock_gate]} {
+      set sig_type CLOCK
+      lappend gates [$inst getName]
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set sig_type SIGNAL
+      if {[get_property $cell is_inverter]} { set inverted [expr {!$inverted}] }
+    } else {
+      error "scan stitch: the clock of [pin_name $iterm] comes from [pin_name $driver], neither a buffer nor a clock gate"
+    }
+    set next NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getSigType] eq $sig_type && [$input getNet] ne "NULL"} {
+        set next $input
+      }
+    }
+    if {$next eq "NULL"} { error "scan stitch: no clock input on [$inst getName]" }
+    set net [$next getNet]
+  }
+}
+
+# Collect the scan flops with their places and clock trees
 set scan_masters {}
 foreach {plain scan} $scan_cells { lappend scan_masters $scan }
 set flops {}
+set tree_gates {}
+set tree_gated_flops {}
 foreach inst [std_cells] {
   if {[[$inst getMaster] getName] ni $scan_masters} { continue }
   set box [$inst getBBox]
+  lassign [clock_tree [$inst findITerm CLK]] tree gates
   lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                           [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+                           [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $tree]
+  foreach gate $gates { dict set tree_gates $tree $gate 1 }
+  dict incr tree_gated_flops $tree [expr {[llength $gates] > 0}]
 }
 set count [llength $flops]
 if {$count < $scan_chains} { error "scan stitch: $count scan flops for $scan_chains chains" }
 puts "Scan flops: $count"
+
+# Group the flops by clock tree, the largest tree last.
+# Every chain then ends in the largest tree, because in functional mode the scan outputs are timed
+# against the main clock and the last flop of a chain drives its output directly.
+set by_tree {}
+foreach flop $flops { dict lappend by_tree [lindex $flop 3] $flop }
+set tree_sizes {}
+dict for {tree members} $by_tree { lappend tree_sizes [list $tree [llength $members]] }
+set trees {}
+foreach entry [lsort -integer -index 1 [lsort -index 0 $tree_sizes]] { lappend trees [lindex $entry 0] }
+foreach tree $trees {
+  set gates [expr {[dict exists $tree_gates $tree] ? [dict size [dict get $tree_gates $tree]] : 0}]
+  puts [format "Clock tree %s: %d scan flops, %d of them behind %d clock gates" $tree \
+    [llength [dict get $by_tree $tree]] [dict get $tree_gated_flops $tree] $gates]
+}
 
 # Order a set of flops in columns, alternating up and down, west or east first
 proc serpentine {flops westward} {
@@ -60,27 +123,46 @@ proc serpentine {flops westward} {
   return $ordered
 }
 
-# Cut the flops into bands of equal count, and loop each band from the east edge and back
-set by_height [lsort -real -index 2 $flops]
+# Loop a band of flops from the east edge and back
+proc loop_band {band} {
+  set half [expr {[llength $band] / 2}]
+  return [concat [serpentine [lrange $band 0 [expr {$half - 1}]] 1] [serpentine [lrange $band $half end] 0]]
+}
+
+# Line up the trees one after another, each by height, and cut the line into chains of equal count.
+# A chain thus changes tree only where the line does, at most once for each tree after the first.
+set line {}
+foreach tree $trees { lappend line {*}[lsort -real -index 2 [dict get $by_tree $tree]] }
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $scan_chains}]
-  set band [lrange $by_height $start [expr {$end - 1}]]
+  set band [lrange $line $start [expr {$end - 1}]]
   set start $end
-  set half [expr {[llength $band] / 2}]
-  set outward [serpentine [lrange $band 0 [expr {$half - 1}]] 1]
-  set homeward [serpentine [lrange $band $half end] 0]
+
+  # Loop each tree's part of the band on its own
   set order {}
-  foreach flop [concat $outward $homeward] { lappend order [lindex $flop 0] }
+  set part {}
+  foreach flop $band {
+    if {[llength $part] && [lindex $part end 3] ne [lindex $flop 3]} {
+      lappend order {*}[loop_band $part]
+      set part {}
+    }
+    lappend part $flop
+  }
+  lappend order {*}[loop_band $part]
 
   # Never end a chain on a synchronizer stage
   for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-    if {![in_synchronizer [lindex $order $last]]} { break }
+    if {![in_synchronizer [lindex $order $last 0]]} { break }
   }
   if {$last < 0} { error "scan stitch: chain $chain holds synchronizer flops only" }
   set tail [lindex $order $last]
+  if {[lindex $tail 3] ne [lindex $order end 3]} { error "scan stitch: chain $chain ends on synchronizers of its last tree" }
   set order [concat [lreplace $order $last $last] [list $tail]]
+  if {[lindex $tail 3] ne [lindex $trees end]} {
+    puts "Warning: chain $chain ends in clock tree [lindex $tail 3], not in [lindex $trees end]"
+  }
   lappend chains $order
 }
 
@@ -123,13 +205,55 @@ proc release_net {net} {
   odb::dbNet_destroy $net
 }
 
+# Place a new cell on a flop's spot, in the flop's fence where it has one
+proc place_beside {inst flop} {
+  lassign [$flop getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [$flop getGroup]
+  if {$group ne "NULL"} { $group addInst $inst }
+}
+
+# Put a lockup latch behind a flop whose chain goes on in another clock tree.
+# The latch opens while the launching flop's clock is low, so the next flop's capture edge,
+# early or late in its own tree, still sees the bit of the previous cycle.
+set db [ord::get_db]
+set lockup_master [$db findMaster $scan_lockup_cell]
+set tie_master [$db findMaster $scan_lockup_tie]
+proc lockup {chain index launch data} {
+  set name "scan_lockup_${chain}_$index"
+  set latch [odb::dbInst_create [block] $::lockup_master $name]
+  set tie [odb::dbInst_create [block] $::tie_master "scan_high_${chain}_$index"]
+  place_beside $latch $launch
+  place_beside $tie $launch
+  [$latch findITerm D] connect $data
+  [$latch findITerm $::scan_lockup_gate] connect [[$launch findITerm CLK] getNet]
+  set tie_net [odb::dbNet_create [block] "scan_high_${chain}_$index"]
+  [$tie findITerm $::scan_lockup_tie_pin] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  set out [odb::dbNet_create [block] ${name}_q]
+  [$latch findITerm Q] connect $out
+  return [list $latch $out]
+}
+
 # Stitch each chain from its scan input to its scan output
 set listing [open $reports/scan_chains.txt w]
 set scan_enable_net [port_net $scan_enable]
+set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
   set previous [port_net "$scan_in_port\[$chain\]"]
-  foreach inst $order {
+  set previous_flop ""
+  set chain_trees {}
+  set chain_latches 0
+  foreach flop $order {
+    lassign $flop inst x y tree
+    if {$previous_flop ne "" && [lindex $previous_flop 3] ne $tree} {
+      incr chain_latches
+      lassign [lockup $chain $chain_latches [lindex $previous_flop 0] $previous] latch previous
+      puts $listing "$chain lockup [$latch getName] [lindex $previous_flop 3] $tree"
+    }
+    if {[lindex $chain_trees end] ne $tree} { lappend chain_trees $tree }
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
     $scan_data connect $previous
@@ -139,6 +263,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $scan_enable_pin connect $scan_enable_net
     }
     set previous [output_net $inst Q]
+    set previous_flop $flop
     puts $listing "$chain [$inst getName]"
   }
   set out_port [[block] findBTerm "$scan_out_port\[$chain\]"]
@@ -149,8 +274,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     release_net $old_net
   }
   $out_port connect $previous
-  puts [format "Chain %d: %d flops, ends on %s" $chain [llength $order] [[lindex $order end] getName]]
+  incr latches $chain_latches
+  puts [format "Chain %d: %d flops, clocks %s, %d lockup latches, ends on %s" $chain [llength $order] \
+    [join $chain_trees " > "] $chain_latches [[lindex $order end 0] getName]]
 }
 close $listing
+puts "Lockup latches: $latches"
 
 save_stage 5_stitch

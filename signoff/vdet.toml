@@ -45,6 +45,11 @@ lib = { slow = "build/vdet_engine/vdet_engine_slow.lib", typical = "build/vdet_e
 sources.VDD = [["TopMetal2", 374.25, 41.12], ["TopMetal2", 1092.03, 41.12], ["TopMetal2", 1809.81, 41.12], ["TopMetal2", 2527.59, 41.12], ["TopMetal2", 3245.37, 41.12], ["TopMetal2", 3963.15, 41.12], ["TopMetal2", 4680.93, 41.12], ["TopMetal2", 5398.71, 41.12]]
 sources.VSS = [["TopMetal2", 374.25, 21.12], ["TopMetal2", 1092.03, 21.12], ["TopMetal2", 1809.81, 21.12], ["TopMetal2", 2527.59, 21.12], ["TopMetal2", 3245.37, 21.12], ["TopMetal2", 3963.15, 21.12], ["TopMetal2", 4680.93, 21.12], ["TopMetal2", 5398.71, 21.12]]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain passes from one clock tree to another, open while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

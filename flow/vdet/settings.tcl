@@ -162,6 +162,11 @@ set scan_cells {
 }
 set clock_gate_cell sg13g2_slgcp_1
 set sync_module vd_sync
+# Lockup latch between clock trees, open while the launching clock is low, its reset tied off
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_lockup_gate GATE_N
+set scan_lockup_tie sg13g2_tiehi
+set scan_lockup_tie_pin L_HI
 set rtl_files $::env(FLOW_RTL)
 
 # Repair
