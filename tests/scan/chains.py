@@ -191,6 +191,7 @@ class Netlist:
         self.cells = cells
         self.block_chains = chain_lengths
         self.loads = defaultdict(list)
+        self.inputs_of = defaultdict(dict)
         self.alias = {}
         for target, source in module.assigns:
             left = parse_bits(target, module.widths)
@@ -210,8 +211,10 @@ class Netlist:
                     indices = list(range(high, low + step, step))
                     for index, bit in zip(indices, bits):
                         self.loads[bit].append((cell, name, "%s[%d]" % (pin, index)))
+                        self.inputs_of[name]["%s[%d]" % (pin, index)] = bit
                 elif bits:
                     self.loads[bits[0]].append((cell, name, pin))
+                    self.inputs_of[name][pin] = bits[0]
         self.outputs_of = {}
         for cell, name, pins in module.instances:
             info = cells.get(cell)
@@ -230,6 +233,11 @@ class Netlist:
                         self.outputs_of[name]["%s[%d]" % (pin, index)] = bit
                 elif bits:
                     self.outputs_of[name][pin] = bits[0]
+        self.driver = {}
+        for name, outputs in self.outputs_of.items():
+            for pin, bit in outputs.items():
+                self.driver[bit] = (name, pin)
+        self.cell_of = {name: cell for cell, name, _ in module.instances}
         self.port_of = defaultdict(list)
         for port, source in self.alias.items():
             self.port_of[source].append(port)
@@ -262,6 +270,57 @@ class Netlist:
             return "inverter"
         if "D" in ports and ("GATE" in ports or "GATE_N" in ports) and "Q" in ports:
             return "latch"
+        return None
+
+    def clock_root(self, bit):
+        """Clock port behind a net, through buffers, inverters and clock gates, and the inverters' parity."""
+        inversions = 0
+        seen = set()
+        while bit is not None and bit not in seen:
+            seen.add(bit)
+            if bit in self.alias:
+                bit = self.alias[bit]
+                continue
+            if bit not in self.driver:
+                port = bit.split("[")[0]
+                return (bit, inversions % 2) if self.module.ports.get(port) == "input" else (None, 0)
+            name, pin = self.driver[bit]
+            cell = self.cell_of[name]
+            kind = self.kind(cell)
+            ports = self.cells[cell].ports
+            if kind in ("buffer", "inverter"):
+                inversions += kind == "inverter"
+                bit = self.inputs_of[name].get("A")
+            elif pin == "GCLK" and "CLK" in ports:
+                bit = self.inputs_of[name].get("CLK")
+            else:
+                return None, 0
+        return None, 0
+
+    def clock_name(self, root):
+        bit, inverted = root
+        if bit is None:
+            return "?"
+        return ("~" if inverted else "") + bit
+
+    def lockup_problem(self, launch, capture, latches, where):
+        """Why the step from a launching to a capturing clock fails, or None."""
+        if len(latches) > 1:
+            return "%d latches in a row after %s" % (len(latches), where)
+        if not latches:
+            if launch[0] is None or capture[0] is None or launch == capture:
+                return None
+            return "changes from %s to %s after %s without a lockup latch" % (
+                self.clock_name(launch), self.clock_name(capture), where)
+        name = latches[0]
+        cell = self.cell_of[name]
+        low_open = "GATE_N" in self.cells[cell].ports
+        gate = self.clock_root(self.inputs_of[name].get("GATE_N" if low_open else "GATE"))
+        if gate[0] is None or gate[0] != launch[0]:
+            return "lockup %s is clocked by %s, not by its launching clock %s" % (
+                name, self.clock_name(gate), self.clock_name(launch))
+        if low_open == (gate[1] != launch[1]):
+            return "lockup %s opens while %s is high" % (name, self.clock_name(launch))
         return None
 
     def next_links(self, net, end_port):
@@ -297,7 +356,12 @@ class Netlist:
         length = 0
         flops = 0
         inversions = 0
-        latches = 0
+        latches = []
+        pending = []
+        clocks = []
+        problems = []
+        launch = None
+        start_clock = None
         first = None
         last = None
         visited = set()
@@ -312,18 +376,30 @@ class Netlist:
             kind, item, inverted, _ = links[0]
             inversions += inverted
             if kind == "end":
-                return (length, inversions % 2, flops, latches, first, last), None
+                return {"length": length, "inverted": inversions % 2, "flops": flops, "latches": latches,
+                        "first": first, "last": last, "clocks": clocks, "problems": problems,
+                        "start_clock": start_clock, "end_clock": launch}, None
+            if kind == "latch":
+                latches.append(item)
+                pending.append(item)
+                net = self.outputs_of[item].get("Q")
+                if net is None:
+                    return None, "breaks after %d flops: %s drives no net" % (flops, item)
+                continue
+
+            # Clocks at which this element captures and launches
             if kind == "flop":
                 if item in visited:
                     return None, "loops at %s" % item
                 visited.add(item)
+                capture = self.clock_root(self.inputs_of[item].get("CLK"))
+                leaving = capture
+                if capture[0] is None:
+                    problems.append("the clock of %s reaches no clock port" % item)
                 length += 1
                 flops += 1
                 first = first or item
                 last = item
-                net = self.outputs_of[item].get("Q")
-            elif kind == "latch":
-                latches += 1
                 net = self.outputs_of[item].get("Q")
             else:
                 cell, name, pin = item
@@ -331,23 +407,47 @@ class Netlist:
                 inner = self.block_chains[cell].get(index)
                 if inner is None:
                     return None, "reaches %s %s whose chain %d has no length" % (cell, name, index)
+                capture = self.clock_root(self.inputs_of[name].get(inner[2])) if inner[2] else (None, 0)
+                leaving = self.clock_root(self.inputs_of[name].get(inner[3])) if inner[3] else (None, 0)
                 length += inner[0]
                 inversions += inner[1]
                 first = first or "%s/chain%d" % (name, index)
                 last = "%s/chain%d" % (name, index)
                 net = self.outputs_of[name].get("scan_out[%d]" % index)
+            if launch is not None:
+                problem = self.lockup_problem(launch, capture, pending, previous)
+                if problem:
+                    problems.append(problem)
+            else:
+                start_clock = capture
+            for clock in (capture, leaving):
+                if not clocks or clocks[-1] != self.clock_name(clock):
+                    clocks.append(self.clock_name(clock))
+            launch = leaving
+            previous = last
+            pending = []
             if net is None:
                 return None, "breaks after %d flops: %s drives no net" % (flops, last)
 
 
+def clock_order(clocks):
+    if len(clocks) <= 4:
+        return " > ".join(clocks)
+    return "%d changes among %s" % (len(clocks) - 1, ", ".join(sorted(set(clocks))))
+
+
 def read_report(path):
+    """Flop and lockup latch counts of each chain in a stitch report."""
     counts = defaultdict(int)
+    lockups = defaultdict(int)
     with open(path) as handle:
         for line in handle:
             parts = line.split()
             if len(parts) == 2 and parts[0].isdigit():
                 counts[int(parts[0])] += 1
-    return counts
+            elif len(parts) == 5 and parts[0].isdigit() and parts[1] == "lockup":
+                lockups[int(parts[0])] += 1
+    return counts, lockups
 
 
 def main():
@@ -375,19 +475,21 @@ def main():
         with open(chain_file) as handle:
             for line in handle:
                 parts = line.split()
-                if len(parts) == 5 and parts[0].isdigit() and parts[1].isdigit():
-                    block_chains[module][int(parts[0])] = (int(parts[1]), int(parts[2]))
+                if len(parts) >= 5 and parts[0].isdigit() and parts[1].isdigit():
+                    clocks = [None if name in ("-", "?") else name for name in parts[5:7]] if len(parts) >= 7 \
+                        and parts[5] != "stitch" else [None, None]
+                    block_chains[module][int(parts[0])] = (int(parts[1]), int(parts[2]), *clocks)
     netlist = Netlist(modules[args.top], cells, block_chains)
     missing = sorted({cell for cell, _, _ in modules[args.top].instances if cell not in cells})
     if missing:
         print("chains: no model for %s" % ", ".join(missing[:8]))
         return 1
 
-    report = read_report(args.report) if args.report else None
+    report, lockups = read_report(args.report) if args.report else (None, None)
     status = 0
     with open(args.output, "w") as out:
-        out.write("# generated by tests/scan/chains.py from %s: chain, length, inverted, flops, latches\n"
-                  % args.netlist)
+        out.write("# generated by tests/scan/chains.py from %s: chain, length, inverted, flops, latches, "
+                  "first and last clock port\n" % args.netlist)
         for chain in range(args.chains):
             result, error = netlist.trace(chain, "scan_in", "scan_out")
             if error:
@@ -398,19 +500,25 @@ def main():
                 if report is not None and chain in report:
                     out.write("%d %d 0 %d 0 stitch report\n" % (chain, report[chain], report[chain]))
                 continue
-            length, inverted, flops, latches, first, last = result
-            out.write("%d %d %d %d %d\n" % (chain, length, inverted, flops, latches))
+            ends = [result[key][0] or "-" for key in ("start_clock", "end_clock")]
+            out.write("%d %d %d %d %d %s %s\n" % (chain, result["length"], result["inverted"], result["flops"],
+                                                  len(result["latches"]), *ends))
             verdict = "PASS"
             note = ""
             if report is not None and chain in report:
-                note = ", stitch report %d" % report[chain]
-                if report[chain] != flops:
+                note = ", stitch report %d flops, %d lockups" % (report[chain], lockups[chain])
+                if report[chain] != result["flops"] or lockups[chain] != len(result["latches"]):
                     verdict = "FAIL"
                     note += " (differs)"
-                    status = 1
-            print("TRACE %s chain_%d %d cycles, %d own flops, %d latches, %s, from %s to %s%s"
-                  % (verdict, chain, length, flops, latches, "inverted" if inverted else "not inverted",
-                     first, last, note))
+            if result["problems"]:
+                verdict = "FAIL"
+                note += "; " + "; ".join(result["problems"][:4])
+            if verdict == "FAIL":
+                status = 1
+            print("TRACE %s chain_%d %d cycles, %d own flops, %d latches (%s), %s, clocks %s, from %s to %s%s"
+                  % (verdict, chain, result["length"], result["flops"], len(result["latches"]),
+                     " ".join(result["latches"]) or "none", "inverted" if result["inverted"] else "not inverted",
+                     clock_order(result["clocks"]), result["first"], result["last"], note))
     return status
 
 

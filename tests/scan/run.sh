@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 engine_input=${1:-build/vdet_engine/5_stitch.odb}
 top_input=${2:-}
-work=build/v1/scan
+work=${SCAN_WORK:-build/v1/scan}
 limit=${SCAN_TIMEOUT:-1200}
 passed=0
 failed=0

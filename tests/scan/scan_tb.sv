@@ -20,6 +20,24 @@ module scan_tb;
   logic [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
+  // The three clock ports get the clock at steps of 5 ns, core, AXI and pixel clock in this order for
+  // the first half of the shift and the other way round for the second, so that every step between
+  // clock trees is tried both ways. A step from an early to a late tree shifts right only through a
+  // lockup latch of the right phase.
+  localparam real SKEW = 5.0;
+  logic clk_middle;
+  logic clk_late;
+  bit   core_first = 1'b1;
+  wire  core_clock = core_first ? clk : clk_late;
+  wire  pix_clock  = core_first ? clk_late : clk;
+
+  initial begin
+    clk_middle = 1'b0;
+    clk_late   = 1'b0;
+  end
+  always @(clk) clk_middle <= #(SKEW) clk;
+  always @(clk) clk_late <= #(2.0 * SKEW) clk;
+
   logic [1:0]  axi_bresp;
   logic [31:0] axi_rdata;
   logic [1:0]  axi_rresp;
@@ -32,15 +50,15 @@ module scan_tb;
   logic        res_valid;
 
   vdet dut (
-    .core_clk        (clk),
+    .core_clk        (core_clock),
     .core_rst_n      (1'b1),
-    .pix_clk         (clk),
+    .pix_clk         (pix_clock),
     .pix_rst_n       (1'b1),
     .pix_valid       (1'b0),
     .pix_data        (8'd0),
     .pix_line_start  (1'b0),
     .pix_frame_start (1'b0),
-    .axi_clk         (clk),
+    .axi_clk         (clk_middle),
     .axi_rst_n       (1'b1),
     .axi_awvalid     (1'b0),
     .axi_awready     (axi_awready),
@@ -109,8 +127,8 @@ module scan_tb;
   int   length [CHAINS];
   bit   inverted [CHAINS];
   bit   stream [CHAINS][$];
-  int   compared [CHAINS][2];
-  int   mismatched [CHAINS][2];
+  int   compared [CHAINS][3];
+  int   mismatched [CHAINS][3];
   int   first_mismatch [CHAINS];
   int   passed;
   int   failed;
@@ -160,7 +178,7 @@ module scan_tb;
       length[c]         = 0;
       inverted[c]       = 1'b0;
       first_mismatch[c] = -1;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 3; p++) begin
         compared[c][p]   = 0;
         mismatched[c][p] = 0;
       end
@@ -182,6 +200,9 @@ module scan_tb;
       end
     end
     $display("scan: %0d chains, longest %0d, %0d shift cycles at %0.0f ns", CHAINS, longest, cycles, PERIOD);
+`ifdef SCAN_TOP
+    $display("scan: clocks core, AXI, pixel, %0.0f ns apart", SKEW);
+`endif
 
     // Shift with the resets held inactive at the ports
     scan_en   = 1'b1;
@@ -192,8 +213,9 @@ module scan_tb;
       for (int c = 0; c < CHAINS; c++) begin
         int pattern;
         if (length[c] == 0 || t < length[c]) continue;
+        // Two patterns, then the rest of the stream for a chain shorter than the longest
         pattern = (t - length[c]) / length[c];
-        if (pattern > 1) continue;
+        if (pattern > 2) pattern = 2;
         compared[c][pattern]++;
         if (scan_out[c] !== (stream[c][t - length[c]] ^ inverted[c])) begin
           mismatched[c][pattern]++;
@@ -201,19 +223,29 @@ module scan_tb;
         end
       end
       for (int c = 0; c < CHAINS; c++) scan_in[c] = stream[c][t];
+`ifdef SCAN_TOP
+      // Swap the order while every clock is low
+      if (t == cycles / 2) begin
+        #(2.0 * SKEW + 1.0);
+        core_first = 1'b0;
+        $display("scan: shift cycle %0d: clocks now pixel, AXI, core, %0.0f ns apart", t, SKEW);
+      end
+`endif
       if (t % 2000 == 0) $display("scan: shift cycle %0d of %0d", t, cycles);
     end
 
-    // One verdict a chain, both patterns in full
+    // One verdict a chain, both patterns and the rest in full
     for (int c = 0; c < CHAINS; c++) begin
       if (length[c] == 0) begin
         check(1'b0, $sformatf("chain_%0d", c), "has no traced length, not shifted");
         continue;
       end
-      check(mismatched[c][0] == 0 && mismatched[c][1] == 0 && compared[c][0] == length[c] &&
-            compared[c][1] == length[c], $sformatf("chain_%0d", c),
-            $sformatf("length %0d: first pattern %0d/%0d bits wrong, second %0d/%0d%s", length[c],
-                      mismatched[c][0], compared[c][0], mismatched[c][1], compared[c][1],
+      check(mismatched[c][0] == 0 && mismatched[c][1] == 0 && mismatched[c][2] == 0 &&
+            compared[c][0] == length[c] && compared[c][1] == length[c] &&
+            compared[c][2] == cycles - 3 * length[c], $sformatf("chain_%0d", c),
+            $sformatf("length %0d: first pattern %0d/%0d bits wrong, second %0d/%0d, rest %0d/%0d%s", length[c],
+                      mismatched[c][0], compared[c][0], mismatched[c][1], compared[c][1], mismatched[c][2],
+                      compared[c][2],
                       first_mismatch[c] < 0 ? "" : $sformatf(", first at shift %0d", first_mismatch[c])));
     end
     $display("CHECKS %0d", passed + failed);
