@@ -18,3 +18,6 @@ vdet-r11,2026-12-23,vdet,signoff slack,0.063,0.000,0.066,0.5% of die over 100%,0
 eng-s2,2026-12-23,vdet_engine,signoff,0.489,0.000,0.108,0,0,749000,whole sign-off open on mutants only; gate simulation passes with assertions held off until reset
 vdet-s2,2026-12-23,vdet,signoff,0.063,0.000,0.066,0.5% of die over 100%,0,476390,whole sign-off open only on levels; flat timing 48 of 48
 sta-r1,2026-12-23,vdet,16_eco_pins,0.046,,-0.056,,,,flow timing read one corner a session with the LEF via resistance; within 20 ps of sign-off on the worst register paths, port paths against another clock 0.12 ns low
+vdet-a1,2026-12-23,vdet,11_grt,-1.593,,-0.585,13.7% of die over 100%,,,outline at 50%: pin groups toward a centred gap; old partition shape; spine 943.68 um
+vdet-a2,2026-12-23,vdet,11_grt,-1.455,-11.907,-0.633,6.0% of die over 100%,,,outline at 50%: partition 2302.08 x 687.96 um; pins at 0.84 um; spine 1037.28 um; gap edge is the limit
+vdet-a3,2026-12-23,vdet,11_grt,-0.574,-2.955,-0.526,7.3% of die over 100%,,,outline at 50%: packer and task words fenced in the gap; 1978 nets across the gap edge

@@ -65,9 +65,9 @@ set core_height [expr {ceil((2 * $engine_height + $engine_channel) / $site_heigh
 set engine_channel [expr {$core_height - 2 * $engine_height}]
 
 # Size the spine for the utilization once scan is in
+# The spine alone holds the cells and memories, since the channel between the engines is kept clear
 set free_area [expr {$scan_area / $utilization}]
-set core_width [expr {($free_area + $sram_area + $engine_area) / $core_height}]
-set spine_width [expr {ceil(($core_width - 2 * $engine_width) / $pitch_x) * $pitch_x}]
+set spine_width [expr {ceil(($free_area + $sram_area) / $core_height / $pitch_x) * $pitch_x}]
 set area_spine_width $spine_width
 
 # Stack the banks from the south band up
@@ -395,7 +395,7 @@ if {[info exists fixed_spine_width]} {
 
 # Report the strip
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set free_area [expr {$core_area - $sram_area - $engine_area}]
+set free_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $core_y0) - $sram_area}]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, engine channel %.2f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $engine_channel]
 puts [format "Spine %.2f to %.2f um (%.2f um wide, %.2f um for the utilization alone)" \
