@@ -16,6 +16,7 @@ include flow/ci.mk
 include tools/equiv.mk
 include tools/flat.mk
 include flow/handoff.mk
+include flow/docs.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff

@@ -4,197 +4,337 @@ Integration notes
 Narrows-VDET (``vdet``) is a hard block for the forward-collision camera chip
 in IHP SG13G2. It takes the 320x200 luma image on a pixel port, is set up
 over AXI4-Lite, and returns one 64-bit record per candidate box on a
-ready/valid result port. The block is a strip of 5,772.96 by 1,489.32 um with
-four instances of the partition ``vdet_engine`` in its corners. Its pins lie
-on the north edge (pixel port) and the south edge (everything else), and its
-supply comes in on TopMetal2. The port functions and register map are in
-the Interface specification.
+ready/valid result port. The block is a strip with four copies of the
+partition ``vdet_engine`` (``u_engine0`` to ``u_engine3``) in its corners and
+the top's own logic and memories in the spine between them. Its signal pins
+lie on the north edge (pixel port) and the south edge (everything else), and
+its supply pins are TopMetal2 straps across the whole core. The port
+functions and the register map are in the Interface specification.
 
-Views
+Each figure below names the run or report it comes from. The runs are
+recorded under ``runs/``, with their commands and report excerpts.
+
+Outline
+-------
+
+Both levels have their die origin at (0, 0). The figures come from the
+floorplan summary of each level (``reports/floorplan.txt`` in ``build/vdet``
+and ``build/vdet_engine``) and agree with the DIEAREA of each final DEF
+(5,772,960 by 1,489,320 and 2,196,000 by 721,980 database units of 1 nm):
+
+============= ===================== ============== ======================================== =====================
+level         die (um)              die (um2)      core, lower left to upper right (um)     core (um)
+============= ===================== ============== ======================================== =====================
+vdet          5,772.96 x 1,489.32   8,597,785      (15.36, 15.12) to (5,757.60, 1,474.20)   5,742.24 x 1,459.08
+vdet_engine   2,196.00 x 721.98     1,585,468      (15.36, 15.12) to (2,180.64, 706.86)     2,165.28 x 691.74
+============= ===================== ============== ======================================== =====================
+
+The spine of the top runs from x = 2,211.36 to 3,561.60 um (1,350.24 um
+wide). The engines are placed as follows in the top's final DEF, and the two
+engines of a side are 15.12 um apart:
+
+=========== =========== ========================= ============
+instance    corner      lower left (um)           orientation
+=========== =========== ========================= ============
+u_engine0   north-west  (15.36, 752.22)           R0
+u_engine1   south-west  (15.36, 15.12)            MX
+u_engine2   north-east  (3,561.60, 752.22)        MY
+u_engine3   south-east  (3,561.60, 15.12)         R180
+=========== =========== ========================= ============
+
+The block's abstract obstructs the whole die on every layer from Metal1 to
+TopMetal2, so no chip wire may pass over it. You reach it only at its pins.
+
+Pins
+----
+
+The tables below are written by ``flow/pin_table.tcl``, which reads each
+level's final database in the layout tool. Run ``make pin_tables`` after a
+new layout to refresh them. The first line of each table names the database
+and its checksum, so you can match it against the hand-off (see Views).
+
+Pins of vdet
+~~~~~~~~~~~~
+
+.. include:: pins_vdet.rst
+
+Pins of vdet_engine
+~~~~~~~~~~~~~~~~~~~
+
+The partition's pins face the spine inside the top and are not seen by the
+chip. The table is given for a reuse of the partition on its own.
+
+.. include:: pins_vdet_engine.rst
+
+Power
 -----
 
-All views are built from the project's root by make, and land in
-``build/vdet`` for the block and ``build/vdet_engine`` for the partition. The
-block's GDS already contains the partition's layout.
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps of 10 um every 40 um
+across the core (see the supply rows of the pin table above). Inside the top,
+each engine's TopMetal1 straps are joined to them by vias. The block is
+judged with eight feed points a net on the southmost strap of each net, as
+ideal sources. The layout writes them to ``build/vdet/reports/power_sources.txt``
+in the form that the sign-off configuration reads, and the chip grid must
+feed these points at least as well:
 
-=================== =============================== ============================== ========================
-view                block file                      partition file                 make target
-=================== =============================== ============================== ========================
-layout              ``final.gds``                   ``final.gds``                  ``vdet_gds``,
-                                                                                   ``engine_gds``
-abstract            none yet                        ``vdet_engine.lef``            ``engine_abstract``
-timing, per corner  none yet                        ``vdet_engine_slow.lib``,      ``engine_views``
-                                                    ``_typ.lib``, ``_fast.lib``
-netlist             ``final.v``                     ``final.v``                    ``vdet_final``,
-                                                                                   ``engine_final``
-parasitics          ``final.spef``                  ``final.spef``                 ``vdet_final``,
-                                                                                   ``engine_final``
-constraints         ``constraints/vdet.func.sdc``,  ``constraints/vdet_engine``    in the repository
-                    ``vdet.shift.sdc``              ``.func.sdc``, ``.shift.sdc``
-=================== =============================== ============================== ========================
+====== ============ ============================================================
+net    strap y (um) feed points x (um)
+====== ============ ============================================================
+VDD    41.12        374.25, 1,092.03, 1,809.81, 2,527.59, 3,245.37, 3,963.15,
+                    4,680.93, 5,398.71 (every 717.78)
+VSS    21.12        the same
+====== ============ ============================================================
+
+The static drop limit is 2% of the supply on each rail for the block as a
+whole. It is shared as 1% for the top's grid from the feed points and 1%
+inside each engine from its own supply pins (Narrows-VDET specification,
+section Power). The last sign-off of each level measured, on the sustained
+workload:
+
+================= ======== ================= ================= ========= ========
+level             share    VDD worst drop    VSS worst drop    power     run
+================= ======== ================= ================= ========= ========
+vdet, top grid    1%       8.85 mV, 0.74%    9.65 mV, 0.80%    155.8 mW  vdet-s2
+vdet_engine       1%       0.76 mV, 0.064%   0.64 mV, 0.053%   34.0 mW   eng-s2
+                                                               each
+sum of the two    2%       0.80%             0.86%
+================= ======== ================= ================= ========= ========
+
+The percentages are those of the sign-off power check, taken of the 1.20 V
+supply that it analyses. The specification states the limit at the slow
+corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
+add up to 9.61 mV on VDD and 10.29 mV on VSS. Of the top's 155.8 mW, 138.2 mW is drawn by macros
+(the engines and the memories). Keep the chip grid's own drop up to the feed
+points within the chip's limit less these 2%.
+
+Clocks
+------
+
+============ =========== ======================================= ============ ============
+clock        period (ns) source                                  setup        hold
+                                                                 uncertainty  uncertainty
+============ =========== ======================================= ============ ============
+core_clk     8.417       port, 118.8 MHz                         0.253 ns     0.050 ns
+axi_clk      16.834      ``core_clk`` divided by two outside     0.506 ns     0.050 ns
+                         the block, 59.4 MHz
+pix_clk      33.67       port, 29.7 MHz, asynchronous            1.011 ns     0.050 ns
+shift clock  40.0        one 25 MHz tester clock into all three  1.2 ns       0.050 ns
+                         clock ports
+============ =========== ======================================= ============ ============
+
+``axi_clk`` must be made by the system clock controller from ``core_clk``,
+and every rising edge of ``axi_clk`` must lie within 0.2 ns of a rising edge
+of ``core_clk`` at the block's ports, over voltage and temperature. The
+constraints model this window as a source latency of -0.2 ns early and
++0.2 ns late on ``axi_clk``, so every path between the two clocks is timed
+with the whole error. No single-cycle pulse crosses between them, so the
+window is all that the chip must hold. ``pix_clk`` may have any phase and may
+drift against ``core_clk``.
+
+Inside the block, the AXI tree is balanced against the core tree. The mean
+clock arrival at the registers, from the ports, was in the last sign-off:
+
+=========================== ========= ========= ========= =======
+clock                       slow (ns) typ (ns)  fast (ns) run
+=========================== ========= ========= ========= =======
+core_clk                    2.554     1.651     1.129     vdet-s2
+axi_clk                     2.371     1.497     1.020     vdet-s2
+pix_clk                     2.412     1.485     0.976     vdet-s2
+core_clk of ``vdet_engine`` 1.697     1.077     0.723     eng-s2
+=========================== ========= ========= ========= =======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The memories' fast views are those of -55 C, which is the
 corner the kit provides for them.
 
-Ports
------
-
-Signal pins are on Metal4 at a pitch of 1.92 um, with 9.6 um between groups.
-Each edge holds its groups in this order, west to east:
-
-====== ============================================================== =====
-edge   groups                                                         pins
-====== ============================================================== =====
-north  ``pix_clk``, ``pix_rst_n``                                     2
-north  ``pix_valid``, ``pix_line_start``, ``pix_frame_start``,        11
-       ``pix_data[7:0]``
-south  ``scan_in[19:0]``, ``scan_out[19:0]``                          40
-south  ``axi_clk``, ``axi_rst_n``                                     2
-south  AXI write address, write data and strobes                      48
-south  AXI write response                                             4
-south  AXI read address and read data                                 46
-south  ``core_clk``, ``core_rst_n``                                   2
-south  ``res_valid``, ``res_ready``, ``res_data[63:0]``               66
-south  ``scan_en``, ``test_mode``                                     2
-====== ============================================================== =====
-
-The pixel groups stand a quarter of the way across the spine from its west
-edge, between 2,532 and 2,566 um from the west die edge in the current
-floorplan. The south groups are centred on the spine, between 2,652 and
-3,121 um. These positions move with the spine width, so take them from the
-block's final DEF.
-
-Clocks
-------
-
-============ =========== ==================================================
-clock        period      requirement at the ports
-============ =========== ==================================================
-core_clk     8.417 ns    118.8 MHz
-axi_clk      16.834 ns   ``core_clk`` divided by two, each rising edge
-                         within 0.2 ns of a rising edge of ``core_clk``
-pix_clk      33.67 ns    29.7 MHz, no phase relation to ``core_clk``
-============ =========== ==================================================
-
-The system clock controller must guarantee the phase window of ``axi_clk``
-at the block's ports, over voltage and temperature. The block times every
-path between ``core_clk`` and ``axi_clk`` as a synchronous path with that
-error, and no single-cycle pulse crosses between them, so the window is all
-that the chip must hold. Inside the block the two trees are balanced to each
-other. ``pix_clk`` may have any phase and may drift against ``core_clk``.
-
 Resets
 ------
 
 Each clock has its own active-low reset. A reset may fall and rise at any
-time, but its clock must run while it is low:
+time, but its clock must run while it is low, and it must stay low for at
+least its minimum length:
 
-============ ======================================= =========================
-reset        minimum low time                        domain enters and leaves
-============ ======================================= =========================
-pix_rst_n    8 cycles of ``pix_clk``                 at once, 2 cycles after
-                                                     the rise
-core_rst_n   32 cycles of ``core_clk``               4 cycles after the fall,
-                                                     2 after the rise
-axi_rst_n    8 cycles of ``axi_clk``                 4 cycles after the fall,
-                                                     2 after the rise
-============ ======================================= =========================
+============ ========================= ===================================== ======================================
+reset        minimum low time          domain enters and leaves reset        clears
+============ ========================= ===================================== ======================================
+pix_rst_n    8 cycles of ``pix_clk``   at once, and 2 cycles after the rise  the pixel FIFO on both sides and the
+                                                                             frame in progress
+core_rst_n   32 cycles of ``core_clk`` 4 cycles after the fall, and 2 after  all core-domain state (counters, box
+             (8 of ``pix_clk``)        the rise                              queue, line-store FIFOs, engines,
+                                                                             result FIFOs) and the pixel FIFO
+axi_rst_n    8 cycles of ``axi_clk``   4 cycles after the fall, and 2 after  the AXI-side registers, so
+                                       the rise                              ``CTRL.enable`` clears
+============ ========================= ===================================== ======================================
 
-A core reset drops an offered record without a transfer. The result receiver
-must therefore share ``core_rst_n``, or discard a record that was offered
-when the reset began. After the later of the pixel and core releases, a frame
-start is taken from the eighth rising edge of ``pix_clk`` on, and never on
-the first or second.
+The core and AXI domains block their crossings two cycles before they clear,
+so neither domain takes the other's reset for an event. Apart from the pixel
+FIFO, which the pixel and the core reset each empty on both sides, a reset of
+one domain leaves the other domains' registers as they are. The partition
+samples ``core_rst_n`` with its own synchronizer, so the top and the engines
+leave reset at most one cycle apart.
 
-Power
------
+Three effects matter to the chip:
 
-The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps of 10 um
-every 40 um across the whole core. The block is judged with eight feed
-points a net, on the southmost strap of each net, as ideal sources. The chip
-grid must feed these straps from the south at least as well:
+- A core reset drops an offered record without a transfer (``res_valid``
+  falls). The result receiver must share ``core_rst_n``, or discard a record
+  that was offered when the reset began.
+- During a core reset, AXI accesses to core-side registers are held with the
+  ready signal low until the core domain has left reset, and a cascade write
+  in progress ends with SLVERR.
+- A box still held by an engine after an AXI reset alone is verified with the
+  reset values of ``SYM_MAX`` and ``CASCADE_LEN``. Wait for ``STATUS.busy``
+  to clear before you reset the AXI domain alone.
 
-====== ============ ==================================================
-net    strap y (um) feed points x (um)
-====== ============ ==================================================
-VDD    41.12        374.25 to 5,398.71, every 717.78
-VSS    21.12        the same
-====== ============ ==================================================
+After the later of the rising edges of ``pix_rst_n`` and ``core_rst_n``, a
+frame start is taken from the eighth rising edge of ``pix_clk`` on, and never
+on the first or second. The Interface specification, section Clocks and
+resets, states the behaviour of each reset in full.
 
-The block takes 2% of the supply for its own drop at the slow corner
-(21.6 mV of 1.08 V), 1% in its top grid from the feed points and 1% inside
-each engine. The chip grid must keep the drop up to the feed points within
-the chip's own limit less these 2%. Each engine draws about 37 mW at the
-typical corner on the sustained workload, and the block's own cells and
-memories about 46 mW at the slow corner, so plan for about 0.2 W.
+Port budgets
+------------
 
-Scan
-----
+The constraints give the logic outside the block a share of the period at
+each port, as a maximum input or output delay. The minimum delays are 0.
+Copy them into the chip's timing environment as they are and budget the
+chip's logic to them. What is left inside is the period less the outside
+share and the setup uncertainty:
 
-=========================== ==================================================
-signal                      in shift
-=========================== ==================================================
-``scan_en``                 1 (0 in functional mode, never switched in it)
-``test_mode``               1 (0 in functional mode)
-clock ports                 one tester clock of 25 MHz into ``core_clk``,
-                            ``axi_clk`` and ``pix_clk``
-reset ports                 held high
-``scan_in[19:0]``           10 ns of the shift period outside the block
-``scan_out[19:0]``          10 ns of the shift period outside the block
-=========================== ==================================================
+=========== ======================================= ========= ========== =========== ===========
+interface   ports                                   clock     outside,   outside,    inside (ns)
+                                                              in (ns)    out (ns)
+=========== ======================================= ========= ========== =========== ===========
+pixel       ``pix_valid``, ``pix_line_start``,      pix_clk   13.5                   19.16
+            ``pix_frame_start``, ``pix_data``
+AXI4-Lite   every ``axi_*`` port but the clock and  axi_clk   8.4        8.4         7.93
+            reset
+result      ``res_ready`` in, ``res_valid`` and     core_clk  3.8        3.8         4.36
+            ``res_data`` out
+scan        ``scan_in``, ``scan_out``               core_clk  4.2        4.2         3.96
+shift mode  every port but the clocks, ``scan_en``  shift     10.0       10.0        28.8
+            and ``test_mode``
+=========== ======================================= ========= ========== =========== ===========
 
-``test_mode`` makes every internal reset follow its port directly, so the
-tester controls the resets. The block has 20 chains. Chains 0 to 3 each hold
-1,167 of the block's own flops. Chain ``4 + 4e + c`` runs through chain ``c``
-of engine ``e``, and holds 2,125 flops for ``c`` = 0 and 2,126 for the
-others. One load of the longest chain takes 2,126 shifts, or 85 us at
-25 MHz. Capture at speed is not constrained.
+Every input is taken as driven by the ``X`` pin of ``sg13g2_buf_4`` and
+every output as loaded with 10 fF. The AXI ports also carry the 0.2 ns window
+of ``axi_clk``. Inside the top, each engine gives the top 4.2 ns of the core
+period on each side of its ports, with the same driver and load.
 
-Constraints
------------
-
-Copy the block's functional and shift constraints into the chip's timing
-environment as they are, and budget the logic outside the block to the share
-of the period that they leave it. Every input is taken as driven by
-``sg13g2_buf_4``, and every output as loaded with 10 fF.
-
-================================== ========== ================ ================
-ports                              clock      outside, in (ns) outside, out (ns)
-================================== ========== ================ ================
-pixel port, ``pix_*``              pix_clk    13.5
-AXI4-Lite port, ``axi_*``          axi_clk    8.4              8.4
-result port, ``res_*``             core_clk   3.8              3.8
-``scan_in``, ``scan_out``          core_clk   4.2              4.2
-all ports in shift mode            shift      10.0             10.0
-================================== ========== ================ ================
-
-The budgets count from the mean arrival of the clock at the block's
+The delays count from the mean arrival of the clock at the block's
 registers, so the block's clock insertion delay is not part of the outside
-share. The constraints get this from a procedure of the sign-off package
-(``at_mean_arrival``, sourced from ``/opt/signoff/sdc.tcl``), which refers
-each delay to the clock pin of the register whose arrival is nearest the
-mean. Where your environment lacks it, refer the delays to the same pin, or
-add the block's mean clock arrival from its final timing to each.
+share. The repository's constraints get this reference from a procedure of
+the sign-off package (``at_mean_arrival``). The hand-off constraints (see
+Views) need no such procedure, because every port delay in them is referred
+to the clock pin of one register, the one nearest the mean arrival over the
+three corners. If you write your own, refer the delays to the same pin, or
+add the mean arrival above to each.
 
 Keep these exceptions when you time the block flat:
 
-- the bound of 8.417 ns without clock latency, and no hold check, between
+- a bound of 8.417 ns without clock latency, and no hold check, between
   ``pix_clk`` and ``core_clk`` in both directions,
-- the bound of 8.417 ns from each reset port, with no hold check,
-- case analysis of ``scan_en`` and ``test_mode`` at 0 in functional mode
-  and at 1 in shift mode.
+- a bound of 8.417 ns from each reset port, with no hold check,
+- case analysis of ``scan_en`` and ``test_mode`` at 0 in functional mode and
+  at 1 in shift mode.
+
+The block's slow timing view asks for a hold time of 1.790 ns at
+``res_ready``, because it contains the block's own clock insertion. Read back
+into a floorplan whose launching register had no clock tree, that path missed
+hold by 1.455 ns (run handoff-r1). Give the chip's registers that drive the
+block about that much clock latency, or time the chip with the block's
+netlist and parasitics.
+
+Scan and test
+-------------
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0 and must not
+switch. In shift mode both are 1, the tester drives one 25 MHz clock into
+``core_clk``, ``axi_clk`` and ``pix_clk`` and holds the three reset ports
+high:
+
+=========================== =========== ===================================================
+signal                      in shift    behaviour
+=========================== =========== ===================================================
+``scan_en``                 1           every flop takes its scan data, and every clock
+                                        gate is opened through its test enable
+``test_mode``               1           every internal reset follows its port directly,
+                                        with the synchronizers, hold stages, bridges and
+                                        crossing blocks bypassed
+clock ports                 one clock   the shift clock of 40 ns
+reset ports                 high
+``scan_in[19:0]``           data        10 ns of the shift period outside the block
+``scan_out[19:0]``          data        10 ns of the shift period outside the block
+=========================== =========== ===================================================
+
+The block has 20 chains. Chains 0 to 3 hold the top's own flops, and chain
+``4 + 4e + c`` runs through chain ``c`` of engine ``e``. The longest chain
+has 2,126 flops, so one load takes 2,126 shift cycles, or 85 us at 25 MHz.
+Only shift is constrained for test, so capture at speed is not timed. The
+chains, their lengths, the order of the clock trees along them and their
+lockup latches are these:
+
+.. include:: scan_chains.rst
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` and lists them in ``MANIFEST.txt`` there, with the
+command, the source database and its checksum, and the log of each view:
+
+========================== ====================================== ===========================================
+view                       file                                   made from the final database by
+========================== ====================================== ===========================================
+layout                     ``<level>.gds``                        the level's GDS merge with the kit's cell
+                                                                  and memory layouts, copied
+abstract                   ``<level>.lef``                        an abstract with every used layer blocked
+netlist                    ``<level>.v``                          the netlist, fill cells left out
+netlist with supplies      ``<level>.pg.v``                       the same, with supply pins
+timing, per corner         ``<level>_slow.lib``, ``_typ.lib``,    a timing model of one corner a session,
+                           ``_fast.lib``                          functional constraints without the
+                                                                  driving cell, that corner's parasitics
+parasitics, per corner     ``<level>.slow.spef``, ``.typ.spef``,  a fresh extraction with the LEF's via
+                           ``.fast.spef``                         resistance, capacitance scaled by 1.12
+                                                                  (slow) and 0.88 (fast)
+constraints, per mode      ``<level>.func.sdc``, ``.shift.sdc``   the repository's constraints read on the
+                                                                  final database, written out again
+========================== ====================================== ===========================================
+
+The top's GDS already contains the engines' layout. The constraints that the
+hand-off constraints are written from are ``constraints/vdet.func.sdc`` and
+``constraints/vdet.shift.sdc``. Before you take the views, check that the
+top's ``MANIFEST.txt`` names the same database checksum as the first line of
+the pin table of ``vdet``.
 
 Known limitations
 -----------------
 
-- The block's layout is not yet routed clean, so its GDS, netlist and
-  parasitics are not yet final, and make has no target yet for its abstract
-  and timing views.
-- The top's scan chains change clock without lockup latches, and shift mode
-  at the top has not been timed, so a hop from a ``pix_clk`` flop to a
-  ``core_clk`` flop may fail hold in shift.
-- The drop in the top grid has been measured without the engines' current.
-- Gate-level simulation from a random or all-ones start state fails a
-  line-store assertion, so the netlists are not yet verified at gate level.
-- Records in flight are lost on a core reset, as stated under Resets.
+- Both sign-offs end open (runs eng-s2 and vdet-s2). The partition's mutants
+  are caught at 83.3% (25 of 30) against 85%, and the top's check of its
+  levels is open only because of that.
+- The top's die-area goal is missed. The die is 8,597,785 um2 against at most
+  8,100,000 um2, and the top's cells fill 30.2% of the spine at the floorplan
+  (its floorplan summary) against the specification's 50%. Three layouts
+  with a spine of 943.68 to 1,037.28 um overflowed global routing by 6.0 to
+  13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine that
+  routed is 1,350.24 um.
+- The final databases were rebuilt after the sign-off runs, the top with
+  lockup latches at each change of clock tree along its chains. The pin
+  tables are read from the rebuilt layouts. The scan tables are read from the
+  layouts that their first line names, and the rebuilt top holds lockup
+  latches of the same names. Every timing, drop and power figure comes from
+  eng-s2 and vdet-s2, and the rebuilt layouts have not been signed off.
+- The hand-off views in ``build/handoff`` were made at commit 874c28d from
+  the databases before the rebuild. Run ``make handoff`` again before you
+  use them.
+- No timing view of shift mode is written, and the timing views follow the
+  functional constraints only. No sign-off check was run on the hand-off
+  views, and the abstracts carry no antenna values (run handoff-r1).
+- The top's rule decks run the kit's main rules only, and density rules and
+  metal fill are not run. The partition runs the extra rules too.
+- The chip grid's connection to the feed points has not been drawn or
+  checked.
+- The memories are simulated by plain functional models of their ports, not
+  by the kit's models.
+- The partition synthesizes to 24,054 cells against the 17,000 estimated,
+  and the twelve bench runs take about 45 s against the sign-off's guidance
+  of 40 s.
