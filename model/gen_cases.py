@@ -457,7 +457,12 @@ CASES = {
     "proj_init": (505, case_proj_init, 64),
     "cascade": (606, lambda rng: case_small(rng, 1, [[20, 44, 14, 30, 60, 24]]), 100),
     "resets": (707, lambda rng: case_small(rng, 2, [[16, 36, 52, 24, 12, 64], [40, 20, 28, 64, 18]]), 64),
+    "long_stage": (808, lambda rng: case_small(rng, 1, [[20, 14, 26, 16, 30, 12, 24, 18, 22, 28]]), None),
 }
+
+# cases with a cascade of their own, which are left out of the tuning
+OWN_CASCADE = ("long_stage",)
+LONG_STAGE = 300
 
 
 # Cascade
@@ -572,6 +577,41 @@ def build_cascade(rng, boxes, weights):
     return entries
 
 
+def long_stage_cascade(patches, entries):
+    """One stage of LONG_STAGE equal entries and a stage of one entry ahead of the shared cascade,
+    and the length to use."""
+    padded, norms = features(patches)
+
+    # compare the right half with the left, threshold at the 30th percentile
+    a = (16, 0, 15, 15)
+    b = (0, 0, 15, 15)
+    f = rect_sums(padded, *a) - rect_sums(padded, *b)
+    t = int(np.round(np.quantile(4 * f / norms, 0.3)))
+    below = f < (t * norms) >> 2
+    if below.all() or not below.any():
+        raise SystemExit("gen_cases: the long stage does not split the boxes")
+    head = [vm.Entry(int(index == LONG_STAGE - 1), *a, *b, 0, t, -64, 63) for index in range(LONG_STAGE)]
+    head.append(vm.Entry(1, *a, *b, 0, t, 0, 0))
+    cascade = head + list(entries[:vm.CASCADE_ENTRIES - len(head)])
+
+    # Bit 14 of the stage sums +18900 and -19200 differs from their sign bit.
+    for total in (LONG_STAGE * 63, LONG_STAGE * -64):
+        if (total >> 14) & 1 == (total >> 15) & 1 or abs(total) >= 1 << 15:
+            raise SystemExit("gen_cases: the long stage sum %d does not reach past 2^14" % total)
+
+    # shortest length whose last stage passes two boxes and rejects two
+    integrals = [vm.integral(q) for q in patches]
+    norm_values = [vm.norm(q) for q in patches]
+    for length in range(len(head) + 1, vm.CASCADE_ENTRIES + 1):
+        stage_count = sum(e.last for e in cascade[:length - 1]) + 1
+        results = [vm.cascade(ii, n, cascade, length) for ii, n in zip(integrals, norm_values)]
+        passed = sum(r.passed for r in results)
+        last_rejected = sum(not r.passed and r.stages == stage_count - 1 for r in results)
+        if passed >= 2 and last_rejected >= 2:
+            return cascade, length
+    raise SystemExit("gen_cases: no length of the long-stage cascade ends with passes and rejections")
+
+
 # Output
 
 def write_hex(path, values, digits):
@@ -631,10 +671,11 @@ under it in the same columns, so the first row of the shadow proposes the
 box. Vehicles 64 columns wide are drawn in patch coordinates with a partly
 mirrored body, which gives half-widths above 0.
 
-Every case holds the same cascade of %(stages)d stages over 512 entries. Its
-thresholds and votes are tuned on the boxes of all cases, so that a share of
-the boxes passes every stage and the others are rejected early or late. The
-registers are the same in every case except ``CASCADE_LEN``:
+Every case except long_stage holds the same cascade of %(stages)d stages over
+512 entries. Its thresholds and votes are tuned on the boxes of the other
+cases, so that a share of the boxes passes every stage and the others are
+rejected early or late. The registers are the same in every case except
+``CASCADE_LEN``:
 
 =============  ========
 register       value
@@ -709,6 +750,17 @@ cascade_write and axi_reset_toggle runs.""",
     "resets": """\
 Two short frames with six and five vehicles, used by the resets, enable and
 axi runs, which replay them around each reset.""",
+    "long_stage": """\
+One frame with ten narrow vehicles in its top 25 rows and a cascade of its
+own. Its first stage holds 300 equal entries that compare the right half of
+the patch with the left and vote -64 or +63, so the boxes below the
+threshold end the stage at -19200 and are rejected, and the others reach
++18900. Both sums lie beyond 2^14, so every bit of the stage sum counts. The
+second stage is a single entry that votes 0, which a rejected box must never
+reach, because its decision would follow one cycle after the rejection. The
+shared cascade follows from its entry 0, and ``CASCADE_LEN`` is the shortest
+that passes two boxes and rejects two in the last stage. Used by the
+cascade_write run.""",
 }
 
 
@@ -742,6 +794,8 @@ def generate(out_dir, only=None):
     symmetry = []
     group = []
     for name, scene in scenes.items():
+        if name in OWN_CASCADE:
+            continue
         front = scene[2]
         for p in front.proposals:
             q = vm.patch(front.images[p.frame], p.x0, p.w, p.y)
@@ -760,6 +814,14 @@ def generate(out_dir, only=None):
     if entries[cascade_len - 1].last:
         raise SystemExit("gen_cases: entry %d of the cascade ends a stage" % (cascade_len - 1))
 
+    # own cascade of the long-stage case
+    cascades = {name: entries for name in scenes}
+    words, intended, front, _ = scenes["long_stage"]
+    patches = [vm.patch(front.images[p.frame], p.x0, p.w, p.y) for p in front.proposals]
+    cascades["long_stage"], length = long_stage_cascade(patches, entries)
+    scenes["long_stage"] = (words, intended, front, length)
+    print("  long_stage: %d entries in stage 1, CASCADE_LEN %d" % (LONG_STAGE, length))
+
     # records
     rows = []
     failures = 0
@@ -768,7 +830,7 @@ def generate(out_dir, only=None):
             continue
         regs = vm.make_regs(dark_thresh=DARK_THRESH, edge_thresh=EDGE_THRESH, sym_max=sym_max,
                             cascade_len=cascade_len)
-        front, results = vm.run_stream(words, regs, entries)
+        front, results = vm.run_stream(words, regs, cascades[name])
         incomplete = [r.proposal for r in results if not r.complete]
         if incomplete:
             print("  case %s: boxes sample unwritten words: %s" % (name, incomplete))
@@ -777,7 +839,7 @@ def generate(out_dir, only=None):
         case_dir = os.path.join(out_dir, name)
         os.makedirs(case_dir, exist_ok=True)
         write_hex(os.path.join(case_dir, "pixels.hex"), words, 3)
-        write_hex(os.path.join(case_dir, "cascade.hex"), [vm.encode_entry(e) for e in entries], 16)
+        write_hex(os.path.join(case_dir, "cascade.hex"), [vm.encode_entry(e) for e in cascades[name]], 16)
         write_hex(os.path.join(case_dir, "regs.hex"), regs, 8)
         write_hex(os.path.join(case_dir, "expected.hex"), [r.record for r in results], 8 * 2)
         write_hex(os.path.join(case_dir, "counts.hex"), vm.counts(front), 8)
