@@ -1042,6 +1042,32 @@ module vdet_tb;
     settle();
     check.expect_rows(frame_number, rows - 1);
     expect_counters(1, 0, check.boxes_in_rows(1, 0, rows - 1), 0, 0, check.transfers);
+    run_long_stage();
+  endtask
+
+  // A stage of 300 entries whose sums reach past 2^14, then passes and rejections in the last stage.
+  // The first pass is cut by a core reset while its last boxes are in the engines, so only the
+  // records that leave before it are checked, and the frame is streamed again.
+  task automatic run_long_stage();
+    int          rows;
+    logic [31:0] status;
+
+    set_enable(0);
+    settle();
+    configure("long_stage");
+    set_enable(1);
+    rows = rows_for_boxes(1, check.boxes_in_rows(1, 0, 255));
+    play_frame(1, rows, AS_MODEL);
+    pix.wait_played();
+    read_status(status);
+    if (status[BUSY] !== 1'b1) fail("STATUS.busy clear before the core reset in the long stage");
+    note($sformatf("core reset with boxes in flight, %0d records so far", check.checked));
+    pulse_resets(0, 1, 0, 0, CORE_RESET_MIN, 0, -1, 0);
+
+    play_after_release(1, rows, 8, AS_MODEL);
+    settle();
+    check.expect_rows(frame_number, rows - 1);
+    expect_counters(1, -1, check.boxes_in_rows(1, 0, rows - 1), 0, 0, check.transfers);
   endtask
 
   // register map over the AXI port
@@ -1359,7 +1385,7 @@ module vdet_tb;
     case (test)
       "edges": limit_us = 6000.0;
       "frames", "contention", "reset_min", "resets", "proj_init": limit_us = 4000.0;
-      "workload", "backpressure": limit_us = 2000.0;
+      "workload", "backpressure", "cascade_write": limit_us = 2000.0;
       default: limit_us = 1500.0;
     endcase
     limit_us = limit_us * core_period / 8.417;
