@@ -460,18 +460,20 @@ die aspect                4.00                  3.88
 The layout sizes the partition first, from its own planned outline of 1,950
 by 620 um, and rounds the width up to the site (0.48 um) and the height to
 the row (3.78 um). The engine is therefore narrower and taller than the 4:1
-solution asks. With this engine, 50% at the top needs a spine of only
-943.20 um, which would give a die of 5,365.92 by 1,489.32 um (3.6:1). The
-spine is set instead by the nets across the bank stack (see below), which
-brings the strip close to 4:1 and leaves the spine sparsely filled.
+solution asks. The spine's free area is its own rows less its memories, since
+the channel between the engines is kept clear. With this engine, 50% at the
+top needs a spine of 991.68 um, which would give a die of 5,414.40 by
+1,489.32 um (3.6:1). The spine is set instead by the nets across the bank
+stack (see below), which brings the strip close to 4:1 and leaves the spine
+sparsely filled.
 
 ============= ========= ============================ =========================
 level         planned   at the floorplan             later
 ============= ========= ============================ =========================
 vdet_engine   54%       53.6%                        71.6% in the final layout,
                                                      fill cells not counted
-vdet          50%       28.6% with scan flops,       not yet measured on the
-                        23.8% as synthesized         current layout
+vdet          50%       30.2% with scan flops,       35.7% in the final layout,
+                        25.1% as synthesized         fill cells not counted
 ============= ========= ============================ =========================
 
 In the partition, scan flops, port buffers and repair add about 10 points,
@@ -535,6 +537,33 @@ each engine's return data cross half the stack once. The settings fix the
 spine at 1,350 um, which leaves the strips 10% more tracks than the placed
 count asks for. The worst place now lies at the pin edge of ``u_engine0``,
 not in the stack.
+
+Three layouts aimed at 50% in the spine were judged at global route (runs
+vdet-a1 to vdet-a3). They turned each engine's line-store and record pins
+toward a gap centred on the engines' channel, fenced every bank's capture
+registers beside its pins and the crossbar and merge registers in the gap,
+shaped the partition for the 4:1 strip (2,302.08 by 687.96 um) and, in the
+last, fenced the packer's and the dispatcher's words in the gap as well:
+
+=========== =========== ============ ================================= ==========================
+run         spine (um)  die (um2)    global route                      limit
+=========== =========== ============ ================================= ==========================
+vdet-a1     943.68      7,992,287    13.7% of the die over capacity    strips beside banks 1, 2
+vdet-a2     1,037.28    8,061,728    6.0% of the die over capacity     edge of the gap
+vdet-a3     1,037.28    8,061,728    7.3% of the die over capacity     edge of the gap
+=========== =========== ============ ================================= ==========================
+
+The records then crossed the stack once, but each bus that all four engines
+share crossed it twice, once in each strip, because the engines stand on
+both sides of the stack. With those buses moved into the gap, its edge
+carried up to 1,978 nets against about 1,170 tracks, and a wider spine (1,150
+and 1,250 um) still left 2.5 to 3% of the die over capacity at the same
+place. At 50% the gap, about 780 by 170 um, cannot take the data of four
+banks, the read and record pins of four engines and the shared buses. A line
+store split by engine pair, or shared words that cross in several beats,
+would change the units and the pipeline and is left to a later release. The
+top therefore keeps the 1,350.24 um spine, and the die-area goal of 8,100,000
+um2 stands as a listed miss at 8,597,785 um2.
 
 Power
 -----
@@ -866,6 +895,12 @@ row (46 entries of 8 bits each) beside the edge-row buffer. The sweep holds
 5,559 of the engine's 8,503 registers, of which 4,016 are in the lanes, 736
 in the two shifting copies and 496 in the buffer.
 
+The planned size is therefore 24,000 cells for the partition and 16,000 for
+the top as synthesized, or about 112,000 for the whole design with four
+partitions, against the requirements' figure of about 83,000 placed cells.
+The README gives the placed counts of the current layouts, in which the scan
+flops, the clock trees and the repairs add their own cells.
+
 Scan
 ----
 
@@ -887,15 +922,20 @@ Chain ``4 + 4e + c`` of the top runs through chain ``c`` of ``u_engine<e>``,
 and the RTL wires it through the top. The longest chain has 2,126 flops, so
 one load takes 85 us at 25 MHz.
 
-Where a chain passes from a flop of one clock to a flop of another, a lockup
-latch must be placed between them. In shift mode one tester clock drives all
+Where a chain passes from a flop of one clock tree to a flop of another, a
+lockup latch stands between them. In shift mode one tester clock drives all
 three clock ports, but it reaches the registers through trees of different
-delay (about 0.5 ns for ``pix_clk`` against a mean of 2.26 ns for
-``core_clk`` in the current run), so a step from a ``pix_clk`` flop to a
-``core_clk`` flop would miss hold by more than a nanosecond. The partition
-has one clock and needs none. The stitch places no lockup latch yet, and the
-stitched top of the current build changes clock 74 times along its four
-chains (38, 0, 34 and 2), so the top's shift is open.
+delay, so a step from a ``pix_clk`` flop to a ``core_clk`` flop would miss
+hold by more than a nanosecond without one. The stitch finds the tree of
+every scan flop by tracing its clock pin back to a clock port, through
+buffers, inverters and clock gates. It orders each chain by tree, with the
+``core_clk`` tree last, and then by place, and puts an ``sg13g2_dllrq_1``
+(``RESET_B`` tied high) beside the last flop of each tree, on that flop's
+clock net. The latch is open while that clock is low, so the next tree takes
+the value half a period later. Chain 0 of the top runs through ``pix_clk``,
+``axi_clk`` and ``core_clk`` with two latches, and the other chains stay
+within ``core_clk``. The partition has one tree and no latch. The chain
+tables of the integration notes list every latch.
 
 A chain must not end on the first stage of a synchronizer, because
 ``scan_out`` would then load that stage and carry its unsettled value off the

@@ -34,6 +34,7 @@ foreach corner $corners {
   puts [format "%s: setup %.3f ns, hold %.3f ns" $name [worst_slack {*}$scene -max] [worst_slack {*}$scene -min]]
   report_checks {*}$scene -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/$name.paths.txt
   if {!$extracted} { continue }
+  report_checks {*}$scene -path_delay max -group_path_count 20 -format end > $reports/$name.worst.txt
   report_checks {*}$scene -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 > $reports/$name.hold.txt
 
   # Write every endpoint's worst slack, for the comparison with sign-off
