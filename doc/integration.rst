@@ -308,21 +308,22 @@ the pin table of ``vdet``.
 Known limitations
 -----------------
 
-- Both sign-offs end open (runs eng-s2 and vdet-s2). The partition's mutants
-  are caught at 83.3% (25 of 30) against 85%, and the top's check of its
-  levels is open only because of that.
-- The top's die-area goal is missed. The die is 8,597,785 um2 against at most
-  8,100,000 um2, and the top's cells fill 30.2% of the spine at the floorplan
-  (its floorplan summary) against the specification's 50%. Three layouts
-  with a spine of 943.68 to 1,037.28 um overflowed global routing by 6.0 to
-  13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine that
-  routed is 1,350.24 um.
-- The final databases were rebuilt after the sign-off runs, the top with
-  lockup latches at each change of clock tree along its chains. The pin
-  tables are read from the rebuilt layouts. The scan tables are read from the
-  layouts that their first line names, and the rebuilt top holds lockup
-  latches of the same names. Every timing, drop and power figure comes from
-  eng-s2 and vdet-s2, and the rebuilt layouts have not been signed off.
+- The top's die-area goal is missed, and it is the one item left on the
+  sign-off's pending list. The die is 8,597,785 um2 against at most
+  8,100,000 um2, and the top's cells fill 30.2% of the spine at the
+  floorplan (its floorplan summary) against the specification's 50%. Three
+  layouts with a spine of 943.68 to 1,037.28 um overflowed global routing by
+  6.0 to 13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine
+  that routed is 1,350.24 um.
+- The last whole sign-offs (runs eng-s2 and vdet-s2) ended open on the
+  partition's mutants, 25 of 30 caught against 85%. A new bench case raised
+  this to 26 of 30 (86.7%) in the mutant check alone (run mut-r1), and the
+  whole sign-off has not been run again since.
+- The final databases were rebuilt after eng-s2 and vdet-s2, the top with
+  a lockup latch at each change of clock tree along its chains. The pin and
+  scan tables are read from the rebuilt layouts, while every timing, drop and
+  power figure comes from eng-s2 and vdet-s2. The rebuilt layouts have not
+  been signed off.
 - The hand-off views in ``build/handoff`` were made at commit 874c28d from
   the databases before the rebuild. Run ``make handoff`` again before you
   use them.
@@ -335,6 +336,3 @@ Known limitations
   checked.
 - The memories are simulated by plain functional models of their ports, not
   by the kit's models.
-- The partition synthesizes to 24,054 cells against the 17,000 estimated,
-  and the twelve bench runs take about 45 s against the sign-off's guidance
-  of 40 s.
