@@ -21,3 +21,5 @@ sta-r1,2026-12-23,vdet,16_eco_pins,0.046,,-0.056,,,,flow timing read one corner 
 vdet-a1,2026-12-23,vdet,11_grt,-1.593,,-0.585,13.7% of die over 100%,,,outline at 50%: pin groups toward a centred gap; old partition shape; spine 943.68 um
 vdet-a2,2026-12-23,vdet,11_grt,-1.455,-11.907,-0.633,6.0% of die over 100%,,,outline at 50%: partition 2302.08 x 687.96 um; pins at 0.84 um; spine 1037.28 um; gap edge is the limit
 vdet-a3,2026-12-23,vdet,11_grt,-0.574,-2.955,-0.526,7.3% of die over 100%,,,outline at 50%: packer and task words fenced in the gap; 1978 nets across the gap edge
+vdet-r12,2026-12-23,vdet,final,0.083,0.000,0.096,0.5% of die over 100%,0,472639,lockup latches (2) and extraction with the LEF's vias; sign-off setup +0.115 hold +0.066 (shift fast); stage 16 idle
+eng-r5,2026-12-23,vdet_engine,final,0.484,0.000,0.109,0,0,750312,rebuilt with extraction as sign-off does it; sign-off setup +0.488 hold +0.109

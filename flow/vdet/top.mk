@@ -202,3 +202,8 @@ vdet_check: $(VDET_CHECK_DB)
 # Trial global route of a placed stage
 $(VDET_DIR)/reports/route_%.congestion.rpt: $(VDET_DIR)/%.odb flow/vdet/route_probe.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_REPORT_STAGE=$* $(call layout,flow/vdet/route_probe.tcl,$(VDET_DIR)/route_$*.log)
+
+# Timing of the final top on its extraction at the slow corner, with the 20 worst endpoints of each group
+$(VDET_DIR)/reports/final.func.slow.worst.txt: $(VDET_DIR)/final.odb flow/report_timing.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS=slow FLOW_REPORT_EXTRACT=1 FLOW_REPORT_STAGE=final \
+	  $(call layout,flow/report_timing.tcl,$(VDET_DIR)/final_timing.log)
