@@ -6,7 +6,9 @@ requirements and the plan, and again later from the requirements and the
 plan as it then stood. Each row gives the failing case that was shown, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are those of the top-level testbench (``+test=NAME``). Unit
-tests are under ``tests/unit``.
+tests are under ``tests/unit``. The rows C-1 to C-7 are the closure review of
+the first routed layouts, and the last column says where a finding is still
+open.
 
 ============ ======== ===================================================== ===================================================== ===========================================
 finding      severity failing case                                          fix                                                   covered by
@@ -59,4 +61,26 @@ R2-3         serious  "Detection disabled" had two meanings, so a cascade   Clea
                                                                             detection inactive and nothing in flight.
 R2-4         serious  The projection had no defined start value, so boxes   Row 0 of every frame ignores the stored value.        Bench run ``proj_init`` and the sign-off's
                       depended on old SRAM contents.                                                                              random-start netlist runs; model self-test.
+C-1          serious  The top's spine is 30.2% full, against 50%, because   Three layouts at 50% turned the engines' own pins     Open. Runs vdet-a1 to vdet-a3 (global route
+                      about 1,000 nets cross the stacked banks, and the die toward a centred gap, shaped the partition for the    13.7%, 6.0% and 7.3% over). The goal is
+                      is 8,597,785 um2 against the goal of 8,100,000.       4:1 strip and fenced the shared words in the gap.     listed pending at 8,597,785 um2, and the CI
+                                                                            None routed. The line store would have to be split or floorplan check passes only that figure.
+                                                                            its words sent in beats, which is left to a later
+                                                                            release.
+C-2          serious  No bench case had a one-entry stage after a stage     Case ``long_stage`` streamed in ``cascade_write``:    Sign-off mutants of the partition, 26 of 30
+                      that rejects, so a mutant that keeps the cascade      stage sums past 2^14, a one-entry second stage, and   (run mut-r1). Four survivors change no
+                      running after a rejection survived (83.3%).           passes and rejections in the last stage.              output by analysis and stay unproven.
+C-3          serious  The chains changed clock 74 times without a lockup    The stitch orders each chain by clock tree and puts a Scan shift simulation of all 20 chains with
+                      latch, and shift hold leaned on 41 delay cells placed latch on the opposite phase at each change (two at    skewed clocks, and sign-off shift hold
+                      against a guessed margin.                             the top, none in the partition).                      (runs scan-r1, vdet-r12).
+C-4          minor    The flow read hold between clocks 0.125 ns better     Routed stages extract with the LEF's via resistance   ``flow/compare_timing.py`` against sign-
+                      than sign-off, because its estimate of via resistance and time one corner a session.                        off, within 20 ps on register paths (run
+                      (2 ohm) reached the extraction.                                                                             sta-r1).
+C-5          minor    A bank read crossed 350 um away from its capture      The routed repair sees sign-off's wires, so the read  The 20 worst endpoints of each group at
+                      logic and back, and a later stage had to drop the     paths need no later mending. Capture rows for the     slow (run vdet-r12).
+                      repeaters.                                            inner banks were tried and lost 0.6 ns.
+C-6          minor    The partition synthesizes to 24,054 cells against the The specification plans 24,000 and 16,000 cells and   Synthesis counts, and the placed counts in
+                      estimate of 17,000.                                   gives the cause (the sweep's registers).              the README.
+C-7          minor    The partition must meet its die-area goal of          The partition stays at 2,196.00 by 721.98 um          Sign-off goals of the partition (run
+                      1,590,000 um2.                                        (1,585,468 um2).                                      eng-s3).
 ============ ======== ===================================================== ===================================================== ===========================================
