@@ -72,6 +72,7 @@ ci:
 	$(MAKE) ci_signoff
 	$(MAKE) engine_place engine_gpl_check engine_equiv engine_check
 	$(MAKE) vdet_synth vdet_equiv
+	$(MAKE) vdet_place vdet_check
 	$(MAKE) early
 	$(MAKE) port_checks
 	tests/xprop/run.sh $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
