@@ -23,3 +23,4 @@ vdet-a2,2026-12-23,vdet,11_grt,-1.455,-11.907,-0.633,6.0% of die over 100%,,,out
 vdet-a3,2026-12-23,vdet,11_grt,-0.574,-2.955,-0.526,7.3% of die over 100%,,,outline at 50%: packer and task words fenced in the gap; 1978 nets across the gap edge
 vdet-r12,2026-12-23,vdet,final,0.083,0.000,0.096,0.5% of die over 100%,0,472639,lockup latches (2) and extraction with the LEF's vias; sign-off setup +0.115 hold +0.066 (shift fast); stage 16 idle
 eng-r5,2026-12-23,vdet_engine,final,0.484,0.000,0.109,0,0,750312,rebuilt with extraction as sign-off does it; sign-off setup +0.488 hold +0.109
+eng-s3,2026-12-23,vdet_engine,signoff,0.488,0.000,0.109,0,0,749797,whole sign-off at 10a88bf: SIGNOFF PASS (29 passed); mutants 26 of 30

@@ -14,16 +14,16 @@ vdet,synth_cells,15809
 vdet,timed_endpoints,30130
 vdet,wire_length_um,3.224e+06
 vdet_engine,bench_box_interval_cycles,524
-vdet_engine,cell_area_um2,748999
+vdet_engine,cell_area_um2,749797
 vdet_engine,core_area_um2,1.49781e+06
 vdet_engine,die_area_um2,1.58547e+06
 vdet_engine,excepted_endpoints,10
 vdet_engine,exceptions,6
-vdet_engine,hold_slack_ns,0.10842
+vdet_engine,hold_slack_ns,0.109312
 vdet_engine,max_delays_ns,8.417
 vdet_engine,period_ns,8.417
-vdet_engine,power_mw,33.9504
-vdet_engine,setup_slack_ns,0.48866
+vdet_engine,power_mw,33.9592
+vdet_engine,setup_slack_ns,0.488484
 vdet_engine,synth_cells,24054
 vdet_engine,timed_endpoints,51330
-vdet_engine,wire_length_um,1.50445e+06
+vdet_engine,wire_length_um,1.5049e+06
