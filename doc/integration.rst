@@ -95,7 +95,7 @@ workload:
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
 vdet, top grid    1%       8.85 mV, 0.74%    9.65 mV, 0.80%    155.8 mW  vdet-s2
-vdet_engine       1%       0.76 mV, 0.064%   0.64 mV, 0.053%   34.0 mW   eng-s2
+vdet_engine       1%       0.76 mV, 0.063%   0.63 mV, 0.053%   34.0 mW   eng-s3
                                                                each
 sum of the two    2%       0.80%             0.86%
 ================= ======== ================= ================= ========= ========
@@ -103,7 +103,7 @@ sum of the two    2%       0.80%             0.86%
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.61 mV on VDD and 10.29 mV on VSS. Of the top's 155.8 mW, 138.2 mW is drawn by macros
+add up to 9.61 mV on VDD and 10.28 mV on VSS. Of the top's 155.8 mW, 138.2 mW is drawn by macros
 (the engines and the memories). Keep the chip grid's own drop up to the feed
 points within the chip's limit less these 2%.
 
@@ -140,7 +140,7 @@ clock                       slow (ns) typ (ns)  fast (ns) run
 core_clk                    2.554     1.651     1.129     vdet-s2
 axi_clk                     2.371     1.497     1.020     vdet-s2
 pix_clk                     2.412     1.485     0.976     vdet-s2
-core_clk of ``vdet_engine`` 1.697     1.077     0.723     eng-s2
+core_clk of ``vdet_engine`` 1.698     1.077     0.723     eng-s3
 =========================== ========= ========= ========= =======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -315,15 +315,13 @@ Known limitations
   layouts with a spine of 943.68 to 1,037.28 um overflowed global routing by
   6.0 to 13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine
   that routed is 1,350.24 um.
-- The last whole sign-offs (runs eng-s2 and vdet-s2) ended open on the
-  partition's mutants, 25 of 30 caught against 85%. A new bench case raised
-  this to 26 of 30 (86.7%) in the mutant check alone (run mut-r1), and the
-  whole sign-off has not been run again since.
-- The final databases were rebuilt after eng-s2 and vdet-s2, the top with
-  a lockup latch at each change of clock tree along its chains. The pin and
-  scan tables are read from the rebuilt layouts, while every timing, drop and
-  power figure comes from eng-s2 and vdet-s2. The rebuilt layouts have not
-  been signed off.
+- The partition's whole sign-off passes on its final layout (run eng-s3).
+  The top's last whole sign-off (run vdet-s2) ended open only because the
+  partition's was open then, and it was made on the top's layout before the
+  rebuild. The rebuilt top, with a lockup latch at each change of clock tree
+  along its chains, has not been signed off. Its pin and scan tables above
+  are read from the rebuilt layout, while its timing, drop and power figures
+  come from vdet-s2.
 - The hand-off views in ``build/handoff`` were made at commit 874c28d from
   the databases before the rebuild. Run ``make handoff`` again before you
   use them.
