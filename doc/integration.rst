@@ -318,10 +318,11 @@ Known limitations
 - The partition's whole sign-off passes on its final layout (run eng-s3).
   The top's last whole sign-off (run vdet-s2) ended open only because the
   partition's was open then, and it was made on the top's layout before the
-  rebuild. The rebuilt top, with a lockup latch at each change of clock tree
-  along its chains, has not been signed off. Its pin and scan tables above
-  are read from the rebuilt layout, while its timing, drop and power figures
-  come from vdet-s2.
+  rebuild. The rebuilt top has a lockup latch at each change of clock tree
+  along its chains, and its pin and scan tables above are read from it. Its
+  whole sign-off report (``build/signoff/vdet``) is open only on the
+  die-area goal, but it is not yet recorded as a run, so the top's timing,
+  drop and power figures above still come from vdet-s2.
 - The hand-off views in ``build/handoff`` were made at commit 874c28d from
   the databases before the rebuild. Run ``make handoff`` again before you
   use them.
