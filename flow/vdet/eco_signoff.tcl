@@ -65,7 +65,26 @@ if {$step eq "shift"} {
     if {$launch eq "" || $capture eq ""} { continue }
     if {[get_full_name $launch] eq [get_full_name $capture] && [get_property $path slack] >= 0} { continue }
     set end_pin [get_property $path endpoint]
-    if {[get_property $end_pin direction] ne "input"} { continue }
+
+    # Pad an output port at the input of the buffer that drives it, so that only the port's path
+    # grows. The partitions' registers move the mean clock arrival that the port delays count from
+    # when the hierarchy is timed flat, so these ports need the margin too.
+    if {[get_property $end_pin direction] eq "output"} {
+      set port_net [[[block] findBTerm [get_full_name $end_pin]] getNet]
+      set port_driver ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
+      }
+      if {$port_driver eq "" || [llength [$port_net getITerms]] != 1} { continue }
+      set driver_input ""
+      foreach iterm [$port_driver getITerms] {
+        if {[$iterm isInputSignal]} { lappend driver_input $iterm }
+      }
+      if {[llength $driver_input] != 1} { continue }
+      set end_pin [get_pins "[$port_driver getName]/[[[lindex $driver_input 0] getMTerm] getName]"]
+    } elseif {[get_property $end_pin direction] ne "input"} {
+      continue
+    }
     insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold
     incr padded
   }
