@@ -94,7 +94,7 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.85 mV, 0.74%    9.65 mV, 0.80%    155.8 mW  vdet-s2
+vdet, top grid    1%       8.84 mV, 0.74%    9.59 mV, 0.80%    155.9 mW  vdet-s3
 vdet_engine       1%       0.76 mV, 0.063%   0.63 mV, 0.053%   34.0 mW   eng-s3
                                                                each
 sum of the two    2%       0.80%             0.86%
@@ -137,9 +137,9 @@ clock arrival at the registers, from the ports, was in the last sign-off:
 =========================== ========= ========= ========= =======
 clock                       slow (ns) typ (ns)  fast (ns) run
 =========================== ========= ========= ========= =======
-core_clk                    2.554     1.651     1.129     vdet-s2
-axi_clk                     2.371     1.497     1.020     vdet-s2
-pix_clk                     2.412     1.485     0.976     vdet-s2
+core_clk                    2.699     1.718     1.160     vdet-s3
+axi_clk                     2.432     1.524     1.027     vdet-s3
+pix_clk                     2.608     1.651     1.127     vdet-s3
 core_clk of ``vdet_engine`` 1.698     1.077     0.723     eng-s3
 =========================== ========= ========= ========= =======
 
@@ -316,13 +316,11 @@ Known limitations
   6.0 to 13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine
   that routed is 1,350.24 um.
 - The partition's whole sign-off passes on its final layout (run eng-s3).
-  The top's last whole sign-off (run vdet-s2) ended open only because the
-  partition's was open then, and it was made on the top's layout before the
-  rebuild. The rebuilt top has a lockup latch at each change of clock tree
-  along its chains, and its pin and scan tables above are read from it. Its
-  whole sign-off report (``build/signoff/vdet``) is open only on the
-  die-area goal, but it is not yet recorded as a run, so the top's timing,
-  drop and power figures above still come from vdet-s2.
+  The top's whole sign-off (run vdet-s3) is open only on the die-area goal.
+  After it, the shift-mode repair padded the top's output ports for flat
+  timing (run vdet-r13), which left setup unchanged and raised the worst
+  hold to +0.066 ns. The release rebuild of commit 3bb8763 judges that
+  layout whole.
 - The hand-off views in ``build/handoff`` were made at commit 874c28d from
   the databases before the rebuild. Run ``make handoff`` again before you
   use them.
