@@ -875,7 +875,7 @@ level             estimate   synthesized                  sign-off
 ================= ========== ============================ ==========
 vdet_engine       17,000     24,054 cells, 8,503          34,000
                              registers
-vdet              15,000     16,136 cells, 4,668          30,000
+vdet              15,000     16,140 cells, 4,668          30,000
                              registers, engines as
                              macros
 ================= ========== ============================ ==========
