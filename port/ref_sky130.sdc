@@ -4,9 +4,12 @@
 create_clock -name core_clk -period 8.417 [get_ports core_clk]
 create_clock -name axi_clk -period 16.834 [get_ports axi_clk]
 create_clock -name pix_clk -period 33.67 [get_ports pix_clk]
-set_clock_uncertainty 0.253 [get_clocks core_clk]
-set_clock_uncertainty 0.506 [get_clocks axi_clk]
-set_clock_uncertainty 1.011 [get_clocks pix_clk]
+set_clock_uncertainty -setup 0.253 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.506 [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks axi_clk]
+set_clock_uncertainty -setup 1.011 [get_clocks pix_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks pix_clk]
 
 # The pixel clock is asynchronous and crosses only through the pixel FIFO.
 set_clock_groups -asynchronous -group {core_clk axi_clk} -group {pix_clk}

@@ -55,10 +55,19 @@ clocks and the library's ``Small`` wire-load model::
 Synthesis leaves the buffering of high-fanout nets to layout (FLOW-045, 65
 nets), and the reset nets are among them. Their recovery checks fail by up to
 557 ns, so the asynchronous group says nothing about the reference. The 86
-hold misses of ``pix_clk`` come from the reference constraints, which set one
+hold misses of ``pix_clk`` came from the reference constraints, which set one
 uncertainty of 1.011 ns for setup and hold alike. The worst of them is the
 second stage of the pixel reset synchronizer (0.596 ns of data against
-0.922 ns required).
+0.922 ns required). The constraints now give each clock 3% of its period
+for setup and 50 ps for hold, as the requirements state, and the same
+netlist (md5 fa795d71) then holds every clock::
+
+      hold  axi_clk      worst     0.598 ns, total negative       0.000 ns,     0 of   218 endpoints failing
+      hold  core_clk     worst     0.598 ns, total negative       0.000 ns,     0 of 40767 endpoints failing
+      hold  pix_clk      worst     0.635 ns, total negative       0.000 ns,     0 of   101 endpoints failing
+
+The release rebuild of commit 3bb8763 ran before that change and repeated
+the miss in its reference report.
 
 Synthesis' own estimate, which adds wires, buffers and a clock tree, leaves
 less margin on ``core_clk`` than the static timing without them:
