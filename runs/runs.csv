@@ -26,3 +26,4 @@ eng-r5,2026-12-23,vdet_engine,final,0.484,0.000,0.109,0,0,750312,rebuilt with ex
 eng-s3,2026-12-23,vdet_engine,signoff,0.488,0.000,0.109,0,0,749797,whole sign-off at 10a88bf: SIGNOFF PASS (29 passed); mutants 26 of 30
 vdet-s3,2026-12-23,vdet,signoff,0.115,0.000,0.042,0.5% of die over 100%,0,471310,whole sign-off at 9a04046: OPEN on the die-area goal only (29 passed); flat shift hold -0.060 on AXI outputs afterwards
 vdet-r13,2026-12-23,vdet,final,0.083,0.000,0.096,0.5% of die over 100%,0,,shift-hold pads on output ports (42 delay cells); sign-off hold +0.066; flat timing 48 of 48
+rel-1,2026-12-23,both,release,0.115,0.000,0.066,0.5% of die over 100%,0,471982,release 1.0 at 3bb8763 from a clean checkout: partition PASS (release PASS); top OPEN on the die-area goal (release FAIL on it)
