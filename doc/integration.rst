@@ -315,15 +315,10 @@ Known limitations
   layouts with a spine of 943.68 to 1,037.28 um overflowed global routing by
   6.0 to 13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine
   that routed is 1,350.24 um.
-- The partition's whole sign-off passes on its final layout (run eng-s3).
-  The top's whole sign-off (run vdet-s3) is open only on the die-area goal.
-  After it, the shift-mode repair padded the top's output ports for flat
-  timing (run vdet-r13), which left setup unchanged and raised the worst
-  hold to +0.066 ns. The release rebuild of commit 3bb8763 judges that
-  layout whole.
-- The hand-off views in ``build/handoff`` were made at commit 874c28d from
-  the databases before the rebuild. Run ``make handoff`` again before you
-  use them.
+- In release 1.0 (commit 3bb8763, run rel-1) the partition ends SIGNOFF
+  PASS and the top SIGNOFF OPEN, on the die-area goal alone. The release's
+  hand-off views were made by ``make handoff`` from that rebuild, and the
+  top's manifest names the final database of md5 4925995c.
 - No timing view of shift mode is written, and the timing views follow the
   functional constraints only. No sign-off check was run on the hand-off
   views, and the abstracts carry no antenna values (run handoff-r1).
