@@ -126,11 +126,55 @@ foreach iterm $macro_pins {
   puts "[$inst getName]/$pin hangs on [$parent getName] beside [$leaf_buffer getName]"
 }
 
-# Let a write-only port share the clock of the other port of its memory
+# Return the output of the leaf buffer of the tree nearest to a pin whose parent has room
+proc nearest_leaf {iterm} {
+  set pin_box [$iterm getBBox]
+  set best ""
+  set chosen NULL
+  foreach candidate [std_cells] {
+    if {![string match "clkbuf_leaf_*_$::clock_port" [$candidate getName]]} { continue }
+    set parent_input [input_of $candidate]
+    if {$parent_input eq "NULL" || [load_count [$parent_input getNet]] >= $::cluster_size} { continue }
+    set box [$candidate getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      foreach output [$candidate getITerms] {
+        if {[$output isOutputSignal]} { set chosen $output }
+      }
+    }
+  }
+  return $chosen
+}
+
+# Let a write-only port share the clock of the other port of its memory. A memory whose read
+# registers' leaves all have full parents, or sit behind a clock gate, takes the nearest leaf with room.
 foreach iterm $unread {
   set inst [$iterm getInst]
   if {![dict exists $hung $inst]} {
-    error "cts: no leaf of the tree can take [$inst getName]/[[$iterm getMTerm] getName]"
+    set chosen [nearest_leaf $iterm]
+    if {$chosen eq "NULL"} {
+      error "cts: no leaf of the tree can take [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set parent [[input_of [$chosen getInst]] getNet]
+    set name "clkmacro_${copies}_$clock_port"
+    set copy [odb::dbInst_create [block] [[$chosen getInst] getMaster] $name]
+    set net [odb::dbNet_create [block] "${name}_net"]
+    $net setSigType CLOCK
+    foreach pin_term [$copy getITerms] {
+      switch [$pin_term getIoType] {
+        INPUT { $pin_term connect $parent }
+        OUTPUT { $pin_term connect $net }
+      }
+    }
+    $iterm connect $net
+    set box [$iterm getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
+    $copy setPlacementStatus PLACED
+    dict set hung $inst $net
+    incr copies
+    puts "[$inst getName]/[[$iterm getMTerm] getName] hangs on [$parent getName], the nearest leaf with room"
+    continue
   }
   $iterm connect [dict get $hung $inst]
   puts "[$inst getName]/[[$iterm getMTerm] getName] joins [[dict get $hung $inst] getName]"

@@ -219,16 +219,14 @@ for {set i 0} {$i < [llength $ordered]} {incr i} {
   }
   lappend offsets $offset
 }
-set anchor [lindex $offsets [lsearch -exact $ordered $pin_anchor]]
-set middle [expr {round($die_height / 2.0 / $pitch_y) * $pitch_y}]
 set pin_length 0.8
 set pin_x [expr {$die_width - $pin_length / 2.0}]
+set first [expr {round(($core_y0 + $pin_start) / $pitch_y) * $pitch_y}]
 foreach port $ordered offset $offsets {
-  set y [expr {$middle + $offset - $anchor}]
+  set y [expr {$first + $offset}]
   if {$y < $core_y0 || $y > $core_y1} { error "floorplan: port $port falls outside the core span" }
   place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $y] -pin_size [list $pin_length 0.2]
 }
-puts [format "Placed %d ports from %.2f to %.2f um" [llength $ordered] \
-  [expr {$middle - $anchor}] [expr {$middle + [lindex $offsets end] - $anchor}]]
+puts [format "Placed %d ports from %.2f to %.2f um" [llength $ordered] $first [expr {$first + [lindex $offsets end]}]]
 
 save_stage 1_floorplan

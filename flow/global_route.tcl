@@ -38,6 +38,28 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Give the areas that are closed to cells the tracks that the adjustment keeps for pin access
+if {[info exists closed_area_adjustments]} {
+  foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set box [$blockage getBBox]
+    if {[microns [$box getDX]] < 5.0 || [microns [$box getDY]] < 5.0} { continue }
+    set covered 0
+    foreach inst [macro_insts] {
+      set macro [$inst getBBox]
+      if {[$macro xMin] < [$box xMax] && [$macro xMax] > [$box xMin] && [$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]} {
+        set covered 1
+      }
+    }
+    if {$covered} { continue }
+    set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach {layer adjustment} $closed_area_adjustments {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+    }
+    puts "Closed area [join $area { }]: adjustments $closed_area_adjustments"
+  }
+}
 global_route -congestion_report_file $reports/11_grt.congestion.rpt -verbose
 
 # Judge timing on the global routes

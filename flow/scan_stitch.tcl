@@ -96,6 +96,36 @@ set tree_sizes {}
 dict for {tree members} $by_tree { lappend tree_sizes [list $tree [llength $members]] }
 set trees {}
 foreach entry [lsort -integer -index 1 [lsort -index 0 $tree_sizes]] { lappend trees [lindex $entry 0] }
+
+# Put the other trees in order of their mean distance from the scan inputs, nearest first, so that
+# each chain starts beside its input port
+set input_x 0.0
+set input_y 0.0
+set inputs 0
+foreach bterm [[block] getBTerms] {
+  if {![string match "$scan_in_port\\\[*" [$bterm getName]]} { continue }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set input_x [expr {$input_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set input_y [expr {$input_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr inputs
+  }
+}
+if {$inputs && [llength $trees] > 2} {
+  set input_x [expr {$input_x / $inputs}]
+  set input_y [expr {$input_y / $inputs}]
+  set distances {}
+  foreach tree [lrange $trees 0 end-1] {
+    set sum 0.0
+    foreach flop [dict get $by_tree $tree] {
+      set sum [expr {$sum + abs([lindex $flop 1] - $input_x) + abs([lindex $flop 2] - $input_y)}]
+    }
+    lappend distances [list $tree [expr {$sum / [llength [dict get $by_tree $tree]]}]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 $distances] { lappend ordered [lindex $entry 0] }
+  set trees [concat $ordered [lindex $trees end]]
+}
 foreach tree $trees {
   set gates [expr {[dict exists $tree_gates $tree] ? [dict size [dict get $tree_gates $tree]] : 0}]
   puts [format "Clock tree %s: %d scan flops, %d of them behind %d clock gates" $tree \

@@ -22,7 +22,8 @@ foreach {corner variable} {fast FLOW_FAST_LIBS typ FLOW_TYP_LIBS} {
 # Floorplan
 set site CoreSite
 set utilization 0.54
-set aspect_ratio [expr {620.0 / 1950.0}]
+# Core of the 4:1 strip's partition at 54% (Narrows-VDET specification, section Sizes)
+set aspect_ratio [expr {656.3 / 2271.2}]
 set core_inset {15.12 15.36}
 set macro_halo 20.0
 set min_channel 40.0
@@ -43,20 +44,24 @@ set track_pitch {0.48 0.42}
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 
-# Ports on the east edge, south to north; core_clk sits at the middle of the edge
+# Ports on the east edge, from the south end of the core. At the top every copy then has its pins
+# beside the channel between the engines, facing the spine's middle region and no bank. Every second
+# Metal3 track keeps the 299 pins within the region's height. The groups that all four engines share
+# come first, so that the two copies of a side join them across the channel and not along the
+# region's edge.
 set pin_layer Metal3
-set pin_pitch 1.26
-set pin_group_gap 5.04
-set pin_anchor core_clk
+set pin_pitch 0.84
+set pin_group_gap 0.0
+set pin_start 0.84
 set pin_groups {
-  {test_mode scan_en scan_in* scan_out*}
-  {task_valid task_data* task_credit}
   {cl_valid cl_addr* cl_data* cl_ack}
-  {ls_req_valid ls_req_slot* ls_req_word* ls_credit}
+  {cfg_cascade_len* cfg_sym_max* idle}
+  {test_mode scan_en scan_in* scan_out*}
   {core_clk core_rst_n}
   {ls_rd_valid ls_rd_data*}
+  {ls_req_valid ls_req_slot* ls_req_word* ls_credit}
   {rec_valid rec_data* rec_credit}
-  {cfg_cascade_len* cfg_sym_max* idle}
+  {task_valid task_data* task_credit}
 }
 
 # Power grid

@@ -37,8 +37,8 @@ foreach inst [macro_insts] {
   if {[[$inst getMaster] getName] eq $engine_master} { lappend engine_insts $inst } else { lappend memory_insts $inst }
 }
 
-# Check the utilization against the target. A die that misses it passes only at the figure that the
-# pending list gives for the die-area goal, so that any other miss fails.
+# Check the utilization against the target, with the spine taken from the engines' placement and the
+# cells as the floorplan counted them with scan flops
 set problems {}
 set summary $results/reports/floorplan.txt
 array set plan {}
@@ -49,20 +49,20 @@ if {[file exists $summary]} {
   }
   close $channel
 }
-foreach key {utilization_pct spine_um area_spine_width_um die_um} {
+foreach key {utilization_pct scan_cell_area_um2} {
   if {![info exists plan($key)]} { lappend problems "the floorplan summary $summary has no $key" }
 }
-set listed_die ""
-set pending_file signoff/pending
-if {[file exists $pending_file]} {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "vdet:goals:die_area_um2" && [regexp {best ([0-9,]+) um2} $line -> figure]} {
-      set listed_die [string map {, ""} $figure]
-    }
+set spine_x0 [$core xMin]
+set spine_x1 [$core xMax]
+foreach inst $engine_insts {
+  set box [$inst getBBox]
+  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+    set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+  } else {
+    set spine_x1 [expr {min($spine_x1, [$box xMin])}]
   }
-  close $channel
 }
+set spine_width [microns [expr {$spine_x1 - $spine_x0}]]
 set memory_area 0.0
 foreach inst $memory_insts {
   set box [$inst getBBox]
@@ -73,21 +73,19 @@ foreach inst [std_cells] {
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
+set free_area [expr {$spine_width * [microns [$core getDY]] - $memory_area}]
 set detail ""
 if {![llength $problems]} {
-  lassign $plan(spine_um) spine_x0 spine_x1
-  lassign $plan(die_um) die_width die_height
-  set die_area [expr {$die_width * $die_height}]
-  set free_area [expr {($spine_x1 - $spine_x0) * [microns [$core getDY]] - $memory_area}]
-  set placed [expr {100.0 * $cell_area / $free_area}]
   set target [expr {100.0 * $utilization}]
-  set listed [expr {$listed_die ne "" && abs($die_area - $listed_die) < 1.0}]
-  if {abs($plan(utilization_pct) - $target) > 2.0 && !$listed} {
-    lappend problems [format "floorplan utilization %s%% against %.0f%%, and the die (%.0f um2) is not the listed miss" \
-      $plan(utilization_pct) $target $die_area]
+  set measured [expr {100.0 * $plan(scan_cell_area_um2) / $free_area}]
+  if {abs($measured - $target) > 2.0} {
+    lappend problems [format "utilization %.1f%% in a spine of %.2f um, against %.0f%%" $measured $spine_width $target]
   }
-  set detail [format "(target %.0f%%, floorplan %s%%%s, now %.1f%%)" $target $plan(utilization_pct) \
-    [expr {$listed ? ", die $listed_die um2 as listed pending" : ""}] $placed]
+  if {abs($measured - $plan(utilization_pct)) > 0.1} {
+    lappend problems [format "the floorplan summary gives %s%%, the placed spine %.1f%%" $plan(utilization_pct) $measured]
+  }
+  set detail [format "(target %.0f%%, %.1f%% in a spine of %.2f um, now %.1f%%)" $target $measured $spine_width \
+    [expr {100.0 * $cell_area / $free_area}]]
 }
 verdict utilization $problems $detail
 
@@ -156,7 +154,8 @@ foreach bterm [[block] getBTerms] {
 verdict ports $problems "($ports signal ports, pix_* north, the rest south)"
 
 # Check that every memory turns its pin edge toward the logic: the projection memory south, and each
-# bank toward a band or the gap between the pairs, with room for its registers before the next bank
+# bank toward the core's middle, the outer one of a pair with room for its capture rows before the
+# inner one, and the inner one with the middle region before it
 proc pin_side {inst} {
   set sum 0.0
   set pins 0
@@ -171,6 +170,10 @@ proc pin_side {inst} {
 }
 
 set problems {}
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set region_y0 [$core yMin]
+set region_y1 [$core yMax]
+set banks_found 0
 foreach inst $memory_insts {
   set box [$inst getBBox]
   set side [pin_side $inst]
@@ -178,19 +181,62 @@ foreach inst $memory_insts {
     if {$side ne "south"} { lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, away from the logic" }
     continue
   }
+  incr banks_found
+  set middle_side [expr {([$box yMin] + [$box yMax]) / 2.0 < $core_middle ? "north" : "south"}]
+  if {$side ne $middle_side} {
+    lappend problems "[$inst getName] ([$inst getOrient]) faces its pins $side, away from the core's middle"
+    continue
+  }
   set room [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+  set next ""
   foreach other $memory_insts {
     if {$other eq $inst || [[$other getMaster] getName] ne $bank_master} { continue }
     set other_box [$other getBBox]
-    if {$side eq "north" && [$other_box yMin] >= [$box yMax]} { set room [expr {min($room, [$other_box yMin] - [$box yMax])}] }
-    if {$side eq "south" && [$other_box yMax] <= [$box yMin]} { set room [expr {min($room, [$box yMin] - [$other_box yMax])}] }
+    if {$side eq "north" && [$other_box yMin] >= [$box yMax] && [$other_box yMin] - [$box yMax] < $room} {
+      set room [expr {[$other_box yMin] - [$box yMax]}]
+      set next $other
+    }
+    if {$side eq "south" && [$other_box yMax] <= [$box yMin] && [$box yMin] - [$other_box yMax] < $room} {
+      set room [expr {[$box yMin] - [$other_box yMax]}]
+      set next $other
+    }
   }
-  if {[microns $room] < $bank_pin_room} {
-    lappend problems [format "%s (%s) faces its pins %s, with %.1f um before the next bank or edge" \
-      [$inst getName] [$inst getOrient] $side [microns $room]]
+  set room [microns $room]
+  set facing_bank [expr {$next ne "" && [pin_side $next] eq $side}]
+  if {$facing_bank} {
+    set needed [expr {$sram_halo + $capture_rows * $site_height}]
+    if {$room < $needed} {
+      lappend problems [format "%s has %.2f um for its capture rows before %s, %.2f um needed" \
+        [$inst getName] $room [$next getName] $needed]
+    }
+  } else {
+    if {$room < $region_min} {
+      lappend problems [format "%s faces %.1f um of middle region, under %.1f um" [$inst getName] $room $region_min]
+    }
+    if {$side eq "north"} {
+      set region_y0 [expr {max($region_y0, [$box yMax])}]
+    } else {
+      set region_y1 [expr {min($region_y1, [$box yMin])}]
+    }
   }
 }
-verdict macros $problems "([llength $memory_insts] memories)"
+if {$banks_found != [llength $banks]} { lappend problems "$banks_found instances of $bank_master, [llength $banks] expected" }
+
+# Every engine pin must face the middle region, so that no engine net passes a bank
+foreach inst $engine_insts {
+  set astray 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMin] < $region_y0 || [$pin_box yMax] > $region_y1} { incr astray }
+  }
+  if {$astray} {
+    lappend problems [format "%s has %d pins outside the middle region (%.2f to %.2f um)" [$inst getName] $astray \
+      [microns $region_y0] [microns $region_y1]]
+  }
+}
+verdict macros $problems [format "(%d memories, middle region %.2f to %.2f um)" [llength $memory_insts] \
+  [microns $region_y0] [microns $region_y1]]
 
 # Check the routing layers and the supply pins
 set problems {}

@@ -67,24 +67,26 @@ set engine_channel [expr {$core_height - 2 * $engine_height}]
 # Size the spine for the utilization once scan is in
 # The spine alone holds the cells and memories, since the channel between the engines is kept clear
 set free_area [expr {$scan_area / $utilization}]
-set spine_width [expr {ceil(($free_area + $sram_area) / $core_height / $pitch_x) * $pitch_x}]
-set area_spine_width $spine_width
+set area_spine_width [expr {ceil(($free_area + $sram_area) / $core_height / $pitch_x) * $pitch_x}]
 
-# Stack the banks from the south band up
-set stack_y [list $south_band]
-foreach gap $stack_gaps {
-  lappend stack_y [expr {[lindex $stack_y end] + $bank_height + $gap}]
-}
-set stack_top [expr {[lindex $stack_y end] + $bank_height}]
-set north_band [expr {$core_height - $stack_top}]
-if {$north_band < $north_band_min} {
-  error [format "floorplan: the north band is %.1f um, under %.1f um" $north_band $north_band_min]
+# Widen it where the north row of memories needs more: a bank, the pixel pins' gap and the
+# projection memory between the engines' halos
+set row_width [expr {$bank_width + $pixel_gap + $proj_width + 2 * $engine_halo}]
+set spine_width [expr {max($area_spine_width, ceil($row_width / $pitch_x - 1e-6) * $pitch_x)}]
+
+# Stack each bank pair from its core edge: the outer bank at the edge, the capture channel, then
+# the inner bank, both with their pins toward the middle region
+set pair_height [expr {2 * $bank_height + $pair_channel}]
+set region_height [expr {$core_height - 2 * $pair_height - 2 * $sram_halo}]
+if {$region_height < $region_min} {
+  error [format "floorplan: the middle region is %.1f um high, under %.1f um" $region_height $region_min]
 }
 
 # Lay out the strip for a spine width
 proc lay_out_strip {spine_width} {
   global core_inset core_height engine_width engine_height pitch_x pitch_y site engines track_layers
-  global core_x0 core_y0 core_x1 core_y1 spine_x0 spine_x1 die_width die_height
+  global core_x0 core_y0 core_x1 core_y1 spine_x0 spine_x1 die_width die_height bank_x0 bank_x1
+  global region_y0 region_y1 bank_height pair_channel sram_halo engine_halo
 
   foreach inst [macro_insts] { $inst setPlacementStatus UNPLACED }
   lassign $core_inset inset_y inset_x
@@ -116,18 +118,27 @@ proc lay_out_strip {spine_width} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   }
 
-  # Centre the bank stack in the spine
-  set middle [expr {($spine_x0 + $spine_x1) / 2.0}]
-  set bank_x [expr {round(($middle - $::bank_width / 2.0) / $pitch_x) * $pitch_x}]
-  foreach entry $::banks y $::stack_y {
-    lassign $entry pattern orientation
+  # Put both pairs against the west engines' halo, outer banks at the core's edges
+  set bank_x0 [expr {ceil(($spine_x0 + $engine_halo) / $pitch_x - 1e-6) * $pitch_x}]
+  set bank_x1 [expr {$bank_x0 + $::bank_width}]
+  foreach entry $::banks {
+    lassign $entry pattern edge place
     set inst [find_insts $::bank_master $pattern 1]
-    place_macro -macro_name [$inst getName] -location [list $bank_x [expr {$core_y0 + $y}]] \
-      -orientation $orientation -exact
+    set offset [expr {$place eq "outer" ? 0.0 : $bank_height + $pair_channel}]
+    if {$edge eq "south"} {
+      set y [expr {$core_y0 + $offset}]
+      set orientation MX
+    } else {
+      set y [expr {$core_y1 - $bank_height - $offset}]
+      set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $bank_x0 $y] -orientation $orientation -exact
   }
+  set region_y0 [expr {$core_y0 + 2 * $bank_height + $pair_channel + $sram_halo}]
+  set region_y1 [expr {$core_y1 - 2 * $bank_height - $pair_channel - $sram_halo}]
 
-  # Put the projection memory at the north edge east of the middle, pins facing south
-  set proj_x [expr {round($middle / $pitch_x) * $pitch_x}]
+  # Put the projection memory at the north edge against the east engines' halo, pins facing south
+  set proj_x [expr {floor(($spine_x1 - $engine_halo - $::proj_width) / $pitch_x + 1e-6) * $pitch_x}]
   place_macro -macro_name [$::proj_inst getName] -location [list $proj_x [expr {$core_y1 - $::proj_height}]] \
     -orientation R0 -exact
   foreach inst [macro_insts] { $inst setPlacementStatus FIRM }
@@ -201,80 +212,43 @@ proc place_edge {groups edge centre} {
     $first [expr {$first + [lindex $offsets end]}]]
 }
 
-# Put the pixel port over the front end west of the projection memory, the rest on the south edge
-place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
-place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
+# Put the pixel port over the gap between the north pair and the projection memory, the rest under
+# the strip beside the south pair
+set proj_x0 [microns [[$proj_inst getBBox] xMin]]
+place_edge $north_pins north [expr {($bank_x1 + $proj_x0) / 2.0}]
+place_edge $south_pins south [expr {($bank_x1 + $sram_halo + $spine_x1 - $engine_halo) / 2.0}]
 foreach port $ports {
   if {[lsearch -exact $placed_ports $port] < 0} { error "floorplan: port $port is in no pin group" }
 }
 
 # Return the fence of a guide: its rows, and as wide as its cells need at the guide density
 proc guide_box {area cells} {
-  global core_y0 core_y1 spine_x0 spine_x1 stack_y bank_height sram_halo engine_halo site_height pitch_x guide_density
+  global core_y0 sram_halo site_height guide_density
   set needed 0.0
   foreach inst $cells { set needed [expr {$needed + [scan_cell_area $inst]}] }
   set needed [expr {$needed / $guide_density}]
 
-  # Take the rows clear of the halos
-  set bank [find_insts $::bank_master [lindex $::banks 0 0] 1]
-  set bank_x0 [microns [[$bank getBBox] xMin]]
-  set bank_x1 [microns [[$bank getBBox] xMax]]
   switch -glob $area {
-    gap {
-      set y0 [expr {$core_y0 + [lindex $stack_y 1] + $bank_height + $sram_halo}]
-      set y1 [expr {$core_y0 + [lindex $stack_y 2] - $sram_halo}]
-    }
-    south {
-      set y0 $core_y0
-      set y1 [expr {$core_y0 + [lindex $stack_y 0] - $sram_halo}]
-    }
     pins:* {
+      # Rows along a bank's pin edge, clear of its halo
       set bank [find_insts $::bank_master [string range $area 5 end] 1]
       set box [$bank getBBox]
-      set pins_north [expr {[$bank getOrient] eq "MX"}]
-      set y0 [expr {$pins_north ? [microns [$box yMax]] + $sram_halo : $core_y0}]
-      set y1 [expr {$pins_north ? $core_y1 : [microns [$box yMin]] - $sram_halo}]
-    }
-    port:* {
-      set engine [[block] findInst [string range $area 5 end]]
-      set low ""
-      set high ""
-      foreach iterm [$engine getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
-        set pin_box [$iterm getBBox]
-        if {$low eq "" || [$pin_box yMin] < $low} { set low [$pin_box yMin] }
-        if {$high eq "" || [$pin_box yMax] > $high} { set high [$pin_box yMax] }
+      set x0 [microns [$box xMin]]
+      set x1 [microns [$box xMax]]
+      set rows [expr {ceil($needed / ($x1 - $x0) / $site_height)}]
+      if {[$bank getOrient] eq "MX"} {
+        set y0 [expr {[microns [$box yMax]] + $sram_halo}]
+        set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $site_height - 1e-6) * $site_height}]
+        set y1 [expr {$y0 + $rows * $site_height}]
+      } else {
+        set y1 [expr {[microns [$box yMin]] - $sram_halo}]
+        set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $site_height + 1e-6) * $site_height}]
+        set y0 [expr {$y1 - $rows * $site_height}]
       }
-      set y0 [microns $low]
-      set y1 [microns $high]
+      return [list $x0 $y0 $x1 $y1]
     }
     default { error "floorplan: unknown guide area $area" }
   }
-  set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $site_height - 1e-6) * $site_height}]
-  set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $site_height + 1e-6) * $site_height}]
-  set width [expr {ceil($needed / ($y1 - $y0) / $pitch_x) * $pitch_x}]
-
-  # Stand the port fences against their engine, and give the others the banks' width
-  if {[string match port:* $area]} {
-    set box [$engine getBBox]
-    if {[microns [$box xMax]] <= $spine_x0 + 1e-3} {
-      set x0 [expr {$spine_x0 + $engine_halo}]
-      set x1 [expr {$x0 + $width}]
-    } else {
-      set x1 [expr {$spine_x1 - $engine_halo}]
-      set x0 [expr {$x1 - $width}]
-    }
-    return [list $x0 $y0 $x1 $y1]
-  }
-  # The gap fence takes the whole gap, so that no other logic draws its wires through the gap's
-  # ends. The others take the rows they need beside a bank's pins or at the foot of the band.
-  set rows [expr {ceil($needed / ($bank_x1 - $bank_x0) / $site_height)}]
-  if {[string match pins:* $area] && !$pins_north} {
-    set y0 [expr {$y1 - $rows * $site_height}]
-  } elseif {$area ne "gap"} {
-    set y1 [expr {$y0 + $rows * $site_height}]
-  }
-  return [list $bank_x0 $y0 $bank_x1 $y1]
 }
 
 # Match a cell name against a guide pattern. A final index range such as fifo_entry[0:51] takes
@@ -369,30 +343,6 @@ proc estimate_cut {} {
 
 lassign [estimate_cut] demand supply
 
-# Take the spine width that the settings give, which global-route trials set. Without one, widen
-# the spine until the strips carry the estimate, which depends on heights alone and so holds for
-# any width.
-if {[info exists fixed_spine_width]} {
-  set spine_width [expr {round($fixed_spine_width / $pitch_x) * $pitch_x}]
-  puts [format "Spine set to %.2f um (%.2f um for the utilization alone)" $spine_width $area_spine_width]
-  set placed_ports {}
-  lay_out_strip $spine_width
-  place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
-  place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
-  lassign [estimate_cut] demand supply
-} elseif {$supply < $demand} {
-  lassign [cut_supply] supply tracks strip_width
-  set layer_tracks [expr {$tracks / $strip_width}]
-  set needed [expr {$demand / ($layer_tracks * (1.0 - $cut_track_use))}]
-  set spine_width [expr {ceil(($spine_width + $needed - $strip_width) / $pitch_x) * $pitch_x}]
-  puts [format "Spine widened from %.2f to %.2f um for the cut" $area_spine_width $spine_width]
-  set placed_ports {}
-  lay_out_strip $spine_width
-  place_edge $north_pins north [expr {(3 * $spine_x0 + $spine_x1) / 4.0}]
-  place_edge $south_pins south [expr {($spine_x0 + $spine_x1) / 2.0}]
-  lassign [estimate_cut] demand supply
-}
-
 # Report the strip
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set free_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $core_y0) - $sram_area}]
@@ -400,6 +350,8 @@ puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, engine channel %.2f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $engine_channel]
 puts [format "Spine %.2f to %.2f um (%.2f um wide, %.2f um for the utilization alone)" \
   $spine_x0 $spine_x1 [expr {$spine_x1 - $spine_x0}] $area_spine_width]
+puts [format "Region %.2f to %.2f um between the pairs (%.2f um high)" $region_y0 $region_y1 \
+  [expr {$region_y1 - $region_y0}]]
 puts [format "Utilization %.1f%% with scan flops, %.1f%% as synthesized" \
   [expr {100.0 * $scan_area / $free_area}] [expr {100.0 * $cell_area / $free_area}]]
 foreach inst [macro_insts] {
@@ -422,21 +374,78 @@ proc add_blockage {x0 y0 x1 y1} {
   odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
-# Stop a memory's halo at a memory that stands back to back with it, so that no blockage covers a macro
+# Close a rectangle to cells and take out its rows, so that no rail or rail via takes its tracks
+proc close_area {x0 y0 x1 y1} {
+  add_blockage $x0 $y0 $x1 $y1
+  set index 0
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $y0 - 1e-3 || [microns [$box yMax]] > $y1 + 1e-3} { continue }
+    if {[microns [$box xMax]] <= $x0 || [microns [$box xMin]] >= $x1} { continue }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {([dbu $x0] - $row_x0) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create [block] ${name}_w$index $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x0 + (([dbu $x1] - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_x1 - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create [block] ${name}_e$index $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+    incr index
+  }
+}
+
+# Block each memory's halo beside it and on its pin side. Its back faces the core edge or the
+# channel of the other bank in its pair, whose rows the capture registers need.
 foreach inst [macro_insts] {
   if {[[$inst getMaster] getName] eq $engine_master} { continue }
   set box [$inst getBBox]
-  set y0 [expr {[microns [$box yMin]] - $sram_halo}]
-  set y1 [expr {[microns [$box yMax]] + $sram_halo}]
-  foreach other [macro_insts] {
-    set other_box [$other getBBox]
-    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} { continue }
-    if {[$other_box yMax] <= [$box yMin]} { set y0 [expr {max($y0, [microns [$other_box yMax]])}] }
-    if {[$other_box yMin] >= [$box yMax]} { set y1 [expr {min($y1, [microns [$other_box yMin]])}] }
+  set y0 [microns [$box yMin]]
+  set y1 [microns [$box yMax]]
+  if {[$inst getOrient] eq "MX"} {
+    set y1 [expr {$y1 + $sram_halo}]
+  } else {
+    set y0 [expr {$y0 - $sram_halo}]
   }
   add_blockage [expr {[microns [$box xMin]] - $sram_halo}] $y0 [expr {[microns [$box xMax]] + $sram_halo}] $y1
 }
 add_blockage $core_x0 $core_y0 [expr {$spine_x0 + $engine_halo}] $core_y1
+
+# Keep the capture rows of each outer bank and a spare row beside them, and close the rest of its
+# channel, whose tracks carry the bank's nets out. Buffers that repair adds to the capture registers
+# belong to no fence and would otherwise be legalized beyond the next bank.
+foreach entry $banks {
+  lassign $entry pattern edge place
+  if {$place ne "outer"} { continue }
+  set box [[find_insts $bank_master $pattern 1] getBBox]
+  if {$edge eq "south"} {
+    set rows_y [expr {[microns [$box yMax]] + $sram_halo}]
+    set rows_y [expr {$core_y0 + ceil(($rows_y - $core_y0) / $site_height - 1e-6) * $site_height}]
+    set channel_end [expr {[microns [$box yMax]] + $pair_channel}]
+    close_area $bank_x0 [expr {$rows_y + ($capture_rows + 1) * $site_height}] $bank_x1 $channel_end
+  } else {
+    set rows_y [expr {[microns [$box yMin]] - $sram_halo}]
+    set rows_y [expr {$core_y0 + floor(($rows_y - $core_y0) / $site_height + 1e-6) * $site_height}]
+    set channel_end [expr {[microns [$box yMin]] - $pair_channel}]
+    close_area $bank_x0 $channel_end $bank_x1 [expr {$rows_y - ($capture_rows + 1) * $site_height}]
+  }
+}
+
+# Close the strips beside the pairs, but for the rows of the south ports' buffers and of the
+# projection memory's pins
+close_area $bank_x1 [expr {$core_y0 + $south_port_rows * $site_height}] $spine_x1 $region_y0
+set proj_y0 [microns [[$proj_inst getBBox] yMin]]
+set proj_rows_y0 [expr {$core_y0 + floor(($proj_y0 - $sram_halo - $core_y0) / $site_height + 1e-6) * $site_height \
+  - $proj_pin_rows * $site_height}]
+close_area $bank_x1 $region_y1 $spine_x1 $proj_rows_y0
 add_blockage [expr {$spine_x1 - $engine_halo}] $core_y0 $core_x1 $core_y1
 
 # Fence each guide's cells
@@ -466,6 +475,7 @@ puts $summary [format "core_um %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $
 puts $summary [format "spine_um %.2f %.2f" $spine_x0 $spine_x1]
 puts $summary [format "area_spine_width_um %.2f" $area_spine_width]
 puts $summary [format "engine_channel_um %.2f" $engine_channel]
+puts $summary [format "region_um %.2f %.2f" $region_y0 $region_y1]
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * $scan_area / $free_area}]]
 puts $summary [format "synth_utilization_pct %.2f" [expr {100.0 * $cell_area / $free_area}]]
 puts $summary "cut_demand $demand"

@@ -39,44 +39,50 @@ set engines {
   {u_engine3 east south R180}
 }
 
-# Spine macros by master and name. The banks are stacked from south to north in two pairs that
-# stand back to back, so that the inner banks face their pins into the gap between the pairs and the
-# outer ones face the bands (bank0 south, bank3 north, mirrored MX where the pins face north).
+# Spine macros by master and name. The banks stand in two pairs against the spine's south and north
+# core edges, flush with the west engines' halo: the outer bank at the edge, a channel for its capture
+# registers, then the inner bank. Every bank faces its pins toward the middle region, which lies level
+# with the channel between the engines and holds their pins, so that no engine net passes a bank.
+# The projection memory stands at the north edge beside the north pair, with the pixel pins between.
 set proj_memory {RM_IHPSG13_1P_512x16_c2_bm_bist *u_proj_mem*}
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set banks {
-  {*u_bank0* R0}
-  {*u_bank1* MX}
-  {*u_bank2* R0}
-  {*u_bank3* MX}
+  {*u_bank0* south outer}
+  {*u_bank1* south inner}
+  {*u_bank2* north inner}
+  {*u_bank3* north outer}
 }
-set stack_gaps {0.0 241.92 0.0}
-set bank_pin_room 150.0
+# Channel: the outer bank's pin halo to the next row, three rows of capture registers, two rows more
+# for the horizontal tracks that carry the bank's 249 nets out of the channel, and the row
+# cut at the inner bank
+set pair_channel 36.72
+set capture_rows 3
+set pixel_gap 15.36
+set region_min 500.0
 
-# Bands of the spine, as heights from the core's south edge and down from its north edge
-set south_band 211.68
-set north_band_min 211.68
+# Rows kept for the south ports' buffers at the foot of the strip beside the south pair. The rest of
+# that strip is closed to cells: the nets between the south edge and the region must pass it, and
+# the AXI registers, counters and result FIFO placed there would send their wide buses across it too.
+set south_port_rows 4
+
+# Rows kept under the projection memory's pins in the strip beside the north pair. Below them the strip
+# is closed to cells as in the south, for the outer bank's data and the pixel and memory nets.
+set proj_pin_rows 4
 
 # Placement guidance by register name: group, area, and name patterns, whose brackets are literal
 # but for a final index range over flattened bits. Every guide is a fence sized for its own cells at
 # the guide density, because the placer closes a region to all other cells. The front end, the
-# dispatcher and the AXI registers follow their ports and memories unguided.
-# - The outer banks' capture registers stand in the rows beside their pins.
-# - The event counters sit at the foot of the south band beside the AXI registers that read them,
-#   so that only their events cross the stack.
-# - The gap between the pairs holds the inner banks' capture registers, every engine's crossbar
-#   register and the cascade entry that every engine shares, so that the read data of the outer
-#   banks and the return data of each engine cross half the stack once.
-# - Each engine's result FIFO and line-store return register stand beside its ports.
+# crossbar, the dispatcher, the AXI registers and the event counters follow their ports and memories
+# unguided.
+# - Each bank's capture registers stand in the rows along its pins: the outer banks' in the channel
+#   of their pair, the inner banks' at the edges of the middle region.
+# - Each engine's result FIFO entries and line-store return register are not fenced. Fenced beside
+#   its pins they crowded the vertical tracks along the engine edges (run vdet-b1).
 set guides {
-  {host      south           {u_dispatcher/u_proposed/* u_dispatcher/u_dropped/* u_dispatcher/u_stale/* u_frame_ctl/frames* u_frame_ctl/geom_errors* u_result_merge/u_records/*}}
   {capture_0 pins:*u_bank0*  {u_line_store/u_bank0/*}}
+  {capture_1 pins:*u_bank1*  {u_line_store/u_bank1/*}}
+  {capture_2 pins:*u_bank2*  {u_line_store/u_bank2/*}}
   {capture_3 pins:*u_bank3*  {u_line_store/u_bank3/*}}
-  {gap       gap             {u_line_store/u_bank1/* u_line_store/u_bank2/* u_line_store/g_return[*].cross_* u_line_store/g_return[*].u_cross_gate/* u_cascade_load/cl_*}}
-  {port_e0   port:u_engine0  {u_result_merge/g_in[0].* u_line_store/g_return[0].return_data*}}
-  {port_e1   port:u_engine1  {u_result_merge/g_in[1].* u_line_store/g_return[1].return_data*}}
-  {port_e2   port:u_engine2  {u_result_merge/g_in[2].* u_line_store/g_return[2].return_data*}}
-  {port_e3   port:u_engine3  {u_result_merge/g_in[3].* u_line_store/g_return[3].return_data*}}
 }
 set guide_density 0.6
 set guide_fanin_depth 3
@@ -85,10 +91,6 @@ set guide_fanin_depth 3
 # the strips' own cells take
 set cut_layers {Metal2 Metal4}
 set cut_track_use 0.5
-
-# Spine width from global-route trials (runs vdet-r6 and vdet-r8). Without it the floorplan widens
-# the spine until the strips carry the cut estimate.
-set fixed_spine_width 1350.0
 
 # Groups of the nets across the stack, by the first pattern that matches "sources -> sinks"
 set cut_groups {
@@ -109,10 +111,10 @@ set track_pitch {0.48 0.42}
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 
-# Ports on the north and south edges, west to east, centred on the spine
+# Ports on the north and south edges, west to east, at every second Metal4 track
 set pin_layer Metal4
-set pin_pitch 1.92
-set pin_group_gap 9.6
+set pin_pitch 0.96
+set pin_group_gap 1.92
 set north_pins {
   {pix_clk pix_rst_n}
   {pix_valid pix_line_start pix_frame_start pix_data*}
@@ -210,6 +212,9 @@ set hold_margin 0.1
 # Metal2 and Metal4 carry every net across the bank stack, so they keep more of their tracks than
 # at the partition.
 set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.15}
+# The closed strips beside the bank pairs and the closed rows of their channels hold no cells, so no
+# track there is needed for pin access
+set closed_area_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,7 +4,7 @@ VDET_DIR        ?= build/vdet
 VDET_SETTINGS   ?= flow/vdet/settings.tcl
 VDET_JSON       ?= design.json
 VDET_SDC        ?= constraints/vdet.func.sdc
-VDET_THREADS    ?= 4
+VDET_THREADS    ?= 12
 VDET_RTL        ?= $(if $(wildcard $(VDET_JSON)),\
                      $(filter-out rtl/vdet_engine/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VDET_JSON))),\
                      $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/kit/ihp/*.sv)) $(sort $(wildcard rtl/vdet/*.sv)))
