@@ -61,12 +61,12 @@ R2-3         serious  "Detection disabled" had two meanings, so a cascade   Clea
                                                                             detection inactive and nothing in flight.
 R2-4         serious  The projection had no defined start value, so boxes   Row 0 of every frame ignores the stored value.        Bench run ``proj_init`` and the sign-off's
                       depended on old SRAM contents.                                                                              random-start netlist runs; model self-test.
-C-1          serious  The top's spine is 30.2% full, against 50%, because   Three layouts at 50% turned the engines' own pins     Open. Runs vdet-a1 to vdet-a3 (global route
-                      about 1,000 nets cross the stacked banks, and the die toward a centred gap, shaped the partition for the    13.7%, 6.0% and 7.3% over). The goal is
-                      is 8,597,785 um2 against the goal of 8,100,000.       4:1 strip and fenced the shared words in the gap.     listed pending at 8,597,785 um2, and the CI
-                                                                            None routed. The line store would have to be split or floorplan check passes only that figure.
-                                                                            its words sent in beats, which is left to a later
-                                                                            release.
+C-1          serious  The top's spine was 30.2% full, against 50%, because  The bank pairs stand against the core's north and     Run vdet-b1: die 8,075,372 um2 at 49.2%,
+                      about 1,000 nets crossed the stacked banks, and the   south edges and every engine pin faces the middle     global route 0.4% over, routed with 0
+                      die was 8,597,785 um2 against the goal of 8,100,000.  region, so no engine net passes a bank. The strips    violations. The CI floorplan check holds
+                                                                            beside the pairs are closed to cells and keep their   the top to 50% with no exception and failed
+                                                                            full tracks, and the engines' port registers are not  on a 1,112.16 um spine.
+                                                                            fenced.
 C-2          serious  No bench case had a one-entry stage after a stage     Case ``long_stage`` streamed in ``cascade_write``:    Sign-off mutants of the partition, 26 of 30
                       that rejects, so a mutant that keeps the cascade      stage sums past 2^14, a one-entry second stage, and   (run mut-r1). Four survivors change no
                       running after a rejection survived (83.3%).           passes and rejections in the last stage.              output by analysis and stay unproven.

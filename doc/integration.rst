@@ -20,26 +20,26 @@ Outline
 Both levels have their die origin at (0, 0). The figures come from the
 floorplan summary of each level (``reports/floorplan.txt`` in ``build/vdet``
 and ``build/vdet_engine``) and agree with the DIEAREA of each final DEF
-(5,772,960 by 1,489,320 and 2,196,000 by 721,980 database units of 1 nm):
+(5,681,760 by 1,421,280 and 2,302,080 by 687,960 database units of 1 nm):
 
 ============= ===================== ============== ======================================== =====================
 level         die (um)              die (um2)      core, lower left to upper right (um)     core (um)
 ============= ===================== ============== ======================================== =====================
-vdet          5,772.96 x 1,489.32   8,597,785      (15.36, 15.12) to (5,757.60, 1,474.20)   5,742.24 x 1,459.08
-vdet_engine   2,196.00 x 721.98     1,585,468      (15.36, 15.12) to (2,180.64, 706.86)     2,165.28 x 691.74
+vdet          5,681.76 x 1,421.28   8,075,372      (15.36, 15.12) to (5,666.40, 1,406.16)   5,651.04 x 1,391.04
+vdet_engine   2,302.08 x 687.96     1,583,739      (15.36, 15.12) to (2,286.72, 672.84)     2,271.36 x 657.72
 ============= ===================== ============== ======================================== =====================
 
-The spine of the top runs from x = 2,211.36 to 3,561.60 um (1,350.24 um
+The spine of the top runs from x = 2,317.44 to 3,364.32 um (1,046.88 um
 wide). The engines are placed as follows in the top's final DEF, and the two
 engines of a side are 15.12 um apart:
 
 =========== =========== ========================= ============
 instance    corner      lower left (um)           orientation
 =========== =========== ========================= ============
-u_engine0   north-west  (15.36, 752.22)           R0
+u_engine0   north-west  (15.36, 718.20)           R0
 u_engine1   south-west  (15.36, 15.12)            MX
-u_engine2   north-east  (3,561.60, 752.22)        MY
-u_engine3   south-east  (3,561.60, 15.12)         R180
+u_engine2   north-east  (3,364.32, 718.20)        MY
+u_engine3   south-east  (3,364.32, 15.12)         R180
 =========== =========== ========================= ============
 
 The block's abstract obstructs the whole die on every layer from Metal1 to
@@ -80,8 +80,8 @@ feed these points at least as well:
 ====== ============ ============================================================
 net    strap y (um) feed points x (um)
 ====== ============ ============================================================
-VDD    41.12        374.25, 1,092.03, 1,809.81, 2,527.59, 3,245.37, 3,963.15,
-                    4,680.93, 5,398.71 (every 717.78)
+VDD    41.12        368.55, 1,074.93, 1,781.31, 2,487.69, 3,194.07, 3,900.45,
+                    4,606.83, 5,313.21 (every 706.38)
 VSS    21.12        the same
 ====== ============ ============================================================
 
@@ -94,16 +94,16 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.84 mV, 0.74%    9.59 mV, 0.80%    155.9 mW  vdet-s3
-vdet_engine       1%       0.76 mV, 0.063%   0.63 mV, 0.053%   34.0 mW   eng-s3
+vdet, top grid    1%       8.48 mV, 0.71%    10.50 mV, 0.87%   156.9 mW  vdet-s4
+vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   eng-s4
                                                                each
-sum of the two    2%       0.80%             0.86%
+sum of the two    2%       0.76%             0.91%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.61 mV on VDD and 10.28 mV on VSS. Of the top's 155.8 mW, 138.2 mW is drawn by macros
+add up to 9.13 mV on VDD and 11.02 mV on VSS. Of the top's 156.9 mW, 139.7 mW is drawn by macros
 (the engines and the memories). Keep the chip grid's own drop up to the feed
 points within the chip's limit less these 2%.
 
@@ -308,13 +308,12 @@ the pin table of ``vdet``.
 Known limitations
 -----------------
 
-- The top's die-area goal is missed, and it is the one item left on the
-  sign-off's pending list. The die is 8,597,785 um2 against at most
-  8,100,000 um2, and the top's cells fill 30.2% of the spine at the
-  floorplan (its floorplan summary) against the specification's 50%. Three
-  layouts with a spine of 943.68 to 1,037.28 um overflowed global routing by
-  6.0 to 13.7% of the die (runs vdet-a1 to vdet-a3), and the narrowest spine
-  that routed is 1,350.24 um.
+- The outline, pin tables, feed points and drop figures above are those of
+  runs eng-s4 and vdet-s4 (commit 0e0b04d), which meet the die-area goal of
+  8,100,000 um2 with 8,075,372 um2. Its sign-off fails the legality check,
+  which stops inside its tool on the top's rows, and the record of figures,
+  which still holds release 1.0's. The hand-off views under ``make handoff``
+  have not been made from this layout.
 - In release 1.0 (commit 3bb8763, run rel-1) the partition ends SIGNOFF
   PASS and the top SIGNOFF OPEN, on the die-area goal alone. The release's
   hand-off views were made by ``make handoff`` from that rebuild, and the

@@ -341,52 +341,59 @@ u_engine3   south-east  R180         west
 Each engine is flush with the core's west or east edge and with its north or
 south edge. The two engines of a side abut across a channel of 15.12 um (four
 rows), which may grow to 30 um at most, and cells are kept off the engines
-and that channel. All signal pins of the partition lie on its east edge, so
-these orientations turn every pin edge toward the spine and no engine's bus
-passes over another engine. ``core_clk`` sits at the middle of the pin edge,
-so a mirrored copy has its clock and line-store pins at the same place within
-its outline.
+and that channel. All signal pins of the partition lie in the southern 266 um
+of its east edge, so these orientations put every copy's pins beside the
+channel, facing the middle region of the spine, and no engine's bus passes
+over another engine or a bank.
 
 Spine
 ~~~~~
 
 The four line-store banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 by
-191.34 um) are centred in the spine in two pairs that stand back to back.
-The outer banks face their pins toward the bands, and the inner ones face
-theirs into the gap between the pairs. A bank whose pins face north is
-mirrored (MX). The bands, from the core's south edge:
+191.34 um) stand in two pairs against the spine's south and north core edges,
+flush with the west engines' halo. In each pair the outer bank stands at the
+core edge and the inner bank above or below it across a channel of 36.72 um.
+Every bank faces its pins toward the middle of the core, so the outer bank's
+pins face the channel and the inner bank's face the middle region:
 
 =============== ============ ==================================================
-band            height (um)  contents
+area (south up) height (um)  contents
 =============== ============ ==================================================
-south band      211.68       AXI4-Lite slave, event counters, result output
-                             FIFO, capture flops of ``u_bank0``, south pins
-u_bank0 (R0)    191.34       pins facing south
+u_bank0 (MX)    191.34       pins facing north
+channel         36.72        halo, three rows of ``u_bank0`` capture registers,
+                             one spare row, closed rows
 u_bank1 (MX)    191.34       pins facing north
-gap             241.92       capture flops of banks 1 and 2, crossbar
-                             registers of every engine, cascade entry
+middle region   552.24       with the halos: every engine pin, the inner banks'
+                             capture rows, crossbar, request FIFOs, dispatcher,
+                             record merge, AXI registers, counters, front end
 u_bank2 (R0)    191.34       pins facing south
-u_bank3 (MX)    191.34       pins facing north
-north band      240.12       ``u_edge_proj/u_proj_mem`` against the north edge
-                             (R0, pins facing south), capture flops of
-                             ``u_bank3``, pixel front end, shadow search, pixel
-                             pins
+channel         36.72        as in the south, for ``u_bank3``
+u_bank3 (R0)    191.34       pins facing south, at the north core edge
 =============== ============ ==================================================
 
-The event counters stand at the foot of the south band beside the AXI
-registers that read them, so that only their events cross the stack. The
-registers that serve one engine (its result FIFO entries and its line-store
-return register) are fenced beside that engine's pins. The request FIFOs,
-the box queue and the task word are not fenced. The strips between the bank
-stack and the engines carry every north-south net, because the banks block
-Metal1 to Metal4.
+The projection memory (``u_edge_proj/u_proj_mem``, 236.8 by 191.34 um)
+stands at the north edge against the east engines' halo, pins facing south,
+with the pixel pins in the 15.36 um gap between it and ``u_bank3``. The
+strips beside the pairs (257 um wide) carry the outer banks' data, the ports
+and the memory's nets between the edges and the middle region. They are
+closed to cells, apart from four rows at the south edge for the port buffers
+and four rows under the projection memory's pins, and their rows are taken
+out so that no rail or rail via narrows their tracks. Global routing gives
+them their full tracks. The channels' rows beyond the capture rows and the
+spare row are closed in the same way, since their horizontal tracks carry the
+outer bank's 150 to 250 nets out of the channel.
 
-At the top, memories keep a halo of 10.08 um and the engines one of 5.04 um
-toward the spine. In the partition each memory has a halo of 20 um, which is
-also a hard placement blockage, and a gap of less than 40 um between two
-halos or between a halo and the core edge is closed to cells. The partition's
-memories stand against its long edges, flush with the core, each with its
-pins toward the middle:
+Only the capture registers are fenced. The registers that serve one engine
+(its result FIFO entries and line-store return register) are left to the
+placer. Fenced beside the engines' pins, they crowded the vertical tracks
+along the pin edges (run vdet-b1).
+
+At the top, memories keep a halo of 10.08 um beside them and on their pin
+side, and the engines one of 5.04 um toward the spine. In the partition each
+memory has a halo of 20 um, which is also a hard placement blockage, and a
+gap of less than 40 um between two halos or between a halo and the core edge
+is closed to cells. The partition's memories stand against its long edges,
+flush with the core, each with its pins toward the middle:
 
 ================== =================================== ============ ======
 instance           master                              place        turn
@@ -405,20 +412,27 @@ Pins
 ============= ====== ====== ======================= ==============================
 level         edge   layer  pitch                   groups in order
 ============= ====== ====== ======================= ==============================
-vdet_engine   east   Metal3 1.26 um, 5.04 um        south to north: test and scan,
-                            between groups          task, cascade load, line-store
-                                                    request, ``core_clk`` and
-                                                    ``core_rst_n``, line-store
-                                                    data, record, configuration
-                                                    and ``idle``
-vdet          north  Metal4 1.92 um, 9.6 um         ``pix_clk`` and ``pix_rst_n``,
-                            between groups          pixel port, over the front end
-vdet          south  Metal4 1.92 um, 9.6 um         west to east: scan, AXI clock
+vdet_engine   east   Metal3 0.84 um, from 0.84 um   south to north: cascade load,
+                            above the core's south  configuration and ``idle``,
+                            edge, no gap between    test and scan, ``core_clk``
+                            groups                  and ``core_rst_n``, line-store
+                                                    data, line-store request,
+                                                    record, task
+vdet          north  Metal4 0.96 um, 1.92 um        ``pix_clk`` and ``pix_rst_n``,
+                            between groups          pixel port, in the gap beside
+                                                    the projection memory
+vdet          south  Metal4 0.96 um, 1.92 um        west to east: scan, AXI clock
                             between groups          and reset, AXI write, AXI
                                                     response, AXI read, core clock
                                                     and reset, result, test
-                                                    controls, centred on the spine
+                                                    controls, under the strip
+                                                    beside the south pair
 ============= ====== ====== ======================= ==============================
+
+The groups that all four engines share come first on the partition's edge,
+so that the two copies of a side join them across the channel rather than
+along the region's edge. The partition's pins span 250.32 um, which keeps
+them clear of the inner banks with 2.3 um to spare.
 
 Sizes
 ~~~~~
@@ -442,128 +456,47 @@ spine, 645,719 + 398,323 / 0.50                 1,442,364
 
 The strip's core is two engines and their channel high, and two engines and
 the spine wide. The insets are 15.36 um east and west and 15.12 um north and
-south. Solving these areas for a die of 4:1 gives the first column below,
-and the second is the floorplan as built:
+south. The partition takes the core of the 4:1 solution, rounded to the site
+(0.48 um) and the row (3.78 um). The spine is 50% wide (1,037.28 um) unless
+the north row of memories needs more: ``u_bank3``, the pixel pins' gap and the
+projection memory between the engines' halos take 1,046.88 um, so the spine
+is 9.6 um wider and holds 49.2%:
 
 ========================= ===================== ======================
 figure                    4:1 strip (um)        as built (um)
 ========================= ===================== ======================
-partition core            2,271.2 x 656.3       2,165.28 x 691.74
-partition die             2,301.9 x 686.5       2,196.00 x 721.98
-top core height           1,388.1               1,459.08
-spine width               1,039.1               1,350.24
-top core                  5,642.8 x 1,388.1     5,742.24 x 1,459.08
-top die                   5,673.5 x 1,418.4     5,772.96 x 1,489.32
-die aspect                4.00                  3.88
+partition core            2,271.2 x 656.3       2,271.36 x 657.72
+partition die             2,301.9 x 686.5       2,302.08 x 687.96
+top core height           1,388.1               1,391.04
+spine width               1,039.1               1,046.88
+top core                  5,642.8 x 1,388.1     5,651.04 x 1,391.04
+top die                   5,673.5 x 1,418.4     5,681.76 x 1,421.28
+die aspect                4.00                  4.00
 ========================= ===================== ======================
 
-The layout sizes the partition first, from its own planned outline of 1,950
-by 620 um, and rounds the width up to the site (0.48 um) and the height to
-the row (3.78 um). The engine is therefore narrower and taller than the 4:1
-solution asks. The spine's free area is its own rows less its memories, since
-the channel between the engines is kept clear. With this engine, 50% at the
-top needs a spine of 991.68 um, which would give a die of 5,414.40 by
-1,489.32 um (3.6:1). The spine is set instead by the nets across the bank
-stack (see below), which brings the strip close to 4:1 and leaves the spine
-sparsely filled.
-
 ============= ========= ============================ =========================
-level         planned   at the floorplan             later
+level         planned   at the floorplan             die area (um2)
 ============= ========= ============================ =========================
-vdet_engine   54%       53.6%                        71.6% in the final layout,
-                                                     fill cells not counted
-vdet          50%       30.2% with scan flops,       35.7% in the final layout,
-                        25.1% as synthesized         fill cells not counted
+vdet_engine   54%       53.8%                        1,583,739 (goal 1,590,000)
+vdet          50%       49.2% with scan flops,       8,075,372 (goal 8,100,000)
+                        40.8% as synthesized
 ============= ========= ============================ =========================
 
 In the partition, scan flops, port buffers and repair add about 10 points,
 and the clock tree and hold repair about 8 more (Layout flow, section
 Floorplan).
 
-Cut across the bank stack
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline history
+~~~~~~~~~~~~~~~
 
-A horizontal line through a bank meets 784.48 um of macro, over which Metal1
-to Metal4 are blocked, so every net that crosses the line passes through the
-strips beside the bank. The vertical layers Metal2 and Metal4 both have a
-pitch of 0.48 um, which gives 4.17 tracks per um of strip. Half of them are
-kept for the strips' own cells. The floorplan estimates the demand with the
-pins, memories and fenced registers anchored and every other cell at the mean
-height of its neighbours. The busiest line runs through ``u_bank1``, 514 um
-above the die's south edge (``reports/cut_floorplan.txt``):
-
-================== =====
-nets by group      count
-================== =====
-result records     215
-bank read data     198
-cascade entry      186
-packer             87
-configuration      82
-requests           41
-scan               32
-task               14
-pixel front end    6
-total              861
-================== =====
-
-Only 33 of these nets cross the whole stack. The lines through the other
-banks carry 670, 690 and 468 nets. The estimate alone asks for 861 / (4.17
-x 0.5) = 413 um of strips, which is a spine of about 1,200 um. After
-placement the four lines carry 707, 1,001, 1,070 and 856 nets, with 54
-across the whole stack (``reports/cut_8_dpl.txt``), so the busiest line then
-runs through ``u_bank2`` and needs 513 um of strips. The placed top was
-globally routed with two stacks. In the first three rows below the pairs
-faced each other across a channel, and the first two are as the Top-level
-layout guide reports them in its section Known limits:
-
-=========== =========== ============== ==========================================
-spine (um)  strips (um) usable tracks  global route
-=========== =========== ============== ==========================================
-965.28      180.80      376            10% of the die over capacity
-1,356.96    572.48      1,192          2.6% of the die over capacity, 140% at
-                                       the worst place
-1,500.00    715.52      1,490          2.2% of the die over capacity, 149% at
-                                       the worst place, in a bank channel
-1,350.24    565.76      1,178          0.7% of the die over capacity, 142% at
-                                       the worst place (``build/vdet/11_grt.log``)
-=========== =========== ============== ==========================================
-
-Widening the spine past the cut did not clear the overflow while the pairs
-faced a channel, because the worst places lay inside the stack (in the gap
-between the pairs at 1,357 um, at the lower channel at 1,500 um) rather than
-in the strips. With the pairs back to back, the outer banks' read data and
-each engine's return data cross half the stack once. The settings fix the
-spine at 1,350 um, which leaves the strips 10% more tracks than the placed
-count asks for. The worst place now lies at the pin edge of ``u_engine0``,
-not in the stack.
-
-Three layouts aimed at 50% in the spine were judged at global route (runs
-vdet-a1 to vdet-a3). They turned each engine's line-store and record pins
-toward a gap centred on the engines' channel, fenced every bank's capture
-registers beside its pins and the crossbar and merge registers in the gap,
-shaped the partition for the 4:1 strip (2,302.08 by 687.96 um) and, in the
-last, fenced the packer's and the dispatcher's words in the gap as well:
-
-=========== =========== ============ ================================= ==========================
-run         spine (um)  die (um2)    global route                      limit
-=========== =========== ============ ================================= ==========================
-vdet-a1     943.68      7,992,287    13.7% of the die over capacity    strips beside banks 1, 2
-vdet-a2     1,037.28    8,061,728    6.0% of the die over capacity     edge of the gap
-vdet-a3     1,037.28    8,061,728    7.3% of the die over capacity     edge of the gap
-=========== =========== ============ ================================= ==========================
-
-The records then crossed the stack once, but each bus that all four engines
-share crossed it twice, once in each strip, because the engines stand on
-both sides of the stack. With those buses moved into the gap, its edge
-carried up to 1,978 nets against about 1,170 tracks, and a wider spine (1,150
-and 1,250 um) still left 2.5 to 3% of the die over capacity at the same
-place. At 50% the gap, about 780 by 170 um, cannot take the data of four
-banks, the read and record pins of four engines and the shared buses. A line
-store split by engine pair, or shared words that cross in several beats,
-would change the units and the pipeline and is left to a later release. The
-top therefore keeps the 1,350.24 um spine, and the die-area goal of 8,100,000
-um2 stands as a listed miss at 8,597,785 um2.
+Release 1.0 kept both bank pairs in the middle of the spine, back to back
+around a gap that held the crossbar. Every engine net and the outer banks'
+data then crossed the stack through strips of about 126 um, and at 50% global
+routing overflowed on 6 to 14% of the die (runs vdet-a1 to vdet-a3). That
+release routed only with a spine of 1,350.24 um (30.2%, die 8,597,785 um2).
+Putting the pairs at the core edges and the engines' pins in the middle
+region removed those crossings, and the steps of run vdet-b1 brought global
+routing from 1.9% to 0.4% of the die over at the 50% outline.
 
 Power
 -----
@@ -618,8 +551,6 @@ VDD    41.12        374.25 to 5,398.71, every 717.78
 VSS    21.12        the same
 ====== ============ ==================================================
 
-The top's drop has not yet been measured with the engines' current, which
-must be done before the top is signed off.
 
 Clocks and resets
 -----------------
@@ -804,19 +735,19 @@ clock-to-output of the register and the wire across the spine:
 ======================================= ======================= ======================
 top-side register                       placed                  longest wire to a pin
 ======================================= ======================= ======================
-result FIFO entries, return register    fenced beside the pins  under 0.1 mm
-request FIFO                            spine                   about 0.6 mm
-cascade entry                           gap between the pairs   about 1.5 mm
-task word                               east side of the spine  about 1.6 mm
-configuration                           AXI slave, south band   about 2.2 mm
+result FIFO entries, return register    middle region           about 0.6 mm
+request FIFO                            middle region           about 0.6 mm
+cascade entry                           middle region           about 1.0 mm
+task word                               middle region           about 1.0 mm
+configuration                           middle region           about 1.0 mm
 ======================================= ======================= ======================
 
 Timed on the placed top after its clock tree, against the engines' own
-timing views, the worst path into an engine has 3.05 ns of slack and the
-worst path out of one has 3.51 ns (``build/vdet/10_repair.odb``). The
-slowest input path, from the ``CASCADE_LEN`` register to ``u_engine2``,
-reaches the pin 3.47 ns after its launching clock, 0.48 ns of it
-clock-to-output, which leaves 0.73 ns of the budget.
+timing views, release 1.0 had 3.05 ns of slack on the worst path into an
+engine and 3.51 ns on the worst path out of one (``build/vdet/10_repair.odb``
+of run vdet-r12). With every register of the top in the middle region the
+wires are shorter, and the partition's port budgets are met with the
+same constraints.
 
 Line-store read latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -833,17 +764,17 @@ cycle register                             instance                             
 2     FIFO head through the arbiter onto   ``u_line_store/u_bankN/u_mem``        bank
       the bank pins, sampled by the macro
 3     capture flops of the read data       ``u_line_store/u_bankN/rdata``        beside the bank's pins
-4     crossbar output register             ``u_line_store/g_return[e]``          gap between the pairs
+4     crossbar output register             ``u_line_store/g_return[e]``          middle region
                                            ``.cross_data``
-5     return register on the wire          ``u_line_store/g_return[e]``          beside the engine's pins
+5     return register on the wire          ``u_line_store/g_return[e]``          middle region, toward the engine
                                            ``.return_data``
 6     engine input register                ``ls_rd_data_q`` of the engine        partition, at its pins
 ===== ==================================== ===================================== ==========================
 
 Cycle 3 takes the macro's clock-to-output of up to 6.9 ns, so its flops
-stand against the pin edge. Cycle 4 carries the outer banks' data across
-half the stack, and cycle 5 is the long wire from the gap to the spine
-edge. An assertion in ``line_store`` checks the six cycles during the
+stand against the pin edge. Cycle 4 carries the outer banks' data through
+the strip beside the inner bank, and cycle 5 is the wire across the middle
+region to the engine. An assertion in ``line_store`` checks the six cycles during the
 bench runs.
 
 Box rate

@@ -27,3 +27,6 @@ eng-s3,2026-12-23,vdet_engine,signoff,0.488,0.000,0.109,0,0,749797,whole sign-of
 vdet-s3,2026-12-23,vdet,signoff,0.115,0.000,0.042,0.5% of die over 100%,0,471310,whole sign-off at 9a04046: OPEN on the die-area goal only (29 passed); flat shift hold -0.060 on AXI outputs afterwards
 vdet-r13,2026-12-23,vdet,final,0.083,0.000,0.096,0.5% of die over 100%,0,,shift-hold pads on output ports (42 delay cells); sign-off hold +0.066; flat timing 48 of 48
 rel-1,2026-12-23,both,release,0.115,0.000,0.066,0.5% of die over 100%,0,471982,release 1.0 at 3bb8763 from a clean checkout: partition PASS (release PASS); top OPEN on the die-area goal (release FAIL on it)
+vdet-b1,2026-12-23,vdet,final,0.401,0.000,0.033,0.4% of die over 100%,0,,bank pairs at the core edges and engine pins facing the middle region; partition 2302.08 x 687.96 um; spine 1046.88 um (49.2%); die 8075372 um2; strips closed without rows; no port fences
+eng-s4,2026-12-23,vdet_engine,signoff,0.393,0.000,0.055,0,0,754480,whole sign-off at 0e0b04d: SIGNOFF PASS (30 passed); 4:1 shape with pins at the south end of the east edge
+vdet-s4,2026-12-23,vdet,signoff,0.470,0.000,0.026,0.4% of die over 100%,0,462741,whole sign-off at 0e0b04d: FAIL on placement (check_placement stops on a vector range error; rows missing at the banks' heights) and record (release 1.0's figures); 29 passed; die-area goal met
