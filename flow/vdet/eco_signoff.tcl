@@ -157,6 +157,25 @@ if {$step eq "shift"} {
   foreach line [split $limit_report "\n"] {
     if {[regexp {^(\S+/u_mem/\S+)\s} $line -> name]} { lappend limit_pins $name }
   }
+  # and every memory input whose slew comes within the margin of its limit or whose net is routed
+  # longer than the bound, since sign-off's extraction reads such nets, which run round a bank, up
+  # to half as slow again as the flow's
+  set slew_bound [expr {$eco_memory_slew_limit * (1.0 - $eco_memory_slew_margin / 100.0)}]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $engine_master} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      set wire [[$iterm getNet] getWire]
+      set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+      if {$slew > $slew_bound || $length > $eco_memory_net_length} {
+        puts [format "Pin %s: slew %.3f ns against %.3f ns, net routed over %.0f um" $name $slew $slew_bound $length]
+        lappend limit_pins $name
+      }
+    }
+  }
   foreach name [lsort -unique $limit_pins] {
     set iterm [[block] findITerm $name]
     if {$iterm eq "NULL"} { continue }
@@ -171,6 +190,31 @@ if {$step eq "shift"} {
     incr added
   }
   puts "Pin buffers: $added"
+
+  # Give each repeater that still drives more than its load limit a stronger twin, where the routed
+  # repair left it (its wire runs round a bank)
+  set resized 0
+  set in_section 0
+  foreach line [split $limit_report "\n"] {
+    if {[string match "max capacitance*" $line]} { set in_section 1; continue }
+    if {[string match "max *" $line]} { set in_section 0; continue }
+    if {!$in_section || ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-} $line -> inst_name pin_name]} { continue }
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL" || ![is_repeater $inst]} {
+      puts "Load limit at $inst_name/$pin_name: not a repeater, left as it stands"
+      continue
+    }
+    regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive
+    set stronger [expr {$drive < 8 ? 8 : 16}]
+    if {$drive >= 16} {
+      puts "Load limit at $inst_name/$pin_name: strongest repeater already, left as it stands"
+      continue
+    }
+    replace_cell $inst_name ${family}_$stronger
+    puts "Load limit at $inst_name/$pin_name: ${family}_$drive replaced by ${family}_$stronger"
+    incr resized
+  }
+  puts "Repeaters resized: $resized"
 }
 
 # Legalize the new and resized cells, leaving the rest where they stand

@@ -37,6 +37,40 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Give every row height of the core a row again. The grid takes out the row slivers that no strap of
+# full width reaches (PDN-0253), those beside the banks in the closed strips, and a layout whose
+# macros stand at heights without a row stops the legality check of sign-off (OpenROAD's
+# check_placement). A stub of four sites at each such height, under the east engines' halo blockage,
+# holds no cell and gets no rail: the placer, the legalizer and the fill keep out of the blockage.
+set core [[block] getCoreArea]
+set site_rows [[block] getRows]
+set site [[lindex $site_rows 0] getSite]
+set row_orient {}
+set row_heights {}
+foreach row $site_rows {
+  set y [[$row getBBox] yMin]
+  dict set row_heights $y 1
+  dict set row_orient [expr {(($y - [$core yMin]) / [$site getHeight]) % 2}] [$row getOrient]
+}
+set east_engine_x ""
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne $engine_master} { continue }
+  set x [[$inst getBBox] xMin]
+  if {$x > [$core xMin] && ($east_engine_x eq "" || $x < $east_engine_x)} { set east_engine_x $x }
+}
+set stub_sites 4
+set stub_x [expr {$east_engine_x - ($stub_sites + 2) * [$site getWidth]}]
+if {$stub_x < $east_engine_x - [dbu $engine_halo]} { error "power grid: the stub rows do not fit in the east engines' halo" }
+set stubs 0
+for {set y [$core yMin]} {$y + [$site getHeight] <= [$core yMax]} {incr y [$site getHeight]} {
+  if {[dict exists $row_heights $y]} { continue }
+  set index [expr {($y - [$core yMin]) / [$site getHeight]}]
+  odb::dbRow_create [block] ROW_stub_$index $site $stub_x $y [dict get $row_orient [expr {$index % 2}]] \
+    HORIZONTAL $stub_sites [$site getWidth]
+  incr stubs
+}
+puts [format "Stub rows: %d at x %.2f um, %d rows in all" $stubs [microns $stub_x] [llength [[block] getRows]]]
+
 # Pick the feed points on the southmost strap of each supply, spread along the south edge
 set core [[block] getCoreArea]
 set sources [open $reports/power_sources.txt w]

@@ -228,6 +228,11 @@ set eco_cap_margin 20
 # Sign-off repairs after the routed repair: hold in the shift mode, then buffers at the memory pins
 # that break a limit and at the reads that miss setup
 set eco_pin_buffer sg13g2_buf_4
+# The memories' Liberty limit on their input slew, and the share of it that the pin stage keeps free
+set eco_memory_slew_limit 0.5952
+set eco_memory_slew_margin 15
+# Memory inputs whose net is routed longer than this (um) get a buffer at the pin too
+set eco_memory_net_length 1000
 # Paths between two clocks get a delay cell up to this margin, paths within one clock only where
 # they miss. With the LEF's via resistance in extraction the flow reads hold between clocks within
 # 12 ps of sign-off and never better than it by more than 40 ps on any path (run sta-r1), so the
