@@ -36,6 +36,26 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# The highest share of its limit that a net's cumulative antenna ratio reaches on any layer, as
+# the router's own check reports it
+proc antenna_ratio {net_name} {
+  set file $::reports/antenna_net.txt
+  check_antennas -net $net_name -verbose -report_file $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set worst 0.0
+  set value ""
+  foreach line [split $text "\n"] {
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} { continue }
+    if {$value ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0} {
+      set worst [expr {max($worst, $value / $limit)}]
+    }
+    set value ""
+  }
+  return $worst
+}
+
 proc only_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -215,6 +235,33 @@ if {$step eq "shift"} {
     incr resized
   }
   puts "Repeaters resized: $resized"
+
+  # Put a diode beside each memory input whose routed net comes within the margin of an antenna
+  # limit: sign-off reads the wires at a memory pin up to 12% worse than the flow's check does
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set diodes 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $engine_master} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set net [$iterm getNet]
+      set ratio [antenna_ratio [$net getName]]
+      if {$ratio <= 1.0 - $eco_memory_antenna_margin / 100.0} { continue }
+      set diode [odb::dbInst_create [block] $diode_master "eco_diode_$diodes"]
+      foreach diode_iterm [$diode getITerms] {
+        if {[$diode_iterm getSigType] ni {POWER GROUND}} { $diode_iterm connect $net }
+      }
+      lassign [pin_centre $iterm] x y
+      $diode setLocation [dbu $x] [dbu $y]
+      $diode setPlacementStatus PLACED
+      puts [format "Antenna at %s/%s: %.0f%% of its limit, diode beside the pin" [$inst getName] \
+        [[$iterm getMTerm] getName] [expr {100.0 * $ratio}]]
+      incr diodes
+    }
+  }
+  global_connect
+  puts "Memory pin diodes: $diodes"
 }
 
 # Legalize the new and resized cells, leaving the rest where they stand

@@ -233,6 +233,8 @@ set eco_memory_slew_limit 0.5952
 set eco_memory_slew_margin 15
 # Memory inputs whose net is routed longer than this (um) get a buffer at the pin too
 set eco_memory_net_length 1000
+# Memory inputs whose net reaches this share below an antenna limit get a diode beside the pin (%)
+set eco_memory_antenna_margin 15
 # Paths between two clocks get a delay cell up to this margin, paths within one clock only where
 # they miss. With the LEF's via resistance in extraction the flow reads hold between clocks within
 # 12 ps of sign-off and never better than it by more than 40 ps on any path (run sta-r1), so the
