@@ -94,7 +94,7 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.48 mV, 0.71%    10.50 mV, 0.87%   156.9 mW  vdet-s4
+vdet, top grid    1%       8.48 mV, 0.71%    10.50 mV, 0.87%   157.1 mW  vdet-s5
 vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   eng-s4
                                                                each
 sum of the two    2%       0.76%             0.91%

@@ -379,7 +379,10 @@ and the memory's nets between the edges and the middle region. They are
 closed to cells, apart from four rows at the south edge for the port buffers
 and four rows under the projection memory's pins, and their rows are taken
 out so that no rail or rail via narrows their tracks. Global routing gives
-them their full tracks. The channels' rows beyond the capture rows and the
+them their full tracks. Once the grid is built, every row height that has
+lost its row gets a stub of four sites under the east engines' halo, which
+holds no cell, so that the legality check finds a row at each height (run
+vdet-s5). The channels' rows beyond the capture rows and the
 spare row are closed in the same way, since their horizontal tracks carry the
 outer bank's 150 to 250 nets out of the channel.
 
