@@ -83,6 +83,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) engine_final engine_gds engine_views engine_abstract" \
   "$(SIGNOFF) run signoff/vdet_engine.toml --out build/signoff/vdet_engine" \
   "$(MAKE) vdet_final vdet_gds" \
+  "python3 flow/check_sources.py $(VDET_DIR)/reports/power_sources.txt signoff/vdet.toml" \
   "$(SIGNOFF) run signoff/vdet.toml --out build/signoff/vdet" \
   "$(MAKE) ref_sky130" \
   "tclsh port/check_map.tcl $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \

@@ -42,8 +42,8 @@ lib = { slow = "build/vdet_engine/vdet_engine_slow.lib", typical = "build/vdet_e
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
 # southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.
 [power]
-sources.VDD = [["TopMetal2", 374.25, 41.12], ["TopMetal2", 1092.03, 41.12], ["TopMetal2", 1809.81, 41.12], ["TopMetal2", 2527.59, 41.12], ["TopMetal2", 3245.37, 41.12], ["TopMetal2", 3963.15, 41.12], ["TopMetal2", 4680.93, 41.12], ["TopMetal2", 5398.71, 41.12]]
-sources.VSS = [["TopMetal2", 374.25, 21.12], ["TopMetal2", 1092.03, 21.12], ["TopMetal2", 1809.81, 21.12], ["TopMetal2", 2527.59, 21.12], ["TopMetal2", 3245.37, 21.12], ["TopMetal2", 3963.15, 21.12], ["TopMetal2", 4680.93, 21.12], ["TopMetal2", 5398.71, 21.12]]
+sources.VDD = [["TopMetal2", 368.55, 41.12], ["TopMetal2", 1074.93, 41.12], ["TopMetal2", 1781.31, 41.12], ["TopMetal2", 2487.69, 41.12], ["TopMetal2", 3194.07, 41.12], ["TopMetal2", 3900.45, 41.12], ["TopMetal2", 4606.83, 41.12], ["TopMetal2", 5313.21, 41.12]]
+sources.VSS = [["TopMetal2", 368.55, 21.12], ["TopMetal2", 1074.93, 21.12], ["TopMetal2", 1781.31, 21.12], ["TopMetal2", 2487.69, 21.12], ["TopMetal2", 3194.07, 21.12], ["TopMetal2", 3900.45, 21.12], ["TopMetal2", 4606.83, 21.12], ["TopMetal2", 5313.21, 21.12]]
 
 [[allow]]
 what = "latch"
