@@ -137,10 +137,10 @@ clock arrival at the registers, from the ports, was in the last sign-off:
 =========================== ========= ========= ========= =======
 clock                       slow (ns) typ (ns)  fast (ns) run
 =========================== ========= ========= ========= =======
-core_clk                    2.699     1.718     1.160     vdet-s3
-axi_clk                     2.432     1.524     1.027     vdet-s3
-pix_clk                     2.608     1.651     1.127     vdet-s3
-core_clk of ``vdet_engine`` 1.698     1.077     0.723     eng-s3
+core_clk                    2.690     1.679     1.113     vdet-s5
+axi_clk                     2.450     1.567     1.080     vdet-s5
+pix_clk                     2.403     1.518     1.033     vdet-s5
+core_clk of ``vdet_engine`` 1.842     1.156     0.762     eng-s4
 =========================== ========= ========= ========= =======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast

@@ -451,10 +451,10 @@ figure                                          area (um2)
 partition standard cells, synthesized           561,111
 partition memories                              451,403
 partition core, 451,403 + 561,111 / 0.54        1,490,496
-top standard cells with scan flops              398,323
-top standard cells, synthesized                 330,566
+top standard cells with scan flops              398,578
+top standard cells, synthesized                 330,821
 top memories                                    645,719
-spine, 645,719 + 398,323 / 0.50                 1,442,364
+spine, 645,719 + 398,578 / 0.50                 1,442,875
 =============================================== =================
 
 The strip's core is two engines and their channel high, and two engines and
@@ -550,7 +550,7 @@ configuration takes:
 ====== ============ ==================================================
 net    strap y (um) feed points x (um)
 ====== ============ ==================================================
-VDD    41.12        374.25 to 5,398.71, every 717.78
+VDD    41.12        368.55 to 5,313.21, every 706.38
 VSS    21.12        the same
 ====== ============ ==================================================
 
