@@ -94,10 +94,10 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.48 mV, 0.71%    10.50 mV, 0.87%   157.1 mW  vdet-s5
-vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   eng-s4
+vdet, top grid    1%       8.44 mV, 0.70%    10.30 mV, 0.86%   157.1 mW  rel-2
+vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   rel-2
                                                                each
-sum of the two    2%       0.76%             0.91%
+sum of the two    2%       0.76%             0.90%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
@@ -309,15 +309,13 @@ Known limitations
 -----------------
 
 - The outline, pin tables, feed points and drop figures above are those of
-  runs eng-s4 and vdet-s4 (commit 0e0b04d), which meet the die-area goal of
-  8,100,000 um2 with 8,075,372 um2. Its sign-off fails the legality check,
-  which stops inside its tool on the top's rows, and the record of figures,
-  which still holds release 1.0's. The hand-off views under ``make handoff``
-  have not been made from this layout.
-- In release 1.0 (commit 3bb8763, run rel-1) the partition ends SIGNOFF
-  PASS and the top SIGNOFF OPEN, on the die-area goal alone. The release's
-  hand-off views were made by ``make handoff`` from that rebuild, and the
-  top's manifest names the final database of md5 4925995c.
+  release 1.1 (commit 463c40d, run rel-2), whose whole sign-off and release
+  runs pass at both levels. Its hand-off views were made by ``make handoff``
+  from that rebuild, and the top's manifest names the final database of md5
+  a3fedee2, as the first line of the pin table of ``vdet`` does.
+- Release 1.0 (commit 3bb8763, run rel-1) had a wider outline (5,772.96 by
+  1,489.32 um) and other feed points. Views of that release do not fit this
+  one.
 - No timing view of shift mode is written, and the timing views follow the
   functional constraints only. No sign-off check was run on the hand-off
   views, and the abstracts carry no antenna values (run handoff-r1).

@@ -535,10 +535,8 @@ with its own supply pins as ideal sources:
 =========================================== ====== ====== ===================================
 case                                        VDD    VSS    report
 =========================================== ====== ====== ===================================
-partition, placed, default activity (42 mW) 0.59%  0.56%  ``build/vdet_engine/8_dpl.ir.log``
-partition, final, workload (37 mW, typical) 0.064% 0.053% ``build/signoff/vdet_engine``
-top alone, placed, engines left out (46 mW) 0.51%  0.31%  *Top-level layout*, section
-                                                          *Placement results*
+partition, final, workload (34.3 mW)        0.054% 0.044% ``build/signoff/vdet_engine``, run rel-2
+top, final, workload (157.1 mW)             0.70%  0.86%  ``build/signoff/vdet``, run rel-2
 =========================================== ====== ====== ===================================
 
 The top is fed from the system interconnect at eight points a net, on the
