@@ -132,12 +132,18 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_STAMPS)/gds.sum
 	  || { tail -n 30 $(ENGINE_DIR)/gds.log; exit 1; }
 	tail -n 1 $(ENGINE_DIR)/gds.log
 
-# Abstract for the top level
-$(ENGINE_STAMPS)/abstract.sum: $(ENGINE_DIR)/final.odb flow/abstract.tcl $(ENGINE_COMMON) engine_stamp_check
+# Abstract for the top level, with the antenna values of every signal pin checked against the routed DEF
+ENGINE_ANTENNA := flow/antenna_values.tcl flow/antenna_exceptions.txt flow/check_abstract_antennas.py
+
+$(ENGINE_STAMPS)/abstract.sum: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def flow/abstract.tcl $(ENGINE_ANTENNA) \
+                               $(ENGINE_COMMON) engine_stamp_check
 	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(engine_stamped))
 
 $(ENGINE_DIR)/$(ENGINE).lef: $(ENGINE_STAMPS)/abstract.sum
 	$(engine_env) FLOW_ABSTRACT_STAGE=final $(call layout,flow/abstract.tcl,$(ENGINE_DIR)/abstract.log)
+	grep -E "^Antenna values" $(ENGINE_DIR)/abstract.log
+	python3 flow/check_abstract_antennas.py --abstract $@ --def $(ENGINE_DIR)/final.def --level $(ENGINE) \
+	  --lefs $(ENGINE_LEFS) || { rm -f $@; exit 1; }
 
 # Timing views, one corner a session, from the constraints without their driving cell
 $(ENGINE_DIR)/$(ENGINE).view.sdc: $(ENGINE_SDC)

@@ -1,0 +1,101 @@
+# Antenna values of a block's pins
+
+proc largest_area {entries} {
+  set largest 0.0
+  foreach entry $entries { set largest [expr {max($largest, [lindex $entry 0])}] }
+  return $largest
+}
+
+# Sum the kit's gate and diffusion areas over the instance pins of a net
+proc net_antenna_areas {net} {
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm hasDefaultAntennaModel]} {
+      set gate [expr {$gate + [largest_area [[$mterm getDefaultAntennaModel] getGateArea]]}]
+    }
+    set diff [expr {$diff + [largest_area [$mterm getDiffArea]]}]
+  }
+  return [list $gate $diff]
+}
+
+# Read the pins that are allowed to go without a value, with the reason for each
+proc antenna_exceptions {level} {
+  set exceptions [dict create]
+  set channel [open flow/antenna_exceptions.txt]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> name pin reason]} { error "antenna: cannot read '$line'" }
+    if {$name eq $level} { dict set exceptions $pin $reason }
+  }
+  close $channel
+  return $exceptions
+}
+
+# Write every signal pin's gate and diffusion area into the abstract. An input must reach a gate and
+# an output a driver, unless the exceptions list the pin; any other pin stops the run.
+proc annotate_abstract {raw_lef lef level} {
+  set exceptions [antenna_exceptions $level]
+  set values [dict create]
+  set missing {}
+  set counts [dict create INPUT 0 OUTPUT 0 INOUT 0 excepted 0]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    set direction [$bterm getIoType]
+    set net [$bterm getNet]
+    lassign [expr {$net eq "NULL" ? {0.0 0.0} : [net_antenna_areas $net]}] gate diff
+    set lacking [expr {($direction eq "INPUT" && $gate <= 0) || ($direction eq "OUTPUT" && $diff <= 0)
+                       || ($gate <= 0 && $diff <= 0)}]
+    if {$lacking && ![dict exists $exceptions $name]} {
+      lappend missing [format "%s (%s, gate %.4f, diffusion %.4f)" $name $direction $gate $diff]
+      continue
+    }
+    dict set values $name [list $gate $diff]
+    dict incr counts [expr {$lacking ? "excepted" : $direction}]
+  }
+  if {[llength $missing]} {
+    error "antenna: [llength $missing] signal pins of $level have no antenna value: [join $missing {, }]"
+  }
+
+  # Replace the writer's own gate and diffusion lines with these, around one oxide model statement
+  set channel [open $raw_lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set text [list [lindex $lines 0] "# Pin antenna values from the routed database by flow/antenna_values.tcl"]
+  set lines [lrange $lines 1 end]
+  set pin ""
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin [expr {[dict exists $values $name] ? $name : ""}]
+      set placed 0
+      lappend text $line
+      continue
+    }
+    if {$pin eq ""} { lappend text $line; continue }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; lappend text $line; continue }
+    if {[regexp {^\s*ANTENNA(GATEAREA|DIFFAREA)\s} $line]} { continue }
+    lassign [dict get $values $pin] gate diff
+    if {!$placed && [regexp {^\s*(ANTENNAMODEL|PORT)\y} $line -> keyword]} {
+      lappend text [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      if {$keyword eq "PORT"} { lappend text "    ANTENNAMODEL OXIDE1 ;" }
+      if {$keyword eq "ANTENNAMODEL"} { lappend text $line }
+      lappend text [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      if {$keyword eq "PORT"} { lappend text $line }
+      set placed 1
+      lappend written $pin
+      continue
+    }
+    lappend text $line
+  }
+  if {[llength $written] != [dict size $values]} {
+    error "antenna: $raw_lef holds [llength $written] of the [dict size $values] signal pins of $level"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+  puts [format "Antenna values: %d inputs, %d outputs, %d inouts, %d excepted, written to %s" \
+    [dict get $counts INPUT] [dict get $counts OUTPUT] [dict get $counts INOUT] [dict get $counts excepted] $lef]
+}
