@@ -23,7 +23,9 @@ proc net_antenna_areas {net} {
 # Read the pins that are allowed to go without a value, with the reason for each
 proc antenna_exceptions {level} {
   set exceptions [dict create]
-  set channel [open flow/antenna_exceptions.txt]
+  set path flow/antenna_exceptions.txt
+  if {[info exists ::env(FLOW_ANTENNA_EXCEPTIONS)]} { set path $::env(FLOW_ANTENNA_EXCEPTIONS) }
+  set channel [open $path]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} { continue }
     if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> name pin reason]} { error "antenna: cannot read '$line'" }

@@ -30,9 +30,22 @@ foreach lef [expr {[info exists ::env(HANDOFF_BLOCK_LEFS)] ? $::env(HANDOFF_BLOC
   puts [format "Handoff: %s in %s matches %s (%.2f x %.2f um)" $name $database $lef $width $height]
 }
 
-# Write the abstract with pins, obstructions and the supply pins
-write_abstract_lef -bloat_occupied_layers $prefix.lef
+# Write the abstract with pins, obstructions and the supply pins, and the antenna values of each signal pin
+source flow/antenna_values.tcl
+write_abstract_lef -bloat_occupied_layers $prefix.raw.lef
+annotate_abstract $prefix.raw.lef $prefix.lef $design
+file delete $prefix.raw.lef
 puts "Handoff: wrote $prefix.lef"
+
+# Check the values against the routed DEF, with the LEFs of the cells and blocks in it
+set routed_def [file rootname $database].def
+if {[catch {exec python3 flow/check_abstract_antennas.py --abstract $prefix.lef --def $routed_def --level $design \
+               --lefs {*}$lefs 2>@1} report]} {
+  puts $report
+  file delete $prefix.lef
+  error "handoff: the antenna values of $prefix.lef do not match $routed_def"
+}
+puts $report
 
 # Write the netlist without fill, plain and with supply pins
 write_verilog -remove_cells $fill_cells $prefix.v
