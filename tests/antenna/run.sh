@@ -62,14 +62,14 @@ fi
 
 # Annotate a block whose input open_in reaches nothing, without and with an exception for it
 echo "antenna test: annotating tests/antenna/open_pin.def"
-if make --no-print-directory -f tests/antenna/antenna.mk annotate_open ANTENNA_WORK="$work" > "$work/open.log" 2>&1; then
+if make --no-print-directory -f Makefile -f tests/antenna/antenna.mk annotate_open ANTENNA_WORK="$work" > "$work/open.log" 2>&1; then
   fail "the annotation wrote values for a block with an open input"
 elif grep -q "antenna: 1 signal pins of antenna_probe have no antenna value: open_in" "$work/open/annotate.log"; then
   pass "$(grep -o "antenna: 1 signal pins.*" "$work/open/annotate.log" | head -n 1)"
 else
   fail "the annotation stopped without naming open_in: $(tail -n 3 "$work/open.log")"
 fi
-if make --no-print-directory -f tests/antenna/antenna.mk annotate_excepted ANTENNA_WORK="$work" > "$work/excepted.log" 2>&1 \
+if make --no-print-directory -f Makefile -f tests/antenna/antenna.mk annotate_excepted ANTENNA_WORK="$work" > "$work/excepted.log" 2>&1 \
    && grep -q "^Antenna values: 1 inputs, 1 outputs, 0 inouts, 1 excepted" "$work/excepted/annotate.log"; then
   pass "$(grep "^Antenna values" "$work/excepted/annotate.log")"
 else
