@@ -20,6 +20,38 @@ proc net_antenna_areas {net} {
   return [list $gate $diff]
 }
 
+# Find the highest routing layer of a net's wires and vias, or an empty name for an unrouted net
+proc net_top_layer {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set top ""
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer ne "NULL" && ($top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel])} { set top $layer }
+  }
+  return [expr {$top eq "" ? "" : [$top getName]}]
+}
+
+# Find the highest layer of a block pin's shapes
+proc pin_top_layer {bterm} {
+  set top ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} { set top $layer }
+    }
+  }
+  return [expr {$top eq "" ? "" : [$top getName]}]
+}
+
 # Read the pins that are allowed to go without a value, with the reason for each
 proc antenna_exceptions {level} {
   set exceptions [dict create]
@@ -54,7 +86,16 @@ proc annotate_abstract {raw_lef lef level} {
       lappend missing [format "%s (%s, gate %.4f, diffusion %.4f)" $name $direction $gate $diff]
       continue
     }
-    dict set values $name [list $gate $diff]
+    # State the diffusion on the highest layer of the net inside the block, since the driver or diode
+    # may be joined to the pin only through that layer and the top's check must not count it below.
+    set pin_layer [pin_top_layer $bterm]
+    set net_layer [expr {$net eq "NULL" ? "" : [net_top_layer $net]}]
+    set tech [ord::get_db_tech]
+    set layer $pin_layer
+    if {$net_layer ne "" && [[$tech findLayer $net_layer] getRoutingLevel] > [[$tech findLayer $pin_layer] getRoutingLevel]} {
+      set layer $net_layer
+    }
+    dict set values $name [list $gate $diff $layer]
     dict incr counts [expr {$lacking ? "excepted" : $direction}]
   }
   if {[llength $missing]} {
@@ -79,9 +120,9 @@ proc annotate_abstract {raw_lef lef level} {
     if {$pin eq ""} { lappend text $line; continue }
     if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; lappend text $line; continue }
     if {[regexp {^\s*ANTENNA(GATEAREA|DIFFAREA)\s} $line]} { continue }
-    lassign [dict get $values $pin] gate diff
+    lassign [dict get $values $pin] gate diff layer
     if {!$placed && [regexp {^\s*(ANTENNAMODEL|PORT)\y} $line -> keyword]} {
-      lappend text [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      lappend text [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
       if {$keyword eq "PORT"} { lappend text "    ANTENNAMODEL OXIDE1 ;" }
       if {$keyword eq "ANTENNAMODEL"} { lappend text $line }
       lappend text [format "    ANTENNAGATEAREA %.4f ;" $gate]

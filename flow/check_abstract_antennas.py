@@ -6,6 +6,11 @@ import re
 import sys
 
 TOLERANCE = 0.0005
+ROUTING_LEVELS = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5, "TopMetal1": 6, "TopMetal2": 7}
+LAYER_NAMES = {level: name for name, level in ROUTING_LEVELS.items()}
+ROUTE_WORDS = {"(", ")", "*", "NEW", "+", "ROUTED", "FIXED", "COVER", "NOSHIELD", "VIRTUAL", "RECT", "MASK",
+               "TAPER", "TAPERRULE", "STYLE", "USE", "SIGNAL", "CLOCK", "SOURCE", "TIMING", "DIST", "NETLIST",
+               "WEIGHT", "NONDEFAULTRULE", "PROPERTY", "SHIELD", "SHAPE", ";"}
 
 
 def fail(message):
@@ -36,12 +41,24 @@ def read_cell_areas(paths):
     return areas
 
 
+def route_level(word):
+    """Routing level that a layer or via name of a route reaches, or None for any other word."""
+    if word in ROUTING_LEVELS:
+        return ROUTING_LEVELS[word]
+    match = re.match(r"(Top)?[Vv]ia(\d)", word)
+    if match:
+        return int(match.group(2)) + (6 if match.group(1) else 1)
+    return None
+
+
 def read_def(path):
-    """Masters of the components and the connections of each net."""
+    """Masters of the components, and the connections and highest routed layer of each net."""
     masters = {}
     nets = {}
+    levels = {}
     section = None
     head = None
+    name = None
     with open(path) as design:
         for line in design:
             words = line.split()
@@ -54,25 +71,44 @@ def read_def(path):
             if words[0] == "END" and words[1:2] == [section]:
                 section = None
                 continue
-            # Keep a statement's words up to its first option, which is all that the check reads
             if words[0] == "-":
                 head = []
-            elif head is None:
-                continue
-            for word in words:
-                if word in ("+", ";") or word.startswith("+"):
-                    break
-                head.append(word)
-            else:
-                continue
-            if section == "COMPONENTS":
-                masters[head[1]] = head[2]
-            else:
-                nets[head[1]] = list(zip(head[3::4], head[4::4]))
-                if head[2::4] != ["("] * len(head[2::4]) or head[5::4] != [")"] * len(head[5::4]):
-                    raise SystemExit(f"antenna check: FAIL cannot read the connections of net {head[1]} in {path}")
-            head = None
-    return masters, nets
+                name = words[1]
+                option = routing = False
+            rest = words
+            # Keep a statement's words up to its first option, then read the layers of its routes
+            if head is not None:
+                for index, word in enumerate(words):
+                    if word in ("+", ";") or word.startswith("+"):
+                        rest = words[index:]
+                        break
+                    head.append(word)
+                else:
+                    continue
+                if section == "COMPONENTS":
+                    masters[head[1]] = head[2]
+                else:
+                    nets[head[1]] = list(zip(head[3::4], head[4::4]))
+                    if head[2::4] != ["("] * len(head[2::4]) or head[5::4] != [")"] * len(head[5::4]):
+                        raise SystemExit(f"antenna check: FAIL cannot read the connections of net {head[1]} in {path}")
+                head = None
+            if section == "NETS":
+                for word in rest:
+                    if word == "+":
+                        option = True
+                        continue
+                    if option:
+                        routing = word in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+                        option = False
+                        continue
+                    if not routing:
+                        continue
+                    level = route_level(word)
+                    if level is not None:
+                        levels[name] = max(levels.get(name, 0), level)
+                    elif word not in ROUTE_WORDS and not re.fullmatch(r"-?\d+", word):
+                        raise SystemExit(f"antenna check: FAIL cannot read '{word}' in the route of net {name} in {path}")
+    return masters, nets, levels
 
 
 def read_def_pins(path):
@@ -92,7 +128,7 @@ def read_def_pins(path):
             match = re.match(r"\s*- (\S+) \+ NET (\S+)", line)
             if match:
                 name = match.group(1)
-                pins[name] = {"net": match.group(2), "direction": None, "use": "SIGNAL"}
+                pins[name] = {"net": match.group(2), "direction": None, "use": "SIGNAL", "level": 0}
             if name:
                 direction = re.search(r"\+ DIRECTION (\w+)", line)
                 use = re.search(r"\+ USE (\w+)", line)
@@ -100,6 +136,8 @@ def read_def_pins(path):
                     pins[name]["direction"] = direction.group(1)
                 if use:
                     pins[name]["use"] = use.group(1)
+                for layer in re.findall(r"\+ LAYER (\S+)", line):
+                    pins[name]["level"] = max(pins[name]["level"], ROUTING_LEVELS.get(layer, 0))
     return pins
 
 
@@ -114,7 +152,7 @@ def read_abstract(path):
                 continue
             if words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": "SIGNAL", "gate": [], "diff": []}
+                pins[pin] = {"direction": None, "use": "SIGNAL", "gate": [], "diff": [], "diff_layer": None}
             elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif pin and words[0] == "DIRECTION":
@@ -125,6 +163,7 @@ def read_abstract(path):
                 pins[pin]["gate"].append(float(words[1]))
             elif pin and words[0] == "ANTENNADIFFAREA":
                 pins[pin]["diff"].append(float(words[1]))
+                pins[pin]["diff_layer"] = words[3] if len(words) > 4 and words[2] == "LAYER" else None
     return pins
 
 
@@ -153,7 +192,7 @@ def main():
 
     print(f"antenna check: reading {args.design}")
     cell_areas = read_cell_areas(args.lefs)
-    masters, nets = read_def(args.design)
+    masters, nets, levels = read_def(args.design)
     block_pins = read_def_pins(args.design)
     abstract = read_abstract(args.abstract)
     exceptions = read_exceptions(args.exceptions, args.level)
@@ -201,6 +240,9 @@ def main():
                 problems.append(f"gate area {stated['gate'][0]:.4f}, the routed net reaches {gate:.4f}")
             if abs(stated["diff"][0] - diff) > TOLERANCE:
                 problems.append(f"diffusion area {stated['diff'][0]:.4f}, the routed net holds {diff:.4f}")
+            layer = LAYER_NAMES.get(max(pin["level"], levels.get(pin["net"], 0)))
+            if stated["diff_layer"] != layer:
+                problems.append(f"diffusion stated on {stated['diff_layer'] or 'every layer'}, the routed net reaches {layer}")
         lacking = (pin["direction"] == "INPUT" and gate <= 0) or (pin["direction"] == "OUTPUT" and diff <= 0) \
             or (gate <= 0 and diff <= 0)
         if lacking and name not in exceptions:
