@@ -6,7 +6,8 @@ proc largest_area {entries} {
   return $largest
 }
 
-# Sum the kit's gate and diffusion areas over the instance pins of a net
+# Sum the kit's gate and diffusion areas over the instance pins of a net. OpenROAD's Tcl binding of
+# getGateArea and getDiffArea wants an output argument and fails here, so this runs in the router.
 proc net_antenna_areas {net} {
   set gate 0.0
   set diff 0.0

@@ -5,6 +5,7 @@ ANTENNA_WORK       ?= build/antenna_test
 ANTENNA_TOP_DEF    ?= $(VDET_DIR)/final.def
 ANTENNA_ENGINE_LEF ?= $(ENGINE_LEF)
 ANTENNA_REPORTS    ?= build/antenna/top
+ANTENNA_REMOVE     ?=
 
 .PHONY: annotate_open annotate_excepted top_antennas
 
@@ -27,5 +28,5 @@ annotate_excepted:
 top_antennas:
 	mkdir -p $(ANTENNA_REPORTS)
 	ANTENNA_LEFS="$(VDET_CELL_LEFS) $(ANTENNA_ENGINE_LEF)" ANTENNA_DEF=$(ANTENNA_TOP_DEF) ANTENNA_REPORTS=$(ANTENNA_REPORTS) \
-	  $(call layout,tests/antenna/top_antennas.tcl,$(ANTENNA_REPORTS)/check.log)
+	  ANTENNA_REMOVE='$(ANTENNA_REMOVE)' $(call layout,tests/antenna/top_antennas.tcl,$(ANTENNA_REPORTS)/check.log)
 	grep -E "^Antenna" $(ANTENNA_REPORTS)/check.log
