@@ -286,7 +286,10 @@ view                       file                                   made from the 
 ========================== ====================================== ===========================================
 layout                     ``<level>.gds``                        the level's GDS merge with the kit's cell
                                                                   and memory layouts, copied
-abstract                   ``<level>.lef``                        an abstract with every used layer blocked
+abstract                   ``<level>.lef``                        an abstract with every used layer blocked,
+                                                                  and the gate and diffusion area behind
+                                                                  each signal pin, checked against the
+                                                                  routed DEF
 netlist                    ``<level>.v``                          the netlist, fill cells left out
 netlist with supplies      ``<level>.pg.v``                       the same, with supply pins
 timing, per corner         ``<level>_slow.lib``, ``_typ.lib``,    a timing model of one corner a session,
