@@ -17,6 +17,7 @@ include tools/equiv.mk
 include tools/flat.mk
 include flow/handoff.mk
 include flow/docs.mk
+include flow/antenna_strict.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
