@@ -83,6 +83,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) engine_final engine_gds engine_views engine_abstract" \
   "$(SIGNOFF) run signoff/vdet_engine.toml --out build/signoff/vdet_engine" \
   "$(MAKE) vdet_final vdet_gds" \
+  "$(MAKE) vdet_views handoff_readback" \
   "python3 flow/check_sources.py $(VDET_DIR)/reports/power_sources.txt signoff/vdet.toml" \
   "$(SIGNOFF) run signoff/vdet.toml --out build/signoff/vdet" \
   "$(MAKE) ref_sky130" \
@@ -90,7 +91,8 @@ SIGNOFF_STEPS = \
   "port/check_records.sh $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "tests/xprop/run.sh $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "tests/scan/run.sh $(ENGINE_DIR)/final.v $(VDET_DIR)/final.v" \
-  "$(MAKE) flat_timing"
+  "$(MAKE) flat_timing" \
+  "$(MAKE) compare_views"
 
 signoff:
 	@failed=0; \

@@ -28,6 +28,11 @@ ENGINE_GDS       := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(ENGINE_
 ENGINE_DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
                     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
+# Timing views of each mode and corner and the abstract: those of the hand-off (flow/handoff.mk), which
+# the top's flow and sign-off read too
+HANDOFF_DIR      ?= build/handoff
+ENGINE_VIEW_DIR  ?= $(HANDOFF_DIR)/$(ENGINE)
+
 # The memories' layouts hold empty placeholder cells
 ENGINE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 
@@ -54,7 +59,8 @@ engine_cts: $(ENGINE_DIR)/10_repair.odb
 engine_route: $(ENGINE_DIR)/12_drt.odb
 engine_final: $(ENGINE_DIR)/final.odb
 engine_gds: $(ENGINE_DIR)/final.gds
-engine_views: $(foreach corner,slow typ fast,$(ENGINE_DIR)/$(ENGINE)_$(corner).lib)
+engine_views: $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ENGINE_VIEW_DIR)/$(ENGINE)_$(mode)_$(corner).lib)) \
+              $(ENGINE_VIEW_DIR)/$(ENGINE).lef
 engine_timing: $(ENGINE_DIR)/reports/8_dpl.timing.txt
 engine_ir: $(ENGINE_DIR)/8_dpl.ir.log
 engine_abstract: $(ENGINE_DIR)/$(ENGINE).lef
@@ -138,18 +144,6 @@ $(ENGINE_STAMPS)/abstract.sum: $(ENGINE_DIR)/final.odb flow/abstract.tcl $(ENGIN
 
 $(ENGINE_DIR)/$(ENGINE).lef: $(ENGINE_STAMPS)/abstract.sum
 	$(engine_env) FLOW_ABSTRACT_STAGE=final $(call layout,flow/abstract.tcl,$(ENGINE_DIR)/abstract.log)
-
-# Timing views, one corner a session, from the constraints without their driving cell
-$(ENGINE_DIR)/$(ENGINE).view.sdc: $(ENGINE_SDC)
-	grep -v "set_driving_cell" $< > $@
-
-$(ENGINE_STAMPS)/views.sum: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/$(ENGINE).view.sdc \
-                            flow/timing_view.tcl $(ENGINE_COMMON) engine_stamp_check
-	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(engine_stamped))
-
-$(ENGINE_DIR)/$(ENGINE)_%.lib: $(ENGINE_STAMPS)/views.sum
-	$(engine_env) FLOW_SDC=$(ENGINE_DIR)/$(ENGINE).view.sdc FLOW_CORNERS=$* FLOW_VIEW=$@ \
-	  $(call layout,flow/timing_view.tcl,$(ENGINE_DIR)/view_$*.log)
 
 # Reports and pictures
 $(ENGINE_DIR)/reports/8_dpl.timing.txt: $(ENGINE_DIR)/8_dpl.odb flow/report_timing.tcl $(ENGINE_COMMON)

@@ -93,16 +93,48 @@ foreach name {launch_reg capture_reg} {
   puts [format "Readback: %s placed at (%.2f, %.2f)" $name {*}[lmap value [$inst getLocation] { expr {$value / 1000.0} }]]
 }
 
-# Time the paths into and out of the block at the slow corner
+# Read the block's clock insertion from its view, at an ideal clock edge (the first slew of the table)
+proc clock_tree_path {view clock kind} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} { error "readback: $view has no pin $clock" }
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"}]
+  if {![regexp $pattern $pin_text -> template values]} {
+    error "readback: $view gives $clock no ${kind}_clock_tree_path"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"}]
+  if {![regexp $pattern $text -> slews]} {
+    error "readback: $view has no template $template"
+  }
+  return [list [lindex [split $values ,] 0] [lindex [split $slews ,] 0]]
+}
+set view $::env(READBACK_VIEW)
+lassign [clock_tree_path $view $clock_port min] early slew
+lassign [clock_tree_path $view $clock_port max] late
+puts [format "Readback: clock insertion of %s at %s, %.3f ns early and %.3f ns late, at a slew of %s ns" \
+  $block_name $clock_port $early $late $slew]
+
+# Time the paths into and out of the block at the slow corner. The chip's registers take the block's
+# insertion as their latency, as a chip tree balanced to the block's would give them. The clock stays
+# ideal, because the pin latency is ignored on a propagated clock.
 create_clock -name $clock_port -period $period [get_ports $clock_port]
-set_propagated_clock [all_clocks]
+set_clock_latency -min $early [get_pins {launch_reg/CLK capture_reg/CLK}]
+set_clock_latency -max $late [get_pins {launch_reg/CLK capture_reg/CLK}]
 source $::env(READBACK_RC)
 estimate_parasitics -placement
 report_checks -path_delay max -through [get_pins u_block/$launch] -format full_clock_expanded -digits 3 > $work/into_block.txt
 report_checks -path_delay max -through [get_pins u_block/$capture] -to [get_pins capture_reg/D] -format full_clock_expanded -digits 3 > $work/out_of_block.txt
-report_checks -path_delay min -through [get_pins u_block/$launch] -digits 3 > $work/into_block_hold.txt
+report_checks -path_delay min -through [get_pins u_block/$launch] -format full_clock_expanded -digits 3 > $work/into_block_hold.txt
+report_checks -path_delay min -through [get_pins u_block/$capture] -to [get_pins capture_reg/D] -format full_clock_expanded -digits 3 > $work/out_of_block_hold.txt
 
-foreach {label report} [list "into the block" into_block.txt "out of the block" out_of_block.txt "hold into the block" into_block_hold.txt] {
+# Pass only when every path meets
+set violated 0
+foreach {label report} [list "into the block" into_block.txt "out of the block" out_of_block.txt \
+                          "hold into the block" into_block_hold.txt "hold out of the block" out_of_block_hold.txt] {
   set channel [open $work/$report]
   set text [read $channel]
   close $channel
@@ -112,5 +144,10 @@ foreach {label report} [list "into the block" into_block.txt "out of the block" 
   regexp {Startpoint: (\S+)} $text -> start
   regexp {Endpoint: (\S+)} $text -> end
   puts "Readback: $label, $start -> $end, slack $slack ns ($verdict)"
+  if {$verdict ne "MET"} { incr violated }
+}
+if {$violated} {
+  puts "Readback: FAIL, $violated of 4 paths violated"
+  exit 1
 }
 puts "Readback: PASS"

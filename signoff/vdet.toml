@@ -37,7 +37,17 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 name = "vdet_engine"
 lef = "build/vdet_engine/vdet_engine.lef"
 gds = "build/vdet_engine/final.gds"
-lib = { slow = "build/vdet_engine/vdet_engine_slow.lib", typical = "build/vdet_engine/vdet_engine_typ.lib", fast = "build/vdet_engine/vdet_engine_fast.lib" }
+# One view a corner, so both modes are timed with the partition's functional views
+lib = { slow = "build/handoff/vdet_engine/vdet_engine_func_slow.lib", typical = "build/handoff/vdet_engine/vdet_engine_func_typ.lib", fast = "build/handoff/vdet_engine/vdet_engine_func_fast.lib" }
+
+# Committed views of the top, copied from the hand-off by make views
+[[rebuilt]]
+committed = "views/vdet/*.lib"
+built = "build/handoff/vdet/*.lib"
+
+[[rebuilt]]
+committed = "views/vdet/vdet.lef"
+built = "build/handoff/vdet/vdet.lef"
 
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
 # southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.

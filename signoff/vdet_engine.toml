@@ -41,6 +41,15 @@ load_ff = 10
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v"]
 
+# Committed views of the partition, copied from the hand-off by make views
+[[rebuilt]]
+committed = "views/vdet_engine/*.lib"
+built = "build/handoff/vdet_engine/*.lib"
+
+[[rebuilt]]
+committed = "views/vdet_engine/vdet_engine.lef"
+built = "build/handoff/vdet_engine/vdet_engine.lef"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -9,11 +9,12 @@ VDET_RTL        ?= $(if $(wildcard $(VDET_JSON)),\
                      $(filter-out rtl/vdet_engine/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(VDET_JSON))),\
                      $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/kit/ihp/*.sv)) $(sort $(wildcard rtl/vdet/*.sv)))
 
-# The partition as a hard macro: its abstract and, once written, its slow-corner timing view
+# The partition as a hard macro: its abstract and, once written, its functional timing views. The top
+# reads the same views as the hand-off (ENGINE_VIEW_DIR, flow/flow.mk).
 ENGINE_DIR      ?= build/vdet_engine
 ENGINE_RTL_TOP  ?= rtl/vdet_engine/vdet_engine.sv
 ENGINE_LEF      ?= $(ENGINE_DIR)/vdet_engine.lef
-ENGINE_LIB      ?= $(firstword $(wildcard $(ENGINE_DIR)/vdet_engine_slow.lib $(ENGINE_DIR)/vdet_engine.lib))
+ENGINE_LIB      ?= $(wildcard $(ENGINE_VIEW_DIR)/vdet_engine_func_slow.lib)
 ENGINE_VIEW_SDC ?= constraints/vdet_engine.func.sdc
 
 KIT_DIR         ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -45,7 +46,7 @@ VDET_LEFS        = $(VDET_CELL_LEFS) $(ENGINE_LEF)
 
 # Views of the fast and typical corners, for the stages after the tree
 vdet_corner_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach macro,$(VDET_MACROS),$(SRAM_DIR)/lib/$(macro)_$(2).lib) \
-                   $(ENGINE_DIR)/vdet_engine_$(3).lib
+                   $(ENGINE_VIEW_DIR)/vdet_engine_func_$(3).lib
 VDET_FAST_LIBS   = $(call vdet_corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)
 VDET_TYP_LIBS    = $(call vdet_corner_libs,typ_1p20V_25C,typ_1p20V_25C,typ)
 
