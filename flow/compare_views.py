@@ -8,7 +8,7 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 SIDES = {"func": ("func",), "shift": ("func", "shift")}
-CHECKS = (("setup", 3), ("hold", 4))
+CHECKS = (("setup", 1), ("hold", 2))
 DIRECTIONS = {"input": "into", "output": "out of"}
 
 
@@ -34,26 +34,28 @@ def slack(text):
     return None if text == "none" else float(text)
 
 
-def compare(views, flat):
-    """Group the differences (view less flat) by direction and check."""
-    groups = {}
+def compare(views, flat, bounded):
+    """Group the differences (view less flat) by direction and check. Bounded ports and pins that only
+    one side times are kept apart, with their flat slack."""
+    groups, apart = {}, []
     for key in sorted(set(views) | set(flat)):
         if key not in views or key not in flat:
             sys.exit(f"compare_views: FAIL, pin {'/'.join(key)} is in one table only")
-        direction = views[key][0]
+        direction = DIRECTIONS[views[key][0]]
         for check, column in CHECKS:
-            group = groups.setdefault((DIRECTIONS[direction], check), {"pins": 0, "worst": None, "only": []})
-            view_slack, flat_slack = slack(views[key][column - 2]), slack(flat[key][column - 2])
+            group = groups.setdefault((direction, check), {"pins": 0, "worst": None})
+            view_slack, flat_slack = slack(views[key][column]), slack(flat[key][column])
             if view_slack is None and flat_slack is None:
                 continue
-            if view_slack is None or flat_slack is None:
-                group["only"].append((key, view_slack, flat_slack))
+            if key[1] in bounded or view_slack is None or flat_slack is None:
+                reason = "bounded" if key[1] in bounded else "one side"
+                apart.append((reason, direction, check, key, view_slack, flat_slack))
                 continue
             group["pins"] += 1
             difference = view_slack - flat_slack
             if group["worst"] is None or abs(difference) > abs(group["worst"][0]):
                 group["worst"] = (difference, key, view_slack, flat_slack)
-    return groups
+    return groups, apart
 
 
 def text_of(value):
@@ -64,38 +66,55 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tables", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--bounded", nargs="*", default=[],
+                        help="ports whose paths the top bounds with set_max_delay -ignore_clock_latency")
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
 
     lines = [f"Partition views against flat timing, tolerance {arguments.tolerance:.3f} ns on view slack less flat slack",
              "",
              f"{'mode':6} {'corner':6} {'views':6} {'pins':8} {'check':6} {'timed':>5}  {'largest (ns)':>12}  "
-             f"{'view':>8} {'flat':>8}  {'one side':>8}  pin"]
+             f"{'view':>8} {'flat':>8}  pin"]
     failures = 0
+    kept_apart = []
     for mode in MODES:
         for corner in CORNERS:
             flat = read_table(os.path.join(arguments.tables, f"{mode}.{corner}.flat.tsv"))
             for side in SIDES[mode]:
                 views = read_table(os.path.join(arguments.tables, f"{mode}.{corner}.{side}.tsv"))
-                for (direction, check), group in sorted(compare(views, flat).items()):
+                # The functional views carry the partition's own bound on these ports
+                groups, apart = compare(views, flat, arguments.bounded if side == "func" else [])
+                for (direction, check), group in sorted(groups.items()):
                     worst = group["worst"]
-                    if worst is None and not group["only"]:
+                    if worst is None:
                         failures += 1
-                        lines.append(f"FAIL {mode} {corner} {side} {direction} {check}: no pin is timed")
+                        lines.append(f"{mode:6} {corner:6} {side:6} {direction:8} {check:6} no pin is timed  FAIL")
                         continue
-                    over = worst is not None and abs(worst[0]) > arguments.tolerance
-                    verdict = "FAIL" if over or group["only"] else "PASS"
+                    difference, key, view_slack, flat_slack = worst
+                    verdict = "FAIL" if abs(difference) > arguments.tolerance else "PASS"
                     failures += verdict == "FAIL"
-                    difference, key, view_slack, flat_slack = worst if worst else (None, ("", ""), None, None)
                     lines.append(f"{mode:6} {corner:6} {side:6} {direction:8} {check:6} {group['pins']:5}  "
-                                 f"{text_of(difference):>12}  {text_of(view_slack):>8} {text_of(flat_slack):>8}  "
-                                 f"{len(group['only']):8}  {'/'.join(key)}  {verdict}")
-                    for key, view_slack, flat_slack in group["only"][:5]:
-                        lines.append(f"    timed on one side only: {'/'.join(key)} view {text_of(view_slack)} "
-                                     f"flat {text_of(flat_slack)}")
+                                 f"{difference:12.3f}  {view_slack:8.3f} {flat_slack:8.3f}  {'/'.join(key)}  {verdict}")
+                kept_apart += [(mode, corner, side) + item for item in apart]
+
+    # A bounded port or a pin that the views leave untimed passes only where flat timing meets
+    lines += ["", "Judged on flat slack alone (bounded ports, and pins that one side leaves untimed):", "",
+              f"{'mode':6} {'corner':6} {'views':6} {'pins':8} {'check':6} {'kind':8}  {'view':>8} {'flat':>8}  pin"]
+    worst_apart, copies = {}, {}
+    for mode, corner, side, reason, direction, check, key, view_slack, flat_slack in kept_apart:
+        verdict = "PASS" if flat_slack is not None and flat_slack >= 0 else "FAIL"
+        failures += verdict == "FAIL"
+        group = (mode, corner, side, direction, check, reason, key[1])
+        rank = float("-inf") if flat_slack is None else flat_slack
+        copies[group] = copies.get(group, 0) + 1
+        if group not in worst_apart or rank < worst_apart[group][0]:
+            worst_apart[group] = (rank, key, view_slack, flat_slack, verdict)
+    for group, (_, key, view_slack, flat_slack, verdict) in worst_apart.items():
+        mode, corner, side, direction, check, reason, port = group
+        lines.append(f"{mode:6} {corner:6} {side:6} {direction:8} {check:6} {reason:8}  {text_of(view_slack):>8} "
+                     f"{text_of(flat_slack):>8}  {'/'.join(key)} (worst of {copies[group]})  {verdict}")
     lines.append("")
-    lines.append(f"compare_views: {'FAIL' if failures else 'PASS'}, {failures} group(s) over the tolerance "
-                 "or timed on one side only")
+    lines.append(f"compare_views: {'FAIL' if failures else 'PASS'}, {failures} failure(s)")
     with open(arguments.summary, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))

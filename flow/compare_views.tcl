@@ -12,7 +12,7 @@ puts "Compare: $design in $mode mode at the $corner corner, partitions [expr {$s
 # Check the inputs
 set top_netlist $::env(COMPARE_TOP_NETLIST)
 set top_spef $::env(COMPARE_TOP_SPEF)
-set sdc_file constraints/$design.$mode.sdc
+set sdc_file $::env(COMPARE_SDC)
 set inputs [list $top_netlist $top_spef $sdc_file]
 if {$side eq "flat"} {
   set partition_netlist $::env(COMPARE_PARTITION_NETLIST)
@@ -65,8 +65,17 @@ if {$side eq "flat"} {
 
 # Read the constraints with the trees built, as sign-off does
 set ::clock_tree_built 1
+puts "Compare: reading $sdc_file"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Write the constraints as read, for the flat session. The port delays count from the register nearest
+# the mean clock arrival, and flat that mean would take in the partitions' registers too, which moves
+# every port path of the top. Flat timing then places them as sign-off does.
+if {[info exists ::env(COMPARE_WRITE_SDC)]} {
+  write_sdc -no_timestamp $::env(COMPARE_WRITE_SDC)
+  puts "Compare: wrote the constraints as read to $::env(COMPARE_WRITE_SDC)"
+}
 
 # Take the slack at each pin of each copy. Flat, a pin is timed at the cells inside that it joins: the
 # loads of an input and the driver of an output, so that every path through the pin is counted.

@@ -27,10 +27,12 @@ lappend views [list Verilog $level.v \
 lappend views [list "Verilog, supply pins" $level.pg.v \
   "write_verilog -include_pwr_gnd -remove_cells {fill cells} (flow/handoff_abstract.tcl)" \
   $final/final.odb $work/abstract.log]
-foreach corner $corners {
-  lappend views [list "Liberty, $corner" ${level}_$corner.lib \
-    "write_timing_model in a session of its own with only the $corner corner loaded, func constraints without set_driving_cell, $level.$corner.spef (flow/handoff_view.tcl)" \
-    $final/final.odb $work/view_$corner.log]
+foreach mode $modes {
+  foreach corner $corners {
+    lappend views [list "Liberty, $mode, $corner" ${level}_${mode}_$corner.lib \
+      "write_timing_model in a session of its own with only the $corner corner loaded, $mode constraints without set_driving_cell, $level.$corner.spef (flow/handoff_view.tcl)" \
+      $final/final.odb $work/view_${mode}_$corner.log]
+  }
 }
 foreach corner $corners {
   lappend views [list "SPEF, $corner" $level.$corner.spef \
