@@ -236,12 +236,10 @@ Keep these exceptions when you time the block flat:
 - case analysis of ``scan_en`` and ``test_mode`` at 0 in functional mode and
   at 1 in shift mode.
 
-The block's slow timing view asks for a hold time of 1.790 ns at
-``res_ready``, because it contains the block's own clock insertion. Read back
-into a floorplan whose launching register had no clock tree, that path missed
-hold by 1.455 ns (run handoff-r1). Give the chip's registers that drive the
-block about that much clock latency, or time the chip with the block's
-netlist and parasitics.
+The block's timing views contain its own clock insertion in every hold time
+at its inputs. Give the chip's registers that drive the block about that much
+clock latency (see Views), or time the chip with the block's netlist and
+parasitics.
 
 Scan and test
 -------------
@@ -289,9 +287,10 @@ layout                     ``<level>.gds``                        the level's GD
 abstract                   ``<level>.lef``                        an abstract with every used layer blocked
 netlist                    ``<level>.v``                          the netlist, fill cells left out
 netlist with supplies      ``<level>.pg.v``                       the same, with supply pins
-timing, per corner         ``<level>_slow.lib``, ``_typ.lib``,    a timing model of one corner a session,
-                           ``_fast.lib``                          functional constraints without the
-                                                                  driving cell, that corner's parasitics
+timing, per mode and       ``<level>_func_slow.lib`` to           a timing model of one mode and corner a
+corner                     ``<level>_shift_fast.lib``             session, from the mode's constraints
+                                                                  without the driving cell and that
+                                                                  corner's parasitics
 parasitics, per corner     ``<level>.slow.spef``, ``.typ.spef``,  a fresh extraction with the LEF's via
                            ``.fast.spef``                         resistance, capacitance scaled by 1.12
                                                                   (slow) and 0.88 (fast)
@@ -305,6 +304,95 @@ hand-off constraints are written from are ``constraints/vdet.func.sdc`` and
 top's ``MANIFEST.txt`` names the same database checksum as the first line of
 the pin table of ``vdet``.
 
+The Liberty views and the abstract of both levels are also committed under
+``views/vdet`` and ``views/vdet_engine``. Each file names its generator on
+its first line. After a new layout, run ``make views`` to copy the built
+views there, and commit them with the layout. The sign-off of each level
+checks that the committed views equal the ones just built (check
+``rebuilt``).
+
+Each timing view is written in a session that reads only its own corner,
+because with several corners loaded the fast view would take the slow
+clock-to-output and hide hold misses. The top's views are written with the
+partition's views of the same mode and corner. The views of run handoff-r2
+give the clock insertion of ``core_clk`` as a clock tree path, at an ideal
+clock edge, and both modes give the same:
+
+============= ============== ============== ==============
+level         slow (ns)      typ (ns)       fast (ns)
+============= ============== ============== ==============
+vdet          2.278 - 2.990  1.439 - 1.894  0.953 - 1.288
+vdet_engine   1.632 - 1.832  1.032 - 1.162  0.682 - 0.780
+============= ============== ============== ==============
+
+The hold times at the inputs contain this insertion. Build the chip's clock
+tree so that the registers that drive the block reach it about that much
+later than the clock port.
+
+Partition views at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout and sign-off time the four engines with the partition's
+views from ``build/handoff/vdet_engine``, the same files that the hand-off
+delivers. The sign-off takes one Liberty file a corner for a macro, with no
+choice by mode, so it times both of the top's modes with the partition's
+functional views. In shift mode this leaves out exactly one check at each
+copy: hold into ``core_rst_n``, which the partition's functional constraints
+exempt from hold. Its setup is timed against the functional bound on the
+reset instead of the shift clock. The scan inputs and outputs are timed alike
+in both views, because the functional constraints time ``scan_in`` and
+``scan_out`` against ``core_clk`` too.
+
+``make compare_views`` times the top with the partition's views as its
+sign-off does, and again flat with both levels' netlists and parasitics from
+their sign-off runs, in both modes at the slow and fast corners. It compares
+the worst slack through every pin of the four copies, setup and hold, into
+and out of each copy (1,192 pins). Shift mode is timed with the functional
+views and with the shift views. The flat run reads the constraints as the
+run with the views placed them, because flat the mean clock arrival behind
+the port delays would include the engines' registers and move every port
+path of the top. The largest differences (view less flat, with either view in
+shift mode) of run handoff-r2 are these:
+
+====== ====== ============ ============ ============ ============
+mode   corner setup into   hold into    setup out    hold out
+====== ====== ============ ============ ============ ============
+func   slow   +0.048       -0.046       -0.033       +0.028
+func   fast   +0.018       -0.017       -0.013       +0.011
+shift  slow   -0.051       -0.046       -0.033       +0.028
+shift  fast   +0.018       -0.017       -0.013       +0.011
+====== ====== ============ ============ ============ ============
+
+A pin fails when its difference exceeds 0.06 ns. The views' wires come from
+the hand-off extraction, which gives the partition 4.8% more capacitance
+than the sign-off's own extraction, and the views' arcs are interpolated from
+tables. Both move with the layout by a few picoseconds. The top's worst hold
+in functional mode is 0.058 ns (run rel-2), so a view that is more optimistic
+than 0.06 ns could hide a hold miss. The reset input ``core_rst_n`` of each
+copy is judged on its flat slack alone in the functional views, because the
+top bounds the reset with ``set_max_delay -ignore_clock_latency``, which
+ignores the latency at the macro's clock pin but not the partition's own
+insertion inside the arc. There the view reads 1.68 ns (slow) and 0.71 ns
+(fast) more slack than flat timing, and the flat slack is 4.786 ns and
+7.133 ns. The pins that the functional views leave untimed in shift mode are
+judged on their flat slack too (``core_rst_n`` hold, 0.452 ns at fast).
+
+Read-back
+~~~~~~~~~
+
+``make handoff_readback`` reads the top's abstract and slow functional view
+into the layout tool, places ``vdet`` as a fixed macro in a floorplan of its
+own with two registers beside it, and times a path into the block and one
+out of it. The launching register is given the view's clock insertion as
+its latency, as a chip tree balanced to the block would give it. The read-back
+fails when any path it prints is violated. Run handoff-r2 printed::
+
+    Readback: clock insertion of vdet at core_clk, 2.278 ns early and 2.990 ns late, at a slew of 0 ns
+    Readback: into the block, launch_reg -> u_block, slack 3.771 ns (MET)
+    Readback: out of the block, u_block -> capture_reg, slack 4.349 ns (MET)
+    Readback: hold into the block, launch_reg -> u_block, slack 1.128 ns (MET)
+    Readback: PASS
+
 Known limitations
 -----------------
 
@@ -316,9 +404,15 @@ Known limitations
 - Release 1.0 (commit 3bb8763, run rel-1) had a wider outline (5,772.96 by
   1,489.32 um) and other feed points. Views of that release do not fit this
   one.
-- No timing view of shift mode is written, and the timing views follow the
-  functional constraints only. No sign-off check was run on the hand-off
-  views, and the abstracts carry no antenna values (run handoff-r1).
+- The top's sign-off times shift mode with the partition's functional
+  views, which leave the hold check into each copy's ``core_rst_n`` out
+  (see Views). Flat timing covers it.
+- In the functional views, the reset bound into each copy reads up to
+  1.68 ns more slack than flat timing, because the view's arc keeps the
+  partition's clock insertion (run handoff-r2).
+- The read-back times the top's slow functional view only. The sign-off
+  checks only that the committed views equal the built ones, and the
+  abstracts carry no antenna values.
 - The top's rule decks run the kit's main rules only, and density rules and
   metal fill are not run. The partition runs the extra rules too.
 - The chip grid's connection to the feed points has not been drawn or
