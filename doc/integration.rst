@@ -380,18 +380,21 @@ judged on their flat slack too (``core_rst_n`` hold, 0.452 ns at fast).
 Read-back
 ~~~~~~~~~
 
-``make handoff_readback`` reads the top's abstract and slow functional view
-into the layout tool, places ``vdet`` as a fixed macro in a floorplan of its
-own with two registers beside it, and times a path into the block and one
-out of it. The launching register is given the view's clock insertion as
-its latency, as a chip tree balanced to the block would give it. The read-back
-fails when any path it prints is violated. Run handoff-r2 printed::
+``make handoff_readback`` reads the top's abstract and functional view of
+the slow and of the fast corner into the layout tool, places ``vdet`` as a
+fixed macro in a floorplan of its own with two registers beside it, and
+times a path into the block and one out of it. The launching register is
+given the view's clock insertion as its latency, as a chip tree balanced to
+the block would give it. The read-back fails when any path it prints is
+violated. Run handoff-r2 gave:
 
-    Readback: clock insertion of vdet at core_clk, 2.278 ns early and 2.990 ns late, at a slew of 0 ns
-    Readback: into the block, launch_reg -> u_block, slack 3.771 ns (MET)
-    Readback: out of the block, u_block -> capture_reg, slack 4.349 ns (MET)
-    Readback: hold into the block, launch_reg -> u_block, slack 1.128 ns (MET)
-    Readback: PASS
+=================== =================== ===================
+path                slow (ns)           fast (ns)
+=================== =================== ===================
+into the block      3.771               6.672
+out of the block    4.349               6.803
+hold into the block 1.128               0.414
+=================== =================== ===================
 
 Known limitations
 -----------------
@@ -410,9 +413,10 @@ Known limitations
 - In the functional views, the reset bound into each copy reads up to
   1.68 ns more slack than flat timing, because the view's arc keeps the
   partition's clock insertion (run handoff-r2).
-- The read-back times the top's slow functional view only. The sign-off
-  checks only that the committed views equal the built ones, and the
-  abstracts carry no antenna values.
+- The read-back times the top's functional views at the slow and fast
+  corners only, on one path each way. The sign-off checks only that the
+  committed views equal the built ones, and the abstracts carry no antenna
+  values.
 - The top's rule decks run the kit's main rules only, and density rules and
   metal fill are not run. The partition runs the extra rules too.
 - The chip grid's connection to the feed points has not been drawn or

@@ -119,17 +119,20 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_view,$(ENGINE),$(ENGINE_DIR),$(mode),$(corner)))\
   $(eval $(call handoff_view,vdet,$(VDET_DIR),$(mode),$(corner)))))
 
-# Read the top's abstract and slow functional view back: place the block as a macro in a floorplan of
-# its own and time a path into it and one out of it
-handoff_readback: $(READBACK_DIR)/readback.log
+# Read the top's abstract and functional views back at the slow and fast corners: place the block as a
+# macro in a floorplan of its own and time a path into it and one out of it
+readback_cells_slow := slow_1p08V_125C
+readback_cells_fast := fast_1p32V_m40C
 
-$(READBACK_DIR)/readback.log: $(HANDOFF_DIR)/vdet/vdet.lef $(HANDOFF_DIR)/vdet/vdet_func_slow.lib flow/readback.tcl
-	mkdir -p $(READBACK_DIR)
-	READBACK_DIR=$(READBACK_DIR) READBACK_BLOCK=vdet READBACK_CLOCK=core_clk READBACK_PERIOD=8.417 \
+handoff_readback: $(READBACK_DIR)/readback_slow.log $(READBACK_DIR)/readback_fast.log
+
+$(READBACK_DIR)/readback_%.log: $(HANDOFF_DIR)/vdet/vdet.lef $(HANDOFF_DIR)/vdet/vdet_func_%.lib flow/readback.tcl
+	mkdir -p $(READBACK_DIR)/$*
+	READBACK_DIR=$(READBACK_DIR)/$* READBACK_BLOCK=vdet READBACK_CLOCK=core_clk READBACK_PERIOD=8.417 \
 	  READBACK_THREADS=$(HANDOFF_THREADS) READBACK_SITE=CoreSite READBACK_HORIZONTAL=Metal3 READBACK_VERTICAL=Metal4 \
 	  READBACK_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/vdet/vdet.lef" \
-	  READBACK_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HANDOFF_DIR)/vdet/vdet_func_slow.lib" \
-	  READBACK_VIEW=$(HANDOFF_DIR)/vdet/vdet_func_slow.lib \
+	  READBACK_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_$(readback_cells_$*).lib $(HANDOFF_DIR)/vdet/vdet_func_$*.lib" \
+	  READBACK_VIEW=$(HANDOFF_DIR)/vdet/vdet_func_$*.lib \
 	  READBACK_RC=$(KIT_DIR)/setRC.tcl $(call layout,flow/readback.tcl,$@.new)
 	mv $@.new $@
 	grep -E "^Readback" $@

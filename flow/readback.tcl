@@ -15,7 +15,7 @@ if {$master eq "NULL"} { error "readback: the LEF holds no macro $block_name" }
 puts [format "Readback: LEF macro %s, %.2f x %.2f um, %d pins" $block_name \
   [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] [llength [$master getMTerms]]]
 set lib_cell [get_lib_cells */$block_name]
-puts "Readback: Liberty cell [get_full_name $lib_cell], [llength [get_lib_pins -of_objects $lib_cell]] pins"
+puts "Readback: Liberty cell [get_full_name $lib_cell], [llength [get_lib_pins -of_objects $lib_cell]] pins, from $::env(READBACK_VIEW)"
 
 # Group the block's signal pins into ports, buses by their highest index
 set ports [dict create]
@@ -118,7 +118,7 @@ lassign [clock_tree_path $view $clock_port max] late
 puts [format "Readback: clock insertion of %s at %s, %.3f ns early and %.3f ns late, at a slew of %s ns" \
   $block_name $clock_port $early $late $slew]
 
-# Time the paths into and out of the block at the slow corner. The launching register takes the block's
+# Time the paths into and out of the block at the view's corner. The launching register takes the block's
 # insertion as its latency, as a chip tree balanced to the block's would give it.
 create_clock -name $clock_port -period $period [get_ports $clock_port]
 set_propagated_clock [all_clocks]

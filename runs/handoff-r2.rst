@@ -71,22 +71,26 @@ with the new partition views equals that of run rel-2::
 Read-back
 ---------
 
-In run rel-2 the read-back printed a violated hold path and then passed:
+In run rel-2 the read-back of the slow view printed a violated hold path
+and then passed. It now reads the fast view too:
 
-=================================  ======================  ======================
-line                               rel-2                   handoff-r2
-=================================  ======================  ======================
-into the block                     6.758 ns (MET)          3.771 ns (MET)
-out of the block                   4.349 ns (MET)          4.349 ns (MET)
-hold into the block                -1.148 ns (VIOLATED)    1.128 ns (MET)
-verdict                            PASS                    PASS
-=================================  ======================  ======================
+=================================  ======================  ======================  ======================
+line                               rel-2, slow             handoff-r2, slow        handoff-r2, fast
+=================================  ======================  ======================  ======================
+clock insertion, early and late    not applied             2.278, 2.990 ns         0.953, 1.288 ns
+into the block                     6.758 ns (MET)          3.771 ns (MET)          6.672 ns (MET)
+out of the block                   4.349 ns (MET)          4.349 ns (MET)          6.803 ns (MET)
+hold into the block                -1.148 ns (VIOLATED)    1.128 ns (MET)          0.414 ns (MET)
+verdict                            PASS                    PASS                    PASS
+=================================  ======================  ======================  ======================
 
-The launching register now takes the view's clock insertion as its latency
-(2.278 ns early, 2.990 ns late), as a chip tree balanced to the block would
-give it, while the clock stays propagated. The read-back fails when any line
-is violated. Given a copy of ``vdet_func_slow.lib`` whose
-``min_clock_tree_path`` table of ``core_clk`` was set to 0, it printed::
+The launching register now takes the view's clock insertion as its latency,
+as a chip tree balanced to the block would give it, while the clock stays
+propagated. The read-back fails when any line
+is violated. A copy of ``vdet_func_slow.lib`` in ``build/h_readback_fault``
+had the ``min_clock_tree_path`` table of ``core_clk`` set to 0, and
+``flow/readback.tcl`` was run on it with the settings of the make rule
+(``READBACK_LIBS`` and ``READBACK_VIEW`` naming the copy). It printed::
 
     Readback: hold into the block, launch_reg -> u_block, slack -1.150 ns (VIOLATED)
     Readback: FAIL, 1 of 3 paths violated
@@ -165,8 +169,9 @@ What was not run
 - The top's layout was not redone with the hand-off views of the partition.
   Its stages were kept with make's ``-o`` option, and they must be rebuilt
   after the merge. The committed views then change with it.
-- The read-back times the top's slow functional view only. The partition's
-  views are not read back on their own.
+- The read-back times the top's functional views at the slow and fast
+  corners, on one path each way. The shift views and the partition's views
+  are not read back on their own.
 - The comparison covers the slow and fast corners, not the typical one, and
   compares the worst slack through each pin, not every path.
 - The committed LEF files are regenerated once the abstracts get their
