@@ -63,6 +63,11 @@ if {$side eq "flat"} {
   }
 }
 
+with_output_to_variable annotation { report_parasitic_annotation }
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+} [string trim $line]]} { puts "Compare: parasitics, [string trim $line]" }
+}
+
 # Read the constraints with the trees built, as sign-off does
 set ::clock_tree_built 1
 puts "Compare: reading $sdc_file"

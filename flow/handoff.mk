@@ -180,7 +180,7 @@ $(COMPARE_DIR)/$(1).$(2).$(3).tsv $(if $(filter func,$(3)),$(COMPARE_DIR)/$(1).$
 	  COMPARE_TOP_SPEF=$(COMPARE_TOP_RUN)/parasitics/$(compare_spef_$(2)).spef \
 	  COMPARE_PARTITION_NETLIST=$(COMPARE_PARTITION_RUN)/layout/final.v \
 	  COMPARE_PARTITION_SPEF=$(COMPARE_PARTITION_RUN)/parasitics/$(compare_spef_$(2)).spef \
-	  COMPARE_VIEW=$(COMPARE_VIEW_DIR)/$(ENGINE)_$(3)_$(2).lib \
+	  $(if $(filter flat,$(3)),,COMPARE_VIEW=$(COMPARE_VIEW_DIR)/$(ENGINE)_$(3)_$(2).lib) \
 	  $$(call layout,flow/compare_views.tcl,$(COMPARE_DIR)/$(1).$(2).$(3).log)
 	grep -E "^Compare" $(COMPARE_DIR)/$(1).$(2).$(3).log
 endef
