@@ -345,7 +345,9 @@ in both views, because the functional constraints time ``scan_in`` and
 
 ``make compare_views`` times the top with the partition's views as its
 sign-off does, and again flat with both levels' netlists and parasitics from
-their sign-off runs, in both modes at the slow and fast corners. It compares
+their sign-off runs (``build/signoff/vdet`` and ``build/signoff/vdet_engine``),
+in both modes at the slow and fast corners. ``make signoff`` runs it after the
+top's sign-off. It compares
 the worst slack through every pin of the four copies, setup and hold, into
 and out of each copy (1,192 pins). Shift mode is timed with the functional
 views and with the shift views. The flat run reads the constraints as the
