@@ -62,7 +62,9 @@ both groups passed::
     PASS  rebuilt      7 of 7 items passed, 1 s
 
 A view written twice from the same inputs had the same md5. The top's slack
-with the new partition views equals that of run rel-2::
+with the new partition views equals that of run rel-2, and that of the
+rebuild's own top sign-off with the earlier views (SIGNOFF PASS, setup
+0.427472 ns, hold 0.058326 ns)::
 
     signoff run signoff/vdet.toml --only slack --out build/signoff/slack.vdet
     PASS  slack        48 of 48 items passed, 63 s
