@@ -69,6 +69,9 @@ rebuild's own top sign-off with the earlier views (SIGNOFF PASS, setup
     signoff run signoff/vdet.toml --only slack --out build/signoff/slack.vdet
     PASS  slack        48 of 48 items passed, 63 s
     figures: period_ns=8.417 setup_slack_ns=0.42747 hold_slack_ns=0.058326
+    signoff run signoff/vdet.toml --only macros,corners --out build/signoff/views.vdet
+    PASS  macros       15 of 15 items passed, 38 s
+    PASS  corners      12 of 12 items passed, 62 s
 
 Read-back
 ---------
@@ -166,7 +169,8 @@ What was not run
 ----------------
 
 - No whole sign-off of either level was run with these changes, only the
-  groups ``rebuilt`` (both levels) and ``slack`` (top). ``make signoff`` with
+  groups ``rebuilt`` (both levels) and ``slack``, ``macros`` and
+  ``corners`` (top). ``make signoff`` with
   the new steps was not run.
 - The top's layout was not redone with the hand-off views of the partition.
   Its stages were kept with make's ``-o`` option, and they must be rebuilt
