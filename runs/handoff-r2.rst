@@ -13,7 +13,9 @@ writes them into ``build/handoff/vdet_engine``, and the top's layout, the
 top's sign-off and the hand-off all read them. The earlier second set
 (``build/vdet_engine/vdet_engine_<corner>.lib`` from ``final.spef``) and its
 script are gone. That changes an input of the top's layout stages, so the
-top's views were built without remaking its layout::
+top's views were built without remaking its layout. The first command below
+was run as shown, and the targets of the second were run one at a time with
+the same options (``-j3`` where they run sessions side by side)::
 
     make -j3 engine_views -o build/vdet_engine/final.odb -o build/vdet_engine/final.def \
       -o build/vdet_engine/final.v -o build/vdet_engine/final.spef -o build/vdet_engine/final.gds
