@@ -5,7 +5,8 @@ source flow/load.tcl
 load_stage 10_repair
 
 # Put a diode on every input port net.
-# The abstract carries no antenna figures, so the top's long wires into these ports are unseen by its own check.
+# The wires that reach these ports from outside are long, and the diode protects the gates behind them
+# whatever layer the outside wire ends on.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach bterm [[block] getBTerms] {

@@ -19,8 +19,8 @@ proc add_diode {net x y} {
 }
 
 # Put one beside each engine input, and one beside each gate that an engine output drives.
-# The abstract has no antenna figures, so the router's check cannot see the gates inside the
-# engine nor the drivers that only its upper metal joins.
+# A driver that the engine joins to its pin only through Metal5 protects none of the top's lower
+# metal while it is etched, and some outputs reach only a hold cell or repeater here.
 set engine_margin [dbu 2.0]
 foreach inst [macro_insts] {
   if {[[$inst getMaster] getName] ne $engine_master} { continue }
