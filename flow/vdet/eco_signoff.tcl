@@ -112,6 +112,14 @@ if {$step eq "shift"} {
 } else {
   set added 0
 
+  # Split again the nets that still break a slew or load limit. The routed repair's new wires can
+  # run round a bank, which leaves a long net on a register or gate that no repeater drives.
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $max_utilization
+    puts [format "Limits after the second repair: slew %d, capacitance %d" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+
   # Collect memory reads that miss setup
   set reads {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
@@ -168,8 +176,38 @@ if {$step eq "shift"} {
     incr added
   }
 
-  # Buffer every memory pin over its slew or load limit, at the pin
+  # Put a diode beside each memory input whose routed net comes within the margin of an antenna
+  # limit: sign-off reads the wires at a memory pin up to 12% worse than the flow's check does.
+  # The diode makes the net route again, and a new route can run round a bank, so the pin also
+  # gets a buffer of its own below.
   set limit_pins {}
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set diodes 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $engine_master} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set net [$iterm getNet]
+      set ratio [antenna_ratio [$net getName]]
+      if {$ratio <= 1.0 - $eco_memory_antenna_margin / 100.0} { continue }
+      set diode [odb::dbInst_create [block] $diode_master "eco_diode_$diodes"]
+      foreach diode_iterm [$diode getITerms] {
+        if {[$diode_iterm getSigType] ni {POWER GROUND}} { $diode_iterm connect $net }
+      }
+      lassign [pin_centre $iterm] x y
+      $diode setLocation [dbu $x] [dbu $y]
+      $diode setPlacementStatus PLACED
+      puts [format "Antenna at %s/%s: %.0f%% of its limit, diode beside the pin" [$inst getName] \
+        [[$iterm getMTerm] getName] [expr {100.0 * $ratio}]]
+      lappend limit_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      incr diodes
+    }
+  }
+  global_connect
+  puts "Memory pin diodes: $diodes"
+
+  # Buffer every memory pin over its slew or load limit, at the pin
   report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/$output_stage.limits.txt
   set channel [open $reports/$output_stage.limits.txt]
   set limit_report [read $channel]
@@ -236,32 +274,6 @@ if {$step eq "shift"} {
   }
   puts "Repeaters resized: $resized"
 
-  # Put a diode beside each memory input whose routed net comes within the margin of an antenna
-  # limit: sign-off reads the wires at a memory pin up to 12% worse than the flow's check does
-  set diode_master [[ord::get_db] findMaster $antenna_diode]
-  set diodes 0
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq $engine_master} { continue }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
-      set net [$iterm getNet]
-      set ratio [antenna_ratio [$net getName]]
-      if {$ratio <= 1.0 - $eco_memory_antenna_margin / 100.0} { continue }
-      set diode [odb::dbInst_create [block] $diode_master "eco_diode_$diodes"]
-      foreach diode_iterm [$diode getITerms] {
-        if {[$diode_iterm getSigType] ni {POWER GROUND}} { $diode_iterm connect $net }
-      }
-      lassign [pin_centre $iterm] x y
-      $diode setLocation [dbu $x] [dbu $y]
-      $diode setPlacementStatus PLACED
-      puts [format "Antenna at %s/%s: %.0f%% of its limit, diode beside the pin" [$inst getName] \
-        [[$iterm getMTerm] getName] [expr {100.0 * $ratio}]]
-      incr diodes
-    }
-  }
-  global_connect
-  puts "Memory pin diodes: $diodes"
 }
 
 # Legalize the new and resized cells, leaving the rest where they stand
