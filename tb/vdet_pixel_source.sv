@@ -27,6 +27,9 @@ module vdet_pixel_source (
   bit          toggle;
   int          errors;
   logic [31:0] random_state;
+  int          plays;
+  realtime     shown_at [DEPTH];
+  int          shown_in [DEPTH];
 
   initial begin
     length       = 0;
@@ -38,6 +41,7 @@ module vdet_pixel_source (
     toggle       = 1'b0;
     errors       = 0;
     random_state = 32'h9e37_79b9;
+    plays        = 0;
     valid        = 1'b0;
     data         = '0;
     line_start   = 1'b0;
@@ -69,6 +73,8 @@ module vdet_pixel_source (
     #(SKEW);
     if (position < stop) begin
       present(stream[position]);
+      shown_at[position] = $realtime;
+      shown_in[position] = plays;
       position++;
     end else if (noise) begin
       toggle      = !toggle;
@@ -121,8 +127,28 @@ module vdet_pixel_source (
     return frame_end(frame);
   endfunction
 
+  // entry that completes a row at the line store: its pixel at column 319, else its last pixel
+  function automatic int row_done(input int frame, input int row);
+    int entry;
+    int pixels;
+    int last;
+    entry  = row_first(frame, row);
+    pixels = 0;
+    last   = -1;
+    while (entry < frame_end(frame) && pixels < 320) begin
+      if (!stream[entry][10]) begin
+        if (pixels > 0 && (stream[entry][8] || stream[entry][9])) break;
+        pixels++;
+        last = entry;
+      end
+      entry++;
+    end
+    return last;
+  endfunction
+
   // schedule entries first to last - 1 from the next rise, which is safe only away from a rise
   task automatic schedule(input int first, input int last);
+    plays++;
     position = first;
     stop     = last;
   endtask

@@ -37,6 +37,7 @@ module vdet_tb;
   localparam int AXI_RESET_MIN  = 8;
 
   localparam int BOX_INTERVAL_LIMIT = 600;
+  localparam int SWEEP_CYCLES       = 2048;
   localparam int WINDOW_RECORDS     = 100;
   localparam int ALL_ROWS           = 1000;
 
@@ -109,6 +110,8 @@ module vdet_tb;
   logic [31:0] case_counts [3];
   logic [31:0] random_state;
   int          cascade_loaded;
+  int          frame_play [16];
+  real         least_margin;
 
   vdet dut (
     .core_clk        (core_clk),
@@ -190,6 +193,8 @@ module vdet_tb;
     real period;
     errors        = 0;
     frame_number  = 0;
+    least_margin  = 1.0e9;
+    for (int f = 0; f < 16; f++) frame_play[f] = -1;
     configured    = 1'b0;
     scan_en       = 1'b0;
     test_mode     = 1'b0;
@@ -277,6 +282,30 @@ module vdet_tb;
   task automatic note(input string text);
     $display("vdet_tb: %s: %s (%0.1f us)", test, text, $realtime / 1000.0);
   endtask
+
+  // Records against their rows
+
+  // A box is dispatched only once its shadow row is complete at the line store, and its sweep then
+  // takes 2,048 cycles, so no record can leave earlier than that after the row's pixel 319 (or its
+  // last pixel, when the row is short) was presented.
+  always @(posedge core_clk) begin
+    int      frame;
+    int      case_frame;
+    int      entry;
+    real     margin;
+    if (check.armed && res_valid === 1'b1 && res_ready === 1'b1 && !$isunknown(res_data)) begin
+      frame      = int'(res_data[63:60]);
+      case_frame = check.plan_case_frame[frame];
+      entry      = (case_frame > 0) ? pix.row_done(case_frame, int'(res_data[59:52])) : -1;
+      if (entry >= 0 && pix.shown_in[entry] == frame_play[frame]) begin
+        margin = ($realtime - pix.shown_at[entry]) / core_period;
+        if (margin < least_margin) least_margin = margin;
+        if (margin < SWEEP_CYCLES)
+          fail($sformatf("record of frame %0d y %0d x0 %0d left %0.0f core cycles after its row was complete",
+                         frame, res_data[59:52], res_data[51:43], margin));
+      end
+    end
+  end
 
   // Resets
 
@@ -532,6 +561,7 @@ module vdet_tb;
 
   task automatic start_frame(input int case_frame, input int variant);
     frame_number++;
+    frame_play[frame_number % 16] = pix.plays + 1;
     check.start_frame(frame_number, case_frame, variant, int'(case_regs[2]));
   endtask
 
@@ -1238,6 +1268,58 @@ module vdet_tb;
     expect_reg(FRAMES, 32'd0, "FRAMES after a short core reset in test mode");
     expect_reg(RECORDS, 32'd0, "RECORDS after a short core reset in test mode");
     note("test-mode resets checked");
+    test_mode_box_reset();
+  endtask
+
+  // A core reset pulse in test mode, with scan_en low, while an engine loads a box. Every engine
+  // must drop the box at once with the rest of the core, so the next frame gives exactly its own
+  // records.
+  task automatic test_mode_box_reset();
+    int          rows;
+    int          row;
+    int          taken_before;
+    logic [31:0] status;
+
+    load_registers();
+    set_enable(1);
+    rows = rows_for_boxes(1, 1);
+    row  = check.box_row(1, 0);
+    play_frame(1, rows, AS_MODEL);
+
+    // the first box is dispatched once its row is complete, then loaded for a few hundred cycles
+    wait_row(1, row + 1, 16);
+    pix.halt();
+    read_status(status);
+    if (status[BUSY] !== 1'b1) fail("STATUS.busy clear before the test-mode reset with a box in flight");
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b1;
+
+    // Hold the design's assertions off for a few cycles. Their $past terms look back across a reset
+    // that no clock edge samples, to requests that the reset has cancelled.
+    $assertoff;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    frame_number = 0;
+    taken_before = check.transfers;
+    repeat (8) @(posedge core_clk);
+    $asserton;
+    note($sformatf("core reset in test mode with the box of row %0d in flight, %0d records so far", row,
+                   check.checked));
+    repeat (4) @(posedge pix_clk);
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b0;
+    repeat (16) @(posedge pix_clk);
+
+    // the same frame again, every record as the model has it
+    play_frame(1, rows, AS_MODEL);
+    settle();
+    check.expect_rows(frame_number, rows - 1);
+    expect_counters(1, 0, check.boxes_in_rows(1, 0, rows - 1), 0, 0, check.transfers - taken_before);
   endtask
 
   // result port held for more than the line-store depth
@@ -1418,6 +1500,8 @@ module vdet_tb;
   task automatic finish_run();
     int total;
     total = errors + axi.errors + pix.errors + check.errors;
+    if (least_margin < 1.0e9)
+      $display("vdet_tb: %s: records leave at least %0.0f core cycles after their rows", test, least_margin);
     $display("vdet_tb: %s: %0d records checked, %0d errors, %0.3f ms simulated", test, check.checked, total,
              $realtime / 1.0e6);
     if (total == 0) $display("BENCH PASS");
