@@ -1,0 +1,169 @@
+mut-r2: survivors of both levels' mutant checks, tests and proofs
+=================================================================
+
+The mutant runs of rel-2's sources, repeated with the bench of that release,
+left these survivors::
+
+    signoff run signoff/vdet.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.vdet
+    signoff run signoff/vdet_engine.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.vdet_engine
+
+========  =====  ==========================================================================
+level     draw   survivor
+========  =====  ==========================================================================
+vdet      all    16: ``u_engine2.u_rst_sync.stage`` never reset
+vdet      all    23: bit 0 of the upper half of ``u_result_merge.u_records.count`` stuck at 0
+vdet      all    33: ``in_count[7]`` stuck at 0 in the round-robin of ``u_result_merge``
+vdet      ctrl   91: condition of ``bin_j``'s update in ``u_engine2.u_resampler`` inverted
+vdet      ctrl   94: ``u_line_store.write_valid`` never reset
+vdet      ctrl   101: ``u_dispatcher.u_dropped`` event stuck at 0 in the logic of ``low_full``
+vdet      ctrl   107: ``u_engine0.u_cascade.u_norm.phase`` never reset
+vdet      ctrl   108: ``u_dispatcher.head_measured`` never reset
+vdet      ctrl   109: ``start`` stuck at 1 in the norm unit's clock-gate enable
+engine    all    1: the norm unit's ``active`` stays set after its result
+engine    all    15: ``u_cascade.field_valid`` never reset
+engine    all    26: ``u_cascade.a_minus`` never reset
+engine    all    30: ``decide_final`` stuck at 0 in the logic of ``u_cascade.running``
+engine    ctrl   101: ``req_row[1]`` inverted in the resampler's hold branch
+engine    ctrl   103: ``test_mode`` stuck at 0 in the reset selection of sweep lane 0
+========  =====  ==========================================================================
+
+Cause
+-----
+
+Mutant 108 leaves ``head_measured`` set through the reset, because every
+mutant run starts from all ones and the register holds while the rest of the
+head logic is reset. The first box after the reset is then judged with the
+reset values of its age and lead, so it is dispatched before its shadow row
+is complete. The record stays correct, because the engine reads the box's
+own words long after they are written, and no run checked when a record
+leaves.
+
+Mutant 103 (partition) gives sweep lane 0 the synchronized reset while the
+rest of the engine takes ``core_rst_n`` directly, as test mode demands. The
+axi run pulsed the resets in test mode only with nothing in flight.
+
+Tests
+-----
+
+The bench now checks every record against the time its shadow row was
+complete. The Interface specification lets a box be dispatched only once its
+row is complete at the line store (its pixel 319, or a later line start), and
+the sweep then takes 2,048 core cycles, so a record that leaves earlier
+than that after the row's pixel 319 (or its last pixel, for a short row) was
+presented fails the run. The pixel source keeps the time and the play of
+every entry it presents, so that a frame streamed again is judged by its own
+play. The smallest margin seen in any run is 2,712 cycles. With mutant 108
+the first record of the enable run fails::
+
+    vdet_tb: error: record of frame 1 y 11 x0 29 left 1648 core cycles after its row was complete
+
+The axi run now ends with a core reset pulse of a quarter cycle in test mode,
+with ``scan_en`` low, while an engine loads the first box of the resets case.
+The same rows are then streamed again, and the record must match the model
+and the counters must read what the frame gives. The design's assertions are
+held off for 8 cycles around the pulse, because their ``$past`` terms look
+back across a reset that no clock edge samples. With mutant 103 lane 0 keeps
+the sums of the cut box::
+
+    got  frame 1 y 11 x0 29 w 12 vehicle 1 pass 1 stages 6 axis 26 k 0 score 144
+    want frame 1 y 11 x0 29 w 12 vehicle 1 pass 1 stages 6 axis 21 k 0 score 456
+
+Both were checked against each level's mutated model, built with the new
+bench from the mutant run's files (mutant 108 in run enable, 103 in run axi),
+and the unmutated model passed the same runs.
+
+Proofs
+------
+
+Every proof runs with::
+
+    python3 tests/proofs/run_proofs.py
+
+The script builds each mutant as a copy of its RTL module with one textual
+edit, which must match exactly once, and proves the copy equal to the RTL at
+the module's ports in every cycle from a reset, with SymbiYosys. The clock is
+the solver's step, the clock gates are the kit cell's latch and AND, and the
+memories' read data are free inputs that both copies share. The RTL's own
+assertions are taken out of both copies, as the mutant check does. The norm
+unit is proved in functional mode (``test_en`` low, as the check holds
+``scan_en``). The cascade proofs strengthen the induction with the equality of
+every register and with the few relations that the mutant leaves. A lost reset
+is modelled as a flop that keeps its next-state logic and is clocked in reset.
+
+==================  ============================  =================  =========  ======
+proof               mutant                        engine             result     time
+==================  ============================  =================  =========  ======
+norm_phase_reset    vdet 107                      abc pdr            PASS       236 s
+norm_gate_open      vdet 109                      abc pdr            PASS       351 s
+field_valid_reset   engine 15                     smtbmc yices, k=4  PASS       40 s
+a_minus_reset       engine 26                     smtbmc yices, k=4  PASS       75 s
+running_kept        engine 30                     smtbmc yices, k=4  PASS       41 s
+norm_active         engine 1                      smtbmc yices, k=4  no result  1500 s
+norm_ready_lost     ``ready`` never set (check)   abc pdr            FAIL       2 s
+==================  ============================  =================  =========  ======
+
+``norm_ready_lost`` is the failing case that every run of the script
+expects: a copy whose ``ready`` is never set must give a counterexample (step
+33). On the way, the first cascade proofs failed their induction until
+``running == busy`` and the fetch-pipeline relations were added, and a
+k-induction of the norm unit at 72 steps ran 20 minutes without a result.
+``norm_active`` did not end: PDR ran 17 minutes, and the k-induction with the
+root's step relation ran 25 minutes, both without an answer. The script
+therefore still ends with a failure.
+
+Results
+-------
+
+::
+
+    signoff run signoff/vdet.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.vdet
+    signoff run signoff/vdet_engine.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.vdet_engine
+
+=================================  ===========  ===========
+Figure                             rel-2        mut-r2
+=================================  ===========  ===========
+vdet, all (of 30)                  27 (90 %)    27 (90 %)
+vdet, control (of 20)              14 (70 %)    15 (75 %)
+vdet_engine, all (of 30)           26 (86.7 %)  ENGINE_ALL
+vdet_engine, control (of 20)       18 (90 %)    19 (95 %)     
+axi run simulated                  0.27 ms      0.56 ms
+all runs simulated                 15.1 ms      15.4 ms
+=================================  ===========  ===========
+
+::
+
+    90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 2 set aside)
+    75 % (at least 70), 15 of 20 caught (2 others proved equivalent, 2 set aside)
+    108,control,caught,"test=enable,seed=2",rtl/vdet/dispatcher.sv:116: u_dispatcher.head_measured is never reset
+    86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    103,control,caught,test=axi,"rtl/vdet_engine/vdet_engine.sv:84: test_mode stuck at 0 as the condition of ...
+
+The machine was shared with other jobs throughout, so run times are not
+like for like: the sign-off bench reported 53 s for all runs before and 44 s
+and 55 s after. Repeated back to back, the frames and backpressure runs
+differed by less than the scatter between repeats, and the axi run grew from
+1.3 s to 2.9 s. The total on an idle machine, 38.8 s at rel-2, was not
+measured again and is probably near 40 s.
+
+Open
+----
+
+- vdet 91, 94, 101, 16, 23 and 33 and engine 1 and 101 still survive, and
+  the proved ones stay in the sign-off's count. 91 looks
+  equivalent: the rows of a bin pair share ``pair_row[4:1]``, so ``bin_j``
+  takes the same value a cycle early. 94 acts only after a test-mode reset
+  pulse that no clock edge samples, and then writes zeros to slot 0, word 0,
+  which the next row rewrites before a box can read it, unless a row of
+  fewer than 8 pixels leaves it, whose content the specification leaves
+  open. 101 and 23 need 65,536 events. 16 acts only in test mode, where the
+  synchronizer is bypassed. 33 was not analysed.
+- The top's control set is at 75 %, short of the 85 % aimed at. Of its
+  survivors, 107 and 109 are proved equivalent and 91 and 94 look so, and
+  none of these can be caught by a test.
+- No proof was written for vdet 91, 94 or 16 or for engine 101, which the
+  same reasoning as 91 makes equivalent (``req_row`` is used only through
+  bit 5, and the flipped bit 1 still gives 32 rows).
+- In the simulator only the axi and enable runs were repeated after these
+  changes (both pass, ``make -f tb/bench.mk sim RUNS="axi enable"``), and the
+  gate-level runs were not repeated.
