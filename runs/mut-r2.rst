@@ -124,8 +124,8 @@ Figure                             rel-2        mut-r2
 =================================  ===========  ===========
 vdet, all (of 30)                  27 (90 %)    27 (90 %)
 vdet, control (of 20)              14 (70 %)    15 (75 %)
-vdet_engine, all (of 30)           26 (86.7 %)  ENGINE_ALL
-vdet_engine, control (of 20)       18 (90 %)    19 (95 %)     
+vdet_engine, all (of 30)           26 (86.7 %)  26 (86.7 %)
+vdet_engine, control (of 20)       18 (90 %)    19 (95 %)
 axi run simulated                  0.27 ms      0.56 ms
 all runs simulated                 15.1 ms      15.4 ms
 =================================  ===========  ===========
