@@ -57,58 +57,91 @@ module norm_miter (
   end
 
 `ifdef NORM_ACTIVE
-  // Strengthen the induction for the copy that stays active. While the unit is active both step
-  // together. Once it has finished, the copy repeats the root from the same mean and square, and
-  // after n steps of either root, root and remainder are those of the top 2n bits of the radicand.
-  function automatic logic [23:0] radicand_of(input logic [16:0] ex2, input logic [15:0] mean_square);
+  // Strengthen the induction for the copy that stays active. After its result the copy repeats
+  // the root from the same mean and square. The miter keeps the root's state in each phase of the
+  // last round of the RTL, so that the repeat can be matched step by step without any relation
+  // of the root to its radicand, which the solvers could not prove.
+  typedef struct packed {
+    logic [23:0] radicand;
+    logic [12:0] remainder;
+    logic [11:0] root;
+  } root_state_t;
+
+  function automatic root_state_t first_state(input logic [16:0] ex2, input logic [15:0] mean_square);
     logic [16:0] spread;
     spread = ex2 - {1'b0, mean_square};
-    return {1'b0, spread[14:0], 8'd0};
+    return '{radicand: {1'b0, spread[14:0], 8'd0}, remainder: '0, root: '0};
   endfunction
 
-  function automatic bit root_step(input logic [3:0] phase, input logic [23:0] start,
-                                   input logic [23:0] radicand, input logic [12:0] remainder,
-                                   input logic [11:0] root);
-    logic [4:0]  steps;
-    logic [25:0] prefix;
-    logic [25:0] square;
-    logic [25:0] next_square;
-    steps       = 5'(phase) - 5'd3;
-    prefix      = (steps == 5'd0) ? 26'd0 : 26'(start >> (6'd24 - {steps, 1'b0}));
-    square      = 26'(root) * 26'(root);
-    next_square = (26'(root) + 26'd1) * (26'(root) + 26'd1);
-    return radicand == 24'(start << {steps, 1'b0}) && square <= prefix && prefix < next_square
-           && 26'(remainder) == prefix - square;
+  function automatic root_state_t next_state(input root_state_t state);
+    logic [14:0] trial;
+    logic [14:0] bound;
+    root_state_t next;
+    trial = {state.remainder, state.radicand[23:22]};
+    bound = {1'b0, state.root, 2'b01};
+    next.radicand = {state.radicand[21:0], 2'b00};
+    if (trial >= bound) begin
+      next.remainder = 13'(trial - bound);
+      next.root = {state.root[10:0], 1'b1};
+    end else begin
+      next.remainder = trial[12:0];
+      next.root = {state.root[10:0], 1'b0};
+    end
+    return next;
   endfunction
 
+  root_state_t gold_state;
+  root_state_t mutant_state;
+
+  assign gold_state = '{radicand: gold.radicand, remainder: gold.remainder, root: gold.root};
+  assign mutant_state = '{radicand: mutant.radicand, remainder: mutant.remainder, root: mutant.root};
+
+  // record each phase of the RTL's round
+  root_state_t [15:3] history;
+
+  always_ff @(posedge clk) begin
+    for (int p = 3; p <= 15; p++) begin
+      if (gold.active && gold.phase == 4'(p)) history[p] <= gold_state;
+    end
+  end
+
+  logic gold_done;
+  logic repeating;
+
+  assign gold_done = !gold.active && gold.ready;
+  assign repeating = !gold.active && mutant.active;
+
+  // the RTL's round
+  always_comb begin
+    assert (gold.active == (gold.phase != 4'd0));
+    assert (!gold.ready || !gold.active);
+    if ((gold.active && gold.phase >= 4'd2) || gold_done)
+      assert (gold.mean_square == 16'(gold.mean * gold.mean));
+    if (gold.active && gold.phase == 4'd3)
+      assert (gold_state == first_state(gold.ex2, gold.mean_square));
+    if ((gold.active && gold.phase > 4'd3) || gold_done)
+      assert (history[3] == first_state(gold.ex2, gold.mean_square));
+    for (int p = 4; p <= 15; p++) begin
+      if (gold.active && gold.phase == 4'(p)) assert (gold_state == next_state(history[p - 1]));
+      if ((gold.active && gold.phase > 4'(p)) || gold_done) assert (history[p] == next_state(history[p - 1]));
+    end
+    if (gold_done) assert (gold.norm == ((history[15].root == 12'd0) ? 12'd1 : history[15].root));
+  end
+
+  // the copy, in step while the RTL is active, and repeating the recorded round after it
   always_comb begin
     assert (gold.mean == mutant.mean);
     assert (gold.ex2 == mutant.ex2);
-    assert (gold.active || gold.phase == 4'd0);
-    assert (!gold.active || gold.phase != 4'd0);
+    assert (gold.mean_square == mutant.mean_square);
     assert (mutant.active || mutant.phase == 4'd0);
-    if (gold.active && gold.phase != 4'd1) assert (gold.mean_square == 16'(gold.mean * gold.mean));
-    if (mutant.active && mutant.phase != 4'd1) assert (mutant.mean_square == 16'(mutant.mean * mutant.mean));
     if (gold.active) begin
       assert (mutant.active);
       assert (gold.phase == mutant.phase);
-      assert (gold.mean_square == mutant.mean_square || gold.phase == 4'd1);
-      if (gold.phase >= 4'd3) begin
-        assert (gold.radicand == mutant.radicand);
-        assert (gold.remainder == mutant.remainder);
-        assert (gold.root == mutant.root);
-        assert (root_step(gold.phase, radicand_of(gold.ex2, gold.mean_square), gold.radicand, gold.remainder,
-                          gold.root));
-      end
-    end else if (gold.ready) begin
-      assert (gold.mean_square == 16'(gold.mean * gold.mean));
-      assert (root_step(4'd15, radicand_of(gold.ex2, gold.mean_square), gold.radicand, gold.remainder, gold.root));
-      assert (gold.norm == ((gold.root == 12'd0) ? 12'd1 : gold.root));
-      if (mutant.phase >= 4'd3)
-        assert (root_step(mutant.phase, radicand_of(mutant.ex2, mutant.mean_square), mutant.radicand,
-                          mutant.remainder, mutant.root));
-    end else begin
-      assert (!mutant.active);
+      if (gold.phase >= 4'd3) assert (gold_state == mutant_state);
+    end
+    if (!gold.active && !gold.ready) assert (!mutant.active);
+    for (int p = 3; p <= 15; p++) begin
+      if (repeating && mutant.phase == 4'(p)) assert (mutant_state == history[p]);
     end
   end
 `endif
