@@ -68,6 +68,23 @@ MUTANTS = {
         "module": "cascade",
         "edits": [("            pass <= 1'b1;\n            running <= 1'b0;\n", "            pass <= 1'b1;\n")],
     },
+    "req_row_flip": {
+        "source": "rtl/vdet_engine/resampler.sv",
+        "module": "resampler",
+        "edits": [("        req_slot_ready <= 1'b1;\n      end else if (issue) begin",
+                   "        req_slot_ready <= 1'b1;\n        req_row <= {req_row[5:2], !req_row[1], req_row[0]};\n"
+                   "      end else if (issue) begin")],
+    },
+    # The mutant check inverts the select of bin_j's multiplexer alone, so the other registers of the
+    # block keep the condition.
+    "bin_j_inverted": {
+        "source": "rtl/vdet_engine/resampler.sv",
+        "module": "resampler",
+        "edits": [("        bin_j <= pair_row[4:1];\n", ""),
+                  ("        bin[1] <= 7'(({1'b0, even_row[0][17:9]} + {1'b0, pair_sum[1]}) >> 3);\n      end\n",
+                   "        bin[1] <= 7'(({1'b0, even_row[0][17:9]} + {1'b0, pair_sum[1]}) >> 3);\n      end\n"
+                   "      if (!(pair_valid && pair_row[0])) begin\n        bin_j <= pair_row[4:1];\n      end\n")],
+    },
 }
 
 # A proof names its miter, its mutant, the depth in solver steps (two a clock cycle) and the
@@ -79,6 +96,9 @@ CASCADE = {"miter": "cascade_miter.sv", "top": "cascade_miter",
            "rtl": ["rtl/vdet_engine/cascade_norm.sv", "rtl/vdet_engine/cascade.sv"],
            "engine": "smtbmc yices", "depth": 4}
 
+RESAMPLER = {"miter": "resampler_miter.sv", "top": "resampler_miter", "rtl": ["rtl/vdet_engine/resampler.sv"],
+             "engine": "smtbmc yices", "depth": 4}
+
 PROOFS = [
     {"name": "norm_active", "mutant": "norm_active", "expect": "PASS", "defines": ["NORM_ACTIVE"],
      **{**NORM, "engine": "smtbmc yices", "depth": 4}},
@@ -88,6 +108,9 @@ PROOFS = [
      "defines": ["FIELD_VALID_RESET"], **CASCADE},
     {"name": "a_minus_reset", "mutant": "a_minus_reset", "expect": "PASS", "defines": ["A_MINUS_RESET"], **CASCADE},
     {"name": "running_kept", "mutant": "running_kept", "expect": "PASS", "defines": ["RUNNING_KEPT"], **CASCADE},
+    {"name": "req_row_flip", "mutant": "req_row_flip", "expect": "PASS", "defines": ["REQ_ROW_FLIP"], **RESAMPLER},
+    {"name": "bin_j_inverted", "mutant": "bin_j_inverted", "expect": "PASS", "defines": ["BIN_J_INVERTED"],
+     **RESAMPLER},
     {"name": "norm_ready_lost", "mutant": "norm_ready_lost", "expect": "FAIL", **NORM},
 ]
 
