@@ -85,31 +85,83 @@ the module's ports in every cycle from a reset, with SymbiYosys. The clock is
 the solver's step, the clock gates are the kit cell's latch and AND, and the
 memories' read data are free inputs that both copies share. The RTL's own
 assertions are taken out of both copies, as the mutant check does. The norm
-unit is proved in functional mode (``test_en`` low, as the check holds
-``scan_en``). The cascade proofs strengthen the induction with the equality of
-every register and with the few relations that the mutant leaves. A lost reset
-is modelled as a flop that keeps its next-state logic and is clocked in reset.
+unit and the resampler are proved in functional mode (``test_en`` low, as the
+check holds ``scan_en``). The cascade and resampler proofs strengthen the
+induction with the equality of every register and with the few relations that
+the mutant leaves. A lost reset is modelled as a flop that keeps its
+next-state logic and is clocked in reset. To run one proof alone, give its
+name::
+
+    python3 tests/proofs/run_proofs.py norm_active
+
+Engine 1 keeps the norm unit active after its result, so the copy repeats the
+square, the spread and the 12 root steps from the same mean and ``ex2`` until
+the next start, and writes the same ``norm`` at each FINISH. Its induction
+stalled before because it tied the root to its radicand by squares. The miter
+now records the RTL's root state (``radicand``, ``remainder``, ``root``) in
+each of phases 3 to 15 of its last round and proves that the recorded states
+follow each other by one root step. The repeating copy is then matched to the
+record phase by phase, and ``norm`` to the recorded root of phase 15. No
+multiplier of the root takes part, and k-induction ends at 4 steps.
+
+Engine 101 flips bit 1 of ``req_row`` whenever a row's source slot is
+found, so the copy counts the rows of each group of four as 2, 1, 0, 3. The
+slot comes from ``req_acc``, which is unchanged, and only bit 5 of
+``req_row`` is read, which is set after the same 32 rows, so the requests are
+those of the RTL. The proof holds the copy's ``req_row`` to the RTL's with bit
+1 inverted exactly when ``req_slot_ready`` differs from bit 0.
+
+Top 91 is built as the mutant check builds it. Its netlist inverts the select
+of ``bin_j``'s multiplexer alone (``bin_valid``, ``bin_k``,
+``bin_first_row`` and the bins keep the condition), so the copy loads
+``bin_j`` in every cycle but those of an odd row's pair. The pair that comes
+before an odd row's pair is the last of the even row above it, or a gap that
+still holds the odd row, and both have the same ``pair_row[4:1]``. The proof
+carries this through the walk, the pixel stage and the pair stage, with
+``bin_j`` equal whenever ``bin_valid`` is set.
+
+A copy that instead inverts the whole block (the bins, ``bin_k`` and
+``bin_first_row`` as well) is not equivalent, and the miter shows it. With the
+strengthening, its induction fails at step 3 on ``bin_first_row``. With the
+port check alone, a fixed box (``x0`` 0, ``w`` 8) and the line store
+answering each request a cycle later, BMC with smtbmc yices found in 181 s
+that the first integral write (step 57) goes to ``ia_addr`` 15 with
+``0x640032`` instead of 0 with ``0x58002c``. PDR on the same check with free
+inputs gave no answer in 13 minutes and was stopped.
 
 ==================  ============================  =================  =========  ======
 proof               mutant                        engine             result     time
 ==================  ============================  =================  =========  ======
-norm_phase_reset    vdet 107                      abc pdr            PASS       236 s
-norm_gate_open      vdet 109                      abc pdr            PASS       351 s
-field_valid_reset   engine 15                     smtbmc yices, k=4  PASS       40 s
-a_minus_reset       engine 26                     smtbmc yices, k=4  PASS       75 s
-running_kept        engine 30                     smtbmc yices, k=4  PASS       41 s
-norm_active         engine 1                      smtbmc yices, k=4  no result  1500 s
+norm_active         engine 1                      smtbmc yices, k=4  PASS       59 s
+norm_phase_reset    vdet 107                      abc pdr            PASS       281 s
+norm_gate_open      vdet 109                      abc pdr            PASS       306 s
+field_valid_reset   engine 15                     smtbmc yices, k=4  PASS       38 s
+a_minus_reset       engine 26                     smtbmc yices, k=4  PASS       51 s
+running_kept        engine 30                     smtbmc yices, k=4  PASS       37 s
+req_row_flip        engine 101                    smtbmc yices, k=4  PASS       77 s
+bin_j_inverted      vdet 91                       smtbmc yices, k=4  PASS       71 s
 norm_ready_lost     ``ready`` never set (check)   abc pdr            FAIL       2 s
 ==================  ============================  =================  =========  ======
 
+The times are from one run of the whole script with two proofs at a time, on
+the shared machine, which ended with ``proofs: 9 of 9 as expected`` and exit
+status 0. Run alone, ``norm_active`` took 52 s and the two resampler proofs
+63 s and 65 s side by side.
+
 ``norm_ready_lost`` is the failing case that every run of the script
 expects: a copy whose ``ready`` is never set must give a counterexample (step
-33). On the way, the first cascade proofs failed their induction until
-``running == busy`` and the fetch-pipeline relations were added, and a
-k-induction of the norm unit at 72 steps ran 20 minutes without a result.
+33). The resampler's miter was seen to fail on the copy that inverts the
+whole bin block, which the script does not run. On the way, the
+first cascade proofs failed their induction until ``running == busy`` and the
+fetch-pipeline relations were added, and a k-induction of the norm unit at 72
+steps ran 20 minutes without a result. Before the recorded round,
 ``norm_active`` did not end: PDR ran 17 minutes, and the k-induction with the
-root's step relation ran 25 minutes, both without an answer. The script
-therefore still ends with a failure.
+root's step relation ran 25 minutes, both without an answer. A proof that
+times out or ends undecided counts as wrong, and the script then exits with
+status 1. With ``--timeout 10``, ``norm_phase_reset`` gave::
+
+    proofs: norm_phase_reset: ERROR in 10 s, WRONG
+    proofs: 0 of 1 as expected
 
 Results
 -------
@@ -149,21 +201,32 @@ measured again and is probably near 40 s.
 Open
 ----
 
-- vdet 91, 94, 101, 16, 23 and 33 and engine 1 and 101 still survive, and
-  the proved ones stay in the sign-off's count. 91 looks
-  equivalent: the rows of a bin pair share ``pair_row[4:1]``, so ``bin_j``
-  takes the same value a cycle early. 94 acts only after a test-mode reset
-  pulse that no clock edge samples, and then writes zeros to slot 0, word 0,
-  which the next row rewrites before a box can read it, unless a row of
-  fewer than 8 pixels leaves it, whose content the specification leaves
+Every survivor with a proof stays in the sign-off's count, where it is still a
+survivor, and is listed here as proved equivalent:
+
+========  =====  =======  ==================
+level     draw   mutant   proof
+========  =====  =======  ==================
+vdet      ctrl   91       bin_j_inverted
+vdet      ctrl   107      norm_phase_reset
+vdet      ctrl   109      norm_gate_open
+engine    all    1        norm_active
+engine    all    15       field_valid_reset
+engine    all    26       a_minus_reset
+engine    all    30       running_kept
+engine    ctrl   101      req_row_flip
+========  =====  =======  ==================
+
+- vdet 94, 101, 16, 23 and 33 still survive. 94 acts only after a test-mode
+  reset pulse that no clock edge samples, and then writes zeros to slot 0,
+  word 0, which the next row rewrites before a box can read it, unless a row
+  of fewer than 8 pixels leaves it, whose content the specification leaves
   open. 101 and 23 need 65,536 events. 16 acts only in test mode, where the
   synchronizer is bypassed. 33 was not analysed.
 - The top's control set is at 75 %, short of the 85 % aimed at. Of its
-  survivors, 107 and 109 are proved equivalent and 91 and 94 look so, and
-  none of these can be caught by a test.
-- No proof was written for vdet 91, 94 or 16 or for engine 101, which the
-  same reasoning as 91 makes equivalent (``req_row`` is used only through
-  bit 5, and the flipped bit 1 still gives 32 rows).
+  survivors, 91, 107 and 109 are proved equivalent and 94 looks so, and none
+  of these can be caught by a test.
+- No proof was written for vdet 94 or 16.
 - In the simulator only the axi and enable runs were repeated after these
   changes (both pass, ``make -f tb/bench.mk sim RUNS="axi enable"``), and the
   gate-level runs were not repeated.

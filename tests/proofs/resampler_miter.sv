@@ -109,9 +109,9 @@ module resampler_miter (
   // mutant changes.
   always_comb begin
 `ifdef REQ_ROW_FLIP
-    // The copy flips bit 1 of req_row once at the start of each row, so it takes the rows of each
-    // group of four in the order 2, 1, 0, 3. Bit 1 differs exactly when req_slot_ready differs
-    // from bit 0, and only bit 5 is read.
+    // The copy flips bit 1 of req_row once at the start of each row, so it counts the rows of each
+    // group of four as 2, 1, 0, 3. Bit 1 differs exactly when req_slot_ready differs from bit 0,
+    // and only bit 5 is read.
     assert (mutant.req_row == (gold.req_row ^ {4'd0, gold.req_slot_ready ^ gold.req_row[0], 1'b0}));
 `else
     assert (gold.req_row == mutant.req_row);
