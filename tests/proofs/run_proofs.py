@@ -85,16 +85,40 @@ MUTANTS = {
                    "        bin[1] <= 7'(({1'b0, even_row[0][17:9]} + {1'b0, pair_sum[1]}) >> 3);\n      end\n"
                    "      if (!(pair_valid && pair_row[0])) begin\n        bin_j <= pair_row[4:1];\n      end\n")],
     },
+    # The mutant check breaks bit 7 of the multiplexer of step 4 alone, whose select is last_engine
+    # itself, so only engine 3's count bit 1 reads 0, and only in that step.
+    "merge_count_bit": {
+        "source": "rtl/vdet/result_merge.sv",
+        "module": "result_merge",
+        "edits": [("      if (in_count[2'(last_engine + 2'(step))] != 2'd0) begin",
+                   "      if ((in_count[2'(last_engine + 2'(step))]\n"
+                   "           & ((step == ENGINES && last_engine == 2'd3) ? 2'b01 : 2'b11)) != 2'd0) begin")],
+    },
+    "sync_reset": {
+        "source": "rtl/lib/vd_sync.sv",
+        "module": "vd_sync",
+        "edits": [("  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n"
+                   "      stage <= {STAGES{RESET_VALUE}};\n    end else begin\n      stage <= STAGES'({stage, d});\n"
+                   "    end\n  end\n",
+                   "  always_ff @(posedge clk) begin\n    stage <= STAGES'({stage, d});\n  end\n")],
+    },
 }
 
 # A proof names its miter, its mutant, the depth in solver steps (two a clock cycle) and the
-# outcome that it must reach. The last one must fail: its mutant changes the norm unit's outputs.
+# outcome that it must reach. The last three must fail, because their mutants change the ports: the
+# norm unit's, the synchronizer's once its clear is free (test mode), and the result merge's.
 NORM = {"miter": "norm_miter.sv", "top": "norm_miter", "rtl": ["rtl/vdet_engine/cascade_norm.sv"],
         "engine": "abc pdr", "depth": 40}
 
 CASCADE = {"miter": "cascade_miter.sv", "top": "cascade_miter",
            "rtl": ["rtl/vdet_engine/cascade_norm.sv", "rtl/vdet_engine/cascade.sv"],
            "engine": "smtbmc yices", "depth": 4}
+
+MERGE = {"miter": "merge_miter.sv", "top": "merge_miter",
+         "rtl": ["rtl/vdet/event_counter.sv", "rtl/vdet/result_merge.sv"],
+         "mode": "bmc", "engine": "abc bmc3", "depth": 30}
+
+SYNC = {"miter": "sync_miter.sv", "top": "sync_miter", "rtl": ["rtl/lib/vd_sync.sv"], "engine": "abc pdr", "depth": 20}
 
 RESAMPLER = {"miter": "resampler_miter.sv", "top": "resampler_miter", "rtl": ["rtl/vdet_engine/resampler.sv"],
              "engine": "smtbmc yices", "depth": 4}
@@ -111,7 +135,10 @@ PROOFS = [
     {"name": "req_row_flip", "mutant": "req_row_flip", "expect": "PASS", "defines": ["REQ_ROW_FLIP"], **RESAMPLER},
     {"name": "bin_j_inverted", "mutant": "bin_j_inverted", "expect": "PASS", "defines": ["BIN_J_INVERTED"],
      **RESAMPLER},
+    {"name": "sync_reset", "mutant": "sync_reset", "expect": "PASS", **SYNC},
     {"name": "norm_ready_lost", "mutant": "norm_ready_lost", "expect": "FAIL", **NORM},
+    {"name": "sync_reset_test_mode", "mutant": "sync_reset", "expect": "FAIL", "defines": ["SYNC_TEST_MODE"], **SYNC},
+    {"name": "merge_count_bit", "mutant": "merge_count_bit", "expect": "FAIL", **MERGE},
 ]
 
 
@@ -153,7 +180,7 @@ def write_job(proof, folder):
     job = folder / "proof.sby"
     job.write_text("\n".join([
         "[options]",
-        "mode prove",
+        f"mode {proof.get('mode', 'prove')}",
         f"depth {proof['depth']}",
         "multiclock on",
         "",
