@@ -129,30 +129,91 @@ that the first integral write (step 57) goes to ``ia_addr`` 15 with
 ``0x640032`` instead of 0 with ``0x58002c``. PDR on the same check with free
 inputs gave no answer in 13 minutes and was stopped.
 
-==================  ============================  =================  =========  ======
-proof               mutant                        engine             result     time
-==================  ============================  =================  =========  ======
-norm_active         engine 1                      smtbmc yices, k=4  PASS       59 s
-norm_phase_reset    vdet 107                      abc pdr            PASS       281 s
-norm_gate_open      vdet 109                      abc pdr            PASS       306 s
-field_valid_reset   engine 15                     smtbmc yices, k=4  PASS       38 s
-a_minus_reset       engine 26                     smtbmc yices, k=4  PASS       51 s
-running_kept        engine 30                     smtbmc yices, k=4  PASS       37 s
-req_row_flip        engine 101                    smtbmc yices, k=4  PASS       77 s
-bin_j_inverted      vdet 91                       smtbmc yices, k=4  PASS       71 s
-norm_ready_lost     ``ready`` never set (check)   abc pdr            FAIL       2 s
-==================  ============================  =================  =========  ======
+Top 16 removes the reset of engine 2's first reset synchronizer. In functional
+mode (``test_mode`` low) the engine ties that synchronizer's clear high and
+feeds ``core_rst_n`` to it as data, so the RTL never resets it either. The
+proof ``sync_reset`` holds the clear high at ``vd_sync``'s ports and starts
+both copies from one power-up state, as the mutant check starts both from all
+ones. In test mode the clear follows ``core_rst_n``, and with the clear free
+the copies differ one step after the clear falls (``sync_reset_test_mode``).
+The engine's reset is then ``core_rst_n`` itself, though, and the
+synchronizer's output reaches only the hold stages, whose output is not
+selected. A difference can only show after ``test_mode`` falls while the
+engine is clocked, and the specification makes ``test_mode`` static.
+
+Top 33 is not equivalent at ``result_merge``'s ports. Its netlist breaks bit 7 of the multiplexer of
+step 4 alone, whose select is ``last_engine`` itself, so the round-robin
+misses engine 3 only when engine 3 was served last, holds two records and no
+other engine holds one. The RTL then takes engine 3's first record, and the
+copy takes none until another engine sends a record. ``merge_count_bit``
+shows it at ``result_merge``'s ports, with each engine modelled by its two
+record credits and each record holding its engine's number. BMC (abc bmc3)
+found at step 21 that ``rec_credit[3]`` pulses in the RTL alone::
+
+    failed assertion merge_miter._witness_.check_787 at merge_miter.sv:92.5-92.51 step 21
+
+With free record data, BMC with smtbmc yices reached step 17 in 42 s and then
+spent over a minute on one step, PDR ran about 2 minutes without an answer,
+and abc bmc3 took 62 s to reach step 18. All three were stopped.
+
+In the trace the output FIFO fills and the merge register takes a record of
+engine 3. Engine 3 then sends two more and the other engines none. When the
+merge register next moves into the FIFO, the RTL refills it from engine 3 and
+the copy leaves it empty. At the
+top this would hold engine 3's other two records until the next record of
+another engine, or for good if none comes, so ``res_valid`` and ``res_data``
+would differ. The Interface specification leaves the order between engines
+open, but it gives every dispatched box exactly one record and sets no limit
+on how long ``res_ready`` may stay low.
+
+Whether the top can get there is not settled. Engine 3 must hold three
+records (two in its FIFO and one in its own buffer) while the port is held
+and no other engine holds one. An engine finishes at most one box in 2,048
+cycles (its sweep), so the port must stay blocked for about two box times
+with no record from engines 0 to 2. The dispatcher gives engine 3 a box
+right after another of its own only when engines 0 to 2 have no task credit.
+An engine without a credit is loading or holding a box, whose record then
+comes within that window, unless a load from idle lasts longer than about
+2,000 cycles. Such a load issues at most 32 rows of 9 words, 288 requests,
+against four line-store credits that return as each request leaves the FIFO,
+so it should take well under 1,000 cycles. The Interface specification
+bounds it only at 3,000 cycles from dispatch to the last request, though.
+These sums were made by hand from the RTL and the specification's engine
+schedule, with races of a few cycles left out, and no top-level trace or
+proof was made. No existing run can show the mutant, because the backpressure
+run holds the port while all four engines are loaded and releases it into a
+round-robin drain, and the other runs never hold the port (they take records
+at random, at least half the time, about 500 cycles apart).
+
+======================  ============================  =================  =========  ======
+proof                   mutant                        engine             result     time
+======================  ============================  =================  =========  ======
+norm_active             engine 1                      smtbmc yices, k=4  PASS       56 s
+norm_phase_reset        vdet 107                      abc pdr            PASS       262 s
+norm_gate_open          vdet 109                      abc pdr            PASS       286 s
+field_valid_reset       engine 15                     smtbmc yices, k=4  PASS       35 s
+a_minus_reset           engine 26                     smtbmc yices, k=4  PASS       57 s
+running_kept            engine 30                     smtbmc yices, k=4  PASS       37 s
+req_row_flip            engine 101                    smtbmc yices, k=4  PASS       85 s
+bin_j_inverted          vdet 91                       smtbmc yices, k=4  PASS       59 s
+sync_reset              vdet 16                       abc pdr            PASS       0 s
+norm_ready_lost         ``ready`` never set (check)   abc pdr            FAIL       2 s
+sync_reset_test_mode    vdet 16, clear free           abc pdr            FAIL       1 s
+merge_count_bit         vdet 33                       abc bmc3, 30       FAIL       61 s
+======================  ============================  =================  =========  ======
 
 The times are from one run of the whole script with two proofs at a time, on
-the shared machine, which ended with ``proofs: 9 of 9 as expected`` and exit
-status 0. Run alone, ``norm_active`` took 52 s and the two resampler proofs
-63 s and 65 s side by side.
+the shared machine, which ended with ``proofs: 12 of 12 as expected`` and
+exit status 0. Run alone, ``norm_active`` took 52 s and the two resampler
+proofs 63 s and 65 s side by side.
 
 ``norm_ready_lost`` is the failing case that every run of the script
 expects: a copy whose ``ready`` is never set must give a counterexample (step
-33). The resampler's miter was seen to fail on the copy that inverts the
-whole bin block, which the script does not run. On the way, the
-first cascade proofs failed their induction until ``running == busy`` and the
+33). ``sync_reset_test_mode`` and ``merge_count_bit`` must fail as well, the
+first because it drops the functional-mode assumption of ``sync_reset``, the
+second because mutant 33 is not equivalent. The resampler's miter was seen to
+fail on the copy that inverts the whole bin block, which the script does not
+run. On the way, the first cascade proofs failed their induction until ``running == busy`` and the
 fetch-pipeline relations were added, and a k-induction of the norm unit at 72
 steps ran 20 minutes without a result. Before the recorded round,
 ``norm_active`` did not end: PDR ran 17 minutes, and the k-induction with the
@@ -207,6 +268,7 @@ survivor, and is listed here as proved equivalent:
 ========  =====  =======  ==================
 level     draw   mutant   proof
 ========  =====  =======  ==================
+vdet      all    16       sync_reset
 vdet      ctrl   91       bin_j_inverted
 vdet      ctrl   107      norm_phase_reset
 vdet      ctrl   109      norm_gate_open
@@ -217,16 +279,23 @@ engine    all    30       running_kept
 engine    ctrl   101      req_row_flip
 ========  =====  =======  ==================
 
-- vdet 94, 101, 16, 23 and 33 still survive. 94 acts only after a test-mode
+- vdet 16 is proved equivalent in functional mode only (``test_mode`` low,
+  which the specification holds static).
+- vdet 33 changes ``result_merge``'s ports (``merge_count_bit``) but was
+  neither shown nor excluded at the top. A bench case would need to hold
+  ``res_ready`` while engine 3 alone holds three records, and the engine and
+  dispatcher timing seems to allow that only with a load from idle of over
+  2,000 cycles, which is not expected. A top-level proof or trace is still
+  needed.
+- vdet 94, 101 and 23 still survive. 94 acts only after a test-mode
   reset pulse that no clock edge samples, and then writes zeros to slot 0,
   word 0, which the next row rewrites before a box can read it, unless a row
   of fewer than 8 pixels leaves it, whose content the specification leaves
-  open. 101 and 23 need 65,536 events. 16 acts only in test mode, where the
-  synchronizer is bypassed. 33 was not analysed.
+  open. 101 and 23 need 65,536 events.
 - The top's control set is at 75 %, short of the 85 % aimed at. Of its
   survivors, 91, 107 and 109 are proved equivalent and 94 looks so, and none
   of these can be caught by a test.
-- No proof was written for vdet 94 or 16.
+- No proof was written for vdet 94.
 - In the simulator only the axi and enable runs were repeated after these
   changes (both pass, ``make -f tb/bench.mk sim RUNS="axi enable"``), and the
   gate-level runs were not repeated.
