@@ -180,10 +180,12 @@ so it should take well under 1,000 cycles. The Interface specification
 bounds it only at 3,000 cycles from dispatch to the last request, though.
 These sums were made by hand from the RTL and the specification's engine
 schedule, with races of a few cycles left out, and no top-level trace or
-proof was made. No existing run can show the mutant, because the backpressure
-run holds the port while all four engines are loaded and releases it into a
-round-robin drain, and the other runs never hold the port (they take records
-at random, at least half the time, about 500 cycles apart).
+proof was made. No existing run can show the mutant. The backpressure run
+holds the port while all four engines are loaded and then takes a record in
+every cycle, so the merge register is free in every cycle of the drain. The
+other runs drop ``res_ready`` only at random (it is high 50 % to 100 % of the
+cycles) while records come about 500 cycles apart, so their output FIFO is
+not expected to fill.
 
 ======================  ============================  =================  =========  ======
 proof                   mutant                        engine             result     time
