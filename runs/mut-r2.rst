@@ -141,10 +141,10 @@ synchronizer's output reaches only the hold stages, whose output is not
 selected. A difference can only show after ``test_mode`` falls while the
 engine is clocked, and the specification makes ``test_mode`` static.
 
-Top 33 is not equivalent at ``result_merge``'s ports. Its netlist breaks bit 7 of the multiplexer of
-step 4 alone, whose select is ``last_engine`` itself, so the round-robin
-misses engine 3 only when engine 3 was served last, holds two records and no
-other engine holds one. The RTL then takes engine 3's first record, and the
+Top 33 is not equivalent at ``result_merge``'s ports. Its netlist breaks bit
+7 of the multiplexer of step 4 alone, whose select is ``last_engine`` itself,
+so the round-robin misses engine 3 only when engine 3 was served last, holds
+two records and no other engine holds one. The RTL then takes engine 3's first record, and the
 copy takes none until another engine sends a record. ``merge_count_bit``
 shows it at ``result_merge``'s ports, with each engine modelled by its two
 record credits and each record holding its engine's number. BMC (abc bmc3)
@@ -159,10 +159,9 @@ and abc bmc3 took 62 s to reach step 18. All three were stopped.
 In the trace the output FIFO fills and the merge register takes a record of
 engine 3. Engine 3 then sends two more and the other engines none. When the
 merge register next moves into the FIFO, the RTL refills it from engine 3 and
-the copy leaves it empty. At the
-top this would hold engine 3's other two records until the next record of
-another engine, or for good if none comes, so ``res_valid`` and ``res_data``
-would differ. The Interface specification leaves the order between engines
+the copy leaves it empty. At the top this would hold engine 3's other two
+records until the next record of another engine, or for good if none comes,
+so ``res_valid`` and ``res_data`` would differ. The Interface specification leaves the order between engines
 open, but it gives every dispatched box exactly one record and sets no limit
 on how long ``res_ready`` may stay low.
 
