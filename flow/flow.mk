@@ -44,6 +44,7 @@ engine_env = FLOW_SETTINGS=$(ENGINE_SETTINGS) FLOW_RESULTS=$(ENGINE_DIR) FLOW_NE
 engine_stamped = $(filter-out FLOW_THREADS=%,$(engine_env))
 
 .PHONY: engine_guide_picture engine_synth engine_floorplan engine_place engine_cts engine_route engine_final engine_gds engine_views \
+        engine_density \
         engine_timing engine_ir engine_abstract engine_picture engine_check engine_slack engine_signoff \
         engine_stamp_check
 
@@ -122,15 +123,31 @@ $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_D
 	$(engine_env) FLOW_CORNERS="slow fast" FLOW_FINAL_STAGE=$(ENGINE_LAST) $(call layout,flow/final.tcl,$(ENGINE_DIR)/final.log)
 	cat $(ENGINE_DIR)/reports/final.timing.txt
 
-# GDS of the final layout with the kit's cell and memory layouts
-$(ENGINE_STAMPS)/gds.sum: $(ENGINE_DIR)/final.def $(ENGINE_LEFS) $(ENGINE_GDS) flow/merge_gds.py engine_stamp_check
-	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(KIT_DIR))
+# GDS of the final layout with the kit's cell and memory layouts, then its fill. TopMetal2 is left to
+# the top, whose supply straps cross the partition on that layer.
+ENGINE_FILL_LAYERS := Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+
+$(ENGINE_STAMPS)/gds.sum: $(ENGINE_DIR)/final.def $(ENGINE_LEFS) $(ENGINE_GDS) flow/merge_gds.py flow/fill_gds.py engine_stamp_check
+	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(KIT_DIR) $(ENGINE_FILL_LAYERS))
 
 $(ENGINE_DIR)/final.gds: $(ENGINE_STAMPS)/gds.sum
 	python3 flow/merge_gds.py --def $(ENGINE_DIR)/final.def --tech $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map \
-	  --lef $(ENGINE_LEFS) --gds $(ENGINE_GDS) --allow-empty '$(ENGINE_GDS_EMPTY)' --out $@ > $(ENGINE_DIR)/gds.log 2>&1 \
-	  || { tail -n 30 $(ENGINE_DIR)/gds.log; exit 1; }
+	  --lef $(ENGINE_LEFS) --gds $(ENGINE_GDS) --allow-empty '$(ENGINE_GDS_EMPTY)' --out $(ENGINE_DIR)/unfilled.gds \
+	  > $(ENGINE_DIR)/gds.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/gds.log; exit 1; }
 	tail -n 1 $(ENGINE_DIR)/gds.log
+	python3 flow/fill_gds.py --gds $(ENGINE_DIR)/unfilled.gds --lef $(ENGINE_LEFS) --layers $(ENGINE_FILL_LAYERS) \
+	  --out $@ > $(ENGINE_DIR)/fill.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/fill.log; exit 1; }
+	grep -E "^(Fill|Wrote)" $(ENGINE_DIR)/fill.log
+
+# Densities of the filled GDS by the kit's density deck
+DENSITY_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_THREADS ?= 4
+
+engine_density: $(ENGINE_DIR)/final.gds
+	mkdir -p $(ENGINE_DIR)/reports
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=$(ENGINE) -rd threads=$(DENSITY_THREADS) \
+	  -rd report=$(abspath $(ENGINE_DIR)/reports/density.lyrdb) -rd log=$(abspath $(ENGINE_DIR)/density.log) > /dev/null
+	grep -E "Density %" $(ENGINE_DIR)/density.log
 
 # Abstract for the top level
 $(ENGINE_STAMPS)/abstract.sum: $(ENGINE_DIR)/final.odb flow/abstract.tcl $(ENGINE_COMMON) engine_stamp_check

@@ -58,7 +58,7 @@ vdet_env = FLOW_SETTINGS=$(VDET_SETTINGS) FLOW_RESULTS=$(VDET_DIR) FLOW_NETLIST=
 $(VDET_DIR)/% vdet_check: TOOL_THREADS = $(VDET_THREADS)
 
 .PHONY: vdet_synth vdet_floorplan vdet_place vdet_timing vdet_cut vdet_picture vdet_guide_picture vdet_check \
-        vdet_engine_view vdet_cts vdet_route vdet_final vdet_gds vdet_slack
+        vdet_engine_view vdet_cts vdet_route vdet_final vdet_gds vdet_slack vdet_density
 
 vdet_synth: $(VDET_DIR)/synth.v
 vdet_floorplan: $(VDET_DIR)/1_floorplan.odb
@@ -161,12 +161,30 @@ $(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/1
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_FINAL_STAGE=16_eco_pins $(call layout,flow/final.tcl,$(VDET_DIR)/final.log)
 	cat $(VDET_DIR)/reports/final.timing.txt
 
-# GDS with the kit's cells, the memories and the partition's own layout
-$(VDET_DIR)/final.gds: $(VDET_DIR)/final.def $(VDET_GDS) flow/merge_gds.py
+# GDS with the kit's cells, the memories and the partition's own layout, then the top's fill. The
+# engines carry their own fill, so none is added over them or within the margin around them.
+VDET_STAMPS      := $(VDET_DIR)/stamps
+VDET_FILL_LAYERS := Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
+VDET_FILL_MARGIN := 5.0
+
+$(VDET_STAMPS)/gds.sum: $(VDET_DIR)/final.def $(VDET_GDS) $(VDET_LEFS) flow/merge_gds.py flow/fill_gds.py engine_stamp_check
+	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(KIT_DIR) $(VDET_FILL_LAYERS) $(VDET_FILL_MARGIN))
+
+$(VDET_DIR)/final.gds: $(VDET_STAMPS)/gds.sum
 	python3 flow/merge_gds.py --def $(VDET_DIR)/final.def --tech $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map \
-	  --lef $(abspath $(VDET_LEFS)) --gds $(VDET_GDS) --allow-empty '$(ENGINE_GDS_EMPTY)' --out $@ > $(VDET_DIR)/gds.log 2>&1 \
-	  || { tail -n 30 $(VDET_DIR)/gds.log; exit 1; }
+	  --lef $(abspath $(VDET_LEFS)) --gds $(VDET_GDS) --allow-empty '$(ENGINE_GDS_EMPTY)' --out $(VDET_DIR)/unfilled.gds \
+	  > $(VDET_DIR)/gds.log 2>&1 || { tail -n 30 $(VDET_DIR)/gds.log; exit 1; }
 	tail -n 1 $(VDET_DIR)/gds.log
+	python3 flow/fill_gds.py --gds $(VDET_DIR)/unfilled.gds --lef $(VDET_LEFS) --layers $(VDET_FILL_LAYERS) \
+	  --blocks $(ENGINE) --block-margin $(VDET_FILL_MARGIN) --out $@ > $(VDET_DIR)/fill.log 2>&1 \
+	  || { tail -n 30 $(VDET_DIR)/fill.log; exit 1; }
+	grep -E "^(Fill|Wrote)" $(VDET_DIR)/fill.log
+
+vdet_density: $(VDET_DIR)/final.gds
+	mkdir -p $(VDET_DIR)/reports
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=vdet -rd threads=$(DENSITY_THREADS) \
+	  -rd report=$(abspath $(VDET_DIR)/reports/density.lyrdb) -rd log=$(abspath $(VDET_DIR)/density.log) > /dev/null
+	grep -E "Density %" $(VDET_DIR)/density.log
 
 $(VDET_DIR)/reports/final.png: $(VDET_DIR)/final.def flow/vdet/picture.tcl
 	$(vdet_env) FLOW_PICTURE_STAGE=final $(call picture,flow/vdet/picture.tcl,$(VDET_DIR)/picture_final.log)
