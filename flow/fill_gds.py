@@ -27,10 +27,10 @@ LAYERS = {
     "Metal1": dict(layer=8, spacing=0.45, gap=0.6, pieces=(1.0, 3.6), cuts=VERTICAL_CUTS),
     "Metal2": dict(layer=10, spacing=0.45, gap=0.6, pieces=(1.0, 3.6), cuts=HORIZONTAL_CUTS),
     "Metal3": dict(layer=30, spacing=0.45, gap=0.6, pieces=(1.0, 3.6), cuts=VERTICAL_CUTS),
-    "Metal4": dict(layer=50, spacing=0.45, gap=0.8, passes=[(4.0, 4.0), (1.4, 4.0), (1.4, 1.4)]),
-    "Metal5": dict(layer=67, spacing=0.45, gap=0.8, passes=[(4.0, 4.0), (4.0, 1.4), (1.4, 1.4)]),
-    "TopMetal1": dict(layer=126, spacing=3.2, gap=3.2, passes=[(8.0, 8.0), (5.0, 8.0), (5.0, 5.0)]),
-    "TopMetal2": dict(layer=134, spacing=3.2, gap=3.2, passes=[(8.0, 8.0), (8.0, 5.0), (5.0, 5.0)]),
+    "Metal4": dict(layer=50, spacing=0.45, gap=0.9, pieces=(1.0, 3.0), cuts=HORIZONTAL_CUTS),
+    "Metal5": dict(layer=67, spacing=0.45, gap=0.9, pieces=(1.0, 3.0), cuts=VERTICAL_CUTS),
+    "TopMetal1": dict(layer=126, spacing=3.2, gap=3.2, pieces=(5.0, 8.0), cuts=HORIZONTAL_CUTS),
+    "TopMetal2": dict(layer=134, spacing=3.2, gap=3.2, pieces=(5.0, 8.0), cuts=VERTICAL_CUTS),
 }
 DEVICE_LAYERS = ("Activ", "GatPoly")
 
@@ -88,22 +88,22 @@ def cell_layers(layout, cell):
     return used
 
 
-def fill_tile(scratch, fill_index, region, templates, gap, grid):
-    """Fill the region pass by pass, each pass in what the passes before it left, and return the boxes."""
+def fill_tile(scratch, fill_index, region, templates, gap):
+    """Fill the region pass by pass on one grid from the die's origin, each pass in what the passes before
+    it left, and return the boxes. With a free origin fill_region shifts parts of a polygon apart and left
+    pieces 0.2 to 0.4 um from each other."""
+    fill = db.Region()
     for template, box in templates:
         if region.is_empty():
             break
-        remaining = db.Region()
         step_x = db.Vector(box.width() + gap, 0)
         step_y = db.Vector(0, box.height() + gap)
-        scratch.fill_region(region, template, box, step_x, step_y, None, remaining, db.Vector(gap, gap), None)
-        region = remaining
-    scratch.flatten(False)
-    fill = db.Region()
-    for shape in scratch.shapes(fill_index).each():
-        box = shape.bbox()
-        fill.insert(box.moved(-(box.left % grid), -(box.bottom % grid)))
-    scratch.shapes(fill_index).clear()
+        scratch.fill_region(region, template, box, step_x, step_y, db.Point(0, 0), None, db.Vector(0, 0), None)
+        scratch.flatten(False)
+        placed = db.Region(scratch.shapes(fill_index))
+        scratch.shapes(fill_index).clear()
+        fill += placed
+        region = region - placed.sized(gap)
     return fill
 
 
@@ -127,8 +127,8 @@ def piece_fill(region, modes, gap, smallest, largest, grid):
                 length = high - low
                 if length < smallest:
                     break
-                count = -(-(length + gap) // (largest + gap))
-                size = (length - (count - 1) * gap) // count // grid * grid
+                count = min(-(-(length + gap) // (largest + gap)), (length + gap) // (smallest + gap))
+                size = min(largest, (length - (count - 1) * gap) // count // grid * grid)
                 spans.append([(low + k * (size + gap), low + k * (size + gap) + size) for k in range(count)])
             if len(spans) < 2:
                 continue
@@ -266,7 +266,7 @@ def main():
                     if allowed.is_empty():
                         continue
                     if not drawn.is_empty():
-                        allowed -= drawn.sized(spacing - gap // 2)
+                        allowed -= drawn.sized(max(spacing - gap // 2, 0))
                     smallest, largest = (um(size) for size in setting["pieces"])
                     layer_fill += piece_fill(allowed, setting["cuts"], gap, smallest, largest, grid)
                     continue
@@ -279,7 +279,7 @@ def main():
                     allowed -= drawn.sized(spacing)
                 if allowed.is_empty():
                     continue
-                layer_fill += fill_tile(scratch, fill_index, allowed.sized(-grid), templates, gap, grid)
+                layer_fill += fill_tile(scratch, fill_index, allowed, templates, gap)
 
         for template, _ in templates:
             layout.delete_cell(template)
