@@ -274,6 +274,73 @@ lockup latches are these:
 
 .. include:: scan_chains.rst
 
+Fill
+----
+
+The GDS of each level holds its own fill on the filler datatype (22) of each
+layer, as plain rectangles in the level's top cell. ``flow/fill_gds.py``
+adds it after the GDS merge, so the fill is in the GDS alone and in no
+database, DEF, netlist or parasitics file. The merged GDS without fill is
+kept beside the final one as ``unfilled.gds``.
+
+============= ================== ============== ============ ============= ====================
+layer         shapes (um)        to drawn       between      vdet_engine   vdet
+                                 shapes (um)    shapes (um)
+============= ================== ============== ============ ============= ====================
+Activ         3.4 x 3.4          1.1            0.8          yes           yes
+GatPoly       0.8 x 3.4          1.1            0.8          yes           yes
+Metal1 to     1.0 to 3.6 a side  0.45           0.6          yes           yes
+Metal3
+Metal4,       1.0 to 3.0 a side  0.45           0.9          yes           yes
+Metal5
+TopMetal1     5.0 to 8.0 a side  3.2            3.2          yes           yes
+TopMetal2     5.0 to 8.0 a side  3.2            3.2          no            yes, outside the
+                                                                           engines
+============= ================== ============== ============ ============= ====================
+
+The spacings to drawn shapes count from every shape of the layer, the
+cells' and memories' own included. Activ and GatPoly fill keeps 1.1 um from
+every cell instance (standard cells, fill cells, memories and engines), so
+it lies only in the strip between the core and the die edge, in the
+memories' halos and, at the top, between the engines. Metal fill stays off the memories on Metal1 to Metal4,
+which their layouts and obstructions use, and may cross them on Metal5 and
+the top metals. Both levels leave 2 um along the die edge without fill. The
+top adds no fill within 5 um of an engine's outline, because each engine's
+own GDS carries its fill. The partition has no TopMetal2 fill, because the
+top's supply straps cross it on that layer.
+
+The densities with fill, by the kit's density deck (run fill-r1), are these:
+
+============= ============== ============== ==============
+layer         limits (%)     vdet_engine    vdet
+============= ============== ============== ==============
+Activ         35 to 55       38.75          38.34
+GatPoly       15 or more     17.94          17.10
+Metal1        35 to 60       42.87          42.92
+Metal2        35 to 60       36.13          36.06
+Metal3        35 to 60       39.76          39.20
+Metal4        35 to 60       45.21          43.89
+Metal5        35 to 60       48.58          47.97
+TopMetal1     25 to 70       47.50          47.92
+TopMetal2     25 to 70       0.00           49.98
+============= ============== ============== ==============
+
+The top passes every density rule, the 800 x 800 um windows included. The
+partition passes all but the global TopMetal2 minimum (see Known
+limitations).
+
+Do not add fill of the chip's own inside the block's outline. The block
+already holds fill on every layer from Activ to TopMetal2, and its abstract
+obstructs every layer. Outside the outline, keep the chip's fill at the
+kit's filler spacing from it (0.42 um on Metal1 to Metal5, 3 um on the top
+metals), since the block's pins and supply straps reach its edge.
+
+The timing, IR drop and power figures in this guide were extracted from the
+final databases without fill, since the fill is added to the GDS after
+extraction. The coupling of the fill to the wires is therefore not counted.
+The fill floats and keeps 0.45 um or more from every wire, and its effect
+on the slack was not measured.
+
 Views
 -----
 
@@ -285,7 +352,7 @@ command, the source database and its checksum, and the log of each view:
 view                       file                                   made from the final database by
 ========================== ====================================== ===========================================
 layout                     ``<level>.gds``                        the level's GDS merge with the kit's cell
-                                                                  and memory layouts, copied
+                                                                  and memory layouts, and its fill, copied
 abstract                   ``<level>.lef``                        an abstract with every used layer blocked
 netlist                    ``<level>.v``                          the netlist, fill cells left out
 netlist with supplies      ``<level>.pg.v``                       the same, with supply pins
@@ -319,8 +386,14 @@ Known limitations
 - No timing view of shift mode is written, and the timing views follow the
   functional constraints only. No sign-off check was run on the hand-off
   views, and the abstracts carry no antenna values (run handoff-r1).
-- The top's rule decks run the kit's main rules only, and density rules and
-  metal fill are not run. The partition runs the extra rules too.
+- Both levels' GDS carry fill, and both sign-off configurations run the
+  kit's density rules. The top's rule decks run the kit's main rules only,
+  and the partition runs the extra rules too. The kit's extra rules have not
+  been run on the top's filled GDS.
+- On its own, the partition misses the global TopMetal2 density (0% against
+  a minimum of 25%, run fill-r1), because the top's supply straps cross it on
+  that layer and leave no room for fill. Inside the top its area is 50%
+  TopMetal2. A reuse of the partition elsewhere must draw TopMetal2 over it.
 - The chip grid's connection to the feed points has not been drawn or
   checked.
 - The memories are simulated by plain functional models of their ports, not

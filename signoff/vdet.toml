@@ -129,6 +129,8 @@ modes = ["func"]
 reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
 
 # The top holds over 10,000 cells, so its decks run the main rules as a release does; the partitions
-# run the extra rules in their own sign-off.
+# run the extra rules in their own sign-off. The GDS holds the project's own fill, so the kit's density
+# rules run too.
 [decks]
 extra_rules = false
+density = true

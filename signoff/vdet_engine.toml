@@ -6,6 +6,10 @@ synth = "build/vdet_engine/synth.v"
 def = "build/vdet_engine/final.def"
 gds = "build/vdet_engine/final.gds"
 
+# The GDS holds the project's own fill, so the kit's density rules run with the other decks.
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdet_engine.func.sdc"]
