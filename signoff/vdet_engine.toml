@@ -6,6 +6,12 @@ synth = "build/vdet_engine/synth.v"
 def = "build/vdet_engine/final.def"
 gds = "build/vdet_engine/final.gds"
 
+# The GDS holds the project's own fill on every layer but TopMetal2, which the top's supply straps
+# cross, so the partition alone can't meet the global TopMetal2 minimum (0% against 25%, run fill-r1).
+# The kit's density rules run in the top's sign-off, which reads the four partitions inside it.
+[decks]
+density = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdet_engine.func.sdc"]
