@@ -394,6 +394,11 @@ Known limitations
   a minimum of 25%, run fill-r1), because the top's supply straps cross it on
   that layer and leave no room for fill. Inside the top its area is 50%
   TopMetal2. A reuse of the partition elsewhere must draw TopMetal2 over it.
+- With fill, the top's main rules reported 4,096 off-grid Metal1 pin
+  vertices inside the kit's memories in the engines (run fill-r1). They are
+  the kit's own shapes, and the likely cause is that the partition's filled
+  GDS has no passing drc and lvs run yet, so the top checks inside it. The
+  top's DRC is open until that is settled.
 - The chip grid's connection to the feed points has not been drawn or
   checked.
 - The memories are simulated by plain functional models of their ports, not

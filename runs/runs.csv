@@ -32,3 +32,4 @@ eng-s4,2026-12-23,vdet_engine,signoff,0.393,0.000,0.055,0,0,754480,whole sign-of
 vdet-s4,2026-12-23,vdet,signoff,0.470,0.000,0.026,0.4% of die over 100%,0,462741,whole sign-off at 0e0b04d: FAIL on placement (check_placement stops on a vector range error; rows missing at the banks' heights) and record (release 1.0's figures); 29 passed; die-area goal met
 vdet-s5,2026-12-23,vdet,signoff,0.427,0.000,0.058,0.4% of die over 100%,0,460304,whole sign-off with --record at the layout of 7088586: SIGNOFF PASS (30 passed); stub rows at every height after the power grid; memory-pin buffers and diodes in the pin stage
 rel-2,2026-12-23,both,release,0.427,0.000,0.058,0.4% of die over 100%,0,460304,release 1.1 at 463c40d from a clean checkout: partition PASS (release PASS); top PASS (release PASS); final DEFs equal eng-s4 and vdet-s5
+fill-r1,2026-12-23,both,gds,,,,,4096,,fill in both GDS; density passes at the top and fails TM2.c (0%) at the partition; top main rules 4096 off-grid pins inside the kit memories
