@@ -68,8 +68,9 @@ C-1          serious  The top's spine was 30.2% full, against 50%, because  The 
                                                                             full tracks, and the engines' port registers are not  on a 1,112.16 um spine.
                                                                             fenced.
 C-2          serious  No bench case had a one-entry stage after a stage     Case ``long_stage`` streamed in ``cascade_write``:    Sign-off mutants of the partition, 26 of 30
-                      that rejects, so a mutant that keeps the cascade      stage sums past 2^14, a one-entry second stage, and   (run mut-r1). Four survivors change no
-                      running after a rejection survived (83.3%).           passes and rejections in the last stage.              output by analysis and stay unproven.
+                      that rejects, so a mutant that keeps the cascade      stage sums past 2^14, a one-entry second stage, and   (run mut-r1). The four survivors are proved
+                      running after a rejection survived (83.3%).           passes and rejections in the last stage.              equivalent at their module's ports (run
+                                                                                                                                  mut-r2).
 C-3          serious  The chains changed clock 74 times without a lockup    The stitch orders each chain by clock tree and puts a Scan shift simulation of all 20 chains with
                       latch, and shift hold leaned on 41 delay cells placed latch on the opposite phase at each change (two at    skewed clocks, and sign-off shift hold
                       against a guessed margin.                             the top, none in the partition).                      (runs scan-r1, vdet-r12).

@@ -94,8 +94,8 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.44 mV, 0.70%    10.30 mV, 0.86%   157.1 mW  rel-2
-vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   rel-2
+vdet, top grid    1%       8.42 mV, 0.70%    10.27 mV, 0.86%   156.7 mW  vdet-s6
+vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   eng-s5
                                                                each
 sum of the two    2%       0.76%             0.90%
 ================= ======== ================= ================= ========= ========
@@ -103,7 +103,7 @@ sum of the two    2%       0.76%             0.90%
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.13 mV on VDD and 11.02 mV on VSS. Of the top's 156.9 mW, 139.7 mW is drawn by macros
+add up to 9.07 mV on VDD and 10.79 mV on VSS. Of the top's 156.7 mW, 139.7 mW is drawn by macros
 (the engines and the memories). Keep the chip grid's own drop up to the feed
 points within the chip's limit less these 2%.
 
@@ -131,15 +131,19 @@ with the whole error. No single-cycle pulse crosses between them, so the
 window is all that the chip must hold. ``pix_clk`` may have any phase and may
 drift against ``core_clk``.
 
-Inside the block, the AXI tree is balanced against the core tree. The mean
-clock arrival at the registers, from the ports, was in the last sign-off:
+Inside the block, the AXI tree is balanced against the core tree by delay
+cells at its root when the trees are built. Those cells slow down more than
+the tree's buffers at the slow corner, so after routing the AXI tree arrives
+0.56 ns after the core tree there. Every path between the two clocks is timed
+with these arrivals. The mean clock arrival at the registers, from the
+ports, was in the last sign-off:
 
 =========================== ========= ========= ========= =======
 clock                       slow (ns) typ (ns)  fast (ns) run
 =========================== ========= ========= ========= =======
-core_clk                    2.690     1.679     1.113     vdet-s5
-axi_clk                     2.450     1.567     1.080     vdet-s5
-pix_clk                     2.403     1.518     1.033     vdet-s5
+core_clk                    2.847     1.775     1.182     vdet-s6
+axi_clk                     3.404     2.101     1.376     vdet-s6
+pix_clk                     2.533     1.591     1.080     vdet-s6
 core_clk of ``vdet_engine`` 1.842     1.156     0.762     eng-s4
 =========================== ========= ========= ========= =======
 
@@ -271,6 +275,37 @@ chains, their lengths, the order of the clock trees along them and their
 lockup latches are these:
 
 .. include:: scan_chains.rst
+
+Memory models in simulation
+---------------------------
+
+Two kinds of memory model are in use. The kit's own Verilog models of the
+IHP memories (``RM_IHPSG13_*`` in the kit's ``sg13g2_sram/verilog``, with
+their behavioural cores) are read wherever the simulator runs the netlist or
+the RTL with the kit's timing checks and delays. The plain models in
+``tb/models`` have the same ports and the same behaviour at the clock edge
+(bit-masked write, read-during-write returning the written word, the BIST
+port selected by ``A_BIST_EN``) and nothing else.
+
+=================================================  ===================  =========================================================
+simulation                                         memory models        reason
+=================================================  ===================  =========================================================
+port check on the records (both kits' netlists)    the kits' own        the check compares the kits' netlists with each other and
+                                                                        with the reference model, so each memory must behave as
+                                                                        its kit's model does
+scan shift through every chain, reset X check      the kit's own        four-state runs in which the memories' own X behaviour
+                                                                        counts
+unit and wrapper benches (``make test``)           the kit's own        each wrapper is tested against the macro it wraps
+sign-off testbench on the RTL, gate-level runs of  ``tb/models``        the kit's models delay their inputs through specify
+the synthesized and final netlists, mutants                             blocks, and the sign-off's two-state runs without delays
+                                                                        leave those delayed inputs undriven
+=================================================  ===================  =========================================================
+
+The sign-off configurations name the plain models under ``[[macro]]``
+(``model``), so every check that the sign-off command simulates uses them.
+A difference between the two kinds of model at a port would show in the port
+check, which runs the sustained workload through both kits' netlists with
+the kits' own models.
 
 Fill
 ----
@@ -438,9 +473,13 @@ shift  fast   +0.018       -0.017       -0.013       +0.011
 A pin fails when its difference exceeds 0.06 ns. The views' wires come from
 the hand-off extraction, which gives the partition 4.8% more capacitance
 than the sign-off's own extraction, and the views' arcs are interpolated from
-tables. Both move with the layout by a few picoseconds. The top's worst hold
-in functional mode is 0.058 ns (run rel-2), so a view that is more optimistic
-than 0.06 ns could hide a hold miss. The reset input ``core_rst_n`` of each
+tables. Both move with the layout by a few picoseconds. On the top's layout
+of run vdet-s6 the largest difference is 0.052 ns (setup into
+``u_engine3/ls_rd_data[33]`` at slow), 8 ps inside the tolerance, so a new
+layout may need the tolerance set again from its own figures. The top's
+worst hold is 0.020 ns (run vdet-s6), less than the tolerance, so the hold of
+paths across the partitions' edge rests on flat timing, which ``make
+signoff`` runs too, and not on the views. The reset input ``core_rst_n`` of each
 copy is judged on its flat slack alone in the functional views, because the
 top bounds the reset with ``set_max_delay -ignore_clock_latency``, which
 ignores the latency at the macro's clock pin but not the partition's own
@@ -498,5 +537,10 @@ Known limitations
   the partition elsewhere must draw TopMetal2 over it.
 - The chip grid's connection to the feed points has not been drawn or
   checked.
-- The memories are simulated by plain functional models of their ports, not
-  by the kit's models.
+- The sign-off's simulations (testbench, gate-level runs and mutants) use
+  the plain memory models of ``tb/models``, and only the port check, the
+  scan shift, the reset X check and the unit benches use the kit's models
+  (see Memory models in simulation).
+- The top's worst hold slack is 0.020 ns at the fast corner (run vdet-s6),
+  below the routed repair's margin of 0.05 ns, which that stage checks only
+  before its other repairs.

@@ -34,3 +34,8 @@ vdet-s5,2026-12-23,vdet,signoff,0.427,0.000,0.058,0.4% of die over 100%,0,460304
 rel-2,2026-12-23,both,release,0.427,0.000,0.058,0.4% of die over 100%,0,460304,release 1.1 at 463c40d from a clean checkout: partition PASS (release PASS); top PASS (release PASS); final DEFs equal eng-s4 and vdet-s5
 antenna-r1,2026-12-23,both,abstract,,,,,,,antenna values on every signal pin of both abstracts (partition 214 inputs and 85 outputs; top 97 and 126); top antenna check with them 0 nets in the router and OpenROAD and sign-off PASS; 14 nets (router) and 12 (OpenROAD) with the engine diodes removed
 fill-r1,2026-12-23,both,gds,,,,,4096,,fill in both GDS; density passes at the top and fails TM2.c (0%) at the partition; top main rules 4096 off-grid pins inside the kit memories
+handoff-r2,2026-12-23,both,views,,,,,,,Liberty views of both modes at three corners for both levels committed under views/ and held by rebuilt; read-back hold into the block +1.128 ns (slow) with the view's latency; views against flat timing within 0.051 ns on 1192 pins
+mut-r2,2026-12-23,both,RTL,,,,,,,record timing check and test-mode reset with a box in flight; partition 86.7%/95% and top 90%/75% mutants; 9 survivors proved equivalent at their module's ports; top 94 101 23 33 open
+eng-s5,2026-12-24,vdet_engine,signoff,0.393,0.000,0.055,0,0,754478,whole sign-off with --record on the hand-off views and the new bench: SIGNOFF PASS (30 passed); layout unchanged (final DEF 90feef1e)
+vdet-s6,2026-12-24,vdet,signoff,0.298,0.000,0.020,0.4% of die over 100%,0,460945,top laid out on the partition's hand-off views; pin stage repairs limits again and buffers every memory pin that gets a diode; whole sign-off with --record SIGNOFF PASS (31 passed)
+antenna-r2,2026-12-24,both,gds,,,,,0,,stricter antenna reading of both final GDS: 0 markers (partition 7.1 min, top 16.3 min); probe flagged with 14 markers
