@@ -132,9 +132,9 @@ window is all that the chip must hold. ``pix_clk`` may have any phase and may
 drift against ``core_clk``.
 
 Inside the block, the AXI tree is balanced against the core tree by delay
-cells at its root when the trees are built. Those cells slow down more than
-the tree's buffers at the slow corner, so after routing the AXI tree arrives
-0.56 ns after the core tree there. Every path between the two clocks is timed
+cells at its root when the trees are built. In the layout of run vdet-s6 the
+balance overshot by one delay cell, so the AXI tree arrives 0.56 ns after
+the core tree at the slow corner. Every path between the two clocks is timed
 with these arrivals. The mean clock arrival at the registers, from the
 ports, was in the last sign-off:
 

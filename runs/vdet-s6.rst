@@ -91,3 +91,16 @@ skipped its hold repair, and its design and setup repairs then took the
 flow's figure down to +0.022 ns. The stage decides on hold repair only before
 the other repairs, which is a weakness of the flow that this layout shows.
 Sign-off and flat timing read +0.020 ns.
+
+The tree stage's balance also came out worse than in run vdet-s5. Its own
+log reads::
+
+    Mean clock arrival before balance: axi_clk 0.928 ns, pix_clk 0.650 ns, core_clk 2.635 ns
+    Delay cells at the root of axi_clk: 3
+    Mean clock arrival after balance: axi_clk 3.368 ns, pix_clk 2.518 ns, core_clk 2.635 ns
+
+The third delay cell overshot the core tree by 0.73 ns where two would have
+left it about 0.1 ns early. Sign-off reads the mean arrivals at the slow
+corner as 3.404 ns (AXI) and 2.847 ns (core), and every path between the two
+clocks meets timing with them. The balance loop was not changed for this
+release.
