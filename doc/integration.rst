@@ -511,10 +511,13 @@ Known limitations
 -----------------
 
 - The outline, pin tables, feed points and drop figures above are those of
-  release 1.1 (commit 463c40d, run rel-2), whose whole sign-off and release
+  release 1.2 (commit 1750abd, run rel-3), whose whole sign-off and release
   runs pass at both levels. Its hand-off views were made by ``make handoff``
   from that rebuild, and the top's manifest names the final database of md5
-  a3fedee2, as the first line of the pin table of ``vdet`` does.
+  8b31da6f, as the first line of the pin table of ``vdet`` does.
+- Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but
+  another top layout, views of the functional mode only and no fill. Its
+  views do not fit this release.
 - Release 1.0 (commit 3bb8763, run rel-1) had a wider outline (5,772.96 by
   1,489.32 um) and other feed points. Views of that release do not fit this
   one.

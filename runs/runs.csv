@@ -39,3 +39,4 @@ mut-r2,2026-12-23,both,RTL,,,,,,,record timing check and test-mode reset with a 
 eng-s5,2026-12-24,vdet_engine,signoff,0.393,0.000,0.055,0,0,754478,whole sign-off with --record on the hand-off views and the new bench: SIGNOFF PASS (30 passed); layout unchanged (final DEF 90feef1e)
 vdet-s6,2026-12-24,vdet,signoff,0.298,0.000,0.020,0.4% of die over 100%,0,460945,top laid out on the partition's hand-off views; pin stage repairs limits again and buffers every memory pin that gets a diode; whole sign-off with --record SIGNOFF PASS (31 passed)
 antenna-r2,2026-12-24,both,gds,,,,,0,,stricter antenna reading of both final GDS: 0 markers (partition 7.1 min, top 16.3 min); probe flagged with 14 markers
+rel-3,2026-12-24,both,release,0.298,0.000,0.020,0.4% of die over 100%,0,460945,release 1.2 at 1750abd from a clean checkout: partition PASS (release PASS); top PASS (release PASS); final DEFs equal eng-s4 and vdet-s6; extra rules on the top's filled GDS PASS
