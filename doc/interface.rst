@@ -166,27 +166,28 @@ either order. ``axi_wstrb`` selects the bytes written in read-write
 registers. An address that is not listed returns SLVERR, and a read of it
 returns 0.
 
-=======  ================  ====  ========  =============================================
-offset   name              type  reset     function
-=======  ================  ====  ========  =============================================
+=======  ================  ====  ==========  =============================================
+offset   name              type  reset       function
+=======  ================  ====  ==========  =============================================
 0x00     ID                RO    0x56444554  "VDET"
-0x04     CTRL              RW    0         bit 0 enable
-0x08     STATUS            RO    0         bit 0 detection active, bit 1 busy,
-                                           bit 2 cascade write allowed
-0x0C     DARK_THRESH       RW    40        bits 7:0
-0x10     EDGE_THRESH       RW    600       bits 15:0
-0x14     SYM_MAX           RW    0xFFFFF   bits 19:0
-0x18     CASCADE_LEN       RW    0         bits 9:0, 0 to 512 (larger values act as 512)
-0x20     FRAMES            RO    0         frame starts taken
-0x24     GEOMETRY_ERRORS   RO    0         frames with a geometry error
-0x28     BOXES_PROPOSED    RO    0         boxes proposed
-0x2C     BOXES_DROPPED     RO    0         boxes dropped because the queue was full
-0x30     BOXES_STALE       RO    0         boxes dropped by the age window
-0x34     RECORDS           RO    0         records transferred on the result port
-0x40     CASCADE_ADDR      RW    0         bits 8:0, entry to write
-0x44     CASCADE_LO        RW    0         entry bits 31:0
-0x48     CASCADE_HI        RW    0         entry bits 63:32; a write commits the entry
-=======  ================  ====  ========  =============================================
+0x04     CTRL              RW    0           bit 0 enable
+0x08     STATUS            RO    0           bit 0 detection active, bit 1 busy,
+                                             bit 2 cascade write allowed,
+                                             bit 3 boxes lost (``vdet_eco1`` only)
+0x0C     DARK_THRESH       RW    40          bits 7:0
+0x10     EDGE_THRESH       RW    600         bits 15:0
+0x14     SYM_MAX           RW    0xFFFFF     bits 19:0
+0x18     CASCADE_LEN       RW    0           bits 9:0, 0 to 512 (larger values act as 512)
+0x20     FRAMES            RO    0           frame starts taken
+0x24     GEOMETRY_ERRORS   RO    0           frames with a geometry error
+0x28     BOXES_PROPOSED    RO    0           boxes proposed
+0x2C     BOXES_DROPPED     RO    0           boxes dropped because the queue was full
+0x30     BOXES_STALE       RO    0           boxes dropped by the age window
+0x34     RECORDS           RO    0           records transferred on the result port
+0x40     CASCADE_ADDR      RW    0           bits 8:0, entry to write
+0x44     CASCADE_LO        RW    0           entry bits 31:0
+0x48     CASCADE_HI        RW    0           entry bits 63:32; a write commits the entry
+=======  ================  ====  ==========  =============================================
 
 Counters are 32 bits, count in the core domain, wrap, and are cleared only by
 a core reset. A read returns the count at the ``axi_clk`` edge that takes the
@@ -200,6 +201,36 @@ Setting ``CTRL.enable`` takes effect at the next frame start. Clearing it
 stops new proposals at once, within 4 core cycles. ``STATUS.detection
 active`` shows the state that the shadow search uses. ``STATUS.busy`` is set
 while a box is being proposed, is in the queue, or is held by an engine.
+
+Boxes lost
+~~~~~~~~~~
+
+``STATUS.boxes lost`` (bit 3) tells software that a box was dropped since a
+read last showed the bit set. It exists in the design after its first
+metal-only change, ``vdet_eco1``. In the base design the bit reads 0.
+
+Every box that is counted in ``BOXES_DROPPED`` or ``BOXES_STALE`` sets the
+bit, at the core clock edge at which the counter counts it. Call E the
+``axi_clk`` edge that takes the address of a ``STATUS`` read. The read
+returns the bit as it was at E, under the rule for counters: a drop counted
+before E is included, and one counted at E may or may not be.
+
+The bit is cleared only by a ``STATUS`` read that returned it set, when that
+read's R handshake completes (``axi_rvalid`` and ``axi_rready`` high at an
+``axi_clk`` edge). The clear removes the drops counted before E. A drop
+counted at E or later, up to and after the handshake, is never cleared by
+that read, so the next ``STATUS`` read returns the bit set. A ``STATUS`` read
+whose address is taken after the handshake returns 0 only when no box was
+dropped from E on.
+
+These leave the bit as it was:
+
+- a ``STATUS`` read that returned it clear, and a read of any other register,
+- an AXI reset (``axi_rst_n``) alone, at any time,
+- a ``STATUS`` read that an AXI reset cut off before its R handshake.
+
+A core reset clears the bit. While the core domain is in reset, a ``STATUS``
+read waits as a read of a counter does.
 
 Cascade store
 ~~~~~~~~~~~~~
@@ -233,25 +264,27 @@ against at most 3,000 cycles from dispatch to its last read request.
 Where requests meet
 -------------------
 
-=============================================  =======================================================
-resource                                       outcome
-=============================================  =======================================================
-line-store bank: packer write and engine reads The write wins. Reads wait; none is lost.
-line-store bank: reads of several engines      Round-robin among engines whose FIFO head wants the bank.
-                                               Each engine's data returns in its request order.
-``proj_mem``                                   One user (edge_proj). The shadow search takes P from
-                                               the update stream.
-``cascade_mem``: load and evaluation           Never together: commits are refused while a box is in
-                                               flight.
-``patch_mem``: resampler and sweep             The resampler writes row v of the next box only after
-                                               the sweep has read row v of this one. No cycle writes
-                                               and reads one address (asserted in the wrapper).
-``integral_mem``: builder and cascade          The builder writes the other image slot. It has port A
-                                               when it writes, and the cascade uses port A otherwise.
-four engine record ports                       Round-robin into the output FIFO.
-AXI read and write to one register             The read is served first.
-counter read while counting                    The value at the edge that takes the address.
-=============================================  =======================================================
+===============================================  =======================================================
+resource                                         outcome
+===============================================  =======================================================
+line-store bank: packer write and engine reads   The write wins. Reads wait; none is lost.
+line-store bank: reads of several engines        Round-robin among engines whose FIFO head wants the bank.
+                                                 Each engine's data returns in its request order.
+``proj_mem``                                     One user (edge_proj). The shadow search takes P from
+                                                 the update stream.
+``cascade_mem``: load and evaluation             Never together: commits are refused while a box is in
+                                                 flight.
+``patch_mem``: resampler and sweep               The resampler writes row v of the next box only after
+                                                 the sweep has read row v of this one. No cycle writes
+                                                 and reads one address (asserted in the wrapper).
+``integral_mem``: builder and cascade            The builder writes the other image slot. It has port A
+                                                 when it writes, and the cascade uses port A otherwise.
+four engine record ports                         Round-robin into the output FIFO.
+AXI read and write to one register               The read is served first.
+counter read while counting                      The value at the edge that takes the address.
+drop and ``STATUS`` read (``vdet_eco1``)         A drop from the edge that takes the address on stays
+                                                 set after the read's clear.
+===============================================  =======================================================
 
 Partition ports
 ---------------
