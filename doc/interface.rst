@@ -294,35 +294,35 @@ registered inside the partition. After a reset no port emits a pulse until
 the partition has received a transfer, so the top and the partition may leave
 reset one cycle apart.
 
-=================== ===== ================================================
-port                dir   function
-=================== ===== ================================================
-core_clk            in    clock
-core_rst_n          in    reset, synchronized inside (bypassed in test mode)
-scan_en             in    scan shift enable, not registered
-test_mode           in    test mode, not registered
-scan_in[3:0]        in    chain inputs
-scan_out[3:0]       out   chain outputs
-task_valid          in    one-cycle pulse, a box in task_data
-task_data[33:0]     in    {frame[3:0], y[7:0], x0[8:0], w[6:0], slot[5:0]}
-task_credit         out   one-cycle pulse, one more task may be sent
-ls_req_valid        out   read request
-ls_req_slot[5:0]    out   line slot (L mod 48)
-ls_req_word[5:0]    out   word of the line, 0 to 39
-ls_credit           in    one-cycle pulse, one more request may be issued
-ls_rd_valid         in    read data present
-ls_rd_data[63:0]    in    eight pixels, column 8n in bits 7:0
-rec_valid           out   one-cycle pulse, a record in rec_data
-rec_data[63:0]      out   record
-rec_credit          in    one-cycle pulse, one more record may be sent
-cl_valid            in    one-cycle pulse, a cascade entry to write
-cl_addr[8:0]        in    entry address
-cl_data[63:0]       in    entry
-cl_ack              out   one-cycle pulse, the entry is written
+==================== ==== ================================================
+port                 dir  function
+==================== ==== ================================================
+core_clk             in   clock
+core_rst_n           in   reset, synchronized inside (bypassed in test mode)
+scan_en              in   scan shift enable, not registered
+test_mode            in   test mode, not registered
+scan_in[3:0]         in   chain inputs
+scan_out[3:0]        out  chain outputs
+task_valid           in   one-cycle pulse, a box in task_data
+task_data[33:0]      in   {frame[3:0], y[7:0], x0[8:0], w[6:0], slot[5:0]}
+task_credit          out  one-cycle pulse, one more task may be sent
+ls_req_valid         out  read request
+ls_req_slot[5:0]     out  line slot (L mod 48)
+ls_req_word[5:0]     out  word of the line, 0 to 39
+ls_credit            in   one-cycle pulse, one more request may be issued
+ls_rd_valid          in   read data present
+ls_rd_data[63:0]     in   eight pixels, column 8n in bits 7:0
+rec_valid            out  one-cycle pulse, a record in rec_data
+rec_data[63:0]       out  record
+rec_credit           in   one-cycle pulse, one more record may be sent
+cl_valid             in   one-cycle pulse, a cascade entry to write
+cl_addr[8:0]         in   entry address
+cl_data[63:0]        in   entry
+cl_ack               out  one-cycle pulse, the entry is written
 cfg_cascade_len[9:0] in   CASCADE_LEN, changed only while the engine is idle
-cfg_sym_max[19:0]   in    SYM_MAX, changed only while the engine is idle
-idle                out   no box held (records waiting count as idle)
-=================== ===== ================================================
+cfg_sym_max[19:0]    in   SYM_MAX, changed only while the engine is idle
+idle                 out  no box held (records waiting count as idle)
+==================== ==== ================================================
 
 ``slot`` in ``task_data`` is the shadow row's line ``L mod 48``. Credits
 after reset: the dispatcher holds one task credit per engine, an engine holds

@@ -15,18 +15,18 @@ mut-r1), which lifted the mutants over their limit::
     PASS  goals        1 of 1 items passed, 0 s
     SIGNOFF PASS vdet_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-================================  ==============  ==============
-figure                            eng-s2          eng-s3
-================================  ==============  ==============
-verdict                           OPEN            PASS
-setup, slow (ns)                  +0.489          +0.488
-hold, fast (ns)                   +0.108          +0.109
-mutants, all / control            83.3% / 90%     86.7% / 90%
-coverage, lines / branches        99.4% / 98.6%   99.7% / 99.0%
-drop on VDD / VSS                 0.064% / 0.053% 0.063% / 0.053%
-die area (um2)                    1,585,468       1,585,468 (goal 1,590,000)
-cell area (um2)                   748,999         749,797
-================================  ==============  ==============
+================================  ===============  ==============
+figure                            eng-s2           eng-s3
+================================  ===============  ==============
+verdict                           OPEN             PASS
+setup, slow (ns)                  +0.489           +0.488
+hold, fast (ns)                   +0.108           +0.109
+mutants, all / control            83.3% / 90%      86.7% / 90%
+coverage, lines / branches        99.4% / 98.6%    99.7% / 99.0%
+drop on VDD / VSS                 0.064% / 0.053%  0.063% / 0.053%
+die area (um2)                    1,585,468        1,585,468 (goal 1,590,000)
+cell area (um2)                   748,999          749,797
+================================  ===============  ==============
 
 Four mutants of the cascade still survive: the norm unit's ``active`` stuck
 at 1, ``field_valid`` and ``a_minus`` without reset, and ``running`` left
