@@ -34,8 +34,9 @@ place: engine_place vdet_place
 cases:
 	python3 model/gen_cases.py
 
-# Model, wrappers and unit benches
+# Model, wrappers, unit benches and the documents' markup
 test:
+	python3 flow/check_docs.py
 	python3 -m unittest discover -s tests/model
 	python3 model/vdet_model.py --quiet tests/cases/*/
 	tclsh port/map_kit.tcl --check
