@@ -16,11 +16,14 @@ include flow/ci.mk
 include tools/equiv.mk
 include tools/flat.mk
 include flow/handoff.mk
+include flow/spares.mk
 include flow/docs.mk
 include flow/antenna_strict.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
+# Give SIGNOFF_FLAGS=--release to make signoff for a release, whose bars leave nothing open
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff reference
 
@@ -82,12 +85,12 @@ ci:
 # Every level from the sources to GDS, its whole sign-off, then the project's own scripts.
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = \
-  "$(MAKE) engine_final engine_gds engine_views engine_abstract" \
-  "$(SIGNOFF) run signoff/vdet_engine.toml --out build/signoff/vdet_engine" \
+  "$(MAKE) engine_final engine_gds engine_views engine_abstract $(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).spares.csv" \
+  "$(SIGNOFF) run signoff/vdet_engine.toml $(SIGNOFF_FLAGS) --out build/signoff/vdet_engine" \
   "$(MAKE) vdet_final vdet_gds" \
-  "$(MAKE) vdet_views handoff_readback" \
+  "$(MAKE) vdet_views handoff_readback $(HANDOFF_DIR)/vdet/vdet.spares.csv" \
   "python3 flow/check_sources.py $(VDET_DIR)/reports/power_sources.txt signoff/vdet.toml" \
-  "$(SIGNOFF) run signoff/vdet.toml --out build/signoff/vdet" \
+  "$(SIGNOFF) run signoff/vdet.toml $(SIGNOFF_FLAGS) --out build/signoff/vdet" \
   "$(MAKE) ref_sky130" \
   "tclsh port/check_map.tcl $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "port/check_records.sh $(REF_DIR)/vdet.v $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \

@@ -36,7 +36,7 @@ ENGINE_VIEW_DIR  ?= $(HANDOFF_DIR)/$(ENGINE)
 # The memories' layouts hold empty placeholder cells
 ENGINE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 
-ENGINE_STAGES    := 1_floorplan 2_scan 3_pdn 4_gpl 5_stitch 6_gpl_again 7_resize 8_dpl \
+ENGINE_STAGES    := 1_floorplan 2_scan 3_pdn 4_gpl 4_spares 5_stitch 6_gpl_again 7_resize 8_dpl \
                     9_cts 10_repair 11_grt 12_drt 13_fill 14_eco
 ENGINE_LAST      := 14_eco
 
@@ -110,7 +110,8 @@ $(eval $(call engine_stage,1_floorplan,$(ENGINE_DIR)/synth.v,flow/floorplan.tcl,
 $(eval $(call engine_stage,2_scan,$(ENGINE_DIR)/1_floorplan.odb,flow/scan_swap.tcl,))
 $(eval $(call engine_stage,3_pdn,$(ENGINE_DIR)/2_scan.odb,flow/pdn.tcl,))
 $(eval $(call engine_stage,4_gpl,$(ENGINE_DIR)/3_pdn.odb,flow/global_place.tcl,))
-$(eval $(call engine_stage,5_stitch,$(ENGINE_DIR)/4_gpl.odb,flow/scan_stitch.tcl,))
+$(eval $(call engine_stage,4_spares,$(ENGINE_DIR)/4_gpl.odb,flow/spares.tcl,))
+$(eval $(call engine_stage,5_stitch,$(ENGINE_DIR)/4_spares.odb,flow/scan_stitch.tcl,))
 $(eval $(call engine_stage,6_gpl_again,$(ENGINE_DIR)/5_stitch.odb,flow/place_again.tcl,))
 $(eval $(call engine_stage,7_resize,$(ENGINE_DIR)/6_gpl_again.odb,flow/resize.tcl,))
 $(eval $(call engine_stage,8_dpl,$(ENGINE_DIR)/7_resize.odb,flow/detail_place.tcl,))

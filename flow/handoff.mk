@@ -37,9 +37,10 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
 vdet_views: $(call handoff_libs,vdet) $(HANDOFF_DIR)/vdet/vdet.lef
 
 # Copy the built Liberty views and abstracts of both levels to the committed views/LEVEL
-views: engine_views vdet_views
+views: engine_views vdet_views spare_maps
 	$(foreach level,$(ENGINE) vdet,mkdir -p views/$(level) && \
-	  cp $(call handoff_libs,$(level)) $(HANDOFF_DIR)/$(level)/$(level).lef views/$(level)/ && ) true
+	  cp $(call handoff_libs,$(level)) $(HANDOFF_DIR)/$(level)/$(level).lef $(HANDOFF_DIR)/$(level)/$(level).spares.csv \
+	    views/$(level)/ && ) true
 	@ls -l views/*
 
 handoff: $(HANDOFF_DIR)/$(ENGINE)/MANIFEST.txt $(HANDOFF_DIR)/vdet/MANIFEST.txt handoff_readback

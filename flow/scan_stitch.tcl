@@ -1,7 +1,7 @@
 # Scan stitch by clock tree and location
 
 source flow/load.tcl
-load_stage 4_gpl
+load_stage 4_spares
 
 # Name the synchronizer instances from the RTL
 set sync_names {}

@@ -49,6 +49,11 @@ built = "build/handoff/vdet/*.lib"
 committed = "views/vdet/vdet.lef"
 built = "build/handoff/vdet/vdet.lef"
 
+# Spare cell map, from the final database
+[[rebuilt]]
+committed = "views/vdet/vdet.spares.csv"
+built = "build/handoff/vdet/vdet.spares.csv"
+
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
 # southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.
 [power]

@@ -56,6 +56,11 @@ built = "build/handoff/vdet_engine/*.lib"
 committed = "views/vdet_engine/vdet_engine.lef"
 built = "build/handoff/vdet_engine/vdet_engine.lef"
 
+# Spare cell map, from the final database
+[[rebuilt]]
+committed = "views/vdet_engine/vdet_engine.spares.csv"
+built = "build/handoff/vdet_engine/vdet_engine.spares.csv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

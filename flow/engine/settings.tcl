@@ -80,6 +80,47 @@ set macro_strap_offset 6.0
 # Placement
 set place_density 0.62
 
+# Spare cells: groups on a grid over the rows, placed after global placement and fixed
+set spare_gates {
+  inv     sg13g2_inv_2
+  buf     sg13g2_buf_2
+  nand2   sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  aoi21   sg13g2_a21oi_1
+  oai21   sg13g2_o21ai_1
+  mux2    sg13g2_mux2_1
+  xor2    sg13g2_xor2_1
+  dly0    sg13g2_dlygate4sd3_1
+  dly1    sg13g2_dlygate4sd1_1
+  diode   sg13g2_antennanp
+  tielo0  sg13g2_tielo
+  tielo1  sg13g2_tielo
+  tielo2  sg13g2_tielo
+  tiehi0  sg13g2_tiehi
+}
+set spare_flops {
+  ff_core0 core_clk
+  ff_core1 core_clk
+}
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_flop_clock_pin CLK
+set spare_flop_reset_pin RESET_B
+set spare_scan_pins {SCD SCE}
+set spare_tie_low_pin L_LO
+set spare_tie_high_pin L_HI
+set spare_tie_loads 8
+# Grid pitch, search radius round each grid point, and the reach that extra groups restore (um)
+set spare_pitch 210
+set spare_search_radius 80
+set spare_reach 150
+set spare_extra_groups 6
+set spare_macro_margin 4.0
+set spare_gap 2.0
+# Cell density round a group, in bins of this size (um), that a place may not exceed with the group in it
+set spare_density_bin 20
+set spare_density_window 20
+set spare_max_density 0.75
+
 # Scan
 set scan_chains 4
 set scan_enable scan_en

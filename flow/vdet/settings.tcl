@@ -151,6 +151,54 @@ set source_count 8
 # Placement
 set place_density 0.60
 
+# Spare cells: groups on a grid over the rows, placed after global placement and fixed. Each group
+# has flops on both clocks that the AXI register path uses.
+set spare_gates {
+  inv     sg13g2_inv_2
+  buf     sg13g2_buf_2
+  nand2   sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  aoi21   sg13g2_a21oi_1
+  oai21   sg13g2_o21ai_1
+  mux2    sg13g2_mux2_1
+  xor2    sg13g2_xor2_1
+  dly0    sg13g2_dlygate4sd3_1
+  dly1    sg13g2_dlygate4sd1_1
+  diode   sg13g2_antennanp
+  tielo0  sg13g2_tielo
+  tielo1  sg13g2_tielo
+  tielo2  sg13g2_tielo
+  tiehi0  sg13g2_tiehi
+}
+set spare_flops {
+  ff_core0 core_clk
+  ff_core1 core_clk
+  ff_axi0  axi_clk
+}
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_flop_clock_pin CLK
+set spare_flop_reset_pin RESET_B
+set spare_scan_pins {SCD SCE}
+set spare_tie_low_pin L_LO
+set spare_tie_high_pin L_HI
+set spare_tie_loads 8
+# Grid pitch, search radius round each grid point, and the reach that extra groups restore (um)
+set spare_pitch 210
+set spare_search_radius 80
+set spare_reach 150
+set spare_extra_groups 4
+# The reach binds in the middle region. The capture rows and the port rows get groups where they fit,
+# to a longer reach.
+set spare_reach_region middle
+set spare_outer_reach 300
+set spare_outer_groups 8
+set spare_macro_margin 4.0
+set spare_gap 2.0
+# Cell density round a group, in bins of this size (um), that a place may not exceed with the group in it
+set spare_density_bin 20
+set spare_density_window 20
+set spare_max_density 0.75
+
 # Scan
 set scan_chains 4
 set scan_enable scan_en
@@ -197,11 +245,10 @@ set macro_clock_pins {A_CLK}
 set register_cell_pattern sg13g2_sdf*
 set clock_buffer sg13g2_buf_4
 
-# AXI and pixel clocks against the core clock, to 50 ps, with delay cells until the gap is under 0.3 ns
+# AXI and pixel clocks against the core clock, to 50 ps, with the longest delay cell that does not overshoot
 set balanced_clocks {axi_clk pix_clk}
 set reference_clock core_clk
-set balance_delay_cell sg13g2_dlygate4sd3_1
-set balance_coarse_step 0.3
+set balance_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
 set balance_tolerance 0.05
 set balance_steps 16
 

@@ -102,7 +102,11 @@ $(VDET_DIR)/3_pdn.odb: $(VDET_DIR)/2_scan.odb flow/vdet/pdn.tcl $(VDET_COMMON)
 $(VDET_DIR)/4_gpl.odb: $(VDET_DIR)/3_pdn.odb flow/vdet/global_place.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/vdet/global_place.tcl,$(VDET_DIR)/4_gpl.log)
 
-$(VDET_DIR)/5_stitch.odb: $(VDET_DIR)/4_gpl.odb flow/scan_stitch.tcl $(VDET_COMMON)
+$(VDET_DIR)/4_spares.odb: $(VDET_DIR)/4_gpl.odb flow/spares.tcl $(VDET_COMMON)
+	$(vdet_env) $(call layout,flow/spares.tcl,$(VDET_DIR)/4_spares.log)
+	grep -E "^(Spare|Grid|Extra|No place)" $(VDET_DIR)/4_spares.log
+
+$(VDET_DIR)/5_stitch.odb: $(VDET_DIR)/4_spares.odb flow/scan_stitch.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/scan_stitch.tcl,$(VDET_DIR)/5_stitch.log)
 
 $(VDET_DIR)/6_gpl_again.odb: $(VDET_DIR)/5_stitch.odb flow/vdet/place_again.tcl $(VDET_COMMON)
