@@ -51,18 +51,22 @@ if {$repair_setup || $repair_hold || $repair_limits} {
   global_route -start_incremental
   if {$repair_limits} { repair_design {*}$design_margins -max_utilization $max_utilization }
   if {$repair_setup} { repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_pin_swap }
-  if {$repair_hold} { repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization }
+  # Decide on hold after the other repairs, whose buffers and sizes can take hold below its margin
+  if {$repair_hold || [sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  }
 
   set held {}
   foreach inst [std_cells] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
-      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
+  # Give the held cells their own status back, so that fixed spares stay fixed
+  foreach entry $held { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 
   # Drop the wires of every net whose pins changed or moved, and route those nets again
   set touched 0

@@ -281,12 +281,13 @@ set held {}
 foreach inst [std_cells] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+# Give the held cells their own status back, so that fixed spares stay fixed
+foreach entry $held { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 
 # Route again every net whose pins changed or moved
 set touched 0
