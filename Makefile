@@ -18,6 +18,8 @@ include tools/flat.mk
 include flow/handoff.mk
 include flow/docs.mk
 include flow/antenna_strict.mk
+include eco/eco.mk
+include tools/eco.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
