@@ -79,6 +79,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) port_checks
 	tests/xprop/run.sh $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
+	$(MAKE) vdet_eco1_src vdet_eco1_synth vdet_eco1_equiv
+	$(SIGNOFF) run signoff/vdet_eco1.toml --only lock,design,bench --out build/signoff/ci.vdet_eco1
 
 # Every level from the sources to GDS, its whole sign-off, then the project's own scripts.
 # Each step runs even when one before it fails, and the target fails at the end if any did.
