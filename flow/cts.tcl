@@ -197,6 +197,41 @@ foreach inst [std_cells] {
 }
 puts "Gated clocks given a buffer: $mended"
 
+# Give the far registers of a leaf their own buffer beside them. The builder's clusters can take a
+# few registers of a narrow fence into a leaf some hundred microns away, whose wire then breaks the
+# clock slew limit.
+set split 0
+foreach net [[block] getNets] {
+  if {![info exists clock_far_sink]} { break }
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { continue }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  set loads 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![is_register [$load getInst]]} { continue }
+    incr loads
+    lassign [[$load getInst] getLocation] x y
+    if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $clock_far_sink} { continue }
+    lappend far "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set far_x [expr {$far_x + [microns $x]}]
+    set far_y [expr {$far_y + [microns $y]}]
+  }
+  if {![llength $far] || [llength $far] == $loads} { continue }
+  set name "clkfar_$split"
+  set buffer [insert_buffer -net [$net getName] -load_pins $far -buffer_cell $clock_buffer -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]]
+  foreach iterm [[[block] findInst [get_full_name $buffer]] getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+  }
+  puts "Far registers of [$net getName]: [llength $far] of $loads given $name"
+  incr split
+}
+puts "Leaves split for far registers: $split"
+
 # Legalize the new cells
 detailed_placement
 check_placement -verbose

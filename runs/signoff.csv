@@ -14,16 +14,16 @@ vdet,synth_cells,15835
 vdet,timed_endpoints,30134
 vdet,wire_length_um,2.21261e+06
 vdet_engine,bench_box_interval_cycles,524
-vdet_engine,cell_area_um2,754478
+vdet_engine,cell_area_um2,762006
 vdet_engine,core_area_um2,1.49392e+06
 vdet_engine,die_area_um2,1.58374e+06
 vdet_engine,excepted_endpoints,10
 vdet_engine,exceptions,6
-vdet_engine,hold_slack_ns,0.055463
+vdet_engine,hold_slack_ns,0.014246
 vdet_engine,max_delays_ns,8.417
 vdet_engine,period_ns,8.417
-vdet_engine,power_mw,34.3092
-vdet_engine,setup_slack_ns,0.392508
+vdet_engine,power_mw,34.7018
+vdet_engine,setup_slack_ns,0.465793
 vdet_engine,synth_cells,24054
-vdet_engine,timed_endpoints,51330
-vdet_engine,wire_length_um,1.50936e+06
+vdet_engine,timed_endpoints,51446
+vdet_engine,wire_length_um,1.52105e+06

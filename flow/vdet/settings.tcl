@@ -244,6 +244,8 @@ set max_skew 0.15
 set macro_clock_pins {A_CLK}
 set register_cell_pattern sg13g2_sdf*
 set clock_buffer sg13g2_buf_4
+# Registers of a leaf farther than this from its buffer (um, Manhattan) get a buffer of their own
+set clock_far_sink 200
 
 # AXI and pixel clocks against the core clock, to 50 ps, with the longest delay cell that does not overshoot
 set balanced_clocks {axi_clk pix_clk}
