@@ -326,11 +326,11 @@ of release 1.3 (runs eng-s6 and vdet-s7):
 ===================================== ======= ============ ===============
 area                                  groups  cells        farthest (um)
 ===================================== ======= ============ ===============
-``vdet_engine``, every row            29      31,348       152.5
-``vdet``, middle region               15      19,034       146.2
+``vdet_engine``, every row            29      31,562       152.5
+``vdet``, middle region               15      20,589       146.2
 ``vdet``, capture rows (four fences)  5       1,749        122.2 to 210.5
-``vdet``, rows north of the region    0       330          305.5
-``vdet``, south port rows             0       454          347.7
+``vdet``, rows north of the region    0       343          305.5
+``vdet``, south port rows             0       518          347.7
 ===================================== ======= ============ ===============
 
 The capture rows beside the banks and the rows north of the middle region are
@@ -338,9 +338,9 @@ narrow, and groups fit there only in places: three stand in the fence of
 bank 0's capture rows and two in that of bank 3. No group fits in the south
 port rows, which the port buffers fill, nor in the rows beside the
 projection memory, so a change there takes spares from the capture rows or
-the middle region. The partition holds 493 spare cells (1.55% of its
-31,841 placed cells, fill, decap and diodes left out) and the top 360 (1.64%
-of 21,927).
+the middle region. The partition holds 493 spare cells (1.54% of its
+32,055 placed cells, fill and decap left out) and the top 360 (1.53% of
+23,559).
 
 Memory models in simulation
 ---------------------------

@@ -145,7 +145,7 @@ foreach entry [lsort -index 0 $spares] {
 close $channel
 
 # Reach: distance from each standard cell to the nearest group centre, by area of the floorplan
-set physical {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+set physical {sg13g2_fill_* sg13g2_decap_*}
 set areas {}
 if {[info exists ::env(SPARE_MAP_REGION)] && $::env(SPARE_MAP_REGION) ne ""} {
   set summary [open $::env(SPARE_MAP_REGION)]
@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
 set channel [open $::env(SPARE_MAP_SUMMARY) w]
 puts $channel [format "level %s groups %d spare_cells %d placed_cells %d share_pct %.2f" $level [dict size $groups] \
   $spare_cells [expr {$cells + $spare_cells}] [expr {100.0 * $spare_cells / ($cells + $spare_cells)}]]
-puts [format "Spare map: %d groups, %d spare cells, %.2f%% of %d placed cells (fill, decap and diodes left out)" \
+puts [format "Spare map: %d groups, %d spare cells, %.2f%% of %d placed cells (fill and decap left out)" \
   [dict size $groups] $spare_cells [expr {100.0 * $spare_cells / ($cells + $spare_cells)}] [expr {$cells + $spare_cells}]]
 foreach area [lsort [dict keys $reach]] {
   lassign [dict get $reach $area] distance name
