@@ -150,7 +150,10 @@ foreach line [split $annotation \n] {
   set object [get_pins -quiet $line]
   if {$object eq ""} { set object [get_ports -quiet $line] }
   if {$list eq "unannotated" && $object ne ""} {
-    with_output_to_variable text [list report_net [get_full_name [get_nets -of_objects $object]]]
+    # A driver on no net, such as a spare gate's open output, has no wire to annotate
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} { continue }
+    with_output_to_variable text [list report_net [get_full_name $net]]
     if {[regexp {Number of loads: 0\M} $text]} { continue }
   }
   if {$list eq "unannotated"} { lappend unannotated $line } else { lappend partial $line }

@@ -119,6 +119,21 @@ proc local_density {x0 y0 x1 y1} {
   return [expr {$rows > 0 ? double($cells) / $rows : 1.0}]
 }
 
+# Find the region whose box holds a group, so that its cells join that fence
+proc region_group_at {box} {
+  foreach region [[block] getRegions] {
+    foreach region_box [$region getBoundaries] {
+      set outline [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+      if {[overlaps $box $outline]} {
+        foreach group [[block] getGroups] {
+          if {[$group getRegion] eq $region} { return $group }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
 # A group's place: lower-left corner on a site, two rows that hold it, nothing in the way, and room
 # left in the rows round it
 set group_dbu [dbu $group_width]
@@ -136,6 +151,7 @@ proc fits {x y} {
     if {[overlaps $box $other]} { return 0 }
   }
   if {[local_density $x $y $x1 $y2] > $::spare_max_density} { return 0 }
+  if {[info exists ::spare_fences] && !$::spare_fences && [region_group_at $box] ne "NULL"} { return 0 }
   return 1
 }
 
@@ -286,21 +302,6 @@ proc clock_net {port} {
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spares: no net on clock port $port" }
   return [$bterm getNet]
-}
-
-# Find the region whose box holds a group, so that its cells join that fence
-proc region_group_at {box} {
-  foreach region [[block] getRegions] {
-    foreach region_box [$region getBoundaries] {
-      set outline [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
-      if {[overlaps $box $outline]} {
-        foreach group [[block] getGroups] {
-          if {[$group getRegion] eq $region} { return $group }
-        }
-      }
-    }
-  }
-  return NULL
 }
 
 proc new_cell {name master_name x y orient} {

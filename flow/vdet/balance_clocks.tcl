@@ -60,6 +60,9 @@ foreach clock $balanced_clocks {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
         [$iterm getNet] setSigType CLOCK
       }
+      # Judge the cell where legalization puts it, since the rows by the port are full and a cell
+      # moved away adds wire that the unlegalized reading misses
+      detailed_placement
       estimate_parasitics -placement
       set after [expr {[mean_clock_arrival $reference_clock] - [mean_clock_arrival $clock]}]
       if {-$after <= $balance_tolerance || -$after < $gap} {

@@ -78,12 +78,24 @@ if {$step eq "shift"} {
   # Pad the shift-mode hold misses alone, because each delay cell also lengthens a functional path.
   # Paths between two clocks get a delay cell at the endpoint up to the wider margin, paths within
   # one clock only where they miss.
+  # Paths from an input port get a delay cell up to a wider margin still: their input delay counts
+  # from the register nearest the mean clock arrival, which lies about 0.45 ns earlier at the slow
+  # corner when the partitions' registers are counted too, as in flat timing.
   set padded 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_shift_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+  set slack_max [expr {max($eco_shift_hold_margin, $eco_port_hold_margin)}]
+  foreach path [find_timing_paths -path_delay min -slack_max $slack_max -group_path_count 5000 -endpoint_path_count 1] {
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
     if {$launch eq "" || $capture eq ""} { continue }
-    if {[get_full_name $launch] eq [get_full_name $capture] && [get_property $path slack] >= 0} { continue }
+    set start_pin [get_property $path startpoint]
+    set from_port [expr {[get_ports -quiet [get_full_name $start_pin]] ne ""}]
+    set slack [get_property $path slack]
+    if {$from_port} {
+      if {$slack >= $eco_port_hold_margin} { continue }
+    } else {
+      if {$slack >= $eco_shift_hold_margin} { continue }
+      if {[get_full_name $launch] eq [get_full_name $capture] && $slack >= 0} { continue }
+    }
     set end_pin [get_property $path endpoint]
 
     # Pad an output port at the input of the buffer that drives it, so that only the port's path
@@ -111,6 +123,21 @@ if {$step eq "shift"} {
   puts "Shift hold delay cells: $padded"
 } else {
   set added 0
+
+  # Pad the functional paths from input ports up to the port margin too, where the endpoint's setup
+  # slack leaves room for a delay cell. The AXI clock's phase window takes 0.2 ns more of their hold
+  # in this mode than in shift.
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set start_pin [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start_pin]] eq ""} { continue }
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin direction] ne "input"} { continue }
+    if {[get_property $end_pin slack_max] < $eco_port_setup_reserve} { continue }
+    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold
+    incr padded
+  }
+  puts "Port hold delay cells: $padded"
 
   # Split again the nets that still break a slew or load limit. The routed repair's new wires can
   # run round a bank, which leaves a long net on a register or gate that no repeater drives.

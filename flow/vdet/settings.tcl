@@ -153,13 +153,19 @@ set place_density 0.60
 
 # Spare cells: groups on a grid over the rows, placed after global placement and fixed. Each group
 # has flops on both clocks that the AXI register path uses.
+# The top's groups hold two of each small gate, because they stand farther apart than the partition's
 set spare_gates {
-  inv     sg13g2_inv_2
+  inv0    sg13g2_inv_2
+  inv1    sg13g2_inv_2
   buf     sg13g2_buf_2
-  nand2   sg13g2_nand2_1
-  nor2    sg13g2_nor2_1
-  aoi21   sg13g2_a21oi_1
-  oai21   sg13g2_o21ai_1
+  nand2a  sg13g2_nand2_1
+  nand2b  sg13g2_nand2_1
+  nor2a   sg13g2_nor2_1
+  nor2b   sg13g2_nor2_1
+  aoi21a  sg13g2_a21oi_1
+  aoi21b  sg13g2_a21oi_1
+  oai21a  sg13g2_o21ai_1
+  oai21b  sg13g2_o21ai_1
   mux2    sg13g2_mux2_1
   xor2    sg13g2_xor2_1
   dly0    sg13g2_dlygate4sd3_1
@@ -168,6 +174,8 @@ set spare_gates {
   tielo0  sg13g2_tielo
   tielo1  sg13g2_tielo
   tielo2  sg13g2_tielo
+  tielo3  sg13g2_tielo
+  tielo4  sg13g2_tielo
   tiehi0  sg13g2_tiehi
 }
 set spare_flops {
@@ -192,6 +200,9 @@ set spare_extra_groups 4
 set spare_reach_region middle
 set spare_outer_reach 300
 set spare_outer_groups 8
+# The capture rows' fences are sized for the capture registers, which a group there pushes along the
+# rows, so no group goes into a fence
+set spare_fences 0
 set spare_macro_margin 4.0
 set spare_gap 2.0
 # Cell density round a group, in bins of this size (um), that a place may not exceed with the group in it
@@ -289,6 +300,10 @@ set eco_memory_antenna_margin 15
 # 12 ps of sign-off and never better than it by more than 40 ps on any path (run sta-r1), so the
 # margin is that of the routed repair.
 set eco_shift_hold_margin 0.05
+# Paths from input ports, whose reference register moves when the hierarchy is timed flat
+set eco_port_hold_margin 0.35
+# Setup slack (ns) that an endpoint must keep for a port path's delay cell in the functional mode
+set eco_port_setup_reserve 1.5
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 
 # Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
