@@ -16,6 +16,10 @@ Patch               Change
 ``01-rtl.patch``    The flag ``lost_flag`` in the core domain, the read
                     toggles in ``axi_regs`` and the drop events of
                     ``dispatcher``
+``02-tests.patch``  The unit bench ``lost_flag_tb`` of the register path
+                    (the race sweep, AXI and core resets, test mode), the
+                    checks of bit 3 in ``axi_regs_tb``, and the top bench's
+                    checks in runs ``workload`` and ``backpressure``
 ==================  =========================================================
 
 Patched copy
