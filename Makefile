@@ -18,6 +18,7 @@ include tools/flat.mk
 include flow/handoff.mk
 include flow/docs.mk
 include flow/antenna_strict.mk
+include flow/vdet/eco1.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff

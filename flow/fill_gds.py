@@ -53,6 +53,9 @@ def parse_arguments():
     parser.add_argument("--edge", type=float, default=2.0, help="um kept free of fill along the die edge")
     parser.add_argument("--tile", type=float, default=200.0, help="tile size in um")
     parser.add_argument("--layers", default=",".join(LAYERS), help="comma-separated layers to fill")
+    parser.add_argument("--base", help="filled GDS of an earlier layout: its fill is kept in each tile whose drawn "
+                        "shapes, and those near it, did not change")
+    parser.add_argument("--base-unfilled", help="merged GDS of that layout without fill, to find the changed tiles")
     return parser.parse_args()
 
 
@@ -86,6 +89,46 @@ def cell_layers(layout, cell):
         if not cell.bbox_per_layer(index).empty():
             used.add(layout.get_info(index).layer)
     return used
+
+
+class Difference:
+    """Drawn shapes that differ between a merged layout and the base's: the top cell's own shapes on a
+    layer, and the instances that only one of the two holds, on the layers that their cells use."""
+
+    def __init__(self, layout, base, top_name):
+        self.sources = [(layout, layout.cell(top_name)), (base, base.cell(top_name))]
+        placed = []
+        for source, top in self.sources:
+            found = {}
+            for instance in top.each_inst():
+                found.setdefault((instance.cell.name, str(instance.cplx_trans)), []).append(instance)
+            placed.append(found)
+        self.instances = []
+        for key in set(placed[0]) ^ set(placed[1]):
+            for found in placed:
+                for instance in found.get(key, []):
+                    self.instances.append((instance.cell, instance.bbox()))
+        self.cache = {}
+
+    def on_layer(self, number):
+        if number in self.cache:
+            return self.cache[number]
+        regions = []
+        for source, top in self.sources:
+            region = db.Region()
+            for index in source.layer_indexes():
+                info = source.get_info(index)
+                if info.layer == number and info.datatype not in (FILL_DATATYPE, TEXT_DATATYPE):
+                    region += db.Region(top.shapes(index))
+            regions.append(region)
+        changed = regions[0] ^ regions[1]
+        for cell, box in self.instances:
+            layout = cell.layout()
+            if any(layout.get_info(index).layer == number and not cell.bbox_per_layer(index).empty()
+                   for index in layout.layer_indexes()):
+                changed.insert(box)
+        self.cache[number] = changed
+        return changed
 
 
 def fill_tile(scratch, fill_index, region, templates, gap):
@@ -211,6 +254,16 @@ def main():
             shapes.max_depth = depth
         return db.Region(shapes)
 
+    base = None
+    if args.base:
+        base = db.Layout()
+        base.read(args.base)
+        base_unfilled = db.Layout()
+        base_unfilled.read(args.base_unfilled)
+        difference = Difference(layout, base_unfilled, top.name)
+        print(f"Read {args.base} and {args.base_unfilled}: {len(difference.instances)} instances differ, "
+              f"fill is kept in every tile that did not change")
+
     tile = um(args.tile)
     grid = um(MANUFACTURING_GRID)
     filled = {}
@@ -254,10 +307,27 @@ def main():
         scratch = layout.create_cell(f"fill_{name}_tile")
 
         # Fill tile by tile, each tile kept half a gap inside its edges so that the tiles' fill keeps the gap
+        # Tiles whose drawn shapes, or those within the reach of their fill, changed since the base
+        reach = spacing + gap + um(max(max(size) for size in setting.get("passes", [setting.get("pieces", (0, 0))])))
+        changed = None
+        kept = db.Region()
+        if base is not None:
+            numbers = [number] + (DEVICE_NEIGHBOURS if name in DEVICE_LAYERS else [])
+            changed = db.Region()
+            for neighbour in sorted(set(numbers)):
+                changed += difference.on_layer(neighbour)
+            changed = changed.sized(reach)
+
         layer_fill = db.Region()
+        refilled = 0
         for x in range(die.left, die.right, tile):
             for y in range(die.bottom, die.top, tile):
                 own = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+                if changed is not None:
+                    if changed.interacting(db.Region(own)).is_empty():
+                        kept.insert(own)
+                        continue
+                    refilled += 1
                 drawn = drawn_shapes(indexes, own.enlarged(spacing, spacing), depth)
 
                 # Cut the free area into pieces, each of which keeps half a gap inside its edges
@@ -280,6 +350,12 @@ def main():
                 if allowed.is_empty():
                     continue
                 layer_fill += fill_tile(scratch, fill_index, allowed, templates, gap)
+
+        # Keep the base's fill in the tiles that did not change
+        if base is not None:
+            base_fill = db.Region(base.cell(top.name).shapes(base.layer(number, FILL_DATATYPE)))
+            layer_fill += base_fill & kept
+            print(f"Fill {name}: {refilled} tiles filled anew, the base's fill kept in the others")
 
         for template, _ in templates:
             layout.delete_cell(template)

@@ -246,3 +246,10 @@ set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 # maximum and minimum rule sets at the slow and fast corners
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef_scales {slow 1.12 fast 0.88}
+
+# Metal-only change on the routed top. Paths between the clocks that the change adds get delay cells
+# before routing up to a wider margin than the routed repairs keep, because they are timed on the
+# placement estimate then.
+set eco_delay_margin 0.1
+set eco_delay_rounds 3
+set eco_route_layers {Metal1 Metal3}

@@ -1,0 +1,859 @@
+#!/usr/bin/env python3
+"""Logic of a metal-only change: the registers that the patched netlist adds or changes, their logic
+on the base's own nets, its cells among the base's spares, and the proof."""
+
+import argparse
+import fnmatch
+import itertools
+import json
+import re
+import sys
+
+from eco_netlist import MASK, Library, Miter, Netlist, Simulator, clock_root, odb_name, register_key
+
+SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
+
+# Wire length in database units at which a spare's wire delay grows as fast as the wire
+WIRE_REACH = 200000
+
+# Distance in database units beyond which a new load of a base net is driven through a spare buffer
+ISOLATE_DISTANCE = 100000
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=("find", "assign"))
+    parser.add_argument("--base", required=True, help="netlist of the routed base")
+    parser.add_argument("--base-def", required=True, help="DEF of the routed base, for the places of cells")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty of the standard cells")
+    parser.add_argument("--constant", nargs="*", default=["scan_en=0", "test_mode=0"],
+                        help="input ports held in functional mode")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="output ports that layout rewires, left out of the comparison")
+    parser.add_argument("--state", required=True, help="state passed from find to assign")
+    parser.add_argument("--logic", help="find: Verilog of the logic to map; assign: the mapped netlist")
+    parser.add_argument("--cells", help="find: the spare gates' cells, onto which the logic is mapped")
+    parser.add_argument("--edits", help="assign: edit list for the layout")
+    parser.add_argument("--report", help="assign: table of the spares used")
+    return parser.parse_args()
+
+
+def load(args):
+    library = Library(args.lef, args.lib)
+    base = Netlist(args.base, library)
+    patched = Netlist(args.patched, library)
+    constants = dict((word.split("=")[0], int(word.split("=")[1])) for word in args.constant)
+    print(f"Read {args.base}: {len(base.cells)} cells; {args.patched}: {len(patched.cells)} cells")
+    return library, base, patched, constants
+
+
+def read_places(path):
+    """Lower-left corner of every placed component of a DEF, in database units, by its DEF name."""
+    places = {}
+    inside = False
+    with open(path) as channel:
+        for line in channel:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.search(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    places[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def is_spare(name):
+    return SPARE.match(name) is not None
+
+
+def tie_nets(netlist):
+    found = set()
+    for net, (instance, pin) in netlist.driver.items():
+        if instance != "port" and netlist.cells[instance] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            found.add(net)
+    return found
+
+
+def clock_nets(netlist):
+    """Nets of the clock networks: from each register's and macro's clock pin back to its root."""
+    found = set()
+    for instance, pins in netlist.pins.items():
+        for pin in ("CLK", "A_CLK", "B_CLK", "GATE", "GATE_N"):
+            net = pins.get(pin)
+            while net is not None and net not in found:
+                found.add(net)
+                driver = netlist.driver.get(net)
+                if driver is None or driver[0] == "port":
+                    break
+                cell = netlist.cells[driver[0]]
+                inputs = [name for name in netlist.pins[driver[0]]
+                          if netlist.library.direction(cell, name) == "input"]
+                net = netlist.pins[driver[0]].get("CLK") if cell in netlist.library.clock_gates else (
+                    netlist.pins[driver[0]][inputs[0]] if len(inputs) == 1 else None)
+    return found
+
+
+def verilog_expression(expression, names):
+    kind = expression[0]
+    if kind == "pin":
+        return names[expression[1]]
+    if kind == "const":
+        return f"1'b{expression[1]}"
+    if kind == "not":
+        return f"~({verilog_expression(expression[1], names)})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog_expression(expression[1], names)} {operator} {verilog_expression(expression[2], names)})"
+
+
+# Find: the changed registers and their logic on the base's nets
+
+class Patch:
+    def __init__(self, base, patched, constants):
+        self.base = base
+        self.patched = patched
+        self.base_sim = Simulator(base, constants)
+        self.patched_sim = Simulator(patched, constants)
+        self.base_registers = base.registers()
+        self.patched_registers = patched.registers()
+        self.new_registers = [key for key in self.patched_registers if key not in self.base_registers]
+        self.gates = []
+        self.memo = {}
+        self.reused = {}
+
+        # Base nets by their values, the clock networks, spares and ties left out
+        excluded = clock_nets(base) | tie_nets(base)
+        self.by_value = {}
+        for net, driver in base.driver.items():
+            if net in excluded or (driver[0] != "port" and is_spare(driver[0])):
+                continue
+            value = self.base_sim.value(net)
+            if value in (0, MASK):
+                continue
+            self.by_value.setdefault(value, []).append(net)
+        print(f"Base nets by value: {len(self.by_value)} values")
+
+    def changed_registers(self):
+        changed = []
+        for key, instance in self.patched_registers.items():
+            if key not in self.base_registers:
+                continue
+            base_instance = self.base_registers[key]
+            if self.patched_sim.next_state(instance) != self.base_sim.next_state(base_instance):
+                changed.append(key)
+            elif self.patched_sim.clear(instance) != self.base_sim.clear(base_instance):
+                raise SystemExit(f"FAIL: the reset of {key} changed, which a metal-only change cannot follow here")
+        removed = [key for key in self.base_registers if key not in self.patched_registers
+                   and not is_spare(self.base_registers[key])]
+        if removed:
+            raise SystemExit(f"FAIL: registers without a partner in the patched netlist: {' '.join(removed[:10])}")
+        return changed
+
+    def reference(self, net):
+        """The base net, new register, constant or new gate that carries a patched net's value."""
+        if net in self.memo:
+            return self.memo[net]
+        leaf = self.patched_sim.leaf(net)
+        value = self.patched_sim.value(net)
+        if leaf is not None and leaf[0] == "register" and leaf[1][len("register:"):] in self.new_registers:
+            result = ("register", leaf[1][len("register:"):], bool(leaf[2]))
+        elif value in (0, MASK):
+            result = ("const", 1 if value else 0)
+        elif value in self.by_value:
+            result = ("base", value, False)
+            self.reused[value] = net
+        elif (~value & MASK) in self.by_value:
+            result = ("base", ~value & MASK, True)
+            self.reused[~value & MASK] = net
+        elif leaf is not None:
+            raise SystemExit(f"FAIL: {net} ({leaf[1]}) has no counterpart in the base")
+        else:
+            instance, pin = self.patched.driver[net]
+            cell = self.patched.cells[instance]
+            inputs = {}
+            for name, input_net in self.patched.pins[instance].items():
+                if self.patched.library.direction(cell, name) == "input":
+                    inputs[name] = self.reference(input_net)
+            self.gates.append((self.patched.library.expression(cell, pin), inputs, f"{instance}/{pin}"))
+            result = ("gate", len(self.gates) - 1, False)
+        self.memo[net] = result
+        return result
+
+    def cost(self, reference):
+        """New gates that a reference needs."""
+        seen = set()
+        stack = [reference]
+        while stack:
+            kind, key, _ = stack.pop()
+            if kind == "gate" and key not in seen:
+                seen.add(key)
+                stack.extend(self.gates[key][1].values())
+        return len(seen)
+
+    def cone_nets(self, netlist, net, limit=400):
+        found = []
+        seen = set()
+        stack = [net]
+        simulator = self.patched_sim if netlist is self.patched else self.base_sim
+        while stack and len(found) < limit:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            found.append(current)
+            if simulator.leaf(current) is not None:
+                continue
+            instance, _ = netlist.driver[current]
+            cell = netlist.cells[instance]
+            for name, input_net in netlist.pins[instance].items():
+                if netlist.library.direction(cell, name) == "input":
+                    stack.append(input_net)
+        return found
+
+    def rectify(self, key):
+        """Logic for a changed register: the cheapest of its whole new cone and its old D with a new term
+        ORed in (or ANDed, where the change only clears)."""
+        patched_instance = self.patched_registers[key]
+        base_instance = self.base_registers[key]
+        target = self.patched_sim.next_state(patched_instance)
+        old_net = self.base.pins[base_instance]["D"]
+        old = self.base_sim.value(old_net)
+        if self.base_sim.next_state(base_instance) != old:
+            raise SystemExit(f"FAIL: the base register {key} does not take D in functional mode")
+
+        whole = self.reference(self.patched.pins[patched_instance]["D"])
+        choices = [(self.cost(whole), "whole", whole)]
+
+        # Literals for the new term: nets of both cones and the new registers, either way round
+        literals = []
+        for net in self.cone_nets(self.patched, self.patched.pins[patched_instance]["D"]):
+            literals.append(("patched", net))
+        for net in self.cone_nets(self.base, old_net):
+            literals.append(("base", net))
+        values = []
+        for side, net in literals:
+            value = (self.patched_sim if side == "patched" else self.base_sim).value(net)
+            for inverted, word in ((False, value), (True, ~value & MASK)):
+                values.append((word, side, net, inverted))
+
+        for operator, needed in (("or", target & ~old & MASK), ("and", ~target & old & MASK)):
+            if operator == "or" and old & ~target & MASK:
+                continue
+            if operator == "and" and target & ~old & MASK:
+                continue
+            # Each literal of an ORed term covers what the term must add; an ANDed term is an OR of
+            # literals, each clear wherever the term must clear
+            if operator == "and":
+                candidates = [entry for entry in values if (~entry[0] & MASK) & needed == needed]
+            else:
+                candidates = [entry for entry in values if entry[0] & needed == needed]
+            unique = {}
+            for entry in candidates:
+                unique.setdefault(entry[0], entry)
+            candidates = list(unique.values())[:60]
+            for size in (1, 2, 3):
+                for group in itertools.combinations(candidates, size):
+                    if operator == "or":
+                        term = MASK
+                        for entry in group:
+                            term &= entry[0]
+                        if (old | term) != target:
+                            continue
+                    else:
+                        term = 0
+                        for entry in group:
+                            term |= entry[0]
+                        if (old & term) != target:
+                            continue
+                    references = [self.literal_reference(entry) for entry in group]
+                    cost = sum(self.cost(reference) for reference in references) + size
+                    choices.append((cost, operator, (references, ("old", old_net, False))))
+        whole_cost = choices[0][0]
+        choices.sort(key=lambda choice: choice[0])
+        cost, kind, reference = choices[0]
+        print(f"Register {key}: {kind} with {cost} gates before mapping, against {whole_cost} for the whole cone")
+        return kind, reference
+
+    def literal_reference(self, entry):
+        word, side, net, inverted = entry
+        if side == "patched":
+            reference = self.reference(net)
+            if inverted:
+                reference = (reference[0], reference[1], not reference[2])
+            return reference
+        value = self.base_sim.value(net)
+        self.by_value.setdefault(value, []).insert(0, net)
+        return ("base", value, inverted)
+
+
+def write_logic(path, patch, targets):
+    """The new logic as a module: base nets and new registers come in, register inputs go out."""
+    inputs = {}
+    lines = []
+
+    def name(reference):
+        kind, key, inverted = reference
+        if kind == "const":
+            text = f"1'b{key}"
+        elif kind == "base":
+            text = inputs.setdefault(("base", key), f"base_{len(inputs)}")
+        elif kind == "old":
+            text = inputs.setdefault(("old", key), f"base_{len(inputs)}")
+        elif kind == "register":
+            text = inputs.setdefault(("register", key), f"base_{len(inputs)}")
+        else:
+            text = f"gate_{key}"
+        return f"~{text}" if inverted else text
+
+    emitted = set()
+
+    def emit(reference):
+        kind, key, _ = reference
+        if kind != "gate" or key in emitted:
+            return
+        emitted.add(key)
+        expression, pins, _ = patch.gates[key]
+        for pin_reference in pins.values():
+            emit(pin_reference)
+        names = {pin: name(pin_reference) for pin, pin_reference in pins.items()}
+        lines.append(f"  assign gate_{key} = {verilog_expression(expression, names)};")
+
+    outputs = []
+    for index, (target, (kind, reference)) in enumerate(targets):
+        output = f"target_{index}"
+        outputs.append(output)
+        if kind == "whole":
+            emit(reference)
+            lines.append(f"  assign {output} = {name(reference)};")
+        else:
+            references, old = reference
+            for item in references:
+                emit(item)
+            operator = " | " if kind == "or" else " & "
+            term = (" & " if kind == "or" else " | ").join(name(item) for item in references)
+            lines.append(f"  assign {output} = {name(old)}{operator}({term});")
+    wires = [f"  wire gate_{key};" for key in sorted(emitted)]
+    ports = list(inputs.values()) + outputs
+    with open(path, "w") as channel:
+        channel.write("// Generated by flow/eco_patch.py find: the logic of the metal-only change\n")
+        channel.write(f"module eco_logic ({', '.join(ports)});\n")
+        for port in inputs.values():
+            channel.write(f"  input {port};\n")
+        for port in outputs:
+            channel.write(f"  output {port};\n")
+        channel.write("\n".join(wires + lines) + "\nendmodule\n")
+    return {value: key for key, value in inputs.items()}, outputs
+
+
+def find(args):
+    library, base, patched, constants = load(args)
+    patch = Patch(base, patched, constants)
+    changed = patch.changed_registers()
+    print(f"New registers: {len(patch.new_registers)}: {' '.join(patch.new_registers)}")
+    print(f"Changed registers: {len(changed)}: {' '.join(changed)}")
+
+    targets = []
+    for key in patch.new_registers:
+        instance = patch.patched_registers[key]
+        if patched.cells[instance] not in ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1"):
+            raise SystemExit(f"FAIL: new register {key} is a {patched.cells[instance]}, which no spare flop replaces")
+        targets.append((("new", key), ("whole", patch.reference(patched.pins[instance]["D"]))))
+    for key in changed:
+        targets.append((("changed", key), patch.rectify(key)))
+
+    inputs, outputs = write_logic(args.logic, patch, targets)
+
+    # The cells of the spare gates, delay cells aside, which the hold step keeps
+    cells = sorted({cell for instance, cell in base.cells.items() if is_spare(instance)
+                    and cell in library.functions and not base.is_register(instance)
+                    and cell not in ("sg13g2_tiehi", "sg13g2_tielo") and not cell.startswith("sg13g2_dlygate")})
+    with open(args.cells, "w") as channel:
+        channel.write("# Generated by flow/eco_patch.py find: cells of the base's spare gates\n")
+        channel.write(" ".join(cells) + "\n")
+    print(f"Spare gate cells: {' '.join(cells)}")
+
+    # Each base net that the logic reads, by the net nearest in value order: the assign step picks among
+    # equal nets by place
+    base_inputs = {}
+    for port, (kind, key) in inputs.items():
+        if kind == "base":
+            base_inputs[port] = {"nets": patch.by_value[key], "patched": patch.reused.get(key)}
+        elif kind == "old":
+            base_inputs[port] = {"nets": [key], "patched": None}
+        else:
+            base_inputs[port] = {"register": key}
+
+    registers = {}
+    for key in patch.new_registers:
+        instance = patch.patched_registers[key]
+        pins = patched.pins[instance]
+        registers[key] = {
+            "clock": clock_root(patched, pins["CLK"]),
+            "reset": clear_nets(patch, instance),
+        }
+    state = {
+        "inputs": base_inputs,
+        "targets": [{"kind": target[0][0], "register": target[0][1], "output": output, "rectified": target[1][0]}
+                    for target, output in zip(targets, outputs)],
+        "registers": registers,
+        "changed": changed,
+        "new": patch.new_registers,
+    }
+    with open(args.state, "w") as channel:
+        json.dump(state, channel, indent=1)
+    print(f"Wrote {args.logic}: {len(inputs)} inputs, {len(outputs)} outputs, {len(patch.gates)} gates before mapping")
+    return 0
+
+
+def clear_nets(patch, instance):
+    """Base nets that carry the value of a new register's reset pin."""
+    net = patch.patched.pins[instance].get("RESET_B")
+    value = patch.patched_sim.value(net)
+    if value == MASK:
+        return []
+    if value not in patch.by_value:
+        raise SystemExit(f"FAIL: no base net carries the reset of {instance}")
+    return patch.by_value[value]
+
+
+# Assign: the mapped logic on spare cells, the edits, and the proof
+
+class Spares:
+    """Free spare cells of the base by type, with their places."""
+
+    def __init__(self, base, places):
+        ties = tie_nets(base)
+        self.places = {}
+        self.free = {}
+        self.groups = {}
+        for instance, cell in base.cells.items():
+            match = SPARE.match(instance)
+            if not match:
+                continue
+            self.groups[instance] = int(match.group(1))
+            self.places[instance] = places[odb_name(instance, base.escaped.get(instance, False))]
+            pins = base.pins[instance]
+            used = False
+            if base.is_register(instance):
+                used = pins.get("D") not in ties
+                kind = ("flop", clock_root(base, pins["CLK"]))
+            else:
+                for pin, net in pins.items():
+                    direction = base.library.direction(cell, pin)
+                    if direction == "input" and net not in ties:
+                        used = True
+                    if direction == "output" and base.loads.get(net):
+                        used = True
+                kind = (cell, None)
+            if not used and cell not in ("sg13g2_tiehi", "sg13g2_tielo", "sg13g2_antennanp"):
+                self.free.setdefault(kind, []).append(instance)
+        counts = ", ".join(f"{cell}{'@' + clock if clock else ''} {len(names)}"
+                           for (cell, clock), names in sorted(self.free.items()))
+        print(f"Free spares: {counts}")
+
+    def take(self, kind, place):
+        names = self.free.get(kind, [])
+        if not names:
+            raise SystemExit(f"FAIL: no free spare {kind[0]}{' on ' + kind[1] if kind[1] else ''} is left")
+        best = min(names, key=lambda name: distance(self.places[name], place))
+        names.remove(best)
+        return best
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def centre(points):
+    points = [point for point in points if point is not None]
+    if not points:
+        return None
+    return (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
+
+
+def net_places(netlist, places, net):
+    found = []
+    pins = list(netlist.loads.get(net, []))
+    if net in netlist.driver:
+        pins.append(netlist.driver[net])
+    for instance, _ in pins:
+        if instance != "port":
+            found.append(places.get(odb_name(instance, netlist.escaped.get(instance, False))))
+    return [place for place in found if place is not None]
+
+
+def apply_edits(base, edits, tie_low="1'b0", tie_high="1'b1"):
+    """A copy of the base netlist with the edits, for the proof."""
+    result = Netlist.__new__(Netlist)
+    result.library = base.library
+    result.path = base.path
+    result.cells = dict(base.cells)
+    result.pins = {instance: dict(pins) for instance, pins in base.pins.items()}
+    result.escaped = base.escaped
+    result.ports = base.ports
+    result.aliases = {}
+    for edit in edits:
+        verb, instance, pin = edit[:3]
+        if verb == "connect":
+            result.pins[instance][pin] = edit[3]
+        elif verb == "disconnect":
+            result.pins[instance].pop(pin, None)
+        elif verb == "tie":
+            result.pins[instance][pin] = tie_high if edit[3] else tie_low
+    result.index()
+    return result
+
+
+def tcl_word(text):
+    if re.fullmatch(r"[A-Za-z0-9_./]+", text):
+        return text
+    return "{" + text + "}"
+
+
+def assign(args):
+    library, base, patched, constants = load(args)
+    with open(args.state) as channel:
+        state = json.load(channel)
+    mapped = Netlist(args.logic, library)
+    places = read_places(args.base_def)
+    spares = Spares(base, places)
+    patched_registers = patched.registers()
+    base_registers = base.registers()
+
+    def name_of(instance):
+        return odb_name(instance, base.escaped.get(instance, False))
+
+    def place_of(instance):
+        return places[name_of(instance)]
+
+    # Terminals of the mapped logic: each base net that it reads may be any of the equal base nets,
+    # and each load takes the one nearest to it
+    gates = list(mapped.cells)
+    registers = list(state["new"])
+    register_of_port = {port: entry["register"] for port, entry in state["inputs"].items() if "register" in entry}
+    base_points = {}
+    for port, entry in state["inputs"].items():
+        if "nets" in entry:
+            base_points[port] = [(point, net) for net in entry["nets"][:400] for point in net_places(base, places, net)]
+    reset_points = {}
+    for register in registers:
+        reset_points[register] = [(point, net) for net in state["registers"][register]["reset"][:400]
+                                  for point in net_places(base, places, net)]
+    target_of = {target["output"]: target for target in state["targets"]}
+    nearest_cache = {}
+
+    def nearest(points_key, points, place):
+        key = (points_key, place)
+        if key not in nearest_cache:
+            nearest_cache[key] = min(((distance(point, place), net) for point, net in points), default=(10 ** 12, None))
+        return nearest_cache[key]
+
+    # Each mapped net with its driver and loads
+    nets = {}
+    for gate in gates:
+        cell = mapped.cells[gate]
+        for pin, net in mapped.pins[gate].items():
+            entry = nets.setdefault(mapped.net(net), {"driver": None, "loads": []})
+            if library.direction(cell, pin) == "output":
+                entry["driver"] = gate
+            else:
+                entry["loads"].append(gate)
+    for port in mapped.ports:
+        net = mapped.net(port)
+        entry = nets.setdefault(net, {"driver": None, "loads": []})
+        if port in target_of:
+            entry["loads"].append(("target", port))
+        elif port in register_of_port:
+            entry["driver"] = ("register", register_of_port[port])
+        else:
+            entry["base"] = port
+    incident = {}
+    for net, entry in nets.items():
+        for item in [entry["driver"]] + entry["loads"]:
+            if item is None:
+                continue
+            key = item[1] if isinstance(item, tuple) and item[0] == "register" else item
+            incident.setdefault(key, set()).add(net)
+    for target in state["targets"]:
+        if target["kind"] == "new":
+            incident.setdefault(target["register"], set()).add(mapped.net(target["output"]))
+
+    def location(item, chosen):
+        if isinstance(item, tuple):
+            if item[0] == "register":
+                return spares.places[chosen[item[1]]]
+            target = target_of[item[1]]
+            if target["kind"] == "new":
+                return spares.places[chosen[target["register"]]]
+            return place_of(base_registers[target["register"]])
+        return spares.places[chosen[item]]
+
+    # A wire costs its length and more for its square, since the spares drive weakly: at the reach
+    # its delay grows as fast as its length does
+    def wire(length):
+        return length + length * length // WIRE_REACH
+
+    def net_cost(net, chosen):
+        entry = nets[net]
+        if "base" in entry:
+            return sum(wire(nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[0])
+                       for item in entry["loads"])
+        points = [location(item, chosen) for item in [entry["driver"]] + entry["loads"] if item is not None]
+        if len(points) < 2:
+            return 0
+        return wire(max(point[0] for point in points) - min(point[0] for point in points)
+                    + max(point[1] for point in points) - min(point[1] for point in points))
+
+    def item_cost(item, chosen):
+        cost = sum(net_cost(net, chosen) for net in incident.get(item, ()))
+        if item in reset_points and reset_points[item]:
+            cost += wire(nearest(("reset", item), reset_points[item], spares.places[chosen[item]])[0])
+        return cost
+
+    def kind_of(item):
+        if item in registers:
+            return ("flop", state["registers"][item]["clock"])
+        return (mapped.cells[item], None)
+
+    # A first place for each: registers by their neighbours in the logic, then the gates nearest to them
+    chosen = {}
+    anchor = centre([place_of(base_registers[target["register"]]) for target in state["targets"] if target["kind"] == "changed"]
+                    + [point for port in base_points for point, _ in base_points[port][:1]]) or (0, 0)
+    for item in registers + gates:
+        chosen[item] = spares.take(kind_of(item), anchor)
+
+    # Better places: move an item to a free spare or swap two of a kind while the wire gets shorter
+    items = registers + gates
+    for round_number in range(100):
+        gained = 0
+        for item in items:
+            kind = kind_of(item)
+            current = item_cost(item, chosen)
+            best = (0, None)
+            for spare in list(spares.free.get(kind, [])):
+                old = chosen[item]
+                chosen[item] = spare
+                delta = item_cost(item, chosen) - current
+                chosen[item] = old
+                if delta < best[0]:
+                    best = (delta, ("move", spare))
+            for other in items:
+                if other == item or kind_of(other) != kind:
+                    continue
+                before = current + item_cost(other, chosen)
+                chosen[item], chosen[other] = chosen[other], chosen[item]
+                delta = item_cost(item, chosen) + item_cost(other, chosen) - before
+                chosen[item], chosen[other] = chosen[other], chosen[item]
+                if delta < best[0]:
+                    best = (delta, ("swap", other))
+            if best[1] is None:
+                continue
+            if best[1][0] == "move":
+                spares.free[kind].remove(best[1][1])
+                spares.free[kind].append(chosen[item])
+                chosen[item] = best[1][1]
+            else:
+                other = best[1][1]
+                chosen[item], chosen[other] = chosen[other], chosen[item]
+            gained += -best[0]
+        if gained == 0:
+            break
+    total = sum(net_cost(net, chosen) for net in nets)
+    print(f"Spares placed: {len(items)} items after {round_number + 1} rounds, wire cost {total / 1000:.0f}")
+
+    # A far load of a base net hangs on a spare buffer next to that net, so that the base's own paths
+    # through the net see one more pin and not the long wire
+    isolated = {}
+    buffers = [kind for kind in spares.free if kind[1] is None and re.match(r"sg13g2_buf_\d+$", kind[0])]
+    for net, entry in nets.items():
+        if "base" not in entry:
+            continue
+        far = [item for item in entry["loads"]
+               if nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[0] > ISOLATE_DISTANCE]
+        if not far or not any(spares.free.get(kind) for kind in buffers):
+            continue
+        middle = centre([location(item, chosen) for item in far])
+        reach, base_net = nearest(entry["base"], base_points[entry["base"]], middle)
+        anchor = min((point for point, name in base_points[entry["base"]] if name == base_net),
+                     key=lambda point: distance(point, middle))
+        kind = min((kind for kind in buffers if spares.free.get(kind)),
+                   key=lambda kind: min(distance(spares.places[name], anchor) for name in spares.free[kind]))
+        buffer = spares.take(kind, anchor)
+        if distance(spares.places[buffer], anchor) * 2 > reach:
+            spares.free[kind].append(buffer)
+            continue
+        isolated[net] = (buffer, base_net, far)
+        chosen[f"isolation of {entry['base']}"] = buffer
+    if isolated:
+        print(f"Far loads on spare buffers: {len(isolated)} base nets")
+
+    # Nets: a base net nearest to each load, a new register's output, or a new net
+    edits = []
+    net_names = {}
+    for number, (net, (buffer, base_net, far)) in enumerate(isolated.items()):
+        pins = library.directions[base.cells[buffer]]
+        input_pin = next(pin for pin, direction in pins.items() if direction == "input")
+        output_pin = next(pin for pin, direction in pins.items() if direction == "output")
+        edits.append(("connect", buffer, input_pin, name_of_net(base, base_net)))
+        edits.append(("connect", buffer, output_pin, f"eco1_b{number}"))
+    for net, entry in nets.items():
+        if entry["driver"] is not None and isinstance(entry["driver"], tuple):
+            spare = chosen[entry["driver"][1]]
+            q_net = base.pins[spare].get("Q")
+            net_names[net] = name_of_net(base, q_net) if q_net else f"eco1_q_{len(net_names)}"
+            if not q_net:
+                edits.append(("connect", spare, "Q", net_names[net]))
+        elif entry["driver"] is not None:
+            net_names[net] = f"eco1_n{len(net_names)}"
+
+    def connect(instance, pin, net):
+        if net.startswith("1'b"):
+            edits.append(("tie", instance, pin, int(net[3])))
+        else:
+            edits.append(("connect", instance, pin, net))
+
+    def load_net(net, item):
+        if net.startswith("1'b"):
+            return net
+        entry = nets[net]
+        if net in isolated and item in isolated[net][2]:
+            return f"eco1_b{list(isolated).index(net)}"
+        if "base" in entry:
+            return name_of_net(base, nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[1])
+        return net_names[net]
+
+    for gate in gates:
+        spare = chosen[gate]
+        cell = mapped.cells[gate]
+        for pin, net in mapped.pins[gate].items():
+            net = mapped.net(net)
+            if library.direction(cell, pin) == "output":
+                connect(spare, pin, net_names[net])
+            else:
+                connect(spare, pin, load_net(net, gate))
+    for target in state["targets"]:
+        net = load_net(mapped.net(target["output"]), ("target", target["output"]))
+        if target["kind"] == "new":
+            connect(chosen[target["register"]], "D", net)
+        else:
+            connect(base_registers[target["register"]], "D", net)
+    for register in registers:
+        if reset_points[register]:
+            _, net = nearest(("reset", register), reset_points[register], spares.places[chosen[register]])
+            edits.append(("connect", chosen[register], "RESET_B", name_of_net(base, net)))
+
+    # Dead logic: cells of the base, spares aside, whose outputs no longer reach anything
+    ties = tie_nets(base)
+    dead = set()
+    while True:
+        model = apply_edits(base, [edit_with_netlist_names(base, edit, spares) for edit in edits])
+        found = []
+        for instance, cell in model.cells.items():
+            if instance in dead or is_spare(instance) or model.is_register(instance) or cell not in library.functions:
+                continue
+            outputs = [net for pin, net in model.pins[instance].items() if library.direction(cell, pin) == "output"]
+            was_read = any(base.loads.get(base.pins[instance][pin]) for pin in base.pins[instance]
+                           if library.direction(cell, pin) == "output")
+            if outputs and was_read and not any(model.loads.get(net) or net in model.ports for net in outputs) \
+                    and not all(net in ties for net in outputs):
+                found.append(instance)
+        if not found:
+            break
+        for instance in found:
+            dead.add(instance)
+            cell = model.cells[instance]
+            for pin in base.pins[instance]:
+                direction = library.direction(cell, pin)
+                if direction == "input":
+                    edits.append(("tie", instance, pin, 0))
+                elif direction == "output":
+                    edits.append(("disconnect", instance, pin))
+    print(f"Dead cells disconnected: {len(dead)}")
+
+    # Prove each new and changed register against the patched netlist, and compare every register,
+    # macro input and output port by simulation
+    model = apply_edits(base, [edit_with_netlist_names(base, edit, spares) for edit in edits])
+    alias = {chosen[register]: register for register in registers}
+    model_sim = Simulator(model, constants, alias)
+    patched_sim = Simulator(patched, constants)
+    model_registers = {alias.get(instance, register_key(instance)): instance for instance in model.cells if model.is_register(instance)}
+    mismatches = []
+    for key, instance in patched_registers.items():
+        other = model_registers.get(key)
+        if other is None or model_sim.next_state(other) != patched_sim.next_state(instance) \
+                or model_sim.clear(other) != patched_sim.clear(instance):
+            mismatches.append(key)
+    for instance, pins in patched.pins.items():
+        cell = patched.cells[instance]
+        if cell in library.functions or cell in library.registers or instance not in model.pins:
+            continue
+        for pin, net in pins.items():
+            if library.direction(cell, pin) == "input" and pin in model.pins[instance]:
+                if patched_sim.value(net) != model_sim.value(model.pins[instance][pin]):
+                    mismatches.append(f"{instance}/{pin}")
+    for port, direction in patched.ports.items():
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted):
+            continue
+        if direction == "output" and patched_sim.value(patched.net(port)) != model_sim.value(model.net(port)):
+            mismatches.append(port)
+    print(f"Simulated: {len(patched_registers)} registers, macro inputs and output ports; {len(mismatches)} differ")
+    if mismatches:
+        print(f"FAIL: {' '.join(mismatches[:20])}")
+        return 1
+
+    miter = Miter()
+    pairs = []
+    model_memo = {}
+    patched_memo = {}
+    for key in state["new"] + state["changed"]:
+        other = model_registers[key]
+        instance = patched_registers[key]
+        pairs.append((miter.next_state(model_sim, other, model_memo), miter.next_state(patched_sim, instance, patched_memo)))
+        for simulator, owner, memo in ((model_sim, other, model_memo), (patched_sim, instance, patched_memo)):
+            pass
+        pairs.append((miter.cone(model_sim, model.pins[other]["RESET_B"], model_memo),
+                      miter.cone(patched_sim, patched.pins[instance]["RESET_B"], patched_memo)))
+    word = miter.prove_equal(pairs, "of the new and changed registers")
+    if word != "unsat":
+        print("FAIL: the proof found a difference or did not end")
+        return 1
+
+    # Edits and the table of spares
+    with open(args.edits, "w") as channel:
+        channel.write("# Generated by flow/eco_patch.py assign: netlist edits of the metal-only change\n")
+        for edit in edits:
+            words = [edit[0], name_of(edit[1]), edit[2]] + ([str(edit[3])] if len(edit) > 3 else [])
+            if edit[0] == "tie":
+                words[3] = "1" if edit[3] else "0"
+            channel.write(" ".join(tcl_word(word) for word in words) + "\n")
+    with open(args.report, "w") as channel:
+        channel.write(f"{'Spare':<24} {'Cell':<22} {'Use':<40}\n")
+        for item, spare in sorted(chosen.items(), key=lambda pair: pair[1]):
+            use = f"register {item}" if item in registers else (item if item.startswith("isolation") else f"gate {item} of the mapped logic")
+            channel.write(f"{spare:<24} {base.cells[spare]:<22} {use:<40}\n")
+        for instance in sorted(dead):
+            channel.write(f"{instance:<24} {base.cells[instance]:<22} {'dead, inputs tied':<40}\n")
+    print(f"Spares used: {len(chosen)} ({len(registers)} registers, {len(gates)} gates, {len(isolated)} buffers); edits: {len(edits)}")
+    print(f"Wrote {args.edits} and {args.report}")
+    return 0
+
+
+def name_of_net(netlist, net):
+    return odb_name(net, netlist.escaped.get(net, False))
+
+
+def edit_with_netlist_names(base, edit, spares):
+    """An edit with the netlist's own net names, for the model."""
+    if edit[0] != "connect":
+        return edit
+    net = edit[3]
+    plain = re.sub(r"\\(.)", r"\1", net)
+    return (edit[0], edit[1], edit[2], plain if plain in base.driver or plain in base.loads else net)
+
+
+if __name__ == "__main__":
+    arguments = parse_arguments()
+    sys.exit(find(arguments) if arguments.step == "find" else assign(arguments))
