@@ -38,6 +38,7 @@ cases:
 # Model, wrappers and unit benches
 test:
 	python3 -m unittest discover -s tests/model
+	python3 -m unittest discover -s tests/eco1
 	python3 model/vdet_model.py --quiet tests/cases/*/
 	tclsh port/map_kit.tcl --check
 	tests/wrappers/run.sh 1

@@ -204,9 +204,6 @@ def main():
             print(f"FAIL {name}: new wire on {', '.join(sorted(outside))}")
             failures += 1
 
-        removed = set()
-        for kind_of, layer, _, _ in (shape for shape in old if shape not in new):
-            removed |= vias.get(layer, {layer}) if kind_of == "via" else {layer}
 
         # A net left free to move keeps its old wire where the router did not move it
         if kind == "free":
@@ -224,6 +221,10 @@ def main():
                 failures += 1
         else:
             edited_entries[name] = routed_entries[name]
+        final = shapes(edited_entries[name])
+        removed = set()
+        for kind_of, layer, _, _ in (shape for shape in old if shape not in final):
+            removed |= vias.get(layer, {layer}) if kind_of == "via" else {layer}
         counts[kind] += 1
         print(f"Net {name}: {kind}, {len(added)} new shapes on {', '.join(sorted(used)) or 'no layer'}, "
               f"shapes removed from {', '.join(sorted(removed)) or 'no layer'}")

@@ -1,0 +1,157 @@
+"""Checks of the metal-only change's scripts on small made-up inputs."""
+
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+import klayout.db as db
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+
+from eco_netlist import Library, Miter, Netlist, Simulator  # noqa: E402
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+LEF = os.path.join(KIT, "lef", "sg13g2_stdcell.lef")
+LIBERTY = os.path.join(KIT, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+
+
+def run(*words):
+    return subprocess.run([sys.executable, *words], capture_output=True, text=True)
+
+
+def write_layout(path, cell_at, wire_end):
+    """A top cell with one cell of Activ and Metal1 and a Metal2 wire."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("top")
+    cell = layout.create_cell("inverter")
+    cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 2000, 3780))
+    cell.shapes(layout.layer(8, 0)).insert(db.Box(200, 500, 400, 3000))
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Vector(*cell_at))))
+    top.shapes(layout.layer(10, 0)).insert(db.Box(0, 5000, wire_end, 5200))
+    layout.write(path)
+
+
+class XorTest(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+        self.base = os.path.join(self.folder, "base.gds")
+        write_layout(self.base, (10000, 10000), 20000)
+
+    def xor(self, changed):
+        return run(os.path.join(ROOT, "flow", "xor_gds.py"), "--base", self.base, "--changed", changed,
+                   "--allow", "10,19")
+
+    def test_wire_on_an_allowed_layer(self):
+        changed = os.path.join(self.folder, "wire.gds")
+        write_layout(changed, (10000, 10000), 25000)
+        result = self.xor(changed)
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("10/0", result.stdout)
+        self.assertNotIn("1/0 ", result.stdout)
+
+    def test_moved_cell_fails(self):
+        changed = os.path.join(self.folder, "moved.gds")
+        write_layout(changed, (10480, 10000), 20000)
+        result = self.xor(changed)
+        print(result.stdout)
+        self.assertEqual(result.returncode, 1)
+        self.assertRegex(result.stdout, r"1/0 .* FAIL")
+        self.assertRegex(result.stdout, r"8/0 .* FAIL")
+
+    def test_same_file_passes_with_nothing_listed(self):
+        result = self.xor(self.base)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("Layers that differ: 0", result.stdout)
+
+
+SPLICE_BASE = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED Metal2 ( 1000 1000 ) ( 1000 5000 )
+      NEW Metal2 ( 1000 5000 ) Via2_YX ;
+    - b ( u3 Y ) ( u4 A ) + USE SIGNAL
+      + ROUTED Metal3 ( 2000 2000 ) ( 6000 * ) ;
+END NETS
+END DESIGN
+"""
+
+
+class SpliceTest(unittest.TestCase):
+    def splice(self, routed_a, kinds, layers):
+        folder = tempfile.mkdtemp()
+        paths = {}
+        edited = SPLICE_BASE.replace("( u2 A ) + USE", "( u2 A ) ( u5 A ) + USE")
+        for name, text in (("base", SPLICE_BASE), ("edited", edited),
+                           ("routed", edited.replace(
+                               "      + ROUTED Metal2 ( 1000 1000 ) ( 1000 5000 )\n      NEW Metal2 ( 1000 5000 ) Via2_YX ;",
+                               routed_a))):
+            paths[name] = os.path.join(folder, f"{name}.def")
+            with open(paths[name], "w") as channel:
+                channel.write(text)
+        paths["nets"] = os.path.join(folder, "nets.txt")
+        with open(paths["nets"], "w") as channel:
+            channel.write(kinds)
+        return run(os.path.join(ROOT, "flow", "splice_def.py"), "--base", paths["base"], "--edited", paths["edited"],
+                   "--routed", paths["routed"], "--nets", paths["nets"], "--lef", os.path.join(KIT, "lef", "sg13g2_tech.lef"),
+                   "--layers", layers, "--out", os.path.join(folder, "out.def"))
+
+    def test_branch_on_allowed_layers(self):
+        result = self.splice("      + ROUTED Metal2 ( 1000 3000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+
+    def test_branch_above_the_allowed_layers_fails(self):
+        result = self.splice("      + ROUTED Metal4 ( 1000 3000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
+        print(result.stdout)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("new wire on Metal4", result.stdout)
+
+    def test_full_route_that_drops_a_layer(self):
+        result = self.splice("      + ROUTED Metal2 ( 1000 1000 ) ( 1000 3000 ) ;", "full a\n", "Metal1,Via1,Metal2")
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("shapes removed from Metal2, Metal3, Via2", result.stdout)
+
+
+NETLIST = """module top (a, b, c, y);
+  input a;
+  input b;
+  input c;
+  output y;
+  wire n1;
+  sg13g2_nand2_1 g1 (.A(a), .B(b), .Y(n1));
+  sg13g2_%s g2 (.A(n1), .B(c), .Y(y));
+endmodule
+"""
+
+
+class ProofTest(unittest.TestCase):
+    def prove(self, second):
+        library = Library([LEF], [LIBERTY])
+        folder = tempfile.mkdtemp()
+        netlists = []
+        for index, cell in enumerate(("nand2_1", second)):
+            path = os.path.join(folder, f"n{index}.v")
+            with open(path, "w") as channel:
+                channel.write(NETLIST % cell)
+            netlists.append(Netlist(path, library))
+        miter = Miter()
+        literals = [miter.cone(Simulator(netlist, {}), "y", {}) for netlist in netlists]
+        return miter.prove_equal([tuple(literals)], "of the test")
+
+    def test_equal_netlists(self):
+        self.assertEqual(self.prove("nand2_1"), "unsat")
+
+    def test_different_gate_is_found(self):
+        self.assertEqual(self.prove("nor2_1"), "sat")
+
+
+if __name__ == "__main__":
+    unittest.main()
