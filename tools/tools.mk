@@ -28,7 +28,8 @@ define picture
 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-# $(call map_cells,MODULE,CELLS,LIBERTY,NETLIST,LOG): synthesis of a small module onto the cells that a file lists
+# $(call map_cells,MODULE,CELLS,LIBERTY,NETLIST,LOG[,SDC]): synthesis of a small module onto the cells that
+# a file lists, for area or within the SDC's bounds
 define map_cells
-tools/map_cells.sh $(1) $(2) $(3) $(4) $(5)
+tools/map_cells.sh $(1) $(2) $(3) $(4) $(5) $(6)
 endef
