@@ -29,6 +29,30 @@ def odb_name(name, escaped):
     return re.sub(r"([/\[\]\\])", r"\\\1", name)
 
 
+def plain_name(name):
+    """A name of the layout database as the netlist writes it, without the escapes."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def tcl_words(line):
+    """Words of a line written by Tcl's list command: braced or plain."""
+    words = []
+    position = 0
+    while position < len(line):
+        if line[position] == " ":
+            position += 1
+        elif line[position] == "{":
+            end = line.index("}", position)
+            words.append(line[position + 1:end])
+            position = end + 1
+        else:
+            end = line.find(" ", position)
+            end = len(line) if end < 0 else end
+            words.append(line[position:end])
+            position = end
+    return words
+
+
 # Cell views
 
 def parse_expression(text):

@@ -6,18 +6,73 @@ import argparse
 import fnmatch
 import itertools
 import json
+import math
+import random
 import re
 import sys
 
-from eco_netlist import MASK, Library, Miter, Netlist, Simulator, clock_root, odb_name, register_key
+from eco_netlist import MASK, Library, Miter, Netlist, Simulator, clock_root, odb_name, plain_name, register_key, tcl_words
 
 SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 
 # Wire length in database units at which a spare's wire delay grows as fast as the wire
 WIRE_REACH = 200000
 
-# Distance in database units beyond which a new load of a base net is driven through a spare buffer
+# Spare cells that can stand in for a mapped cell, by family: each input of the spare takes a pin of
+# the mapped cell or a tie, and its output gives the mapped cell's output. A group holds one cell of
+# each kind, so that an inverter may take any of six cells of the group.
+SAME = None
+SUBSTITUTES = {
+    "sg13g2_inv": {"sg13g2_inv": SAME,
+                   "sg13g2_nand2": {"A": "A", "B": "A", "Y": "Y"},
+                   "sg13g2_nor2": {"A": "A", "B": "A", "Y": "Y"},
+                   "sg13g2_a21oi": {"A1": "A", "A2": "A", "B1": 0, "Y": "Y"},
+                   "sg13g2_o21ai": {"A1": "A", "A2": "A", "B1": 1, "Y": "Y"},
+                   "sg13g2_xor2": {"A": "A", "B": 1, "X": "Y"},
+                   "sg13g2_mux2": {"A0": 1, "A1": 0, "S": "A", "X": "Y"}},
+    "sg13g2_buf": {"sg13g2_buf": SAME,
+                   "sg13g2_xor2": {"A": "A", "B": 0, "X": "X"},
+                   "sg13g2_mux2": {"A0": 0, "A1": 1, "S": "A", "X": "X"}},
+    "sg13g2_nand2": {"sg13g2_nand2": SAME,
+                     "sg13g2_a21oi": {"A1": "A", "A2": "B", "B1": 0, "Y": "Y"}},
+    "sg13g2_nor2": {"sg13g2_nor2": SAME,
+                    "sg13g2_o21ai": {"A1": "A", "A2": "B", "B1": 1, "Y": "Y"}},
+}
+
+
+def family(cell):
+    return re.sub(r"_\d+$", "", cell)
+
+
+def stand_in(mapped_cell, spare_cell, library):
+    """Pins of a spare cell that stands in for a mapped cell: spare pin to mapped pin or tie value."""
+    table = SUBSTITUTES.get(family(mapped_cell), {family(mapped_cell): SAME})
+    pins = table.get(family(spare_cell), False)
+    if pins is False:
+        return None
+    if pins is SAME:
+        return {pin: pin for pin in library.directions[spare_cell]
+                if library.direction(spare_cell, pin) in ("input", "output")}
+    return pins
+
+
+# Distance in database units beyond which a new load of a base net, or all of them together, are driven
+# through a spare buffer
 ISOLATE_DISTANCE = 100000
+ISOLATE_TOTAL = 150000
+
+# Delay estimate of the new paths at the slow corner: a spare gate, a um of wire that a spare drives,
+# the clock's latency at a register and a register's output delay and setup with uncertainty, in ns
+GATE_NS = 0.3
+WIRE_NS = 0.004
+LATENCY_NS = 3.0
+CLOCK_TO_OUTPUT_NS = 0.4
+SETUP_NS = 1.0
+
+# The placement of the spares costs each ns that a register input misses the margin as this many
+# database units of wire
+SLACK_MARGIN_NS = 0.3
+SLACK_WEIGHT = 1000000
 
 
 def parse_arguments():
@@ -35,6 +90,9 @@ def parse_arguments():
     parser.add_argument("--state", required=True, help="state passed from find to assign")
     parser.add_argument("--logic", help="find: Verilog of the logic to map; assign: the mapped netlist")
     parser.add_argument("--cells", help="find: the spare gates' cells, onto which the logic is mapped")
+    parser.add_argument("--nets", help="find: base nets whose arrival times the assign step reads")
+    parser.add_argument("--arrivals", help="assign: arrival, slack and clock of each of those nets in the base")
+    parser.add_argument("--period", nargs="*", default=[], help="assign: clock=period in ns")
     parser.add_argument("--edits", help="assign: edit list for the layout")
     parser.add_argument("--report", help="assign: table of the spares used")
     return parser.parse_args()
@@ -225,6 +283,11 @@ class Patch:
             raise SystemExit(f"FAIL: the base register {key} does not take D in functional mode")
 
         whole = self.reference(self.patched.pins[patched_instance]["D"])
+
+        # The old input, or a base net of its complement, which saves the rectifying gate an inverter
+        old_reference = ("old", old_net, False)
+        if (~old & MASK) in self.by_value:
+            old_reference = ("oldbar", ~old & MASK, True)
         choices = [(self.cost(whole), "whole", whole)]
 
         # Literals for the new term: nets of both cones and the new registers, either way round
@@ -270,7 +333,7 @@ class Patch:
                             continue
                     references = [self.literal_reference(entry) for entry in group]
                     cost = sum(self.cost(reference) for reference in references) + size
-                    choices.append((cost, operator, (references, ("old", old_net, False))))
+                    choices.append((cost, operator, (references, old_reference)))
         whole_cost = choices[0][0]
         choices.sort(key=lambda choice: choice[0])
         cost, kind, reference = choices[0]
@@ -300,8 +363,8 @@ def write_logic(path, patch, targets):
             text = f"1'b{key}"
         elif kind == "base":
             text = inputs.setdefault(("base", key), f"base_{len(inputs)}")
-        elif kind == "old":
-            text = inputs.setdefault(("old", key), f"base_{len(inputs)}")
+        elif kind in ("old", "oldbar"):
+            text = inputs.setdefault((kind, key), f"base_{len(inputs)}")
         elif kind == "register":
             text = inputs.setdefault(("register", key), f"base_{len(inputs)}")
         else:
@@ -382,7 +445,9 @@ def find(args):
         if kind == "base":
             base_inputs[port] = {"nets": patch.by_value[key], "patched": patch.reused.get(key)}
         elif kind == "old":
-            base_inputs[port] = {"nets": [key], "patched": None}
+            base_inputs[port] = {"nets": [key], "patched": None, "old": True}
+        elif kind == "oldbar":
+            base_inputs[port] = {"nets": patch.by_value[key], "patched": None, "old": True}
         else:
             base_inputs[port] = {"register": key}
 
@@ -394,10 +459,27 @@ def find(args):
             "clock": clock_root(patched, pins["CLK"]),
             "reset": clear_nets(patch, instance),
         }
+    target_entries = []
+    for target, output in zip(targets, outputs):
+        entry = {"kind": target[0][0], "register": target[0][1], "output": output, "rectified": target[1][0]}
+        if entry["kind"] == "changed":
+            instance = patch.base_registers[entry["register"]]
+            entry["clock"] = clock_root(base, base.pins[instance]["CLK"])
+            entry["old"] = base.pins[instance]["D"]
+        target_entries.append(entry)
+
+    # The base nets whose arrival times the placement of the spares weighs
+    with open(args.nets, "w") as channel:
+        names = set()
+        for entry in base_inputs.values():
+            names.update(entry.get("nets", [])[:400])
+        names.update(entry["old"] for entry in target_entries if "old" in entry)
+        for name in sorted(names):
+            channel.write(odb_name(name, base.escaped.get(name, False)) + "\n")
+
     state = {
         "inputs": base_inputs,
-        "targets": [{"kind": target[0][0], "register": target[0][1], "output": output, "rectified": target[1][0]}
-                    for target, output in zip(targets, outputs)],
+        "targets": target_entries,
         "registers": registers,
         "changed": changed,
         "new": patch.new_registers,
@@ -454,13 +536,15 @@ class Spares:
                            for (cell, clock), names in sorted(self.free.items()))
         print(f"Free spares: {counts}")
 
-    def take(self, kind, place):
-        names = self.free.get(kind, [])
+    def take(self, kinds, place):
+        """The free spare nearest to a place, of one of the kinds."""
+        kinds = kinds if isinstance(kinds, list) else [kinds]
+        names = [(name, kind) for kind in kinds for name in self.free.get(kind, [])]
         if not names:
-            raise SystemExit(f"FAIL: no free spare {kind[0]}{' on ' + kind[1] if kind[1] else ''} is left")
-        best = min(names, key=lambda name: distance(self.places[name], place))
-        names.remove(best)
-        return best
+            raise SystemExit(f"FAIL: no free spare of {', '.join(kind[0] + (' on ' + kind[1] if kind[1] else '') for kind in kinds)} is left")
+        name, kind = min(names, key=lambda pair: distance(self.places[pair[0]], place))
+        self.free[kind].remove(name)
+        return name
 
 
 def distance(first, second):
@@ -519,6 +603,20 @@ def assign(args):
         state = json.load(channel)
     mapped = Netlist(args.logic, library)
     places = read_places(args.base_def)
+    periods = dict((word.split("=")[0], float(word.split("=")[1])) for word in args.period)
+    if not periods:
+        raise SystemExit("FAIL: no clock periods given")
+    times = {}
+    if args.arrivals:
+        with open(args.arrivals) as channel:
+            for line in channel:
+                words = tcl_words(line.strip())
+                if len(words) >= 3:
+                    times[plain_name(words[0])] = (float(words[1] or 0), float(words[2] or 0), words[3] if len(words) > 3 else "")
+    for target in state["targets"]:
+        if target["kind"] == "changed":
+            arrival, slack, _ = times.get(target["old"], (0.0, 10.0, ""))
+            target["required"] = arrival + slack
     spares = Spares(base, places)
     patched_registers = patched.registers()
     base_registers = base.registers()
@@ -596,97 +694,197 @@ def assign(args):
     def wire(length):
         return length + length * length // WIRE_REACH
 
-    def net_cost(net, chosen):
+    # Order of the gates from the inputs, for the path estimate
+    driver_of = {net: entry["driver"] for net, entry in nets.items()}
+    inputs_of = {gate: [mapped.net(net) for pin, net in mapped.pins[gate].items()
+                        if library.direction(mapped.cells[gate], pin) != "output"] for gate in gates}
+    output_of = {gate: next(mapped.net(net) for pin, net in mapped.pins[gate].items()
+                            if library.direction(mapped.cells[gate], pin) == "output") for gate in gates}
+    order = []
+    placed = set()
+    while len(order) < len(gates):
+        for gate in gates:
+            if gate not in placed and all(not isinstance(driver_of.get(net), str) or driver_of[net] in placed
+                                          for net in inputs_of[gate]):
+                order.append(gate)
+                placed.add(gate)
+    endpoints = [mapped.net(target["output"]) for target in state["targets"]]
+
+    def lengths(chosen):
+        found = {}
+        for net, entry in nets.items():
+            if "base" in entry:
+                found[net] = {item: nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[0]
+                              for item in entry["loads"]}
+            else:
+                points = [location(item, chosen) for item in [entry["driver"]] + entry["loads"] if item is not None]
+                length = (max(point[0] for point in points) - min(point[0] for point in points)
+                          + max(point[1] for point in points) - min(point[1] for point in points)) if len(points) > 1 else 0
+                found[net] = {item: length for item in entry["loads"]}
+        return found
+
+    # Each endpoint's slack by a simple delay estimate on the base's own arrival times: a gate adds
+    # GATE_NS, a wire WIRE_NS for each um, a new register's output starts at the clock's latency, and an
+    # endpoint has a period of its own clock, or the core clock's where the two clocks meet.
+    def base_loads(chosen):
+        """New wire on each base net that the logic reads, in um, by the nearest of the equal nets."""
+        added = {}
+        for net, entry in nets.items():
+            if "base" not in entry:
+                continue
+            for item in entry["loads"]:
+                length, base_net = nearest(entry["base"], base_points[entry["base"]], location(item, chosen))
+                added[base_net] = added.get(base_net, 0) + length / 1000
+        return added
+
+    def launch(net, item, chosen, added):
+        """{clock: arrival in ns} of a base net at one of its loads, slower by the wire that it gains."""
         entry = nets[net]
-        if "base" in entry:
-            return sum(wire(nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[0])
-                       for item in entry["loads"])
-        points = [location(item, chosen) for item in [entry["driver"]] + entry["loads"] if item is not None]
-        if len(points) < 2:
-            return 0
-        return wire(max(point[0] for point in points) - min(point[0] for point in points)
-                    + max(point[1] for point in points) - min(point[1] for point in points))
+        length, base_net = nearest(entry["base"], base_points[entry["base"]], location(item, chosen))
+        arrival, _, clock = times.get(base_net, (0.0, 0.0, ""))
+        return {clock: arrival + WIRE_NS * (added.get(base_net, 0) + length / 1000)}
 
-    def item_cost(item, chosen):
-        cost = sum(net_cost(net, chosen) for net in incident.get(item, ()))
-        if item in reset_points and reset_points[item]:
-            cost += wire(nearest(("reset", item), reset_points[item], spares.places[chosen[item]])[0])
-        return cost
+    def cost(chosen):
+        """Wire of every net, and how far each register input misses its time by the estimate."""
+        found = lengths(chosen)
+        wire_cost = sum(wire(length) for per_load in found.values() for length in set(per_load.values()))
+        for item in registers:
+            if reset_points[item]:
+                wire_cost += wire(nearest(("reset", item), reset_points[item], spares.places[chosen[item]])[0])
+        arrival = {}
+        added = base_loads(chosen)
 
-    def kind_of(item):
+        def at_load(net, item):
+            entry = nets[net]
+            if "base" in entry:
+                return launch(net, item, chosen, added)
+            if isinstance(entry["driver"], tuple):
+                clock = state["registers"][entry["driver"][1]]["clock"]
+                return {clock: LATENCY_NS + CLOCK_TO_OUTPUT_NS + WIRE_NS * found[net].get(item, 0) / 1000}
+            return {clock: value + WIRE_NS * found[net].get(item, 0) / 1000
+                    for clock, value in arrival.get(net, {}).items()}
+
+        for gate in order:
+            merged = {}
+            for net in inputs_of[gate]:
+                for clock, value in at_load(net, gate).items():
+                    merged[clock] = max(merged.get(clock, 0.0), value + GATE_NS)
+            arrival[output_of[gate]] = merged
+        # The base's own paths through a net that gains wire
+        missed = 0.0
+        worst = None
+        for base_net, length in added.items():
+            if base_net not in times:
+                continue
+            slack = times[base_net][1]
+            missed += max(0.0, SLACK_MARGIN_NS - (slack - WIRE_NS * length)) - max(0.0, SLACK_MARGIN_NS - slack)
+        for target in state["targets"]:
+            net = mapped.net(target["output"])
+            item = ("target", target["output"])
+            if target["kind"] == "new":
+                capture = state["registers"][target["register"]]["clock"]
+            else:
+                capture = target["clock"]
+            for clock, value in at_load(net, item).items():
+                period = periods.get(capture, 0.0) if clock == capture else min(periods.values())
+                required = period + LATENCY_NS - SETUP_NS
+                if target["kind"] == "changed":
+                    required = min(required, target["required"])
+                slack = required - value
+                worst = slack if worst is None else min(worst, slack)
+                missed += max(0.0, SLACK_MARGIN_NS - slack)
+        return wire_cost + SLACK_WEIGHT * missed, worst
+
+    def options(item):
+        """The pools of free spares that can take an item."""
         if item in registers:
-            return ("flop", state["registers"][item]["clock"])
-        return (mapped.cells[item], None)
+            return [("flop", state["registers"][item]["clock"])]
+        return [kind for kind in spares.free if kind[0] != "flop"
+                and stand_in(mapped.cells[item], kind[0], library) is not None]
 
-    # A first place for each: registers by their neighbours in the logic, then the gates nearest to them
+    pool_of = {}
+    for kind, names in spares.free.items():
+        for name in names:
+            pool_of[name] = kind
+
+    # A first place for each at the middle of the logic's fixed points, then annealing: an item moves
+    # to a free spare of its kind or swaps with another of its kind
     chosen = {}
     anchor = centre([place_of(base_registers[target["register"]]) for target in state["targets"] if target["kind"] == "changed"]
                     + [point for port in base_points for point, _ in base_points[port][:1]]) or (0, 0)
-    for item in registers + gates:
-        chosen[item] = spares.take(kind_of(item), anchor)
-
-    # Better places: move an item to a free spare or swap two of a kind while the wire gets shorter
     items = registers + gates
-    for round_number in range(100):
-        gained = 0
-        for item in items:
-            kind = kind_of(item)
-            current = item_cost(item, chosen)
-            best = (0, None)
-            for spare in list(spares.free.get(kind, [])):
-                old = chosen[item]
-                chosen[item] = spare
-                delta = item_cost(item, chosen) - current
-                chosen[item] = old
-                if delta < best[0]:
-                    best = (delta, ("move", spare))
-            for other in items:
-                if other == item or kind_of(other) != kind:
-                    continue
-                before = current + item_cost(other, chosen)
-                chosen[item], chosen[other] = chosen[other], chosen[item]
-                delta = item_cost(item, chosen) + item_cost(other, chosen) - before
-                chosen[item], chosen[other] = chosen[other], chosen[item]
-                if delta < best[0]:
-                    best = (delta, ("swap", other))
-            if best[1] is None:
-                continue
-            if best[1][0] == "move":
-                spares.free[kind].remove(best[1][1])
-                spares.free[kind].append(chosen[item])
-                chosen[item] = best[1][1]
+    item_options = {item: options(item) for item in items}
+    for item in sorted(items, key=lambda item: len(item_options[item])):
+        chosen[item] = spares.take(item_options[item], anchor)
+    generator = random.Random(1)
+    current, latest = cost(chosen)
+    best = (current, dict(chosen), {kind: list(names) for kind, names in spares.free.items()})
+    temperature = current / 20
+    steps = 40000
+    for step in range(steps):
+        item = generator.choice(items)
+        kinds = item_options[item]
+        partners = [other for other in items if other != item and pool_of[chosen[other]] in kinds
+                    and pool_of[chosen[item]] in item_options[other]]
+        free = [name for kind in kinds for name in spares.free.get(kind, [])]
+        if not free and not partners:
+            continue
+        if free and (not partners or generator.random() < 0.5):
+            spare = generator.choice(free)
+            old = chosen[item]
+            chosen[item] = spare
+            new, _ = cost(chosen)
+            if new <= current or generator.random() < math.exp((current - new) / max(temperature, 1e-9)):
+                spares.free[pool_of[spare]].remove(spare)
+                spares.free[pool_of[old]].append(old)
+                current = new
             else:
-                other = best[1][1]
+                chosen[item] = old
+        else:
+            other = generator.choice(partners)
+            chosen[item], chosen[other] = chosen[other], chosen[item]
+            new, _ = cost(chosen)
+            if new <= current or generator.random() < math.exp((current - new) / max(temperature, 1e-9)):
+                current = new
+            else:
                 chosen[item], chosen[other] = chosen[other], chosen[item]
-            gained += -best[0]
-        if gained == 0:
-            break
-    total = sum(net_cost(net, chosen) for net in nets)
-    print(f"Spares placed: {len(items)} items after {round_number + 1} rounds, wire cost {total / 1000:.0f}")
+        if current < best[0]:
+            best = (current, dict(chosen), {kind: list(names) for kind, names in spares.free.items()})
+        temperature *= 0.9997
+    chosen = best[1]
+    spares.free = best[2]
+    current, latest = cost(chosen)
+    print(f"Spares placed: {len(items)} items, worst register input {latest:.3f} ns by the estimate, "
+          f"cost {current / 1000:.0f}")
 
-    # A far load of a base net hangs on a spare buffer next to that net, so that the base's own paths
-    # through the net see one more pin and not the long wire
+    # The new loads of a base net hang on a spare buffer next to that net where they are far or add
+    # much wire, so that the base's own paths through the net see one more pin and not the long wire
     isolated = {}
     buffers = [kind for kind in spares.free if kind[1] is None and re.match(r"sg13g2_buf_\d+$", kind[0])]
     for net, entry in nets.items():
-        if "base" not in entry:
+        if "base" not in entry or state["inputs"][entry["base"]].get("old"):
             continue
-        far = [item for item in entry["loads"]
-               if nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[0] > ISOLATE_DISTANCE]
-        if not far or not any(spares.free.get(kind) for kind in buffers):
-            continue
-        middle = centre([location(item, chosen) for item in far])
-        reach, base_net = nearest(entry["base"], base_points[entry["base"]], middle)
-        anchor = min((point for point, name in base_points[entry["base"]] if name == base_net),
-                     key=lambda point: distance(point, middle))
-        kind = min((kind for kind in buffers if spares.free.get(kind)),
-                   key=lambda kind: min(distance(spares.places[name], anchor) for name in spares.free[kind]))
-        buffer = spares.take(kind, anchor)
-        if distance(spares.places[buffer], anchor) * 2 > reach:
-            spares.free[kind].append(buffer)
-            continue
-        isolated[net] = (buffer, base_net, far)
-        chosen[f"isolation of {entry['base']}"] = buffer
+        by_net = {}
+        for item in entry["loads"]:
+            length, base_net = nearest(entry["base"], base_points[entry["base"]], location(item, chosen))
+            by_net.setdefault(base_net, []).append((item, length))
+        for base_net, loads in by_net.items():
+            total = sum(length for _, length in loads)
+            if max(length for _, length in loads) <= ISOLATE_DISTANCE and total <= ISOLATE_TOTAL:
+                continue
+            if not any(spares.free.get(kind) for kind in buffers):
+                break
+            middle = centre([location(item, chosen) for item, _ in loads])
+            anchor = min((point for point, name in base_points[entry["base"]] if name == base_net),
+                         key=lambda point: distance(point, middle))
+            kind = min((kind for kind in buffers if spares.free.get(kind)),
+                       key=lambda kind: min(distance(spares.places[name], anchor) for name in spares.free[kind]))
+            buffer = spares.take(kind, anchor)
+            if distance(spares.places[buffer], anchor) * 2 > total:
+                spares.free[kind].append(buffer)
+                continue
+            isolated[(net, base_net)] = (buffer, base_net, [item for item, _ in loads])
+            chosen[f"isolation of {entry['base']}"] = buffer
     if isolated:
         print(f"Far loads on spare buffers: {len(isolated)} base nets")
 
@@ -719,8 +917,9 @@ def assign(args):
         if net.startswith("1'b"):
             return net
         entry = nets[net]
-        if net in isolated and item in isolated[net][2]:
-            return f"eco1_b{list(isolated).index(net)}"
+        for number, (key, (_, _, loads)) in enumerate(isolated.items()):
+            if key[0] == net and item in loads:
+                return f"eco1_b{number}"
         if "base" in entry:
             return name_of_net(base, nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[1])
         return net_names[net]
@@ -728,12 +927,18 @@ def assign(args):
     for gate in gates:
         spare = chosen[gate]
         cell = mapped.cells[gate]
-        for pin, net in mapped.pins[gate].items():
-            net = mapped.net(net)
+        for spare_pin, pin in stand_in(cell, base.cells[spare], library).items():
+            if pin in (0, 1):
+                driver = base.driver.get(base.pins[spare].get(spare_pin))
+                tied = driver is not None and driver[0] != "port" and base.cells[driver[0]] == ("sg13g2_tiehi" if pin else "sg13g2_tielo")
+                if not tied:
+                    edits.append(("tie", spare, spare_pin, pin))
+                continue
+            net = mapped.net(mapped.pins[gate][pin])
             if library.direction(cell, pin) == "output":
-                connect(spare, pin, net_names[net])
+                connect(spare, spare_pin, net_names[net])
             else:
-                connect(spare, pin, load_net(net, gate))
+                connect(spare, spare_pin, load_net(net, gate))
     for target in state["targets"]:
         net = load_net(mapped.net(target["output"]), ("target", target["output"]))
         if target["kind"] == "new":

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from eco_netlist import tcl_words
+
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
@@ -29,25 +31,6 @@ def read_route_list(path):
             if len(words) >= 2 and words[0] in ("full", "branch"):
                 kinds[words[1]] = words[0]
     return kinds
-
-
-def tcl_words(line):
-    """Words of a line written by Tcl's list command: braced or plain."""
-    words = []
-    position = 0
-    while position < len(line):
-        if line[position] == " ":
-            position += 1
-        elif line[position] == "{":
-            end = line.index("}", position)
-            words.append(line[position + 1:end])
-            position = end + 1
-        else:
-            end = line.find(" ", position)
-            end = len(line) if end < 0 else end
-            words.append(line[position:end])
-            position = end
-    return words
 
 
 def via_layers(lef_paths, def_text):

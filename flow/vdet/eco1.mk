@@ -7,6 +7,9 @@ VDET_ECO1_SYNTH  ?= $(VDET_ECO1_DIR)/synth.v
 VDET_ECO1_LOGIC  := flow/eco_patch.py flow/eco_netlist.py
 VDET_ECO1_COMMON := flow/load.tcl $(VDET_SETTINGS) $(LAYOUT_HOOKS)
 
+# Periods of the clocks that the new registers take, in ns, for the choice of spares
+VDET_ECO1_PERIODS := core_clk=8.417 axi_clk=16.834
+
 # Signal layers that the change may use; every other layer of the GDS, fill included, stays as in the base
 VDET_ECO1_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 
@@ -26,19 +29,31 @@ vdet_eco1_gds: $(VDET_ECO1_DIR)/final.gds
 vdet_eco1_xor: $(VDET_ECO1_DIR)/reports/xor.txt
 
 # New and changed registers and their logic on the base's nets, mapped onto the spare gates' cells
-$(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/state.json $(VDET_ECO1_DIR)/cells.txt &: $(VDET_DIR)/final.v $(VDET_DIR)/final.def \
-                                                                               $(VDET_ECO1_SYNTH) $(VDET_ECO1_LOGIC)
+$(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/state.json $(VDET_ECO1_DIR)/cells.txt $(VDET_ECO1_DIR)/nets.txt &: \
+    $(VDET_DIR)/final.v $(VDET_DIR)/final.def $(VDET_ECO1_SYNTH) $(VDET_ECO1_LOGIC)
 	mkdir -p $(VDET_ECO1_DIR)/reports
 	python3 flow/eco_patch.py find $(vdet_eco1_netlists) --logic $(VDET_ECO1_DIR)/logic.v \
-	  --cells $(VDET_ECO1_DIR)/cells.txt > $(VDET_ECO1_DIR)/find.log || { cat $(VDET_ECO1_DIR)/find.log; exit 1; }
+	  --cells $(VDET_ECO1_DIR)/cells.txt --nets $(VDET_ECO1_DIR)/nets.txt > $(VDET_ECO1_DIR)/find.log \
+	  || { cat $(VDET_ECO1_DIR)/find.log; exit 1; }
 	grep -vE "^Read" $(VDET_ECO1_DIR)/find.log
 
-$(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt
-	$(call map_cells,$(VDET_ECO1_DIR)/logic.v,$(VDET_ECO1_DIR)/cells.txt,$(firstword $(VDET_CELL_LIBS)),$@,$(VDET_ECO1_DIR)/map.log)
+# Arrival times in the base of the nets that the new logic reads, for the choice of spares
+$(VDET_ECO1_DIR)/arrivals.txt: $(VDET_ECO1_DIR)/nets.txt $(VDET_DIR)/final.odb $(VDET_DIR)/final.spef flow/vdet/eco1_arrivals.tcl \
+                               $(VDET_ECO1_COMMON)
+	$(vdet_eco1_env) FLOW_CORNERS=slow FLOW_ECO_NETS=$< FLOW_ECO_ARRIVALS=$@ \
+	  $(call layout,flow/vdet/eco1_arrivals.tcl,$(VDET_ECO1_DIR)/arrivals.log)
+	grep -E "^Arrivals" $(VDET_ECO1_DIR)/arrivals.log
+
+VDET_ECO1_MAP_SDC ?= constraints/vdet_eco1.map.sdc
+
+$(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt $(VDET_ECO1_MAP_SDC)
+	$(call map_cells,$(VDET_ECO1_DIR)/logic.v,$(VDET_ECO1_DIR)/cells.txt,$(firstword $(VDET_CELL_LIBS)),$@,$(VDET_ECO1_DIR)/map.log,$(VDET_ECO1_MAP_SDC))
 
 # Spares for the mapped logic, the dead cells, the proof, and the edit list
-$(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DIR)/mapped.v $(VDET_ECO1_DIR)/state.json
+$(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DIR)/mapped.v $(VDET_ECO1_DIR)/state.json \
+                                                                    $(VDET_ECO1_DIR)/arrivals.txt
 	python3 flow/eco_patch.py assign $(vdet_eco1_netlists) --logic $(VDET_ECO1_DIR)/mapped.v \
+	  --arrivals $(VDET_ECO1_DIR)/arrivals.txt --period $(VDET_ECO1_PERIODS) \
 	  --edits $(VDET_ECO1_DIR)/edits.txt --report $(VDET_ECO1_DIR)/reports/spares.txt > $(VDET_ECO1_DIR)/assign.log \
 	  || { cat $(VDET_ECO1_DIR)/assign.log; rm -f $(VDET_ECO1_DIR)/edits.txt; exit 1; }
 	grep -vE "^Read" $(VDET_ECO1_DIR)/assign.log

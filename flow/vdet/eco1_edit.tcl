@@ -70,6 +70,16 @@ proc nearest_tie {iterm level} {
   return $best
 }
 
+# The base keeps its spares and their tie nets dont_touch. Lift it for each edit, and set it again
+# once the edits are done, so that later repairs leave the spares as the change wired them.
+set untouched {}
+proc let_edit {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::untouched $object
+  }
+}
+
 # Apply the edits of the logic step
 set before [net_pins]
 set channel [open $edit_file]
@@ -79,6 +89,8 @@ while {[gets $channel line] >= 0} {
   if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
   lassign $line verb inst_name pin_name value
   set iterm [find_iterm $inst_name $pin_name]
+  let_edit [$iterm getInst]
+  if {[$iterm getNet] ne "NULL"} { let_edit [$iterm getNet] }
   switch -- $verb {
     connect {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -90,8 +102,10 @@ while {[gets $channel line] >= 0} {
     }
     tie {
       set net [nearest_tie $iterm $value]
+      let_edit $net
       $iterm disconnect
       $iterm connect $net
+      lappend new_pins "$inst_name/$pin_name"
     }
     default { error "Unknown edit: $line" }
   }
@@ -193,7 +207,7 @@ proc first_new_pin {path pins} {
 proc free_delay_cells {} {
   set free {}
   foreach inst [[block] getInsts] {
-    if {![string match spare_g*_delay* [$inst getName]]} { continue }
+    if {![string match spare_g* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} { continue }
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
@@ -241,6 +255,10 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
   foreach row $crossing {
     lassign $row pin start end launch capture slack path
     if {$slack >= $eco_delay_margin} { continue }
+
+    # A base register that takes a new term was timed between the clocks before: a delay cell there
+    # also lengthens the base's own path, so it gets one only where hold fails
+    if {![string match spare_g* $end] && $slack >= 0} { continue }
     set target [first_new_pin $path $new_pins]
     if {$target eq "" || $target in $padded} { continue }
     set iterm [find_iterm {*}[split_pin $target]]
@@ -257,6 +275,9 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
       if {[$delay_iterm isInputSignal]} { set input $delay_iterm }
       if {[$delay_iterm isOutputSignal]} { set output $delay_iterm }
     }
+    let_edit $cell
+    let_edit $net
+    if {[$input getNet] ne "NULL"} { let_edit [$input getNet] }
     $input disconnect
     $input connect $net
     $output connect $delayed
@@ -304,6 +325,7 @@ foreach name [lsort -unique $new_pins] { puts $channel [list pin {*}[split_pin $
 close $channel
 puts "Nets to route: [llength $full_nets] anew, [llength $branch_nets] with a new branch"
 
+foreach object $untouched { $object setDoNotTouch 1 }
 write_db $results/1_edit.odb
 write_def $results/1_edit.def
 puts "Wrote $results/1_edit.odb and 1_edit.def"
