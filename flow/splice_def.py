@@ -156,7 +156,8 @@ def main():
     if args.free:
         with open(args.free) as channel:
             for name in channel.read().split():
-                kinds.setdefault(name, "free")
+                if name != "*":
+                    kinds.setdefault(name, "free")
     with open(args.edited) as channel:
         edited = channel.read()
     with open(args.routed) as channel:

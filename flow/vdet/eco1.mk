@@ -66,7 +66,8 @@ $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt $(VDET_ECO1_DIR)/rep
 	grep -E "^(Edits|Delay cell|Hold delay|New paths|Nets to route)" $(VDET_ECO1_DIR)/1_edit.log
 
 # Routing of the changed nets with every other wire held, spliced into the edited layout
-# A try that leaves a pin shut in or a marker frees the held nets near it for the next one.
+# A try that leaves a pin shut in or a marker frees the held nets near it for the next one, which also
+# draws the router's choices anew.
 VDET_ECO1_TRIES ?= 5
 
 $(VDET_ECO1_DIR)/2_route.def: $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt flow/vdet/eco1_route.tcl $(VDET_ECO1_COMMON)
@@ -74,7 +75,8 @@ $(VDET_ECO1_DIR)/2_route.def: $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route
 	touch $(VDET_ECO1_DIR)/route_free.txt
 	for try in $$(seq $(VDET_ECO1_TRIES)); do \
 	  echo "Routing, try $$try"; \
-	  ( $(vdet_eco1_env) FLOW_CORNERS="" $(call layout,flow/vdet/eco1_route.tcl,$(VDET_ECO1_DIR)/2_route.$$try.log) ) > /dev/null && break; \
+	  ( $(vdet_eco1_env) FLOW_CORNERS="" FLOW_ECO_TRY=$$try \
+	    $(call layout,flow/vdet/eco1_route.tcl,$(VDET_ECO1_DIR)/2_route.$$try.log) ) > /dev/null && break; \
 	  grep -E "^Route failed" $(VDET_ECO1_DIR)/2_route.$$try.log || tail -n 5 $(VDET_ECO1_DIR)/2_route.$$try.log; \
 	done
 	test -f $@

@@ -18,7 +18,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set channel [open $results/route_free.txt]
-lappend route_nets {*}[split [read -nonewline $channel] "\n"]
+foreach name [split [read -nonewline $channel] "\n"] {
+  if {$name ni {"" "*"}} { lappend route_nets $name }
+}
 close $channel
 
 # Check the placement and the antennas of the routed nets

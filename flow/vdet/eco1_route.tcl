@@ -27,13 +27,21 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getName] eq [lindex $eco_route_layers end]} { set inside 0 }
 }
 
-# Nets that an earlier try found in the way, left free to move
+# Nets that an earlier try found in the way, left free to move, and each try draws the router's
+# choices anew. Where only nets with wire on higher layers are in the way, the tries after it free
+# them too and may route on every signal layer, the changed nets still led to their own layers.
 set free {}
+set wide 0
 if {[file exists $results/route_free.txt]} {
   set channel [open $results/route_free.txt]
-  foreach name [split [read -nonewline $channel] "\n"] { dict set free $name 1 }
+  foreach name [split [read -nonewline $channel] "\n"] {
+    if {$name eq "*"} { set wide 1 } elseif {$name ne ""} { dict set free $name 1 }
+  }
   close $channel
 }
+set try $::env(FLOW_ECO_TRY)
+set own_layers $eco_route_layers
+if {$wide} { set eco_route_layers [list [lindex $eco_route_layers 0] $top_signal_layer] }
 
 # Turn a net's wire into special wires of the same net. The router neither moves nor reroutes them,
 # where it moves a plain wire of another net to make way, fixed or not.
@@ -125,10 +133,25 @@ foreach net [[block] getNets] {
 }
 puts "Held wires: [llength $held] nets, $held_shapes shapes; [dict size $free] nets free to move"
 
-# Held nets with a shape within a margin of a box
+# Held nets with a shape within a margin of a box, whose wires keep to the change's layers, so that
+# moving them changes no other mask
 proc nets_near {boxes margin} {
   set found {}
   foreach net $::held {
+    set inside 1
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [[$shape getBlockVia] getTechVia] }
+          set layer [expr {$via eq "NULL" ? "" : [[$via getTopLayer] getName]}]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $::route_layers && !$::wide} { set inside 0 }
+      }
+    }
+    if {!$inside} { continue }
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         set box [$shape getBox]
@@ -149,21 +172,27 @@ proc nets_near {boxes margin} {
 proc give_way {boxes reason} {
   set names [nets_near $boxes [dbu 1.0]]
   set channel [open $::results/route_free.txt a]
+  if {[llength $names] == 0 && !$::wide} {
+    set ::wide 1
+    set names [nets_near $boxes [dbu 1.0]]
+    puts $channel "*"
+  }
   foreach name $names { puts $channel $name }
   close $channel
   puts "Route failed ($reason): [llength $names] nets near it are left free to move in the next try"
   exit 1
 }
 
-# Route the changed nets on the signal layers that the change may use. The changed nets keep to
-# them, and the nets that only gain pins keep their wires as they are.
+# Route the changed nets on the signal layers that the change may use. The nets that only gain pins
+# keep their wires as they are.
 set route_nets [concat [dict keys $full] [dict keys $branch] [dict keys $free]]
-set_routing_layers -signal [lindex $eco_route_layers 0]-$top_signal_layer
-set_net_routing -layers [lindex $eco_route_layers 0]-[lindex $eco_route_layers end] \
-  [get_nets [concat [dict keys $full] [dict keys $branch]]]
+set_routing_layers -signal [lindex $eco_route_layers 0]-[lindex $eco_route_layers end]
+if {$wide} {
+  set_net_routing -layers [lindex $own_layers 0]-[lindex $own_layers end] [get_nets [concat [dict keys $full] [dict keys $branch]]]
+}
 global_route -verbose
 if {[catch {detailed_route -output_drc $reports/eco1_route.drc.txt -bottom_routing_layer [lindex $eco_route_layers 0] \
-               -top_routing_layer $top_signal_layer -verbose 1} message]} {
+               -top_routing_layer [lindex $eco_route_layers end] -or_seed $try -verbose 1} message]} {
   # A pin that the held wires shut in
   if {[regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
     set box [[[[block] findInst $inst_name] findITerm $pin_name] getBBox]
