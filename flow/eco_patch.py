@@ -74,6 +74,12 @@ SETUP_NS = 1.0
 SLACK_MARGIN_NS = 0.3
 SLACK_WEIGHT = 1000000
 
+# Moves of the annealing that places the spares
+ANNEAL_STEPS = 150000
+
+# Each load over a base net's fanout limit costs as much as this many ns of missed slack
+FANOUT_NS = 2.0
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -93,6 +99,7 @@ def parse_arguments():
     parser.add_argument("--nets", help="find: base nets whose arrival times the assign step reads")
     parser.add_argument("--arrivals", help="assign: arrival, slack and clock of each of those nets in the base")
     parser.add_argument("--period", nargs="*", default=[], help="assign: clock=period in ns")
+    parser.add_argument("--max-fanout", type=int, default=8, help="assign: loads that a base net may drive")
     parser.add_argument("--edits", help="assign: edit list for the layout")
     parser.add_argument("--report", help="assign: table of the spares used")
     return parser.parse_args()
@@ -632,13 +639,18 @@ def assign(args):
     gates = list(mapped.cells)
     registers = list(state["new"])
     register_of_port = {port: entry["register"] for port, entry in state["inputs"].items() if "register" in entry}
+    # Equal nets that can take another load within the fanout limit, or all of them where none can
+    def with_room(names):
+        room = [name for name in names if len(base.loads.get(name, [])) < args.max_fanout]
+        return room or names
+
     base_points = {}
     for port, entry in state["inputs"].items():
         if "nets" in entry:
-            base_points[port] = [(point, net) for net in entry["nets"][:400] for point in net_places(base, places, net)]
+            base_points[port] = [(point, net) for net in with_room(entry["nets"][:400]) for point in net_places(base, places, net)]
     reset_points = {}
     for register in registers:
-        reset_points[register] = [(point, net) for net in state["registers"][register]["reset"][:400]
+        reset_points[register] = [(point, net) for net in with_room(state["registers"][register]["reset"][:400])
                                   for point in net_places(base, places, net)]
     target_of = {target["output"]: target for target in state["targets"]}
     nearest_cache = {}
@@ -737,6 +749,20 @@ def assign(args):
                 added[base_net] = added.get(base_net, 0) + length / 1000
         return added
 
+    def fanout(chosen):
+        """New loads on each base net that the logic or the new registers' resets read."""
+        count = {}
+        for net, entry in nets.items():
+            if "base" in entry:
+                for item in entry["loads"]:
+                    base_net = nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[1]
+                    count[base_net] = count.get(base_net, 0) + 1
+        for item in registers:
+            if reset_points[item]:
+                base_net = nearest(("reset", item), reset_points[item], spares.places[chosen[item]])[1]
+                count[base_net] = count.get(base_net, 0) + 1
+        return count
+
     def launch(net, item, chosen, added):
         """{clock: arrival in ns} of a base net at one of its loads, slower by the wire that it gains."""
         entry = nets[net]
@@ -773,6 +799,8 @@ def assign(args):
         # The base's own paths through a net that gains wire
         missed = 0.0
         worst = None
+        for base_net, count in fanout(chosen).items():
+            missed += FANOUT_NS * max(0, len(base.loads.get(base_net, [])) + count - args.max_fanout)
         for base_net, length in added.items():
             if base_net not in times:
                 continue
@@ -820,7 +848,8 @@ def assign(args):
     current, latest = cost(chosen)
     best = (current, dict(chosen), {kind: list(names) for kind, names in spares.free.items()})
     temperature = current / 20
-    steps = 40000
+    steps = ANNEAL_STEPS
+    cooling = math.exp(math.log(1e-4) / steps)
     for step in range(steps):
         item = generator.choice(items)
         kinds = item_options[item]
@@ -850,7 +879,7 @@ def assign(args):
                 chosen[item], chosen[other] = chosen[other], chosen[item]
         if current < best[0]:
             best = (current, dict(chosen), {kind: list(names) for kind, names in spares.free.items()})
-        temperature *= 0.9997
+        temperature *= cooling
     chosen = best[1]
     spares.free = best[2]
     current, latest = cost(chosen)

@@ -82,12 +82,15 @@ def statements(entry):
 
 
 def appended(entry, extra):
-    """A net entry with the wiring of another entry of the same net added as further paths."""
+    """A net entry with the pins of another entry of the same net and its wiring added as further paths."""
     routed = re.search(r"\+ ROUTED\s", extra)
     if not routed:
         return entry
     wiring = extra[routed.end():].rstrip().rstrip(";").rstrip()
     wiring = re.split(r"\+ (?:USE|SOURCE|WEIGHT|PROPERTY)\b", wiring)[0].rstrip()
+    head = re.search(r"\+ (?:USE|ROUTED|FIXED)\b", entry)
+    extra_head = re.search(r"\+ (?:USE|ROUTED|FIXED)\b", extra)
+    entry = extra[:extra_head.start()] + entry[head.start():]
     body = entry.rstrip().rstrip(";").rstrip()
     lead = "\n      NEW " if re.search(r"\+ (?:ROUTED|FIXED)\s", body) else "\n      + ROUTED "
     return f"{body}{lead}{wiring} ;"

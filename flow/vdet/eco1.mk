@@ -10,6 +10,9 @@ VDET_ECO1_COMMON := flow/load.tcl $(VDET_SETTINGS) $(LAYOUT_HOOKS)
 # Periods of the clocks that the new registers take, in ns, for the choice of spares
 VDET_ECO1_PERIODS := core_clk=8.417 axi_clk=16.834
 
+# Loads that a net may drive, as the repair keeps them (max_fanout of the settings)
+VDET_ECO1_MAX_FANOUT := 8
+
 # Signal layers that the change may use; every other layer of the GDS, fill included, stays as in the base
 VDET_ECO1_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 
@@ -53,7 +56,7 @@ $(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt $
 $(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DIR)/mapped.v $(VDET_ECO1_DIR)/state.json \
                                                                     $(VDET_ECO1_DIR)/arrivals.txt
 	python3 flow/eco_patch.py assign $(vdet_eco1_netlists) --logic $(VDET_ECO1_DIR)/mapped.v \
-	  --arrivals $(VDET_ECO1_DIR)/arrivals.txt --period $(VDET_ECO1_PERIODS) \
+	  --arrivals $(VDET_ECO1_DIR)/arrivals.txt --period $(VDET_ECO1_PERIODS) --max-fanout $(VDET_ECO1_MAX_FANOUT) \
 	  --edits $(VDET_ECO1_DIR)/edits.txt --report $(VDET_ECO1_DIR)/reports/spares.txt > $(VDET_ECO1_DIR)/assign.log \
 	  || { cat $(VDET_ECO1_DIR)/assign.log; rm -f $(VDET_ECO1_DIR)/edits.txt; exit 1; }
 	grep -vE "^Read" $(VDET_ECO1_DIR)/assign.log
@@ -80,7 +83,7 @@ $(VDET_ECO1_DIR)/2_route.def: $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route
 	  grep -E "^Route failed" $(VDET_ECO1_DIR)/2_route.$$try.log || tail -n 5 $(VDET_ECO1_DIR)/2_route.$$try.log; \
 	done
 	test -f $@
-	cat $(VDET_ECO1_DIR)/2_route.*.log | grep -E "^(Held|Wrote)"
+	cat $(VDET_ECO1_DIR)/2_route.*.log | grep -E "^(Held|Diode|Antenna diodes|Wrote)"
 
 $(VDET_ECO1_DIR)/3_route.def: $(VDET_ECO1_DIR)/2_route.def $(VDET_DIR)/final.def flow/splice_def.py
 	python3 flow/splice_def.py --base $(VDET_DIR)/final.def --edited $(VDET_ECO1_DIR)/1_edit.def \

@@ -191,15 +191,6 @@ if {$wide} {
   set_net_routing -layers [lindex $own_layers 0]-[lindex $own_layers end] [get_nets [concat [dict keys $full] [dict keys $branch]]]
 }
 global_route -verbose
-if {[catch {detailed_route -output_drc $reports/eco1_route.drc.txt -bottom_routing_layer [lindex $eco_route_layers 0] \
-               -top_routing_layer [lindex $eco_route_layers end] -or_seed $try -verbose 1} message]} {
-  # A pin that the held wires shut in
-  if {[regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-    set box [[[[block] findInst $inst_name] findITerm $pin_name] getBBox]
-    give_way [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] "no way into $inst_name/$pin_name"
-  }
-  error $message
-}
 
 # Markers left between the routed nets and held wires. Those between a branch's held wire and its
 # own old pins, which are one net again in the layout, are passed over.
@@ -208,24 +199,89 @@ dict for {name entry} $branch_ports {
   dict set own "net:$name" 1
   foreach iterm [lindex $entry 1] { dict set own "iterm:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1 }
 }
-set channel [open $reports/eco1_route.drc.txt]
-set report [read $channel]
-close $channel
-set boxes {}
-set passed 0
-foreach marker [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
-  if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $marker -> x0 y0 x1 y1]} { continue }
-  regexp {srcs:([^\n]*)} $marker -> sources
-  set foreign 0
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {![dict exists $own $source]} { set foreign 1 }
+
+proc route_changes {} {
+  if {[catch {detailed_route -output_drc $::reports/eco1_route.drc.txt -bottom_routing_layer [lindex $::eco_route_layers 0] \
+                 -top_routing_layer [lindex $::eco_route_layers end] -or_seed $::try -verbose 1} message]} {
+    # A pin that the held wires shut in
+    if {[regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+      set box [[[[block] findInst $inst_name] findITerm $pin_name] getBBox]
+      give_way [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] "no way into $inst_name/$pin_name"
+    }
+    error $message
   }
-  if {!$foreign} { incr passed; continue }
-  if {[llength $boxes] < 3} { puts "Marker left: [string trim $sources]" }
-  lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  set channel [open $::reports/eco1_route.drc.txt]
+  set report [read $channel]
+  close $channel
+  set boxes {}
+  set passed 0
+  foreach marker [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $marker -> x0 y0 x1 y1]} { continue }
+    regexp {srcs:([^\n]*)} $marker -> sources
+    set foreign 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![dict exists $::own $source]} { set foreign 1 }
+    }
+    if {!$foreign} { incr passed; continue }
+    if {[llength $boxes] < 3} { puts "Marker left: [string trim $sources]" }
+    lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  puts "Markers: [llength $boxes], and $passed between branches and their own pins"
+  if {[llength $boxes] > 0} { give_way $boxes "[llength $boxes] markers" }
 }
-puts "Markers: [llength $boxes], and $passed between branches and their own pins"
-if {[llength $boxes] > 0} { give_way $boxes "[llength $boxes] markers" }
+route_changes
+
+# A routed net that breaks an antenna rule at a gate gets the nearest free spare diode on that gate's
+# net, and the nets are routed again. The router leaves such nets as they are, since held wires
+# belong to them.
+set free_diodes {}
+foreach inst [[block] getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] getName] eq $antenna_diode} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+    }
+    if {!$used} { lappend free_diodes $inst }
+  }
+}
+set diodes {}
+foreach name $route_nets {
+  set net [[block] findNet $name]
+  if {[check_antennas -net $name -report_file $reports/eco1_route_antenna.txt] == 0} { continue }
+  set channel [open $reports/eco1_route_antenna.txt]
+  set pins {}
+  foreach section [lrange [split [string map [list "  Pin:" \x01] [read $channel]] \x01] 1 end] {
+    if {[string first VIOLATED $section] >= 0} { lappend pins [lindex $section 0] }
+  }
+  close $channel
+  foreach pin_name [lsort -unique $pins] {
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    set best ""
+    set best_distance 1e18
+    foreach diode $free_diodes {
+      set distance [expr {abs([[$diode getBBox] xMin] - [$box xMin]) + abs([[$diode getBBox] yMin] - [$box yMin])}]
+      if {$distance < $best_distance} { set best_distance $distance; set best $diode }
+    }
+    if {$best eq ""} { error "No free spare diode for $pin_name" }
+    set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
+    lappend diodes [list $best $net]
+    puts [format "Diode %s on %s at %s, %.0f um away" [$best getName] $name $pin_name [microns $best_distance]]
+  }
+}
+if {[llength $diodes] > 0} {
+  global_route -start_incremental
+  foreach pair $diodes {
+    lassign $pair diode net
+    $diode setDoNotTouch 0
+    foreach diode_iterm [$diode getITerms] {
+      if {[$diode_iterm isInputSignal]} { $diode_iterm connect $net }
+    }
+    $diode setDoNotTouch 1
+  }
+  global_route -end_incremental
+  route_changes
+}
+puts "Antenna diodes: [llength $diodes]"
 
 # Write the routed nets alone. The held wires are taken from the edited layout, which has them as
 # they were, and some of their patches are too narrow for a special wire in DEF.
