@@ -1,5 +1,5 @@
 include = "signoff/vdet_eco1.limits.toml"
-design = "design.json"
+design = "eco/vdet_eco1.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 3
 
@@ -52,7 +52,7 @@ gds = "build/vdet_engine/final.gds"
 lib = { slow = "build/handoff/vdet_engine/vdet_engine_func_slow.lib", typical = "build/handoff/vdet_engine/vdet_engine_func_typ.lib", fast = "build/handoff/vdet_engine/vdet_engine_func_fast.lib" }
 
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
-# southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.
+# southmost TopMetal2 strap of that net, as in the base.
 [power]
 sources.VDD = [["TopMetal2", 368.55, 41.12], ["TopMetal2", 1074.93, 41.12], ["TopMetal2", 1781.31, 41.12], ["TopMetal2", 2487.69, 41.12], ["TopMetal2", 3194.07, 41.12], ["TopMetal2", 3900.45, 41.12], ["TopMetal2", 4606.83, 41.12], ["TopMetal2", 5313.21, 41.12]]
 sources.VSS = [["TopMetal2", 368.55, 21.12], ["TopMetal2", 1074.93, 21.12], ["TopMetal2", 1781.31, 21.12], ["TopMetal2", 2487.69, 21.12], ["TopMetal2", 3194.07, 21.12], ["TopMetal2", 3900.45, 21.12], ["TopMetal2", 4606.83, 21.12], ["TopMetal2", 5313.21, 21.12]]
@@ -87,6 +87,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# The toggles of the boxes-lost flag pass between core_clk and axi_clk, which are timed together, so
+# they need no entry of their own. They are blocked in either domain's reset as the cascade commit is.
 
 # Reset ports
 [[crossing]]
@@ -140,9 +143,7 @@ to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_
 modes = ["func"]
 reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
 
-# The top holds over 10,000 cells, so its decks run the main rules as a release does; the partitions
-# run the extra rules in their own sign-off. The GDS holds the project's own fill, so the kit's density
-# rules run too.
+# As the base: the main rules at the top, and the kit's density rules on the project's own fill
 [decks]
 extra_rules = false
 density = true
