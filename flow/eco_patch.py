@@ -61,6 +61,9 @@ def stand_in(mapped_cell, spare_cell, library):
 ISOLATE_DISTANCE = 100000
 ISOLATE_TOTAL = 150000
 
+# Distance in database units beyond which the loads of a new net get a spare buffer as a repeater
+REPEAT_DISTANCE = 250000
+
 # Delay estimate of the new paths at the slow corner: a spare gate, a um of wire that a spare drives,
 # the clock's latency at a register and a register's output delay and setup with uncertainty, in ns
 GATE_NS = 0.3
@@ -68,6 +71,9 @@ WIRE_NS = 0.004
 LATENCY_NS = 3.0
 CLOCK_TO_OUTPUT_NS = 0.4
 SETUP_NS = 1.0
+
+# Share of a path's time that its gates may take in the mapping; the wires between spares take the rest
+GATE_SHARE = 0.4
 
 # The placement of the spares costs each ns that a register input misses the margin as this many
 # database units of wire
@@ -83,7 +89,7 @@ FANOUT_NS = 2.0
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("find", "assign"))
+    parser.add_argument("step", choices=("find", "budget", "assign"))
     parser.add_argument("--base", required=True, help="netlist of the routed base")
     parser.add_argument("--base-def", required=True, help="DEF of the routed base, for the places of cells")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
@@ -100,6 +106,8 @@ def parse_arguments():
     parser.add_argument("--arrivals", help="assign: arrival, slack and clock of each of those nets in the base")
     parser.add_argument("--period", nargs="*", default=[], help="assign: clock=period in ns")
     parser.add_argument("--max-fanout", type=int, default=8, help="assign: loads that a base net may drive")
+    parser.add_argument("--bounds", nargs=2, metavar=("SDC", "OUT"),
+                        help="budget: the mapping's own constraints and the file to write with the delay of each path")
     parser.add_argument("--edits", help="assign: edit list for the layout")
     parser.add_argument("--report", help="assign: table of the spares used")
     return parser.parse_args()
@@ -613,13 +621,7 @@ def assign(args):
     periods = dict((word.split("=")[0], float(word.split("=")[1])) for word in args.period)
     if not periods:
         raise SystemExit("FAIL: no clock periods given")
-    times = {}
-    if args.arrivals:
-        with open(args.arrivals) as channel:
-            for line in channel:
-                words = tcl_words(line.strip())
-                if len(words) >= 3:
-                    times[plain_name(words[0])] = (float(words[1] or 0), float(words[2] or 0), words[3] if len(words) > 3 else "")
+    times = read_times(args.arrivals) if args.arrivals else {}
     for target in state["targets"]:
         if target["kind"] == "changed":
             arrival, slack, _ = times.get(target["old"], (0.0, 10.0, ""))
@@ -770,7 +772,7 @@ def assign(args):
         arrival, _, clock = times.get(base_net, (0.0, 0.0, ""))
         return {clock: arrival + WIRE_NS * (added.get(base_net, 0) + length / 1000)}
 
-    def cost(chosen):
+    def cost(chosen, report=None):
         """Wire of every net, and how far each register input misses its time by the estimate."""
         found = lengths(chosen)
         wire_cost = sum(wire(length) for per_load in found.values() for length in set(per_load.values()))
@@ -819,6 +821,8 @@ def assign(args):
                 if target["kind"] == "changed":
                     required = min(required, target["required"])
                 slack = required - value
+                if report is not None:
+                    report.append((slack, target["register"], clock, capture))
                 worst = slack if worst is None else min(worst, slack)
                 missed += max(0.0, SLACK_MARGIN_NS - slack)
         return wire_cost + SLACK_WEIGHT * missed, worst
@@ -882,7 +886,10 @@ def assign(args):
         temperature *= cooling
     chosen = best[1]
     spares.free = best[2]
-    current, latest = cost(chosen)
+    estimates = []
+    current, latest = cost(chosen, estimates)
+    for slack, register, launch_clock, capture in sorted(estimates)[:5]:
+        print(f"Estimate: {slack:+.3f} ns at {register}, from {launch_clock or 'an input'} to {capture}")
     print(f"Spares placed: {len(items)} items, worst register input {latest:.3f} ns by the estimate, "
           f"cost {current / 1000:.0f}")
 
@@ -909,13 +916,37 @@ def assign(args):
             kind = min((kind for kind in buffers if spares.free.get(kind)),
                        key=lambda kind: min(distance(spares.places[name], anchor) for name in spares.free[kind]))
             buffer = spares.take(kind, anchor)
-            if distance(spares.places[buffer], anchor) * 2 > total:
+            if distance(spares.places[buffer], anchor) > total * 3 // 4:
                 spares.free[kind].append(buffer)
                 continue
             isolated[(net, base_net)] = (buffer, base_net, [item for item, _ in loads])
             chosen[f"isolation of {entry['base']}"] = buffer
     if isolated:
         print(f"Far loads on spare buffers: {len(isolated)} base nets")
+
+    # A new net whose loads lie far from its driver gets a spare buffer as a repeater between them,
+    # since every spare drives weakly
+    repeated = {}
+    for net, entry in nets.items():
+        if "base" in entry or entry["driver"] is None:
+            continue
+        start = location(entry["driver"], chosen)
+        far = [item for item in entry["loads"] if distance(location(item, chosen), start) > REPEAT_DISTANCE]
+        if not far or not any(spares.free.get(kind) for kind in buffers):
+            continue
+        middle = centre([location(item, chosen) for item in far])
+        reach = distance(start, middle)
+        step = (start[0] + (middle[0] - start[0]) // 3, start[1] + (middle[1] - start[1]) // 3)
+        kind = min((kind for kind in buffers if spares.free.get(kind)),
+                   key=lambda kind: min(distance(spares.places[name], step) for name in spares.free[kind]))
+        buffer = spares.take(kind, step)
+        if distance(start, spares.places[buffer]) + distance(spares.places[buffer], middle) > reach * 5 // 4:
+            spares.free[kind].append(buffer)
+            continue
+        repeated[net] = (buffer, far)
+        chosen[f"repeater of {net}"] = buffer
+    if repeated:
+        print(f"Repeaters on new nets: {len(repeated)}")
 
     # Nets: a base net nearest to each load, a new register's output, or a new net
     edits = []
@@ -935,6 +966,12 @@ def assign(args):
                 edits.append(("connect", spare, "Q", net_names[net]))
         elif entry["driver"] is not None:
             net_names[net] = f"eco1_n{len(net_names)}"
+    for number, (net, (buffer, far)) in enumerate(repeated.items()):
+        pins = library.directions[base.cells[buffer]]
+        input_pin = next(pin for pin, direction in pins.items() if direction == "input")
+        output_pin = next(pin for pin, direction in pins.items() if direction == "output")
+        edits.append(("connect", buffer, input_pin, net_names[net]))
+        edits.append(("connect", buffer, output_pin, f"eco1_r{number}"))
 
     def connect(instance, pin, net):
         if net.startswith("1'b"):
@@ -951,6 +988,8 @@ def assign(args):
                 return f"eco1_b{number}"
         if "base" in entry:
             return name_of_net(base, nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[1])
+        if net in repeated and item in repeated[net][1]:
+            return f"eco1_r{list(repeated).index(net)}"
         return net_names[net]
 
     for gate in gates:
@@ -1066,11 +1105,13 @@ def assign(args):
     with open(args.report, "w") as channel:
         channel.write(f"{'Spare':<24} {'Cell':<22} {'Use':<40}\n")
         for item, spare in sorted(chosen.items(), key=lambda pair: pair[1]):
-            use = f"register {item}" if item in registers else (item if item.startswith("isolation") else f"gate {item} of the mapped logic")
+            use = f"register {item}" if item in registers else (
+                item if item.startswith(("isolation", "repeater")) else f"gate {item} of the mapped logic")
             channel.write(f"{spare:<24} {base.cells[spare]:<22} {use:<40}\n")
         for instance in sorted(dead):
             channel.write(f"{instance:<24} {base.cells[instance]:<22} {'dead, inputs tied':<40}\n")
-    print(f"Spares used: {len(chosen)} ({len(registers)} registers, {len(gates)} gates, {len(isolated)} buffers); edits: {len(edits)}")
+    print(f"Spares used: {len(chosen)} ({len(registers)} registers, {len(gates)} gates, "
+          f"{len(isolated) + len(repeated)} buffers); edits: {len(edits)}")
     print(f"Wrote {args.edits} and {args.report}")
     return 0
 
@@ -1088,6 +1129,56 @@ def edit_with_netlist_names(base, edit, spares):
     return (edit[0], edit[1], edit[2], plain if plain in base.driver or plain in base.loads else net)
 
 
+def read_times(path):
+    times = {}
+    with open(path) as channel:
+        for line in channel:
+            words = tcl_words(line.strip())
+            if len(words) >= 3:
+                times[plain_name(words[0])] = (float(words[1] or 0), float(words[2] or 0), words[3] if len(words) > 3 else "")
+    return times
+
+
+def budget(args):
+    """Bounds for the mapping: the delay that each path from an input to a register input may take in
+    gates, a share of the time that the base's arrival and the capturing clock leave it."""
+    with open(args.state) as channel:
+        state = json.load(channel)
+    times = read_times(args.arrivals)
+    periods = dict((word.split("=")[0], float(word.split("=")[1])) for word in args.period)
+    sources = {}
+    for port, entry in state["inputs"].items():
+        if "register" in entry:
+            sources[port] = (LATENCY_NS + CLOCK_TO_OUTPUT_NS, state["registers"][entry["register"]]["clock"])
+        else:
+            arrival, _, clock = max((times.get(net, (0.0, 0.0, "")) for net in entry["nets"][:400]), key=lambda item: item[0])
+            sources[port] = (arrival, clock)
+    lines = []
+    for target in state["targets"]:
+        if target["kind"] == "new":
+            capture = state["registers"][target["register"]]["clock"]
+            old_required = None
+        else:
+            capture = target["clock"]
+            arrival, slack, _ = times.get(target["old"], (0.0, 10.0, ""))
+            old_required = arrival + slack
+        for port, (arrival, clock) in sorted(sources.items()):
+            period = periods.get(capture, 0.0) if clock == capture else min(periods.values())
+            required = period + LATENCY_NS - SETUP_NS
+            if old_required is not None:
+                required = min(required, old_required)
+            bound = max(GATE_SHARE * (required - arrival), GATE_NS)
+            lines.append(f"set_max_delay {bound:.3f} -from [get_ports {port}] -to [get_ports {target['output']}]")
+    with open(args.bounds[0]) as channel:
+        own = channel.read()
+    with open(args.bounds[1], "w") as channel:
+        channel.write("# Generated by flow/eco_patch.py budget: the mapping's bounds and a bound for each path\n")
+        channel.write(own.rstrip() + "\n\n")
+        channel.write("\n".join(lines) + "\n")
+    print(f"Bounds: {len(lines)} paths, the tightest {min(float(line.split()[1]) for line in lines):.3f} ns")
+    return 0
+
+
 if __name__ == "__main__":
     arguments = parse_arguments()
-    sys.exit(find(arguments) if arguments.step == "find" else assign(arguments))
+    sys.exit({"find": find, "budget": budget, "assign": assign}[arguments.step](arguments))

@@ -49,8 +49,15 @@ $(VDET_ECO1_DIR)/arrivals.txt: $(VDET_ECO1_DIR)/nets.txt $(VDET_DIR)/final.odb $
 
 VDET_ECO1_MAP_SDC ?= constraints/vdet_eco1.map.sdc
 
-$(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt $(VDET_ECO1_MAP_SDC)
-	$(call map_cells,$(VDET_ECO1_DIR)/logic.v,$(VDET_ECO1_DIR)/cells.txt,$(firstword $(VDET_CELL_LIBS)),$@,$(VDET_ECO1_DIR)/map.log,$(VDET_ECO1_MAP_SDC))
+# Bounds of the mapping: the own file's, and one for each path by the base's arrival times
+$(VDET_ECO1_DIR)/logic.sdc: $(VDET_ECO1_DIR)/state.json $(VDET_ECO1_DIR)/arrivals.txt $(VDET_ECO1_MAP_SDC) $(VDET_ECO1_LOGIC)
+	python3 flow/eco_patch.py budget $(vdet_eco1_netlists) --arrivals $(VDET_ECO1_DIR)/arrivals.txt \
+	  --period $(VDET_ECO1_PERIODS) --bounds $(VDET_ECO1_MAP_SDC) $@ > $(VDET_ECO1_DIR)/budget.log \
+	  || { cat $(VDET_ECO1_DIR)/budget.log; exit 1; }
+	cat $(VDET_ECO1_DIR)/budget.log
+
+$(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt $(VDET_ECO1_DIR)/logic.sdc
+	$(call map_cells,$(VDET_ECO1_DIR)/logic.v,$(VDET_ECO1_DIR)/cells.txt,$(firstword $(VDET_CELL_LIBS)),$@,$(VDET_ECO1_DIR)/map.log,$(VDET_ECO1_DIR)/logic.sdc)
 
 # Spares for the mapped logic, the dead cells, the proof, and the edit list
 $(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DIR)/mapped.v $(VDET_ECO1_DIR)/state.json \

@@ -299,4 +299,4 @@ set spef_scales {slow 1.12 fast 0.88}
 # placement estimate then.
 set eco_delay_margin 0.1
 set eco_delay_rounds 3
-set eco_route_layers {Metal1 Metal3}
+set eco_route_layers {Metal1 Metal5}
