@@ -299,4 +299,6 @@ set spef_scales {slow 1.12 fast 0.88}
 # placement estimate then.
 set eco_delay_margin 0.1
 set eco_delay_rounds 3
+# The change routes on every signal layer. Kept to Metal1 to Metal3 or Metal4 it took more tries and
+# moved more nets, whose wires changed Metal4 and Metal5 all the same (run eco1-r1).
 set eco_route_layers {Metal1 Metal5}
