@@ -1,6 +1,5 @@
-"""Gate netlists for the metal-only change: reading, simulation and proofs."""
+"""Gate netlists of a metal-only change."""
 
-import hashlib
 import os
 import random
 import re
@@ -189,9 +188,6 @@ class Library:
             if re.sub(r"\[\d+\]$", "", name) == base:
                 return direction
         return None
-
-    def is_sequential(self, cell):
-        return cell in self.registers or cell in self.latches or cell in self.clock_gates
 
     def expression(self, cell, pin):
         key = (cell, pin)

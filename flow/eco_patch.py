@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Logic of a metal-only change: the registers that the patched netlist adds or changes, their logic
-on the base's own nets, its cells among the base's spares, and the proof."""
+"""Logic of a metal-only change on spare cells."""
 
 import argparse
 import fnmatch
@@ -682,17 +681,6 @@ def assign(args):
             entry["driver"] = ("register", register_of_port[port])
         else:
             entry["base"] = port
-    incident = {}
-    for net, entry in nets.items():
-        for item in [entry["driver"]] + entry["loads"]:
-            if item is None:
-                continue
-            key = item[1] if isinstance(item, tuple) and item[0] == "register" else item
-            incident.setdefault(key, set()).add(net)
-    for target in state["targets"]:
-        if target["kind"] == "new":
-            incident.setdefault(target["register"], set()).add(mapped.net(target["output"]))
-
     def location(item, chosen):
         if isinstance(item, tuple):
             if item[0] == "register":

@@ -30,7 +30,7 @@ proc find_iterm {inst_name pin_name} {
   return $iterm
 }
 
-# Instance and pin of a name "INSTANCE/PIN", where the instance name may hold escaped slashes
+# Instance and pin of an escaped name
 proc split_pin {name} {
   set cut [string last / $name]
   return [list [string range $name 0 $cut-1] [string range $name $cut+1 end]]
@@ -47,7 +47,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Output net of the tie cell nearest to a pin, for inputs left dead
+# Tie net nearest to a pin
 proc nearest_tie {iterm level} {
   set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
   lassign [centre [$iterm getInst]] x y
@@ -114,8 +114,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "Edits applied: $edits"
 
-# Sort the nets that the edits touched: a net that lost a pin is routed anew, one that only gained
-# pins keeps its wires and gets a branch for each new pin
+# Sort the touched nets. A net that lost a pin is routed anew, and one that only gained pins keeps its
+# wires and gets a branch for each new pin.
 proc touched_nets {before} {
   set full {}
   set branch {}
@@ -136,7 +136,7 @@ proc touched_nets {before} {
 }
 lassign [touched_nets $before] full_nets branch_nets
 
-# Write a copy of a SPEF without the named nets, so that these take the placement estimate
+# SPEF without the touched nets
 proc spef_without {source target names} {
   set unescaped {}
   foreach name $names { dict set unescaped [string map {\\ ""} $name] 1 }
@@ -157,7 +157,7 @@ proc spef_without {source target names} {
   close $output
 }
 
-# Time the edited netlist: the base's extracted wires, and the placement estimate for touched nets
+# Time the edited netlist
 proc time_edits {full_nets branch_nets} {
   read_sdc $::sdc_file
   set_propagated_clock [all_clocks]
@@ -172,7 +172,7 @@ proc time_edits {full_nets branch_nets} {
 }
 time_edits $full_nets $branch_nets
 
-# Minimum delay of the new paths: the worst path through each new input pin at each corner
+# Worst hold path through each new pin
 proc new_paths {pins corner} {
   set rows {}
   foreach name $pins {
@@ -192,7 +192,7 @@ proc new_paths {pins corner} {
   return $rows
 }
 
-# The first new pin that a path passes, where a delay cell lengthens only the new paths
+# First new pin on a path
 proc first_new_pin {path pins} {
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -203,7 +203,7 @@ proc first_new_pin {path pins} {
   return ""
 }
 
-# Spare delay cells whose output drives nothing
+# Free spare delay cells
 proc free_delay_cells {} {
   set free {}
   foreach inst [[block] getInsts] {
@@ -238,8 +238,9 @@ proc write_paths {channel label rows} {
   }
 }
 
-# Read the new paths between the clocks, and give those that miss the margin at the fast corner a delay
-# cell at their first new pin, one round at a time
+# Delay cells on new paths between the clocks
+# A path that misses the margin at the fast corner gets one at its first new pin, where it lengthens
+# the new paths alone.
 set report [open $hold_report w]
 set delay_count 0
 for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
@@ -296,7 +297,7 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
 close $report
 puts "Hold delay cells: $delay_count"
 
-# Setup of the new paths at the slow corner
+# Setup of the new paths
 set worst_setup 1e9
 set worst_pin ""
 foreach name $new_pins {
@@ -312,7 +313,7 @@ if {$worst_pin ne ""} {
   report_checks -path_delay max -corner slow -through [get_pins $worst_pin] -fields {cap slew fanout} -digits 3 >> $hold_report
 }
 
-# Drop the wires of the nets that lost a pin, and list the nets to route
+# Drop changed wires and list the nets to route
 lassign [touched_nets $before] full_nets branch_nets
 foreach name $full_nets {
   set net [[block] findNet $name]

@@ -133,8 +133,8 @@ foreach net [[block] getNets] {
 }
 puts "Held wires: [llength $held] nets, $held_shapes shapes; [dict size $free] nets free to move"
 
-# Held nets with a shape within a margin of a box, whose wires keep to the change's layers, so that
-# moving them changes no other mask
+# Held nets near the boxes, on the change's layers
+# A net with wire on other layers is left held, since moving it would change another mask.
 proc nets_near {boxes margin} {
   set found {}
   foreach net $::held {
@@ -168,7 +168,7 @@ proc nets_near {boxes margin} {
   return [dict keys $found]
 }
 
-# Free the held nets near the places where this try failed, for the next one, and stop
+# Free the nets near a failure and stop
 proc give_way {boxes reason} {
   set names [nets_near $boxes [dbu 1.0]]
   set channel [open $::results/route_free.txt a]
@@ -183,8 +183,7 @@ proc give_way {boxes reason} {
   exit 1
 }
 
-# Route the changed nets on the signal layers that the change may use. The nets that only gain pins
-# keep their wires as they are.
+# Route the changed nets
 set route_nets [concat [dict keys $full] [dict keys $branch] [dict keys $free]]
 set_routing_layers -signal [lindex $eco_route_layers 0]-[lindex $eco_route_layers end]
 if {$wide} {
