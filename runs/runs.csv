@@ -40,3 +40,4 @@ eng-s5,2026-12-24,vdet_engine,signoff,0.393,0.000,0.055,0,0,754478,whole sign-of
 vdet-s6,2026-12-24,vdet,signoff,0.298,0.000,0.020,0.4% of die over 100%,0,460945,top laid out on the partition's hand-off views; pin stage repairs limits again and buffers every memory pin that gets a diode; whole sign-off with --record SIGNOFF PASS (31 passed)
 antenna-r2,2026-12-24,both,gds,,,,,0,,stricter antenna reading of both final GDS: 0 markers (partition 7.1 min, top 16.3 min); probe flagged with 14 markers
 rel-3,2026-12-24,both,release,0.298,0.000,0.020,0.4% of die over 100%,0,460945,release 1.2 at 1750abd from a clean checkout: partition PASS (release PASS); top PASS (release PASS); final DEFs equal eng-s4 and vdet-s6; extra rules on the top's filled GDS PASS
+eco1-r1,2026-12-24,vdet_eco1,gds,0.095,0.000,0.048,,0,472212,metal-only change STATUS bit 3 on the routed top with spares: 47 spares and 3 delay cells and 2 diodes; 0 cells added or moved; 107 nets rerouted; 9 signal masks change; equiv rtl frozen slack electrical routing drc lvs pass
