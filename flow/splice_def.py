@@ -14,9 +14,9 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--edited", required=True, help="DEF after the netlist edits, every other wire as in the base")
-    parser.add_argument("--routed", required=True, help="DEF of the routing session")
+    parser.add_argument("--routed", required=True, help="DEF of the routing run")
     parser.add_argument("--nets", required=True, help="route list of the edit step")
-    parser.add_argument("--free", help="nets that the routing session left free to move")
+    parser.add_argument("--free", help="nets that the routing run left free to move")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, for the layers of each via")
     parser.add_argument("--layers", required=True, help="comma-separated layers that the new wires may use")
     parser.add_argument("--out", required=True)
@@ -92,8 +92,8 @@ def appended(entry, extra):
     extra_head = re.search(r"\+ (?:USE|ROUTED|FIXED)\b", extra)
     entry = extra[:extra_head.start()] + entry[head.start():]
     body = entry.rstrip().rstrip(";").rstrip()
-    lead = "\n      NEW " if re.search(r"\+ (?:ROUTED|FIXED)\s", body) else "\n      + ROUTED "
-    return f"{body}{lead}{wiring} ;"
+    joint = "\n      NEW " if re.search(r"\+ (?:ROUTED|FIXED)\s", body) else "\n      + ROUTED "
+    return f"{body}{joint}{wiring} ;"
 
 
 def shapes(entry):

@@ -91,7 +91,7 @@ the fast corner as +0.048 ns, on ``axi_araddr[5]`` to ``axi_rdata[3]``.
 Routing and masks
 -----------------
 
-The routing session held 22,354 nets as special wire. The first try left
+The routing run held 22,354 nets as special wire. The first try left
 one marker, the second routed clean after 9 nets near it were freed::
 
     Spliced 75 nets routed anew, 29 with new branches and 3 moved to make way into build/vdet_eco1/3_route.def; 6 nets left free kept their wires

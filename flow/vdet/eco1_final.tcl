@@ -10,7 +10,7 @@ source $::rc_script
 set_dont_use $::dont_use
 run_hook after_load
 
-# Routed nets, and the nets that the routing session left free to move
+# Routed nets, and the nets that the routing run left free to move
 set route_nets {}
 set channel [open $results/route_nets.txt]
 while {[gets $channel line] >= 0} {

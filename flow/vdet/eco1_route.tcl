@@ -70,7 +70,7 @@ proc hold_wire {net} {
 }
 
 # A net that only gains pins keeps its wire too. The wire is held as a special wire of the net itself,
-# its old pins leave the net for the session, so that the router seeks no new way into them, and the
+# its old pins leave the net for this run, so that the router seeks no new way into them, and the
 # wire's segment nearest to the new pins becomes a port of the net, to which the new branch is led.
 set branch_ports {}
 foreach name [dict keys $branch] {
