@@ -21,6 +21,7 @@ include flow/docs.mk
 include flow/antenna_strict.mk
 include eco/eco.mk
 include tools/eco.mk
+include flow/vdet/eco1.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff
@@ -43,6 +44,7 @@ cases:
 test:
 	python3 flow/check_docs.py
 	python3 -m unittest discover -s tests/model
+	python3 -m unittest discover -s tests/eco1
 	python3 model/vdet_model.py --quiet tests/cases/*/
 	tclsh port/map_kit.tcl --check
 	tests/wrappers/run.sh 1

@@ -3,8 +3,21 @@ design = "eco/vdet_eco1.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 3
 
+# The top after the metal-only change, and the patched synthesis that its netlist must equal
 [files]
 synth = "build/vdet_eco1/synth.v"
+def = "build/vdet_eco1/final.def"
+gds = "build/vdet_eco1/final.gds"
+
+# Against the routed base. The netlist and logic change by the patch itself: spare cells take the new
+# registers and gates, their inputs leave the tie cells, and one register's input gains a term.
+# Every cell keeps its name and place, the spare flops were clock sinks in the base already, and the
+# top metals carry no signal wire of the change.
+[frozen]
+start = "build/vdet/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "netlist and logic are left out: the metal-only change wires spare cells into new logic"
 
 [[mode]]
 name = "func"
@@ -37,6 +50,12 @@ lef = "build/vdet_engine/vdet_engine.lef"
 gds = "build/vdet_engine/final.gds"
 # One view a corner, so both modes are timed with the partition's functional views
 lib = { slow = "build/handoff/vdet_engine/vdet_engine_func_slow.lib", typical = "build/handoff/vdet_engine/vdet_engine_func_typ.lib", fast = "build/handoff/vdet_engine/vdet_engine_func_fast.lib" }
+
+# The top is fed from the system interconnect along its south edge, at eight points a net on the
+# southmost TopMetal2 strap of that net, as in the base.
+[power]
+sources.VDD = [["TopMetal2", 368.55, 41.12], ["TopMetal2", 1074.93, 41.12], ["TopMetal2", 1781.31, 41.12], ["TopMetal2", 2487.69, 41.12], ["TopMetal2", 3194.07, 41.12], ["TopMetal2", 3900.45, 41.12], ["TopMetal2", 4606.83, 41.12], ["TopMetal2", 5313.21, 41.12]]
+sources.VSS = [["TopMetal2", 368.55, 21.12], ["TopMetal2", 1074.93, 21.12], ["TopMetal2", 1781.31, 21.12], ["TopMetal2", 2487.69, 21.12], ["TopMetal2", 3194.07, 21.12], ["TopMetal2", 3900.45, 21.12], ["TopMetal2", 4606.83, 21.12], ["TopMetal2", 5313.21, 21.12]]
 
 [[allow]]
 what = "latch"
@@ -123,3 +142,8 @@ from = ["u_pix_cdc.entry"]
 to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_start"]
 modes = ["func"]
 reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
+
+# As the base: the main rules at the top, and the kit's density rules on the project's own fill
+[decks]
+extra_rules = false
+density = true
