@@ -109,6 +109,8 @@ def parse_arguments():
                         help="budget: the mapping's own constraints and the file to write with the delay of each path")
     parser.add_argument("--edits", help="assign: edit list for the layout")
     parser.add_argument("--report", help="assign: table of the spares used")
+    parser.add_argument("--avoid", help="assign: file of spares that the change may not take, one a line, "
+                                        "with # comments")
     return parser.parse_args()
 
 
@@ -520,8 +522,11 @@ def clear_nets(patch, instance):
 class Spares:
     """Free spare cells of the base by type, with their places."""
 
-    def __init__(self, base, places):
+    def __init__(self, base, places, avoid=()):
         ties = tie_nets(base)
+        unknown = [name for name in avoid if name not in base.cells]
+        if unknown:
+            raise SystemExit(f"FAIL: spares to avoid that the base lacks: {' '.join(unknown)}")
         self.places = {}
         self.free = {}
         self.groups = {}
@@ -544,6 +549,8 @@ class Spares:
                     if direction == "output" and base.loads.get(net):
                         used = True
                 kind = (cell, None)
+            if instance in avoid:
+                continue
             if not used and cell not in ("sg13g2_tiehi", "sg13g2_tielo", "sg13g2_antennanp"):
                 self.free.setdefault(kind, []).append(instance)
         counts = ", ".join(f"{cell}{'@' + clock if clock else ''} {len(names)}"
@@ -625,7 +632,12 @@ def assign(args):
         if target["kind"] == "changed":
             arrival, slack, _ = times.get(target["old"], (0.0, 10.0, ""))
             target["required"] = arrival + slack
-    spares = Spares(base, places)
+    avoid = []
+    if args.avoid:
+        with open(args.avoid) as channel:
+            avoid = [line.split("#")[0].strip() for line in channel if line.split("#")[0].strip()]
+        print(f"Spares avoided: {len(avoid)} ({' '.join(avoid)})")
+    spares = Spares(base, places, avoid)
     patched_registers = patched.registers()
     base_registers = base.registers()
 

@@ -60,9 +60,12 @@ $(VDET_ECO1_DIR)/mapped.v: $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/cells.txt $
 	$(call map_cells,$(VDET_ECO1_DIR)/logic.v,$(VDET_ECO1_DIR)/cells.txt,$(firstword $(VDET_CELL_LIBS)),$@,$(VDET_ECO1_DIR)/map.log,$(VDET_ECO1_DIR)/logic.sdc)
 
 # Spares for the mapped logic, the dead cells, the proof, and the edit list
+# Spares whose pins the base's wires shut in are avoided (VDET_ECO1_AVOID).
+VDET_ECO1_AVOID ?= flow/vdet/eco1_avoid.txt
+
 $(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DIR)/mapped.v $(VDET_ECO1_DIR)/state.json \
-                                                                    $(VDET_ECO1_DIR)/arrivals.txt
-	python3 flow/eco_patch.py assign $(vdet_eco1_netlists) --logic $(VDET_ECO1_DIR)/mapped.v \
+                                                                    $(VDET_ECO1_DIR)/arrivals.txt $(VDET_ECO1_AVOID)
+	python3 flow/eco_patch.py assign $(vdet_eco1_netlists) --logic $(VDET_ECO1_DIR)/mapped.v --avoid $(VDET_ECO1_AVOID) \
 	  --arrivals $(VDET_ECO1_DIR)/arrivals.txt --period $(VDET_ECO1_PERIODS) --max-fanout $(VDET_ECO1_MAX_FANOUT) \
 	  --edits $(VDET_ECO1_DIR)/edits.txt --report $(VDET_ECO1_DIR)/reports/spares.txt > $(VDET_ECO1_DIR)/assign.log \
 	  || { cat $(VDET_ECO1_DIR)/assign.log; rm -f $(VDET_ECO1_DIR)/edits.txt; exit 1; }
@@ -129,3 +132,4 @@ vdet_eco1_slack: $(VDET_ECO1_DIR)/final.def $(VDET_ECO1_DIR)/final.gds
 
 vdet_eco1_base_slack: $(VDET_DIR)/final.def $(VDET_DIR)/final.gds
 	$(SIGNOFF) run signoff/vdet.toml --only slack,electrical --out build/signoff/eco1.base.slack
+

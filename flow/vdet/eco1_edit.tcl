@@ -238,9 +238,11 @@ proc write_paths {channel label rows} {
   }
 }
 
-# Delay cells on new paths between the clocks
+# Delay cells on new paths between the clocks, and on new paths from input ports
 # A path that misses the margin at the fast corner gets one at its first new pin, where it lengthens
-# the new paths alone.
+# the new paths alone. Between the clocks the margin is eco_delay_margin. From an input port into a
+# spare register it is the base's own margin for port paths (eco_port_hold_margin), since their
+# reference register moves when the hierarchy is timed flat.
 set report [open $hold_report w]
 set delay_count 0
 for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
@@ -252,10 +254,13 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
   write_paths $report "Round $round, hold at the slow corner, paths between clocks" $slow_crossing
   write_paths $report "Round $round, hold at the fast corner, paths within one clock" \
     [lmap row $fast_rows {expr {[lindex $row 3] eq [lindex $row 4] ? $row : [continue]}}]
+  set from_ports [lmap row $fast_rows {expr {[lindex $row 3] eq [lindex $row 4] && [string match spare_g* [lindex $row 2]]
+                                              && [llength [get_ports -quiet [lindex $row 1]]] > 0 ? $row : [continue]}}]
   set padded {}
-  foreach row $crossing {
+  foreach row [concat $crossing $from_ports] {
     lassign $row pin start end launch capture slack path
-    if {$slack >= $eco_delay_margin} { continue }
+    set margin [expr {$launch ne $capture ? $eco_delay_margin : $eco_port_hold_margin}]
+    if {$slack >= $margin} { continue }
 
     # A base register that takes a new term was timed between the clocks before: a delay cell there
     # also lengthens the base's own path, so it gets one only where hold fails
@@ -286,7 +291,7 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
     $iterm connect $delayed
     lappend new_pins "[$cell getName]/[[$input getMTerm] getName]"
     lappend padded $target
-    puts [format "Delay cell %s at %s: %s to %s, %.3f ns at the fast corner" [$cell getName] $target $launch $capture $slack]
+    puts [format "Delay cell %s at %s: %s to %s, from %s, %.3f ns at the fast corner" [$cell getName] $target $launch $capture $start $slack]
     incr delay_count
   }
   puts $report "Round $round: [llength $padded] delay cells\n"

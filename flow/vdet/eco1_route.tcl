@@ -134,10 +134,31 @@ foreach net [[block] getNets] {
 puts "Held wires: [llength $held] nets, $held_shapes shapes; [dict size $free] nets free to move"
 
 # Held nets near the boxes, on the change's layers
-# A net with wire on other layers is left held, since moving it would change another mask.
+# A net with wire on other layers is left held, since moving it would change another mask. Clock
+# nets, nets on a port and nets whose wire spans more than this (um, half the box's perimeter) are
+# left held as well: rerouted, a clock wire changes the tree's delays, and a long net its timing and
+# its antenna ratio, which a spare diode far away cannot mend.
+set eco_free_span 100
+proc may_move {net} {
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked]} { return 0 }
+  }
+  set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set box [$shape getBox]
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  return [expr {$x1 < $x0 || ($x1 - $x0) + ($y1 - $y0) <= [dbu $::eco_free_span]}]
+}
+
 proc nets_near {boxes margin} {
   set found {}
   foreach net $::held {
+    if {![may_move $net]} { continue }
     set inside 1
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
