@@ -51,6 +51,20 @@ gds = "build/vdet_engine/final.gds"
 # One view a corner, so both modes are timed with the partition's functional views
 lib = { slow = "build/handoff/vdet_engine/vdet_engine_func_slow.lib", typical = "build/handoff/vdet_engine/vdet_engine_func_typ.lib", fast = "build/handoff/vdet_engine/vdet_engine_func_fast.lib" }
 
+# Hand-off views of the changed top, written from its final database (make vdet_eco1_views)
+[[rebuilt]]
+committed = "views/vdet_eco1/*.lib"
+built = "build/handoff/vdet_eco1/vdet/*.lib"
+
+[[rebuilt]]
+committed = "views/vdet_eco1/vdet.lef"
+built = "build/handoff/vdet_eco1/vdet/vdet.lef"
+
+# Spare cell map of the changed top: the spares that the change took are marked taken
+[[rebuilt]]
+committed = "views/vdet_eco1/vdet.spares.csv"
+built = "build/handoff/vdet_eco1/vdet/vdet.spares.csv"
+
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
 # southmost TopMetal2 strap of that net, as in the base.
 [power]

@@ -133,3 +133,52 @@ vdet_eco1_slack: $(VDET_ECO1_DIR)/final.def $(VDET_ECO1_DIR)/final.gds
 vdet_eco1_base_slack: $(VDET_DIR)/final.def $(VDET_DIR)/final.gds
 	$(SIGNOFF) run signoff/vdet.toml --only slack,electrical --out build/signoff/eco1.base.slack
 
+# Hand-off of the changed top, in a folder of its own beside the base's views: VDET_ECO1_HANDOFF/vdet holds
+# the same files as the base's HANDOFF_DIR/vdet, written the same way from the changed top's final database.
+# The partition's views are the base's, which the change does not touch. The level's rules are made again
+# with the hand-off folders pointed here, and the folders are set back after.
+VDET_ECO1_HANDOFF      := $(HANDOFF_DIR)/vdet_eco1
+VDET_ECO1_HANDOFF_WORK := build/h_work_eco1
+VDET_ECO1_READBACK     := build/h_readback_eco1
+
+ifeq ($(origin HANDOFF_DIR)$(origin HANDOFF_WORK),filefile)
+handoff_dir_base  := $(HANDOFF_DIR)
+handoff_work_base := $(HANDOFF_WORK)
+HANDOFF_DIR  := $(VDET_ECO1_HANDOFF)
+HANDOFF_WORK := $(VDET_ECO1_HANDOFF_WORK)
+$(eval $(call handoff_level,vdet,$(VDET_ECO1_DIR)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,vdet,$(VDET_ECO1_DIR),$(mode),$(corner)))))
+$(eval $(call spare_map,vdet,$(VDET_ECO1_DIR),$(VDET_DIR)/reports/floorplan.txt))
+vdet_eco1_views_built := $(call handoff_libs,vdet) $(HANDOFF_DIR)/vdet/vdet.lef $(HANDOFF_DIR)/vdet/vdet.spares.csv
+vdet_eco1_manifest    := $(HANDOFF_DIR)/vdet/MANIFEST.txt
+HANDOFF_DIR  := $(handoff_dir_base)
+HANDOFF_WORK := $(handoff_work_base)
+else
+$(error flow/vdet/eco1.mk: HANDOFF_DIR and HANDOFF_WORK are set from outside the makefiles, so the hand-off of vdet_eco1 would write over the base's)
+endif
+
+$(VDET_ECO1_HANDOFF)/% $(VDET_ECO1_HANDOFF_WORK)/% $(VDET_ECO1_READBACK)/%: TOOL_THREADS = $(HANDOFF_THREADS)
+
+.PHONY: vdet_eco1_views vdet_eco1_readback vdet_eco1_handoff
+
+# Liberty views, abstract and spare map of the changed top, and their committed copies in views/vdet_eco1
+vdet_eco1_views: $(vdet_eco1_views_built)
+	mkdir -p views/vdet_eco1
+	cp $^ views/vdet_eco1/
+
+vdet_eco1_handoff: $(vdet_eco1_manifest) vdet_eco1_readback
+
+# The read-back of the base's views (flow/handoff.mk), on the changed top's
+vdet_eco1_readback: $(VDET_ECO1_READBACK)/readback_slow.log $(VDET_ECO1_READBACK)/readback_fast.log
+
+$(VDET_ECO1_READBACK)/readback_%.log: $(VDET_ECO1_HANDOFF)/vdet/vdet.lef $(VDET_ECO1_HANDOFF)/vdet/vdet_func_%.lib flow/readback.tcl
+	mkdir -p $(VDET_ECO1_READBACK)/$*
+	READBACK_DIR=$(VDET_ECO1_READBACK)/$* READBACK_BLOCK=vdet READBACK_CLOCK=core_clk READBACK_PERIOD=8.417 \
+	  READBACK_THREADS=$(HANDOFF_THREADS) READBACK_SITE=CoreSite READBACK_HORIZONTAL=Metal3 READBACK_VERTICAL=Metal4 \
+	  READBACK_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(VDET_ECO1_HANDOFF)/vdet/vdet.lef" \
+	  READBACK_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_$(readback_cells_$*).lib $(VDET_ECO1_HANDOFF)/vdet/vdet_func_$*.lib" \
+	  READBACK_VIEW=$(VDET_ECO1_HANDOFF)/vdet/vdet_func_$*.lib \
+	  READBACK_RC=$(KIT_DIR)/setRC.tcl $(call layout,flow/readback.tcl,$@.new)
+	mv $@.new $@
+	grep -E "^Readback" $@
