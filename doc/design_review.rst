@@ -50,6 +50,37 @@ DR-16        minor    A frame start just after a reset is dropped.          The 
                                                                             both sides.
 DR-17        minor    core_rst_n drops res_valid without a handshake.       The interface states that an offered record is lost   Bench run ``resets``.
                                                                             and which reset the receiver must share.
+DR-18        serious  A drop in the core cycle after the read value of      A drop after the value was taken and before the       Unit bench ``lost_flag_tb`` (``vdet_eco1``):
+                      ``boxes lost`` was taken, and before the clear acts,  clear leaves the bit set: the flag keeps a second     one drop in each core cycle from two before
+                      is cleared unseen.                                    bit of drops since the value was taken, and the       the value is taken to two after the clear,
+                                                                            clear drops only what the returned value showed.      each followed by a second read (486 cases).
+                                                                                                                                  Bench runs ``workload`` and
+                                                                                                                                  ``backpressure`` of ``vdet_eco1``.
+DR-19        serious  A STATUS read cut off by an AXI reset, or an AXI      The bit clears at the R handshake of a STATUS read    Unit bench ``lost_flag_tb``; bench run
+                      reset alone, clears ``boxes lost``.                   that returned it set. Both toggles are blocked in     ``backpressure`` of ``vdet_eco1``: an AXI
+                                                                            either domain's reset as the cascade commit is.       reset with a read waiting on ``axi_rready``
+                                                                                                                                  and one while idle, each followed by a read
+                                                                                                                                  that must return 1, a core reset, a run in
+                                                                                                                                  test mode with ``scan_en`` low.
+DR-20        serious  Spare flops have no clock before the tree is built,   Each spare flop's clock pin is connected before the   Spare maps of both levels (clock and chain
+                      and the top has no ``axi_clk`` spares.                scan stitch, two on ``core_clk`` in each partition    of each flop); scan shift simulation, 48 of
+                                                                            group, two on ``core_clk`` and one on ``axi_clk`` in  48 through all 20 chains with the spares
+                                                                            each top group, each in its own tree's chain          (runs eng-s6, vdet-s7); sign-off
+                                                                            segment.                                              ``crossings`` and ``clocks``.
+DR-21        serious  The change cannot be routed on Metal1 to Metal3, so   Only signal metal may change (Metal1 to Metal5, Via1  Per-layer XOR of the base and the changed
+                      a layer limit there cannot be met.                    to Via4), with the fewest masks as the aim; nets      GDS (``flow/xor_gds.py``, seen to fail on a
+                                                                            that only gain a load keep their wires; each group    moved cell), the splice's layer check and
+                                                                            holds an antenna diode.                               sign-off ``frozen`` (runs eco1-r1,
+                                                                                                                                  eco1-r2).
+DR-22        serious  Hold on new paths between ``core_clk`` and            One ``sg13g2_dlygate4sd3_1`` and one                  ``reports/eco1_hold.txt`` of the stage (both
+                      ``axi_clk`` cannot be met from the spares.            ``sg13g2_dlygate4sd1_1`` in every group; the stage    corners, before routing) and sign-off hold
+                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (run eco1-r2).
+                                                                            before routing and gives them delay cells.
+DR-23        minor    Smaller points: the lock needs a limits file of the   ``signoff/vdet_eco1.limits.toml`` includes the top's  ``signoff lock``; sign-off ``frozen`` of
+                      change's own name, taken spares must keep their       limits; spares keep their names; the reach is stated  ``vdet_eco1`` (placement, cells added and
+                      names, the reach is short only where groups fit,      per area (integration notes, section Spare cells);    removed 0); spare maps (status ``FIRM``);
+                      spares must stay put, and the change's ``rtl`` check  groups are FIRM after placement; ``vdet_eco1`` has    ``rtl`` and ``equiv`` of ``vdet_eco1``
+                      needs the patched RTL.                                its own design description.                           against the patched synthesis.
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513

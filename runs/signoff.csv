@@ -1,18 +1,18 @@
 name,figure,value
 vdet,bench_box_interval_cycles,524
-vdet,cell_area_um2,460945
+vdet,cell_area_um2,474609
 vdet,core_area_um2,1.44757e+06
 vdet,die_area_um2,8.07537e+06
 vdet,excepted_endpoints,78
 vdet,exceptions,10
-vdet,hold_slack_ns,0.019885
+vdet,hold_slack_ns,0.061887
 vdet,max_delays_ns,8.417
 vdet,period_ns,8.417
-vdet,power_mw,156.744
-vdet,setup_slack_ns,0.297847
-vdet,synth_cells,15835
-vdet,timed_endpoints,30134
-vdet,wire_length_um,2.21261e+06
+vdet,power_mw,159.148
+vdet,setup_slack_ns,0.263583
+vdet,synth_cells,15882
+vdet,timed_endpoints,30230
+vdet,wire_length_um,2.29021e+06
 vdet_engine,bench_box_interval_cycles,524
 vdet_engine,cell_area_um2,762006
 vdet_engine,core_area_um2,1.49392e+06
