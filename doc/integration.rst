@@ -94,16 +94,16 @@ workload:
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.42 mV, 0.70%    10.27 mV, 0.86%   156.7 mW  vdet-s6
-vdet_engine       1%       0.65 mV, 0.054%   0.52 mV, 0.044%   34.3 mW   eng-s5
+vdet, top grid    1%       8.55 mV, 0.71%    10.43 mV, 0.87%   159.1 mW  vdet-s7
+vdet_engine       1%       0.90 mV, 0.075%   0.63 mV, 0.053%   34.7 mW   eng-s6
                                                                each
-sum of the two    2%       0.76%             0.90%
+sum of the two    2%       0.79%             0.92%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.07 mV on VDD and 10.79 mV on VSS. Of the top's 156.7 mW, 139.7 mW is drawn by macros
+add up to 9.45 mV on VDD and 11.06 mV on VSS. Of the top's 159.1 mW, 141.3 mW is drawn by macros
 (the engines and the memories). Keep the chip grid's own drop up to the feed
 points within the chip's limit less these 2%.
 
@@ -353,6 +353,61 @@ needs longer wires. The partition holds 493 spare cells (1.54% of its
 32,055 placed cells, fill and decap left out) and the top 400 (1.66% of
 24,152).
 
+Metal-only changes
+------------------
+
+A change of function after the base's tape-out is made in metal only, on
+the routed base, with the spare cells. Release 1.3 carries the first such
+change, ``vdet_eco1`` (the interface specification, section *Boxes lost*);
+the next one follows the same steps.
+
+Inputs:
+
+- the routed base of the level: its final database, DEF, netlist, SPEF and
+  GDS (``make handoff`` copies both levels' into ``build/handoff/base``,
+  with their checksums in ``MD5SUMS.txt``), and its spare map;
+- the change of RTL and tests as patches in ``eco/<change>/``, which make
+  applies to a copy of the sources, and a design description of the patched
+  RTL (``eco/<change>.json``); ``rtl/`` and ``tb/`` stay as the base's, so
+  that make still rebuilds the base;
+- a sign-off configuration of the change (``signoff/<change>.toml``), which
+  includes the level's locked limits through a limits file of its own name,
+  names the patched synthesis as ``files.synth`` and holds a ``[frozen]``
+  table against the base's final DEF.
+
+The stage (``make vdet_eco1``, *Top-level layout*, section *Metal-only
+change*) synthesizes the patched copy with the base's settings, finds the
+new and changed registers and their logic, maps the logic onto the spare
+gates' cells, puts each cell on the nearest fitting spare, and proves the
+result against the patched netlist by simulation and a SAT miter. It then
+edits the base database, reads the new paths' minimum slack at slow and fast
+and gives them the groups' delay cells (between the clocks, and from the
+input ports up to the base's port margin), routes only the changed nets with
+every other wire held, keeps the wires of nets that only gain a load, makes
+fill again only in the tiles whose shapes changed, and writes DEF and GDS.
+Spares whose pins the base's wires shut in are listed, with the reason, in
+the change's avoid list (``flow/vdet/eco1_avoid.txt``).
+
+Checks of the change: its whole sign-off (``frozen`` keeps ports,
+placement, base layers, pins, pin order, outline, clock tree, TopMetal1 and
+TopMetal2, and reports the cells added, removed and moved and the nets
+rerouted); the per-layer XOR of the base's and the changed GDS
+(``reports/xor.txt``), which fails when any layer outside the signal metals
+differs; equivalence of the patched synthesis; and the project's own checks
+on the changed netlist as on the base's (scan shift, reset X check, flat
+timing, views against flat timing, read-back, both port checks with a sky130
+reference synthesized from the patched copy, the stricter antenna reading).
+``make signoff`` runs them all after the base's.
+
+Masks that a change may touch: Metal1 to Metal5 and Via1 to Via4 (and their
+fill). TopMetal1, TopMetal2, their vias and every device and base layer stay
+as in the base. ``vdet_eco1`` changed all nine (run eco1-r2), because its
+wires run between groups several hundred um apart; a change that stays in
+one group may touch fewer. The spares that ``vdet_eco1`` took are marked
+``taken`` in ``views/vdet_eco1/vdet.spares.csv``: a later change starts from
+the changed top's database and takes the others. The partition is not
+changed by ``vdet_eco1`` and has no change of its own.
+
 Memory models in simulation
 ---------------------------
 
@@ -480,16 +535,35 @@ constraints, per mode      ``<level>.func.sdc``, ``.shift.sdc``   the repository
                                                                   final database, written out again
 ========================== ====================================== ===========================================
 
+Release 1.3 hands off two designs of the top. ``build/handoff`` holds:
+
+=============================== ======================================================
+folder                          design
+=============================== ======================================================
+``vdet_engine/``                the partition, the same in the base and in
+                                ``vdet_eco1``
+``vdet/``                       the top's base (run vdet-s7), without the change
+``vdet_eco1/vdet/``             the top after the metal-only change ``vdet_eco1``
+                                (run eco1-r2): the views to build the chip with
+``base/``                       the routed base databases of both levels, for the
+                                next metal-only change
+=============================== ======================================================
+
+The committed copies are ``views/vdet_engine``, ``views/vdet`` (base) and
+``views/vdet_eco1``. The ports, pins and outline of ``vdet_eco1`` are the
+base's (sign-off ``frozen``), so one pin table serves both.
+
 The top's GDS already contains the engines' layout. The constraints that the
 hand-off constraints are written from are ``constraints/vdet.func.sdc`` and
-``constraints/vdet.shift.sdc``. Before you take the views, check that the
+``constraints/vdet.shift.sdc``. Before you take the base's views, check that the
 top's ``MANIFEST.txt`` names the same database checksum as the first line of
-the pin table of ``vdet``.
+the pin table of ``vdet``; the manifest of ``vdet_eco1`` names
+``build/vdet_eco1/final.odb``.
 
 The Liberty views and the abstract of both levels are also committed under
-``views/vdet`` and ``views/vdet_engine``. Each file names its generator on
-its first line. After a new layout, run ``make views`` to copy the built
-views there, and commit them with the layout. The sign-off of each level
+``views/vdet``, ``views/vdet_engine`` and ``views/vdet_eco1``. Each file
+names its generator on its first line. After a new layout, run ``make
+views`` to copy the built views there, and commit them with the layout. The sign-off of each level
 checks that the committed views equal the ones just built (check
 ``rebuilt``).
 
@@ -507,7 +581,11 @@ vdet          2.278 - 2.990  1.439 - 1.894  0.953 - 1.288
 vdet_engine   1.632 - 1.832  1.032 - 1.162  0.682 - 0.780
 ============= ============== ============== ==============
 
-The hold times at the inputs contain this insertion. Build the chip's clock
+The read-back of release 1.3 reads the top's insertion as 2.119 to
+2.865 ns at slow and 0.938 to 1.299 ns at fast in the base, and 2.122 to
+2.869 ns and 0.939 to 1.301 ns in ``vdet_eco1``; the typical corner and the
+partition were not read again. The hold times at the inputs contain this
+insertion. Build the chip's clock
 tree so that the registers that drive the block reach it about that much
 later than the clock port.
 
@@ -587,11 +665,13 @@ hold into the block 1.128               0.414
 Known limitations
 -----------------
 
-- The outline, pin tables, feed points and drop figures above are those of
-  release 1.2 (commit 1750abd, run rel-3), whose whole sign-off and release
-  runs pass at both levels. Its hand-off views were made by ``make handoff``
-  from that rebuild, and the top's manifest names the final database of md5
-  8b31da6f, as the first line of the pin table of ``vdet`` does.
+- The outline, pin tables and feed points above are those of release 1.2,
+  which release 1.3 keeps. The drop figures, views and spare figures are
+  those of release 1.3 (runs eng-s6, vdet-s7 and eco1-r2, rebuilt in run
+  rel-4). The read-back tables above are those of run handoff-r2 and of
+  release 1.3 where named.
+- Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
+  not fit this release.
 - Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but
   another top layout, views of the functional mode only and no fill. Its
   views do not fit this release.
@@ -621,6 +701,6 @@ Known limitations
   the plain memory models of ``tb/models``, and only the port check, the
   scan shift, the reset X check and the unit benches use the kit's models
   (see Memory models in simulation).
-- The top's worst hold slack is 0.020 ns at the fast corner (run vdet-s6),
-  below the routed repair's margin of 0.05 ns, which that stage checks only
-  before its other repairs.
+- The top's spare groups reach the south port rows only from up to
+  508 um, and the capture rows of banks 0 and 3 from up to 309 um (section
+  Spare cells). A change there needs longer wires and more masks.

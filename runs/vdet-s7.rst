@@ -98,21 +98,21 @@ the rules decks), after the partition's own whole run on the same GDS::
 ``rebuilt`` held the committed views and spare map of both levels to the
 built ones (8 of 8), and ``record`` wrote the figures to ``runs/signoff.csv``.
 
-=================================== ============ ============
-figure (sign-off)                   vdet-s6      vdet-s7
-=================================== ============ ============
-setup, func, slow (ns)              +0.298       +0.264
-hold, func, fast (ns)               +0.020       +0.073
-hold, shift, fast (ns)              +0.020       +0.062
-placed cells                        22,981       24,152
-cell area (um2)                     460,945      474,609
-power, workload (mW)                156.7        159.1
-IR drop VDD / VSS                   0.70% / 0.86% 0.71% / 0.87%
-clock skew, core_clk (ns)           -            0.283
-mutants, all / control              90% / 75%    90% / 75%
-coverage, lines / branches          99.4% / 98.6% 99.4% / 98.6%
-DRC (main rules, density), LVS      0, match     0, match
-=================================== ============ ============
+=================================== =============== ===============
+figure (sign-off)                   vdet-s6         vdet-s7
+=================================== =============== ===============
+setup, func, slow (ns)              +0.298          +0.264
+hold, func, fast (ns)               +0.020          +0.073
+hold, shift, fast (ns)              +0.020          +0.062
+placed cells                        22,981          24,152
+cell area (um2)                     460,945         474,609
+power, workload (mW)                156.7           159.1
+IR drop VDD / VSS                   0.70% / 0.86%   0.71% / 0.87%
+clock skew, core_clk (ns)           not recorded    0.283
+mutants, all / control              90% / 75%       90% / 75%
+coverage, lines / branches          99.4% / 98.6%   99.4% / 98.6%
+DRC (main rules, density), LVS      0, match        0, match
+=================================== =============== ===============
 
 The worst setup path is a bank read, ``u_line_store/u_bank2/u_mem/A_DOUT[63]``
 into its capture register (+0.264 ns). Setup is 0.034 ns below run vdet-s6,
