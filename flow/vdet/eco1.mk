@@ -16,6 +16,10 @@ VDET_ECO1_MAX_FANOUT := 8
 # Signal layers that the change may use; every other layer of the GDS, fill included, stays as in the base
 VDET_ECO1_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 
+# Thread count of the change's layout runs, fixed so that the stage repeats exactly (run eco1-r2 used 4)
+VDET_ECO1_THREADS := 4
+$(VDET_ECO1_DIR)/%: TOOL_THREADS = $(VDET_ECO1_THREADS)
+
 vdet_eco1_env = FLOW_SETTINGS=$(VDET_SETTINGS) FLOW_RESULTS=$(VDET_ECO1_DIR) FLOW_NETLIST=$(VDET_DIR)/final.v \
                 FLOW_SDC=$(VDET_SDC) FLOW_THREADS=$(TOOL_THREADS) FLOW_RTL="$(VDET_RTL)" \
                 FLOW_LIBS="$(VDET_LIBS)" FLOW_FAST_LIBS="$(VDET_FAST_LIBS)" FLOW_TYP_LIBS="$(VDET_TYP_LIBS)" \
