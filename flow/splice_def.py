@@ -122,6 +122,51 @@ def shapes(entry):
     return found
 
 
+def nodes(found, vias):
+    """Points of a net's wire where paths may meet, by layer: ends of segments, patches' anchors, vias."""
+    points = set()
+    for kind, layer, first, second in found:
+        if kind == "segment":
+            points |= {(layer, first), (layer, second)}
+        elif kind == "rect":
+            points.add((layer, first))
+        else:
+            points |= {(via_layer, first) for via_layer in vias.get(layer, ())}
+    return points
+
+
+def joints(old, new, vias):
+    """Segments that join each end of a new branch lying inside an old wire to a node of that wire.
+
+    The extraction follows a net's paths from node to node, so a branch that ends on the middle of an
+    old segment or inside a patch touches the wire but is not joined to it. The joint runs along the
+    old segment to its nearer end, or inside the patch to its anchor, so it draws no new metal.
+    """
+    old_nodes = nodes(old, vias)
+    extra = []
+    for layer, point in sorted(nodes(new, vias) - old_nodes):
+        joint = None
+        for kind, old_layer, first, second in old:
+            if old_layer != layer:
+                continue
+            if kind == "segment":
+                axis = 0 if first[1] == second[1] else 1
+                low, high = sorted((first[axis], second[axis]))
+                if point[1 - axis] == first[1 - axis] and low < point[axis] < high:
+                    end = first if abs(first[axis] - point[axis]) <= abs(second[axis] - point[axis]) else second
+                    joint = (layer, point, end)
+                    break
+            elif kind == "rect":
+                x0, y0, x1, y1 = second
+                inside = first[0] + x0 <= point[0] <= first[0] + x1 and first[1] + y0 <= point[1] <= first[1] + y1
+                if inside and (point[0] == first[0] or point[1] == first[1]):
+                    joint = (layer, point, first)
+                    break
+        if joint:
+            extra.append(joint)
+    return extra
+
+
 def covered(old, new):
     """Whether every old shape is among the new ones; a segment may be split along its length."""
     runs = {}
@@ -172,7 +217,7 @@ def main():
         base_entries, _, _, _ = net_entries(channel.read())
 
     failures = 0
-    counts = {"full": 0, "branch": 0, "free": 0, "moved": 0}
+    counts = {"full": 0, "branch": 0, "free": 0, "moved": 0, "joints": 0}
     for name, kind in sorted(kinds.items()):
         if name not in routed_entries or name not in edited_entries:
             print(f"FAIL {name}: not in both DEF files")
@@ -202,6 +247,11 @@ def main():
         # A net that only gained pins keeps its wire, and the new branches are added to it
         if kind == "branch":
             edited_entries[name] = appended(edited_entries[name], routed_entries[name])
+            for layer, first, second in joints(old, [shape for shape in new if shape not in old], vias):
+                body = edited_entries[name].rstrip().rstrip(";").rstrip()
+                edited_entries[name] = f"{body}\n      NEW {layer} ( {first[0]} {first[1]} ) ( {second[0]} {second[1]} ) ;"
+                counts["joints"] += 1
+                print(f"Net {name}: joint on {layer} from {first} to the old wire's node {second}")
             missing = covered(old, shapes(edited_entries[name]))
             if missing:
                 print(f"FAIL {name}: {len(missing)} shapes of its wire changed, first {missing[0]}")
@@ -223,7 +273,8 @@ def main():
             channel.write("\n")
         channel.write(edited[end:])
     print(f"Spliced {counts['full']} nets routed anew, {counts['branch']} with new branches and {counts['moved']} moved "
-          f"to make way into {args.out}; {counts['free']} nets left free kept their wires")
+          f"to make way into {args.out}; {counts['free']} nets left free kept their wires; "
+          f"{counts['joints']} joints of branches to old wires")
     if failures:
         print(f"{failures} failures")
         return 1
