@@ -43,3 +43,4 @@ rel-3,2026-12-24,both,release,0.298,0.000,0.020,0.4% of die over 100%,0,460945,r
 eco1-r1,2026-12-24,vdet_eco1,gds,0.095,0.000,0.048,,0,472212,metal-only change STATUS bit 3 on the routed top with spares: 47 spares and 3 delay cells and 2 diodes; 0 cells added or moved; 107 nets rerouted; 9 signal masks change; equiv rtl frozen slack electrical routing drc lvs pass
 eng-s6,2026-12-24,vdet_engine,signoff,0.466,0.000,0.014,0,0,762006,base with spares: 29 groups and 493 spare cells (1.54% of 32055 placed) on a grid with extra groups; farthest cell 152.5 um from a group; whole sign-off with --record SIGNOFF PASS (30 passed); rerun in a new build folder SIGNOFF PASS (31 passed)
 vdet-s7,2026-12-24,vdet,signoff,0.264,0.000,0.062,0.4% of die over 100%,0,474609,base with spares: 16 groups and 400 spare cells (1.66% of 24152 placed) kept out of the capture fences; middle region within 146.4 um; hold repair after design and setup repairs (hold back to +0.062); AXI tree 0.19 ns early at slow; port hold padding 0.35 ns; whole sign-off with --record SIGNOFF PASS (31 passed)
+eco1-r2,2026-12-24,vdet_eco1,signoff,0.264,0.000,0.060,,0,474609,metal-only change on base vdet-s7: 48 spares and 4 delay cells and 1 diode; 0 cells added or moved; 110 nets rerouted; 9 signal masks; whole sign-off FAIL on parasitics only (3 branch nets split); splice joins branches to old nodes; then --only parasitics slack electrical frozen routing PASS; whole and release not rerun
