@@ -667,8 +667,8 @@ Known limitations
 
 - The outline, pin tables and feed points above are those of release 1.2,
   which release 1.3 keeps. The drop figures, views and spare figures are
-  those of release 1.3 (runs eng-s6, vdet-s7 and eco1-r2, rebuilt in run
-  rel-4). The read-back tables above are those of run handoff-r2 and of
+  those of the bases of release 1.3 and its change (runs eng-s6, vdet-s7 and
+  eco1-r2). Release 1.3 has not been rebuilt from a clean checkout yet. The read-back tables above are those of run handoff-r2 and of
   release 1.3 where named.
 - Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
   not fit this release.
