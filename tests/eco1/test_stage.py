@@ -1,6 +1,7 @@
 """Checks of the metal-only change's scripts on small made-up inputs."""
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -84,14 +85,13 @@ END DESIGN
 
 
 class SpliceTest(unittest.TestCase):
-    def splice(self, routed_a, kinds, layers):
+    def splice(self, routed_a, kinds, layers, base=SPLICE_BASE):
         folder = tempfile.mkdtemp()
+        self.out = os.path.join(folder, "out.def")
         paths = {}
-        edited = SPLICE_BASE.replace("( u2 A ) + USE", "( u2 A ) ( u5 A ) + USE")
-        for name, text in (("base", SPLICE_BASE), ("edited", edited),
-                           ("routed", edited.replace(
-                               "      + ROUTED Metal2 ( 1000 1000 ) ( 1000 5000 )\n      NEW Metal2 ( 1000 5000 ) Via2_YX ;",
-                               routed_a))):
+        edited = base.replace("( u2 A ) + USE", "( u2 A ) ( u5 A ) + USE")
+        old_wire = re.search(r"^      \+ ROUTED Metal2 .*?;", edited, re.S | re.M).group(0)
+        for name, text in (("base", base), ("edited", edited), ("routed", edited.replace(old_wire, routed_a))):
             paths[name] = os.path.join(folder, f"{name}.def")
             with open(paths[name], "w") as channel:
                 channel.write(text)
@@ -100,12 +100,46 @@ class SpliceTest(unittest.TestCase):
             channel.write(kinds)
         return run(os.path.join(ROOT, "flow", "splice_def.py"), "--base", paths["base"], "--edited", paths["edited"],
                    "--routed", paths["routed"], "--nets", paths["nets"], "--lef", os.path.join(KIT, "lef", "sg13g2_tech.lef"),
-                   "--layers", layers, "--out", os.path.join(folder, "out.def"))
+                   "--layers", layers, "--out", self.out)
+
+    def wire_of_a(self):
+        with open(self.out) as channel:
+            text = channel.read()
+        return re.search(r"^    - a .*?;\s*$", text, re.S | re.M).group(0)
 
     def test_branch_on_allowed_layers(self):
         result = self.splice("      + ROUTED Metal2 ( 1000 3000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
         print(result.stdout)
         self.assertEqual(result.returncode, 0)
+
+    def test_branch_from_the_middle_of_a_segment_gets_a_joint(self):
+        # The branch starts half way along the old Metal2 segment: the extraction would leave it apart
+        result = self.splice("      + ROUTED Metal2 ( 1000 3000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("joint on Metal2 from (1000, 3000) to the old wire's node (1000, 1000)", result.stdout)
+        self.assertIn("1 joints of branches to old wires", result.stdout)
+        wire = self.wire_of_a()
+        self.assertIn("NEW Metal2 ( 1000 3000 ) ( 1000 1000 )", wire)
+        self.assertIn("( 1000 1000 ) ( 1000 5000 )", wire)
+
+    def test_branch_from_a_node_gets_no_joint(self):
+        result = self.splice("      + ROUTED Metal2 ( 1000 5000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("0 joints of branches to old wires", result.stdout)
+        self.assertNotIn("joint on", result.stdout)
+
+    def test_branch_from_inside_a_patch_gets_a_joint(self):
+        base = SPLICE_BASE.replace("      NEW Metal2 ( 1000 5000 ) Via2_YX ;",
+                                   "      NEW Metal2 ( 1000 5000 ) RECT ( -400 -100 400 100 )\n"
+                                   "      NEW Metal2 ( 1000 5000 ) Via2_YX ;")
+        result = self.splice("      + ROUTED Metal2 ( 1300 5000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2",
+                             base=base)
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("joint on Metal2 from (1300, 5000) to the old wire's node (1000, 5000)", result.stdout)
+        self.assertIn("NEW Metal2 ( 1300 5000 ) ( 1000 5000 )", self.wire_of_a())
 
     def test_branch_above_the_allowed_layers_fails(self):
         result = self.splice("      + ROUTED Metal4 ( 1000 3000 ) ( 3000 * ) ;", "branch a\n", "Metal1,Via1,Metal2")
