@@ -108,6 +108,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) vdet_eco1 vdet_eco1_views vdet_eco1_handoff" \
   "python3 flow/check_sources.py $(VDET_DIR)/reports/power_sources.txt signoff/vdet_eco1.toml" \
   "$(SIGNOFF) run signoff/vdet_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/vdet_eco1" \
+  "$(MAKE) vdet_eco1_paths" \
   "$(MAKE) ref_sky130_eco1" \
   "tclsh port/check_map.tcl $(REF_ECO1_DIR)/vdet.v $(VDET_ECO1_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "port/check_records.sh $(REF_ECO1_DIR)/vdet.v $(VDET_ECO1_DIR)/final.v $(ENGINE_DIR)/final.v" \

@@ -137,6 +137,24 @@ vdet_eco1_slack: $(VDET_ECO1_DIR)/final.def $(VDET_ECO1_DIR)/final.gds
 vdet_eco1_base_slack: $(VDET_DIR)/final.def $(VDET_DIR)/final.gds
 	$(SIGNOFF) run signoff/vdet.toml --only slack,electrical --out build/signoff/eco1.base.slack
 
+# Slack of the new paths on the routed change, with the whole sign-off's extraction, one corner a session
+# (the stage read them before routing in reports/eco1_hold.txt). Run after the whole sign-off of vdet_eco1.
+VDET_ECO1_SIGNOFF ?= build/signoff/vdet_eco1
+
+.PHONY: vdet_eco1_paths
+vdet_eco1_paths: $(VDET_ECO1_DIR)/reports/eco1_paths.slow.txt $(VDET_ECO1_DIR)/reports/eco1_paths.fast.txt
+
+define vdet_eco1_paths
+$(VDET_ECO1_DIR)/reports/eco1_paths.$(1).txt: $(VDET_ECO1_DIR)/final.odb $(VDET_ECO1_DIR)/route_nets.txt \
+    $(VDET_ECO1_SIGNOFF)/parasitics/$(2) flow/vdet/eco1_paths.tcl $(VDET_ECO1_COMMON)
+	$$(vdet_eco1_env) FLOW_CORNERS=$(1) FLOW_ECO_DB=$(VDET_ECO1_DIR)/final.odb \
+	  FLOW_ECO_SPEF=$(VDET_ECO1_SIGNOFF)/parasitics/$(2) FLOW_ECO_ROUTE_LIST=$(VDET_ECO1_DIR)/route_nets.txt \
+	  FLOW_ECO_PATHS=$$@ $$(call layout,flow/vdet/eco1_paths.tcl,$(VDET_ECO1_DIR)/paths_$(1).log)
+	grep -E "^New paths" $(VDET_ECO1_DIR)/paths_$(1).log
+endef
+$(eval $(call vdet_eco1_paths,slow,slow_1p08V_125C.spef))
+$(eval $(call vdet_eco1_paths,fast,fast_1p32V_m40C.spef))
+
 # Hand-off of the changed top, in a folder of its own beside the base's views: VDET_ECO1_HANDOFF/vdet holds
 # the same files as the base's HANDOFF_DIR/vdet, written the same way from the changed top's final database.
 # The partition's views are the base's, which the change does not touch. The level's rules are made again
