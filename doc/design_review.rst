@@ -71,11 +71,14 @@ DR-21        serious  The change cannot be routed on Metal1 to Metal3, so   Only
                       a layer limit there cannot be met.                    to Via4), with the fewest masks as the aim; nets      GDS (``flow/xor_gds.py``, seen to fail on a
                                                                             that only gain a load keep their wires; each group    moved cell), the splice's layer check and
                                                                             holds an antenna diode.                               sign-off ``frozen`` (runs eco1-r1,
-                                                                                                                                  eco1-r2).
+                                                                                                                                  eco1-r2); ``tests/eco1`` for the layer
+                                                                                                                                  check and the splice's joints.
 DR-22        serious  Hold on new paths between ``core_clk`` and            One ``sg13g2_dlygate4sd3_1`` and one                  ``reports/eco1_hold.txt`` of the stage (both
                       ``axi_clk`` cannot be met from the spares.            ``sg13g2_dlygate4sd1_1`` in every group; the stage    corners, before routing) and sign-off hold
-                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (run eco1-r2).
-                                                                            before routing and gives them delay cells.
+                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (run eco1-r2);
+                                                                            before routing and gives them delay cells.            ``make vdet_eco1_paths`` after routing,
+                                                                                                                                  hold +0.194 ns between the clocks at
+                                                                                                                                  fast (run eco1-r2).
 DR-23        minor    Smaller points: the lock needs a limits file of the   ``signoff/vdet_eco1.limits.toml`` includes the top's  ``signoff lock``; sign-off ``frozen`` of
                       change's own name, taken spares must keep their       limits; spares keep their names; the reach is stated  ``vdet_eco1`` (placement, cells added and
                       names, the reach is short only where groups fit,      per area (integration notes, section Spare cells);    removed 0); spare maps (status ``FIRM``);
