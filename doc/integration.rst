@@ -396,8 +396,13 @@ rerouted); the per-layer XOR of the base's and the changed GDS
 differs; equivalence of the patched synthesis; and the project's own checks
 on the changed netlist as on the base's (scan shift, reset X check, flat
 timing, views against flat timing, read-back, both port checks with a sky130
-reference synthesized from the patched copy, the stricter antenna reading).
-``make signoff`` runs them all after the base's.
+reference synthesized from the patched copy, the stricter antenna reading),
+and the reading of the new paths after routing with the sign-off's
+extraction (``make vdet_eco1_paths``). ``make signoff`` runs them all after
+the base's, but for the stricter antenna reading (``make antenna_strict``,
+half an hour a GDS). Trust that reading rather than the stage's own estimate before
+routing: on ``vdet_eco1`` the estimate read hold up to 0.45 ns worse than
+routing gave, but a long port path's setup 1.4 ns better (run eco1-r2).
 
 Masks that a change may touch: Metal1 to Metal5 and Via1 to Via4 (and their
 fill). TopMetal1, TopMetal2, their vias and every device and base layer stay
