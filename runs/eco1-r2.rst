@@ -172,9 +172,51 @@ On the layout with the joints, ``--only
 parasitics,slack,electrical,frozen,routing`` passed all five: setup +0.264 ns
 at slow, hold +0.073 ns (func) and +0.060 ns (shift) at fast, 0 cells added,
 removed or moved, 110 nets rerouted. The XOR still lists only the nine
-signal masks and their fill. The whole sign-off, the release run and the own
-checks were not run again on this layout: the session ended first. The own
-checks above were run on the layout before the joints.
+signal masks and their fill.
+
+Whole sign-off on the layout with the joints
+--------------------------------------------
+
+``signoff run signoff/vdet_eco1.toml --record`` on the layout of md5
+69b19f48 passed in 47 minutes (drc 2,804 s)::
+
+    SIGNOFF PASS vdet_eco1: 32 passed; not applicable: faults, record
+
+Its figures are those of the table below and were written to
+``runs/signoff.csv``. The bench passed its 12 runs in 72 s of simulation,
+with lines at 99.37% and branches at 98.67%. Mutants: 90% of the whole draw
+(27 of 30 caught, 3 proved equivalent, 2 set aside) and 75% of the control
+draw (15 of 20, 2 proved equivalent, 2 set aside), the survivors being those
+of the base's RTL. One mutant fell in the new logic (``lost_flag.sv``, the
+value after ``axi_block`` stuck at 0 in ``take_seen``) and run
+``backpressure`` caught it. The stricter antenna reading of the changed GDS
+(GDS md5 1b10113c) read 0 markers in 24.6 minutes.
+
+New paths after routing
+-----------------------
+
+``make vdet_eco1_paths`` reads every path through one of the 112 pins that
+the change connected, with the whole sign-off's extraction, one corner a
+session, in the functional mode (``reports/eco1_paths.slow.txt`` and
+``eco1_paths.fast.txt``):
+
+=====================================  ==========  ==========
+worst new path (ns)                    slow        fast
+=====================================  ==========  ==========
+setup between the clocks               +3.089      +6.164
+setup within one clock or from a port  +0.342      +4.963
+hold between the clocks                +0.656      +0.194
+hold within one clock or from a port   +0.804      +0.288
+=====================================  ==========  ==========
+
+The worst setup path runs from ``axi_araddr[6]`` into ``take_toggle``
+(``spare_g04_ff_axi0``) through the delay cell ``spare_g12_dly0`` that the
+stage gave the port paths for hold, and through ``rebuffer8810``, which now
+drives a routed branch of 0.97 ns. The stage's estimate before routing read
+the worst new setup path at +1.778 ns, so it was up to 1.4 ns optimistic for
+setup on the long port paths, while it read hold up to 0.45 ns pessimistic.
+The worst hold between the clocks, +0.194 ns from ``clear_toggle`` to
+``clear_seen``, is above the estimate's +0.145 ns.
 
 =====================================  ===============  ===============
 figure (sign-off)                      base (vdet-s7)   vdet_eco1
@@ -190,9 +232,9 @@ nets rerouted                          -                110
 Open
 ----
 
-- The whole sign-off and ``--release`` of ``vdet_eco1`` on the layout with
-  the joints, and its flat timing and views against flat timing, have not
-  been run.
-- The joints are not covered by a test in ``tests/eco1``.
-- The spare placement's delay estimate reads the new paths up to 0.45 ns
-  worse than routing gives, so its choice is cautious rather than exact.
+- Flat timing and the views against flat timing of the changed top were
+  not run in this run on the layout with the joints; the release from a
+  clean checkout (run rel-4) runs them.
+- The stage's estimate of the new paths is cautious for hold and
+  optimistic for setup (above); the reading after routing is the one to
+  trust.
