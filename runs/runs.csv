@@ -44,3 +44,4 @@ eco1-r1,2026-12-24,vdet_eco1,gds,0.095,0.000,0.048,,0,472212,metal-only change S
 eng-s6,2026-12-24,vdet_engine,signoff,0.466,0.000,0.014,0,0,762006,base with spares: 29 groups and 493 spare cells (1.54% of 32055 placed) on a grid with extra groups; farthest cell 152.5 um from a group; whole sign-off with --record SIGNOFF PASS (30 passed); rerun in a new build folder SIGNOFF PASS (31 passed)
 vdet-s7,2026-12-24,vdet,signoff,0.264,0.000,0.062,0.4% of die over 100%,0,474609,base with spares: 16 groups and 400 spare cells (1.66% of 24152 placed) kept out of the capture fences; middle region within 146.4 um; hold repair after design and setup repairs (hold back to +0.062); AXI tree 0.19 ns early at slow; port hold padding 0.35 ns; whole sign-off with --record SIGNOFF PASS (31 passed)
 eco1-r2,2026-12-24,vdet_eco1,signoff,0.264,0.000,0.060,,0,474609,metal-only change on base vdet-s7: 48 spares and 4 delay cells and 1 diode; 0 cells added or moved; 110 nets rerouted; 9 signal masks; whole sign-off FAIL on parasitics only (3 branch nets split); splice joins branches to old nodes; then --only parasitics slack electrical frozen routing PASS; whole and release not rerun
+rel-4,2026-12-24,all,release,0.264,0.000,0.014,0.4% of die over 100%,0,474609,release 1.3 at b4978a4 from a clean checkout: vdet_engine vdet and vdet_eco1 SIGNOFF PASS with --release; final DEFs and GDS equal eng-s6 vdet-s7 and eco1-r2; every own check passes on both bases and the changed top; stricter antenna reading 0 markers on all three GDS; make handoff and make reference pass
