@@ -137,23 +137,28 @@ vdet_eco1_slack: $(VDET_ECO1_DIR)/final.def $(VDET_ECO1_DIR)/final.gds
 vdet_eco1_base_slack: $(VDET_DIR)/final.def $(VDET_DIR)/final.gds
 	$(SIGNOFF) run signoff/vdet.toml --only slack,electrical --out build/signoff/eco1.base.slack
 
-# Slack of the new paths on the routed change, with the whole sign-off's extraction, one corner a session
-# (the stage read them before routing in reports/eco1_hold.txt). Run after the whole sign-off of vdet_eco1.
+# Slack of the new paths on the routed change, with the whole sign-off's extraction, one corner and one
+# mode a session (the stage read them before routing in reports/eco1_hold.txt, functional mode only).
+# Run after the whole sign-off of vdet_eco1.
 VDET_ECO1_SIGNOFF ?= build/signoff/vdet_eco1
 
 .PHONY: vdet_eco1_paths
-vdet_eco1_paths: $(VDET_ECO1_DIR)/reports/eco1_paths.slow.txt $(VDET_ECO1_DIR)/reports/eco1_paths.fast.txt
+vdet_eco1_paths: $(foreach corner,slow fast,$(VDET_ECO1_DIR)/reports/eco1_paths.$(corner).txt \
+                   $(VDET_ECO1_DIR)/reports/eco1_paths.shift.$(corner).txt)
 
+# $(call vdet_eco1_paths,CORNER,SPEF,MODE,SDC,NAME): NAME is the report's and log's name
 define vdet_eco1_paths
-$(VDET_ECO1_DIR)/reports/eco1_paths.$(1).txt: $(VDET_ECO1_DIR)/final.odb $(VDET_ECO1_DIR)/route_nets.txt \
-    $(VDET_ECO1_SIGNOFF)/parasitics/$(2) flow/vdet/eco1_paths.tcl $(VDET_ECO1_COMMON)
-	$$(vdet_eco1_env) FLOW_CORNERS=$(1) FLOW_ECO_DB=$(VDET_ECO1_DIR)/final.odb \
+$(VDET_ECO1_DIR)/reports/eco1_paths.$(5).txt: $(VDET_ECO1_DIR)/final.odb $(VDET_ECO1_DIR)/route_nets.txt \
+    $(VDET_ECO1_SIGNOFF)/parasitics/$(2) $(4) flow/vdet/eco1_paths.tcl $(VDET_ECO1_COMMON)
+	$$(vdet_eco1_env) FLOW_SDC=$(4) FLOW_ECO_MODE=$(3) FLOW_CORNERS=$(1) FLOW_ECO_DB=$(VDET_ECO1_DIR)/final.odb \
 	  FLOW_ECO_SPEF=$(VDET_ECO1_SIGNOFF)/parasitics/$(2) FLOW_ECO_ROUTE_LIST=$(VDET_ECO1_DIR)/route_nets.txt \
-	  FLOW_ECO_PATHS=$$@ $$(call layout,flow/vdet/eco1_paths.tcl,$(VDET_ECO1_DIR)/paths_$(1).log)
-	grep -E "^New paths" $(VDET_ECO1_DIR)/paths_$(1).log
+	  FLOW_ECO_PATHS=$$@ $$(call layout,flow/vdet/eco1_paths.tcl,$(VDET_ECO1_DIR)/paths_$(5).log)
+	grep -E "^New paths" $(VDET_ECO1_DIR)/paths_$(5).log
 endef
-$(eval $(call vdet_eco1_paths,slow,slow_1p08V_125C.spef))
-$(eval $(call vdet_eco1_paths,fast,fast_1p32V_m40C.spef))
+$(eval $(call vdet_eco1_paths,slow,slow_1p08V_125C.spef,func,$(VDET_SDC),slow))
+$(eval $(call vdet_eco1_paths,fast,fast_1p32V_m40C.spef,func,$(VDET_SDC),fast))
+$(eval $(call vdet_eco1_paths,slow,slow_1p08V_125C.spef,shift,constraints/vdet.shift.sdc,shift.slow))
+$(eval $(call vdet_eco1_paths,fast,fast_1p32V_m40C.spef,shift,constraints/vdet.shift.sdc,shift.fast))
 
 # Hand-off of the changed top, in a folder of its own beside the base's views: VDET_ECO1_HANDOFF/vdet holds
 # the same files as the base's HANDOFF_DIR/vdet, written the same way from the changed top's final database.

@@ -1,7 +1,9 @@
 # Slack of the metal-only change's new paths on its routed layout, read with the whole sign-off's
-# extraction at one corner a session, in the functional mode. A new path is one through a pin that the
-# change connected (the "pin" lines of the edit step's route list). The stage itself read these paths
-# before routing, on estimated wires (reports/eco1_hold.txt).
+# extraction at one corner and one mode a session (FLOW_ECO_MODE names the mode of FLOW_SDC). In shift
+# mode the test-mode reset and clock paths are live, which the functional mode does not show. A new
+# path is one through a pin that the change connected (the "pin" lines of the edit step's route list).
+# The stage itself read these paths before routing, on estimated wires, in the functional mode
+# (reports/eco1_hold.txt).
 
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -54,9 +56,11 @@ proc new_paths {pins delay} {
 }
 
 set corner $::env(FLOW_CORNERS)
+set mode $::env(FLOW_ECO_MODE)
+if {$mode ni {func shift}} { error "FLOW_ECO_MODE is '$mode', not func or shift" }
 set report [open $::env(FLOW_ECO_PATHS) w]
-puts $report "# Paths through the [llength $pins] pins that vdet_eco1 connected, corner $corner, functional mode,"
-puts $report "# with the extraction $::env(FLOW_ECO_SPEF). Written by flow/vdet/eco1_paths.tcl."
+puts $report "# Paths through the [llength $pins] pins that vdet_eco1 connected, corner $corner, mode $mode"
+puts $report "# ($::sdc_file), with the extraction $::env(FLOW_ECO_SPEF). Written by flow/vdet/eco1_paths.tcl."
 set summary {}
 foreach {delay check} {max setup min hold} {
   set rows [new_paths $pins $delay]
@@ -75,4 +79,4 @@ foreach {delay check} {max setup min hold} {
   }
 }
 close $report
-puts "New paths at $corner: [join $summary {; }]"
+puts "New paths at $corner, mode $mode: [join $summary {; }]"
