@@ -75,10 +75,12 @@ DR-21        serious  The change cannot be routed on Metal1 to Metal3, so   Only
                                                                                                                                   check and the splice's joints.
 DR-22        serious  Hold on new paths between ``core_clk`` and            One ``sg13g2_dlygate4sd3_1`` and one                  ``reports/eco1_hold.txt`` of the stage (both
                       ``axi_clk`` cannot be met from the spares.            ``sg13g2_dlygate4sd1_1`` in every group; the stage    corners, before routing) and sign-off hold
-                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (run eco1-r2);
+                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (runs eco1-r2, rel-4);
                                                                             before routing and gives them delay cells.            ``make vdet_eco1_paths`` after routing,
-                                                                                                                                  hold +0.194 ns between the clocks at
-                                                                                                                                  fast (run eco1-r2).
+                                                                                                                                  hold +0.194 ns between the clocks at fast
+                                                                                                                                  in functional mode (run eco1-r2) and
+                                                                                                                                  +0.156 ns in shift mode, on a test-mode
+                                                                                                                                  removal path from ``axi_rst_n`` (run rel-4).
 DR-23        minor    Smaller points: the lock needs a limits file of the   ``signoff/vdet_eco1.limits.toml`` includes the top's  ``signoff lock``; sign-off ``frozen`` of
                       change's own name, taken spares must keep their       limits; spares keep their names; the reach is stated  ``vdet_eco1`` (placement, cells added and
                       names, the reach is short only where groups fit,      per area (integration notes, section Spare cells);    removed 0); spare maps (status ``FIRM``);

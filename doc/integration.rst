@@ -398,7 +398,9 @@ on the changed netlist as on the base's (scan shift, reset X check, flat
 timing, views against flat timing, read-back, both port checks with a sky130
 reference synthesized from the patched copy, the stricter antenna reading),
 and the reading of the new paths after routing with the sign-off's
-extraction (``make vdet_eco1_paths``). ``make signoff`` runs them all after
+extraction, in both modes at slow and fast (``make vdet_eco1_paths``; shift
+mode makes the test-mode reset paths live, and on ``vdet_eco1`` holds the
+thinnest new hold, +0.156 ns on a removal check from ``axi_rst_n``). ``make signoff`` runs them all after
 the base's, but for the stricter antenna reading (``make antenna_strict``,
 half an hour a GDS). Trust that reading rather than the stage's own estimate before
 routing: on ``vdet_eco1`` the estimate read hold up to 0.45 ns worse than
@@ -673,8 +675,9 @@ Known limitations
 - The outline, pin tables and feed points above are those of release 1.2,
   which release 1.3 keeps. The drop figures, views and spare figures are
   those of the bases of release 1.3 and its change (runs eng-s6, vdet-s7 and
-  eco1-r2). Release 1.3 has not been rebuilt from a clean checkout yet. The read-back tables above are those of run handoff-r2 and of
-  release 1.3 where named.
+  eco1-r2), which release 1.3 rebuilt from a clean checkout to the byte
+  (run rel-4). The read-back tables above are those of run handoff-r2 and
+  of release 1.3 where named.
 - Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
   not fit this release.
 - Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but

@@ -234,7 +234,7 @@ Open
 
 - Flat timing and the views against flat timing of the changed top were
   not run in this run on the layout with the joints; the release from a
-  clean checkout (run rel-4) runs them.
+  clean checkout ran them on the same layout and both passed (run rel-4).
 - The stage's estimate of the new paths is cautious for hold and
   optimistic for setup (above); the reading after routing is the one to
   trust.

@@ -116,7 +116,8 @@ On the changed top, from the same run:
 - the per-layer XOR of the base and the changed GDS (``reports/xor.txt``):
   only Metal1 to Metal5 and Via1 to Via4 differ, with their fill, as in run
   eco1-r2;
-- the new paths after routing (``make vdet_eco1_paths``), functional mode:
+- the new paths after routing (``make vdet_eco1_paths``), functional mode
+  (the shift mode was added after the release, below):
   setup +0.342 ns within one clock or from a port and +3.089 ns between the
   clocks at slow, hold +0.194 ns between the clocks and +0.288 ns within one
   clock at fast, equal to run eco1-r2;
@@ -146,8 +147,22 @@ check, +0.040 ns at fast, where the base read +0.062 ns::
 The change gave the spare register ``spare_g03_ff_axi0`` the AXI domain's
 reset, whose mux passes the port straight through in test mode. The path
 exists only in test mode, so the stage's reading of the new paths, which
-judges the functional mode, does not show it; the sign-off's shift-mode
-hold figure (+0.060 ns) does not include it either. It is met.
+judged the functional mode only, did not show it. It is met.
+
+After the release, ``make vdet_eco1_paths`` was given the shift mode as well
+(commit 4011f59, ``flow/vdet/eco1.mk``) and run in the release's build
+folder on the same layout and the release run's extraction. The functional
+readings came out as before; the new shift-mode readings are::
+
+    New paths at slow, mode shift: setup between clocks 21.397 ns; setup within one clock or from a port 23.034 ns; hold between clocks 0.840 ns; hold within one clock or from a port 0.804 ns
+    New paths at fast, mode shift: setup between clocks 26.205 ns; setup within one clock or from a port 26.710 ns; hold between clocks 0.156 ns; hold within one clock or from a port 0.288 ns
+
+The worst shift-mode hold, +0.156 ns, is the same removal path from
+``axi_rst_n`` into ``spare_g03_ff_axi0``. It reads 0.116 ns more there than
+in flat timing because the port's delay counts from the mean clock arrival,
+which at the top alone covers the top's registers and in flat timing the
+partitions' registers too (``flow/flat_timing.tcl``); the sign-off times the
+top alone, and its shift-mode hold of +0.060 ns lies below both readings.
 
 Stricter antenna reading (``make antenna_strict``, the kit's antenna deck
 with the three edits of ``flow/antenna_strict.mk``), one process per GDS:
