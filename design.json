@@ -23,6 +23,7 @@
     "rtl/vdet/frame_ctl.sv",
     "rtl/vdet/line_slot.sv",
     "rtl/vdet/line_store.sv",
+    "rtl/vdet/lost_flag.sv",
     "rtl/vdet/pix_cdc.sv",
     "rtl/vdet/result_merge.sv",
     "rtl/vdet/shadow_search.sv",

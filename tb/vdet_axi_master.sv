@@ -34,6 +34,9 @@ module vdet_axi_master (
 
   int          errors;
   int          ready_delay;
+  bit          hold_ready;
+  bit          offered;
+  logic [31:0] offered_data;
   bit          immediate;
   bit          write_taken;
   bit          aborted;
@@ -43,6 +46,9 @@ module vdet_axi_master (
   initial begin
     errors       = 0;
     ready_delay  = 2;
+    hold_ready   = 1'b0;
+    offered      = 1'b0;
+    offered_data = '0;
     immediate    = 1'b0;
     write_taken  = 1'b0;
     aborted      = 1'b0;
@@ -217,6 +223,7 @@ module vdet_axi_master (
     data    = '0;
     resp    = 2'b11;
     aborted = 1'b0;
+    offered = 1'b0;
     cycles  = 0;
     begin_transfer();
     arvalid = 1'b1;
@@ -237,16 +244,20 @@ module vdet_axi_master (
       if (++cycles > TIMEOUT_CYCLES) give_up($sformatf("read of 0x%02x never accepted", addr));
     end
 
-    // take the data after a random delay
+    // take the data after a random delay, or keep rready low while hold_ready is set
     ready_wait = random_below(ready_delay + 1);
     cycles = 0;
     forever begin
-      if (ready_wait == 0) rready = 1'b1;
-      else ready_wait--;
+      if (ready_wait > 0) ready_wait--;
+      else if (!hold_ready) rready = 1'b1;
       tick();
       if (!rst_n_seen) begin
         abandon();
         return;
+      end
+      if (rvalid_seen && !offered) begin
+        offered      = 1'b1;
+        offered_data = rdata_seen;
       end
       if (rready && rvalid_seen) begin
         data   = rdata_seen;

@@ -24,6 +24,7 @@ module vdet_pixel_source (
   int          stop;
   bit          noise;
   bit          sparse;
+  bit          short_rows;
   bit          toggle;
   int          errors;
   logic [31:0] random_state;
@@ -38,6 +39,7 @@ module vdet_pixel_source (
     stop         = 0;
     noise        = 1'b0;
     sparse       = 1'b0;
+    short_rows   = 1'b0;
     toggle       = 1'b0;
     errors       = 0;
     random_state = 32'h9e37_79b9;
@@ -80,7 +82,7 @@ module vdet_pixel_source (
       toggle      = !toggle;
       valid       = sparse ? toggle : 1'(random_below(2));
       frame_start = 1'b0;
-      line_start  = random_below(64) == 0;
+      line_start  = random_below(short_rows ? 16 : 64) == 0;
       data        = 8'(random_below(256));
     end else begin
       present(IDLE);

@@ -30,6 +30,7 @@ module vdet_tb;
   localparam int ACTIVE  = 0;
   localparam int BUSY    = 1;
   localparam int ALLOWED = 2;
+  localparam int LOST    = 3;
 
   // shortest reset pulses, in cycles of the own clock
   localparam int PIX_RESET_MIN  = 8;
@@ -113,6 +114,12 @@ module vdet_tb;
   int          frame_play [16];
   real         least_margin;
 
+  // dropped and stale total when STATUS.boxes lost was last seen clear at rest, and the reads that
+  // have shown it set since
+  bit          drops_allowed;
+  int          lost_clear_total;
+  int          lost_reads_set;
+
   vdet dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -193,6 +200,8 @@ module vdet_tb;
     real period;
     errors        = 0;
     frame_number  = 0;
+    lost_clear_total = 0;
+    lost_reads_set   = 0;
     least_margin  = 1.0e9;
     for (int f = 0; f < 16; f++) frame_play[f] = -1;
     configured    = 1'b0;
@@ -202,6 +211,7 @@ module vdet_tb;
     pix_edge_time = 0.0;
     pixel_write_time = 0.0;
     if (!$value$plusargs("test=%s", test)) test = "";
+    drops_allowed = (test == "workload" || test == "backpressure");
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     if (!$value$plusargs("period_ns=%f", period)) period = 8.417;
     core_period = period;
@@ -382,7 +392,11 @@ module vdet_tb;
         axi_rst_n = 1'b1;
       end
     join
-    if (core_reset) frame_number = 0;
+    if (core_reset) begin
+      frame_number     = 0;
+      lost_clear_total = 0;
+      lost_reads_set   = 0;
+    end
   endtask
 
   // one process pulses the resets for every caller, so its body is built once
@@ -447,6 +461,15 @@ module vdet_tb;
     axi.read(addr, data, resp);
     if (axi.aborted) fail($sformatf("read of 0x%02x abandoned", addr));
     else if (resp !== OKAY) fail($sformatf("read of 0x%02x answered %0d", addr, resp));
+    else if (addr == STATUS) note_lost(data);
+  endtask
+
+  // Count every read of STATUS.boxes lost as set. A run that drops no box must never see it.
+  task automatic note_lost(input logic [31:0] status);
+    if ($isunknown(status[LOST])) fail("STATUS.boxes lost reads x");
+    if (status[LOST] !== 1'b1) return;
+    lost_reads_set++;
+    if (!drops_allowed) fail("STATUS.boxes lost reads 1 in a run that drops no box");
   endtask
 
   task automatic expect_reg(input logic [7:0] addr, input logic [31:0] want, input string name);
@@ -745,6 +768,7 @@ module vdet_tb;
       $display("FIGURE box_interval_cycles %0d", int'(interval + 0.5));
       if (interval > BOX_INTERVAL_LIMIT) fail($sformatf("%0.1f core cycles a record, the limit is %0d", interval, BOX_INTERVAL_LIMIT));
     end
+    lost_at_rest("after the workload", -1);
   endtask
 
   // what each reset alone does, and access right after it
@@ -1359,6 +1383,253 @@ module vdet_tb;
     if (proposed != records + dropped + stale) fail("BOXES_PROPOSED is not records + dropped + stale");
     if (records != check.transfers) fail($sformatf("RECORDS %0d, %0d transferred", records, check.transfers));
     if (stale == 0) fail("no box went stale while the result port was held");
+    lost_at_rest("after the held result port", -1);
+    run_boxes_lost();
+  endtask
+
+  // Boxes lost
+
+  // Read both drop counters around two STATUS reads while no box can be dropped. If boxes were
+  // dropped since the bit was last seen clear, some read since must have returned it set, and the
+  // second read here must return it clear. want gives the first read's bit where it is known.
+  task automatic lost_at_rest(input string what, input int want);
+    int          dropped [2];
+    int          stale [2];
+    int          total;
+    logic [31:0] first;
+    logic [31:0] second;
+
+    read_counter(BOXES_DROPPED, dropped[0]);
+    read_counter(BOXES_STALE, stale[0]);
+    read_status(first);
+    read_status(second);
+    read_counter(BOXES_DROPPED, dropped[1]);
+    read_counter(BOXES_STALE, stale[1]);
+    total = dropped[0] + stale[0];
+    note($sformatf("%s: %0d dropped, %0d stale, boxes lost %b then %b", what, dropped[0], stale[0],
+                   first[LOST], second[LOST]));
+    if (dropped[1] != dropped[0] || stale[1] != stale[0]) begin
+      fail($sformatf("%s: boxes dropped while STATUS was read at rest", what));
+      return;
+    end
+    if (total != lost_clear_total && lost_reads_set == 0)
+      fail($sformatf("%s: %0d boxes dropped, and no read has shown STATUS.boxes lost", what, total - lost_clear_total));
+    if (total == lost_clear_total && lost_reads_set != 0)
+      fail($sformatf("%s: STATUS.boxes lost read set with no box dropped", what));
+    if (want >= 0 && first[LOST] !== 1'(want))
+      fail($sformatf("%s: STATUS.boxes lost reads %b, expected %0d", what, first[LOST], want));
+    if (second[LOST] !== 1'b0) fail($sformatf("%s: STATUS.boxes lost still set on the next read", what));
+    if (second[2:0] !== first[2:0]) fail($sformatf("%s: STATUS bits 2:0 went from %b to %b at rest", what, first[2:0], second[2:0]));
+    lost_clear_total = total;
+    lost_reads_set   = 0;
+  endtask
+
+  function automatic int row_at(input int case_frame, input int entry);
+    int row;
+    row = 0;
+    while (row < 199 && pix.row_first(case_frame, row + 1) <= entry) row++;
+    return row;
+  endfunction
+
+  // wait until neither drop counter has moved for 256 core cycles
+  task automatic wait_still();
+    int dropped [2];
+    int stale [2];
+    read_counter(BOXES_DROPPED, dropped[1]);
+    read_counter(BOXES_STALE, stale[1]);
+    do begin
+      dropped[0] = dropped[1];
+      stale[0]   = stale[1];
+      repeat (256) @(posedge core_clk);
+      read_counter(BOXES_DROPPED, dropped[1]);
+      read_counter(BOXES_STALE, stale[1]);
+    end while (dropped[1] != dropped[0] || stale[1] != stale[0]);
+  endtask
+
+  // stream the halted frame on to the end of the next row
+  task automatic stream_row();
+    pix.play(pix.position, pix.row_first(1, row_at(1, pix.position) + 2));
+    pix.wait_played();
+  endtask
+
+  // stream the halted frame on until the full queue drops a box
+  task automatic make_full(input string what);
+    int base;
+    int dropped;
+    read_counter(BOXES_DROPPED, base);
+    pix.play(pix.position, pix.frame_end(1));
+    do read_counter(BOXES_DROPPED, dropped); while (dropped == base && pix.position < pix.stop);
+    pix.halt();
+    wait_still();
+    if (dropped == base) fail($sformatf("%s: no box dropped for a full queue", what));
+    else note($sformatf("%s: boxes dropped for a full queue in row %0d", what, row_at(1, pix.position)));
+  endtask
+
+  // Stream short noise rows, which move the line count on with detection off, until a queued box
+  // goes stale. No box may be dropped for a full queue meanwhile.
+  task automatic make_stale(input string what);
+    int      base_dropped;
+    int      base_stale;
+    int      dropped;
+    int      stale;
+    realtime limit;
+    read_counter(BOXES_DROPPED, base_dropped);
+    read_counter(BOXES_STALE, base_stale);
+    limit          = $realtime + 200000.0;
+    pix.short_rows = 1'b1;
+    pix.noise      = 1'b1;
+    do read_counter(BOXES_STALE, stale); while (stale == base_stale && $realtime < limit);
+    pix.noise      = 1'b0;
+    pix.short_rows = 1'b0;
+    wait_still();
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    if (stale == base_stale) fail($sformatf("%s: no box went stale in 200 us of noise rows", what));
+    else note($sformatf("%s: stale %0d", what, stale - base_stale));
+    if (dropped != base_dropped) fail($sformatf("%s: boxes dropped for a full queue during noise rows", what));
+  endtask
+
+  // STATUS read that shows the bit set and waits with rready low while the frame streams on for a
+  // row and the full queue drops boxes. These come after the edge that took its address.
+  task automatic long_read(input string what);
+    int          base;
+    int          dropped;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    read_counter(BOXES_DROPPED, base);
+    axi.hold_ready = 1'b1;
+    axi.offered    = 1'b0;
+    fork
+      axi.read(STATUS, value, resp);
+      begin
+        wait (axi.offered);
+        stream_row();
+        repeat (256) @(posedge core_clk);
+        axi.hold_ready = 1'b0;
+      end
+    join
+    if (axi.aborted || resp !== OKAY) fail($sformatf("%s did not complete", what));
+    else note_lost(value);
+    if (value[LOST] !== 1'b1) fail($sformatf("%s shows boxes lost clear", what));
+    wait_still();
+    read_counter(BOXES_DROPPED, dropped);
+    if (dropped == base) fail($sformatf("%s: no box dropped while it waited", what));
+    else note($sformatf("%s: dropped while it waited %0d", what, dropped - base));
+  endtask
+
+  // Drops of each kind with the result port held. A frame in test mode fills the queue, and is then
+  // streamed on in steps. Noise rows with detection off then carry the queued boxes out of the age
+  // window, a few at a time, around each reset.
+  task automatic run_boxes_lost();
+    int          dropped;
+    int          stale;
+    int          base_dropped;
+    int          base_stale;
+    logic [31:0] value;
+    logic [1:0]  resp;
+
+    // queue full, in test mode with scan_en low
+    read_counter(BOXES_STALE, base_stale);
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b1;
+    check.ready_mode = READY_LOW;
+    play_frame(1, 1, AS_MODEL);
+    pix.wait_played();
+    make_full("test mode");
+    read_counter(BOXES_STALE, stale);
+    if (stale != base_stale) fail("a box went stale before the first full-queue drop");
+    lost_at_rest("queue full in test mode", 1);
+    repeat (4) @(posedge pix_clk);
+    @(posedge axi_clk);
+    #(core_period / 2.0);
+    test_mode = 1'b0;
+    repeat (8) @(posedge axi_clk);
+
+    // Two reads in a row that wait while boxes are dropped. Their clears must leave the bit set,
+    // which the second read and then the check at rest show.
+    make_full("before the long reads");
+    long_read("first long read");
+    long_read("second long read");
+    lost_at_rest("after the long reads", 1);
+    set_enable(0);
+
+    // age window, then an AXI reset while the STATUS read that shows it waits for rready
+    make_stale("before the AXI reset in a read");
+    read_counter(BOXES_DROPPED, base_dropped);
+    read_counter(BOXES_STALE, base_stale);
+    axi.hold_ready = 1'b1;
+    axi.offered    = 1'b0;
+    fork
+      axi.read(STATUS, value, resp);
+      begin
+        wait (axi.offered);
+        repeat (2) @(posedge axi_clk);
+        if (axi.offered_data[LOST] !== 1'b1)
+          fail($sformatf("STATUS offered 0x%08x after a stale drop, boxes lost clear", axi.offered_data));
+        pulse_resets(0, 0, 1, 0, 0, AXI_RESET_MIN, -1, 0);
+      end
+    join
+    axi.hold_ready = 1'b0;
+    if (!axi.aborted) fail("the held STATUS read was not cut by the AXI reset");
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    if (dropped != base_dropped || stale != base_stale) fail("boxes dropped across the AXI reset in a read");
+
+    // reads of other registers whose reset values have bit 3 set must leave the bit as it is
+    expect_reg(DARK_THRESH, 32'd40, "DARK_THRESH after an AXI reset cut the STATUS read");
+    expect_reg(EDGE_THRESH, 32'd600, "EDGE_THRESH after an AXI reset cut the STATUS read");
+    expect_reg(SYM_MAX, 32'h000f_ffff, "SYM_MAX after an AXI reset cut the STATUS read");
+    lost_at_rest("after an AXI reset cut the STATUS read", 1);
+
+    // AXI reset while idle, with the bit set and then clear, and other registers after it
+    make_stale("before the AXI reset while idle");
+    read_counter(BOXES_DROPPED, base_dropped);
+    read_counter(BOXES_STALE, base_stale);
+    pulse_resets(0, 0, 1, 0, 0, AXI_RESET_MIN, -1, 0);
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    if (dropped != base_dropped || stale != base_stale) fail("boxes dropped across the AXI reset while idle");
+    expect_reg(ID, ID_VALUE, "ID after an AXI reset with boxes lost set");
+    expect_reg(CTRL, 32'd0, "CTRL after an AXI reset with boxes lost set");
+    expect_reg(DARK_THRESH, 32'd40, "DARK_THRESH after an AXI reset with boxes lost set");
+    expect_reg(CASCADE_LEN, 32'd0, "CASCADE_LEN after an AXI reset with boxes lost set");
+    lost_at_rest("after an AXI reset while idle", 1);
+    pulse_resets(0, 0, 1, 0, 0, AXI_RESET_MIN, -1, 0);
+    lost_at_rest("after an AXI reset with the bit clear", 0);
+
+    // Core reset while a STATUS read that shows the bit set waits for rready, which rises only once
+    // the core domain is out of reset. The bit that read returned belongs to the time before the
+    // reset, so it is not counted.
+    make_stale("before the core reset");
+    axi.hold_ready = 1'b1;
+    axi.offered    = 1'b0;
+    fork
+      axi.read(STATUS, value, resp);
+      begin
+        wait (axi.offered);
+        if (axi.offered_data[LOST] !== 1'b1) fail("STATUS offered boxes lost clear before the core reset");
+        pulse_resets(0, 1, 0, 0, CORE_RESET_MIN, 0, -1, 0);
+        repeat (8) @(posedge axi_clk);
+        axi.hold_ready = 1'b0;
+      end
+    join
+    if (axi.aborted || resp !== OKAY) fail("the STATUS read held across the core reset did not complete");
+    check.ready_mode = READY_HIGH;
+    expect_counters(0, 0, 0, 0, 0, 0);
+    lost_at_rest("after a core reset", 0);
+
+    // a STATUS read made in a core reset waits for it
+    fork
+      pulse_resets(0, 1, 0, 0, CORE_RESET_MIN, 0, -1, 0);
+      begin
+        wait (core_rst_n === 1'b0);
+        repeat (8) @(posedge axi_clk);
+        read_status(value);
+        if (core_rst_n !== 1'b1) fail("STATUS read served during the core reset");
+      end
+    join
+    lost_at_rest("after a read in a core reset", 0);
   endtask
 
   // AXI reset right after the 513th commit, then a core reset

@@ -30,6 +30,9 @@ module axi_regs (
   output logic [9:0]  cascade_len,
 
   input  logic [2:0]  status,
+  input  logic        lost,
+  output logic        take_toggle,
+  output logic        clear_toggle,
   input  logic [31:0] frames,
   input  logic [31:0] geom_errors,
   input  logic [31:0] proposed,
@@ -86,6 +89,7 @@ module axi_regs (
   logic        read_core;
   logic        write_mapped;
   logic        write_commit;
+  logic        status_read;
 
   // Read decode
   always_comb begin
@@ -103,7 +107,7 @@ module axi_regs (
       ADDR_CASCADE_LO:   read_value = cascade_lo;
       ADDR_CASCADE_HI:   read_value = cascade_hi;
       ADDR_STATUS: begin
-        read_value = 32'(status);
+        read_value = 32'({lost, status});
         read_core  = 1'b1;
       end
       ADDR_FRAMES: begin
@@ -278,5 +282,31 @@ module axi_regs (
 
   assign commit_addr = cascade_addr;
   assign commit_data = {cascade_hi, cascade_lo};
+
+  // Boxes lost by toggles: one at the edge that takes a STATUS read's
+  // address, one at the R handshake of a STATUS read that returned bit 3
+  // set. The handshake looks at axi_rdata rather than at lost, so no core
+  // path reaches the toggle. Both toggles return to 0 while the core is
+  // blocked, as the core copies do in its reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_read  <= 1'b0;
+      take_toggle  <= 1'b0;
+      clear_toggle <= 1'b0;
+    end else begin
+      if (state == READ) begin
+        status_read <= axi_araddr == ADDR_STATUS;
+      end
+
+      if (core_block) begin
+        take_toggle  <= 1'b0;
+        clear_toggle <= 1'b0;
+      end else if ((state == READ) && (axi_araddr == ADDR_STATUS)) begin
+        take_toggle <= !take_toggle;
+      end else if ((state == READ_RESP) && axi_rready && status_read && axi_rdata[3]) begin
+        clear_toggle <= !clear_toggle;
+      end
+    end
+  end
 
 endmodule

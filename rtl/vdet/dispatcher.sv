@@ -24,7 +24,9 @@ module dispatcher (
   output logic [31:0]      proposed,
   output logic [31:0]      dropped,
   output logic [31:0]      stale,
-  output logic             busy
+  output logic             busy,
+  output logic             drop_full,
+  output logic             drop_stale
 );
 
   localparam int ENGINES   = 4;
@@ -49,7 +51,8 @@ module dispatcher (
   logic                push;
   logic                pop;
 
-  assign push = prop_valid && (count != 5'(DEPTH));
+  assign push      = prop_valid && (count != 5'(DEPTH));
+  assign drop_full = prop_valid && !push;
 
   // Clock each entry only when it is written
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -154,7 +157,6 @@ module dispatcher (
   logic [ENGINES-1:0]      has_credit;
   logic [ENGINES-1:0]      pick;
   logic [1:0]              last_engine;
-  logic                    drop_stale;
   logic                    send;
 
   assign drop_stale = head_checked && head_stale;
@@ -234,7 +236,7 @@ module dispatcher (
   event_counter u_dropped (
     .clk         (clk),
     .rst_n       (rst_n),
-    .event_valid (prop_valid && !push),
+    .event_valid (drop_full),
     .count       (dropped)
   );
 

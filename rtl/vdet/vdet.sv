@@ -211,6 +211,8 @@ module vdet (
   logic [31:0]      dropped;
   logic [31:0]      stale;
   logic             dispatch_busy;
+  logic             drop_full;
+  logic             drop_stale;
 
   line_store u_line_store (
     .clk             (core_clk),
@@ -251,7 +253,9 @@ module vdet (
     .proposed        (proposed),
     .dropped         (dropped),
     .stale           (stale),
-    .busy            (dispatch_busy)
+    .busy            (dispatch_busy),
+    .drop_full       (drop_full),
+    .drop_stale      (drop_stale)
   );
 
   // Results
@@ -289,6 +293,9 @@ module vdet (
   logic [63:0] cl_data;
   logic [3:0]  cl_ack;
   logic [3:0]  engine_idle;
+  logic        lost;
+  logic        take_toggle;
+  logic        clear_toggle;
 
   axi_regs u_axi_regs (
     .clk          (axi_clk),
@@ -317,6 +324,9 @@ module vdet (
     .sym_max      (sym_max),
     .cascade_len  (cascade_len),
     .status       (status),
+    .lost         (lost),
+    .take_toggle  (take_toggle),
+    .clear_toggle (clear_toggle),
     .frames       (frames),
     .geom_errors  (geom_errors),
     .proposed     (proposed),
@@ -351,6 +361,17 @@ module vdet (
     .cl_addr       (cl_addr),
     .cl_data       (cl_data),
     .cl_ack        (cl_ack)
+  );
+
+  lost_flag u_lost_flag (
+    .clk          (core_clk),
+    .rst_n        (core_rst_int_n),
+    .axi_block    (axi_block),
+    .drop_full    (drop_full),
+    .drop_stale   (drop_stale),
+    .take_toggle  (take_toggle),
+    .clear_toggle (clear_toggle),
+    .lost         (lost)
   );
 
   // Engines

@@ -107,6 +107,9 @@ module axi_regs_tb;
   logic [8:0]  cl_addr;
   logic [63:0] cl_data;
   logic [3:0]  cl_ack = '0;
+  logic        lost;
+  logic        take_toggle;
+  logic        clear_toggle;
 
   axi_regs u_regs (
     .clk          (axi_clk),
@@ -135,6 +138,9 @@ module axi_regs_tb;
     .sym_max      (sym_max),
     .cascade_len  (cascade_len),
     .status       (status),
+    .lost         (lost),
+    .take_toggle  (take_toggle),
+    .clear_toggle (clear_toggle),
     .frames       (counters[0]),
     .geom_errors  (counters[1]),
     .proposed     (counters[2]),
@@ -169,6 +175,18 @@ module axi_regs_tb;
     .cl_addr       (cl_addr),
     .cl_data       (cl_data),
     .cl_ack        (cl_ack)
+  );
+
+  // No box is dropped here, so STATUS bit 3 must read 0 in every check below
+  lost_flag u_lost_flag (
+    .clk          (core_clk),
+    .rst_n        (core_rst_int_n),
+    .axi_block    (axi_block),
+    .drop_full    (1'b0),
+    .drop_stale   (1'b0),
+    .take_toggle  (take_toggle),
+    .clear_toggle (clear_toggle),
+    .lost         (lost)
   );
 
   // Core counters that step now and then, cleared by the core reset

@@ -4,7 +4,7 @@ ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD   ?= $(ROOT)/build/unit
 SEEDS   ?= 1 2 3
 THREADS ?= 2
-BENCHES := line_store dispatcher result_merge axi_regs
+BENCHES := line_store dispatcher result_merge axi_regs lost_flag
 
 # The simulator commands come from the tool settings as sim_run(files, top, seed)
 # and sim_elab(files, top)
@@ -28,10 +28,11 @@ dispatcher_RTL   := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/line_slot.sv rtl/vdet/
                     rtl/vdet/dispatcher.sv
 result_merge_RTL := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/event_counter.sv rtl/vdet/result_merge.sv
 axi_regs_RTL     := rtl/lib/vd_sync.sv rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/clk_rst.sv \
-                    rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv
+                    rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv rtl/vdet/lost_flag.sv
+lost_flag_RTL    := rtl/lib/vd_sync.sv rtl/vdet/clk_rst.sv rtl/vdet/axi_regs.sv rtl/vdet/lost_flag.sv
 
 BACK_RTL := rtl/vdet/line_slot.sv rtl/vdet/event_counter.sv rtl/vdet/line_store.sv rtl/vdet/dispatcher.sv \
-            rtl/vdet/result_merge.sv rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv
+            rtl/vdet/result_merge.sv rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv rtl/vdet/lost_flag.sv
 
 VERILATOR_BUILD := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    --x-initial unique --x-assign unique -j $(THREADS)
@@ -80,7 +81,7 @@ $(BUILD):
 # Lint the back-end units; SYNCASYNCNET comes from the assertions' disable iff
 lint: | $(BUILD)
 	@echo "back: Verilator lint"
-	@cd $(ROOT) && for unit in line_store dispatcher result_merge axi_regs cascade_load; do \
+	@cd $(ROOT) && for unit in line_store dispatcher result_merge axi_regs cascade_load lost_flag; do \
 	  verilator --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ns/1ps --top-module $$unit \
 	    $(BACK_RTL) rtl/kit/ihp/vd_clock_gate.sv rtl/kit/ihp/vd_sram_1p_512x64.sv $(MODELS) \
 	    > $(BUILD)/lint_$$unit.log 2>&1; \
