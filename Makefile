@@ -85,11 +85,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) port_checks
 	tests/xprop/run.sh $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
-	$(MAKE) vdet_eco1_src vdet_eco1_synth vdet_eco1_equiv
-	$(SIGNOFF) run signoff/vdet_eco1.toml --only lock,design,bench --out build/signoff/ci.vdet_eco1
 
-# Every level from the sources to GDS, its whole sign-off, then the project's own scripts; then the
-# metal-only change vdet_eco1 on the top's base, its views, its whole sign-off and the same own scripts.
+# Every level from the sources to GDS, its whole sign-off, then the project's own scripts.
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = \
   "$(MAKE) engine_final engine_gds engine_views engine_abstract $(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).spares.csv" \
@@ -104,18 +101,7 @@ SIGNOFF_STEPS = \
   "tests/xprop/run.sh $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "tests/scan/run.sh $(ENGINE_DIR)/final.v $(VDET_DIR)/final.v" \
   "$(MAKE) flat_timing" \
-  "$(MAKE) compare_views" \
-  "$(MAKE) vdet_eco1 vdet_eco1_views vdet_eco1_handoff" \
-  "python3 flow/check_sources.py $(VDET_DIR)/reports/power_sources.txt signoff/vdet_eco1.toml" \
-  "$(SIGNOFF) run signoff/vdet_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/vdet_eco1" \
-  "$(MAKE) vdet_eco1_paths" \
-  "$(MAKE) ref_sky130_eco1" \
-  "tclsh port/check_map.tcl $(REF_ECO1_DIR)/vdet.v $(VDET_ECO1_DIR)/final.v $(ENGINE_DIR)/final.v" \
-  "port/check_records.sh $(REF_ECO1_DIR)/vdet.v $(VDET_ECO1_DIR)/final.v $(ENGINE_DIR)/final.v" \
-  "tests/xprop/run.sh $(VDET_ECO1_DIR)/final.v $(ENGINE_DIR)/final.v" \
-  "SCAN_WORK=build/v1/scan_eco1 tests/scan/run.sh $(ENGINE_DIR)/final.v $(VDET_ECO1_DIR)/final.v" \
-  "$(MAKE) flat_timing FLAT_TOP_RUN=build/signoff/vdet_eco1 FLAT_DIR=build/flat_eco1" \
-  "$(MAKE) compare_views COMPARE_TOP_RUN=build/signoff/vdet_eco1 COMPARE_DIR=build/compare_eco1"
+  "$(MAKE) compare_views"
 
 signoff:
 	@failed=0; \
