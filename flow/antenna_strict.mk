@@ -5,8 +5,7 @@ ANTENNA_DECKS      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_dec
 
 .PHONY: antenna_strict antenna_strict_probe
 
-antenna_strict: $(ANTENNA_STRICT_DIR)/$(ENGINE).summary.txt $(ANTENNA_STRICT_DIR)/vdet.summary.txt \
-                $(ANTENNA_STRICT_DIR)/vdet_eco1.summary.txt
+antenna_strict: $(ANTENNA_STRICT_DIR)/$(ENGINE).summary.txt $(ANTENNA_STRICT_DIR)/vdet.summary.txt
 
 # Derive the deck at run time. The kit's deck takes a net as protected when any diffusion joins it on
 # any layer, so a driver that only a higher metal reaches hides the gates below it. This copy counts a
@@ -22,11 +21,6 @@ $(ANTENNA_STRICT_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 $(ANTENNA_STRICT_DIR)/%.summary.txt: $(ANTENNA_STRICT_DIR)/strict.drc flow/antenna_strict.py build/%/final.gds
 	python3 flow/antenna_strict.py --deck $< --gds build/$*/final.gds --top $* \
 	  --report $(ANTENNA_STRICT_DIR)/$*.lyrdb --log $(ANTENNA_STRICT_DIR)/$*.log --summary $@
-
-# The changed top, whose GDS holds the top cell vdet
-$(ANTENNA_STRICT_DIR)/vdet_eco1.summary.txt: $(ANTENNA_STRICT_DIR)/strict.drc flow/antenna_strict.py build/vdet_eco1/final.gds
-	python3 flow/antenna_strict.py --deck $< --gds build/vdet_eco1/final.gds --top vdet \
-	  --report $(ANTENNA_STRICT_DIR)/vdet_eco1.lyrdb --log $(ANTENNA_STRICT_DIR)/vdet_eco1.log --summary $@
 
 # Show that the reading flags an unprotected gate: an inverter input on a 200 um Metal1 wire
 antenna_strict_probe: $(ANTENNA_STRICT_DIR)/strict.drc flow/antenna_strict.py

@@ -37,16 +37,14 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
 vdet_views: $(call handoff_libs,vdet) $(HANDOFF_DIR)/vdet/vdet.lef
 
 # Copy the built Liberty views and abstracts of both levels to the committed views/LEVEL
-# (base), and of the changed top to views/vdet_eco1 (vdet_eco1_views, flow/vdet/eco1.mk)
 views: engine_views vdet_views spare_maps
 	$(foreach level,$(ENGINE) vdet,mkdir -p views/$(level) && \
 	  cp $(call handoff_libs,$(level)) $(HANDOFF_DIR)/$(level)/$(level).lef $(HANDOFF_DIR)/$(level)/$(level).spares.csv \
 	    views/$(level)/ && ) true
-	$(MAKE) vdet_eco1_views
 	@ls -l views/*
 
-handoff: $(HANDOFF_DIR)/$(ENGINE)/MANIFEST.txt $(HANDOFF_DIR)/vdet/MANIFEST.txt handoff_readback vdet_eco1_handoff \
-         handoff_base spare_maps
+handoff: $(HANDOFF_DIR)/$(ENGINE)/MANIFEST.txt $(HANDOFF_DIR)/vdet/MANIFEST.txt handoff_readback handoff_base \
+         spare_maps
 
 # The routed base databases of both levels, from which the next metal-only change starts, with their
 # checksums. The spare maps lie beside each level's views.
