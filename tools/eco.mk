@@ -1,11 +1,10 @@
-# Equivalence and sky130 reference of the changed top (vdet_eco1)
+# Equivalence of the changed top (vdet_eco1)
 
 # Include after tools/equiv.mk and eco/eco.mk
 
 VDET_ECO1_EQUIV_DIR ?= $(VDET_ECO1_DIR)/equiv
-REF_ECO1_DIR        ?= build/ref_sky130_eco1
 
-.PHONY: vdet_eco1_equiv ref_sky130_eco1
+.PHONY: vdet_eco1_equiv
 
 # As vdet_equiv, on the patched copy: the stages of a second synthesis guide the proof, the partition is
 # compared at its pins, and the control rule is off because of the three clocks
@@ -32,19 +31,3 @@ $(VDET_ECO1_EQUIV_DIR)/in/ref.v: $(VDET_ECO1_DIR)/src.log $(VDET_ECO1_SYNTH_FILE
 
 $(VDET_ECO1_EQUIV_DIR)/job.yaml: $(VDET_ECO1_EQUIV_DIR)/in/ref.v $(VDET_ECO1_EQUIV_DIR)/in/stages/ladder.txt tools/equiv.mk
 	$(call equiv_job,vdet,in/synth.v,$(VDET_SYNTH_LIBS),core_clk axi_clk pix_clk,) > $@
-
-# sky130 reference from the patched copy, for the port checks of the changed top. The list is read when
-# the recipe runs, after the copy is made.
-REF_ECO1_SOURCES = $(VDET_ECO1_SRC)/rtl/lib/vd_sync.sv \
-                   $(sort $(wildcard $(VDET_ECO1_SRC)/rtl/kit/sky130/*.sv)) \
-                   $(sort $(wildcard $(VDET_ECO1_SRC)/rtl/vdet_engine/*.sv)) \
-                   $(sort $(wildcard $(VDET_ECO1_SRC)/rtl/vdet/*.sv))
-
-ref_sky130_eco1: $(REF_ECO1_DIR)/vdet.v
-
-$(REF_ECO1_DIR)/vdet.v: $(VDET_ECO1_DIR)/src.log port/ref_sky130.sdc tools/synth_ref_sky130.tcl
-	mkdir -p $(REF_ECO1_DIR)
-	REF_TOP=vdet REF_DIR=$(REF_ECO1_DIR) REF_SDC=port/ref_sky130.sdc REF_THREADS=$(REF_THREADS) \
-	  REF_FILES="$(REF_ECO1_SOURCES)" $(SYNTH) tools/synth_ref_sky130.tcl > $(REF_ECO1_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(REF_ECO1_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[012]" $(REF_ECO1_DIR)/synth.log
