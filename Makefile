@@ -21,7 +21,7 @@ include flow/docs.mk
 include flow/antenna_strict.mk
 include eco/eco.mk
 include tools/eco.mk
-include flow/vdet/eco1.mk
+include flow/vdet/eco.mk
 
 VDET_JSON := design.json
 SIGNOFF ?= signoff

@@ -45,10 +45,10 @@ $(VDET_ECO1_DIR)/logic.v $(VDET_ECO1_DIR)/state.json $(VDET_ECO1_DIR)/cells.txt 
 	grep -vE "^Read" $(VDET_ECO1_DIR)/find.log
 
 # Arrival times in the base of the nets that the new logic reads, for the choice of spares
-$(VDET_ECO1_DIR)/arrivals.txt: $(VDET_ECO1_DIR)/nets.txt $(VDET_DIR)/final.odb $(VDET_DIR)/final.spef flow/vdet/eco1_arrivals.tcl \
+$(VDET_ECO1_DIR)/arrivals.txt: $(VDET_ECO1_DIR)/nets.txt $(VDET_DIR)/final.odb $(VDET_DIR)/final.spef flow/vdet/eco_arrivals.tcl \
                                $(VDET_ECO1_COMMON)
 	$(vdet_eco1_env) FLOW_CORNERS=slow FLOW_ECO_NETS=$< FLOW_ECO_ARRIVALS=$@ \
-	  $(call layout,flow/vdet/eco1_arrivals.tcl,$(VDET_ECO1_DIR)/arrivals.log)
+	  $(call layout,flow/vdet/eco_arrivals.tcl,$(VDET_ECO1_DIR)/arrivals.log)
 	grep -E "^Arrivals" $(VDET_ECO1_DIR)/arrivals.log
 
 VDET_ECO1_MAP_SDC ?= constraints/vdet_eco1.map.sdc
@@ -77,9 +77,9 @@ $(VDET_ECO1_DIR)/edits.txt $(VDET_ECO1_DIR)/reports/spares.txt &: $(VDET_ECO1_DI
 
 # Edits on the base database, the hold reading of the new paths and their delay cells
 $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt $(VDET_ECO1_DIR)/reports/eco1_hold.txt &: \
-    $(VDET_DIR)/final.odb $(VDET_DIR)/final.spef $(VDET_ECO1_DIR)/edits.txt flow/vdet/eco1_edit.tcl $(VDET_ECO1_COMMON)
+    $(VDET_DIR)/final.odb $(VDET_DIR)/final.spef $(VDET_ECO1_DIR)/edits.txt flow/vdet/eco_edit.tcl $(VDET_ECO1_COMMON)
 	$(vdet_eco1_env) FLOW_CORNERS="slow fast" FLOW_ECO_EDITS=$(VDET_ECO1_DIR)/edits.txt \
-	  FLOW_ECO_HOLD_REPORT=$(VDET_ECO1_DIR)/reports/eco1_hold.txt $(call layout,flow/vdet/eco1_edit.tcl,$(VDET_ECO1_DIR)/1_edit.log)
+	  FLOW_ECO_HOLD_REPORT=$(VDET_ECO1_DIR)/reports/eco1_hold.txt $(call layout,flow/vdet/eco_edit.tcl,$(VDET_ECO1_DIR)/1_edit.log)
 	grep -E "^(Edits|Delay cell|Hold delay|New paths|Nets to route)" $(VDET_ECO1_DIR)/1_edit.log
 
 # Routing of the changed nets with every other wire held, spliced into the edited layout
@@ -87,13 +87,13 @@ $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt $(VDET_ECO1_DIR)/rep
 # draws the router's choices anew.
 VDET_ECO1_TRIES ?= 5
 
-$(VDET_ECO1_DIR)/2_route.def: $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt flow/vdet/eco1_route.tcl $(VDET_ECO1_COMMON)
+$(VDET_ECO1_DIR)/2_route.def: $(VDET_ECO1_DIR)/1_edit.def $(VDET_ECO1_DIR)/route_nets.txt flow/vdet/eco_route.tcl $(VDET_ECO1_COMMON)
 	rm -f $@ $(VDET_ECO1_DIR)/route_free.txt $(VDET_ECO1_DIR)/2_route.*.log
 	touch $(VDET_ECO1_DIR)/route_free.txt
 	for try in $$(seq $(VDET_ECO1_TRIES)); do \
 	  echo "Routing, try $$try"; \
 	  ( $(vdet_eco1_env) FLOW_CORNERS="" FLOW_ECO_TRY=$$try \
-	    $(call layout,flow/vdet/eco1_route.tcl,$(VDET_ECO1_DIR)/2_route.$$try.log) ) > /dev/null && break; \
+	    $(call layout,flow/vdet/eco_route.tcl,$(VDET_ECO1_DIR)/2_route.$$try.log) ) > /dev/null && break; \
 	  grep -E "^Route failed" $(VDET_ECO1_DIR)/2_route.$$try.log || tail -n 5 $(VDET_ECO1_DIR)/2_route.$$try.log; \
 	done
 	test -f $@
@@ -108,8 +108,8 @@ $(VDET_ECO1_DIR)/3_route.def: $(VDET_ECO1_DIR)/2_route.def $(VDET_DIR)/final.def
 
 # Final database, DEF and netlist, and the extracted timing
 $(VDET_ECO1_DIR)/final.odb $(VDET_ECO1_DIR)/final.def $(VDET_ECO1_DIR)/final.v $(VDET_ECO1_DIR)/final.spef &: \
-    $(VDET_ECO1_DIR)/3_route.def flow/vdet/eco1_final.tcl $(VDET_ECO1_COMMON)
-	$(vdet_eco1_env) FLOW_CORNERS="slow fast" $(call layout,flow/vdet/eco1_final.tcl,$(VDET_ECO1_DIR)/final.log)
+    $(VDET_ECO1_DIR)/3_route.def flow/vdet/eco_final.tcl $(VDET_ECO1_COMMON)
+	$(vdet_eco1_env) FLOW_CORNERS="slow fast" $(call layout,flow/vdet/eco_final.tcl,$(VDET_ECO1_DIR)/final.log)
 	grep -E "^(Routed nets|Final)" $(VDET_ECO1_DIR)/final.log
 
 # GDS as the base's, with fill made again only in the tiles whose drawn shapes changed
@@ -149,10 +149,10 @@ vdet_eco1_paths: $(foreach corner,slow fast,$(VDET_ECO1_DIR)/reports/eco1_paths.
 # $(call vdet_eco1_paths,CORNER,SPEF,MODE,SDC,NAME): NAME is the report's and log's name
 define vdet_eco1_paths
 $(VDET_ECO1_DIR)/reports/eco1_paths.$(5).txt: $(VDET_ECO1_DIR)/final.odb $(VDET_ECO1_DIR)/route_nets.txt \
-    $(VDET_ECO1_SIGNOFF)/parasitics/$(2) $(4) flow/vdet/eco1_paths.tcl $(VDET_ECO1_COMMON)
+    $(VDET_ECO1_SIGNOFF)/parasitics/$(2) $(4) flow/vdet/eco_paths.tcl $(VDET_ECO1_COMMON)
 	$$(vdet_eco1_env) FLOW_SDC=$(4) FLOW_ECO_MODE=$(3) FLOW_CORNERS=$(1) FLOW_ECO_DB=$(VDET_ECO1_DIR)/final.odb \
 	  FLOW_ECO_SPEF=$(VDET_ECO1_SIGNOFF)/parasitics/$(2) FLOW_ECO_ROUTE_LIST=$(VDET_ECO1_DIR)/route_nets.txt \
-	  FLOW_ECO_PATHS=$$@ $$(call layout,flow/vdet/eco1_paths.tcl,$(VDET_ECO1_DIR)/paths_$(5).log)
+	  FLOW_ECO_PATHS=$$@ $$(call layout,flow/vdet/eco_paths.tcl,$(VDET_ECO1_DIR)/paths_$(5).log)
 	grep -E "^New paths" $(VDET_ECO1_DIR)/paths_$(5).log
 endef
 $(eval $(call vdet_eco1_paths,slow,slow_1p08V_125C.spef,func,$(VDET_SDC),slow))

@@ -60,7 +60,7 @@ set mode $::env(FLOW_ECO_MODE)
 if {$mode ni {func shift}} { error "FLOW_ECO_MODE is '$mode', not func or shift" }
 set report [open $::env(FLOW_ECO_PATHS) w]
 puts $report "# Paths through the [llength $pins] pins that vdet_eco1 connected, corner $corner, mode $mode"
-puts $report "# ($::sdc_file), with the extraction $::env(FLOW_ECO_SPEF). Written by flow/vdet/eco1_paths.tcl."
+puts $report "# ($::sdc_file), with the extraction $::env(FLOW_ECO_SPEF). Written by flow/vdet/eco_paths.tcl."
 set summary {}
 foreach {delay check} {max setup min hold} {
   set rows [new_paths $pins $delay]
