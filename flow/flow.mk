@@ -37,8 +37,8 @@ ENGINE_VIEW_DIR  ?= $(HANDOFF_DIR)/$(ENGINE)
 ENGINE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_.*
 
 ENGINE_STAGES    := 1_floorplan 2_scan 3_pdn 4_gpl 4_spares 5_stitch 6_gpl_again 7_resize 8_dpl \
-                    9_cts 10_repair 11_grt 12_drt 13_fill 14_eco
-ENGINE_LAST      := 14_eco
+                    9_cts 10_repair 11_grt 12_drt 13_fill 14_eco 15_eco_shift
+ENGINE_LAST      := 15_eco_shift
 
 engine_env = FLOW_SETTINGS=$(ENGINE_SETTINGS) FLOW_RESULTS=$(ENGINE_DIR) FLOW_NETLIST=$(ENGINE_DIR)/synth.v \
              FLOW_SDC=$(ENGINE_SDC) FLOW_THREADS=$(TOOL_THREADS) FLOW_RTL="$(ENGINE_RTL)" \
@@ -121,6 +121,17 @@ $(eval $(call engine_stage,11_grt,$(ENGINE_DIR)/10_repair.odb,flow/global_route.
 $(eval $(call engine_stage,12_drt,$(ENGINE_DIR)/11_grt.odb,flow/detail_route.tcl,slow fast))
 $(eval $(call engine_stage,13_fill,$(ENGINE_DIR)/12_drt.odb,flow/fill.tcl,slow fast))
 $(eval $(call engine_stage,14_eco,$(ENGINE_DIR)/13_fill.odb,flow/eco.tcl,slow fast))
+
+# Hold in the shift mode at its fast and typical corners, on the routed wires
+$(ENGINE_STAMPS)/15_eco_shift.sum: $(ENGINE_DIR)/14_eco.odb flow/eco_signoff.tcl constraints/$(ENGINE).shift.sdc \
+                                   $(ENGINE_COMMON) engine_stamp_check
+	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(engine_stamped) fast typ)
+
+$(ENGINE_DIR)/15_eco_shift.odb: $(ENGINE_STAMPS)/15_eco_shift.sum
+	@echo "Stage 15_eco_shift"
+	$(engine_env) FLOW_SDC=constraints/$(ENGINE).shift.sdc FLOW_CORNERS="fast typ" FLOW_ECO_STEP=shift \
+	  FLOW_ECO_INPUT=14_eco FLOW_ECO_OUTPUT=15_eco_shift $(call layout,flow/eco_signoff.tcl,$(ENGINE_DIR)/15_eco_shift.log)
+	grep -E "^(Routed|Shift hold|Nets routed again|Repaired)" $(ENGINE_DIR)/15_eco_shift.log
 
 # Final database, DEF and netlist, written before extraction, and the extracted timing
 $(ENGINE_STAMPS)/final.sum: $(ENGINE_DIR)/$(ENGINE_LAST).odb flow/final.tcl $(ENGINE_COMMON) engine_stamp_check

@@ -167,6 +167,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repair of the routed layout on extracted wires
 set eco_hold_margin 0.1
 
+# Shift-mode hold repair of the routed layout. The reset port's path into its synchronizer is timed
+# only in shift mode, so the functional repair leaves it at the tree's skew; it gets the flow's margin here.
+set eco_shift_hold_margin 0.1
+set eco_port_hold_margin 0.1
+set eco_hold_delay_cell sg13g2_dlygate4sd3_1
+
 # Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
 # maximum and minimum rule sets at the slow and fast corners
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -104,7 +104,7 @@ $(VDET_DIR)/4_gpl.odb: $(VDET_DIR)/3_pdn.odb flow/vdet/global_place.tcl $(VDET_C
 
 $(VDET_DIR)/4_spares.odb: $(VDET_DIR)/4_gpl.odb flow/spares.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/spares.tcl,$(VDET_DIR)/4_spares.log)
-	grep -E "^(Spare|Grid|Extra|No place)" $(VDET_DIR)/4_spares.log
+	grep -E "^(Spare|Slot|Grid|Extra|Outer|No place)" $(VDET_DIR)/4_spares.log
 
 $(VDET_DIR)/5_stitch.odb: $(VDET_DIR)/4_spares.odb flow/scan_stitch.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/scan_stitch.tcl,$(VDET_DIR)/5_stitch.log)
@@ -151,20 +151,20 @@ $(VDET_DIR)/14_eco.odb: $(VDET_DIR)/13_fill.odb flow/eco.tcl $(VDET_COMMON)
 	grep -E "^(Routed|Nets routed again|Nothing to repair)" $(VDET_DIR)/14_eco.log
 
 # Sign-off repairs: hold in the shift mode at its fast and typical corners, then the memory pins
-$(VDET_DIR)/15_eco_shift.odb: $(VDET_DIR)/14_eco.odb flow/vdet/eco_signoff.tcl constraints/vdet.shift.sdc $(VDET_COMMON)
+$(VDET_DIR)/15_eco_shift.odb: $(VDET_DIR)/14_eco.odb flow/eco_signoff.tcl constraints/vdet.shift.sdc $(VDET_COMMON)
 	$(vdet_env) FLOW_SDC=constraints/vdet.shift.sdc FLOW_CORNERS="fast typ" FLOW_ECO_STEP=shift FLOW_ECO_INPUT=14_eco \
-	  FLOW_ECO_OUTPUT=15_eco_shift $(call layout,flow/vdet/eco_signoff.tcl,$(VDET_DIR)/15_eco_shift.log)
+	  FLOW_ECO_OUTPUT=15_eco_shift $(call layout,flow/eco_signoff.tcl,$(VDET_DIR)/15_eco_shift.log)
 	grep -E "^(Routed|Shift hold|Nets routed again|Repaired)" $(VDET_DIR)/15_eco_shift.log
 
-$(VDET_DIR)/16_eco_pins.odb: $(VDET_DIR)/15_eco_shift.odb flow/vdet/eco_signoff.tcl $(VDET_COMMON)
+$(VDET_DIR)/16_eco_pins.odb: $(VDET_DIR)/15_eco_shift.odb flow/eco_signoff.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_ECO_STEP=pins FLOW_ECO_INPUT=15_eco_shift \
-	  FLOW_ECO_OUTPUT=16_eco_pins $(call layout,flow/vdet/eco_signoff.tcl,$(VDET_DIR)/16_eco_pins.log)
+	  FLOW_ECO_OUTPUT=16_eco_pins $(call layout,flow/eco_signoff.tcl,$(VDET_DIR)/16_eco_pins.log)
 	grep -E "^(Routed|Read|Pin|Nets routed again|Repaired)" $(VDET_DIR)/16_eco_pins.log
 
 # The pin stage once more on its own result, for the limits that its rerouted nets break again
-$(VDET_DIR)/17_eco_limits.odb: $(VDET_DIR)/16_eco_pins.odb flow/vdet/eco_signoff.tcl $(VDET_COMMON)
+$(VDET_DIR)/17_eco_limits.odb: $(VDET_DIR)/16_eco_pins.odb flow/eco_signoff.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_ECO_STEP=pins FLOW_ECO_INPUT=16_eco_pins \
-	  FLOW_ECO_OUTPUT=17_eco_limits $(call layout,flow/vdet/eco_signoff.tcl,$(VDET_DIR)/17_eco_limits.log)
+	  FLOW_ECO_OUTPUT=17_eco_limits $(call layout,flow/eco_signoff.tcl,$(VDET_DIR)/17_eco_limits.log)
 	grep -E "^(Routed|Read|Pin|Nets routed again|Repaired)" $(VDET_DIR)/17_eco_limits.log
 
 # Final database, DEF and netlist, and the extracted timing

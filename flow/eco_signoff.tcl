@@ -1,4 +1,4 @@
-# Sign-off repairs of the routed top
+# Sign-off repairs on the routed database
 
 set ::clock_tree_built 1
 source flow/load.tcl
