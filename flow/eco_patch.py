@@ -111,6 +111,7 @@ def parse_arguments():
     parser.add_argument("--report", help="assign: table of the spares used")
     parser.add_argument("--avoid", help="assign: file of spares that the change may not take, one a line, "
                                         "with # comments")
+    parser.add_argument("--prefix", default="eco", help="assign: first part of the new nets' names, the change's name")
     return parser.parse_args()
 
 
@@ -956,22 +957,22 @@ def assign(args):
         input_pin = next(pin for pin, direction in pins.items() if direction == "input")
         output_pin = next(pin for pin, direction in pins.items() if direction == "output")
         edits.append(("connect", buffer, input_pin, name_of_net(base, base_net)))
-        edits.append(("connect", buffer, output_pin, f"eco1_b{number}"))
+        edits.append(("connect", buffer, output_pin, f"{args.prefix}_b{number}"))
     for net, entry in nets.items():
         if entry["driver"] is not None and isinstance(entry["driver"], tuple):
             spare = chosen[entry["driver"][1]]
             q_net = base.pins[spare].get("Q")
-            net_names[net] = name_of_net(base, q_net) if q_net else f"eco1_q_{len(net_names)}"
+            net_names[net] = name_of_net(base, q_net) if q_net else f"{args.prefix}_q{len(net_names)}"
             if not q_net:
                 edits.append(("connect", spare, "Q", net_names[net]))
         elif entry["driver"] is not None:
-            net_names[net] = f"eco1_n{len(net_names)}"
+            net_names[net] = f"{args.prefix}_n{len(net_names)}"
     for number, (net, (buffer, far)) in enumerate(repeated.items()):
         pins = library.directions[base.cells[buffer]]
         input_pin = next(pin for pin, direction in pins.items() if direction == "input")
         output_pin = next(pin for pin, direction in pins.items() if direction == "output")
         edits.append(("connect", buffer, input_pin, net_names[net]))
-        edits.append(("connect", buffer, output_pin, f"eco1_r{number}"))
+        edits.append(("connect", buffer, output_pin, f"{args.prefix}_r{number}"))
 
     def connect(instance, pin, net):
         if net.startswith("1'b"):
@@ -985,11 +986,11 @@ def assign(args):
         entry = nets[net]
         for number, (key, (_, _, loads)) in enumerate(isolated.items()):
             if key[0] == net and item in loads:
-                return f"eco1_b{number}"
+                return f"{args.prefix}_b{number}"
         if "base" in entry:
             return name_of_net(base, nearest(entry["base"], base_points[entry["base"]], location(item, chosen))[1])
         if net in repeated and item in repeated[net][1]:
-            return f"eco1_r{list(repeated).index(net)}"
+            return f"{args.prefix}_r{list(repeated).index(net)}"
         return net_names[net]
 
     for gate in gates:

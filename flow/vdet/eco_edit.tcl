@@ -274,7 +274,7 @@ for {set round 0} {$round <= $eco_delay_rounds} {incr round} {
       continue
     }
     set net [$iterm getNet]
-    set delayed [get_net "eco1_delay_$delay_count"]
+    set delayed [get_net "$::env(FLOW_ECO_NAME)_delay_$delay_count"]
     set input ""
     set output ""
     foreach delay_iterm [$cell getITerms] {

@@ -27,7 +27,7 @@ close $channel
 check_placement
 set antenna_nets 0
 foreach name $route_nets {
-  set violations [check_antennas -net $name -report_file $reports/eco1_antenna.txt]
+  set violations [check_antennas -net $name -report_file $reports/eco_antenna.txt]
   if {$violations > 0} {
     puts "Antenna violation on $name"
     incr antenna_nets

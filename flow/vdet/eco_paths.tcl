@@ -3,7 +3,7 @@
 # mode the test-mode reset and clock paths are live, which the functional mode does not show. A new
 # path is one through a pin that the change connected (the "pin" lines of the edit step's route list).
 # The stage itself read these paths before routing, on estimated wires, in the functional mode
-# (reports/eco1_hold.txt).
+# (reports/eco_hold.txt).
 
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -59,7 +59,7 @@ set corner $::env(FLOW_CORNERS)
 set mode $::env(FLOW_ECO_MODE)
 if {$mode ni {func shift}} { error "FLOW_ECO_MODE is '$mode', not func or shift" }
 set report [open $::env(FLOW_ECO_PATHS) w]
-puts $report "# Paths through the [llength $pins] pins that vdet_eco1 connected, corner $corner, mode $mode"
+puts $report "# Paths through the [llength $pins] pins that $::env(FLOW_ECO_NAME) connected, corner $corner, mode $mode"
 puts $report "# ($::sdc_file), with the extraction $::env(FLOW_ECO_SPEF). Written by flow/vdet/eco_paths.tcl."
 set summary {}
 foreach {delay check} {max setup min hold} {

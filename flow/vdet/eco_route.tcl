@@ -114,7 +114,7 @@ foreach name [dict keys $branch] {
   if {$nearest eq ""} { error "Net $name has no wire to branch from" }
   hold_wire $net
   foreach iterm $old_pins { $iterm disconnect }
-  set port [odb::dbBTerm_create $net "eco1_branch_[dict size $branch_ports]"]
+  set port [odb::dbBTerm_create $net "eco_branch_[dict size $branch_ports]"]
   set pin [odb::dbBPin_create $port]
   odb::dbBox_create $pin {*}$nearest
   $pin setPlacementStatus FIRM
@@ -221,7 +221,7 @@ dict for {name entry} $branch_ports {
 }
 
 proc route_changes {} {
-  if {[catch {detailed_route -output_drc $::reports/eco1_route.drc.txt -bottom_routing_layer [lindex $::eco_route_layers 0] \
+  if {[catch {detailed_route -output_drc $::reports/eco_route.drc.txt -bottom_routing_layer [lindex $::eco_route_layers 0] \
                  -top_routing_layer [lindex $::eco_route_layers end] -or_seed $::try -verbose 1} message]} {
     # A pin that the held wires shut in
     if {[regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
@@ -230,7 +230,7 @@ proc route_changes {} {
     }
     error $message
   }
-  set channel [open $::reports/eco1_route.drc.txt]
+  set channel [open $::reports/eco_route.drc.txt]
   set report [read $channel]
   close $channel
   set boxes {}
@@ -267,8 +267,8 @@ foreach inst [[block] getInsts] {
 set diodes {}
 foreach name $route_nets {
   set net [[block] findNet $name]
-  if {[check_antennas -net $name -report_file $reports/eco1_route_antenna.txt] == 0} { continue }
-  set channel [open $reports/eco1_route_antenna.txt]
+  if {[check_antennas -net $name -report_file $reports/eco_route_antenna.txt] == 0} { continue }
+  set channel [open $reports/eco_route_antenna.txt]
   set pins {}
   foreach section [lrange [split [string map [list "  Pin:" \x01] [read $channel]] \x01] 1 end] {
     if {[string first VIOLATED $section] >= 0} { lappend pins [lindex $section 0] }

@@ -1,6 +1,0 @@
-# vdet_eco1 logic on spare cells
-
-# levels of logic
-# The new logic is mapped alone and has no clock. The bound from its inputs to its outputs keeps it to
-# few levels, because each level is a spare cell with a long wire to the next one.
-set_max_delay 0.9 -from [all_inputs] -to [all_outputs]
