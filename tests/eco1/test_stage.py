@@ -1,5 +1,6 @@
 """Checks of the metal-only change's scripts on small made-up inputs."""
 
+import json
 import os
 import re
 import subprocess
@@ -185,6 +186,59 @@ class ProofTest(unittest.TestCase):
 
     def test_different_gate_is_found(self):
         self.assertEqual(self.prove("nor2_1"), "sat")
+
+
+class DesignTest(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+        self.copy = os.path.join(self.folder, "build", "change", "src")
+        for name in ("rtl/top.sv", "tb/top_tb.sv", "model/model.py", "tests/cases/frames/regs.hex"):
+            os.makedirs(os.path.dirname(os.path.join(self.copy, name)), exist_ok=True)
+            open(os.path.join(self.copy, name), "w").close()
+
+    def describe(self, files):
+        design = {"top": "top", "files": files, "spec": "doc/plan.rst", "model": "model/model.py",
+                  "flow": {"config": "flow/settings.tcl"},
+                  "bench": {"files": ["tb/top_tb.sv"], "data": ["tests/cases"], "plusargs": ["+test=frames"]}}
+        with open(os.path.join(self.copy, "design.json"), "w") as channel:
+            json.dump(design, channel)
+        return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "eco_design.py"),
+                               "--design", "build/change/src/design.json", "--copy", "build/change/src",
+                               "--folders", "rtl", "tb", "tests", "model", "--out", "out.json"],
+                              cwd=self.folder, capture_output=True, text=True)
+
+    def test_paths_move_into_the_copy(self):
+        result = self.describe(["rtl/top.sv"])
+        print(result.stdout)
+        self.assertEqual(result.returncode, 0)
+        with open(os.path.join(self.folder, "out.json")) as channel:
+            design = json.load(channel)
+        self.assertEqual(design["files"], ["build/change/src/rtl/top.sv"])
+        self.assertEqual(design["bench"]["files"], ["build/change/src/tb/top_tb.sv"])
+        self.assertEqual(design["bench"]["data"], ["build/change/src/tests/cases"])
+        self.assertEqual(design["model"], "build/change/src/model/model.py")
+        self.assertEqual(design["spec"], "doc/plan.rst")
+        self.assertEqual(design["flow"]["config"], "flow/settings.tcl")
+        self.assertEqual(design["bench"]["plusargs"], ["+test=frames"])
+
+    def test_file_missing_from_the_copy_fails(self):
+        result = self.describe(["rtl/top.sv", "rtl/lost.sv"])
+        print(result.stdout)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("rtl/lost.sv is named in the design description but not in build/change/src", result.stderr)
+
+
+class PatchTest(unittest.TestCase):
+    def test_stage_without_a_patch_stops(self):
+        change = "no_such_change"
+        self.assertFalse(os.path.exists(os.path.join(ROOT, "eco", change)))
+        for target in ("eco", "eco_synth", "eco_xor"):
+            result = subprocess.run(["make", "-n", target, f"ECO_NAME={change}"], cwd=ROOT,
+                                    capture_output=True, text=True)
+            print(f"make -n {target}: exit {result.returncode}")
+            self.assertNotEqual(result.returncode, 0)
+            self.assertIn(f"No patch in eco/{change}/, so there is no metal-only change {change} to build",
+                          result.stderr)
 
 
 if __name__ == "__main__":
