@@ -1,163 +1,0 @@
-include = "signoff/vdet_eco1.limits.toml"
-design = "eco/vdet_eco1.json"
-related_clocks = [["core_clk", "axi_clk"]]
-patience = 3
-
-# The top after the metal-only change, and the patched synthesis that its netlist must equal
-[files]
-synth = "build/vdet_eco1/synth.v"
-def = "build/vdet_eco1/final.def"
-gds = "build/vdet_eco1/final.gds"
-
-# Against the routed base. The netlist and logic change by the patch itself: spare cells take the new
-# registers and gates, their inputs leave the tie cells, and one register's input gains a term.
-# Every cell keeps its name and place, the spare flops were clock sinks in the base already, and the
-# top metals carry no signal wire of the change.
-[frozen]
-start = "build/vdet/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "netlist and logic are left out: the metal-only change wires spare cells into new logic"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vdet.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vdet.shift.sdc"]
-
-# The flow platform's copy of this view sets an output load limit that no driver meets, so the kit's own is named.
-# The kit's SRAM models delay their inputs through specify blocks, which a reading without delays
-# (mutants) leaves undriven, so a plain functional model of the same ports stands in.
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
-
-[[macro]]
-name = "vdet_engine"
-lef = "build/vdet_engine/vdet_engine.lef"
-gds = "build/vdet_engine/final.gds"
-# One view a corner, so both modes are timed with the partition's functional views
-lib = { slow = "build/handoff/vdet_engine/vdet_engine_func_slow.lib", typical = "build/handoff/vdet_engine/vdet_engine_func_typ.lib", fast = "build/handoff/vdet_engine/vdet_engine_func_fast.lib" }
-
-# Hand-off views of the changed top, written from its final database (make vdet_eco1_views)
-[[rebuilt]]
-committed = "views/vdet_eco1/*.lib"
-built = "build/handoff/vdet_eco1/vdet/*.lib"
-
-[[rebuilt]]
-committed = "views/vdet_eco1/vdet.lef"
-built = "build/handoff/vdet_eco1/vdet/vdet.lef"
-
-# Spare cell map of the changed top: the spares that the change took are marked taken
-[[rebuilt]]
-committed = "views/vdet_eco1/vdet.spares.csv"
-built = "build/handoff/vdet_eco1/vdet/vdet.spares.csv"
-
-# The top is fed from the system interconnect along its south edge, at eight points a net on the
-# southmost TopMetal2 strap of that net, as in the base.
-[power]
-sources.VDD = [["TopMetal2", 368.55, 41.12], ["TopMetal2", 1074.93, 41.12], ["TopMetal2", 1781.31, 41.12], ["TopMetal2", 2487.69, 41.12], ["TopMetal2", 3194.07, 41.12], ["TopMetal2", 3900.45, 41.12], ["TopMetal2", 4606.83, 41.12], ["TopMetal2", 5313.21, 41.12]]
-sources.VSS = [["TopMetal2", 368.55, 21.12], ["TopMetal2", 1074.93, 21.12], ["TopMetal2", 1781.31, 21.12], ["TopMetal2", 2487.69, 21.12], ["TopMetal2", 3194.07, 21.12], ["TopMetal2", 3900.45, 21.12], ["TopMetal2", 4606.83, 21.12], ["TopMetal2", 5313.21, 21.12]]
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the scan stitch puts where a chain passes from one clock tree to another, open while the launching clock is low"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's chains are stitched by location after the first global placement"
-
-# Drivers and loads of every port, as the constraints state them
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Scan ports in functional mode, against core_clk
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-# Tester ports in shift mode, against the shift clock
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# The toggles of the boxes-lost flag pass between core_clk and axi_clk, which are timed together, so
-# they need no entry of their own. They are blocked in either domain's reset as the cascade commit is.
-
-# Reset ports
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "axi_rst_n"]
-to = ["u_clk_rst.u_core_sync.stage", "u_clk_rst.u_axi_sync.stage"]
-modes = ["func"]
-reason = "the core and AXI reset ports are sampled as data by two-stage synchronizers, which assert the domains' resets synchronously"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_engine*.core_rst_n"]
-modes = ["func"]
-reason = "each partition samples the reset port with its own two-stage synchronizer, which the partition's own sign-off checks"
-
-[[crossing]]
-scheme = "reset"
-from = ["pix_rst_n"]
-to = ["u_clk_rst.u_pix_sync.stage"]
-modes = ["func"]
-reason = "the pixel reset is asserted asynchronously and released through its synchronizer"
-
-# Reset bridges of the pixel FIFO
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_rst.core_port_later", "u_clk_rst.u_core_sync.stage[1]"]
-to = ["u_pix_cdc.u_core_rst_bridge.stage"]
-modes = ["func"]
-reason = "a core reset clears the FIFO's write side through a reset synchronizer in the pixel domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_rst.u_pix_sync.stage[1]"]
-to = ["u_pix_cdc.u_pix_rst_bridge.stage"]
-modes = ["func"]
-reason = "a pixel reset clears the FIFO's read side through a reset synchronizer in the core domain"
-
-# Pixel FIFO
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pix_cdc.write_gray"]
-to = ["u_pix_cdc.g_gray_sync*"]
-modes = ["func"]
-reason = "the FIFO's write pointer crosses in Gray code through two-stage synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_pix_cdc.entry"]
-to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_start"]
-modes = ["func"]
-reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"
-
-# As the base: the main rules at the top, and the kit's density rules on the project's own fill
-[decks]
-extra_rules = false
-density = true
