@@ -4,65 +4,126 @@ Metal-only changes
 A metal-only change (ECO) of the top level is kept as a series of patches
 against the released sources. The sources in ``rtl/`` and ``tb/`` stay as
 released, so that make still rebuilds the base design, and make applies the
-patches to a copy of its own.
+patches to a copy of its own. The change is laid out on the routed top in
+``build/vdet``, which is its base.
 
-The first change, ``vdet_eco1``, adds ``STATUS.boxes lost`` (bit 3), which
-the interface specification describes in section Boxes lost. Its patches are
-in ``eco/vdet_eco1/``:
+The make variable ``ECO_NAME`` names the change, and every target below
+works on that change alone. Its default is ``vdet_eco2``, the next change
+on the base of release 1.4. Give another name on the command line to work on
+another change, as in ``make eco_src ECO_NAME=vdet_eco3``.
 
-==================  =========================================================
-Patch               Change
-==================  =========================================================
-``01-rtl.patch``    The flag ``lost_flag`` in the core domain, the read
-                    toggles in ``axi_regs`` and the drop events of
-                    ``dispatcher``
-``02-tests.patch``  The unit bench ``lost_flag_tb`` of the register path
-                    (the race sweep, AXI and core resets, test mode), the
-                    checks of bit 3 in ``axi_regs_tb``, and the top bench's
-                    checks in runs ``workload`` and ``backpressure``
-==================  =========================================================
+The first change, ``vdet_eco1`` (``STATUS.boxes lost``, bit 3), was shipped
+with release 1.3 and rolled into the base RTL in release 1.4. Its patches
+are gone from this folder. To rebuild release 1.3 with it, check out the
+release's own commit and run its sign-off::
 
-Patched copy
-------------
+    git checkout b4978a4
+    make signoff
 
-``make vdet_eco1_src`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/``,
-``design.json`` and ``designs/`` into ``build/vdet_eco1/src/`` and applies
-every ``eco/vdet_eco1/*.patch`` in name order with ``patch -p1``. Fuzz is
-off, so a hunk whose context has moved fails as a reject does, and the copy
-is then left incomplete with no ``build/vdet_eco1/src.log``. The copy is made
-again when the content of a source or a patch changes, not when a file is
-only touched.
+Patches
+-------
+
+A change keeps its files in ``eco/<change>/``:
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``*.patch``        The change of RTL, testbench and tests, applied in name
+                   order, for example ``01-rtl.patch`` and ``02-tests.patch``
+``avoid.txt``      Spares that the change may not take, one a line, with the
+                   reason after ``#``. It is read only when present.
+=================  ==========================================================
 
 To write a patch, edit a copy of the files in a scratch git repository whose
 root stands for the repository's root, and take ``git diff`` from there. The
 paths in the patch are then relative to the root, as ``patch -p1`` needs.
+The stage reads the design description from the patched copy, so a new
+source file or bench run goes into ``design.json`` within the patch too.
 
-``eco/vdet_eco1.json`` describes the patched design in the form of
-``design.json``, with every path in the copy. Add a new source file or bench
-run there as well as in the patch.
+Until ``eco/<change>/`` holds a patch, every target below stops before it
+builds anything, with the message ``No patch in eco/vdet_eco2/, so there is
+no metal-only change vdet_eco2 to build``.
+
+Add a spare to ``avoid.txt`` when the base's wires shut in one of its pins,
+so that every try of the routing run leaves a marker there. On release
+1.3's base this held for two spares whose open outputs the router had
+crossed (run eco1-r2).
+
+The new logic is mapped onto the spare cells under the bounds of
+``constraints/vdet.eco_map.sdc``. The file keeps the logic to few levels
+with a bound of 0.9 ns from any input to any output, and the stage adds a
+bound for each path from the base's arrival times. A change that needs
+deeper or shallower logic sets its own bound in that file.
+
+Patched copy
+------------
+
+``make eco_src`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/``,
+``design.json`` and ``designs/`` into ``build/<change>/src/`` and applies
+every ``eco/<change>/*.patch`` in name order with ``patch -p1``. Fuzz is
+off, so a hunk whose context has moved fails as a reject does, and the copy
+is then left incomplete with no ``build/<change>/src.log``. The copy is made
+again when the content of a source or a patch changes, not when a file is
+only touched.
+
+``flow/eco_design.py`` then writes ``build/<change>/design.json``, the
+copy's design description with every path in the copied folders moved into
+the copy. Synthesis and the change's sign-off read this file. It fails when
+the description names a file that the copy does not hold.
 
 Targets
 -------
 
-=========================  ===================================================
-Target                     Result
-=========================  ===================================================
-``vdet_eco1_src``          The patched copy and ``build/vdet_eco1/src.log``
-``vdet_eco1_synth``        ``build/vdet_eco1/synth.v`` with the base top's
-                           synthesis settings, and its cell counts in
-                           ``reports/synth_counts.txt``
-``vdet_eco1_equiv``        The equivalence check of that netlist against the
-                           patched RTL
-``vdet_eco1_registers``    ``reports/register_changes.txt``, the new and
-                           changed registers against ``build/vdet/synth.v``
-``ref_sky130_eco1``        The sky130 reference of the patched copy in
-                           ``build/ref_sky130_eco1/vdet.v``
-=========================  ===================================================
+=================  ==========================================================
+Target             Result in ``build/<change>``
+=================  ==========================================================
+``eco_src``        The patched copy, ``src.log`` and ``design.json``
+``eco_synth``      ``synth.v`` with the base top's synthesis settings, and
+                   its cell counts in ``reports/synth_counts.txt``
+``eco_equiv``      The equivalence check of that netlist against the
+                   patched RTL
+``eco_registers``  ``reports/register_changes.txt``, the new and changed
+                   registers against ``build/vdet/synth.v``
+``eco``            The changed top on the routed base, to ``final.gds`` and
+                   ``reports/xor.txt`` (*Top-level layout*, section
+                   *Metal-only change*)
+=================  ==========================================================
 
-The tools behind these targets are listed in ``tools/README.rst``.
-``signoff/vdet_eco1.toml`` signs off the changed top from
-``eco/vdet_eco1.json``. CI builds the copy, synthesizes and proves it, and
-runs the sign-off's ``lock``, ``design`` and ``bench`` groups on it.
+The tools behind these targets are listed in *Tools*, section *The changed
+top*.
+
+Sign-off configuration
+----------------------
+
+Each change writes its own sign-off configuration,
+``signoff/<change>.toml``:
+
+1. Copy ``signoff/vdet.toml``.
+2. Set ``design`` to ``build/<change>/design.json``, and the ``[files]``
+   table to the change's ``synth.v``, ``final.def`` and ``final.gds`` in
+   ``build/<change>``.
+3. Add a ``[frozen]`` table with ``start = "build/vdet/final.def"``. Keep
+   ``ports``, ``placement``, ``base_layers``, ``pins``, ``pin_order``,
+   ``outline`` and ``clock_tree``, with the layers ``TopMetal1`` and
+   ``TopMetal2``. The netlist and the logic are left out, and the reason
+   says that the change wires spare cells into new logic.
+4. Set ``include`` to ``signoff/<change>.limits.toml``. The lock takes only
+   a limits file of the configuration's own name, so the specification's
+   locked limits must hold one for the change. For ``vdet_eco1`` it
+   included the top's limits and nothing else.
+5. Point the ``[[rebuilt]]`` entries at the change's own committed views,
+   or take them out until the change hands views off.
+
+Because ``design`` names a built file, run ``make eco_src`` before any
+sign-off of the change.
+
+In the same commits, add the change to the ``Makefile``. ``ci`` runs ``make
+eco_src eco_synth eco_equiv`` and the sign-off's ``lock``, ``design`` and
+``bench`` groups on the change. ``SIGNOFF_STEPS`` runs ``make eco``, the
+whole sign-off into ``build/signoff/<change>`` and then ``make eco_paths``,
+which reads the new paths with that sign-off's extraction. Release 1.3 also
+handed off the changed top and ran the project's own checks on its netlist,
+and its commit shows those steps.
 
 Register changes
 ----------------
@@ -73,34 +134,5 @@ when its clock differs or when its data, reset or clock-gate enable takes
 another value on any of 393,216 random inputs, each source drawn with its
 own chance of a one. For every new or changed register the report gives the
 instance, the clock and the registers and ports that each input depends on.
-
-The change of ``vdet_eco1`` gives these registers (stand-in for the partition,
-``build/vdet/synth.v`` against ``build/vdet_eco1/synth.v``):
-
-=============================  ========  ========  ==========================================
-Register                       Status    Clock     Data depends on
-=============================  ========  ========  ==========================================
-``u_axi_regs/status_read``     new       axi_clk   ``axi_araddr``, ``state``, itself
-``u_axi_regs/take_toggle``     new       axi_clk   ``axi_araddr``, ``state``, core block,
-                                                   itself
-``u_axi_regs/clear_toggle``    new       axi_clk   ``axi_rready``, ``state``,
-                                                   ``status_read``, ``axi_rdata[3]``,
-                                                   core block, itself
-``u_axi_regs/axi_rdata[3]``    changed   axi_clk   As before, and ``u_lost_flag/lost``
-``u_lost_flag/take_seen``      new       core_clk  ``take_toggle``, AXI block
-``u_lost_flag/clear_seen``     new       core_clk  ``clear_toggle``, AXI block
-``u_lost_flag/last_drop``      new       core_clk  Drop events
-``u_lost_flag/after``          new       core_clk  Drop events, ``last_drop``,
-                                                   ``take_toggle``, ``take_seen``, AXI
-                                                   block, itself
-``u_lost_flag/lost``           new       core_clk  Drop events, ``after``,
-                                                   ``clear_toggle``, ``clear_seen``, AXI
-                                                   block, itself
-=============================  ========  ========  ==========================================
-
-The drop events are ``u_shadow_search/prop_valid`` with the queue count
-``u_dispatcher/count`` (queue full) and ``u_dispatcher/head_checked`` with
-``head_stale`` (age window). The core block is ``u_clk_rst/u_core_sync/stage[1]``
-and the AXI block ``u_clk_rst/u_axi_sync/stage[1]``, each with ``test_mode``.
-Every new register resets to 0, the AXI ones by the AXI reset and the core
-ones by the core reset. The other 4,667 registers are unchanged.
+Read it before the layout, because every new register takes a spare flop on
+its own clock.
