@@ -327,8 +327,7 @@ The spare map of each level (``views/<level>/<level>.spares.csv``, written by
 ``flow/spare_map.tcl`` from the final database, and held by the sign-off's
 ``rebuilt`` check) lists each spare cell with its place, its clock, its chain
 and whether a change has taken it (``status``: ``spare`` or ``taken``). The
-map of the changed top is ``views/vdet_eco1/vdet.spares.csv``. The reach is
-the distance from a standard cell's centre to the centre of the nearest
+reach is the distance from a standard cell's centre to the centre of the nearest
 group, measured on the base layouts of release 1.3 (runs eng-s6 and vdet-s7):
 
 ====================================== ======= ============ ===============
@@ -357,63 +356,76 @@ Metal-only changes
 ------------------
 
 A change of function after the base's tape-out is made in metal only, on
-the routed base, with the spare cells. Release 1.3 carries the first such
-change, ``vdet_eco1`` (the interface specification, section *Boxes lost*);
-the next one follows the same steps.
+the routed base, with the spare cells. Release 1.4's base is the start of
+the next change (``vdet_eco2`` by default), which follows the steps below.
 
-Inputs:
+Release 1.3 carried the first such change, ``vdet_eco1``, which adds
+``STATUS.boxes lost`` (the interface specification, section *Boxes lost*).
+Release 1.4 has rolled it into the RTL, so its base holds the bit and
+release 1.4 hands off no changed top. Release 1.3 can be rebuilt from its
+own commit in a clean clone, with the base and ``vdet_eco1`` as it shipped
+them::
+
+    git checkout b4978a4
+    make signoff
+
+Inputs of a change:
 
 - the routed base of the level: its final database, DEF, netlist, SPEF and
   GDS (``make handoff`` copies both levels' into ``build/handoff/base``,
   with their checksums in ``MD5SUMS.txt``), and its spare map;
 - the change of RTL and tests as patches in ``eco/<change>/``, which make
-  applies to a copy of the sources, and a design description of the patched
-  RTL (``eco/<change>.json``); ``rtl/`` and ``tb/`` stay as the base's, so
-  that make still rebuilds the base;
-- a sign-off configuration of the change (``signoff/<change>.toml``), which
-  includes the level's locked limits through a limits file of its own name,
-  names the patched synthesis as ``files.synth`` and holds a ``[frozen]``
-  table against the base's final DEF.
+  applies to a copy of the sources, and the design description of the
+  patched copy, which make writes with its paths in the copy; ``rtl/`` and
+  ``tb/`` stay as the base's, so that make still rebuilds the base;
+- a sign-off configuration that the change writes itself
+  (``signoff/<change>.toml``), a copy of the base's that names the change's
+  design description and patched synthesis (``files.synth``), adds a
+  ``[frozen]`` table against the base's final DEF, and includes the
+  specification's limits file of the change's own name.
 
-The stage (``make vdet_eco1``, *Top-level layout*, section *Metal-only
-change*) synthesizes the patched copy with the base's settings, finds the
-new and changed registers and their logic, maps the logic onto the spare
-gates' cells, puts each cell on the nearest fitting spare, and proves the
-result against the patched netlist by simulation and a SAT miter. It then
-edits the base database, reads the new paths' minimum slack at slow and fast
-and gives them the groups' delay cells (between the clocks, and from the
-input ports up to the base's port margin), routes only the changed nets with
-every other wire held, keeps the wires of nets that only gain a load, makes
-fill again only in the tiles whose shapes changed, and writes DEF and GDS.
-Spares whose pins the base's wires shut in are listed, with the reason, in
-the change's avoid list (``flow/vdet/eco1_avoid.txt``).
+The repository's guide *Metal-only changes*, section *Sign-off
+configuration*, gives these steps in full. The make variable ``ECO_NAME``
+names the change, and every target of the stage stops with a message while
+``eco/<change>/`` holds no patch.
+
+The stage (``make eco``, *Top-level layout*, section *Metal-only change*)
+synthesizes the patched copy with the base's settings, finds the new and
+changed registers and their logic, maps the logic onto the spare gates'
+cells, puts each cell on the nearest fitting spare, and proves the result
+against the patched netlist by simulation and a SAT miter. It then edits the
+base database, reads the new paths' minimum slack at slow and fast and gives
+them the groups' delay cells (between the clocks, and from the input ports
+up to the base's port margin), routes only the changed nets with every
+other wire held, keeps the wires of nets that only gain a load, makes fill
+again only in the tiles whose shapes changed, and writes DEF and GDS. Spares
+whose pins the base's wires shut in are listed, with the reason, in the
+change's avoid list (``eco/<change>/avoid.txt``).
 
 Checks of the change: its whole sign-off (``frozen`` keeps ports,
 placement, base layers, pins, pin order, outline, clock tree, TopMetal1 and
 TopMetal2, and reports the cells added, removed and moved and the nets
 rerouted); the per-layer XOR of the base's and the changed GDS
 (``reports/xor.txt``), which fails when any layer outside the signal metals
-differs; equivalence of the patched synthesis; and the project's own checks
+differs; equivalence of the patched synthesis; and the reading of the new
+paths after routing with the sign-off's extraction, in both modes at slow
+and fast (``make eco_paths``). Shift mode makes the test-mode reset paths
+live, and on ``vdet_eco1`` it held the thinnest new hold, +0.156 ns on a
+removal check from ``axi_rst_n``. Trust that reading rather than the
+stage's own estimate before routing. On ``vdet_eco1`` the estimate read
+hold up to 0.45 ns worse than routing gave, but a long port path's setup
+1.4 ns better (run eco1-r2). Release 1.3 also ran the project's own checks
 on the changed netlist as on the base's (scan shift, reset X check, flat
-timing, views against flat timing, read-back, both port checks with a sky130
-reference synthesized from the patched copy, the stricter antenna reading),
-and the reading of the new paths after routing with the sign-off's
-extraction, in both modes at slow and fast (``make vdet_eco1_paths``; shift
-mode makes the test-mode reset paths live, and on ``vdet_eco1`` holds the
-thinnest new hold, +0.156 ns on a removal check from ``axi_rst_n``). ``make signoff`` runs them all after
-the base's, but for the stricter antenna reading (``make antenna_strict``,
-half an hour a GDS). Trust that reading rather than the stage's own estimate before
-routing: on ``vdet_eco1`` the estimate read hold up to 0.45 ns worse than
-routing gave, but a long port path's setup 1.4 ns better (run eco1-r2).
+timing, views against flat timing, read-back, both port checks with a
+sky130 reference synthesized from the patched copy, the stricter antenna
+reading). The next change adds them to ``make signoff`` for its own top.
 
 Masks that a change may touch: Metal1 to Metal5 and Via1 to Via4 (and their
 fill). TopMetal1, TopMetal2, their vias and every device and base layer stay
 as in the base. ``vdet_eco1`` changed all nine (run eco1-r2), because its
-wires run between groups several hundred um apart; a change that stays in
-one group may touch fewer. The spares that ``vdet_eco1`` took are marked
-``taken`` in ``views/vdet_eco1/vdet.spares.csv``: a later change starts from
-the changed top's database and takes the others. The partition is not
-changed by ``vdet_eco1`` and has no change of its own.
+wires ran between groups several hundred um apart. A change that stays in
+one group may touch fewer. The next change starts from release 1.4's base,
+in which every spare is free. The partition has no change of its own.
 
 Memory models in simulation
 ---------------------------
@@ -542,33 +554,26 @@ constraints, per mode      ``<level>.func.sdc``, ``.shift.sdc``   the repository
                                                                   final database, written out again
 ========================== ====================================== ===========================================
 
-Release 1.3 hands off two designs of the top. ``build/handoff`` holds:
+Release 1.4 hands off one design of each level. ``build/handoff`` holds:
 
 =============================== ======================================================
 folder                          design
 =============================== ======================================================
-``vdet_engine/``                the partition, the same in the base and in
-                                ``vdet_eco1``
-``vdet/``                       the top's base (run vdet-s7), without the change
-``vdet_eco1/vdet/``             the top after the metal-only change ``vdet_eco1``
-                                (run eco1-r2): the views to build the chip with
+``vdet_engine/``                the partition
+``vdet/``                       the top, with ``STATUS.boxes lost`` in its RTL: the
+                                views to build the chip with
 ``base/``                       the routed base databases of both levels, for the
                                 next metal-only change
 =============================== ======================================================
-
-The committed copies are ``views/vdet_engine``, ``views/vdet`` (base) and
-``views/vdet_eco1``. The ports, pins and outline of ``vdet_eco1`` are the
-base's (sign-off ``frozen``), so one pin table serves both.
 
 The top's GDS already contains the engines' layout. The constraints that the
 hand-off constraints are written from are ``constraints/vdet.func.sdc`` and
 ``constraints/vdet.shift.sdc``. Before you take the base's views, check that the
 top's ``MANIFEST.txt`` names the same database checksum as the first line of
-the pin table of ``vdet``; the manifest of ``vdet_eco1`` names
-``build/vdet_eco1/final.odb``.
+the pin table of ``vdet``.
 
 The Liberty views and the abstract of both levels are also committed under
-``views/vdet``, ``views/vdet_engine`` and ``views/vdet_eco1``. Each file
+``views/vdet`` and ``views/vdet_engine``. Each file
 names its generator on its first line. After a new layout, run ``make
 views`` to copy the built views there, and commit them with the layout. The sign-off of each level
 checks that the committed views equal the ones just built (check
@@ -589,12 +594,10 @@ vdet_engine   1.632 - 1.832  1.032 - 1.162  0.682 - 0.780
 ============= ============== ============== ==============
 
 The read-back of release 1.3 reads the top's insertion as 2.119 to
-2.865 ns at slow and 0.938 to 1.299 ns at fast in the base, and 2.122 to
-2.869 ns and 0.939 to 1.301 ns in ``vdet_eco1``; the typical corner and the
-partition were not read again. The hold times at the inputs contain this
-insertion. Build the chip's clock
-tree so that the registers that drive the block reach it about that much
-later than the clock port.
+2.865 ns at slow and 0.938 to 1.299 ns at fast in the base. The typical
+corner and the partition were not read again. The hold times at the inputs
+contain this insertion. Build the chip's clock tree so that the registers
+that drive the block reach it about that much later than the clock port.
 
 Partition views at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,10 +677,10 @@ Known limitations
 
 - The outline, pin tables and feed points above are those of release 1.2,
   which release 1.3 keeps. The drop figures, views and spare figures are
-  those of the bases of release 1.3 and its change (runs eng-s6, vdet-s7 and
-  eco1-r2), which release 1.3 rebuilt from a clean checkout to the byte
-  (run rel-4). The read-back tables above are those of run handoff-r2 and
-  of release 1.3 where named.
+  those of the bases of release 1.3 (runs eng-s6 and vdet-s7), which
+  release 1.3 rebuilt from a clean checkout to the byte (run rel-4). The
+  read-back tables above are those of run handoff-r2 and of release 1.3
+  where named.
 - Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
   not fit this release.
 - Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but
