@@ -184,6 +184,45 @@ proc nearest_fit {cx cy radius} {
   return {}
 }
 
+# Put a group in each slot that the floorplan kept, in place of the slot's blockage. A slot lies
+# closer to a memory than a group elsewhere may, so it is not held to the keep-outs.
+set places {}
+if {[info exists spare_channel_slots]} {
+  set summary [open $reports/floorplan.txt]
+  set slots {}
+  foreach line [split [read $summary] \n] {
+    if {[lindex $line 0] eq "spare_slot_um"} { lappend slots [lrange $line 1 5] }
+  }
+  close $summary
+  if {![llength $slots]} { error "spares: the floorplan summary gives no spare slot" }
+  foreach slot $slots {
+    lassign $slot name x0 y0 x1 y1
+    set box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    set found 0
+    foreach blockage [[block] getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
+        odb::dbBlockage_destroy $blockage
+        set found 1
+        break
+      }
+    }
+    if {!$found} { error "spares: no blockage holds slot $name" }
+    set keepout_index [lsearch -exact $keepouts $box]
+    if {$keepout_index >= 0} { set keepouts [lreplace $keepouts $keepout_index $keepout_index] }
+    set x [expr {[dbu $x0] + (($gap + $site_width - 1) / $site_width) * $site_width}]
+    set y [dbu $y0]
+    if {$x + $group_dbu > [dbu $x1] || [row_holds $y $x [expr {$x + $group_dbu}]] eq "" \
+        || [row_holds [expr {$y + $row_height}] $x [expr {$x + $group_dbu}]] eq ""} {
+      error "spares: slot $name does not hold a group"
+    }
+    lappend places [list $x $y]
+    lappend placed_boxes $box
+  }
+  puts [format "Slot groups: %d" [llength $places]]
+}
+set slot_groups [llength $places]
+
 # Place the groups on a regular grid over the core, each at the nearest place that fits
 set pitch [dbu $spare_pitch]
 set columns [expr {max(1, int(round(double($core_x1 - $core_x0) / $pitch)))}]
@@ -191,7 +230,6 @@ set lines [expr {max(1, int(round(double($core_y1 - $core_y0) / $pitch)))}]
 set pitch_x [expr {($core_x1 - $core_x0) / $columns}]
 set pitch_y [expr {($core_y1 - $core_y0) / $lines}]
 set radius [dbu $spare_search_radius]
-set places {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
     set cx [expr {$core_x0 + $pitch_x / 2 + $column * $pitch_x}]
@@ -204,7 +242,7 @@ for {set line 0} {$line < $lines} {incr line} {
   }
 }
 puts [format "Grid: %d by %d points at %.1f by %.1f um, %d groups placed" $columns $lines \
-  [microns $pitch_x] [microns $pitch_y] [llength $places]]
+  [microns $pitch_x] [microns $pitch_y] [expr {[llength $places] - $slot_groups}]]
 
 # Distance from each placed standard cell to the nearest group centre
 proc cell_centres {} {

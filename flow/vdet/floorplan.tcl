@@ -235,7 +235,13 @@ proc guide_box {area cells} {
       set box [$bank getBBox]
       set x0 [microns [$box xMin]]
       set x1 [microns [$box xMax]]
-      set rows [expr {ceil($needed / ($x1 - $x0) / $site_height)}]
+      # The channel is drawn for capture_rows rows and one spare row, so a fence that needs more at
+      # the guide density is held to capture_rows and filled denser
+      set rows [expr {min($::capture_rows, ceil($needed / ($x1 - $x0) / $site_height))}]
+      set density [expr {$needed * $guide_density / (($x1 - $x0) * $rows * $site_height)}]
+      if {$density > $::guide_max_density} {
+        error [format "floorplan: the capture rows of %s would be %.0f%% full" $area [expr {100 * $density}]]
+      }
       if {[$bank getOrient] eq "MX"} {
         set y0 [expr {[microns [$box yMax]] + $sram_halo}]
         set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $site_height - 1e-6) * $site_height}]
@@ -448,6 +454,97 @@ set proj_rows_y0 [expr {$core_y0 + floor(($proj_y0 - $sram_halo - $core_y0) / $s
 close_area $bank_x1 $region_y1 $spine_x1 $proj_rows_y0
 add_blockage [expr {$spine_x1 - $engine_halo}] $core_y0 $core_x1 $core_y1
 
+# Reserve slots for spare groups in rows that groups of the middle region cannot reach within the
+# spare reach: the two closed rows of each outer bank's channel, and two rows each beside the south
+# ports' rows and the projection memory's pin rows. A slot is two rows as wide as a group and its
+# gaps, closed to the placer until the spare stage takes the blockage away and puts a group there.
+proc spare_group_width {} {
+  set gates 0.0
+  foreach {role master} $::spare_gates {
+    set gates [expr {$gates + [microns [[[ord::get_db] findMaster $master] getWidth]]}]
+  }
+  set flop [microns [[[ord::get_db] findMaster $::spare_flop_cell] getWidth]]
+  return [expr {max($gates, [llength $::spare_flops] / 2 * $flop)}]
+}
+
+# Rows alternate R0 and MX from the core's foot, so that neighbours share their supply rail
+proc row_orient {y} {
+  set row [lindex [[block] getRows] 0]
+  set steps [expr {round(([microns [[$row getBBox] yMin]] - $y) / $::site_height)}]
+  if {$steps % 2 == 0} { return [$row getOrient] }
+  return [expr {[$row getOrient] eq "R0" ? "MX" : "R0"}]
+}
+
+# Cut a box out of every placement blockage that overlaps it, keeping the rest of each as up to four boxes
+proc cut_blockages {x0 y0 x1 y1} {
+  foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    if {$bx0 >= $x1 || $x0 >= $bx1 || $by0 >= $y1 || $y0 >= $by1} { continue }
+    odb::dbBlockage_destroy $blockage
+    set pieces [list [list $bx0 $by0 $bx1 $y0] [list $bx0 $y1 $bx1 $by1] \
+                     [list $bx0 [expr {max($by0, $y0)}] $x0 [expr {min($by1, $y1)}]] \
+                     [list $x1 [expr {max($by0, $y0)}] $bx1 [expr {min($by1, $y1)}]]]
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} { odb::dbBlockage_create [block] $px0 $py0 $px1 $py1 }
+    }
+  }
+}
+
+set site_db [[lindex [[block] getRows] 0] getSite]
+set site_width_um [microns [$site_db getWidth]]
+set slot_width [expr {ceil(([spare_group_width] + 2 * $spare_gap) / $site_width_um - 1e-6) * $site_width_um}]
+set spare_slots {}
+proc spare_slot {name x_centre y0} {
+  global core_x0 site_db site_height site_width_um slot_width
+  set x0 [expr {$core_x0 + round(($x_centre - $slot_width / 2.0 - $core_x0) / $site_width_um) * $site_width_um}]
+  set x1 [expr {$x0 + $slot_width}]
+  set y1 [expr {$y0 + 2 * $site_height}]
+  set sites [expr {round($slot_width / $site_width_um)}]
+  foreach index {0 1} {
+    set y [expr {$y0 + $index * $site_height}]
+    odb::dbRow_create [block] ${name}_row$index $site_db [dbu $x0] [dbu $y] [row_orient $y] HORIZONTAL $sites \
+      [$site_db getWidth]
+  }
+  cut_blockages [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  lappend ::spare_slots [list $name $x0 $y0 $x1 $y1]
+  puts [format "Spare slot %s: %.2f %.2f %.2f %.2f" $name $x0 $y0 $x1 $y1]
+}
+
+# Slots along each outer bank's channel, between its kept rows and the inner bank
+foreach entry $banks {
+  lassign $entry pattern edge place
+  if {$place ne "outer"} { continue }
+  set box [[find_insts $bank_master $pattern 1] getBBox]
+  if {$edge eq "south"} {
+    set rows_y [expr {[microns [$box yMax]] + $sram_halo}]
+    set rows_y [expr {$core_y0 + ceil(($rows_y - $core_y0) / $site_height - 1e-6) * $site_height}]
+    set slot_y [expr {$rows_y + ($capture_rows + 1) * $site_height}]
+    set room [expr {[microns [$box yMax]] + $pair_channel - $slot_y}]
+  } else {
+    set rows_y [expr {[microns [$box yMin]] - $sram_halo}]
+    set rows_y [expr {$core_y0 + floor(($rows_y - $core_y0) / $site_height + 1e-6) * $site_height}]
+    set slot_y [expr {$rows_y - ($capture_rows + 3) * $site_height}]
+    set room [expr {$slot_y + 2 * $site_height - ([microns [$box yMin]] - $pair_channel)}]
+  }
+  if {$room < 2 * $site_height - 1e-3} {
+    error [format "floorplan: the channel of %s leaves %.2f um for a spare slot" $pattern $room]
+  }
+  set bank_name [string trim $pattern *]
+  for {set index 0} {$index < $spare_channel_slots} {incr index} {
+    set x_centre [expr {$bank_x0 + (2 * $index + 1) * $bank_width / (2.0 * $spare_channel_slots)}]
+    spare_slot ${bank_name}_$index $x_centre $slot_y
+  }
+}
+
+# One slot above the south ports' rows and one below the projection memory's pin rows, each centred
+# on the strip beside its pair
+set strip_centre [expr {($bank_x1 + $sram_halo + $spine_x1 - $engine_halo) / 2.0}]
+spare_slot south_ports $strip_centre [expr {$core_y0 + $south_port_rows * $site_height}]
+spare_slot proj_pins $strip_centre [expr {$proj_rows_y0 - 2 * $site_height}]
+
 # Fence each guide's cells
 foreach guide $guides {
   lassign $guide group area patterns
@@ -480,6 +577,9 @@ puts $summary [format "utilization_pct %.2f" [expr {100.0 * $scan_area / $free_a
 puts $summary [format "synth_utilization_pct %.2f" [expr {100.0 * $cell_area / $free_area}]]
 puts $summary "cut_demand $demand"
 puts $summary "cut_supply $supply"
+foreach slot $spare_slots {
+  puts $summary [format "spare_slot_um %s %.2f %.2f %.2f %.2f" {*}$slot]
+}
 close $summary
 
 save_stage 1_floorplan

@@ -85,6 +85,7 @@ set guides {
   {capture_3 pins:*u_bank3*  {u_line_store/u_bank3/*}}
 }
 set guide_density 0.6
+set guide_max_density 0.7
 set guide_fanin_depth 3
 
 # Cut across the bank stack, by the vertical signal layers and the share of their tracks that
@@ -153,19 +154,13 @@ set place_density 0.60
 
 # Spare cells: groups on a grid over the rows, placed after global placement and fixed. Each group
 # has flops on both clocks that the AXI register path uses.
-# The top's groups hold two of each small gate, because they stand farther apart than the partition's
 set spare_gates {
-  inv0    sg13g2_inv_2
-  inv1    sg13g2_inv_2
+  inv     sg13g2_inv_2
   buf     sg13g2_buf_2
-  nand2a  sg13g2_nand2_1
-  nand2b  sg13g2_nand2_1
-  nor2a   sg13g2_nor2_1
-  nor2b   sg13g2_nor2_1
-  aoi21a  sg13g2_a21oi_1
-  aoi21b  sg13g2_a21oi_1
-  oai21a  sg13g2_o21ai_1
-  oai21b  sg13g2_o21ai_1
+  nand2   sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  aoi21   sg13g2_a21oi_1
+  oai21   sg13g2_o21ai_1
   mux2    sg13g2_mux2_1
   xor2    sg13g2_xor2_1
   dly0    sg13g2_dlygate4sd3_1
@@ -174,8 +169,6 @@ set spare_gates {
   tielo0  sg13g2_tielo
   tielo1  sg13g2_tielo
   tielo2  sg13g2_tielo
-  tielo3  sg13g2_tielo
-  tielo4  sg13g2_tielo
   tiehi0  sg13g2_tiehi
 }
 set spare_flops {
@@ -195,9 +188,11 @@ set spare_pitch 210
 set spare_search_radius 80
 set spare_reach 150
 set spare_extra_groups 4
-# The reach binds in the middle region. The capture rows and the port rows get groups where they fit,
-# to a longer reach.
+# The reach binds in the middle region. The outer banks' channels, the south ports' rows and the
+# projection memory's pin rows get groups in slots that the floorplan keeps for them, three along each
+# channel so that every capture register lies within the reach.
 set spare_reach_region middle
+set spare_channel_slots 3
 set spare_outer_reach 300
 set spare_outer_groups 8
 # The capture rows' fences are sized for the capture registers, which a group there pushes along the
