@@ -138,6 +138,7 @@ if {[file readable $partition_spef]} {
 # Check that every driven net has parasitics
 # A driver without loads (an unused memory output) has no net in the SPEF and is left out. report_net
 # counts the loads across the partitions' ports, which get_pins -of_objects on the net does not.
+sta::find_logic_constants
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set partial {}
@@ -155,6 +156,10 @@ foreach line [split $annotation \n] {
     if {$net eq ""} { continue }
     with_output_to_variable text [list report_net [get_full_name $net]]
     if {[regexp {Number of loads: 0\M} $text]} { continue }
+    # A tie cell's output, and the buffers after it, hold a constant, which wires estimated from a
+    # placement leave out and which no path times
+    with_output_to_variable value [list report_constant $object]
+    if {[regexp {\s[01]\s*$} $value]} { continue }
   }
   if {$list eq "unannotated"} { lappend unannotated $line } else { lappend partial $line }
 }

@@ -131,6 +131,25 @@ $(VDET_DIR)/10_repair.odb: $(VDET_DIR)/9_balance.odb flow/cts_repair.tcl $(VDET_
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_INPUT_STAGE=9_balance $(call layout,flow/cts_repair.tcl,$(VDET_DIR)/10_repair.log)
 	grep -E "^(Before|After) repair" $(VDET_DIR)/10_repair.log
 
+# The top after its tree and repair, with wires estimated from the placement, in the form of a sign-off
+# run's folder, so that flat timing and the views check read the boundary before routing
+VDET_PLACED_DIR := $(VDET_DIR)/placed
+
+$(VDET_PLACED_DIR)/layout/final.v: $(VDET_DIR)/10_repair.odb flow/placed_parasitics.tcl $(VDET_COMMON)
+	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_PLACED_STAGE=10_repair FLOW_PLACED_DIR=$(VDET_PLACED_DIR) \
+	  $(call layout,flow/placed_parasitics.tcl,$(VDET_DIR)/placed.log)
+	grep -E "^(Wrote|Placed)" $(VDET_DIR)/placed.log
+
+# Both readings run, and the target fails at the end if either did. Shift-mode hold from the ports
+# is padded only after routing (15_eco_shift), so it can miss here.
+.PHONY: vdet_placed_checks
+vdet_placed_checks: $(VDET_PLACED_DIR)/layout/final.v
+	@failed=0; \
+	$(MAKE) flat_timing FLAT_TOP_RUN=$(VDET_PLACED_DIR) FLAT_DIR=build/flat_placed || failed=$$((failed + 1)); \
+	$(MAKE) compare_views COMPARE_TOP_RUN=$(VDET_PLACED_DIR) COMPARE_DIR=build/compare_placed || failed=$$((failed + 1)); \
+	echo "Placed readings: $$failed of 2 failed"; \
+	test $$failed -eq 0
+
 # Diodes at the engines' pins, then global and detailed route, fill and the repair on extracted wires
 $(VDET_DIR)/10_diodes.odb: $(VDET_DIR)/10_repair.odb flow/vdet/engine_diodes.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/vdet/engine_diodes.tcl,$(VDET_DIR)/10_diodes.log)
