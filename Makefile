@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/spares.mk
 include flow/docs.mk
 include flow/antenna_strict.mk
+include flow/power.mk
 include eco/eco.mk
 include tools/eco.mk
 include flow/vdet/eco.mk
@@ -28,7 +29,7 @@ SIGNOFF ?= signoff
 # Give SIGNOFF_FLAGS=--release to make signoff for a release, whose bars leave nothing open
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff reference
+.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff reference vdet_extra_drc
 
 all: engine_place vdet_place
 
@@ -45,6 +46,7 @@ test:
 	python3 flow/check_docs.py
 	python3 -m unittest discover -s tests/model
 	python3 -m unittest discover -s tests/eco1
+	python3 -m unittest discover -s tests/power
 	python3 model/vdet_model.py --quiet tests/cases/*/
 	tclsh port/map_kit.tcl --check
 	tests/wrappers/run.sh 1
@@ -101,7 +103,17 @@ SIGNOFF_STEPS = \
   "tests/xprop/run.sh $(VDET_DIR)/final.v $(ENGINE_DIR)/final.v" \
   "tests/scan/run.sh $(ENGINE_DIR)/final.v $(VDET_DIR)/final.v" \
   "$(MAKE) flat_timing" \
-  "$(MAKE) compare_views"
+  "$(MAKE) compare_views" \
+  "$(MAKE) power" \
+  "$(MAKE) vdet_extra_drc"
+
+# The kit's extra DRC rules on the top's filled GDS, from a copy of its configuration with them on.
+# The top's own sign-off runs the main rules alone, as a release of this size does.
+vdet_extra_drc:
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/vdet.toml > build/signoff/vdet_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/vdet_extra.toml
+	$(SIGNOFF) run build/signoff/vdet_extra.toml --only drc --out build/signoff/extra.vdet
 
 signoff:
 	@failed=0; \
