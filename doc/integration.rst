@@ -284,31 +284,36 @@ function can be made in metal only. The spares stand in groups of two rows,
 on a grid of about 210 um over the standard-cell rows, with extra groups where
 a cell would lie more than 150 um from the nearest group. A group is placed
 after the first global placement and is fixed, so the later placement steps
-move other cells round it. No group goes where the rows round it are already
-more than 75% full, which keeps them out of the rows of the port buffers, and
-none goes into the top's fenced capture rows, where a group pushed the capture
-registers along the rows (run vdet-s7).
+move other cells round it. No grid group goes where the rows round it are
+already more than 75% full, or into the top's fenced capture rows, where a
+group pushed the capture registers along the rows (run vdet-s7).
+
+The top's outer rows cannot take a grid group: the capture rows of the outer
+banks are fenced, and the south port rows and the rows under the projection
+memory's pins are full of port and pin buffers. The top's floorplan therefore
+keeps slots for groups there (``spare_slot_um`` in its summary): two rows in
+the closed part of each outer bank's channel, three along the bank, two rows
+above the south port rows and two below the projection memory's pin rows,
+each centred on the strip beside its pair. A slot is a placement blockage over
+rows as wide as a group, which the spare stage takes away before it puts a
+group there.
 
 ================ ============================= ==========================================
 cell             in each group                 connection in the base
 ================ ============================= ==========================================
-inverter         ``sg13g2_inv_2``, two at the  input tied low, output open
-                 top
+inverter         ``sg13g2_inv_2``              input tied low, output open
 buffer           ``sg13g2_buf_2``              input tied low, output open
 NAND2, NOR2      ``sg13g2_nand2_1``,           inputs tied low, outputs open
-                 ``sg13g2_nor2_1``, two of
-                 each at the top
+                 ``sg13g2_nor2_1``
 AOI21, OAI21     ``sg13g2_a21oi_1``,           inputs tied low, outputs open
-                 ``sg13g2_o21ai_1``, two of
-                 each at the top
+                 ``sg13g2_o21ai_1``
 MUX2, XOR2       ``sg13g2_mux2_1``,            inputs tied low, outputs open
                  ``sg13g2_xor2_1``
 delay cells      ``sg13g2_dlygate4sd3_1``,     input tied low, output open, for hold
                  ``sg13g2_dlygate4sd1_1``
 antenna diode    ``sg13g2_antennanp``          unconnected
-tie cells        ``sg13g2_tielo`` (three in    drive the group's tied inputs, at most
-                 the partition, five at the    8 pins each
-                 top), one ``sg13g2_tiehi``
+tie cells        three ``sg13g2_tielo``, one   drive the group's tied inputs, at most
+                 ``sg13g2_tiehi``              8 pins each
 scan flops       ``sg13g2_sdfrbpq_1``:         clock connected, ``RESET_B`` tied high,
                  two on ``core_clk`` in        ``D`` tied low, in the scan chain of
                  the partition, two on         their own clock tree
@@ -316,7 +321,9 @@ scan flops       ``sg13g2_sdfrbpq_1``:         clock connected, ``RESET_B`` tied
                  ``axi_clk`` at the top
 ================ ============================= ==========================================
 
-A group holds 17 cells in the partition and 25 at the top. The gates and
+A group holds 17 cells in the partition and 18 at the top. Release 1.3's
+top groups held two of each small gate, because its 16 groups stood far
+apart; the 23 groups of release 1.4 stand closer, and hold one. The gates and
 their tie nets are set dont_touch, so no repair takes or removes them. The
 flops are left free, because the clock tree builder must buffer their
 clocks. Each spare flop's clock pin is connected before the scan stitch, so
@@ -328,29 +335,25 @@ The spare map of each level (``views/<level>/<level>.spares.csv``, written by
 ``rebuilt`` check) lists each spare cell with its place, its clock, its chain
 and whether a change has taken it (``status``: ``spare`` or ``taken``). The
 reach is the distance from a standard cell's centre to the centre of the nearest
-group, measured on the base layouts of release 1.3 (runs eng-s6 and vdet-s7):
+group, measured on the base layouts of release 1.4 (runs eng-s7 and vdet-s8):
 
 ====================================== ======= ============ ===============
 area                                   groups  cells        farthest (um)
 ====================================== ======= ============ ===============
-``vdet_engine``, every row             29      31,562       152.5
-``vdet``, middle region                16      20,996       146.4
-``vdet``, capture rows of banks 1, 2   0       883          122.8
-``vdet``, capture rows of banks 0, 3   0       933          309.1
-``vdet``, rows north of the region     0       429          295.8
-``vdet``, south port rows              0       511          507.9
+``vdet_engine``, every row             29      31,567       152.5
+``vdet``, middle region                15      21,118       143.7
+``vdet``, capture rows of bank 0       3       449          131.4
+``vdet``, capture rows of bank 1       0       444          124.8
+``vdet``, capture rows of bank 2       0       430          126.5
+``vdet``, capture rows of bank 3       3       438          131.9
+``vdet``, rows north of the region     1       446          130.7
+``vdet``, south port rows              1       517          130.9
 ====================================== ======= ============ ===============
 
-The capture rows beside the banks and the rows north of the middle region are
-narrow, and no group stands in them: the capture rows are fenced and kept
-free of spares, the north rows have no room for a group. The capture rows of
-banks 1 and 2 lie within 123 um of a group in the middle region, those of
-banks 0 and 3, at the ends of the spine, up to 309 um. No group fits in the
-south port rows, which the port buffers fill, nor in the rows beside the
-projection memory, so a change there takes spares from the middle region and
-needs longer wires. The partition holds 493 spare cells (1.54% of its
-32,055 placed cells, fill and decap left out) and the top 400 (1.66% of
-24,152).
+The capture rows of banks 1 and 2 lie beside the middle region and are
+reached from its groups. Every area of both levels lies within about 150 um
+of a group. The partition holds 493 spare cells (1.54% of its 32,060 placed
+cells, fill and decap left out) and the top 414 (1.71% of 24,256).
 
 Metal-only changes
 ------------------
