@@ -173,7 +173,7 @@ offset   name              type  reset       function
 0x04     CTRL              RW    0           bit 0 enable
 0x08     STATUS            RO    0           bit 0 detection active, bit 1 busy,
                                              bit 2 cascade write allowed,
-                                             bit 3 boxes lost (``vdet_eco1`` only)
+                                             bit 3 boxes lost
 0x0C     DARK_THRESH       RW    40          bits 7:0
 0x10     EDGE_THRESH       RW    600         bits 15:0
 0x14     SYM_MAX           RW    0xFFFFF     bits 19:0
@@ -206,8 +206,7 @@ Boxes lost
 ~~~~~~~~~~
 
 ``STATUS.boxes lost`` (bit 3) tells software that a box was dropped since a
-read last showed the bit set. It exists in the design after its first
-metal-only change, ``vdet_eco1``. In the base design the bit reads 0.
+read last showed the bit set.
 
 Every box that is counted in ``BOXES_DROPPED`` or ``BOXES_STALE`` sets the
 bit, at the core clock edge at which the counter counts it. Call E the
@@ -282,7 +281,7 @@ line-store bank: reads of several engines        Round-robin among engines whose
 four engine record ports                         Round-robin into the output FIFO.
 AXI read and write to one register               The read is served first.
 counter read while counting                      The value at the edge that takes the address.
-drop and ``STATUS`` read (``vdet_eco1``)         A drop from the edge that takes the address on stays
+drop and ``STATUS`` read                         A drop from the edge that takes the address on stays
                                                  set after the read's clear.
 ===============================================  =======================================================
 

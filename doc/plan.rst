@@ -190,9 +190,9 @@ Structure
 ---------
 
 The top level ``vdet`` holds the pixel front end, the box search, the
-dispatcher, the line store, the result merge, the AXI4-Lite registers and the
-cascade loader. Four copies of the hardened partition ``vdet_engine``
-(``u_engine0`` to ``u_engine3``) verify the boxes.
+dispatcher, the line store, the result merge, the AXI4-Lite registers, the
+boxes-lost flag and the cascade loader. Four copies of the hardened partition
+``vdet_engine`` (``u_engine0`` to ``u_engine3``) verify the boxes.
 
 Top-level units
 ~~~~~~~~~~~~~~~
@@ -233,6 +233,17 @@ Top-level units
 
 ``axi_regs``
   AXI4-Lite slave, register file, counter readback and cascade staging.
+
+``lost_flag``
+  ``STATUS.boxes lost`` (bit 3) in the core domain, set by every box that the
+  dispatcher drops, whether the queue is full or the box is stale. The AXI
+  side flips one toggle at the edge that takes the address of a ``STATUS``
+  read and another at the R handshake of a ``STATUS`` read that returned the
+  bit set. A second register collects the drops from the address edge on,
+  and the clear sets the bit to that register, so a drop between the value
+  taken and the clear stays set. Both toggles return to 0 while either
+  domain is blocked, so an AXI reset is never taken for a read or a clear.
+  The rule is in the Interface specification, section Boxes lost.
 
 ``cascade_load``
   Writes each staged cascade entry into all four engines and collects their
@@ -621,7 +632,8 @@ core_clk    pix_clk     core reset into the FIFO write side,  the same
 core_clk    axi_clk     counter values, status, commit        setup and hold of related clocks with the
                         acknowledge toggle, block             0.2 ns window
 axi_clk     core_clk    register values, cascade entry,       the same
-                        commit request toggle, block
+                        commit request toggle, ``STATUS``
+                        read and clear toggles, block
 ports       each domain ``core_rst_n``, ``axi_rst_n``,        max delay of 8.417 ns from the port, no
                         ``pix_rst_n``, through synchronizers  hold check
 =========== =========== ===================================== ===========================================
