@@ -365,6 +365,49 @@ def evaluate_box(image, proposal, entries, regs, written=None, trace=False):
     return BoxResult(proposal, word, swept, stats, result, vehicle, complete)
 
 
+# STATUS.boxes lost
+
+LOST_EVENTS = ("core_reset", "axi_reset", "take", "handshake", "drop")
+
+LostResult = namedtuple("LostResult", "reads lost")
+
+
+def boxes_lost(events, lost=0):
+    # Events of one cycle act in the order of LOST_EVENTS, so a drop in the
+    # cycle that takes a read's value is left out of the value and kept after
+    # the read's clear. The interface allows either outcome, and this is the RTL's.
+    for cycle, name in events:
+        if name not in LOST_EVENTS:
+            raise ValueError("unknown boxes-lost event %r at cycle %d" % (name, cycle))
+    ordered = sorted(events, key=lambda event: (event[0], LOST_EVENTS.index(event[1])))
+
+    reads = []
+    waiting = None
+    after = 0
+    for cycle, name in ordered:
+        if name == "core_reset":
+            lost = 0
+            after = 0
+        elif name == "axi_reset":
+            waiting = None
+        elif name == "take":
+            if waiting is not None:
+                raise ValueError("STATUS read taken at cycle %d while another waits for its handshake" % cycle)
+            waiting = lost
+            after = 0
+            reads.append(lost)
+        elif name == "handshake":
+            if waiting is None:
+                raise ValueError("R handshake at cycle %d without a STATUS read waiting" % cycle)
+            if waiting:
+                lost = after
+            waiting = None
+        else:
+            lost = 1
+            after = 1
+    return LostResult(reads, lost)
+
+
 # Case files
 
 def read_hex(path):
