@@ -50,42 +50,75 @@ DR-16        minor    A frame start just after a reset is dropped.          The 
                                                                             both sides.
 DR-17        minor    core_rst_n drops res_valid without a handshake.       The interface states that an offered record is lost   Bench run ``resets``.
                                                                             and which reset the receiver must share.
-DR-18        serious  A drop in the core cycle after the read value of      A drop after the value was taken and before the       Unit bench ``lost_flag_tb`` (``vdet_eco1``):
-                      ``boxes lost`` was taken, and before the clear acts,  clear leaves the bit set: the flag keeps a second     one drop in each core cycle from two before
-                      is cleared unseen.                                    bit of drops since the value was taken, and the       the value is taken to two after the clear,
-                                                                            clear drops only what the returned value showed.      each followed by a second read (486 cases).
-                                                                                                                                  Bench runs ``workload`` and
-                                                                                                                                  ``backpressure`` of ``vdet_eco1``.
-DR-19        serious  A STATUS read cut off by an AXI reset, or an AXI      The bit clears at the R handshake of a STATUS read    Unit bench ``lost_flag_tb``; bench run
-                      reset alone, clears ``boxes lost``.                   that returned it set. Both toggles are blocked in     ``backpressure`` of ``vdet_eco1``: an AXI
-                                                                            either domain's reset as the cascade commit is.       reset with a read waiting on ``axi_rready``
-                                                                                                                                  and one while idle, each followed by a read
-                                                                                                                                  that must return 1, a core reset, a run in
-                                                                                                                                  test mode with ``scan_en`` low.
+DR-18        serious  A drop in the core cycle after the read value of      A drop after the value was taken and before the clear Unit bench ``lost_flag_tb``: one drop in
+                      ``boxes lost`` was taken, and before the clear acts,  leaves the bit set: the flag keeps a second bit of    each core cycle from two before the value
+                      is cleared unseen.                                    drops since the value was taken, and the clear drops  is taken to two after the clear, each
+                                                                            only what the returned value showed.                  followed by a second read (486 cases); the
+                                                                                                                                  model's ``boxes_lost`` with its self-test;
+                                                                                                                                  bench runs ``workload`` and
+                                                                                                                                  ``backpressure``, base runs since release
+                                                                                                                                  1.4.
+DR-19        serious  A STATUS read cut off by an AXI reset, or an AXI      The bit clears at the R handshake of a STATUS read    Unit bench ``lost_flag_tb``; the model's
+                      reset alone, clears ``boxes lost``.                   that returned it set. Both toggles are blocked in     self-test; bench run ``backpressure``: an
+                                                                            either domain's reset as the cascade commit is.       AXI reset with a read waiting on
+                                                                                                                                  ``axi_rready`` and one while idle, each
+                                                                                                                                  followed by a read that must return 1, a
+                                                                                                                                  core reset, a run in test mode with
+                                                                                                                                  ``scan_en`` low.
 DR-20        serious  Spare flops have no clock before the tree is built,   Each spare flop's clock pin is connected before the   Spare maps of both levels (clock and chain
                       and the top has no ``axi_clk`` spares.                scan stitch, two on ``core_clk`` in each partition    of each flop); scan shift simulation, 48 of
                                                                             group, two on ``core_clk`` and one on ``axi_clk`` in  48 through all 20 chains with the spares
-                                                                            each top group, each in its own tree's chain          (runs eng-s6, vdet-s7); sign-off
-                                                                            segment.                                              ``crossings`` and ``clocks``.
-DR-21        serious  The change cannot be routed on Metal1 to Metal3, so   Only signal metal may change (Metal1 to Metal5, Via1  Per-layer XOR of the base and the changed
-                      a layer limit there cannot be met.                    to Via4), with the fewest masks as the aim; nets      GDS (``flow/xor_gds.py``, seen to fail on a
-                                                                            that only gain a load keep their wires; each group    moved cell), the splice's layer check and
-                                                                            holds an antenna diode.                               sign-off ``frozen`` (runs eco1-r1,
+                                                                            each top group, each in its own tree's chain segment. (runs eng-s6, vdet-s7, eng-s7, vdet-s8);
+                                                                                                                                  sign-off ``crossings`` and ``clocks``.
+DR-21        serious  The change cannot be routed on Metal1 to Metal3, so a Only signal metal may change (Metal1 to Metal5, Via1  Per-layer XOR of the base and the changed
+                      layer limit there cannot be met.                      to Via4), with the fewest masks as the aim; nets that GDS (``flow/xor_gds.py``, seen to fail on a
+                                                                            only gain a load keep their wires; each group holds   moved cell), the splice's layer check and
+                                                                            an antenna diode.                                     sign-off ``frozen`` (runs eco1-r1,
                                                                                                                                   eco1-r2); ``tests/eco1`` for the layer
                                                                                                                                   check and the splice's joints.
-DR-22        serious  Hold on new paths between ``core_clk`` and            One ``sg13g2_dlygate4sd3_1`` and one                  ``reports/eco1_hold.txt`` of the stage (both
-                      ``axi_clk`` cannot be met from the spares.            ``sg13g2_dlygate4sd1_1`` in every group; the stage    corners, before routing) and sign-off hold
-                                                                            reads the new paths' minimum slack at slow and fast   of ``vdet_eco1`` (runs eco1-r2, rel-4);
-                                                                            before routing and gives them delay cells.            ``make vdet_eco1_paths`` after routing,
-                                                                                                                                  hold +0.194 ns between the clocks at fast
-                                                                                                                                  in functional mode (run eco1-r2) and
-                                                                                                                                  +0.156 ns in shift mode, on a test-mode
-                                                                                                                                  removal path from ``axi_rst_n`` (run rel-4).
-DR-23        minor    Smaller points: the lock needs a limits file of the   ``signoff/vdet_eco1.limits.toml`` includes the top's  ``signoff lock``; sign-off ``frozen`` of
-                      change's own name, taken spares must keep their       limits; spares keep their names; the reach is stated  ``vdet_eco1`` (placement, cells added and
-                      names, the reach is short only where groups fit,      per area (integration notes, section Spare cells);    removed 0); spare maps (status ``FIRM``);
-                      spares must stay put, and the change's ``rtl`` check  groups are FIRM after placement; ``vdet_eco1`` has    ``rtl`` and ``equiv`` of ``vdet_eco1``
-                      needs the patched RTL.                                its own design description.                           against the patched synthesis.
+DR-22        serious  Hold on new paths between ``core_clk`` and            One ``sg13g2_dlygate4sd3_1`` and one                  The stage's reading of the new paths before
+                      ``axi_clk`` cannot be met from the spares.            ``sg13g2_dlygate4sd1_1`` in every group; the stage    routing and ``make eco_paths`` after
+                                                                            reads the new paths' minimum slack at slow and fast   routing, in both modes; in release 1.3 hold
+                                                                            before routing and gives them delay cells.            +0.194 ns between the clocks at fast in
+                                                                                                                                  functional mode (run eco1-r2) and +0.156 ns
+                                                                                                                                  in shift mode, on a test-mode removal path
+                                                                                                                                  from ``axi_rst_n`` (run rel-4).
+DR-23        minor    Smaller points: the lock needs a limits file of the   A change's configuration includes a limits file of    ``signoff lock``; sign-off ``frozen`` of
+                      change's own name, taken spares must keep their       its own name (``vdet_eco1``'s in release 1.3, retired ``vdet_eco1`` (placement, cells added and
+                      names, the reach is short only where groups fit,      with the change in release 1.4); spares keep their    removed 0); spare maps (status ``FIRM``);
+                      spares must stay put, and the change's ``rtl`` check  names; the reach is stated per area (integration      ``rtl`` and ``equiv`` of ``vdet_eco1``
+                      needs the patched RTL.                                notes, section Spare cells); groups are FIRM after    against the patched synthesis (runs
+                                                                            placement; a change has its own design description.   eco1-r2, rel-4).
+DR-24        serious  The roll-in's RTL adds ``lost_flag.sv``, which only   Both design descriptions name ``lost_flag.sv``.       Sign-off ``lock``, ``design``, ``bench``,
+                      the change's design description named, so the         ``vdet_eco1``'s configuration, limits and patches     ``mutants`` and ``coverage`` of both levels
+                      partition's bench, which elaborates the whole top,    leave with the change, and the metal-only stage       after the roll-in, and the whole sign-offs
+                      its gate-level runs, mutants and power would fail,    points at the next one.                               of both levels (runs eng-s7, vdet-s8).
+                      and the change's locked limits needed a configuration
+                      of its name.
+DR-25        serious  Power goals fixed before anything is measured could   Release 1.4 measures the power by class, unit and     ``make power`` on the final layouts of both
+                      be out of reach, since the coarse levers (gated sweep kind of cell on the final layouts, with gate and      levels (run power-r1); ``tests/power``,
+                      banks, qualified memory enables, 50 clock gates an    memory enable duties, the sweep's toggle rates and    seen to fail on a cut instance table.
+                      engine) are already in, and a goal left open fails    the energy per record, and ranks candidate fixes by
+                      every release.                                        estimated saving. Release 1.5 draws its goals from
+                                                                            that table.
+DR-26        serious  The engines carry 138.8 of the top's 159.1 mW, so     The table gives the top's own share apart, with each  The top's own row of ``make power`` (run
+                      engines that overshoot their goal would let the top   engine at its own run's power, and release 1.5 states power-r1).
+                      pass with no work of its own.                         the top's own budget.
+DR-27        serious  The partition catches 26 of 30 mutants against a bar  The mutant draw runs on each RTL change before it     Mutants of the roll-in's RTL before it
+                      of 85%, so one new survivor fails it, and a           lands, and a survivor that changes no port needs an   landed: top 90% and 75% (27 of 30, 15 of
+                      power-only mutant changes no port while the bench is  ended equivalence proof.                              20), partition 86.7% and 95%, as
+                      locked.                                                                                                     ``vdet_eco1`` in run rel-4; the whole
+                                                                                                                                  sign-offs of runs eng-s7 and vdet-s8.
+DR-28        serious  Reshaping the partition's tree moves the views'       The hold margins stay (0.1 ns in both flows' repair,  ``make vdet_placed_checks`` on the placed
+                      insertion delay under every path between top and      0.05 ns in the top's routed repair). The partition    top and flat timing and the views check of
+                      engine, the top's flat shift-mode hold read +0.040    and its views are finished before the top's clock     the final layouts (runs vdet-s8, rel-5).
+                      ns, and the views check passed at 0.055 ns against    tree, and flat timing and the views check are read at
+                      0.06 ns.                                              placement as well as on the final layouts.
+DR-29        minor    The tree stage cannot clone gates, each new gate      Gates are split in the RTL. The reference synthesis   ``make port_mapping`` wrote the table
+                      needs the reference synthesis and the mapping table   and the mapping table are made again with each RTL    unchanged from the reference of the
+                      made again, and the ``record`` check holds figures    change, and a change of power is recorded at both     rolled-in RTL, and both port checks passed;
+                      within 2%.                                            levels.                                               sign-off ``record`` of both levels (runs
+                                                                                                                                  eng-s7, vdet-s8).
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513
