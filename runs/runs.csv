@@ -45,3 +45,7 @@ eng-s6,2026-12-24,vdet_engine,signoff,0.466,0.000,0.014,0,0,762006,base with spa
 vdet-s7,2026-12-24,vdet,signoff,0.264,0.000,0.062,0.4% of die over 100%,0,474609,base with spares: 16 groups and 400 spare cells (1.66% of 24152 placed) kept out of the capture fences; middle region within 146.4 um; hold repair after design and setup repairs (hold back to +0.062); AXI tree 0.19 ns early at slow; port hold padding 0.35 ns; whole sign-off with --record SIGNOFF PASS (31 passed)
 eco1-r2,2026-12-24,vdet_eco1,signoff,0.264,0.000,0.060,,0,474609,metal-only change on base vdet-s7: 48 spares and 4 delay cells and 1 diode; 0 cells added or moved; 110 nets rerouted; 9 signal masks; whole sign-off FAIL on parasitics only (3 branch nets split); splice joins branches to old nodes; then --only parasitics slack electrical frozen routing PASS; whole and release not rerun
 rel-4,2026-12-24,all,release,0.264,0.000,0.014,0.4% of die over 100%,0,474609,release 1.3 at b4978a4 from a clean checkout: vdet_engine vdet and vdet_eco1 SIGNOFF PASS with --release; final DEFs and GDS equal eng-s6 vdet-s7 and eco1-r2; every own check passes on both bases and the changed top; stricter antenna reading 0 markers on all three GDS; make handoff and make reference pass
+mut-r3,2026-12-24,both,RTL,,,,,,,STATUS bit 3 rolled into the base RTL; lock design bench mutants coverage of both levels before it landed: top 90%/75% (the draw of vdet_eco1 in rel-4) and partition 86.7%/95%; lines and branches top 99.4%/98.7% and partition 99.7%/99.0%
+eng-s7,2026-12-24,vdet_engine,signoff,0.466,0.000,0.117,0,0,762088,base of release 1.4: routed shift-mode hold repair (5 delay cells) takes shift hold from +0.014 to +0.117; whole sign-off with --record SIGNOFF PASS (30 passed); rebuilt to the byte (final DEF 21041706)
+vdet-s8,2026-12-24,vdet,signoff,0.575,0.000,0.061,2700 tracks on 1454 gcell edges at global route,0,474573,base of release 1.4 with bit 3: spare slots in the outer rows (23 groups and 414 cells; every area within 143.7 um); capture fences of the outer banks held to three rows; whole sign-off with --record SIGNOFF PASS (31 passed); placed readings: views check 0.054 and shift hold -0.076 before the routed shift repair
+power-r1,2026-12-24,both,power,,,,,,,power by class unit and kind of cell on eng-s7 and vdet-s8: partition 34.7 mW and top 158.6 mW with its own share 19.9 mW; flops and clock tree 77% and 83%; ranked candidates with the largest 13.3 mW over four engines (lane banks addressed)
