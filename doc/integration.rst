@@ -88,23 +88,26 @@ VSS    21.12        the same
 The static drop limit is 2% of the supply on each rail for the block as a
 whole. It is shared as 1% for the top's grid from the feed points and 1%
 inside each engine from its own supply pins (Narrows-VDET specification,
-section Power). The last sign-off of each level measured, on the sustained
-workload:
+section Power). The sign-offs of release 1.4's bases measured, on the
+sustained workload:
 
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.55 mV, 0.71%    10.43 mV, 0.87%   159.1 mW  vdet-s7
-vdet_engine       1%       0.90 mV, 0.075%   0.63 mV, 0.053%   34.7 mW   eng-s6
+vdet, top grid    1%       8.50 mV, 0.71%    10.37 mV, 0.86%   158.6 mW  vdet-s8
+vdet_engine       1%       0.90 mV, 0.075%   0.63 mV, 0.053%   34.7 mW   eng-s7
                                                                each
-sum of the two    2%       0.79%             0.92%
+sum of the two    2%       0.78%             0.92%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.45 mV on VDD and 11.06 mV on VSS. Of the top's 159.1 mW, 141.3 mW is drawn by macros
-(the engines and the memories). Keep the chip grid's own drop up to the feed
+add up to 9.39 mV on VDD and 11.00 mV on VSS. Of the top's 158.6 mW, 141.2 mW
+is drawn by macros: the four engines at 34.7 mW each and the top's five
+memories at 2.4 mW. The top's own cells draw 19.9 mW, of which its flops take
+10.8 mW and its clock tree 5.6 mW (run power-r1, which breaks both levels
+down by class, unit and kind of cell). Keep the chip grid's own drop up to the feed
 points within the chip's limit less these 2%.
 
 Clocks
@@ -596,8 +599,8 @@ vdet          2.278 - 2.990  1.439 - 1.894  0.953 - 1.288
 vdet_engine   1.632 - 1.832  1.032 - 1.162  0.682 - 0.780
 ============= ============== ============== ==============
 
-The read-back of release 1.3 reads the top's insertion as 2.119 to
-2.865 ns at slow and 0.938 to 1.299 ns at fast in the base. The typical
+The read-back of release 1.4 reads the top's insertion as 2.352 to
+3.021 ns at slow and 1.002 to 1.224 ns at fast (run vdet-s8). The typical
 corner and the partition were not read again. The hold times at the inputs
 contain this insertion. Build the chip's clock tree so that the registers
 that drive the block reach it about that much later than the clock port.
@@ -679,11 +682,13 @@ Known limitations
 -----------------
 
 - The outline, pin tables and feed points above are those of release 1.2,
-  which release 1.3 keeps. The drop figures, views and spare figures are
-  those of the bases of release 1.3 (runs eng-s6 and vdet-s7), which
-  release 1.3 rebuilt from a clean checkout to the byte (run rel-4). The
-  read-back tables above are those of run handoff-r2 and of release 1.3
+  which releases 1.3 and 1.4 keep. The drop, power and spare figures are
+  those of the bases of release 1.4 (runs eng-s7 and vdet-s8). The
+  read-back tables above are those of run handoff-r2 and of release 1.4
   where named.
+- Release 1.3 (commit b4978a4, run rel-4) had STATUS bit 3 only in the
+  metal-only change ``vdet_eco1`` and other spare groups at the top. Its
+  views do not fit this release.
 - Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
   not fit this release.
 - Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but
@@ -702,8 +707,10 @@ Known limitations
   corners only, on one path each way. The sign-off checks only that the
   committed views equal the built ones.
 - Both levels' GDS carry fill. The top's sign-off runs the kit's density
-  rules, which read the four partitions inside it. The top's rule decks run
-  the kit's main rules only, and the partition runs the extra rules too.
+  rules, which read the four partitions inside it. The top's own sign-off
+  runs the kit's main rules only, and ``make signoff`` then reads the top's
+  filled GDS with the extra rules as well (``make vdet_extra_drc``). The
+  partition's sign-off runs both.
 - On its own, the partition misses the global TopMetal2 density (0% against
   a minimum of 25%, run fill-r1), because the top's supply straps cross it on
   that layer and leave no room for fill. Its sign-off therefore runs without
@@ -715,6 +722,3 @@ Known limitations
   the plain memory models of ``tb/models``, and only the port check, the
   scan shift, the reset X check and the unit benches use the kit's models
   (see Memory models in simulation).
-- The top's spare groups reach the south port rows only from up to
-  508 um, and the capture rows of banks 0 and 3 from up to 309 um (section
-  Spare cells). A change there needs longer wires and more masks.
