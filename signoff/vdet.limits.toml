@@ -68,3 +68,9 @@ max = 600
 [[goal]]
 figure = "die_area_um2"
 max = 8100000
+
+# Power on the workload, 13.0% below the 158.6 mW of release 1.4's base. The top's figure takes each
+# engine at its own run's power, so this is four engines at 30.0 mW and 18.0 mW for the top's own cells.
+[[goal]]
+figure = "power_mw"
+max = 138.0

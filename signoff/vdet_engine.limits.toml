@@ -30,3 +30,10 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "die_area_um2"
 max = 1590000
+
+# Power on the workload, 13.5% below the 34.7 mW of release 1.4's base: the ranked candidate fixes
+# of the power breakdown give about 6.9 mW of an engine, before the sweep's new multiplexers, against
+# the 4.7 needed.
+[[goal]]
+figure = "power_mw"
+max = 30.0
