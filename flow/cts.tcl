@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/load.tcl
+source flow/memory_clocks.tcl
 load_stage 8_dpl
 
 set clock_net [[[block] findBTerm $clock_port] getNet]
@@ -89,13 +90,30 @@ foreach iterm $macro_pins {
     dict incr leaves [[$register findITerm CLK] getNet]
   }
   set chosen NULL
+  set gate NULL
   foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
     set leaf_driver [driver_of $leaf]
     if {$leaf_driver eq "NULL"} { continue }
+
+    # Hang a memory whose read registers are gated ahead of the outermost gate, on the net of its
+    # clock input. The copy of the leaf buffer then stands in for the gate and the tree below it.
+    set gates [lindex [trace_clock_net $leaf] 1]
+    if {[llength $gates]} {
+      set gate [[block] findInst [lindex $gates end]]
+      set parent [[$gate findITerm CLK] getNet]
+      if {$parent ne "NULL" && [load_count $parent] < $cluster_size} {
+        set chosen $leaf_driver
+        break
+      }
+      set gate NULL
+      continue
+    }
+
     set parent_input [input_of [$leaf_driver getInst]]
     if {$parent_input eq "NULL"} { continue }
     if {[load_count [$parent_input getNet]] < $cluster_size} {
       set chosen $leaf_driver
+      set parent [$parent_input getNet]
       break
     }
   }
@@ -106,9 +124,10 @@ foreach iterm $macro_pins {
   }
 
   set leaf_buffer [$chosen getInst]
-  set parent [[input_of $leaf_buffer] getNet]
+  set master [$leaf_buffer getMaster]
+  if {[is_clock_gate $leaf_buffer]} { set master [[ord::get_db] findMaster $clock_buffer] }
   set name "clkmacro_${copies}_$clock_port"
-  set copy [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
+  set copy [odb::dbInst_create [block] $master $name]
   set net [odb::dbNet_create [block] "${name}_net"]
   $net setSigType CLOCK
   foreach pin_term [$copy getITerms] {
@@ -123,7 +142,11 @@ foreach iterm $macro_pins {
   $copy setPlacementStatus PLACED
   dict set hung $inst $net
   incr copies
-  puts "[$inst getName]/$pin hangs on [$parent getName] beside [$leaf_buffer getName]"
+  if {$gate eq "NULL"} {
+    puts "[$inst getName]/$pin hangs on [$parent getName] beside [$leaf_buffer getName]"
+  } else {
+    puts "[$inst getName]/$pin hangs on [$parent getName] ahead of the clock gate [$gate getName] of [$leaf_buffer getName]"
+  }
 }
 
 # Return the output of the leaf buffer of the tree nearest to a pin whose parent has room
@@ -135,6 +158,7 @@ proc nearest_leaf {iterm} {
     if {![string match "clkbuf_leaf_*_$::clock_port" [$candidate getName]]} { continue }
     set parent_input [input_of $candidate]
     if {$parent_input eq "NULL" || [load_count [$parent_input getNet]] >= $::cluster_size} { continue }
+    if {[llength [lindex [trace_clock_net [$parent_input getNet]] 1]]} { continue }
     set box [$candidate getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best} {
@@ -148,7 +172,7 @@ proc nearest_leaf {iterm} {
 }
 
 # Let a write-only port share the clock of the other port of its memory. A memory whose read
-# registers' leaves all have full parents, or sit behind a clock gate, takes the nearest leaf with room.
+# registers' leaves all have full parents takes the nearest ungated leaf with room.
 foreach iterm $unread {
   set inst [$iterm getInst]
   if {![dict exists $hung $inst]} {
@@ -231,6 +255,9 @@ foreach net [[block] getNets] {
   incr split
 }
 puts "Leaves split for far registers: $split"
+
+# Check every memory clock pin on the finished tree
+check_memory_clocks $macro_clock_pins
 
 # Legalize the new cells
 detailed_placement

@@ -115,7 +115,7 @@ $(eval $(call engine_stage,5_stitch,$(ENGINE_DIR)/4_spares.odb,flow/scan_stitch.
 $(eval $(call engine_stage,6_gpl_again,$(ENGINE_DIR)/5_stitch.odb,flow/place_again.tcl,))
 $(eval $(call engine_stage,7_resize,$(ENGINE_DIR)/6_gpl_again.odb,flow/resize.tcl,))
 $(eval $(call engine_stage,8_dpl,$(ENGINE_DIR)/7_resize.odb,flow/detail_place.tcl,))
-$(eval $(call engine_stage,9_cts,$(ENGINE_DIR)/8_dpl.odb,flow/cts.tcl,))
+$(eval $(call engine_stage,9_cts,$(ENGINE_DIR)/8_dpl.odb flow/memory_clocks.tcl,flow/cts.tcl,))
 $(eval $(call engine_stage,10_repair,$(ENGINE_DIR)/9_cts.odb,flow/cts_repair.tcl,slow fast))
 $(eval $(call engine_stage,11_grt,$(ENGINE_DIR)/10_repair.odb,flow/global_route.tcl,slow fast))
 $(eval $(call engine_stage,12_drt,$(ENGINE_DIR)/11_grt.odb,flow/detail_route.tcl,slow fast))

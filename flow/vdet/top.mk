@@ -119,7 +119,7 @@ $(VDET_DIR)/8_dpl.odb: $(VDET_DIR)/7_resize.odb flow/detail_place.tcl $(VDET_COM
 	$(vdet_env) $(call layout,flow/detail_place.tcl,$(VDET_DIR)/8_dpl.log)
 
 # Clock tree and repair at the slow and fast corners
-$(VDET_DIR)/9_cts.odb: $(VDET_DIR)/8_dpl.odb flow/cts.tcl $(VDET_COMMON)
+$(VDET_DIR)/9_cts.odb: $(VDET_DIR)/8_dpl.odb flow/cts.tcl flow/memory_clocks.tcl $(VDET_COMMON)
 	$(vdet_env) $(call layout,flow/cts.tcl,$(VDET_DIR)/9_cts.log)
 	grep -E "^(Memory clock|Gated clocks|Widest)" $(VDET_DIR)/9_cts.log
 
