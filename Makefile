@@ -50,6 +50,7 @@ test:
 	python3 model/vdet_model.py --quiet tests/cases/*/
 	tclsh port/map_kit.tcl --check
 	tests/wrappers/run.sh 1
+	$(MAKE) memory_clock_test
 	$(MAKE) unit
 
 unit:
