@@ -444,6 +444,24 @@ class Simulator:
         expression = self.netlist.library.registers[cell]["next"]
         return evaluate(expression, lambda name: self.value(pins[name]) if name in pins else 0)
 
+    def load_enable(self, instance):
+        """The register's load condition in functional mode, as a word: the enables of the clock gates on its
+        clock path ANDed, or all ones where no gate lies on it."""
+        result = MASK
+        for enables in clock_gate_enables(self.netlist, instance):
+            enable = 0
+            for net in enables:
+                enable |= self.value(net)
+            result &= enable
+        return result
+
+    def load(self, instance):
+        """The register's state after a clock edge: its next state where its gates load it, its own state
+        elsewhere."""
+        enable = self.load_enable(instance)
+        state = random_word(f"register:{self.register_names.get(instance, register_key(instance))}")
+        return (enable & self.next_state(instance)) | (~enable & state & MASK)
+
     def clear(self, instance):
         cell = self.netlist.cells[instance]
         pins = self.netlist.pins[instance]
@@ -472,6 +490,31 @@ def clock_root(netlist, net, limit=200):
             return f"{instance}/{pin}"
         net = pins[inputs[0]]
     return None
+
+
+def clock_gate_enables(netlist, instance, limit=200):
+    """The enable nets of each clock gate between a register's clock pin and its root, nearest first.
+    A gate passes the clock while any of its inputs other than CLK is high."""
+    library = netlist.library
+    clock = library.registers[netlist.cells[instance]]["clock"]
+    pin = re.sub(r"[^A-Za-z0-9_]", "", clock or "CLK")
+    net = netlist.pins[instance].get(pin)
+    found = []
+    for _ in range(limit):
+        driver = netlist.driver.get(net) if net is not None else None
+        if driver is None or driver[0] == "port":
+            return found
+        cell = netlist.cells[driver[0]]
+        pins = netlist.pins[driver[0]]
+        inputs = [name for name in pins if library.direction(cell, name) == "input"]
+        if cell in library.clock_gates:
+            found.append([pins[name] for name in inputs if name != "CLK"])
+            net = pins.get("CLK")
+        elif len(inputs) == 1 and cell in library.functions and cell not in library.registers:
+            net = pins[inputs[0]]
+        else:
+            return found
+    raise ValueError(f"the clock path of {instance} does not end within {limit} cells")
 
 
 # Proofs by a SAT miter in DIMACS form, solved by z3
@@ -544,6 +587,21 @@ class Miter:
         pins = simulator.netlist.pins[instance]
         expression = simulator.netlist.library.registers[cell]["next"]
         return self.expression(expression, lambda name: self.cone(simulator, pins[name], memo) if name in pins else -self.true)
+
+    def load(self, simulator, instance, memo):
+        """Literal of the register's state after a clock edge, as Simulator.load."""
+        enable = self.true
+        for enables in clock_gate_enables(simulator.netlist, instance):
+            any_enable = -self.true
+            for net in enables:
+                any_enable = self.gate("or", [any_enable, self.cone(simulator, net, memo)])
+            enable = self.gate("and", [enable, any_enable])
+        key = f"register:{simulator.register_names.get(instance, register_key(instance))}"
+        if key not in self.leaves:
+            self.leaves[key] = self.variable()
+        loaded = self.gate("and", [enable, self.next_state(simulator, instance, memo)])
+        held = self.gate("and", [-enable, self.leaves[key]])
+        return self.gate("or", [loaded, held])
 
     def prove_equal(self, pairs, label):
         """Whether every pair of literals is equal for all leaf values. Returns the solver's word."""

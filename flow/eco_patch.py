@@ -10,7 +10,8 @@ import random
 import re
 import sys
 
-from eco_netlist import MASK, Library, Miter, Netlist, Simulator, clock_root, odb_name, plain_name, register_key, tcl_words
+from eco_netlist import (MASK, Library, Miter, Netlist, Simulator, clock_gate_enables, clock_root, odb_name, plain_name,
+                         random_word, register_key, tcl_words)
 
 SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 
@@ -154,10 +155,13 @@ def tie_nets(netlist):
 
 
 def clock_nets(netlist):
-    """Nets of the clock networks: from each register's and macro's clock pin back to its root."""
+    """Nets of the clock networks: from each register's and macro's clock pin back to its root. A clock
+    gate's GATE is its enable, which carries data."""
     found = set()
     for instance, pins in netlist.pins.items():
         for pin in ("CLK", "A_CLK", "B_CLK", "GATE", "GATE_N"):
+            if pin == "GATE" and netlist.cells[instance] in netlist.library.clock_gates:
+                continue
             net = pins.get(pin)
             while net is not None and net not in found:
                 found.add(net)
@@ -217,7 +221,7 @@ class Patch:
             if key not in self.base_registers:
                 continue
             base_instance = self.base_registers[key]
-            if self.patched_sim.next_state(instance) != self.base_sim.next_state(base_instance):
+            if self.patched_sim.load(instance) != self.base_sim.load(base_instance):
                 changed.append(key)
             elif self.patched_sim.clear(instance) != self.base_sim.clear(base_instance):
                 raise SystemExit(f"FAIL: the reset of {key} changed, which a metal-only change cannot follow here")
@@ -236,7 +240,7 @@ class Patch:
         if leaf is not None and leaf[0] == "register" and leaf[1][len("register:"):] in self.new_registers:
             result = ("register", leaf[1][len("register:"):], bool(leaf[2]))
         elif value in (0, MASK):
-            result = ("const", 1 if value else 0)
+            result = ("const", 1 if value else 0, False)
         elif value in self.by_value:
             result = ("base", value, False)
             self.reused[value] = net
@@ -293,13 +297,23 @@ class Patch:
         ORed in (or ANDed, where the change only clears)."""
         patched_instance = self.patched_registers[key]
         base_instance = self.base_registers[key]
-        target = self.patched_sim.next_state(patched_instance)
+        target = self.patched_sim.load(patched_instance)
         old_net = self.base.pins[base_instance]["D"]
         old = self.base_sim.value(old_net)
         if self.base_sim.next_state(base_instance) != old:
             raise SystemExit(f"FAIL: the base register {key} does not take D in functional mode")
 
+        # The base's clock gates stay, so a changed load condition can only be narrowed, by feeding the
+        # register's own state back on its D where the patched gates hold it
+        base_enable = self.base_sim.load_enable(base_instance)
+        patched_enable = self.patched_sim.load_enable(patched_instance)
+        if patched_enable & ~base_enable & MASK:
+            raise SystemExit(f"FAIL: {key} loads where the clock gates of the base hold it, and a metal-only "
+                             f"change cannot widen a clock gate's enable")
         whole = self.reference(self.patched.pins[patched_instance]["D"])
+        if patched_enable != base_enable:
+            print(f"Register {key}: load condition narrowed, its state is fed back where the new enable is low")
+            whole = self.hold_where_disabled(key, patched_instance, whole)
 
         # The old input, or a base net of its complement, which saves the rectifying gate an inverter
         old_reference = ("old", old_net, False)
@@ -356,6 +370,33 @@ class Patch:
         cost, kind, reference = choices[0]
         print(f"Register {key}: {kind} with {cost} gates before mapping, against {whole_cost} for the whole cone")
         return kind, reference
+
+    def hold_where_disabled(self, key, instance, data):
+        """A new gate that passes the data where the register's patched clock gates load it and its own
+        state elsewhere."""
+        inputs = {"data": data, "state": self.state_reference(key)}
+        enable = ("const", 1)
+        for number, enables in enumerate(clock_gate_enables(self.patched, instance)):
+            any_enable = ("const", 0)
+            for index, net in enumerate(enables):
+                pin = f"enable_{number}_{index}"
+                inputs[pin] = self.reference(net)
+                any_enable = ("or", any_enable, ("pin", pin))
+            enable = ("and", enable, any_enable)
+        expression = ("or", ("and", enable, ("pin", "data")), ("and", ("not", enable), ("pin", "state")))
+        self.gates.append((expression, inputs, f"{instance}/load"))
+        return ("gate", len(self.gates) - 1, False)
+
+    def state_reference(self, key):
+        """The base net that carries a register's own state, or its complement, or a new register's output."""
+        if key in self.new_registers:
+            return ("register", key, False)
+        word = random_word(f"register:{key}")
+        if word in self.by_value:
+            return ("base", word, False)
+        if (~word & MASK) in self.by_value:
+            return ("base", ~word & MASK, True)
+        raise SystemExit(f"FAIL: no base net carries the state of {key}")
 
     def literal_reference(self, entry):
         word, side, net, inverted = entry
@@ -440,7 +481,11 @@ def find(args):
         instance = patch.patched_registers[key]
         if patched.cells[instance] not in ("sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1"):
             raise SystemExit(f"FAIL: new register {key} is a {patched.cells[instance]}, which no spare flop replaces")
-        targets.append((("new", key), ("whole", patch.reference(patched.pins[instance]["D"]))))
+        data = patch.reference(patched.pins[instance]["D"])
+        if clock_gate_enables(patched, instance):
+            print(f"New register {key}: behind a clock gate, its state is fed back where the gate's enable is low")
+            data = patch.hold_where_disabled(key, instance, data)
+        targets.append((("new", key), ("whole", data)))
     for key in changed:
         targets.append((("changed", key), patch.rectify(key)))
 
@@ -1057,7 +1102,7 @@ def assign(args):
     mismatches = []
     for key, instance in patched_registers.items():
         other = model_registers.get(key)
-        if other is None or model_sim.next_state(other) != patched_sim.next_state(instance) \
+        if other is None or model_sim.load(other) != patched_sim.load(instance) \
                 or model_sim.clear(other) != patched_sim.clear(instance):
             mismatches.append(key)
     for instance, pins in patched.pins.items():
@@ -1085,9 +1130,7 @@ def assign(args):
     for key in state["new"] + state["changed"]:
         other = model_registers[key]
         instance = patched_registers[key]
-        pairs.append((miter.next_state(model_sim, other, model_memo), miter.next_state(patched_sim, instance, patched_memo)))
-        for simulator, owner, memo in ((model_sim, other, model_memo), (patched_sim, instance, patched_memo)):
-            pass
+        pairs.append((miter.load(model_sim, other, model_memo), miter.load(patched_sim, instance, patched_memo)))
         pairs.append((miter.cone(model_sim, model.pins[other]["RESET_B"], model_memo),
                       miter.cone(patched_sim, patched.pins[instance]["RESET_B"], patched_memo)))
     word = miter.prove_equal(pairs, "of the new and changed registers")

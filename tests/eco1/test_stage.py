@@ -13,7 +13,7 @@ import klayout.db as db
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 
-from eco_netlist import Library, Miter, Netlist, Simulator  # noqa: E402
+from eco_netlist import Library, Miter, Netlist, Simulator, clock_gate_enables  # noqa: E402
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 LEF = os.path.join(KIT, "lef", "sg13g2_stdcell.lef")
@@ -186,6 +186,98 @@ class ProofTest(unittest.TestCase):
 
     def test_different_gate_is_found(self):
         self.assertEqual(self.prove("nor2_1"), "sat")
+
+
+GATED = """module top (clk, scan_en, rst_n, a, b, d, q);
+  input clk;
+  input scan_en;
+  input rst_n;
+  input a;
+  input b;
+  input d;
+  output q;
+  wire enable;
+  wire gated_clk;
+  wire leaf_clk;
+  %s
+  sg13g2_slgcp_1 load_gate (.CLK(clk), .GATE(enable), .SCE(scan_en), .GCLK(gated_clk));
+  sg13g2_buf_4 leaf_buffer (.A(gated_clk), .X(leaf_clk));
+  sg13g2_dfrbpq_1 data_reg (.CLK(leaf_clk), .D(d), .RESET_B(rst_n), .Q(q));
+endmodule
+"""
+
+ENABLE_A = "sg13g2_buf_1 enable_logic (.A(a), .X(enable));"
+ENABLE_A_AND_B = "sg13g2_and2_1 enable_logic (.A(a), .B(b), .X(enable));"
+ENABLE_A_OR_B = "sg13g2_or2_1 enable_logic (.A(a), .B(b), .X(enable));"
+
+
+class GateEnableTest(unittest.TestCase):
+    """A change of a clock gate's enable, with the register's data logic the same, is a changed register."""
+
+    def patch(self, patched_enable):
+        import eco_patch
+        library = Library([LEF], [LIBERTY])
+        folder = tempfile.mkdtemp()
+        netlists = []
+        for name, enable in (("base", ENABLE_A), ("patched", patched_enable)):
+            path = os.path.join(folder, f"{name}.v")
+            with open(path, "w") as channel:
+                channel.write(GATED % enable)
+            netlists.append(Netlist(path, library))
+        return eco_patch.Patch(netlists[0], netlists[1], {"scan_en": 0})
+
+    def test_same_enable_is_unchanged(self):
+        changed = self.patch(ENABLE_A).changed_registers()
+        print(f"Same enable: changed registers {changed}")
+        self.assertEqual(changed, [])
+
+    def test_narrowed_enable_is_reported_and_fed_back(self):
+        patch = self.patch(ENABLE_A_AND_B)
+        changed = patch.changed_registers()
+        print(f"Enable a to a & b: changed registers {changed}")
+        self.assertEqual(changed, ["data_reg"])
+        kind, reference = patch.rectify("data_reg")
+        print(f"Rectified as {kind} with {len(patch.gates)} new gates")
+        self.assertTrue(any(label == "data_reg/load" for _, _, label in patch.gates))
+
+    def test_proof_sees_the_load_condition(self):
+        library = Library([LEF], [LIBERTY])
+        folder = tempfile.mkdtemp()
+        held = ("wire new_enable;\n  wire held_d;\n  " + ENABLE_A +
+                "\n  sg13g2_and2_1 new_enable_logic (.A(a), .B(b), .X(new_enable));"
+                "\n  sg13g2_mux2_1 hold (.A0(q), .A1(d), .S(new_enable), .X(held_d));")
+        texts = {"base": GATED % ENABLE_A, "patched": GATED % ENABLE_A_AND_B,
+                 "held": (GATED % held).replace(".D(d)", ".D(held_d)")}
+        simulators = {}
+        for name, text in texts.items():
+            path = os.path.join(folder, f"{name}.v")
+            with open(path, "w") as channel:
+                channel.write(text)
+            simulators[name] = Simulator(Netlist(path, library), {"scan_en": 0})
+        words = {}
+        for other in ("base", "held"):
+            miter = Miter()
+            pair = (miter.load(simulators[other], "data_reg", {}), miter.load(simulators["patched"], "data_reg", {}))
+            words[other] = miter.prove_equal([pair], f"of {other} against the patched netlist")
+        self.assertEqual(words, {"base": "sat", "held": "unsat"})
+
+    def test_new_gated_register_holds_its_state(self):
+        new_register = ENABLE_A + "\n  sg13g2_dfrbpq_1 new_reg (.CLK(leaf_clk), .D(b), .RESET_B(rst_n), .Q(q_new));"
+        patch = self.patch(new_register)
+        print(f"New registers: {patch.new_registers}")
+        self.assertEqual(patch.new_registers, ["new_reg"])
+        self.assertEqual(clock_gate_enables(patch.patched, "new_reg"), [["enable", "scan_en"]])
+        gate = patch.hold_where_disabled("new_reg", "new_reg", patch.reference("b"))
+        expression, inputs, label = patch.gates[gate[1]]
+        self.assertEqual(inputs["state"], ("register", "new_reg", False))
+
+    def test_widened_enable_fails(self):
+        patch = self.patch(ENABLE_A_OR_B)
+        self.assertEqual(patch.changed_registers(), ["data_reg"])
+        with self.assertRaises(SystemExit) as stop:
+            patch.rectify("data_reg")
+        print(stop.exception)
+        self.assertIn("cannot widen a clock gate's enable", str(stop.exception))
 
 
 class DesignTest(unittest.TestCase):
