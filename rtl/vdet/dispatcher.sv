@@ -229,6 +229,7 @@ module dispatcher (
   event_counter u_proposed (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .event_valid (prop_valid),
     .count       (proposed)
   );
@@ -236,6 +237,7 @@ module dispatcher (
   event_counter u_dropped (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .event_valid (drop_full),
     .count       (dropped)
   );
@@ -243,6 +245,7 @@ module dispatcher (
   event_counter u_stale (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .event_valid (drop_stale),
     .count       (stale)
   );

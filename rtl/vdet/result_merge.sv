@@ -211,6 +211,7 @@ module result_merge (
   event_counter u_records (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .event_valid (taken),
     .count       (records)
   );

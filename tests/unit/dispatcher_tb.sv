@@ -7,11 +7,15 @@ module dispatcher_tb;
   localparam int ENGINES = 4;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   cycle = 0;
   int   errors = 0;
 
   always #4 clk = ~clk;
+
+  // Assert the reset with an edge. The event counters run on gated clocks
+  // that stay closed in reset, so only the edge clears them.
+  initial #1 rst_n = 1'b0;
 
   logic             prop_valid = 1'b0;
   logic [3:0]       prop_frame = '0;

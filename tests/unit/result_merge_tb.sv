@@ -8,11 +8,15 @@ module result_merge_tb;
   localparam int CYCLES  = 30000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   cycle = 0;
   int   errors = 0;
 
   always #4 clk = ~clk;
+
+  // Assert the reset with an edge. The event counters run on gated clocks
+  // that stay closed in reset, so only the edge clears them.
+  initial #1 rst_n = 1'b0;
 
   logic [3:0]       rec_valid = '0;
   logic [3:0][63:0] rec_data = '0;
@@ -44,6 +48,7 @@ module result_merge_tb;
   event_counter u_counter (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (1'b0),
     .event_valid (count_step),
     .count       (count_value)
   );
