@@ -170,19 +170,29 @@ module result_merge (
     end
   end
 
-  // Keep the output entries on the ungated clock. res_ready comes straight
-  // from the port, and a testbench that drives it on the clock edge would
-  // race a gated clock in simulation.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_entry <= '0;
-    end else begin
-      for (int i = 0; i < OUT_DEPTH; i++) begin
-        if (out_load[i]) begin
-          out_entry[i] <= out_next[i];
-        end
+  // Clock each entry only when it loads. Its gate takes res_ready straight
+  // from the port, so a testbench must change res_ready away from the rising
+  // edge, as every bench does, or race the gate's latch in simulation.
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    vd_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (out_load[i]),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= out_next[i];
       end
     end
+
+    assign out_entry[i] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
