@@ -107,6 +107,10 @@ module dispatcher (
   logic        head_stale;
   logic        head_done;
   logic [5:0]  line_slot_value;
+  logic        head_fetch;
+  logic        head_derive;
+  logic        head_clk;
+  logic        derive_clk;
 
   line_slot u_head_slot (
     .line (head.line),
@@ -118,9 +122,6 @@ module dispatcher (
   // judgement lags line_cur and line_done by two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head          <= '0;
-      head_slot     <= '0;
-      head_top      <= '0;
       head_age      <= '0;
       head_lead     <= '0;
       head_stale    <= 1'b0;
@@ -142,12 +143,47 @@ module dispatcher (
       head_measured <= 1'b1;
       head_checked  <= head_measured;
     end else if (head_loaded) begin
-      head_slot  <= line_slot_value;
-      head_top   <= head.line - 16'(head.w[6:1]) + 16'd1;
       head_ready <= 1'b1;
     end else if (count != 5'd0) begin
-      head        <= queue[read_ptr];
       head_loaded <= 1'b1;
+    end
+  end
+
+  // Gate the head's own registers with the two last steps above. A pop
+  // needs head_checked, which only comes with head_ready, so the enables
+  // leave pop out and stay within a few flops.
+  assign head_fetch  = !head_loaded && !head_ready && (count != 5'd0);
+  assign head_derive = head_loaded && !head_ready;
+
+  vd_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_fetch),
+    .test_en (test_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= queue[read_ptr];
+    end
+  end
+
+  vd_clock_gate u_derive_gate (
+    .clk     (clk),
+    .en      (head_derive),
+    .test_en (test_en),
+    .gclk    (derive_clk)
+  );
+
+  always_ff @(posedge derive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_slot <= '0;
+      head_top  <= '0;
+    end else begin
+      head_slot <= line_slot_value;
+      head_top  <= head.line - 16'(head.w[6:1]) + 16'd1;
     end
   end
 
@@ -196,16 +232,28 @@ module dispatcher (
 
   logic [33:0] task_word;
   logic [2:0]  hand_over;
+  logic        task_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       task_valid <= '0;
-      task_word  <= '0;
     end else begin
       task_valid <= send ? pick : 4'd0;
-      if (send) begin
-        task_word <= {head.frame, head.y, head.x0, head.w, head_slot};
-      end
+    end
+  end
+
+  vd_clock_gate u_task_gate (
+    .clk     (clk),
+    .en      (send),
+    .test_en (test_en),
+    .gclk    (task_clk)
+  );
+
+  always_ff @(posedge task_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      task_word <= '0;
+    end else begin
+      task_word <= {head.frame, head.y, head.x0, head.w, head_slot};
     end
   end
 
