@@ -3,6 +3,7 @@
 module edge_proj (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        px_valid,
   input  logic [7:0]  px_data,
   input  logic [8:0]  px_col,
@@ -67,12 +68,26 @@ module edge_proj (
   logic [15:0] p_old;
   logic [15:0] p_new;
 
+  logic        pixel_clk;
+  logic        tail_clk;
+  logic        read_clk;
+  logic        data_clk;
+  logic        update_clk;
+  logic        update_load;
+
   // keep the two previous pixels of the row
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  vd_clock_gate u_pixel_gate (
+    .clk     (core_clk),
+    .en      (px_valid),
+    .test_en (test_en),
+    .gclk    (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pix_left  <= '0;
       pix_left2 <= '0;
-    end else if (px_valid) begin
+    end else begin
       pix_left  <= px_data;
       pix_left2 <= pix_left;
     end
@@ -104,21 +119,32 @@ module edge_proj (
   // column 0 or nothing, so that cycle has no request of its own.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tail_valid     <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      tail_valid <= px_valid & (px_col == LAST_COLUMN);
+    end
+  end
+
+  vd_clock_gate u_tail_gate (
+    .clk     (core_clk),
+    .en      (px_valid && px_col == LAST_COLUMN),
+    .test_en (test_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tail_pix       <= '0;
       tail_row       <= '0;
       tail_line      <= '0;
       tail_first_row <= 1'b0;
       tail_frame     <= '0;
     end else begin
-      tail_valid <= px_valid & (px_col == LAST_COLUMN);
-      if (px_valid && px_col == LAST_COLUMN) begin
-        tail_pix       <= px_data;
-        tail_row       <= px_row;
-        tail_line      <= px_line;
-        tail_first_row <= px_first_row;
-        tail_frame     <= frame_num;
-      end
+      tail_pix       <= px_data;
+      tail_row       <= px_row;
+      tail_line      <= px_line;
+      tail_first_row <= px_first_row;
+      tail_frame     <= frame_num;
     end
   end
 
@@ -159,14 +185,27 @@ module edge_proj (
     end
   end
 
+  // clock each entry only when it is written
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    logic     entry_clk;
+    request_t entry;
+
+    vd_clock_gate u_entry_gate (
+      .clk     (core_clk),
+      .en      (push && queue_tail == 2'(slot)),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        queue[slot] <= '0;
-      end else if (push && queue_tail == 2'(slot)) begin
-        queue[slot] <= push_request;
+        entry <= '0;
+      end else begin
+        entry <= push_request;
       end
     end
+
+    assign queue[slot] = entry;
   end
 
   // One port serves both the read and the write of every update, so a read
@@ -185,19 +224,41 @@ module edge_proj (
   // follow the read through the memory
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_valid   <= 1'b0;
-      read_request <= '0;
-      data_valid   <= 1'b0;
-      data_request <= '0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
     end else begin
       read_valid <= issue;
       data_valid <= read_valid;
-      if (issue) begin
-        read_request <= head;
-      end
-      if (read_valid) begin
-        data_request <= read_request;
-      end
+    end
+  end
+
+  vd_clock_gate u_read_gate (
+    .clk     (core_clk),
+    .en      (issue),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_request <= '0;
+    end else begin
+      read_request <= head;
+    end
+  end
+
+  vd_clock_gate u_data_gate (
+    .clk     (core_clk),
+    .en      (read_valid),
+    .test_en (test_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      data_request <= '0;
+    end else begin
+      data_request <= read_request;
     end
   end
 
@@ -206,10 +267,27 @@ module edge_proj (
                                         : p_old - (p_old >> 3) + {8'd0, data_request.gradient};
 
   // drive the update stream and the write
+  assign update_load = data_valid & ~data_request.close;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       upd_valid     <= 1'b0;
       upd_row_close <= 1'b0;
+    end else begin
+      upd_valid     <= update_load;
+      upd_row_close <= data_valid & data_request.close;
+    end
+  end
+
+  vd_clock_gate u_update_gate (
+    .clk     (core_clk),
+    .en      (update_load),
+    .test_en (test_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       upd_col       <= '0;
       upd_p         <= '0;
       upd_pix       <= '0;
@@ -219,18 +297,14 @@ module edge_proj (
       upd_frame     <= '0;
       upd_last      <= 1'b0;
     end else begin
-      upd_valid     <= data_valid & ~data_request.close;
-      upd_row_close <= data_valid & data_request.close;
-      if (data_valid && !data_request.close) begin
-        upd_col       <= data_request.col;
-        upd_p         <= p_new;
-        upd_pix       <= data_request.pix;
-        upd_row       <= data_request.row;
-        upd_line      <= data_request.line;
-        upd_first_row <= data_request.first_row;
-        upd_frame     <= data_request.frame;
-        upd_last      <= data_request.col == LAST_COLUMN;
-      end
+      upd_col       <= data_request.col;
+      upd_p         <= p_new;
+      upd_pix       <= data_request.pix;
+      upd_row       <= data_request.row;
+      upd_line      <= data_request.line;
+      upd_first_row <= data_request.first_row;
+      upd_frame     <= data_request.frame;
+      upd_last      <= data_request.col == LAST_COLUMN;
     end
   end
 

@@ -148,6 +148,7 @@ module vdet (
   edge_proj u_edge_proj (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_int_n),
+    .test_en       (scan_en),
     .px_valid      (px_valid),
     .px_data       (px_data),
     .px_col        (px_col),

@@ -57,6 +57,7 @@ module edge_proj_tb;
   edge_proj dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .test_en       (1'b0),
     .px_valid      (px_valid),
     .px_data       (px_data),
     .px_col        (px_col),

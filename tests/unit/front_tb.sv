@@ -157,6 +157,7 @@ module front_tb;
   edge_proj u_edge_proj (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_int_n),
+    .test_en       (1'b0),
     .px_valid      (px_valid),
     .px_data       (px_data),
     .px_col        (px_col),
