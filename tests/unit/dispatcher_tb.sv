@@ -78,6 +78,18 @@ module dispatcher_tb;
   int owed [ENGINES];
   int credit_due [ENGINES][$];
 
+  // The task word changes only with a task
+  logic [33:0] last_task = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (task_valid == '0 && task_data[0] !== last_task) begin
+        fail($sformatf("task word changed to %h without a task", task_data[0]));
+      end
+      last_task = task_data[0];
+    end
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     task_credit <= '0;

@@ -196,6 +196,19 @@ module edge_proj_tb;
     end
   end
 
+  // The update fields change only with an update
+  logic [62:0] last_fields = '0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (!upd_valid && {upd_col, upd_p, upd_pix, upd_row, upd_line, upd_first_row, upd_frame, upd_last}
+                        !== last_fields) begin
+        fail($sformatf("update fields changed without an update, column %0d", upd_col));
+      end
+      last_fields = {upd_col, upd_p, upd_pix, upd_row, upd_line, upd_first_row, upd_frame, upd_last};
+    end
+  end
+
   // watchdog
   initial begin
     #50ms;
