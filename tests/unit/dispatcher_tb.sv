@@ -7,11 +7,15 @@ module dispatcher_tb;
   localparam int ENGINES = 4;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   cycle = 0;
   int   errors = 0;
 
   always #4 clk = ~clk;
+
+  // Assert the reset with an edge. The event counters run on gated clocks
+  // that stay closed in reset, so only the edge clears them.
+  initial #1 rst_n = 1'b0;
 
   logic             prop_valid = 1'b0;
   logic [3:0]       prop_frame = '0;
@@ -73,6 +77,18 @@ module dispatcher_tb;
   bit hold_credit [ENGINES];
   int owed [ENGINES];
   int credit_due [ENGINES][$];
+
+  // The task word changes only with a task
+  logic [33:0] last_task = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (task_valid == '0 && task_data[0] !== last_task) begin
+        fail($sformatf("task word changed to %h without a task", task_data[0]));
+      end
+      last_task = task_data[0];
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
