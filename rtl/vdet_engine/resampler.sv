@@ -58,13 +58,22 @@ module resampler (
   assign span_end = 4'(({4'd0, box_x0[2:0]} + box_w - 7'd1) >> 3);
 
   // latch the box
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic box_clk;
+
+  vd_clock_gate u_box_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (test_en),
+    .gclk    (box_clk)
+  );
+
+  always_ff @(posedge box_clk or negedge rst_n) begin
     if (!rst_n) begin
       box_x0 <= '0;
       box_w <= '0;
       box_slot <= '0;
       box_islot <= 1'b0;
-    end else if (start) begin
+    end else begin
       box_x0 <= x0;
       box_w <= w;
       box_slot <= slot;
@@ -73,14 +82,23 @@ module resampler (
   end
 
   // derive the box constants
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic setup_clk;
+
+  vd_clock_gate u_setup_gate (
+    .clk     (clk),
+    .en      (phase == SETUP),
+    .test_en (test_en),
+    .gclk    (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       top_slot <= '0;
       last_word <= '0;
       for (int j = 0; j < 4; j++) begin
         odd_w[j] <= '0;
       end
-    end else if (phase == SETUP) begin
+    end else begin
       top_slot <= (top_sum >= 7'd48) ? 6'(top_sum - 7'd48) : top_sum[5:0];
       last_word <= span_end;
       odd_w[0] <= {3'd0, box_w};
@@ -265,17 +283,13 @@ module resampler (
     assign lane_base[j] = restart_row ? {3'd0, odd_w[j]} : lane_next[j];
   end
 
-  // advance the lane columns
+  // step the walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_row <= '0;
       walk_k <= '0;
       walk_init <= 1'b0;
       taken <= '0;
-      for (int j = 0; j < 4; j++) begin
-        lane_col[j] <= '0;
-        lane_next[j] <= '0;
-      end
     end else if (phase == SETUP) begin
       walk_row <= '0;
       walk_k <= '0;
@@ -284,10 +298,6 @@ module resampler (
     end else begin
       if (walk_step) begin
         walk_init <= 1'b0;
-        for (int j = 0; j < 4; j++) begin
-          lane_col[j] <= {4'd0, box_x0[2:0]} + {1'b0, lane_base[j][12:7]};
-          lane_next[j] <= lane_base[j] + {3'd0, box_w, 3'd0};
-        end
       end
       if (emit) begin
         walk_k <= walk_k + 4'd1;
@@ -297,6 +307,32 @@ module resampler (
         end
       end else if (pop) begin
         taken <= taken + 4'd1;
+      end
+    end
+  end
+
+  // The lanes load on walk_step alone, without the SETUP hold of the walk
+  // above. walk_step never falls in SETUP, because walk_init is only raised
+  // there and emit needs RUN.
+  logic lane_clk;
+
+  vd_clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (walk_step),
+    .test_en (test_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_col[j] <= '0;
+        lane_next[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        lane_col[j] <= {4'd0, box_x0[2:0]} + {1'b0, lane_base[j][12:7]};
+        lane_next[j] <= lane_base[j] + {3'd0, box_w, 3'd0};
       end
     end
   end
@@ -327,25 +363,38 @@ module resampler (
   logic [3:0]  pixel_k;
   logic [7:0]  pixel [4];
 
+  logic        pixel_clk;
+
+  vd_clock_gate u_pixel_gate (
+    .clk     (clk),
+    .en      (emit),
+    .test_en (test_en),
+    .gclk    (pixel_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
+    end else begin
+      pixel_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pixel_row <= '0;
       pixel_k <= '0;
       for (int j = 0; j < 4; j++) begin
         pixel[j] <= '0;
       end
     end else begin
-      pixel_valid <= emit;
-      if (emit) begin
-        pixel_row <= walk_row[4:0];
-        pixel_k <= walk_k;
-        for (int j = 0; j < 4; j++) begin
-          if (lane_col[j][6:3] == lane_col[3][6:3]) begin
-            pixel[j] <= window_new[{lane_col[j][2:0], 3'd0} +: 8];
-          end else begin
-            pixel[j] <= window_old[{lane_col[j][2:0], 3'd0} +: 8];
-          end
+      pixel_row <= walk_row[4:0];
+      pixel_k <= walk_k;
+      for (int j = 0; j < 4; j++) begin
+        if (lane_col[j][6:3] == lane_col[3][6:3]) begin
+          pixel[j] <= window_new[{lane_col[j][2:0], 3'd0} +: 8];
+        end else begin
+          pixel[j] <= window_old[{lane_col[j][2:0], 3'd0} +: 8];
         end
       end
     end
@@ -369,10 +418,59 @@ module resampler (
   logic        square_sum_valid;
   logic [17:0] square_sum;
 
-  // square each pixel over two stages, as nibble products and then their sum
+  logic        word_clk;
+  logic        product_clk;
+  logic        square_clk;
+  logic        square_pair_clk;
+
+  // Each stage of the moments and the pair sums below runs on a clock gated
+  // by its valid input.
+  vd_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (pixel_valid),
+    .test_en (test_en),
+    .gclk    (word_clk)
+  );
+
+  vd_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (product_valid),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  vd_clock_gate u_square_gate (
+    .clk     (clk),
+    .en      (square_valid),
+    .test_en (test_en),
+    .gclk    (square_clk)
+  );
+
+  vd_clock_gate u_square_pair_gate (
+    .clk     (clk),
+    .en      (square_pair_valid),
+    .test_en (test_en),
+    .gclk    (square_pair_clk)
+  );
+
+  // pass the valid flags down
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      square_valid <= 1'b0;
+      square_pair_valid <= 1'b0;
+      square_sum_valid <= 1'b0;
+    end else begin
+      product_valid <= pixel_valid;
+      square_valid <= product_valid;
+      square_pair_valid <= square_valid;
+      square_sum_valid <= square_pair_valid;
+    end
+  end
+
+  // square each pixel over two stages, as nibble products and then their sum
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_sum <= '0;
       for (int j = 0; j < 4; j++) begin
         product_high[j] <= '0;
@@ -380,58 +478,43 @@ module resampler (
         product_low[j] <= '0;
       end
     end else begin
-      product_valid <= pixel_valid;
-      if (pixel_valid) begin
-        word_sum <= ({2'd0, pixel[0]} + {2'd0, pixel[1]}) + ({2'd0, pixel[2]} + {2'd0, pixel[3]});
-        for (int j = 0; j < 4; j++) begin
-          product_high[j] <= {4'd0, pixel[j][7:4]} * {4'd0, pixel[j][7:4]};
-          product_cross[j] <= {4'd0, pixel[j][7:4]} * {4'd0, pixel[j][3:0]};
-          product_low[j] <= {4'd0, pixel[j][3:0]} * {4'd0, pixel[j][3:0]};
-        end
+      word_sum <= ({2'd0, pixel[0]} + {2'd0, pixel[1]}) + ({2'd0, pixel[2]} + {2'd0, pixel[3]});
+      for (int j = 0; j < 4; j++) begin
+        product_high[j] <= {4'd0, pixel[j][7:4]} * {4'd0, pixel[j][7:4]};
+        product_cross[j] <= {4'd0, pixel[j][7:4]} * {4'd0, pixel[j][3:0]};
+        product_low[j] <= {4'd0, pixel[j][3:0]} * {4'd0, pixel[j][3:0]};
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
       for (int j = 0; j < 4; j++) begin
         square[j] <= '0;
       end
     end else begin
-      square_valid <= product_valid;
-      if (product_valid) begin
-        for (int j = 0; j < 4; j++) begin
-          square[j] <= {product_high[j], 8'd0} + {3'd0, product_cross[j], 5'd0} + {8'd0, product_low[j]};
-        end
+      for (int j = 0; j < 4; j++) begin
+        square[j] <= {product_high[j], 8'd0} + {3'd0, product_cross[j], 5'd0} + {8'd0, product_low[j]};
       end
     end
   end
 
   // add the four squares as a registered tree
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_pair_valid <= 1'b0;
       square_pair[0] <= '0;
       square_pair[1] <= '0;
     end else begin
-      square_pair_valid <= square_valid;
-      if (square_valid) begin
-        square_pair[0] <= {1'b0, square[0]} + {1'b0, square[1]};
-        square_pair[1] <= {1'b0, square[2]} + {1'b0, square[3]};
-      end
+      square_pair[0] <= {1'b0, square[0]} + {1'b0, square[1]};
+      square_pair[1] <= {1'b0, square[2]} + {1'b0, square[3]};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge square_pair_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_sum_valid <= 1'b0;
       square_sum <= '0;
     end else begin
-      square_sum_valid <= square_pair_valid;
-      if (square_pair_valid) begin
-        square_sum <= {1'b0, square_pair[0]} + {1'b0, square_pair[1]};
-      end
+      square_sum <= {1'b0, square_pair[0]} + {1'b0, square_pair[1]};
     end
   end
 
@@ -444,23 +527,38 @@ module resampler (
 
   assign sum2_low_next = {1'b0, sum2[13:0]} + {1'b0, square_sum[13:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // accumulate S1
+  logic sum1_clk;
+
+  vd_clock_gate u_sum1_gate (
+    .clk     (clk),
+    .en      (start || product_valid),
+    .test_en (test_en),
+    .gclk    (sum1_clk)
+  );
+
+  always_ff @(posedge sum1_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum1 <= '0;
+    end else if (start) begin
+      sum1 <= '0;
+    end else begin
+      sum1 <= sum1 + {9'd0, word_sum};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum2 <= '0;
       sum2_high_part <= '0;
       sum2_carry <= 1'b0;
       sum2_high_pending <= 1'b0;
     end else if (start) begin
-      sum1 <= '0;
       sum2 <= '0;
       sum2_high_part <= '0;
       sum2_carry <= 1'b0;
       sum2_high_pending <= 1'b0;
     end else begin
-      if (product_valid) begin
-        sum1 <= sum1 + {9'd0, word_sum};
-      end
       sum2_high_pending <= square_sum_valid;
       if (square_sum_valid) begin
         sum2[13:0] <= sum2_low_next[13:0];
@@ -492,18 +590,22 @@ module resampler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= pixel_valid;
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_row <= '0;
       pair_k <= '0;
       pair_sum[0] <= '0;
       pair_sum[1] <= '0;
     end else begin
-      pair_valid <= pixel_valid;
-      if (pixel_valid) begin
-        pair_row <= pixel_row;
-        pair_k <= pixel_k;
-        pair_sum[0] <= {1'b0, pixel[0]} + {1'b0, pixel[1]};
-        pair_sum[1] <= {1'b0, pixel[2]} + {1'b0, pixel[3]};
-      end
+      pair_row <= pixel_row;
+      pair_k <= pixel_k;
+      pair_sum[0] <= {1'b0, pixel[0]} + {1'b0, pixel[1]};
+      pair_sum[1] <= {1'b0, pixel[2]} + {1'b0, pixel[3]};
     end
   end
 
@@ -596,37 +698,54 @@ module resampler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_valid <= 1'b0;
+    end else begin
+      column_valid <= bin_valid;
+    end
+  end
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
       column_first <= 1'b0;
       column_j <= '0;
       column_k <= '0;
       column_low <= '0;
       column_pair <= '0;
     end else begin
-      column_valid <= bin_valid;
-      if (bin_valid) begin
-        column_first <= bin_k == 4'd0;
-        column_j <= bin_j;
-        column_k <= bin_k;
-        column_low <= column_new[0];
-        column_pair <= {1'b0, column_new[0]} + {1'b0, column_new[1]};
-      end
+      column_first <= bin_k == 4'd0;
+      column_j <= bin_j;
+      column_k <= bin_k;
+      column_low <= column_new[0];
+      column_pair <= {1'b0, column_new[0]} + {1'b0, column_new[1]};
     end
   end
 
   // add the row prefix and write both entries of the word
   assign row_sum = column_first ? 16'd0 : ia_wdata[31:16];
 
+  logic write_clk;
+
+  vd_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (column_valid),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ia_we <= 1'b0;
+    end else begin
+      ia_we <= column_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ia_addr <= '0;
       ia_wdata <= '0;
     end else begin
-      ia_we <= column_valid;
-      if (column_valid) begin
-        ia_addr <= {box_islot, column_j, column_k};
-        ia_wdata <= {row_sum + {4'd0, column_pair}, row_sum + {5'd0, column_low}};
-      end
+      ia_addr <= {box_islot, column_j, column_k};
+      ia_wdata <= {row_sum + {4'd0, column_pair}, row_sum + {5'd0, column_low}};
     end
   end
 

@@ -156,6 +156,16 @@ module resampler_miter (
     assert (gold.u_window_gate.enable_latched == mutant.u_window_gate.enable_latched);
     assert (gold.u_even_gate.enable_latched == mutant.u_even_gate.enable_latched);
     assert (gold.u_column_gate.enable_latched == mutant.u_column_gate.enable_latched);
+    assert (gold.u_box_gate.enable_latched == mutant.u_box_gate.enable_latched);
+    assert (gold.u_setup_gate.enable_latched == mutant.u_setup_gate.enable_latched);
+    assert (gold.u_lane_gate.enable_latched == mutant.u_lane_gate.enable_latched);
+    assert (gold.u_pixel_gate.enable_latched == mutant.u_pixel_gate.enable_latched);
+    assert (gold.u_word_gate.enable_latched == mutant.u_word_gate.enable_latched);
+    assert (gold.u_product_gate.enable_latched == mutant.u_product_gate.enable_latched);
+    assert (gold.u_square_gate.enable_latched == mutant.u_square_gate.enable_latched);
+    assert (gold.u_square_pair_gate.enable_latched == mutant.u_square_pair_gate.enable_latched);
+    assert (gold.u_sum1_gate.enable_latched == mutant.u_sum1_gate.enable_latched);
+    assert (gold.u_write_gate.enable_latched == mutant.u_write_gate.enable_latched);
     assert (gold.walk_row == mutant.walk_row);
     assert (gold.walk_k == mutant.walk_k);
     assert (gold.walk_init == mutant.walk_init);
