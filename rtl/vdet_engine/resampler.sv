@@ -518,15 +518,6 @@ module resampler (
     end
   end
 
-  // Accumulate S2 in two 14-bit halves, the upper half one cycle later with
-  // the carry of the lower, because a 28-bit accumulator misses the clock.
-  logic [14:0] sum2_low_next;
-  logic [3:0]  sum2_high_part;
-  logic        sum2_carry;
-  logic        sum2_high_pending;
-
-  assign sum2_low_next = {1'b0, sum2[13:0]} + {1'b0, square_sum[13:0]};
-
   // accumulate S1
   logic sum1_clk;
 
@@ -547,28 +538,69 @@ module resampler (
     end
   end
 
+  // Accumulate S2 in two 14-bit halves, the upper half one cycle later with
+  // the carry of the lower, because a 28-bit accumulator misses the clock.
+  // The carry and upper part hold between words, so the upper half must only
+  // load in the cycle after each word.
+  logic [13:0] sum2_low;
+  logic [13:0] sum2_high;
+  logic [14:0] sum2_low_next;
+  logic [3:0]  sum2_high_part;
+  logic        sum2_carry;
+  logic        sum2_high_pending;
+  logic        sum2_low_clk;
+  logic        sum2_high_clk;
+
+  assign sum2_low_next = {1'b0, sum2_low} + {1'b0, square_sum[13:0]};
+  assign sum2 = {sum2_high, sum2_low};
+
+  vd_clock_gate u_sum2_low_gate (
+    .clk     (clk),
+    .en      (start || square_sum_valid),
+    .test_en (test_en),
+    .gclk    (sum2_low_clk)
+  );
+
+  vd_clock_gate u_sum2_high_gate (
+    .clk     (clk),
+    .en      (start || sum2_high_pending),
+    .test_en (test_en),
+    .gclk    (sum2_high_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum2 <= '0;
-      sum2_high_part <= '0;
-      sum2_carry <= 1'b0;
       sum2_high_pending <= 1'b0;
     end else if (start) begin
-      sum2 <= '0;
-      sum2_high_part <= '0;
-      sum2_carry <= 1'b0;
       sum2_high_pending <= 1'b0;
     end else begin
       sum2_high_pending <= square_sum_valid;
-      if (square_sum_valid) begin
-        sum2[13:0] <= sum2_low_next[13:0];
-        sum2_carry <= sum2_low_next[14];
-        sum2_high_part <= square_sum[17:14];
-      end else begin
-        sum2_carry <= 1'b0;
-        sum2_high_part <= '0;
-      end
-      sum2[27:14] <= sum2[27:14] + {10'd0, sum2_high_part} + {13'd0, sum2_carry};
+    end
+  end
+
+  always_ff @(posedge sum2_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum2_low <= '0;
+      sum2_high_part <= '0;
+      sum2_carry <= 1'b0;
+    end else if (start) begin
+      sum2_low <= '0;
+      sum2_high_part <= '0;
+      sum2_carry <= 1'b0;
+    end else begin
+      sum2_low <= sum2_low_next[13:0];
+      sum2_high_part <= square_sum[17:14];
+      sum2_carry <= sum2_low_next[14];
+    end
+  end
+
+  always_ff @(posedge sum2_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum2_high <= '0;
+    end else if (start) begin
+      sum2_high <= '0;
+    end else begin
+      sum2_high <= sum2_high + {10'd0, sum2_high_part} + {13'd0, sum2_carry};
     end
   end
 

@@ -166,6 +166,8 @@ module resampler_miter (
     assert (gold.u_square_pair_gate.enable_latched == mutant.u_square_pair_gate.enable_latched);
     assert (gold.u_sum1_gate.enable_latched == mutant.u_sum1_gate.enable_latched);
     assert (gold.u_write_gate.enable_latched == mutant.u_write_gate.enable_latched);
+    assert (gold.u_sum2_low_gate.enable_latched == mutant.u_sum2_low_gate.enable_latched);
+    assert (gold.u_sum2_high_gate.enable_latched == mutant.u_sum2_high_gate.enable_latched);
     assert (gold.walk_row == mutant.walk_row);
     assert (gold.walk_k == mutant.walk_k);
     assert (gold.walk_init == mutant.walk_init);
@@ -182,7 +184,8 @@ module resampler_miter (
     assert (gold.square_sum_valid == mutant.square_sum_valid);
     assert (gold.square_sum == mutant.square_sum);
     assert (gold.sum1 == mutant.sum1);
-    assert (gold.sum2 == mutant.sum2);
+    assert (gold.sum2_low == mutant.sum2_low);
+    assert (gold.sum2_high == mutant.sum2_high);
     assert (gold.sum2_high_part == mutant.sum2_high_part);
     assert (gold.sum2_carry == mutant.sum2_carry);
     assert (gold.sum2_high_pending == mutant.sum2_high_pending);
