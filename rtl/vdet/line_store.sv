@@ -34,9 +34,14 @@ module line_store (
   logic        word_end;
   logic        row_open;
   logic [15:0] open_line;
-  logic [5:0]  open_slot;
-  logic [3:0]  line_group;
+  logic [1:0]  open_bank;
+  logic [5:0]  start_slot;
+  logic [3:0]  start_group;
   logic [8:0]  line_base;
+  logic        start_clk;
+  logic        write_clk;
+  logic        done_load;
+  logic        done_clk;
   logic [55:0] word_bytes;
   logic        write_valid;
   logic        write_last;
@@ -51,80 +56,118 @@ module line_store (
   // track the row being packed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_open  <= 1'b0;
-      open_line <= '0;
+      row_open <= 1'b0;
     end else if (row_start) begin
-      row_open  <= 1'b1;
-      open_line <= px_line;
+      row_open <= 1'b1;
     end else if (row_close) begin
-      row_open  <= 1'b0;
+      row_open <= 1'b0;
     end
   end
 
-  line_slot u_open_slot (
-    .line (open_line),
-    .slot (open_slot)
+  // take the row's line, bank and base address at its first pixel
+  line_slot u_start_slot (
+    .line (px_line),
+    .slot (start_slot)
   );
 
-  // Derive the row's base address over two cycles. The first word ends
-  // seven pixels after column 0, so the base is settled before it is used.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign start_group = start_slot[5:2];
+
+  vd_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (row_start),
+    .test_en (test_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_group <= '0;
-      line_base  <= '0;
+      open_line <= '0;
+      open_bank <= '0;
+      line_base <= '0;
     end else begin
-      line_group <= open_slot[5:2];
-      line_base  <= {line_group, 5'd0} + {2'd0, line_group, 3'd0};
+      open_line <= px_line;
+      open_bank <= start_slot[1:0];
+      line_base <= {start_group, 5'd0} + {2'd0, start_group, 3'd0};
     end
   end
 
-  // Collect bytes 0 to 6 of the word with one compare a byte. A write
-  // through a variable part-select reads as a shift by a negative offset in
-  // the Yosys netlist, which Verilator gets wrong, and bytes 1 to 6 would
-  // then be lost in the mutant runs.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_bytes <= '0;
-    end else if (px_valid && !word_end) begin
-      for (int i = 0; i < 7; i++) begin
-        if (px_col[2:0] == 3'(i)) begin
-          word_bytes[i * 8 +: 8] <= px_data;
-        end
+  // collect bytes 0 to 6 of the word, one gate a byte
+  for (genvar i = 0; i < 7; i++) begin : g_byte
+    logic       byte_clk;
+    logic [7:0] data_byte;
+
+    vd_clock_gate u_gate (
+      .clk     (clk),
+      .en      (px_valid && (px_col[2:0] == 3'(i))),
+      .test_en (test_en),
+      .gclk    (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_byte <= '0;
+      end else begin
+        data_byte <= px_data;
       end
     end
+
+    assign word_bytes[i * 8 +: 8] = data_byte;
   end
 
   // write the word in the cycle after its eighth pixel
+  vd_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (word_end),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_last  <= 1'b0;
-      write_bank  <= '0;
-      write_addr  <= '0;
-      write_data  <= '0;
-      write_line  <= '0;
     end else begin
       write_valid <= word_end;
-      if (word_end) begin
-        write_last <= (px_col[8:3] == 6'(LINE_WORDS - 1));
-        write_bank <= open_slot[1:0];
-        write_addr <= line_base + 9'(px_col[8:3]);
-        write_data <= {px_data, word_bytes};
-        write_line <= open_line;
-      end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= 1'b0;
+      write_bank <= '0;
+      write_addr <= '0;
+      write_data <= '0;
+      write_line <= '0;
+    end else begin
+      write_last <= (px_col[8:3] == 6'(LINE_WORDS - 1));
+      write_bank <= open_bank;
+      write_addr <= line_base + 9'(px_col[8:3]);
+      write_data <= {px_data, word_bytes};
+      write_line <= open_line;
     end
   end
 
   // mark a line done at its last word or when its row closes
+  assign done_load = (row_open && (row_start || row_close)) || (write_valid && write_last);
+
+  vd_clock_gate u_done_gate (
+    .clk     (clk),
+    .en      (done_load),
+    .test_en (test_en),
+    .gclk    (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_done <= '0;
+    end else begin
+      line_done <= (row_open && (row_start || row_close)) ? open_line : write_line;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_done       <= '0;
       line_done_valid <= 1'b0;
-    end else if (row_open && (row_start || row_close)) begin
-      line_done       <= open_line;
-      line_done_valid <= 1'b1;
-    end else if (write_valid && write_last) begin
-      line_done       <= write_line;
+    end else if (done_load) begin
       line_done_valid <= 1'b1;
     end
   end
@@ -150,19 +193,40 @@ module line_store (
     assign request_bank[e] = 4'b0001 << ls_req_slot[e][1:0];
     assign request_addr[e] = {row_group, 5'd0} + {2'd0, row_group, 3'd0} + 9'(ls_req_word[e]);
 
-    // Queue the request. A pop only turns the read pointer, which keeps the
-    // grant off the data path.
+    // Queue the request into the entry at the write pointer, each entry
+    // behind its own gate. A pop only turns the read pointer, which keeps
+    // the grant off the data path.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [12:0] entry;
+
+      vd_clock_gate u_gate (
+        .clk     (clk),
+        .en      (ls_req_valid[e] && (fifo_write[e] == 2'(i))),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= {request_bank[e], request_addr[e]};
+        end
+      end
+
+      assign fifo_entry[e][i] = entry;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fifo_entry[e] <= '0;
         fifo_write[e] <= '0;
         fifo_read[e]  <= DEPTH'(1);
         fifo_count[e] <= '0;
         fifo_ready[e] <= 1'b0;
       end else begin
         if (ls_req_valid[e]) begin
-          fifo_entry[e][fifo_write[e]] <= {request_bank[e], request_addr[e]};
-          fifo_write[e]                <= fifo_write[e] + 2'd1;
+          fifo_write[e] <= fifo_write[e] + 2'd1;
         end
         if (fifo_pop[e]) begin
           fifo_read[e] <= {fifo_read[e][DEPTH-2:0], fifo_read[e][DEPTH-1]};
@@ -246,29 +310,56 @@ module line_store (
     end
   end
 
-  // move the served engine to the back of the rotation
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int e = 0; e < ENGINES; e++) begin
-          for (int other = 0; other < ENGINES; other++) begin
-            ahead[b][e][other] <= comes_first(other, e, ENGINES - 1);
-          end
-        end
-      end
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int served = 0; served < ENGINES; served++) begin
-          if (bank_grant[b][served]) begin
-            for (int e = 0; e < ENGINES; e++) begin
-              for (int other = 0; other < ENGINES; other++) begin
-                ahead[b][e][other] <= comes_first(other, e, served);
-              end
+  // Move the served engine to the back of the rotation and note it for the
+  // read crossbar. Both load only on a grant, so the engine holds between
+  // grants where it used to return to 0; data_valid masks it there.
+  logic [BANKS-1:0][1:0] grant_engine;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_order
+    logic                            order_clk;
+    logic [ENGINES-1:0][ENGINES-1:0] ahead_next;
+    logic [1:0]                      served_engine;
+    logic [ENGINES-1:0][ENGINES-1:0] order;
+    logic [1:0]                      engine;
+
+    always_comb begin
+      ahead_next    = '0;
+      served_engine = 2'd0;
+      for (int served = 0; served < ENGINES; served++) begin
+        if (bank_grant[b][served]) begin
+          served_engine = served_engine | 2'(served);
+          for (int e = 0; e < ENGINES; e++) begin
+            for (int other = 0; other < ENGINES; other++) begin
+              ahead_next[e][other] = ahead_next[e][other] | comes_first(other, e, served);
             end
           end
         end
       end
     end
+
+    vd_clock_gate u_gate (
+      .clk     (clk),
+      .en      (bank_grant[b] != '0),
+      .test_en (test_en),
+      .gclk    (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          for (int other = 0; other < ENGINES; other++) begin
+            order[e][other] <= comes_first(other, e, ENGINES - 1);
+          end
+        end
+        engine <= 2'd0;
+      end else begin
+        order  <= ahead_next;
+        engine <= served_engine;
+      end
+    end
+
+    assign ahead[b]        = order;
+    assign grant_engine[b] = engine;
   end
 
   // Banks
@@ -312,7 +403,6 @@ module line_store (
   // Read crossbar
 
   logic [BANKS-1:0]              grant_valid;
-  logic [BANKS-1:0][1:0]         grant_engine;
   logic [BANKS-1:0]              data_valid;
   logic [BANKS-1:0][1:0]         data_engine;
   logic [ENGINES-1:0][BANKS-1:0] data_match;
@@ -324,18 +414,11 @@ module line_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid  <= '0;
-      grant_engine <= '0;
       data_valid   <= '0;
       data_engine  <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        grant_valid[b]  <= bank_grant[b] != '0;
-        grant_engine[b] <= 2'd0;
-        for (int e = 0; e < ENGINES; e++) begin
-          if (bank_grant[b][e]) begin
-            grant_engine[b] <= 2'(e);
-          end
-        end
+        grant_valid[b] <= bank_grant[b] != '0;
       end
       data_valid  <= grant_valid;
       data_engine <= grant_engine;

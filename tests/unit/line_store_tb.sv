@@ -9,7 +9,7 @@ module line_store_tb;
   localparam int WATCHDOG   = 400000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int   cycle = 0;
   int   errors = 0;
 
@@ -29,18 +29,39 @@ module line_store_tb;
   logic [15:0]      line_done;
   logic             line_done_valid;
 
+  // Delay the stimulus by 1 ns on its way in. The flops behind clock gates
+  // see their clock a scheduling step late in Verilator, and an input that
+  // changes in the edge's own time step would race them.
+  logic             dut_px_valid;
+  logic [7:0]       dut_px_data;
+  logic [8:0]       dut_px_col;
+  logic [15:0]      dut_px_line;
+  logic             dut_row_close;
+  logic [3:0]       dut_req_valid;
+  logic [3:0][5:0]  dut_req_slot;
+  logic [3:0][5:0]  dut_req_word;
+
+  assign #1 dut_px_valid  = px_valid;
+  assign #1 dut_px_data   = px_data;
+  assign #1 dut_px_col    = px_col;
+  assign #1 dut_px_line   = px_line;
+  assign #1 dut_row_close = row_close;
+  assign #1 dut_req_valid = ls_req_valid;
+  assign #1 dut_req_slot  = ls_req_slot;
+  assign #1 dut_req_word  = ls_req_word;
+
   line_store dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_en         (1'b0),
-    .px_valid        (px_valid),
-    .px_data         (px_data),
-    .px_col          (px_col),
-    .px_line         (px_line),
-    .row_close       (row_close),
-    .ls_req_valid    (ls_req_valid),
-    .ls_req_slot     (ls_req_slot),
-    .ls_req_word     (ls_req_word),
+    .px_valid        (dut_px_valid),
+    .px_data         (dut_px_data),
+    .px_col          (dut_px_col),
+    .px_line         (dut_px_line),
+    .row_close       (dut_row_close),
+    .ls_req_valid    (dut_req_valid),
+    .ls_req_slot     (dut_req_slot),
+    .ls_req_word     (dut_req_word),
     .ls_credit       (ls_credit),
     .ls_rd_valid     (ls_rd_valid),
     .ls_rd_data      (ls_rd_data),
@@ -305,6 +326,9 @@ module line_store_tb;
       credits[e]  = 4;
       returned[e] = 0;
     end
+    // pull the reset with an edge, so that the flops behind clock gates are cleared too
+    #1;
+    rst_n <= 1'b0;
     repeat (12) @(posedge clk);
     rst_n <= 1'b1;
 
