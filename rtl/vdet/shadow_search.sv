@@ -81,6 +81,14 @@ module shadow_search (
   logic               pending_fire;
   logic               pending_set;
   logic               box_fire;
+  logic               proposal;
+
+  logic               row_clk;
+  logic               above_clk;
+  logic               column_clk;
+  logic               run_clk;
+  logic               candidate_clk;
+  logic               proposal_clk;
 
   // classify the updated column
   assign dark        = upd_pix < dark_thresh;
@@ -112,18 +120,35 @@ module shadow_search (
 
   // Count the updated columns. Flags past the end of a short row are stale
   // and are masked off in the next row.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  vd_clock_gate u_row_gate (
+    .clk     (core_clk),
+    .en      (upd_row_close || upd_valid),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      row_length   <= '0;
-      above_length <= '0;
-    end else if (upd_row_close) begin
-      row_length   <= '0;
-      above_length <= row_length;
-    end else if (upd_valid && upd_last) begin
-      row_length   <= '0;
-      above_length <= COLUMNS;
-    end else if (upd_valid) begin
+      row_length <= '0;
+    end else if (upd_row_close || upd_last) begin
+      row_length <= '0;
+    end else begin
       row_length <= upd_col + 9'd1;
+    end
+  end
+
+  vd_clock_gate u_above_gate (
+    .clk     (core_clk),
+    .en      (upd_row_close || (upd_valid && upd_last)),
+    .test_en (test_en),
+    .gclk    (above_clk)
+  );
+
+  always_ff @(posedge above_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      above_length <= '0;
+    end else begin
+      above_length <= upd_row_close ? row_length : COLUMNS;
     end
   end
 
@@ -131,8 +156,23 @@ module shadow_search (
   // which has none of its own.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      col_valid    <= 1'b0;
-      col_close    <= 1'b0;
+      col_valid <= 1'b0;
+      col_close <= 1'b0;
+    end else begin
+      col_valid <= upd_valid;
+      col_close <= upd_row_close;
+    end
+  end
+
+  vd_clock_gate u_column_gate (
+    .clk     (core_clk),
+    .en      (upd_valid),
+    .test_en (test_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       col_index    <= '0;
       col_last     <= 1'b0;
       col_dark     <= 1'b0;
@@ -143,19 +183,15 @@ module shadow_search (
       col_line     <= '0;
       col_frame    <= '0;
     end else begin
-      col_valid <= upd_valid;
-      col_close <= upd_row_close;
-      if (upd_valid) begin
-        col_index    <= upd_col;
-        col_last     <= upd_last;
-        col_dark     <= dark;
-        col_strong   <= strong_edge;
-        col_above    <= above;
-        col_row      <= upd_row;
-        col_row_next <= upd_row + 9'd1;
-        col_line     <= upd_line;
-        col_frame    <= upd_frame;
-      end
+      col_index    <= upd_col;
+      col_last     <= upd_last;
+      col_dark     <= dark;
+      col_strong   <= strong_edge;
+      col_above    <= above;
+      col_row      <= upd_row;
+      col_row_next <= upd_row + 9'd1;
+      col_line     <= upd_line;
+      col_frame    <= upd_frame;
     end
   end
 
@@ -220,27 +256,40 @@ module shadow_search (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       run_open       <= 1'b0;
-      run_start      <= '0;
-      run_length     <= '0;
-      run_above      <= 1'b0;
-      run_left       <= 1'b0;
-      run_wide       <= 1'b0;
-      run_narrow     <= 1'b0;
-      run_low        <= 1'b0;
       strong_history <= '0;
     end else if (col_close) begin
       run_open       <= 1'b0;
       strong_history <= '0;
     end else if (col_valid) begin
       run_open       <= col_dark & ~col_last;
-      run_start      <= grown_start;
-      run_length     <= grown_length;
-      run_above      <= grown_above;
-      run_left       <= grown_left;
-      run_wide       <= grown_wide;
-      run_narrow     <= grown_narrow;
-      run_low        <= grown_low;
       strong_history <= col_last ? 4'd0 : {strong_history[2:0], col_strong};
+    end
+  end
+
+  vd_clock_gate u_run_gate (
+    .clk     (core_clk),
+    .en      (col_valid && !col_close),
+    .test_en (test_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      run_start  <= '0;
+      run_length <= '0;
+      run_above  <= 1'b0;
+      run_left   <= 1'b0;
+      run_wide   <= 1'b0;
+      run_narrow <= 1'b0;
+      run_low    <= 1'b0;
+    end else begin
+      run_start  <= grown_start;
+      run_length <= grown_length;
+      run_above  <= grown_above;
+      run_left   <= grown_left;
+      run_wide   <= grown_wide;
+      run_narrow <= grown_narrow;
+      run_low    <= grown_low;
     end
   end
 
@@ -248,37 +297,63 @@ module shadow_search (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cand_valid <= 1'b0;
-      cand_start <= '0;
-      cand_width <= '0;
-      cand_right <= 1'b0;
     end else if (pending_set) begin
       cand_valid <= close_qualified;
-      cand_start <= close_start;
-      cand_width <= close_width;
-      cand_right <= close_right;
     end else if (col_valid || col_close) begin
       cand_valid <= 1'b0;
     end
   end
 
+  vd_clock_gate u_candidate_gate (
+    .clk     (core_clk),
+    .en      (pending_set),
+    .test_en (test_en),
+    .gclk    (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cand_start <= '0;
+      cand_width <= '0;
+      cand_right <= 1'b0;
+    end else begin
+      cand_start <= close_start;
+      cand_width <= close_width;
+      cand_right <= close_right;
+    end
+  end
+
   // propose the box while detection is active
+  assign proposal = det_active & box_fire;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prop_valid <= 1'b0;
+    end else begin
+      prop_valid <= proposal;
+    end
+  end
+
+  vd_clock_gate u_proposal_gate (
+    .clk     (core_clk),
+    .en      (proposal),
+    .test_en (test_en),
+    .gclk    (proposal_clk)
+  );
+
+  always_ff @(posedge proposal_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       prop_frame <= '0;
       prop_y     <= '0;
       prop_x0    <= '0;
       prop_w     <= '0;
       prop_line  <= '0;
     end else begin
-      prop_valid <= det_active & box_fire;
-      if (det_active && box_fire) begin
-        prop_frame <= col_frame;
-        prop_y     <= col_row;
-        prop_line  <= col_line;
-        prop_x0    <= pending_fire ? cand_start : close_start;
-        prop_w     <= pending_fire ? cand_width : close_width;
-      end
+      prop_frame <= col_frame;
+      prop_y     <= col_row;
+      prop_line  <= col_line;
+      prop_x0    <= pending_fire ? cand_start : close_start;
+      prop_w     <= pending_fire ? cand_width : close_width;
     end
   end
 
