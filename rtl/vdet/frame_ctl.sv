@@ -3,6 +3,7 @@
 module frame_ctl (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        fifo_valid,
   input  logic [7:0]  fifo_data,
   input  logic        fifo_line_start,
@@ -43,6 +44,13 @@ module frame_ctl (
   logic       error_old_frame;
   logic       error_this_frame;
   logic       error_seen;
+  logic       row_load;
+  logic       column_load;
+  logic       pixel_load;
+  logic       row_clk;
+  logic       column_clk;
+  logic       pixel_clk;
+  logic       line_clk;
 
   // classify the pixel from the FIFO
   assign take        = fifo_valid & ~pix_abandon;
@@ -65,51 +73,83 @@ module frame_ctl (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_frame    <= 1'b0;
-      column      <= '0;
-      row         <= '0;
       frame_error <= 1'b0;
     end else if (pix_abandon) begin
       in_frame <= 1'b0;
     end else if (frame_start) begin
       in_frame    <= 1'b1;
-      column      <= 9'd1;
-      row         <= '0;
       frame_error <= 1'b0;
-    end else if (take && in_frame) begin
-      if (line_start) begin
-        column <= 9'd1;
-        row    <= row_next;
-      end else if (column < COLUMNS) begin
-        column <= column + 9'd1;
-      end
-      if (error_this_frame) begin
-        frame_error <= 1'b1;
-      end
+    end else if (take && in_frame && error_this_frame) begin
+      frame_error <= 1'b1;
+    end
+  end
+
+  // Move to the next row at a frame or line start. Both starts imply take,
+  // so an abandon never moves the counters.
+  assign row_load    = frame_start | line_start;
+  assign column_load = row_load | (take & in_frame & (column < COLUMNS));
+
+  vd_clock_gate u_row_gate (
+    .clk     (core_clk),
+    .en      (row_load),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      row <= '0;
+    end else begin
+      row <= row_pixel;
+    end
+  end
+
+  vd_clock_gate u_column_gate (
+    .clk     (core_clk),
+    .en      (column_load),
+    .test_en (test_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      column <= '0;
+    end else begin
+      column <= row_load ? 9'd1 : column + 9'd1;
     end
   end
 
   // pass kept pixels on with their position
+  assign pixel_load = take & (frame_start | in_frame);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      px_valid     <= 1'b0;
+      px_valid <= 1'b0;
+    end else begin
+      px_valid <= pixel_load & pixel_kept;
+    end
+  end
+
+  vd_clock_gate u_pixel_gate (
+    .clk     (core_clk),
+    .en      (pixel_load),
+    .test_en (test_en),
+    .gclk    (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       px_data      <= '0;
       px_col       <= '0;
       px_row       <= '0;
       px_line      <= '0;
       px_first_row <= 1'b0;
     end else begin
-      px_valid <= take & (frame_start | in_frame) & pixel_kept;
-      if (take && (frame_start || in_frame)) begin
-        px_data      <= fifo_data;
-        px_col       <= column_pixel;
-        px_row       <= row_pixel;
-        px_first_row <= row_pixel == 8'd0;
-        if ((frame_start || line_start) && line_cur_valid) begin
-          px_line <= line_cur + 16'd1;
-        end else begin
-          px_line <= line_cur;
-        end
-      end
+      px_data      <= fifo_data;
+      px_col       <= column_pixel;
+      px_row       <= row_pixel;
+      px_first_row <= row_pixel == 8'd0;
+      px_line      <= (row_load && line_cur_valid) ? line_cur + 16'd1 : line_cur;
     end
   end
 
@@ -125,13 +165,24 @@ module frame_ctl (
   // count lines, frames and geometry errors
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      line_cur       <= '0;
       line_cur_valid <= 1'b0;
-    end else if (frame_start || line_start) begin
+    end else if (row_load) begin
       line_cur_valid <= 1'b1;
-      if (line_cur_valid) begin
-        line_cur <= line_cur + 16'd1;
-      end
+    end
+  end
+
+  vd_clock_gate u_line_gate (
+    .clk     (core_clk),
+    .en      (row_load && line_cur_valid),
+    .test_en (test_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      line_cur <= '0;
+    end else begin
+      line_cur <= line_cur + 16'd1;
     end
   end
 

@@ -102,6 +102,7 @@ module vdet (
   frame_ctl u_frame_ctl (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_int_n),
+    .test_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_line_start  (fifo_line_start),

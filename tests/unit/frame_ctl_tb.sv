@@ -9,7 +9,7 @@ module frame_ctl_tb;
   localparam int  ROWS         = 200;
 
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        fifo_valid = 1'b0;
   logic [7:0]  fifo_data = '0;
   logic        fifo_line_start = 1'b0;
@@ -60,6 +60,7 @@ module frame_ctl_tb;
   frame_ctl dut (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .test_en          (1'b0),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_line_start  (fifo_line_start),
@@ -242,7 +243,10 @@ module frame_ctl_tb;
   initial begin
     int widths [$];
 
+    // pull the reset with an edge, so that the flops behind clock gates are cleared too
     $display("frame_ctl: reset");
+    #1;
+    core_rst_n = 1'b0;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
     @(negedge core_clk);

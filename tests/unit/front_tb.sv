@@ -133,6 +133,7 @@ module front_tb;
   frame_ctl u_frame_ctl (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_int_n),
+    .test_en          (1'b0),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_line_start  (fifo_line_start),
