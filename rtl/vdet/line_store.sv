@@ -310,9 +310,21 @@ module line_store (
     end
   end
 
+  // give the rotation out of reset, engine 0 first
+  function automatic logic [ENGINES-1:0][ENGINES-1:0] reset_order();
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int other = 0; other < ENGINES; other++) begin
+        reset_order[e][other] = comes_first(other, e, ENGINES - 1);
+      end
+    end
+  endfunction
+
   // Move the served engine to the back of the rotation and note it for the
   // read crossbar. Both load only on a grant, so the engine holds between
-  // grants where it used to return to 0; data_valid masks it there.
+  // grants where it used to return to 0; data_valid masks it there. The
+  // order is kept as its difference from the reset order, so that a flop
+  // behind the closed gate that starts at 0 already holds a valid order in a
+  // simulation whose reset has no edge.
   logic [BANKS-1:0][1:0] grant_engine;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_order
@@ -346,19 +358,15 @@ module line_store (
 
     always_ff @(posedge order_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int e = 0; e < ENGINES; e++) begin
-          for (int other = 0; other < ENGINES; other++) begin
-            order[e][other] <= comes_first(other, e, ENGINES - 1);
-          end
-        end
+        order  <= '0;
         engine <= 2'd0;
       end else begin
-        order  <= ahead_next;
+        order  <= ahead_next ^ reset_order();
         engine <= served_engine;
       end
     end
 
-    assign ahead[b]        = order;
+    assign ahead[b]        = order ^ reset_order();
     assign grant_engine[b] = engine;
   end
 
