@@ -3,6 +3,7 @@
 module axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        core_block,
 
   input  logic        axi_awvalid,
@@ -90,6 +91,9 @@ module axi_regs (
   logic        write_mapped;
   logic        write_commit;
   logic        status_read;
+  logic        read_clk;
+  logic        config_write;
+  logic [3:0]  cascade_clk;
 
   // Read decode
   always_comb begin
@@ -160,8 +164,6 @@ module axi_regs (
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
       axi_rvalid  <= 1'b0;
-      axi_rdata   <= '0;
-      axi_rresp   <= RESP_OKAY;
       axi_bvalid  <= 1'b0;
       axi_bresp   <= RESP_OKAY;
     end else begin
@@ -183,8 +185,6 @@ module axi_regs (
         READ: begin
           axi_arready <= 1'b0;
           axi_rvalid  <= 1'b1;
-          axi_rdata   <= read_value;
-          axi_rresp   <= read_mapped ? RESP_OKAY : RESP_SLVERR;
           state       <= READ_RESP;
         end
         READ_RESP: begin
@@ -226,6 +226,24 @@ module axi_regs (
     end
   end
 
+  // take the read data in the READ state
+  vd_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (state == READ),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_rdata <= '0;
+      axi_rresp <= RESP_OKAY;
+    end else begin
+      axi_rdata <= read_value;
+      axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
   // Merge the written bytes into the old value
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value);
     logic [31:0] merged;
@@ -236,29 +254,86 @@ module axi_regs (
     return merged;
   endfunction
 
-  // Read-write registers
+  // Read-write registers. The thresholds reset to values other than 0 and
+  // stay on the free clock, so that a reset without an edge still sets them
+  // in a two-state simulation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable          <= 1'b0;
-      dark_thresh     <= 8'd40;
-      edge_thresh     <= 16'd600;
-      sym_max         <= 20'hFFFFF;
-      cascade_len_reg <= '0;
-      cascade_addr    <= '0;
-      cascade_lo      <= '0;
-      cascade_hi      <= '0;
+      enable      <= 1'b0;
+      dark_thresh <= 8'd40;
+      edge_thresh <= 16'd600;
+      sym_max     <= 20'hFFFFF;
     end else if (state == WRITE) begin
       case (axi_awaddr)
-        ADDR_CTRL:         enable          <= 1'(merge_bytes(32'(enable)));
-        ADDR_DARK_THRESH:  dark_thresh     <= 8'(merge_bytes(32'(dark_thresh)));
-        ADDR_EDGE_THRESH:  edge_thresh     <= 16'(merge_bytes(32'(edge_thresh)));
-        ADDR_SYM_MAX:      sym_max         <= 20'(merge_bytes(32'(sym_max)));
-        ADDR_CASCADE_LEN:  cascade_len_reg <= 10'(merge_bytes(32'(cascade_len_reg)));
-        ADDR_CASCADE_ADDR: cascade_addr    <= 9'(merge_bytes(32'(cascade_addr)));
-        ADDR_CASCADE_LO:   cascade_lo      <= merge_bytes(cascade_lo);
-        ADDR_CASCADE_HI:   cascade_hi      <= merge_bytes(cascade_hi);
+        ADDR_CTRL:        enable      <= 1'(merge_bytes(32'(enable)));
+        ADDR_DARK_THRESH: dark_thresh <= 8'(merge_bytes(32'(dark_thresh)));
+        ADDR_EDGE_THRESH: edge_thresh <= 16'(merge_bytes(32'(edge_thresh)));
+        ADDR_SYM_MAX:     sym_max     <= 20'(merge_bytes(32'(sym_max)));
         default: ;
       endcase
+    end
+  end
+
+  // give each cascade register a gate opened by a write to its address
+  assign config_write = state == WRITE;
+
+  vd_clock_gate u_length_gate (
+    .clk     (clk),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LEN)),
+    .test_en (test_en),
+    .gclk    (cascade_clk[0])
+  );
+
+  vd_clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_ADDR)),
+    .test_en (test_en),
+    .gclk    (cascade_clk[1])
+  );
+
+  vd_clock_gate u_low_gate (
+    .clk     (clk),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LO)),
+    .test_en (test_en),
+    .gclk    (cascade_clk[2])
+  );
+
+  vd_clock_gate u_high_gate (
+    .clk     (clk),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_HI)),
+    .test_en (test_en),
+    .gclk    (cascade_clk[3])
+  );
+
+  always_ff @(posedge cascade_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_len_reg <= '0;
+    end else begin
+      cascade_len_reg <= 10'(merge_bytes(32'(cascade_len_reg)));
+    end
+  end
+
+  always_ff @(posedge cascade_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_addr <= '0;
+    end else begin
+      cascade_addr <= 9'(merge_bytes(32'(cascade_addr)));
+    end
+  end
+
+  always_ff @(posedge cascade_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_lo <= '0;
+    end else begin
+      cascade_lo <= merge_bytes(cascade_lo);
+    end
+  end
+
+  always_ff @(posedge cascade_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_hi <= '0;
+    end else begin
+      cascade_hi <= merge_bytes(cascade_hi);
     end
   end
 

@@ -301,6 +301,7 @@ module vdet (
   axi_regs u_axi_regs (
     .clk          (axi_clk),
     .rst_n        (axi_rst_int_n),
+    .test_en      (scan_en),
     .core_block   (core_block),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),

@@ -29,7 +29,8 @@ dispatcher_RTL   := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/line_slot.sv rtl/vdet/
 result_merge_RTL := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/event_counter.sv rtl/vdet/result_merge.sv
 axi_regs_RTL     := rtl/lib/vd_sync.sv rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/clk_rst.sv \
                     rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv rtl/vdet/lost_flag.sv
-lost_flag_RTL    := rtl/lib/vd_sync.sv rtl/vdet/clk_rst.sv rtl/vdet/axi_regs.sv rtl/vdet/lost_flag.sv
+lost_flag_RTL    := rtl/lib/vd_sync.sv rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/clk_rst.sv rtl/vdet/axi_regs.sv \
+                    rtl/vdet/lost_flag.sv
 
 BACK_RTL := rtl/vdet/line_slot.sv rtl/vdet/event_counter.sv rtl/vdet/line_store.sv rtl/vdet/dispatcher.sv \
             rtl/vdet/result_merge.sv rtl/vdet/axi_regs.sv rtl/vdet/cascade_load.sv rtl/vdet/lost_flag.sv

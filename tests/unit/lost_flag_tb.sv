@@ -127,6 +127,7 @@ module lost_flag_tb;
   axi_regs u_regs (
     .clk          (axi_clk),
     .rst_n        (axi_rst_int_n),
+    .test_en      (1'b0),
     .core_block   (core_block),
     .axi_awvalid  (awvalid),
     .axi_awready  (awready),
