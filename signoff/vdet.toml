@@ -138,7 +138,7 @@ reason = "the FIFO's write pointer crosses in Gray code through two-stage synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_pix_cdc.entry"]
+from = ["u_pix_cdc.g_entry*"]
 to = ["u_pix_cdc.fifo_data", "u_pix_cdc.fifo_frame_start", "u_pix_cdc.fifo_line_start"]
 modes = ["func"]
 reason = "an entry is read only after the synchronized write pointer shows it written, and it holds until the pointer wraps"

@@ -6,6 +6,7 @@ module pix_cdc (
   input  logic       core_clk,
   input  logic       core_rst_int_n,
   input  logic       test_mode,
+  input  logic       test_en,
   input  logic       pix_valid,
   input  logic [7:0] pix_data,
   input  logic       pix_line_start,
@@ -41,6 +42,7 @@ module pix_cdc (
   logic             pop;
   logic [WIDTH-1:0] head;
   logic             pix_ready_seen;
+  logic             pop_clk;
 
   // Bridge each side's reset into the other, so that either reset empties
   // both ends of the FIFO at once.
@@ -95,14 +97,28 @@ module pix_cdc (
     end
   end
 
+  // Give each entry a gate on the pixel clock, opened by a write at the
+  // write pointer. The entries stay in the pixel domain.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    always_ff @(posedge pix_clk or negedge write_rst_n) begin
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    vd_clock_gate u_gate (
+      .clk     (pix_clk),
+      .en      (in_valid && (write_bin[2:0] == 3'(slot))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge write_rst_n) begin
       if (!write_rst_n) begin
-        entry[slot] <= '0;
-      end else if (in_valid && write_bin[2:0] == 3'(slot)) begin
-        entry[slot] <= {in_frame_start, in_line_start, in_data};
+        held <= '0;
+      end else begin
+        held <= {in_frame_start, in_line_start, in_data};
       end
     end
+
+    assign entry[slot] = held;
   end
 
   // bring the write pointer into the core domain
@@ -123,11 +139,19 @@ module pix_cdc (
   assign read_bin_next = read_bin + 4'd1;
   assign head          = entry[read_bin[2:0]];
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
+  // step the read pointer and the outputs on a gate opened by a pop
+  vd_clock_gate u_pop_gate (
+    .clk     (core_clk),
+    .en      (pop),
+    .test_en (test_en),
+    .gclk    (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_bin  <= '0;
       read_gray <= '0;
-    end else if (pop) begin
+    end else begin
       read_bin  <= read_bin_next;
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end
@@ -138,17 +162,21 @@ module pix_cdc (
   // cycle before frame_ctl sees it.
   always_ff @(posedge core_clk or negedge core_rst_int_n) begin
     if (!core_rst_int_n) begin
-      fifo_valid       <= 1'b0;
+      fifo_valid <= 1'b0;
+    end else begin
+      fifo_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge pop_clk or negedge core_rst_int_n) begin
+    if (!core_rst_int_n) begin
       fifo_data        <= '0;
       fifo_line_start  <= 1'b0;
       fifo_frame_start <= 1'b0;
     end else begin
-      fifo_valid <= pop;
-      if (pop) begin
-        fifo_data        <= head[7:0];
-        fifo_line_start  <= head[8];
-        fifo_frame_start <= head[9];
-      end
+      fifo_data        <= head[7:0];
+      fifo_line_start  <= head[8];
+      fifo_frame_start <= head[9];
     end
   end
 

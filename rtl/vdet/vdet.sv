@@ -88,6 +88,7 @@ module vdet (
     .core_clk         (core_clk),
     .core_rst_int_n   (core_rst_int_n),
     .test_mode        (test_mode),
+    .test_en          (scan_en),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_line_start   (pix_line_start),

@@ -27,7 +27,7 @@ FRONT_RTL := rtl/vdet/clk_rst.sv rtl/vdet/pix_cdc.sv rtl/vdet/frame_ctl.sv rtl/v
              rtl/vdet/shadow_search.sv
 KIT_RTL   := rtl/lib/vd_sync.sv rtl/kit/ihp/vd_clock_gate.sv rtl/kit/ihp/vd_sram_1p_512x16.sv
 
-pix_cdc_RTL       := rtl/lib/vd_sync.sv rtl/vdet/clk_rst.sv rtl/vdet/pix_cdc.sv
+pix_cdc_RTL       := rtl/lib/vd_sync.sv rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/clk_rst.sv rtl/vdet/pix_cdc.sv
 frame_ctl_RTL     := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/frame_ctl.sv
 edge_proj_RTL     := rtl/kit/ihp/vd_sram_1p_512x16.sv rtl/vdet/edge_proj.sv
 shadow_search_RTL := rtl/kit/ihp/vd_clock_gate.sv rtl/vdet/shadow_search.sv

@@ -119,6 +119,7 @@ module front_tb;
     .core_clk         (core_clk),
     .core_rst_int_n   (core_rst_int_n),
     .test_mode        (1'b0),
+    .test_en          (1'b0),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_line_start   (pix_line_start),
