@@ -349,9 +349,11 @@ module line_store (
       end
     end
 
+    // Open on any wanting engine, because the rotation always grants one of
+    // them. This keeps the order comparison out of the enable.
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (bank_grant[b] != '0),
+      .en      (!write_hit[b] && (bank_want[b] != '0)),
       .test_en (test_en),
       .gclk    (order_clk)
     );
