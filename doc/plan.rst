@@ -773,7 +773,8 @@ shortest:
 cycle register                             instance                              placed
 ===== ==================================== ===================================== ==========================
 0     request register                     ``ls_req_*`` of the engine            partition, at its pins
-1     request FIFO entry                   ``u_line_store/fifo_entry``           spine
+1     request FIFO entry                   ``u_line_store/g_fifo[e]``            spine
+                                           ``.g_entry[i].entry``
 2     FIFO head through the arbiter onto   ``u_line_store/u_bankN/u_mem``        bank
       the bank pins, sampled by the macro
 3     capture flops of the read data       ``u_line_store/u_bankN/rdata``        beside the bank's pins

@@ -95,9 +95,9 @@ set cut_track_use 0.5
 
 # Groups of the nets across the stack, by the first pattern that matches "sources -> sinks"
 set cut_groups {
-  {packer     {*u_frame_ctl/px_* *u_line_store/write_* *u_line_store/word_bytes* *u_line_store/open_line* *u_line_store/line_* *u_line_store/row_open*}}
+  {packer     {*u_frame_ctl/px_* *u_line_store/write_* *u_line_store/word_bytes* *u_line_store/g_byte* *u_line_store/open_* *u_line_store/line_* *u_line_store/row_open*}}
   {return     {*u_bank* *cross_* *return_* *ls_rd_* *data_engine* *data_valid* *grant_*}}
-  {request    {*ls_req_* *fifo_* *ls_credit* *ahead*}}
+  {request    {*ls_req_* *fifo_* *u_line_store/g_fifo* *ls_credit* *ahead* *u_line_store/g_order*}}
   {records    {*rec_* *u_result_merge* *port:res_*}}
   {cascade    {*cl_* *cascade_hi* *cascade_lo* *cascade_addr* *u_cascade_load*}}
   {config     {*cfg_* *u_axi_regs*}}
