@@ -88,6 +88,7 @@ module vdet (
     .core_clk         (core_clk),
     .core_rst_int_n   (core_rst_int_n),
     .test_mode        (test_mode),
+    .test_en          (scan_en),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_line_start   (pix_line_start),
@@ -102,6 +103,7 @@ module vdet (
   frame_ctl u_frame_ctl (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_int_n),
+    .test_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_line_start  (fifo_line_start),
@@ -301,6 +303,7 @@ module vdet (
   axi_regs u_axi_regs (
     .clk          (axi_clk),
     .rst_n        (axi_rst_int_n),
+    .test_en      (scan_en),
     .core_block   (core_block),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),

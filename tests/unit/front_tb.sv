@@ -119,6 +119,7 @@ module front_tb;
     .core_clk         (core_clk),
     .core_rst_int_n   (core_rst_int_n),
     .test_mode        (1'b0),
+    .test_en          (1'b0),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_line_start   (pix_line_start),
@@ -133,6 +134,7 @@ module front_tb;
   frame_ctl u_frame_ctl (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_int_n),
+    .test_en          (1'b0),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_line_start  (fifo_line_start),
