@@ -29,17 +29,36 @@ module record (
   logic        build;
 
   // queue each accepted box
+  for (genvar e = 0; e < 3; e++) begin : g_box
+    logic entry_clk;
+
+    vd_clock_gate u_gate (
+      .clk     (clk),
+      .en      (box_push && (box_wr_ptr == 2'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [27:0] entry;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= box_info;
+      end
+    end
+
+    assign box_queue[e] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       box_wr_ptr <= '0;
       box_rd_ptr <= '0;
       boxes_held <= '0;
-      for (int e = 0; e < 3; e++) begin
-        box_queue[e] <= '0;
-      end
     end else begin
       if (box_push) begin
-        box_queue[box_wr_ptr] <= box_info;
         box_wr_ptr <= (box_wr_ptr == 2'd2) ? 2'd0 : box_wr_ptr + 2'd1;
       end
       if (build) begin
@@ -61,16 +80,36 @@ module record (
   assign symmetric = sweep_score <= sym_max;
 
   // queue sweep results
+  for (genvar e = 0; e < 2; e++) begin : g_sweep
+    logic entry_clk;
+
+    vd_clock_gate u_gate (
+      .clk     (clk),
+      .en      (sweep_done && (sweep_wr_ptr == 1'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [28:0] entry;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {symmetric, sweep_axis, sweep_half_width, sweep_score};
+      end
+    end
+
+    assign sweep_queue[e] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_wr_ptr <= 1'b0;
       sweep_rd_ptr <= 1'b0;
       sweep_count <= '0;
-      sweep_queue[0] <= '0;
-      sweep_queue[1] <= '0;
     end else begin
       if (sweep_done) begin
-        sweep_queue[sweep_wr_ptr] <= {symmetric, sweep_axis, sweep_half_width, sweep_score};
         sweep_wr_ptr <= ~sweep_wr_ptr;
       end
       if (build) begin
@@ -86,16 +125,36 @@ module record (
   logic [1:0] cascade_count;
 
   // queue cascade results
+  for (genvar e = 0; e < 2; e++) begin : g_cascade
+    logic entry_clk;
+
+    vd_clock_gate u_gate (
+      .clk     (clk),
+      .en      (cascade_done && (cascade_wr_ptr == 1'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [6:0] entry;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {cascade_pass, cascade_stages};
+      end
+    end
+
+    assign cascade_queue[e] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cascade_wr_ptr <= 1'b0;
       cascade_rd_ptr <= 1'b0;
       cascade_count <= '0;
-      cascade_queue[0] <= '0;
-      cascade_queue[1] <= '0;
     end else begin
       if (cascade_done) begin
-        cascade_queue[cascade_wr_ptr] <= {cascade_pass, cascade_stages};
         cascade_wr_ptr <= ~cascade_wr_ptr;
       end
       if (build) begin
