@@ -13,6 +13,7 @@ module engine_ctl (
   input  logic       load_done,
   output logic       sweep_start,
   input  logic       sweep_done,
+  output logic       cascade_go,
   output logic       cascade_start,
   output logic       cascade_slot,
   input  logic       cascade_done,
@@ -36,7 +37,6 @@ module engine_ctl (
   logic [1:0] cascades_owed;
   logic       load_go;
   logic       sweep_go;
-  logic       cascade_go;
   logic [2:0] occupancy;
 
   // Hold the next load until the sweep and the cascade of the previous box

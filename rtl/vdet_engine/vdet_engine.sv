@@ -99,6 +99,8 @@ module vdet_engine (
   logic        task_clk;
   logic        rd_clk;
   logic        cl_clk;
+  logic        length_clk;
+  logic        cascade_go;
 
   // register the pulses and settings
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +110,6 @@ module vdet_engine (
       ls_rd_valid_q <= 1'b0;
       rec_credit_q <= 1'b0;
       cl_valid_q <= 1'b0;
-      cfg_cascade_len_q <= '0;
       cfg_sym_max_q <= '0;
     end else begin
       task_valid_q <= task_valid;
@@ -116,8 +117,24 @@ module vdet_engine (
       ls_rd_valid_q <= ls_rd_valid;
       rec_credit_q <= rec_credit;
       cl_valid_q <= cl_valid;
-      cfg_cascade_len_q <= cfg_cascade_len;
       cfg_sym_max_q <= cfg_sym_max;
+    end
+  end
+
+  // The cascade reads its length only as it starts, so the copy is taken in
+  // the cycle before each start.
+  vd_clock_gate u_length_gate (
+    .clk     (clk),
+    .en      (cascade_go),
+    .test_en (scan_en),
+    .gclk    (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_cascade_len_q <= '0;
+    end else begin
+      cfg_cascade_len_q <= cfg_cascade_len;
     end
   end
 
@@ -217,6 +234,7 @@ module vdet_engine (
     .load_done        (load_done),
     .sweep_start      (sweep_start),
     .sweep_done       (sweep_done),
+    .cascade_go       (cascade_go),
     .cascade_start    (cascade_start),
     .cascade_slot     (cascade_slot),
     .cascade_done     (cascade_done),
@@ -375,6 +393,7 @@ module vdet_engine (
   logic        rec_send;
   logic [63:0] rec_head;
   logic        rec_clk;
+  logic        req_clk;
 
   record u_record (
     .clk              (clk),
@@ -399,26 +418,38 @@ module vdet_engine (
 
   // boundary outputs
 
-  // register the pulses and the line-store request
+  // register the pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       task_credit <= 1'b0;
       ls_req_valid <= 1'b0;
-      ls_req_slot <= '0;
-      ls_req_word <= '0;
       rec_valid <= 1'b0;
       cl_ack <= 1'b0;
       idle <= 1'b1;
     end else begin
       task_credit <= task_credit_next;
       ls_req_valid <= req_valid;
-      if (req_valid) begin
-        ls_req_slot <= req_slot;
-        ls_req_word <= req_word;
-      end
       rec_valid <= rec_send;
       cl_ack <= cl_ack_next;
       idle <= idle_next;
+    end
+  end
+
+  // hold each line-store request
+  vd_clock_gate u_req_gate (
+    .clk     (clk),
+    .en      (req_valid),
+    .test_en (scan_en),
+    .gclk    (req_clk)
+  );
+
+  always_ff @(posedge req_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ls_req_slot <= '0;
+      ls_req_word <= '0;
+    end else begin
+      ls_req_slot <= req_slot;
+      ls_req_word <= req_word;
     end
   end
 
