@@ -88,19 +88,24 @@ module cascade (
   assign cm_en = running && fetch_index != length && !fetch_stage[0] && (!available || take);
   assign cm_addr = fetch_index[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
+    end else if (start) begin
+      fetch_index <= '0;
+    end else if (cm_en) begin
+      fetch_index <= fetch_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_stage <= '0;
       held <= 1'b0;
     end else if (start) begin
-      fetch_index <= '0;
       fetch_stage <= '0;
       held <= 1'b0;
     end else begin
-      if (cm_en) begin
-        fetch_index <= fetch_index + 10'd1;
-      end
       fetch_stage <= {fetch_stage[0], cm_en};
       held <= available && !take;
     end
@@ -482,40 +487,50 @@ module cascade (
       running <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
-      stages <= '0;
-      stage_sum <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        stages <= '0;
-        stage_sum <= '0;
         if (start_length == 10'd0) begin
-          pass <= 1'b1;
           done <= 1'b1;
         end else begin
-          pass <= 1'b0;
           running <= 1'b1;
           busy <= 1'b1;
         end
-      end else if (running && decide_valid) begin
-        if (!decide_stage_end) begin
-          stage_sum <= stage_total;
-        end else if (stage_total[15]) begin
+      end else if (running && decide_valid && decide_stage_end) begin
+        if (stage_total[15]) begin
           running <= 1'b0;
           busy <= 1'b0;
           done <= 1'b1;
-        end else begin
-          stage_sum <= '0;
-          if (stages != 6'd63) begin
-            stages <= stages + 6'd1;
-          end
-          if (decide_final) begin
-            pass <= 1'b1;
-            running <= 1'b0;
-            busy <= 1'b0;
-            done <= 1'b1;
-          end
+        end else if (decide_final) begin
+          running <= 1'b0;
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The sums and the verdict change only at a start or while running, so
+  // they take the data clock.
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= 1'b0;
+      stages <= '0;
+      stage_sum <= '0;
+    end else if (start) begin
+      pass <= start_length == 10'd0;
+      stages <= '0;
+      stage_sum <= '0;
+    end else if (running && decide_valid) begin
+      if (!decide_stage_end) begin
+        stage_sum <= stage_total;
+      end else if (!stage_total[15]) begin
+        stage_sum <= '0;
+        if (stages != 6'd63) begin
+          stages <= stages + 6'd1;
+        end
+        if (decide_final) begin
+          pass <= 1'b1;
         end
       end
     end

@@ -66,7 +66,8 @@ MUTANTS = {
     "running_kept": {
         "source": "rtl/vdet_engine/cascade.sv",
         "module": "cascade",
-        "edits": [("            pass <= 1'b1;\n            running <= 1'b0;\n", "            pass <= 1'b1;\n")],
+        "edits": [("        end else if (decide_final) begin\n          running <= 1'b0;\n",
+                   "        end else if (decide_final) begin\n")],
     },
     "req_row_flip": {
         "source": "rtl/vdet_engine/resampler.sv",
