@@ -201,15 +201,28 @@ module cascade (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      take_index <= '0;
     end else if (start) begin
       current_valid <= 1'b0;
-      take_index <= '0;
     end else begin
       current_valid <= take || (current_valid && !leave);
-      if (take) begin
-        take_index <= take_index + 9'd1;
-      end
+    end
+  end
+
+  // count the entries taken
+  logic take_clk;
+
+  vd_clock_gate u_take_gate (
+    .clk     (clk),
+    .en      (start || take),
+    .test_en (test_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_index <= '0;
+    end else begin
+      take_index <= start ? 9'd0 : take_index + 9'd1;
     end
   end
 

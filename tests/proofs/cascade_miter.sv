@@ -107,6 +107,7 @@ module cascade_miter (
   // mutant leaves different while nothing reads them.
   always_comb begin
     assert (gold.u_gate.enable_latched == mutant.u_gate.enable_latched);
+    assert (gold.u_take_gate.enable_latched == mutant.u_take_gate.enable_latched);
     assert (gold.u_norm.u_gate.enable_latched == mutant.u_norm.u_gate.enable_latched);
     assert (gold.slot_q == mutant.slot_q);
     assert (gold.length == mutant.length);
