@@ -15,20 +15,24 @@ module sweep_lane #(
   input  logic                       acc_clear,
   input  logic                       acc_readout,
   input  logic                       acc_chain,
+  input  logic [8*PASSES-3:0]        bank_clk,
+  input  logic [8*PASSES-3:0]        bank_select,
   output logic [17:0]                total
 );
 
-  localparam int GROUPS = 8 * PASSES;
+  localparam int GROUPS  = 8 * PASSES;
+  localparam int ENTRIES = GROUPS - 2;
 
   logic [7:0]  lower;
   logic [7:0]  upper;
   logic [7:0]  diff;
   logic [14:0] head;
-  logic [14:0] bank [1:GROUPS-2];
+  logic [14:0] bank [ENTRIES];
+  logic [14:0] bank_out;
   logic [17:0] addend;
   logic [17:0] sum;
   logic        head_clk;
-  logic        bank_clk;
+  logic        total_clk;
 
   // pick this pass's taps
   assign lower = lower_taps[pass];
@@ -58,7 +62,7 @@ module sweep_lane #(
 
   assign sum = (acc_clear ? 18'd0 : {3'd0, head}) + addend;
 
-  // gate the head and the rest of the bank apart, since the bank moves one cycle in four
+  // gate the head and the total apart, since the total moves one cycle in four
   vd_clock_gate u_head_gate (
     .clk     (clk),
     .en      (acc_on),
@@ -66,38 +70,54 @@ module sweep_lane #(
     .gclk    (head_clk)
   );
 
-  vd_clock_gate u_bank_gate (
+  vd_clock_gate u_total_gate (
     .clk     (clk),
     .en      (acc_rotate),
     .test_en (test_en),
-    .gclk    (bank_clk)
+    .gclk    (total_clk)
   );
+
+  // read the selected bank entry
+  always_comb begin
+    bank_out = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      bank_out = bank_out | (bank[e] & {15{bank_select[e]}});
+    end
+  end
 
   // accumulate in the head, or take the next group
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
     end else if (acc_rotate) begin
-      head <= bank[1];
+      head <= bank_out;
     end else begin
       head <= sum[14:0];
     end
   end
 
-  // rotate the bank, with the finished group in the tail
-  always_ff @(posedge bank_clk or negedge rst_n) begin
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i <= GROUPS - 2; i++) begin
-        bank[i] <= '0;
-      end
       total <= '0;
     end else begin
-      for (int i = 1; i < GROUPS - 2; i++) begin
-        bank[i] <= bank[i + 1];
-      end
-      bank[GROUPS - 2] <= total[14:0];
       total <= sum;
     end
+  end
+
+  // The bank is a ring addressed by the shared select, not a shift register. The entry that is
+  // read into the head takes the finished group in the same step, and its clock runs only then.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_bank
+    logic [14:0] entry;
+
+    always_ff @(posedge bank_clk[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= total[14:0];
+      end
+    end
+
+    assign bank[e] = entry;
   end
 
 endmodule

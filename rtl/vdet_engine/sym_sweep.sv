@@ -284,6 +284,42 @@ module sym_sweep #(
 
   // lanes
 
+  // The lanes address their banks as rings, and all of them write and read the same entry in
+  // a step. The one-hot select and the entry clocks are therefore shared by every lane.
+  logic [GROUPS-3:0] select_state;
+  logic [GROUPS-3:0] bank_select;
+  logic [GROUPS-3:0] bank_clk;
+  logic              select_clk;
+
+  vd_clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (acc_rotate),
+    .test_en (test_en),
+    .gclk    (select_clk)
+  );
+
+  // The first select bit is held inverted, so the register resets to zero. A reset that is low
+  // from time zero gives the simulator no edge, and the gated clock stops during reset.
+  assign bank_select = select_state ^ (GROUPS-2)'(1);
+
+  // step the select with every rotate
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_state <= '0;
+    end else begin
+      select_state <= {bank_select[GROUPS-4:0], bank_select[GROUPS-3]} ^ (GROUPS-2)'(1);
+    end
+  end
+
+  for (genvar e = 0; e < GROUPS - 2; e++) begin : g_bank
+    vd_clock_gate u_bank_gate (
+      .clk     (clk),
+      .en      (acc_rotate && bank_select[e]),
+      .test_en (test_en),
+      .gclk    (bank_clk[e])
+    );
+  end
+
   logic [17:0] total [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -310,6 +346,8 @@ module sym_sweep #(
       .acc_clear   (acc_clear),
       .acc_readout (acc_readout),
       .acc_chain   (acc_chain),
+      .bank_clk    (bank_clk),
+      .bank_select (bank_select),
       .total       (total[l])
     );
   end
