@@ -10,10 +10,10 @@ BENCHES := sym_sweep cascade
 SIM_MK  ?= $(ROOT)/tools/sim.mk
 -include $(SIM_MK)
 
-.PHONY: all lint sim verilator $(addprefix lint-,$(BENCHES)) $(addprefix sim-,$(BENCHES)) \
+.PHONY: all lint sim verilator reset-start $(addprefix lint-,$(BENCHES)) $(addprefix sim-,$(BENCHES)) \
         $(addprefix verilator-,$(BENCHES))
 
-all: lint sim verilator
+all: lint sim verilator reset-start
 
 # Clock-gate cell model of the IHP kit
 IHP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -72,6 +72,21 @@ verilator-$(1): $(BUILD)/$(1).f
 endef
 
 $(foreach bench,$(BENCHES),$(eval $(call sweep_bench,$(bench))))
+
+# Run the sweep bench once more with the reset low from time zero and every flop starting at zero, as in
+# the top-level bench. A flop behind a stopped clock gate sees no reset then, so it must reset to zero.
+reset-start: $(BUILD)/sym_sweep.f
+	@echo "sweep: sym_sweep, Verilator build, reset from time zero"
+	@verilator $(VERILATOR_BUILD) -DRESET_FROM_START --top-module sym_sweep_tb -Mdir $(BUILD)/obj_sym_sweep_reset \
+	  -f $(BUILD)/sym_sweep.f > $(BUILD)/sym_sweep_reset_build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sym_sweep_reset_build.log; exit 1; }
+	@log=$(BUILD)/sym_sweep_reset.log; \
+	if $(BUILD)/obj_sym_sweep_reset/Vsym_sweep_tb +verilator+seed+1 +verilator+rand+reset+0 > $$log 2>&1 \
+	    && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "sweep: sym_sweep, Verilator, reset from time zero: PASS"; \
+	else \
+	  tail -n 20 $$log; echo "sweep: sym_sweep, Verilator, reset from time zero: FAIL ($$log)"; exit 1; \
+	fi
 
 lint: $(addprefix lint-,$(BENCHES))
 

@@ -8,7 +8,14 @@ module sym_sweep_tb;
   localparam int MAX_CYCLES = 2048 + 60;
 
   logic clk = 1'b0;
+
+  // Start with the reset already low to mimic the top-level bench, where the first reset gives
+  // no edge and the flops behind stopped clock gates keep their initial value.
+`ifdef RESET_FROM_START
+  logic rst_n = 1'b0;
+`else
   logic rst_n = 1'b1;
+`endif
   int   errors = 0;
   int   cycle = 0;
 
