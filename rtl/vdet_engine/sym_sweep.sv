@@ -318,8 +318,24 @@ module sym_sweep #(
 
   // Node n has the children 2n and 2n+1, and lane l is leaf LANES + l. A tie keeps the left
   // child, which holds the lower axis. Every second level is registered.
-  logic [17:0]          node_value [1:2*LANES-1];
-  logic [LANE_BITS-1:0] node_lane  [1:2*LANES-1];
+  logic [17:0]           node_value [1:2*LANES-1];
+  logic [LANE_BITS-1:0]  node_lane  [1:2*LANES-1];
+  logic                  tree_valid [TREE_DELAY + 1];
+  logic                  tree_last  [TREE_DELAY + 1];
+  // verilator lint_off MULTIDRIVEN
+  logic [GROUP_BITS-1:0] tree_group [TREE_DELAY + 1];
+  // verilator lint_on MULTIDRIVEN
+  logic [TREE_DELAY-1:0] tree_clk;
+
+  // clock each registered level only while a group enters it
+  for (genvar s = 0; s < TREE_DELAY; s++) begin : g_stage
+    vd_clock_gate u_tree_gate (
+      .clk     (clk),
+      .en      (tree_valid[s]),
+      .test_en (test_en),
+      .gclk    (tree_clk[s])
+    );
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_leaf
     assign node_value[LANES + l] = total[l];
@@ -329,6 +345,7 @@ module sym_sweep #(
   for (genvar n = 1; n < LANES; n++) begin : g_node
     localparam int DEPTH  = $clog2(n + 1) - 1;
     localparam int HEIGHT = LEVELS - DEPTH;
+    localparam int STAGE  = (HEIGHT - 1) / 2;
 
     logic        right;
     logic [17:0] value;
@@ -341,7 +358,7 @@ module sym_sweep #(
       logic [HEIGHT-1:0] low_q;
 
       // register only the lane bits that vary below this node
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge tree_clk[STAGE] or negedge rst_n) begin
         if (!rst_n) begin
           value_q <= '0;
           low_q <= '0;
@@ -363,18 +380,14 @@ module sym_sweep #(
     end
   end
 
-  // carry the group tag through the tree
-  logic                  tree_valid [TREE_DELAY + 1];
-  logic                  tree_last  [TREE_DELAY + 1];
-  logic [GROUP_BITS-1:0] tree_group [TREE_DELAY + 1];
-
+  // carry the group tag through the tree, with the flags on the running clock so that they clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s <= TREE_DELAY; s++) begin
         tree_valid[s] <= 1'b0;
         tree_last[s] <= 1'b0;
-        tree_group[s] <= '0;
       end
+      tree_group[0] <= '0;
     end else begin
       tree_valid[0] <= acc_readout;
       tree_last[0] <= acc_last;
@@ -382,6 +395,15 @@ module sym_sweep #(
       for (int s = 1; s <= TREE_DELAY; s++) begin
         tree_valid[s] <= tree_valid[s - 1];
         tree_last[s] <= tree_last[s - 1];
+      end
+    end
+  end
+
+  for (genvar s = 1; s <= TREE_DELAY; s++) begin : g_group
+    always_ff @(posedge tree_clk[s - 1] or negedge rst_n) begin
+      if (!rst_n) begin
+        tree_group[s] <= '0;
+      end else begin
         tree_group[s] <= tree_group[s - 1];
       end
     end
@@ -422,37 +444,71 @@ module sym_sweep #(
 
   logic        product_valid [2];
   logic        product_last [2];
+  // verilator lint_off MULTIDRIVEN
   logic [2:0]  product_k [2];
   logic [4:0]  product_axis [2];
+  // verilator lint_on MULTIDRIVEN
   logic [22:0] partial_low;
   logic [22:0] partial_high;
   logic [27:0] product_sum;
   logic [24:0] product;
+  logic        weight_clk;
+  logic        product_clk;
 
   // Multiply in two halves, then add them. N(k) never reaches 2^25, so 25 bits are kept.
   assign product_sum = {5'd0, partial_low} + {partial_high, 5'd0};
 
+  // keep the flags on the running clock so that they clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low <= '0;
-      partial_high <= '0;
-      product <= '0;
       for (int s = 0; s < 2; s++) begin
         product_valid[s] <= 1'b0;
         product_last[s] <= 1'b0;
-        product_k[s] <= '0;
-        product_axis[s] <= '0;
       end
+    end else begin
+      product_valid[0] <= min_valid;
+      product_last[0] <= min_valid && min_last;
+      product_valid[1] <= product_valid[0];
+      product_last[1] <= product_last[0];
+    end
+  end
+
+  // clock each stage only while it takes a group
+  vd_clock_gate u_weight_gate (
+    .clk     (clk),
+    .en      (min_valid),
+    .test_en (test_en),
+    .gclk    (weight_clk)
+  );
+
+  vd_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (product_valid[0]),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low <= '0;
+      partial_high <= '0;
+      product_k[0] <= '0;
+      product_axis[0] <= '0;
     end else begin
       partial_low <= min_value * weight[4:0];
       partial_high <= min_value * weight[9:5];
-      product <= product_sum[24:0];
-      product_valid[0] <= min_valid;
-      product_last[0] <= min_valid && min_last;
       product_k[0] <= min_k;
       product_axis[0] <= min_axis;
-      product_valid[1] <= product_valid[0];
-      product_last[1] <= product_last[0];
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+      product_k[1] <= '0;
+      product_axis[1] <= '0;
+    end else begin
+      product <= product_sum[24:0];
       product_k[1] <= product_k[0];
       product_axis[1] <= product_axis[0];
     end
