@@ -214,9 +214,19 @@ module sym_sweep #(
 
   // lower_row[i] holds E(i - d) and upper_row[i] holds E(i + d) at offset d. Entries that only
   // ever hold zeros (lower 0 and 1, upper 62 and 63) are left out.
-  logic [7:0] lower_row [2:47];
-  logic [7:0] upper_row [16:61];
+  localparam int LOWER_LAST = 48 - LANES;
+  localparam int UPPER_FIRST = 16 + LANES;
+
+  // Each entry is registered on its own, because the ends of the arrays have their own clocks.
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0] lower_row  [2:47];
+  logic [7:0] upper_row  [16:61];
+  // verilator lint_on MULTIDRIVEN
+  logic [7:0] lower_next [2:47];
+  logic [7:0] upper_next [16:61];
   logic       taps_clk;
+  logic       lower_last_clk;
+  logic       upper_first_clk;
 
   vd_clock_gate u_taps_gate (
     .clk     (clk),
@@ -225,30 +235,70 @@ module sym_sweep #(
     .gclk    (taps_clk)
   );
 
-  always_ff @(posedge taps_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The lanes read the top LANES lower entries only in the last pass and the bottom LANES upper
+  // entries only in the first pass. Hold them in the other passes, since load_taps reloads every
+  // entry before they are read again.
+  vd_clock_gate u_lower_last_gate (
+    .clk     (clk),
+    .en      (load_taps || (sweeping && pass == PASS_BITS'(PASSES - 1))),
+    .test_en (test_en),
+    .gclk    (lower_last_clk)
+  );
+
+  vd_clock_gate u_upper_first_gate (
+    .clk     (clk),
+    .en      (load_taps || (sweeping && pass == '0)),
+    .test_en (test_en),
+    .gclk    (upper_first_clk)
+  );
+
+  // load the taps for the next pass, or shift them
+  always_comb begin
+    if (load_taps) begin
       for (int i = 2; i < 48; i++) begin
-        lower_row[i] <= '0;
+        lower_next[i] = edge_row[i];
       end
       for (int i = 16; i < 62; i++) begin
-        upper_row[i] <= '0;
-      end
-    end else if (load_taps) begin
-      for (int i = 2; i < 48; i++) begin
-        lower_row[i] <= edge_row[i];
-      end
-      for (int i = 16; i < 62; i++) begin
-        upper_row[i] <= edge_row[i + 2];
+        upper_next[i] = edge_row[i + 2];
       end
     end else begin
-      lower_row[2] <= '0;
+      lower_next[2] = '0;
       for (int i = 3; i < 48; i++) begin
-        lower_row[i] <= lower_row[i - 1];
+        lower_next[i] = lower_row[i - 1];
       end
       for (int i = 16; i < 61; i++) begin
-        upper_row[i] <= upper_row[i + 1];
+        upper_next[i] = upper_row[i + 1];
       end
-      upper_row[61] <= '0;
+      upper_next[61] = '0;
+    end
+  end
+
+  // register each entry on the clock of its range
+  for (genvar i = 2; i < 48; i++) begin : g_lower
+    logic entry_clk;
+
+    assign entry_clk = (i < LOWER_LAST) ? taps_clk : lower_last_clk;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lower_row[i] <= '0;
+      end else begin
+        lower_row[i] <= lower_next[i];
+      end
+    end
+  end
+
+  for (genvar i = 16; i < 62; i++) begin : g_upper
+    logic entry_clk;
+
+    assign entry_clk = (i < UPPER_FIRST) ? upper_first_clk : taps_clk;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_row[i] <= '0;
+      end else begin
+        upper_row[i] <= upper_next[i];
+      end
     end
   end
 
