@@ -569,30 +569,41 @@ module sym_sweep #(
   logic [24:0] best_value;
   logic [2:0]  best_k;
   logic [4:0]  best_axis;
+  logic        best_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vd_clock_gate u_best_gate (
+    .clk     (clk),
+    .en      (start || product_valid[1]),
+    .test_en (test_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_value <= '0;
       best_k <= '0;
       best_axis <= '0;
+    end else if (start) begin
+      best_value <= '1;
+      best_k <= '1;
+    end else if ({product, product_k[1]} < {best_value, best_k}) begin
+      best_value <= product;
+      best_k <= product_k[1];
+      best_axis <= product_axis[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        best_value <= '1;
-        best_k <= '1;
         busy <= 1'b1;
-      end else if (product_valid[1]) begin
-        if ({product, product_k[1]} < {best_value, best_k}) begin
-          best_value <= product;
-          best_k <= product_k[1];
-          best_axis <= product_axis[1];
-        end
-        if (product_last[1]) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      end else if (product_valid[1] && product_last[1]) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end
     end
   end
