@@ -144,6 +144,7 @@ module sym_sweep #(
   logic [4:0]           loaded_row;
   logic                 reading_out;
   logic [GROUP_BITS-1:0] out_count;
+  logic                  pass_clk;
 
   assign pass_end = sweeping && offset == 5'd31;
   assign last_step = pass_end && pass == PASS_BITS'(PASSES - 1) && row == 5'd31;
@@ -171,8 +172,6 @@ module sym_sweep #(
       priming <= 1'b0;
       sweeping <= 1'b0;
       offset <= '0;
-      pass <= '0;
-      row <= '0;
       reading_out <= 1'b0;
       out_count <= '0;
     end else begin
@@ -184,8 +183,6 @@ module sym_sweep #(
 
       if (load_taps) begin
         sweeping <= 1'b1;
-        pass <= loaded_pass;
-        row <= loaded_row;
       end else if (last_step) begin
         sweeping <= 1'b0;
       end
@@ -207,6 +204,24 @@ module sym_sweep #(
       end else begin
         out_count <= '0;
       end
+    end
+  end
+
+  // step the pass and the row as each pass is loaded
+  vd_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (load_taps),
+    .test_en (test_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= '0;
+      row <= '0;
+    end else begin
+      pass <= loaded_pass;
+      row <= loaded_row;
     end
   end
 
