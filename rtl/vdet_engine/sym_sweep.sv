@@ -144,6 +144,7 @@ module sym_sweep #(
   logic [4:0]           loaded_row;
   logic                 reading_out;
   logic [GROUP_BITS-1:0] out_count;
+  logic                  pass_clk;
 
   assign pass_end = sweeping && offset == 5'd31;
   assign last_step = pass_end && pass == PASS_BITS'(PASSES - 1) && row == 5'd31;
@@ -171,8 +172,6 @@ module sym_sweep #(
       priming <= 1'b0;
       sweeping <= 1'b0;
       offset <= '0;
-      pass <= '0;
-      row <= '0;
       reading_out <= 1'b0;
       out_count <= '0;
     end else begin
@@ -184,8 +183,6 @@ module sym_sweep #(
 
       if (load_taps) begin
         sweeping <= 1'b1;
-        pass <= loaded_pass;
-        row <= loaded_row;
       end else if (last_step) begin
         sweeping <= 1'b0;
       end
@@ -210,13 +207,41 @@ module sym_sweep #(
     end
   end
 
+  // step the pass and the row as each pass is loaded
+  vd_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      (load_taps),
+    .test_en (test_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= '0;
+      row <= '0;
+    end else begin
+      pass <= loaded_pass;
+      row <= loaded_row;
+    end
+  end
+
   // offset shift registers
 
   // lower_row[i] holds E(i - d) and upper_row[i] holds E(i + d) at offset d. Entries that only
   // ever hold zeros (lower 0 and 1, upper 62 and 63) are left out.
-  logic [7:0] lower_row [2:47];
-  logic [7:0] upper_row [16:61];
+  localparam int LOWER_LAST = 48 - LANES;
+  localparam int UPPER_FIRST = 16 + LANES;
+
+  // Each entry is registered on its own, because the ends of the arrays have their own clocks.
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0] lower_row  [2:47];
+  logic [7:0] upper_row  [16:61];
+  // verilator lint_on MULTIDRIVEN
+  logic [7:0] lower_next [2:47];
+  logic [7:0] upper_next [16:61];
   logic       taps_clk;
+  logic       lower_last_clk;
+  logic       upper_first_clk;
 
   vd_clock_gate u_taps_gate (
     .clk     (clk),
@@ -225,30 +250,70 @@ module sym_sweep #(
     .gclk    (taps_clk)
   );
 
-  always_ff @(posedge taps_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The lanes read the top LANES lower entries only in the last pass and the bottom LANES upper
+  // entries only in the first pass. Hold them in the other passes, since load_taps reloads every
+  // entry before they are read again.
+  vd_clock_gate u_lower_last_gate (
+    .clk     (clk),
+    .en      (load_taps || (sweeping && pass == PASS_BITS'(PASSES - 1))),
+    .test_en (test_en),
+    .gclk    (lower_last_clk)
+  );
+
+  vd_clock_gate u_upper_first_gate (
+    .clk     (clk),
+    .en      (load_taps || (sweeping && pass == '0)),
+    .test_en (test_en),
+    .gclk    (upper_first_clk)
+  );
+
+  // load the taps for the next pass, or shift them
+  always_comb begin
+    if (load_taps) begin
       for (int i = 2; i < 48; i++) begin
-        lower_row[i] <= '0;
+        lower_next[i] = edge_row[i];
       end
       for (int i = 16; i < 62; i++) begin
-        upper_row[i] <= '0;
-      end
-    end else if (load_taps) begin
-      for (int i = 2; i < 48; i++) begin
-        lower_row[i] <= edge_row[i];
-      end
-      for (int i = 16; i < 62; i++) begin
-        upper_row[i] <= edge_row[i + 2];
+        upper_next[i] = edge_row[i + 2];
       end
     end else begin
-      lower_row[2] <= '0;
+      lower_next[2] = '0;
       for (int i = 3; i < 48; i++) begin
-        lower_row[i] <= lower_row[i - 1];
+        lower_next[i] = lower_row[i - 1];
       end
       for (int i = 16; i < 61; i++) begin
-        upper_row[i] <= upper_row[i + 1];
+        upper_next[i] = upper_row[i + 1];
       end
-      upper_row[61] <= '0;
+      upper_next[61] = '0;
+    end
+  end
+
+  // register each entry on the clock of its range
+  for (genvar i = 2; i < 48; i++) begin : g_lower
+    logic entry_clk;
+
+    assign entry_clk = (i < LOWER_LAST) ? taps_clk : lower_last_clk;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lower_row[i] <= '0;
+      end else begin
+        lower_row[i] <= lower_next[i];
+      end
+    end
+  end
+
+  for (genvar i = 16; i < 62; i++) begin : g_upper
+    logic entry_clk;
+
+    assign entry_clk = (i < UPPER_FIRST) ? upper_first_clk : taps_clk;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_row[i] <= '0;
+      end else begin
+        upper_row[i] <= upper_next[i];
+      end
     end
   end
 
@@ -356,8 +421,24 @@ module sym_sweep #(
 
   // Node n has the children 2n and 2n+1, and lane l is leaf LANES + l. A tie keeps the left
   // child, which holds the lower axis. Every second level is registered.
-  logic [17:0]          node_value [1:2*LANES-1];
-  logic [LANE_BITS-1:0] node_lane  [1:2*LANES-1];
+  logic [17:0]           node_value [1:2*LANES-1];
+  logic [LANE_BITS-1:0]  node_lane  [1:2*LANES-1];
+  logic                  tree_valid [TREE_DELAY + 1];
+  logic                  tree_last  [TREE_DELAY + 1];
+  // verilator lint_off MULTIDRIVEN
+  logic [GROUP_BITS-1:0] tree_group [TREE_DELAY + 1];
+  // verilator lint_on MULTIDRIVEN
+  logic [TREE_DELAY-1:0] tree_clk;
+
+  // clock each registered level only while a group enters it
+  for (genvar s = 0; s < TREE_DELAY; s++) begin : g_stage
+    vd_clock_gate u_tree_gate (
+      .clk     (clk),
+      .en      (tree_valid[s]),
+      .test_en (test_en),
+      .gclk    (tree_clk[s])
+    );
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_leaf
     assign node_value[LANES + l] = total[l];
@@ -367,6 +448,7 @@ module sym_sweep #(
   for (genvar n = 1; n < LANES; n++) begin : g_node
     localparam int DEPTH  = $clog2(n + 1) - 1;
     localparam int HEIGHT = LEVELS - DEPTH;
+    localparam int STAGE  = (HEIGHT - 1) / 2;
 
     logic        right;
     logic [17:0] value;
@@ -379,7 +461,7 @@ module sym_sweep #(
       logic [HEIGHT-1:0] low_q;
 
       // register only the lane bits that vary below this node
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge tree_clk[STAGE] or negedge rst_n) begin
         if (!rst_n) begin
           value_q <= '0;
           low_q <= '0;
@@ -401,18 +483,14 @@ module sym_sweep #(
     end
   end
 
-  // carry the group tag through the tree
-  logic                  tree_valid [TREE_DELAY + 1];
-  logic                  tree_last  [TREE_DELAY + 1];
-  logic [GROUP_BITS-1:0] tree_group [TREE_DELAY + 1];
-
+  // carry the group tag through the tree, with the flags on the running clock so that they clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s <= TREE_DELAY; s++) begin
         tree_valid[s] <= 1'b0;
         tree_last[s] <= 1'b0;
-        tree_group[s] <= '0;
       end
+      tree_group[0] <= '0;
     end else begin
       tree_valid[0] <= acc_readout;
       tree_last[0] <= acc_last;
@@ -420,6 +498,15 @@ module sym_sweep #(
       for (int s = 1; s <= TREE_DELAY; s++) begin
         tree_valid[s] <= tree_valid[s - 1];
         tree_last[s] <= tree_last[s - 1];
+      end
+    end
+  end
+
+  for (genvar s = 1; s <= TREE_DELAY; s++) begin : g_group
+    always_ff @(posedge tree_clk[s - 1] or negedge rst_n) begin
+      if (!rst_n) begin
+        tree_group[s] <= '0;
+      end else begin
         tree_group[s] <= tree_group[s - 1];
       end
     end
@@ -460,37 +547,71 @@ module sym_sweep #(
 
   logic        product_valid [2];
   logic        product_last [2];
+  // verilator lint_off MULTIDRIVEN
   logic [2:0]  product_k [2];
   logic [4:0]  product_axis [2];
+  // verilator lint_on MULTIDRIVEN
   logic [22:0] partial_low;
   logic [22:0] partial_high;
   logic [27:0] product_sum;
   logic [24:0] product;
+  logic        weight_clk;
+  logic        product_clk;
 
   // Multiply in two halves, then add them. N(k) never reaches 2^25, so 25 bits are kept.
   assign product_sum = {5'd0, partial_low} + {partial_high, 5'd0};
 
+  // keep the flags on the running clock so that they clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low <= '0;
-      partial_high <= '0;
-      product <= '0;
       for (int s = 0; s < 2; s++) begin
         product_valid[s] <= 1'b0;
         product_last[s] <= 1'b0;
-        product_k[s] <= '0;
-        product_axis[s] <= '0;
       end
+    end else begin
+      product_valid[0] <= min_valid;
+      product_last[0] <= min_valid && min_last;
+      product_valid[1] <= product_valid[0];
+      product_last[1] <= product_last[0];
+    end
+  end
+
+  // clock each stage only while it takes a group
+  vd_clock_gate u_weight_gate (
+    .clk     (clk),
+    .en      (min_valid),
+    .test_en (test_en),
+    .gclk    (weight_clk)
+  );
+
+  vd_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (product_valid[0]),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low <= '0;
+      partial_high <= '0;
+      product_k[0] <= '0;
+      product_axis[0] <= '0;
     end else begin
       partial_low <= min_value * weight[4:0];
       partial_high <= min_value * weight[9:5];
-      product <= product_sum[24:0];
-      product_valid[0] <= min_valid;
-      product_last[0] <= min_valid && min_last;
       product_k[0] <= min_k;
       product_axis[0] <= min_axis;
-      product_valid[1] <= product_valid[0];
-      product_last[1] <= product_last[0];
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+      product_k[1] <= '0;
+      product_axis[1] <= '0;
+    end else begin
+      product <= product_sum[24:0];
       product_k[1] <= product_k[0];
       product_axis[1] <= product_axis[0];
     end
@@ -501,30 +622,41 @@ module sym_sweep #(
   logic [24:0] best_value;
   logic [2:0]  best_k;
   logic [4:0]  best_axis;
+  logic        best_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vd_clock_gate u_best_gate (
+    .clk     (clk),
+    .en      (start || product_valid[1]),
+    .test_en (test_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_value <= '0;
       best_k <= '0;
       best_axis <= '0;
+    end else if (start) begin
+      best_value <= '1;
+      best_k <= '1;
+    end else if ({product, product_k[1]} < {best_value, best_k}) begin
+      best_value <= product;
+      best_k <= product_k[1];
+      best_axis <= product_axis[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        best_value <= '1;
-        best_k <= '1;
         busy <= 1'b1;
-      end else if (product_valid[1]) begin
-        if ({product, product_k[1]} < {best_value, best_k}) begin
-          best_value <= product;
-          best_k <= product_k[1];
-          best_axis <= product_axis[1];
-        end
-        if (product_last[1]) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      end else if (product_valid[1] && product_last[1]) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end
     end
   end
