@@ -33,3 +33,14 @@ endef
 define map_cells
 tools/map_cells.sh $(1) $(2) $(3) $(4) $(5) $(6)
 endef
+
+# Power estimate of a stage. OpenROAD runs it, from the stage's DEF, because laypnr gives the clock pin
+# of a scan flop half the internal power that OpenROAD and sign-off give it (tools/README.rst).
+POWER_TOOL       ?= $(VIEWER)
+POWER_DB_SUFFIX  ?= $(if $(filter $(PNR),$(POWER_TOOL)),.odb,.def)
+POWER_HOOKS      ?= $(if $(filter $(PNR),$(POWER_TOOL)),$(LAYOUT_HOOKS),)
+
+# $(call power_run,SCRIPT,LOG): one run of the power estimate
+define power_run
+$(POWER_TOOL) -exit -no_splash -threads $(TOOL_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
