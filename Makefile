@@ -20,6 +20,7 @@ include flow/spares.mk
 include flow/docs.mk
 include flow/antenna_strict.mk
 include flow/power.mk
+include flow/power_estimate.mk
 include eco/eco.mk
 include tools/eco.mk
 include flow/vdet/eco.mk
