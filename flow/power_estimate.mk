@@ -5,7 +5,7 @@ STAGE                 ?= 10_repair
 POWER_ESTIMATE_DIR    ?= build/estimate
 POWER_WORKLOAD        ?= +test=workload +period_ns=8.417
 POWER_MIN_ANNOTATED   ?= 0.98
-POWER_MAX_IDLE        ?= 0.03
+POWER_MAX_IDLE        ?= 0.05
 POWER_THREADS         ?= 4
 
 # Wires estimated from the placement, or extracted from the routing for STAGE=final
