@@ -641,6 +641,7 @@ def main():
     parser.add_argument("--memories", default=str(pathlib.Path(__file__).with_name("memories.csv")))
     parser.add_argument("--structures", default=str(pathlib.Path(__file__).with_name("structures.csv")))
     parser.add_argument("--candidates", default=str(pathlib.Path(__file__).with_name("candidates.csv")))
+    parser.add_argument("--decisions", help="decisions on earlier candidates, whose taken listed ones are not ranked")
     parser.add_argument("--record-valid", required=True)
     parser.add_argument("--record-ready", default="")
     parser.add_argument("--copies", type=int, default=1, help="copies of this level in the level above")
@@ -686,7 +687,8 @@ def main():
                                   records=f"the {checked} records" if checked else "the workload's records",
                                   table_path=pathlib.Path(args.candidates),
                                   partition_csv=pathlib.Path(args.partition_csv) if args.partition_csv else None,
-                                  least_saving=args.least_saving)
+                                  least_saving=args.least_saving,
+                                  taken=taken_titles(args.decisions, level.name))
         tables.extend(candidates.ranked(found))
     except ReadError as error:
         print(f"Power: FAIL {error}")
@@ -697,7 +699,7 @@ def main():
             f"{level.run}/power/power.tcl (the Liberty files, for pin directions and macros)",
             f"{level.run}/activity/activity.tcl ({len(level.activity)} pins and ports)",
             f"{level.netlist_path} (connections, for gates, fan-out and memories)",
-            args.memories, args.structures, args.candidates]
+            args.memories, args.structures, args.candidates] + ([args.decisions] if args.decisions else [])
     if level.partition:
         read.append(f"{level.partition_run}/report.json (the partition's power_mw)")
     if args.partition_csv:
@@ -716,6 +718,12 @@ def main():
     write_outputs(level, tables, read, unread, pathlib.Path(args.out))
     print(f"Power: {level.name}: PASS")
     return 0
+
+
+def taken_titles(path, level_name):
+    if not path:
+        return set()
+    return {row["title"] for row in read_table(path, level_name) if row.get("status") == "taken"}
 
 
 def synth_check(level, row_of, path):

@@ -33,6 +33,8 @@ class Inputs:
     table_path: pathlib.Path
     partition_csv: pathlib.Path
     least_saving: float
+    taken: set = dataclasses.field(default_factory=set)
+    flop_rows: list = dataclasses.field(default_factory=list)
 
 
 @dataclasses.dataclass
@@ -95,6 +97,13 @@ def listed(found, claimed):
         if not flops:
             raise ReadError(f"{path}: {row['title']}: no flop of {level.name} matches {row['flops']}")
         claimed.update(flops)
+        units = {power_data.unit_of(name, level.name) or "(unnamed)" for name in flops}
+        unit = units.pop() if len(units) == 1 else "several units"
+        found.flop_rows.append((row["title"], len(flops), sum(level.power[name] for name in flops), unit))
+
+        # Measure a change that the RTL has made, but do not rank it again.
+        if row["title"] in found.taken:
+            continue
         kind, _, value = row["target"].partition(":")
         if kind not in ("fraction", "signal"):
             raise ReadError(f"{path}: {row['title']}: target must be fraction:F or signal:INSTANCE:PIN")
@@ -295,6 +304,11 @@ def ranked(found):
     if found.partition_csv:
         items += from_partition(found.partition_csv, len(level.partitions))
     small = [item for item in items if item.saving < found.least_saving]
+    flop_table = Table("listed_flops", "Flops that each listed candidate names", ["candidate", "flops", "power", "unit"],
+                       {"power": "mW"})
+    flop_table.hidden = True
+    for title, count, power, unit in found.flop_rows:
+        flop_table.add(title, count, power, unit)
     items = sorted((item for item in items if item.saving >= found.least_saving), key=lambda item: -item.saving * item.copies)
 
     summary = Table("ranking", "Candidate fixes, largest saving first",
@@ -314,11 +328,14 @@ def ranked(found):
                          "detail below. No change is made.")
     if small:
         summary.notes.append(f"{len(small)} candidates below {found.least_saving} mW a copy are left out.")
+    taken = [title for title, *_ in found.flop_rows if title in found.taken]
+    if taken:
+        summary.notes.append(f"Not ranked again, because the RTL has taken them: {'; '.join(taken)}.")
     detail.text = lambda: detail_text(detail, found.records)
     count = Table("candidate_count", "Candidates listed", ["count", "count"])
     count.hidden = True
     count.add("listed", len(items))
-    return [summary, detail, count]
+    return [summary, detail, count, flop_table]
 
 
 def detail_text(table, records):

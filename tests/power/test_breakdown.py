@@ -265,8 +265,9 @@ class PowerBreakdown(unittest.TestCase):
     def tearDown(self):
         shutil.rmtree(self.work)
 
-    def run_partition(self, run=None):
-        return self.run_script("--run", str(run or self.partition), "--record-valid", "rec_valid", "--copies", "4")
+    def run_partition(self, *extra, run=None):
+        return self.run_script("--run", str(run or self.partition), "--record-valid", "rec_valid", "--copies", "4",
+                               *extra)
 
     def run_top(self, run=None):
         return self.run_script("--run", str(run or self.top), "--partition", str(self.partition),
@@ -318,6 +319,18 @@ class PowerBreakdown(unittest.TestCase):
         self.assertAlmostEqual(float(found[("records", "energy per record", "value")]), total * 1e-3 / 1e5 * 1e9,
                                places=6)
         self.assertIn(("candidates", "1", "candidate"), found)
+
+    def test_taken_candidate_is_measured_not_ranked(self):
+        (self.work / "decisions.csv").write_text("level,rank,title,status,note\n"
+                                                 "tiny,1,Halve the shift pair's clock,taken,\n")
+        result = self.run_partition("--decisions", str(self.work / "decisions.csv"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        found = self.records("tiny")
+        self.assertEqual(found[("listed_flops", "Halve the shift pair's clock", "flops")], "2")
+        self.assertEqual(found[("listed_flops", "Halve the shift pair's clock", "unit")], "u_a")
+        titles = [value for (section, _, quantity), value in found.items()
+                  if section == "ranking" and quantity == "candidate"]
+        self.assertNotIn("Halve the shift pair's clock", titles)
 
     def test_top_counts_partitions(self):
         self.assertEqual(self.run_partition().returncode, 0)
