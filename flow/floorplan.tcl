@@ -63,6 +63,14 @@ if {$core_width < $min_width} {
   set core_height [expr {max($min_height, $core_area / $core_width)}]
 }
 
+# Hold a fixed core where the settings give one, so that the outline stays when the cells change
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  if {$core_width < $min_width || $core_height < $min_height || $core_width * $core_height < $core_area * 0.95} {
+    error [format "floorplan: the fixed core %.2f x %.2f um is smaller than the cells and macro rows need" $core_width $core_height]
+  }
+}
+
 lassign $track_pitch pitch_x pitch_y
 set site_height 3.78
 set core_width [expr {ceil($core_width / $pitch_x) * $pitch_x}]

@@ -25,6 +25,8 @@ set utilization 0.54
 # Core of the 4:1 strip's partition at 54% (Narrows-VDET specification, section Sizes)
 set aspect_ratio [expr {656.3 / 2271.2}]
 set core_inset {15.12 15.36}
+# Core of release 1.4, held so that the top keeps its outline and macro places
+set core_size {2271.36 657.72}
 set macro_halo 20.0
 set min_channel 40.0
 set band_height 120.0

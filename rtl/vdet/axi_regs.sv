@@ -229,7 +229,7 @@ module axi_regs (
   // take the read data in the READ state
   vd_clock_gate u_read_gate (
     .clk     (clk),
-    .en      (state == READ),
+    .en      (state == READ || !rst_n),
     .test_en (test_en),
     .gclk    (read_clk)
   );
@@ -279,28 +279,28 @@ module axi_regs (
 
   vd_clock_gate u_length_gate (
     .clk     (clk),
-    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LEN)),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LEN) || !rst_n),
     .test_en (test_en),
     .gclk    (cascade_clk[0])
   );
 
   vd_clock_gate u_address_gate (
     .clk     (clk),
-    .en      (config_write && (axi_awaddr == ADDR_CASCADE_ADDR)),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_ADDR) || !rst_n),
     .test_en (test_en),
     .gclk    (cascade_clk[1])
   );
 
   vd_clock_gate u_low_gate (
     .clk     (clk),
-    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LO)),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_LO) || !rst_n),
     .test_en (test_en),
     .gclk    (cascade_clk[2])
   );
 
   vd_clock_gate u_high_gate (
     .clk     (clk),
-    .en      (config_write && (axi_awaddr == ADDR_CASCADE_HI)),
+    .en      (config_write && (axi_awaddr == ADDR_CASCADE_HI) || !rst_n),
     .test_en (test_en),
     .gclk    (cascade_clk[3])
   );

@@ -157,7 +157,7 @@ module dispatcher (
 
   vd_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (head_fetch),
+    .en      (head_fetch || !rst_n),
     .test_en (test_en),
     .gclk    (head_clk)
   );
@@ -172,7 +172,7 @@ module dispatcher (
 
   vd_clock_gate u_derive_gate (
     .clk     (clk),
-    .en      (head_derive),
+    .en      (head_derive || !rst_n),
     .test_en (test_en),
     .gclk    (derive_clk)
   );
@@ -244,7 +244,7 @@ module dispatcher (
 
   vd_clock_gate u_task_gate (
     .clk     (clk),
-    .en      (send),
+    .en      (send || !rst_n),
     .test_en (test_en),
     .gclk    (task_clk)
   );

@@ -78,7 +78,7 @@ module edge_proj (
   // keep the two previous pixels of the row
   vd_clock_gate u_pixel_gate (
     .clk     (core_clk),
-    .en      (px_valid),
+    .en      (px_valid || !core_rst_n),
     .test_en (test_en),
     .gclk    (pixel_clk)
   );
@@ -127,7 +127,7 @@ module edge_proj (
 
   vd_clock_gate u_tail_gate (
     .clk     (core_clk),
-    .en      (px_valid && px_col == LAST_COLUMN),
+    .en      (px_valid && px_col == LAST_COLUMN || !core_rst_n),
     .test_en (test_en),
     .gclk    (tail_clk)
   );
@@ -192,7 +192,7 @@ module edge_proj (
 
     vd_clock_gate u_entry_gate (
       .clk     (core_clk),
-      .en      (push && queue_tail == 2'(slot)),
+      .en      (push && queue_tail == 2'(slot) || !core_rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
@@ -234,7 +234,7 @@ module edge_proj (
 
   vd_clock_gate u_read_gate (
     .clk     (core_clk),
-    .en      (issue),
+    .en      (issue || !core_rst_n),
     .test_en (test_en),
     .gclk    (read_clk)
   );
@@ -249,7 +249,7 @@ module edge_proj (
 
   vd_clock_gate u_data_gate (
     .clk     (core_clk),
-    .en      (read_valid),
+    .en      (read_valid || !core_rst_n),
     .test_en (test_en),
     .gclk    (data_clk)
   );
@@ -281,7 +281,7 @@ module edge_proj (
 
   vd_clock_gate u_update_gate (
     .clk     (core_clk),
-    .en      (update_load),
+    .en      (update_load || !core_rst_n),
     .test_en (test_en),
     .gclk    (update_clk)
   );

@@ -14,7 +14,7 @@ module event_counter (
   // clock the counter only on an event
   vd_clock_gate u_count_gate (
     .clk     (clk),
-    .en      (event_valid),
+    .en      (event_valid || !rst_n),
     .test_en (test_en),
     .gclk    (count_clk)
   );

@@ -91,7 +91,7 @@ module frame_ctl (
 
   vd_clock_gate u_row_gate (
     .clk     (core_clk),
-    .en      (row_load),
+    .en      (row_load || !core_rst_n),
     .test_en (test_en),
     .gclk    (row_clk)
   );
@@ -106,7 +106,7 @@ module frame_ctl (
 
   vd_clock_gate u_column_gate (
     .clk     (core_clk),
-    .en      (column_load),
+    .en      (column_load || !core_rst_n),
     .test_en (test_en),
     .gclk    (column_clk)
   );
@@ -132,7 +132,7 @@ module frame_ctl (
 
   vd_clock_gate u_pixel_gate (
     .clk     (core_clk),
-    .en      (pixel_load),
+    .en      (pixel_load || !core_rst_n),
     .test_en (test_en),
     .gclk    (pixel_clk)
   );
@@ -173,7 +173,7 @@ module frame_ctl (
 
   vd_clock_gate u_line_gate (
     .clk     (core_clk),
-    .en      (row_load && line_cur_valid),
+    .en      (row_load && line_cur_valid || !core_rst_n),
     .test_en (test_en),
     .gclk    (line_clk)
   );

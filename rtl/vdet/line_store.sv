@@ -74,7 +74,7 @@ module line_store (
 
   vd_clock_gate u_start_gate (
     .clk     (clk),
-    .en      (row_start),
+    .en      (row_start || !rst_n),
     .test_en (test_en),
     .gclk    (start_clk)
   );
@@ -98,7 +98,7 @@ module line_store (
 
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (px_valid && (px_col[2:0] == 3'(i))),
+      .en      (px_valid && (px_col[2:0] == 3'(i)) || !rst_n),
       .test_en (test_en),
       .gclk    (byte_clk)
     );
@@ -117,7 +117,7 @@ module line_store (
   // write the word in the cycle after its eighth pixel
   vd_clock_gate u_write_gate (
     .clk     (clk),
-    .en      (word_end),
+    .en      (word_end || !rst_n),
     .test_en (test_en),
     .gclk    (write_clk)
   );
@@ -151,7 +151,7 @@ module line_store (
 
   vd_clock_gate u_done_gate (
     .clk     (clk),
-    .en      (done_load),
+    .en      (done_load || !rst_n),
     .test_en (test_en),
     .gclk    (done_clk)
   );
@@ -202,7 +202,7 @@ module line_store (
 
       vd_clock_gate u_gate (
         .clk     (clk),
-        .en      (ls_req_valid[e] && (fifo_write[e] == 2'(i))),
+        .en      (ls_req_valid[e] && (fifo_write[e] == 2'(i)) || !rst_n),
         .test_en (test_en),
         .gclk    (entry_clk)
       );
@@ -353,7 +353,7 @@ module line_store (
     // them. This keeps the order comparison out of the enable.
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (!write_hit[b] && (bank_want[b] != '0)),
+      .en      (!write_hit[b] && (bank_want[b] != '0) || !rst_n),
       .test_en (test_en),
       .gclk    (order_clk)
     );

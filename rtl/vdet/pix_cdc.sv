@@ -105,7 +105,7 @@ module pix_cdc (
 
     vd_clock_gate u_gate (
       .clk     (pix_clk),
-      .en      (in_valid && (write_bin[2:0] == 3'(slot))),
+      .en      (in_valid && (write_bin[2:0] == 3'(slot)) || !write_rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
@@ -142,7 +142,7 @@ module pix_cdc (
   // step the read pointer and the outputs on a gate opened by a pop
   vd_clock_gate u_pop_gate (
     .clk     (core_clk),
-    .en      (pop),
+    .en      (pop || !read_rst_n || !core_rst_int_n),
     .test_en (test_en),
     .gclk    (pop_clk)
   );

@@ -179,7 +179,7 @@ module result_merge (
 
     vd_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (out_load[i]),
+      .en      (out_load[i] || !rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );

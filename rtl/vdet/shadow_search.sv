@@ -122,7 +122,7 @@ module shadow_search (
   // and are masked off in the next row.
   vd_clock_gate u_row_gate (
     .clk     (core_clk),
-    .en      (upd_row_close || upd_valid),
+    .en      (upd_row_close || upd_valid || !core_rst_n),
     .test_en (test_en),
     .gclk    (row_clk)
   );
@@ -139,7 +139,7 @@ module shadow_search (
 
   vd_clock_gate u_above_gate (
     .clk     (core_clk),
-    .en      (upd_row_close || (upd_valid && upd_last)),
+    .en      (upd_row_close || (upd_valid && upd_last) || !core_rst_n),
     .test_en (test_en),
     .gclk    (above_clk)
   );
@@ -166,7 +166,7 @@ module shadow_search (
 
   vd_clock_gate u_column_gate (
     .clk     (core_clk),
-    .en      (upd_valid),
+    .en      (upd_valid || !core_rst_n),
     .test_en (test_en),
     .gclk    (column_clk)
   );
@@ -268,7 +268,7 @@ module shadow_search (
 
   vd_clock_gate u_run_gate (
     .clk     (core_clk),
-    .en      (col_valid && !col_close),
+    .en      (col_valid && !col_close || !core_rst_n),
     .test_en (test_en),
     .gclk    (run_clk)
   );
@@ -306,7 +306,7 @@ module shadow_search (
 
   vd_clock_gate u_candidate_gate (
     .clk     (core_clk),
-    .en      (pending_set),
+    .en      (pending_set || !core_rst_n),
     .test_en (test_en),
     .gclk    (candidate_clk)
   );
@@ -336,7 +336,7 @@ module shadow_search (
 
   vd_clock_gate u_proposal_gate (
     .clk     (core_clk),
-    .en      (proposal),
+    .en      (proposal || !core_rst_n),
     .test_en (test_en),
     .gclk    (proposal_clk)
   );

@@ -213,7 +213,7 @@ module cascade (
 
   vd_clock_gate u_take_gate (
     .clk     (clk),
-    .en      (start || take),
+    .en      (start || take || !rst_n),
     .test_en (test_en),
     .gclk    (take_clk)
   );

@@ -34,7 +34,7 @@ module record (
 
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (box_push && (box_wr_ptr == 2'(e))),
+      .en      (box_push && (box_wr_ptr == 2'(e)) || !rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
@@ -85,7 +85,7 @@ module record (
 
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (sweep_done && (sweep_wr_ptr == 1'(e))),
+      .en      (sweep_done && (sweep_wr_ptr == 1'(e)) || !rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
@@ -130,7 +130,7 @@ module record (
 
     vd_clock_gate u_gate (
       .clk     (clk),
-      .en      (cascade_done && (cascade_wr_ptr == 1'(e))),
+      .en      (cascade_done && (cascade_wr_ptr == 1'(e)) || !rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );

@@ -62,7 +62,7 @@ module resampler (
 
   vd_clock_gate u_box_gate (
     .clk     (clk),
-    .en      (start),
+    .en      (start || !rst_n),
     .test_en (test_en),
     .gclk    (box_clk)
   );
@@ -86,7 +86,7 @@ module resampler (
 
   vd_clock_gate u_setup_gate (
     .clk     (clk),
-    .en      (phase == SETUP),
+    .en      (phase == SETUP || !rst_n),
     .test_en (test_en),
     .gclk    (setup_clk)
   );
@@ -318,7 +318,7 @@ module resampler (
 
   vd_clock_gate u_lane_gate (
     .clk     (clk),
-    .en      (walk_step),
+    .en      (walk_step || !rst_n),
     .test_en (test_en),
     .gclk    (lane_clk)
   );
@@ -367,7 +367,7 @@ module resampler (
 
   vd_clock_gate u_pixel_gate (
     .clk     (clk),
-    .en      (emit),
+    .en      (emit || !rst_n),
     .test_en (test_en),
     .gclk    (pixel_clk)
   );
@@ -427,28 +427,28 @@ module resampler (
   // by its valid input.
   vd_clock_gate u_word_gate (
     .clk     (clk),
-    .en      (pixel_valid),
+    .en      (pixel_valid || !rst_n),
     .test_en (test_en),
     .gclk    (word_clk)
   );
 
   vd_clock_gate u_product_gate (
     .clk     (clk),
-    .en      (product_valid),
+    .en      (product_valid || !rst_n),
     .test_en (test_en),
     .gclk    (product_clk)
   );
 
   vd_clock_gate u_square_gate (
     .clk     (clk),
-    .en      (square_valid),
+    .en      (square_valid || !rst_n),
     .test_en (test_en),
     .gclk    (square_clk)
   );
 
   vd_clock_gate u_square_pair_gate (
     .clk     (clk),
-    .en      (square_pair_valid),
+    .en      (square_pair_valid || !rst_n),
     .test_en (test_en),
     .gclk    (square_pair_clk)
   );
@@ -523,7 +523,7 @@ module resampler (
 
   vd_clock_gate u_sum1_gate (
     .clk     (clk),
-    .en      (start || product_valid),
+    .en      (start || product_valid || !rst_n),
     .test_en (test_en),
     .gclk    (sum1_clk)
   );
@@ -556,14 +556,14 @@ module resampler (
 
   vd_clock_gate u_sum2_low_gate (
     .clk     (clk),
-    .en      (start || square_sum_valid),
+    .en      (start || square_sum_valid || !rst_n),
     .test_en (test_en),
     .gclk    (sum2_low_clk)
   );
 
   vd_clock_gate u_sum2_high_gate (
     .clk     (clk),
-    .en      (start || sum2_high_pending),
+    .en      (start || sum2_high_pending || !rst_n),
     .test_en (test_en),
     .gclk    (sum2_high_clk)
   );
@@ -758,7 +758,7 @@ module resampler (
 
   vd_clock_gate u_write_gate (
     .clk     (clk),
-    .en      (column_valid),
+    .en      (column_valid || !rst_n),
     .test_en (test_en),
     .gclk    (write_clk)
   );

@@ -210,7 +210,7 @@ module sym_sweep #(
   // step the pass and the row as each pass is loaded
   vd_clock_gate u_pass_gate (
     .clk     (clk),
-    .en      (load_taps),
+    .en      (load_taps || !rst_n),
     .test_en (test_en),
     .gclk    (pass_clk)
   );
@@ -255,14 +255,14 @@ module sym_sweep #(
   // entry before they are read again.
   vd_clock_gate u_lower_last_gate (
     .clk     (clk),
-    .en      (load_taps || (sweeping && pass == PASS_BITS'(PASSES - 1))),
+    .en      (load_taps || (sweeping && pass == PASS_BITS'(PASSES - 1)) || !rst_n),
     .test_en (test_en),
     .gclk    (lower_last_clk)
   );
 
   vd_clock_gate u_upper_first_gate (
     .clk     (clk),
-    .en      (load_taps || (sweeping && pass == '0)),
+    .en      (load_taps || (sweeping && pass == '0) || !rst_n),
     .test_en (test_en),
     .gclk    (upper_first_clk)
   );
@@ -358,7 +358,7 @@ module sym_sweep #(
 
   vd_clock_gate u_select_gate (
     .clk     (clk),
-    .en      (acc_rotate),
+    .en      (acc_rotate || !rst_n),
     .test_en (test_en),
     .gclk    (select_clk)
   );
@@ -379,7 +379,7 @@ module sym_sweep #(
   for (genvar e = 0; e < GROUPS - 2; e++) begin : g_bank
     vd_clock_gate u_bank_gate (
       .clk     (clk),
-      .en      (acc_rotate && bank_select[e]),
+      .en      (acc_rotate && bank_select[e] || !rst_n),
       .test_en (test_en),
       .gclk    (bank_clk[e])
     );
@@ -434,7 +434,7 @@ module sym_sweep #(
   for (genvar s = 0; s < TREE_DELAY; s++) begin : g_stage
     vd_clock_gate u_tree_gate (
       .clk     (clk),
-      .en      (tree_valid[s]),
+      .en      (tree_valid[s] || !rst_n),
       .test_en (test_en),
       .gclk    (tree_clk[s])
     );
@@ -579,14 +579,14 @@ module sym_sweep #(
   // clock each stage only while it takes a group
   vd_clock_gate u_weight_gate (
     .clk     (clk),
-    .en      (min_valid),
+    .en      (min_valid || !rst_n),
     .test_en (test_en),
     .gclk    (weight_clk)
   );
 
   vd_clock_gate u_product_gate (
     .clk     (clk),
-    .en      (product_valid[0]),
+    .en      (product_valid[0] || !rst_n),
     .test_en (test_en),
     .gclk    (product_clk)
   );
@@ -626,7 +626,7 @@ module sym_sweep #(
 
   vd_clock_gate u_best_gate (
     .clk     (clk),
-    .en      (start || product_valid[1]),
+    .en      (start || product_valid[1] || !rst_n),
     .test_en (test_en),
     .gclk    (best_clk)
   );

@@ -125,7 +125,7 @@ module vdet_engine (
   // the cycle before each start.
   vd_clock_gate u_length_gate (
     .clk     (clk),
-    .en      (cascade_go),
+    .en      (cascade_go || !rst_n),
     .test_en (scan_en),
     .gclk    (length_clk)
   );
@@ -438,7 +438,7 @@ module vdet_engine (
   // hold each line-store request
   vd_clock_gate u_req_gate (
     .clk     (clk),
-    .en      (req_valid),
+    .en      (req_valid || !rst_n),
     .test_en (scan_en),
     .gclk    (req_clk)
   );
