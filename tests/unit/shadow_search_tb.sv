@@ -51,6 +51,8 @@ module shadow_search_tb;
   int          near_left = 0;
   int          near_right = 0;
   int          at_short_end = 0;
+  int          end_boxes = 0;
+  int          modelled = 0;
   int          max_gap = 3;
   longint      cycle = 0;
   longint      clear_cycle = -1;
@@ -141,6 +143,7 @@ module shadow_search_tb;
       if (active && width >= 12 && width <= 64 && !continues && y - height + 1 >= 0
           && left >= int'(edge_thresh) && right >= int'(edge_thresh)) begin
         expected.push_back('{frame: frame, y: y, x0: start, w: width, line: line});
+        modelled++;
         near_left += start < 2;
         near_right += x + 2 > count;
         at_short_end += x + 1 >= count && count < COLUMNS;
@@ -258,6 +261,7 @@ module shadow_search_tb;
 
   initial begin
     int line;
+    int row;
     int rows;
     int count;
     bit blank;
@@ -308,6 +312,59 @@ module shadow_search_tb;
       clear_cycle = -1;
     end
 
+    // A run that starts under the last two columns of a short row must continue it, and a run that
+    // starts one column past the row must not. Only lengths with bit 1 set are tried, because the
+    // above test reads that bit of the stored row length for exactly these columns.
+    $display("shadow_search: frame %0d, runs under the end of a short row", FRAMES + 1);
+    det_active = 1'b1;
+    max_gap = 1;
+    frame_checked[(FRAMES + 1) % 16] = 1'b1;
+    row = 0;
+    for (int y = 0; y < 10; y++) begin
+      make_row(COLUMNS, 1'b1);
+      model_row(FRAMES + 1, y, line, y == 0, COLUMNS, 1'b1);
+      for (int column = 0; column < COLUMNS; column++) begin
+        send_update(column, y, line, y == 0, FRAMES + 1);
+      end
+      line++;
+      row++;
+    end
+    end_boxes = modelled;
+    for (int length = 26; length < 40; length++) begin
+      if (length[1] == 1'b0) begin
+        continue;
+      end
+      for (int start = length - 2; start <= length; start++) begin
+        make_row(length, 1'b1);
+        pix[length - 2] = 0;
+        pix[length - 1] = 0;
+        model_row(FRAMES + 1, row, line, 1'b0, length, 1'b1);
+        for (int column = 0; column < length; column++) begin
+          send_update(column, row, line, 1'b0, FRAMES + 1);
+        end
+        send_close();
+        line++;
+        row++;
+
+        make_row(COLUMNS, 1'b1);
+        for (int column = start; column < start + 12; column++) begin
+          pix[column] = 0;
+        end
+        proj[start] = int'(edge_thresh);
+        proj[start + 11] = int'(edge_thresh);
+        model_row(FRAMES + 1, row, line, 1'b0, COLUMNS, 1'b1);
+        for (int column = 0; column < COLUMNS; column++) begin
+          send_update(column, row, line, 1'b0, FRAMES + 1);
+        end
+        line++;
+        row++;
+      end
+    end
+    end_boxes = modelled - end_boxes;
+    if (end_boxes != 8) begin
+      fail($sformatf("%0d boxes expected after short rows, want 8", end_boxes));
+    end
+
     repeat (10) @(negedge core_clk);
     if (expected.size() != 0) begin
       fail($sformatf("%0d expected boxes never proposed", expected.size()));
@@ -316,6 +373,7 @@ module shadow_search_tb;
              proposals, skipped, errors);
     $display("shadow_search: boxes with a cut window: %0d left, %0d right, %0d at the end of a short row",
              near_left, near_right, at_short_end);
+    $display("shadow_search: %0d boxes after short rows, 16 runs masked by them", end_boxes);
     if (errors == 0 && proposals >= 50) begin
       $display("BENCH PASS");
     end else begin
