@@ -73,6 +73,7 @@ module result_merge_tb;
   int  ready_percent = 50;
   bit  stop_sending = 1'b0;
   int  transfers = 0;
+  int  pushes [ENGINES] = '{default: 0};
 
   // Engines and receiver change their outputs on the falling edge
   always @(negedge clk) begin
@@ -80,7 +81,8 @@ module result_merge_tb;
       cycle++;
       for (int e = 0; e < ENGINES; e++) begin
         rec_valid[e] = 1'b0;
-        if (!stop_sending && credits[e] > 0 && int'($urandom_range(99)) < send_percent) begin
+        if (credits[e] > 0 && (pushes[e] > 0 || (!stop_sending && int'($urandom_range(99)) < send_percent))) begin
+          pushes[e]    = (pushes[e] > 0) ? pushes[e] - 1 : 0;
           rec_valid[e] = 1'b1;
           rec_data[e]  = record(e, sent[e]);
           sent[e]++;
@@ -155,6 +157,22 @@ module result_merge_tb;
     stop_sending = 1'b0;
   endtask
 
+  // Fill the output FIFO and the merge register from one engine, then give another engine (or the
+  // same one) two records while the port is held. Its second record sets bit 1 of its FIFO count, and
+  // the round-robin must still serve it once the port opens, with no other engine holding a record.
+  task automatic held_pair(input int last, input int engine);
+    stop_sending  = 1'b1;
+    ready_percent = 0;
+    repeat (4) @(posedge clk);
+    pushes[last] = 5;
+    wait (pushes[last] == 0);
+    repeat (10) @(posedge clk);
+    pushes[engine] = 2;
+    wait (pushes[engine] == 0);
+    repeat (10) @(posedge clk);
+    drain();
+  endtask
+
   // Sequence
 
   initial begin : sequence_main
@@ -197,6 +215,13 @@ module result_merge_tb;
       $display("result_merge_tb: engine %0d sent %0d records", e, share);
       if (share < 380) begin
         fail("engine starved on a saturated port");
+      end
+    end
+
+    $display("result_merge_tb: two records held behind a full port, every last engine and holder");
+    for (int last = 0; last < ENGINES; last++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        held_pair(last, engine);
       end
     end
 
