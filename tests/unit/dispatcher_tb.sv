@@ -5,6 +5,7 @@
 module dispatcher_tb;
 
   localparam int ENGINES = 4;
+  localparam int FLOOD   = 65600;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -171,6 +172,7 @@ module dispatcher_tb;
     int base_dropped;
     int base_stale;
     int base_dispatched;
+    int base_proposed;
     for (int e = 0; e < ENGINES; e++) begin
       hold_credit[e] = 1'b0;
     end
@@ -305,6 +307,27 @@ module dispatcher_tb;
       fail($sformatf("%0d stale boxes after the wait, expected 3", int'(stale) - base_stale));
     end
 
+    // full queue past 2^16 proposals, so the counters carry into their upper halves
+    $display("dispatcher_tb: %0d proposals into a full queue", FLOOD + 16);
+    set_lines(500, 499);
+    base_proposed = int'(proposed);
+    base_dropped = int'(dropped);
+    for (int i = 0; i < 16; i++) begin
+      propose(500, 16, 1'b1);
+    end
+    @(negedge clk);
+    prop_valid = 1'b1;
+    prop_line  = 16'd500;
+    repeat (FLOOD) @(negedge clk);
+    prop_valid = 1'b0;
+    repeat (10) @(posedge clk);
+    if (int'(proposed) != base_proposed + FLOOD + 16 || int'(dropped) != base_dropped + FLOOD) begin
+      fail($sformatf("%0d boxes proposed and %0d dropped in the flood, expected %0d and %0d",
+                     int'(proposed) - base_proposed, int'(dropped) - base_dropped, FLOOD + 16, FLOOD));
+    end
+    set_lines(501, 500);
+    settle(2000);
+
     // counters and idle state
     repeat (30) @(posedge clk);
     if (busy) begin
@@ -327,7 +350,7 @@ module dispatcher_tb;
   end
 
   initial begin : watchdog
-    #2000000;
+    #4000000;
     $display("dispatcher_tb: watchdog expired");
     $display("BENCH FAIL");
     $error("dispatcher_tb watchdog");
