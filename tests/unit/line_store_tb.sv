@@ -202,6 +202,9 @@ module line_store_tb;
   localparam int MODE_SINGLE   = 2;
   localparam int MODE_ONE_BANK = 3;
   localparam int MODE_PACKED   = 4;
+  localparam int MODE_REREAD   = 5;
+
+  bit  reread_due [ENGINES];
 
   // pick a line that is done and still inside the 44-line window
   function automatic int pick_line();
@@ -269,7 +272,7 @@ module line_store_tb;
 
       // issue the next requests of the current mode
       for (int e = 0; e < ENGINES; e++) begin
-        if (credits[e] > 0 && line_done_valid) begin
+        if (credits[e] > 0 && (line_done_valid || mode == MODE_REREAD)) begin
           case (mode)
             MODE_RANDOM: begin
               if ($urandom_range(3) == 0) begin
@@ -288,6 +291,12 @@ module line_store_tb;
               if (e == busy_engine && !single_outstanding && $urandom_range(3) == 0) begin
                 single_outstanding = 1'b1;
                 issue(e, pick_line() % 48, int'($urandom_range(39)));
+              end
+            end
+            MODE_REREAD: begin
+              if (reread_due[e]) begin
+                reread_due[e] = 1'b0;
+                issue(e, e, 0);
               end
             end
             default: ;
@@ -387,6 +396,31 @@ module line_store_tb;
     $display("line_store_tb: random reads to the end");
     mode = MODE_RANDOM;
     wait (pixels_done);
+    drain();
+
+    // Pull the reset in the cycle after a word end, so the word's write is due at the next edge.
+    // The banks keep their contents through the reset, and word 0 of slots 0 to 3 must still read
+    // the rows packed before it.
+    $display("line_store_tb: reset with a word write due");
+    for (int col = 0; col < 8; col++) begin
+      @(posedge clk);
+      px_valid <= 1'b1;
+      px_data  <= pixel(ROWS, col);
+      px_col   <= 9'(col);
+      px_line  <= 16'(ROWS);
+    end
+    @(posedge clk);
+    px_valid <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      reread_due[e] = 1'b1;
+    end
+    mode = MODE_REREAD;
+    repeat (20) @(posedge clk);
     drain();
 
     $display("line_store_tb: %0d words returned, %0d exact latency checks, longest latency %0d",
