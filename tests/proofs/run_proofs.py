@@ -106,8 +106,9 @@ MUTANTS = {
 }
 
 # A proof names its miter, its mutant, the depth in solver steps (two a clock cycle) and the
-# outcome that it must reach. The last three must fail, because their mutants change the ports: the
-# norm unit's, the synchronizer's once its clear is free (test mode), and the result merge's.
+# outcome that it must reach. The last four must fail: three because their mutants change the ports
+# (the norm unit's, the synchronizer's once its clear is free in test mode, and the result merge's),
+# and the sweep check once its monitor never sees a write, which shows that the check can fail.
 NORM = {"miter": "norm_miter.sv", "top": "norm_miter", "rtl": ["rtl/vdet_engine/cascade_norm.sv"],
         "engine": "abc pdr", "depth": 40}
 
@@ -120,6 +121,12 @@ MERGE = {"miter": "merge_miter.sv", "top": "merge_miter",
          "mode": "bmc", "engine": "abc bmc3", "depth": 30}
 
 SYNC = {"miter": "sync_miter.sv", "top": "sync_miter", "rtl": ["rtl/lib/vd_sync.sv"], "engine": "abc pdr", "depth": 20}
+
+# A check of the RTL alone names no mutant. The sweep check proves that every bank read before
+# the entry's first write is cleared in the next cycle, which makes a lost entry reset invisible.
+SWEEP = {"miter": "sweep_bank_check.sv", "top": "sweep_bank_check",
+         "rtl": ["rtl/vdet_engine/sweep_lane.sv", "rtl/vdet_engine/sym_sweep.sv"], "engine": "smtbmc yices",
+         "depth": 6}
 
 RESAMPLER = {"miter": "resampler_miter.sv", "top": "resampler_miter", "rtl": ["rtl/vdet_engine/resampler.sv"],
              "engine": "smtbmc yices", "depth": 4}
@@ -137,9 +144,12 @@ PROOFS = [
     {"name": "bin_j_inverted", "mutant": "bin_j_inverted", "expect": "PASS", "defines": ["BIN_J_INVERTED"],
      **RESAMPLER},
     {"name": "sync_reset", "mutant": "sync_reset", "expect": "PASS", **SYNC},
+    {"name": "bank_read_cleared", "expect": "PASS", **SWEEP},
     {"name": "norm_ready_lost", "mutant": "norm_ready_lost", "expect": "FAIL", **NORM},
     {"name": "sync_reset_test_mode", "mutant": "sync_reset", "expect": "FAIL", "defines": ["SYNC_TEST_MODE"], **SYNC},
     {"name": "merge_count_bit", "mutant": "merge_count_bit", "expect": "FAIL", **MERGE},
+    {"name": "bank_never_written", "expect": "FAIL", "defines": ["BANK_NEVER_WRITTEN"],
+     **{**SWEEP, "mode": "bmc", "depth": 200}},
 ]
 
 
@@ -175,9 +185,12 @@ def make_mutant(key, folder):
 
 
 def write_job(proof, folder):
-    mutant_path, module = make_mutant(proof["mutant"], folder)
     sources = [str(copy_rtl(name, folder)) for name in proof["rtl"]]
-    files = [str(HERE / "formal_models.sv"), *sources, str(mutant_path), str(HERE / proof["miter"])]
+    files = [str(HERE / "formal_models.sv"), *sources]
+    if "mutant" in proof:
+        mutant_path, _ = make_mutant(proof["mutant"], folder)
+        files.append(str(mutant_path))
+    files.append(str(HERE / proof["miter"]))
     job = folder / "proof.sby"
     job.write_text("\n".join([
         "[options]",
