@@ -177,7 +177,9 @@ module dispatcher_tb;
       hold_credit[e] = 1'b0;
     end
     repeat (12) @(posedge clk);
-    rst_n <= 1'b1;
+    // Release the reset just after the edge, as a synchronizer does. The gates are open
+    // during reset, so a release on the edge itself races the gated counters.
+    #1 rst_n = 1'b1;
     repeat (4) @(posedge clk);
     if (busy) begin
       fail("busy after reset");

@@ -184,7 +184,9 @@ module result_merge_tb;
       received[e] = 0;
     end
     repeat (12) @(posedge clk);
-    rst_n = 1'b1;
+    // Release the reset just after the edge, as a synchronizer does. The gates are open
+    // during reset, so a release on the edge itself races the gated counters.
+    #1 rst_n = 1'b1;
 
     $display("result_merge_tb: random traffic");
     send_percent  = 30;
