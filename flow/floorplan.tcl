@@ -73,8 +73,9 @@ if {[info exists core_size]} {
 
 lassign $track_pitch pitch_x pitch_y
 set site_height 3.78
-set core_width [expr {ceil($core_width / $pitch_x) * $pitch_x}]
-set core_height [expr {ceil($core_height / $site_height) * $site_height}]
+# Round up to whole tracks and rows, allowing for the rounding of a size that is already whole
+set core_width [expr {ceil($core_width / $pitch_x - 1e-6) * $pitch_x}]
+set core_height [expr {ceil($core_height / $site_height - 1e-6) * $site_height}]
 lassign $core_inset inset_y inset_x
 set die_width [expr {$core_width + 2 * $inset_x}]
 set die_height [expr {$core_height + 2 * $inset_y}]

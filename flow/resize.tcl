@@ -28,4 +28,7 @@ if {[info exists port_buffer_cell]} {
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
+# Mend the fanout that the timing repair's new buffers can leave over the bound
+repair_design -max_utilization $max_utilization
+
 save_stage 7_resize

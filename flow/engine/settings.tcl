@@ -114,14 +114,14 @@ set spare_tie_loads 8
 # Grid pitch, search radius round each grid point, and the reach that extra groups restore (um)
 set spare_pitch 210
 set spare_search_radius 80
-set spare_reach 150
-set spare_extra_groups 6
+set spare_reach 140
+set spare_extra_groups 9
 set spare_macro_margin 4.0
 set spare_gap 2.0
 # Cell density round a group, in bins of this size (um), that a place may not exceed with the group in it
 set spare_density_bin 20
 set spare_density_window 20
-set spare_max_density 0.75
+set spare_max_density 0.8
 
 # Scan
 set scan_chains 4
