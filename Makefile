@@ -31,7 +31,7 @@ SIGNOFF ?= signoff
 # Give SIGNOFF_FLAGS=--release to make signoff for a release, whose bars leave nothing open
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases test unit bench early ci ci_signoff port_checks signoff place synth handoff reference vdet_extra_drc
+.PHONY: all cases test unit bench random_start early ci ci_signoff port_checks signoff place synth handoff reference vdet_extra_drc
 
 all: engine_place vdet_place
 
@@ -64,6 +64,13 @@ unit:
 # The top-level testbench under the sign-off's own rules
 bench:
 	$(SIGNOFF) run signoff/vdet.toml --only lock,design,bench --out build/signoff/bench.vdet
+
+# The top-level testbench from random start states of the RTL, with every reset held from time zero.
+# Give RANDOM_START_RTL a folder that holds another rtl/ tree to check that RTL instead.
+RANDOM_STARTS ?= 4
+RANDOM_START_RTL ?= .
+random_start:
+	python3 tests/random_start/run.py --starts $(RANDOM_STARTS) --rtl-root $(RANDOM_START_RTL)
 
 # Constraints of both levels before routing
 early: $(ENGINE_DIR)/4_gpl.def $(VDET_DIR)/synth.v
