@@ -22,7 +22,10 @@ puts "Memory clock pins held out of the tree: [llength $macro_pins]"
 
 # Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+set tree_options [list -sink_clustering_size $cluster_size -max_skew $max_skew]
+if {$cluster_diameter ne ""} { lappend tree_options -sink_clustering_max_diameter $cluster_diameter }
+if {[llength $leaf_buffers]} { lappend tree_options -sink_clustering_buffer $leaf_buffers }
+clock_tree_synthesis {*}$tree_options
 report_cts -out_file $reports/9_cts.cts.txt
 
 proc is_register {inst} { return [string match $::register_cell_pattern [[$inst getMaster] getName]] }

@@ -155,6 +155,10 @@ set macro_clock_pins {A_CLK B_CLK}
 set register_cell_pattern sg13g2_sdf*
 set clock_buffer sg13g2_buf_4
 
+# Leaf clusters: largest span (um) and the cells that drive them, both left to the builder when empty
+set cluster_diameter ""
+set leaf_buffers {}
+
 # Repair after the tree, at the slow and fast corners
 set hold_margin 0.1
 
