@@ -191,9 +191,49 @@ set clocks [lmap clock [all_clocks] { get_name $clock }]
 check "constraints" [expr {[llength $warnings] == 0 && [llength $clocks] > 0}] \
   "[llength $warnings] warnings from $sdc_file, clocks [join $clocks {, }]"
 
+set figures [open $reports/$mode.$corner.txt w]
+
+# Set apart the class of checks that the caller names
+# The class is reported here and then made a false path, so that every other path into the same
+# endpoints still decides the verdict.
+set apart [argument FLAT_APART]
+if {$apart ne ""} {
+  lassign $apart apart_mode apart_kind apart_port
+  set apart_delays {setup max hold min}
+  set known [expr {[llength $apart] == 3 && [file readable constraints/$design.$apart_mode.sdc]
+                   && [dict exists $apart_delays $apart_kind]}]
+  check "apart class" $known "FLAT_APART '$apart' [expr {$known ? "names a mode, a kind and a port" : "is not MODE setup|hold PORT"}]"
+  if {$known && $apart_mode eq $mode} {
+    set port [get_ports -quiet $apart_port]
+    check "apart port" [expr {$port ne ""}] "$apart_port [expr {$port eq "" ? "is no port of $design" : "is a port of $design"}]"
+    if {$port ne ""} {
+      set delay [dict get $apart_delays $apart_kind]
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+      set worst ""
+      set failing 0
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} { incr failing }
+      }
+      puts [format "Apart: %s-mode %s checks from %s at %s, %d endpoints, %d failing, worst %s ns, not in the verdict" \
+              $mode $apart_kind $apart_port $corner [llength $ends] $failing [slack_text $worst]]
+      foreach end [lrange $ends 0 19] {
+        puts [format "    %8.3f  %s -> %s" [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+      if {[llength $ends] > 20} { puts "    ... [expr {[llength $ends] - 20}] more in $reports/$mode.$corner.apart.rpt" }
+      puts $figures [format "apart_%s_endpoints %d\napart_%s_failing %d\napart_%s_wns_ns %s" \
+                       $apart_kind [llength $ends] $apart_kind $failing $apart_kind [slack_text $worst]]
+      report_checks -from $port -path_delay $delay -group_path_count 1000 -sort_by_slack -fields {slew cap fanout} \
+        -digits 3 > $reports/$mode.$corner.apart.rpt
+      set_false_path -$apart_kind -from $port
+    }
+  }
+}
+
 # Time the whole design
 puts "Timing setup and hold"
-set figures [open $reports/$mode.$corner.txt w]
 foreach {side delay} {setup max hold min} {
   set worst [worst_slack -$delay]
   if {abs($worst) > 1e30} { set worst "" }

@@ -140,14 +140,18 @@ $(VDET_PLACED_DIR)/layout/final.v: $(VDET_DIR)/10_repair.odb flow/placed_parasit
 	  $(call layout,flow/placed_parasitics.tcl,$(VDET_DIR)/placed.log)
 	grep -E "^(Wrote|Placed)" $(VDET_DIR)/placed.log
 
-# Both readings run, and the target fails at the end if either did. Shift-mode hold from the ports
-# is padded only after routing (15_eco_shift), so it can miss here.
+# Both readings run, and the target fails at the end if either did. The removal checks from pix_rst_n
+# in shift mode are padded only after routing (15_eco_shift), so flat timing lists them apart here and
+# leaves them out of its verdict. The final layouts' flat timing still judges them.
+VDET_PLACED_APART = shift hold pix_rst_n
+
 .PHONY: vdet_placed_checks
 vdet_placed_checks: $(VDET_PLACED_DIR)/layout/final.v
 	@failed=0; \
-	$(MAKE) flat_timing FLAT_TOP_RUN=$(VDET_PLACED_DIR) FLAT_DIR=build/flat_placed || failed=$$((failed + 1)); \
+	$(MAKE) flat_timing FLAT_TOP_RUN=$(VDET_PLACED_DIR) FLAT_DIR=build/flat_placed FLAT_APART="$(VDET_PLACED_APART)" \
+	  || failed=$$((failed + 1)); \
 	$(MAKE) compare_views COMPARE_TOP_RUN=$(VDET_PLACED_DIR) COMPARE_DIR=build/compare_placed || failed=$$((failed + 1)); \
-	echo "Placed readings: $$failed of 2 failed"; \
+	echo "Placed readings: $$failed of 2 failed, set apart from flat timing: $(VDET_PLACED_APART)"; \
 	test $$failed -eq 0
 
 # Diodes at the engines' pins, then global and detailed route, fill and the repair on extracted wires
