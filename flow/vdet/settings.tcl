@@ -253,6 +253,10 @@ set clock_buffer sg13g2_buf_4
 # Registers of a leaf farther than this from its buffer (um, Manhattan) get a buffer of their own
 set clock_far_sink 200
 
+# Leaf clusters: largest span (um) and the cells that drive them, both left to the builder when empty
+set cluster_diameter ""
+set leaf_buffers {}
+
 # AXI and pixel clocks against the core clock, to 50 ps, with the longest delay cell that does not overshoot
 set balanced_clocks {axi_clk pix_clk}
 set reference_clock core_clk
