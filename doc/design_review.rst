@@ -119,6 +119,33 @@ DR-29        minor    The tree stage cannot clone gates, each new gate      Gate
                       made again, and the ``record`` check holds figures    change, and a change of power is recorded at both     rolled-in RTL, and both port checks passed;
                       within 2%.                                            levels.                                               sign-off ``record`` of both levels (runs
                                                                                                                                   eng-s7, vdet-s8).
+DR-30        serious  Leaf clusters above 8 sinks on stronger buffers break Leaves stay at 8 sinks. The trees give power back     Sign-off ``electrical`` of both release
+                      the kit's fanout bound of 8, which the tree stage and through the new gates, and leaf sizes and wire are    layouts (runs eng-s8, vdet-s9, rel-6); the
+                      the electrical check hold, and the first plan counted tried only where the tree's rows show a saving and    tree rows before and after in run power-r2;
+                      2 to 3 mW an engine from them with no row behind it.  counted only once measured (``make                    the leaf trial of run tree-r1, not taken.
+                                                                            engine_tree_rows``, ``vdet_tree_rows``).
+DR-31        serious  A gated read register can take its memory's clock pin The tree stage hangs a memory whose read registers    ``make memory_clock_test`` (in ``make
+                      behind the gate, so writes are lost, or push the      are gated on the ungated net ahead of the outermost   test``): an ungated memory clock passes, a
+                      memory to an unbalanced leaf.                         gate, and stops when any memory clock pin has a gate  gated and an untraced one stop the stage;
+                                                                            between it and the clock port, or reaches no port.    every layout of release 1.5 logs 5 memory
+                                                                            Candidates 6 and 10 (the wrappers' read registers)    clock pins checked, none gated.
+                                                                            are left, so no memory's read register is gated.
+DR-32        serious  The sign-off's mutant count takes no project proof,   Each gated register loads on every edge of its gate,  Run mut-r4: partition 90% and 95% (27 of
+                      the partition stood at its bar (26 of 30), and each   with no load enable of its own, so its gate's enable  30, 19 of 20), top 90% and 75% (27 of 30,
+                      new gate enable is a new site whose stuck-open mutant carries function. Enables are small cones of flops    15 of 20); unit checks for the new
+                      can change no port.                                   and handshakes. The sign-off's own mutant check ran   survivors and a proof for the lane banks'
+                                                                            on the gated RTL at both levels, each with its own    entry reset.
+                                                                            output folder, before anything landed.
+DR-33        minor    Flat timing at placement fails by design on the       The placed reading sets that class apart              ``make vdet_placed_checks`` on the placed
+                      shift-mode removal checks from ``pix_rst_n``, which   (``VDET_PLACED_APART``), lists its endpoints and      top of run vdet-s9, and seen to fail when
+                      the flow pads only after routing, so it cannot judge  worst slack, and judges every other path. The final   the class names ``axi_rst_n`` instead.
+                      a change.                                             layouts' flat timing judges every path.
+DR-34        minor    The metal-only stage compared only the registers' D   The stage compares each register by its state after a ``tests/eco1`` (in ``make test``): five new
+                      logic and read clock gates as leaves, so a change to  clock edge, with the enables of the gates on its      cases, among them a patch that narrows a
+                      a gated register's enable went unseen.                clock as its load condition. A narrowed enable is     gate's enable, which the old comparison
+                                                                            rebuilt with the register's own output fed back; a    reported as no change.
+                                                                            widened one is refused, since the base's gates are
+                                                                            never rewired.
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513
