@@ -555,6 +555,23 @@ module axi_regs_tb;
       commit(9'($urandom), {$urandom, $urandom}, OKAY);
     end
 
+    // The random traffic never writes CASCADE_HI, because that starts a commit, so its byte
+    // strobes are checked here with every pattern, each a commit of the merged word.
+    $display("axi_regs_tb: byte strobes of CASCADE_HI");
+    commit(9'd6, 64'hA5A5_A5A5_0000_0006, OKAY);
+    for (int strb = 0; strb < 16; strb++) begin
+      logic [63:0] entry;
+      entry[31:0]  = model[8'h44];
+      write_register(8'h48, $urandom, 4'(strb), OKAY);
+      entry[63:32] = model[8'h48];
+      for (int e = 0; e < 4; e++) begin
+        if (store[e][6] !== entry) begin
+          fail($sformatf("strobes %b: engine %0d holds %h, expected %h", 4'(strb), e, store[e][6], entry));
+        end
+      end
+      check_read(8'h48);
+    end
+
     $display("axi_regs_tb: refused commits");
     det_active = 1'b1;
     repeat (4) @(negedge core_clk);
