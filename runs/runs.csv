@@ -50,5 +50,5 @@ eng-s7,2026-12-24,vdet_engine,signoff,0.466,0.000,0.117,0,0,762088,base of relea
 vdet-s8,2026-12-24,vdet,signoff,0.575,0.000,0.061,2700 tracks on 1454 gcell edges at global route,0,474573,base of release 1.4 with bit 3: spare slots in the outer rows (23 groups and 414 cells; every area within 143.7 um); capture fences of the outer banks held to three rows; whole sign-off with --record SIGNOFF PASS (31 passed); placed readings: views check 0.054 and shift hold -0.076 before the routed shift repair
 power-r1,2026-12-24,both,power,,,,,,,power by class unit and kind of cell on eng-s7 and vdet-s8: partition 34.7 mW and top 158.6 mW with its own share 19.9 mW; flops and clock tree 77% and 83%; ranked candidates with the largest 13.3 mW over four engines (lane banks addressed)
 rel-5,2026-12-24,both,release,0.466,0.000,0.061,2700 tracks on 1454 gcell edges at global route,0,474573,release 1.4 at 5a6aee9 from a clean checkout: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); final DEFs and GDS equal eng-s7 and vdet-s8; every own check passes; extra DRC rules on the top PASS; stricter antenna 0 markers; make handoff and make reference pass
-mut-r4,2026-12-25,both,RTL,,,,,,,survivors of release 1.5: unit checks catch top 6 10 24 93; engine 4 proved unobservable (bank_read_cleared); mut-r2 proofs pass again on 1.5 RTL; sign-off counts unchanged
+mut-r4,2026-12-25,both,RTL,,,,,,,survivors of release 1.5's final RTL: partition 90%/95% and top 90%/75% mutants; unit checks catch top 6 10 93 109; engine 4 and top 105 proved unobservable (bank_read_cleared and norm_gate_open); proofs pass again on the final RTL; sign-off counts unchanged
 tree-r1,2026-12-25,vdet_engine,10_repair,0.487,,0.100,,,,leaf clusters of the clock tree on release 1.5: leaf cells buf_2 and buf_4 with a 160 um span gave 24.696 mW (clock 5.518) against 25.245 (6.052) after the tree; span alone no gain; not routed
