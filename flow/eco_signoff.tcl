@@ -128,16 +128,31 @@ if {$step eq "shift"} {
   # slack leaves room for a delay cell. The AXI clock's phase window takes 0.2 ns more of their hold
   # in this mode than in shift.
   set padded 0
+  set port_pads {}
   foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
     set start_pin [get_property $path startpoint]
     if {[get_ports -quiet [get_full_name $start_pin]] eq ""} { continue }
     set end_pin [get_property $path endpoint]
     if {[get_property $end_pin direction] ne "input"} { continue }
     if {[get_property $end_pin slack_max] < $eco_port_setup_reserve} { continue }
-    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold
+    lappend port_pads [get_full_name [insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold]]
     incr padded
   }
   puts "Port hold delay cells: $padded"
+
+  # Take out the new delay cells that lie on a path now failing setup. Each cell was checked against
+  # its own endpoint's slack, but cells on the same cone add up, and a slow input slew stretches one.
+  if {$padded > 0} {
+    set dropped {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+        if {$name in $port_pads && $name ni $dropped} { lappend dropped $name }
+      }
+    }
+    if {[llength $dropped]} { remove_buffers [get_cells $dropped] }
+    puts "Port hold delay cells taken out for setup: [llength $dropped]"
+  }
 
   # Split again the nets that still break a slew or load limit. The routed repair's new wires can
   # run round a bank, which leaves a long net on a register or gate that no repeater drives.

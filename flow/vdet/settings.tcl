@@ -301,8 +301,9 @@ set eco_memory_antenna_margin 15
 set eco_shift_hold_margin 0.05
 # Paths from input ports, whose reference register moves when the hierarchy is timed flat
 set eco_port_hold_margin 0.35
-# Setup slack (ns) that an endpoint must keep for a port path's delay cell in the functional mode
-set eco_port_setup_reserve 1.5
+# Setup slack (ns) that an endpoint must keep for a port path's delay cell in the functional mode.
+# The cell takes up to 1.6 ns behind a slow rerouted input (run vdet-s9), so the reserve is well above it.
+set eco_port_setup_reserve 2.5
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
 
 # Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
