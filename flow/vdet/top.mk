@@ -199,7 +199,9 @@ $(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/1
 # engines carry their own fill, so none is added over them or within the margin around them.
 VDET_STAMPS      := $(VDET_DIR)/stamps
 VDET_FILL_LAYERS := Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
-VDET_FILL_MARGIN := 5.0
+# The margin is 2 um, so that the fill of the strips beside the engines keeps the global Metal2
+# density above the kit's 35% minimum (34.8% with 5 um around the gated engines of release 1.5).
+VDET_FILL_MARGIN := 2.0
 
 $(VDET_STAMPS)/gds.sum: $(VDET_DIR)/final.def $(VDET_GDS) $(VDET_LEFS) flow/merge_gds.py flow/fill_gds.py engine_stamp_check
 	$(call content_stamp,$@,$(filter-out engine_stamp_check,$^),$(KIT_DIR) $(VDET_FILL_LAYERS) $(VDET_FILL_MARGIN))
