@@ -9,7 +9,9 @@ list of smaller leaf cells gives power back. Both are settings of the tree
 stage (``cluster_diameter`` and ``leaf_buffers``), empty by default, which
 leaves the tree exactly as before.
 
-Every trial starts from the same ``8_dpl.odb`` and reruns ``9_cts`` and
+The trial ran on the gated RTL of commit 7f9ed7c, before the gates were also
+opened in reset and before the partition's core was held at its release 1.4
+size, so its figures are those of that layout. Every trial starts from the same ``8_dpl.odb`` and reruns ``9_cts`` and
 ``10_repair`` alone, with a settings file that sources the partition's own
 and sets one or both values. Each was then given the power estimate after
 the tree and the tree rows with that estimate's instance table::
@@ -88,6 +90,9 @@ it, because these points are open:
   to the registers has not seen.
 * The partition's clock latency falls by about 0.4 ns, which changes the
   hand-off views and the top's interface timing.
+
+Release 1.5 does not take it. Both power goals are met without it (run
+power-r2), and a layout to settle these points did not fit the release.
 
 Unchecked
 ---------
