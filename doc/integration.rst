@@ -88,27 +88,30 @@ VSS    21.12        the same
 The static drop limit is 2% of the supply on each rail for the block as a
 whole. It is shared as 1% for the top's grid from the feed points and 1%
 inside each engine from its own supply pins (Narrows-VDET specification,
-section Power). The sign-offs of release 1.4's bases measured, on the
+section Power). The sign-offs of release 1.5's bases measured, on the
 sustained workload:
 
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       8.50 mV, 0.71%    10.37 mV, 0.86%   158.6 mW  vdet-s8
-vdet_engine       1%       0.90 mV, 0.075%   0.63 mV, 0.053%   34.7 mW   eng-s7
+vdet, top grid    1%       5.87 mV, 0.49%    7.15 mV, 0.60%    108.8 mW  vdet-s9
+vdet_engine       1%       0.69 mV, 0.057%   0.47 mV, 0.039%   24.5 mW   eng-s8
                                                                each
-sum of the two    2%       0.78%             0.92%
+sum of the two    2%       0.55%             0.64%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 9.39 mV on VDD and 11.00 mV on VSS. Of the top's 158.6 mW, 141.2 mW
-is drawn by macros: the four engines at 34.7 mW each and the top's five
-memories at 2.4 mW. The top's own cells draw 19.9 mW, of which its flops take
-10.8 mW and its clock tree 5.6 mW (run power-r1, which breaks both levels
-down by class, unit and kind of cell). Keep the chip grid's own drop up to the feed
-points within the chip's limit less these 2%.
+add up to 6.56 mV on VDD and 7.62 mV on VSS. Of the top's 108.8 mW, 100.6 mW
+is drawn by macros: the four engines at 24.5 mW each and the top's five
+memories at 2.4 mW. The top's own cells draw 10.7 mW, of which its flops
+take 3.6 mW and its clock tree 3.6 mW (run power-r2, which breaks both
+levels down by class, unit and kind of cell and compares them with release
+1.4's 158.6 mW and 34.7 mW). The locked goals are 138.0 mW for the block
+and 30.0 mW for each engine, with 18.0 mW for the top's own cells. Keep the
+chip grid's own drop up to the feed points within the chip's limit less
+these 2%.
 
 Clocks
 ------
@@ -135,24 +138,60 @@ window is all that the chip must hold. ``pix_clk`` may have any phase and may
 drift against ``core_clk``.
 
 Inside the block, the AXI tree is balanced against the core tree by delay
-cells at its root when the trees are built. In the layout of run vdet-s6 the
-balance overshot by one delay cell, so the AXI tree arrives 0.56 ns after
-the core tree at the slow corner. Every path between the two clocks is timed
+cells at its root when the trees are built. In the layout of run vdet-s9 the
+AXI tree arrives 0.40 ns after the core tree at the slow corner, on the
+mean of the registers (0.56 ns in run vdet-s6). Every path between the two clocks is timed
 with these arrivals. The mean clock arrival at the registers, from the
 ports, was in the last sign-off:
 
 =========================== ========= ========= ========= =======
 clock                       slow (ns) typ (ns)  fast (ns) run
 =========================== ========= ========= ========= =======
-core_clk                    2.847     1.775     1.182     vdet-s6
-axi_clk                     3.404     2.101     1.376     vdet-s6
-pix_clk                     2.533     1.591     1.080     vdet-s6
-core_clk of ``vdet_engine`` 1.842     1.156     0.762     eng-s4
+core_clk                    2.781     1.764     1.183     vdet-s9
+axi_clk                     3.185     2.010     1.361     vdet-s9
+pix_clk                     2.693     1.682     1.127     vdet-s9
+core_clk of ``vdet_engine`` 1.776     1.123     0.748     eng-s8
 =========================== ========= ========= ========= =======
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The memories' fast views are those of -55 C, which is the
 corner the kit provides for them.
+
+Clock gates
+-----------
+
+Release 1.5 gates most registers that load on a condition. Every gate is
+an instance of the RTL's wrapper ``vd_clock_gate`` (``sg13g2_slgcp_1``),
+whose test enable is ``scan_en``, so that shift clocks every flop. A gated
+register has no load enable of its own and loads on every edge of its
+gate, and every gate added in release 1.5 is also open while its domain is
+in reset, so that its registers take their reset values at a clock edge in
+simulation from any start state. The memories' clock pins are never behind
+a gate, and the tree stage stops if one is.
+
+================= ========= ========= ===============================================
+level             gates     new in    largest groups
+                            1.5
+================= ========= ========= ===============================================
+``vdet_engine``   95        45        the sweep's lane banks as an addressed ring (14
+                                      entry gates shared by the 16 lanes, 240 flops
+                                      each), the resampler's pipeline stages (12), the
+                                      sweep's minimum tree, weighting and held taps,
+                                      the record queues
+``vdet``          118       74        the line store's request FIFOs (16), word bytes
+                                      and write registers, the edge projection's
+                                      queue and requests, the dispatcher's head and
+                                      event counters, the result merge's output
+                                      entries, the shadow search, frame control, the
+                                      AXI registers and the pixel crossing's entries
+================= ========= ========= ===============================================
+
+Every enable is a small cone of flops and handshakes, timed against its
+gate's clock pin at the slow corner as a clock-gating check. At the top,
+the result merge's output gates take ``res_ready`` straight from the port,
+within the result interface's port budget. The flops behind a gate are 92.9%
+of the partition's and 85.0% of the top's (81.3% and 46.0% in release 1.4,
+run power-r2).
 
 Resets
 ------
@@ -645,9 +684,10 @@ A pin fails when its difference exceeds 0.06 ns. The views' wires come from
 the hand-off extraction, which gives the partition 4.8% more capacitance
 than the sign-off's own extraction, and the views' arcs are interpolated from
 tables. Both move with the layout by a few picoseconds. On the top's layout
-of run vdet-s6 the largest difference is 0.052 ns (setup into
-``u_engine3/ls_rd_data[33]`` at slow), 8 ps inside the tolerance, so a new
-layout may need the tolerance set again from its own figures. The top's
+of run vdet-s9 the largest difference is 0.038 ns (setup into
+``u_engine2/core_rst_n`` at slow in shift mode), and 0.036 ns on the placed
+top (0.052 ns and 0.054 ns in runs vdet-s6 and vdet-s8), so a new layout may
+need the tolerance set again from its own figures. The top's
 worst hold is 0.020 ns (run vdet-s6), less than the tolerance, so the hold of
 paths across the partitions' edge rests on flat timing, which ``make
 signoff`` runs too, and not on the views. The reset input ``core_rst_n`` of each
@@ -682,10 +722,18 @@ Known limitations
 -----------------
 
 - The outline, pin tables and feed points above are those of release 1.2,
-  which releases 1.3 and 1.4 keep. The drop, power and spare figures are
-  those of the bases of release 1.4 (runs eng-s7 and vdet-s8). The
-  read-back tables above are those of run handoff-r2 and of release 1.4
+  which releases 1.3 to 1.5 keep. The drop, power, clock and spare figures
+  are those of the bases of release 1.5 (runs eng-s8 and vdet-s9). The
+  read-back tables above are those of run handoff-r2 and of later releases
   where named.
+- Release 1.4 (commit 5a6aee9, run rel-5) had the same outline, pins, macro
+  places and spare groups, without the gates of release 1.5. Its views do
+  not fit this release, because the partition's insertion delay and the
+  arcs of the gated registers changed.
+- The global Metal2 density of the block is 35.50% against the kit's
+  minimum of 35%, and the partition alone reads 34.7%, so a reuse of the
+  partition or a change that removes Metal2 fill must read it again
+  (run vdet-s9).
 - Release 1.3 (commit b4978a4, run rel-4) had STATUS bit 3 only in the
   metal-only change ``vdet_eco1`` and other spare groups at the top. Its
   views do not fit this release.
