@@ -137,9 +137,11 @@ DR-32        serious  The sign-off's mutant count takes no project proof,   Each
                                                                             on the gated RTL at both levels, each with its own    entry reset.
                                                                             output folder, before anything landed.
 DR-33        minor    Flat timing at placement fails by design on the       The placed reading sets that class apart              ``make vdet_placed_checks`` on the placed
-                      shift-mode removal checks from ``pix_rst_n``, which   (``VDET_PLACED_APART``), lists its endpoints and      top of run vdet-s9, and seen to fail when
-                      the flow pads only after routing, so it cannot judge  worst slack, and judges every other path. The final   the class names ``axi_rst_n`` instead.
-                      a change.                                             layouts' flat timing judges every path.
+                      shift-mode removal checks from ``pix_rst_n``, which   (``VDET_PLACED_APART``), lists its endpoints and      top of run vdet-s9: 111 endpoints set
+                      the flow pads only after routing, so it cannot judge  worst slack, and judges every other path. The final   apart, none failing; one other shift-mode
+                      a change.                                             layouts' flat timing judges every path.               path from ``axi_rst_n`` fails by less than
+                                                                                                                                  1 ps (open). Seen to fail when the class
+                                                                                                                                  names ``axi_rst_n`` instead.
 DR-34        minor    The metal-only stage compared only the registers' D   The stage compares each register by its state after a ``tests/eco1`` (in ``make test``): five new
                       logic and read clock gates as leaves, so a change to  clock edge, with the enables of the gates on its      cases, among them a patch that narrows a
                       a gated register's enable went unseen.                clock as its load condition. A narrowed enable is     gate's enable, which the old comparison
