@@ -111,6 +111,37 @@ the placement, the worst path into the sweep read +0.68 ns with the ring
 against +0.81 ns without it (the minimum tree's registers, fed by the lane
 totals that now also feed the 14 entries).
 
+Gate enables on the workload
+----------------------------
+
+The gates' own enable duty, the static probability of each gate's enable
+pin on the workload, replaces power-r1's bounds from the busiest flop. The
+largest new gates of the partition and of the top (``build/power/LEVEL.txt``,
+section *Clock gates and their enables*):
+
+================================================ ====== ====== ===== ==========
+gate                                             level  copies flops enable duty
+================================================ ====== ====== ===== ==========
+``u_sym_sweep/g_bank[*].u_bank_gate``            engine 14     3,360 0.0150
+``u_sym_sweep/u_lower_last_gate``                engine 1      128   0.4087
+``u_sym_sweep/u_upper_first_gate``               engine 1      128   0.4083
+``u_resampler/u_word_gate``                      engine 1      133   0.1982
+``u_resampler/u_lane_gate``                      engine 1      68    0.1986
+``u_resampler/u_product_gate``                   engine 1      64    0.1982
+``u_sym_sweep/g_stage[*].u_tree_gate``           engine 2      110   0.0066
+``u_sym_sweep/u_weight_gate``                    engine 1      51    0.0066
+``u_resampler/u_setup_gate``                     engine 1      38    0.0008
+``u_edge_proj/g_queue[*].u_entry_gate``          top    4      220   0.0499
+``u_edge_proj/u_update_gate``                    top    1      63    0.1982
+``u_line_store/g_fifo[*].g_entry[*].u_gate``     top    16     208   0.0093
+``u_line_store/u_write_gate``                    top    1      92    0.0251
+``u_pix_cdc/g_entry[*].u_gate``                  top    8      80    0.0994
+================================================ ====== ====== ===== ==========
+
+The resampler's pipeline gates open in about 20% of the cycles, a patch
+row's words, which is why candidate 2 saved 1.91 mW and not the bound of
+2.34 mW. The held taps open in 41% of the cycles against 79% before.
+
 The clock trees
 ---------------
 
