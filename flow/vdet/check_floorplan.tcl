@@ -8,9 +8,11 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
+source flow/vdet/listed_misses.tcl
 
 set failures 0
 set checks 0
+set misses 0
 
 proc verdict {name problems {detail ""}} {
   incr ::checks
@@ -38,8 +40,13 @@ foreach inst [macro_insts] {
 }
 
 # Check the utilization against the target, with the spine taken from the engines' placement and the
-# cells as the floorplan counted them with scan flops
+# cells as the floorplan counted them with scan flops. The spine may be wider than the target needs
+# only where the north row of memories needs it: the projection memory and the outer north bank side
+# by side with the pixel pins' gap, between the engines' halos. A utilization more than 2 points under
+# the target for that reason is a miss, which passes only while it is listed in listed_misses; a
+# listed miss that no longer occurs fails too, so that the list stays true.
 set problems {}
+set miss ""
 set summary $results/reports/floorplan.txt
 array set plan {}
 if {[file exists $summary]} {
@@ -64,30 +71,71 @@ foreach inst $engine_insts {
 }
 set spine_width [microns [expr {$spine_x1 - $spine_x0}]]
 set memory_area 0.0
+set north_row_memories 0
+set north_row_width 0.0
 foreach inst $memory_insts {
   set box [$inst getBBox]
   set memory_area [expr {$memory_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+  if {[$box yMax] == [$core yMax]} {
+    incr north_row_memories
+    set north_row_width [expr {$north_row_width + [microns [$box getDX]]}]
+  }
 }
 set cell_area 0.0
 foreach inst [std_cells] {
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
-set free_area [expr {$spine_width * [microns [$core getDY]] - $memory_area}]
+set core_height [microns [$core getDY]]
+set free_area [expr {$spine_width * $core_height - $memory_area}]
+set pitch_x [lindex $track_pitch 0]
 set detail ""
+if {$north_row_memories != 2} {
+  lappend problems "$north_row_memories memories stand against the core's north edge, 2 expected"
+}
 if {![llength $problems]} {
   set target [expr {100.0 * $utilization}]
   set measured [expr {100.0 * $plan(scan_cell_area_um2) / $free_area}]
-  if {abs($measured - $target) > 2.0} {
-    lappend problems [format "utilization %.1f%% in a spine of %.2f um, against %.0f%%" $measured $spine_width $target]
+  # The narrowest spine for the target alone, and for the north row, each on the track pitch
+  set target_width [expr {ceil(($plan(scan_cell_area_um2) / $utilization + $memory_area) / $core_height \
+    / $pitch_x - 1e-6) * $pitch_x}]
+  set row_width [expr {ceil(($north_row_width + $pixel_gap + 2 * $engine_halo) / $pitch_x - 1e-6) * $pitch_x}]
+  set needed_width [expr {max($target_width, $row_width)}]
+  if {$spine_width > $needed_width + 1e-6} {
+    lappend problems [format "the spine is %.2f um, wider than the %.2f um for %.0f%% and the %.2f um of the north row" \
+      $spine_width $target_width $target $row_width]
   }
   if {abs($measured - $plan(utilization_pct)) > 0.1} {
     lappend problems [format "the floorplan summary gives %s%%, the placed spine %.1f%%" $plan(utilization_pct) $measured]
   }
+  set listed [expr {"utilization" in $listed_misses}]
+  set row_bound [expr {$row_width > $target_width + 1e-6 && abs($spine_width - $row_width) < 1e-6}]
+  if {$measured > $target + 2.0} {
+    lappend problems [format "utilization %.1f%% in a spine of %.2f um, over %.0f%%" $measured $spine_width $target]
+  } elseif {$measured < $target - 2.0} {
+    if {!$row_bound} {
+      lappend problems [format "utilization %.1f%% in a spine of %.2f um, under %.0f%%" $measured $spine_width $target]
+    } elseif {!$listed} {
+      lappend problems [format "utilization %.1f%% under %.0f%%, since the north row of memories sets the spine at\
+        %.2f um (%.2f um for %.0f%%), is listed in no listed_misses" $measured $target $row_width $target_width $target]
+    } else {
+      set miss [format "utilization %.1f%% under the %.0f%% target: the north row of memories sets the spine at\
+        %.2f um, against %.2f um for %.0f%%" $measured $target $row_width $target_width $target]
+    }
+  } elseif {$listed} {
+    lappend problems [format "utilization %.1f%% is within 2 points of %.0f%%, but listed in listed_misses" $measured $target]
+  }
   set detail [format "(target %.0f%%, %.1f%% in a spine of %.2f um, now %.1f%%)" $target $measured $spine_width \
     [expr {100.0 * $cell_area / $free_area}]]
 }
-verdict utilization $problems $detail
+if {$miss ne "" && ![llength $problems]} {
+  incr ::checks
+  incr ::misses
+  puts "CHECK utilization: MISS (listed) $detail"
+  puts "  $miss"
+} else {
+  verdict utilization $problems $detail
+}
 
 # Check each engine's corner, orientation, channel and port edge
 set problems {}
@@ -289,4 +337,8 @@ if {$failures} {
   puts "FAIL $failures of $checks checks on $database"
   exit 1
 }
-puts "PASS $checks checks on $database"
+if {$misses} {
+  puts "PASS $checks checks on $database, $misses of them a listed miss"
+} else {
+  puts "PASS $checks checks on $database"
+}

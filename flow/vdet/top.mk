@@ -251,7 +251,7 @@ VDET_CHECK_DB ?= $(VDET_DIR)/8_dpl.odb
 
 vdet_check: $(VDET_CHECK_DB)
 	$(vdet_env) FLOW_CHECK_DB=$(VDET_CHECK_DB) $(call layout,flow/vdet/check_floorplan.tcl,$(VDET_DIR)/check_floorplan.log)
-	grep -E "^(PASS|FAIL|CHECK)" $(VDET_DIR)/check_floorplan.log
+	grep -E "^(PASS|FAIL|CHECK|  )" $(VDET_DIR)/check_floorplan.log
 
 # Trial global route of a placed stage
 $(VDET_DIR)/reports/route_%.congestion.rpt: $(VDET_DIR)/%.odb flow/vdet/route_probe.tcl $(VDET_COMMON)
