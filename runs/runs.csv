@@ -56,3 +56,4 @@ eng-s8,2026-12-25,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,base of relea
 vdet-s9,2026-12-25,vdet,signoff,0.364,0.000,0.039,2698 tracks on 1693 gcell edges at global route,0,453941,base of release 1.5: 118 clock gates; port hold cells kept off paths short of setup; fill margin beside the engines 2 um for the global Metal2 minimum (35.50%); whole sign-off with --record SIGNOFF PASS (31 passed); power 108.815 mW against 138.0 with own cells 10.660 against 18.0
 power-r2,2026-12-25,both,power,,,,,,,power of release 1.5 against power-r1 on eng-s8 and vdet-s9: partition 24.539 mW and top 108.815 mW with its own share 10.660 mW; every candidate's measured saving beside its estimate (lane banks 3.57 a copy against 3.33); the trees 7.78 to 5.28 mW and 5.06 to 3.36 mW
 rel-6,2026-12-25,both,release,0.430,0.000,0.039,2698 tracks on 1693 gcell edges at global route,0,453941,release 1.5 at c044800 from a clean checkout: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); power 24.539 mW an engine and 108.815 mW at the top against 30.0 and 138.0; final DEFs and GDS equal eng-s8 and vdet-s9; every own check passes; extra DRC rules on the top PASS; make handoff and make reference pass
+ci-r1,2026-12-25,vdet,placement,,,,,,,CI on release 1.5: the top's floorplan check failed on 46.3% in a spine of 1046.88 um (50% +- 2); the north row of memories sets the spine; the check now fails a spine wider than both needs and passes the shortfall only as a listed miss; seen to fail on three bad inputs; .ci/run passes on a fresh clone

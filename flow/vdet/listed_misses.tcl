@@ -1,5 +1,5 @@
 # Floorplan targets that the top misses, read by the floorplan check alone. Each has its reason in
-# the top's flow guide (section Floorplan) and in the README's open items. The check passes a miss
+# Top-level layout (section Sizes) and in the README's open items (section Closed and open). The check passes a miss
 # only while it is listed here, and fails a listed miss that no longer occurs.
 #
 # utilization: the north row of memories (the outer north bank, the pixel pins' gap and the
