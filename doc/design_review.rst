@@ -148,11 +148,12 @@ DR-34        minor    The metal-only stage compared only the registers' D   The 
                                                                             rebuilt with the register's own output fed back; a    reported as no change.
                                                                             widened one is refused, since the base's gates are
                                                                             never rewired.
-DR-35        minor    Release 1.5's clock gates took 23,400 um2 of cells    No floorplan change: the projection memory fits       ``make vdet_check`` in CI (run ci-r1): MISS
-                      out of the top, so the spine that 50% needs (1,003.68 neither beside a bank nor in the middle region, and   (listed) at 46.3% on the placed top; seen
-                      um) is narrower than the north row of memories        turned it faces its pins to the pixel gap or a halo   to fail with the list emptied, with no
-                      (1,046.72 um). The top stands at 46.3% with scan      (*Top-level layout*, section *Sizes*). The check      pixel gap and with a 46% target. Open: 3.7
-                      flops, and CI's floorplan check failed it.            fails a spine wider than both needs and passes the    points under the target, 0.76% of die.
+DR-35        minor    Release 1.5's clock gates took 23,400 um2 of cells    No floorplan change: release 1.5 keeps the outline    ``make vdet_check`` in CI (run ci-r1): MISS
+                      out of the top, so the spine that 50% needs (1,003.68 and macro places, and the projection memory fits      (listed) at 46.3% on the placed top; seen
+                      um) is narrower than the north row of memories        neither beside a bank nor in the middle region, and   to fail with the list emptied, with no
+                      (1,046.72 um). The top stands at 46.3% with scan      turned it faces its pins to the pixel gap or a halo   pixel gap and with a 46% target. Open: 3.7
+                      flops, and CI's floorplan check failed it.            (*Top-level layout*, section *Sizes*). The check      points under the target, 0.76% of die.
+                                                                            fails a spine wider than both needs and passes the
                                                                             miss only while it is listed.
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
