@@ -444,6 +444,62 @@ def case_small(rng, frames, widths):
     return words, intended
 
 
+def texture(rng, rows, low, high):
+    return rng.integers(low, high + 1, size=(rows, vm.WIDTH)).astype(np.int64)
+
+
+def case_line_wrap(rng):
+    # bring the line counter to 65,515 with rows of one pixel, which no box can use
+    words = idle(16)
+    for frame in range(WRAP_FRAMES):
+        lines = vm.HEIGHT if frame < WRAP_FRAMES - 1 else WRAP_LINES - (WRAP_FRAMES - 1) * vm.HEIGHT
+        words += [0x200 | WRAP_PIXEL] + [0x100 | WRAP_PIXEL] * (lines - 1)
+
+    # vehicles whose rows lie on both sides of line 65,536
+    image = texture(rng, WRAP_ROWS, 60, 255)
+    boxes = [(14, 130, 24), (30, 200, 48), (36, 30, 64)]
+    for y, x0, w in boxes:
+        paint_any(image, rng, x0, w, y, (w >> 1) + 2, 3)
+    frame = WRAP_FRAMES + 1
+    words += stream(frame_rows(image, 0x200)) + [0x200 | WRAP_PIXEL] + idle(16)
+    return words, [(frame, y, x0, w) for y, x0, w in boxes]
+
+
+def case_busy_idle(rng):
+    # one dark run a row from row 8, never below a dark column of the row above
+    image = texture(rng, IDLE_ROWS, 60, 255)
+    intended = []
+    previous = (0, 0)
+    for y in range(8, IDLE_ROWS):
+        w = int(rng.integers(12, 42))
+        while True:
+            x0 = int(rng.integers(4, vm.WIDTH - w - 4))
+            if x0 + w < previous[0] or x0 > previous[1]:
+                break
+        image[y, x0:x0 + w] = IDLE_DARK
+        previous = (x0, x0 + w - 1)
+        if y - (w >> 1) + 1 >= 0:
+            intended.append((1, y, x0, w))
+    return idle(16) + stream(frame_rows(image)) + idle(16), intended
+
+
+def case_short_rows(rng):
+    # eight runs on each of three rows at the bottom of a whole frame
+    image = texture(rng, vm.HEIGHT, 150, 255)
+    intended = []
+    for y in SHORT_SHADOWS:
+        for x0 in range(2, 108, 15):
+            w = int(rng.integers(12, 15))
+            image[y - 1, x0:x0 + w] = 255
+            image[y, x0:x0 + w] = SHORT_DARK
+            intended.append((1, y, x0, w))
+
+    # the next frame at once, in rows of 8 to 24 pixels
+    rows = [(0x200 if y == 0 else 0x100, [int(v) for v in rng.integers(150, 256, size=int(rng.integers(8, 25)))])
+            for y in range(vm.HEIGHT)]
+    return idle(16) + stream(frame_rows(image)) + stream(rows) + idle(16), intended
+
+
 # rows streamed of each shortened frame
 FRAMES_ROWS = 78
 WORKLOAD_ROWS = 72
@@ -463,6 +519,25 @@ CASES = {
 # cases with a cascade of their own, which are left out of the tuning
 OWN_CASCADE = ("long_stage",)
 LONG_STAGE = 300
+
+# line counter wrap: 327 frames of 200 one-pixel lines and one of 115, then a frame of 40 rows
+WRAP_LINES = 65515
+WRAP_FRAMES = 328
+WRAP_ROWS = 40
+WRAP_PIXEL = 200
+
+IDLE_ROWS = 40
+IDLE_DARK = 25
+
+SHORT_SHADOWS = (195, 197, 199)
+SHORT_DARK = 30
+
+# cases with registers of their own and the shared cascade, left out of the tuning
+OWN_REGISTERS = {
+    "line_wrap": (909, case_line_wrap, dict(dark_thresh=40, edge_thresh=150, sym_max=0xFFFFF, cascade_len=0)),
+    "busy_idle": (1010, case_busy_idle, dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
+    "short_rows": (1111, case_short_rows, dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
+}
 
 
 # Cascade
@@ -675,7 +750,8 @@ Every case except long_stage holds the same cascade of %(stages)d stages over
 512 entries. Its thresholds and votes are tuned on the boxes of the other
 cases, so that a share of the boxes passes every stage and the others are
 rejected early or late. The registers are the same in every case except
-``CASCADE_LEN``:
+``CASCADE_LEN``, apart from line_wrap, busy_idle and short_rows, which give
+their own below:
 
 =============  ========
 register       value
@@ -761,7 +837,75 @@ reach, because its decision would follow one cycle after the rejection. The
 shared cascade follows from its entry 0, and ``CASCADE_LEN`` is the shortest
 that passes two boxes and rejects two in the last stage. Used by the
 cascade_write run.""",
+    "line_wrap": """\
+The line counter across 65,536. The stream first brings the counter to
+65,515 with 328 frames of lines of one pixel (327 frames of 200 lines and
+one of 115), which are legal frames with geometry errors and propose
+nothing. A frame of 40 rows of texture (60 to 255) follows at once, with
+three vehicles. The rows of the w 24 box (shadow row 14) come before line
+65,536, and those of the w 48 box (shadow row 30) and the w 64 box (shadow
+row 36) lie on both sides of it. A frame start closes that frame. Pixels
+arrive on every cycle. ``DARK_THRESH`` is 40, ``EDGE_THRESH`` 150,
+``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the line_wrap run.""",
+    "busy_idle": """\
+One frame of 40 rows of texture (60 to 255) with a dark run (value 25) 12
+to 41 columns wide on every row from row 8, each under columns that are not
+dark. With detection on, 29 of the runs would propose a box, and
+``expected.hex`` holds their records. ``DARK_THRESH`` is 40,
+``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the
+busy_idle run, which streams it with detection off.""",
+    "short_rows": """\
+Frame 1 has 200 whole rows of texture (150 to 255). Rows 195, 197 and 199
+each hold eight dark runs (value 30) 12 to 14 columns wide at x0 = 2, 17,
+32, ..., 107, under pixels of 255, which give 24 boxes. Frame 2 follows at
+once with 200 rows of 8 to 24 pixels and no idle cycle, so its lines pass
+while the last boxes of frame 1 are still read. It proposes nothing.
+``DARK_THRESH`` is 40, ``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and
+``CASCADE_LEN`` 0. Used by the short_rows run.""",
 }
+
+
+def scan_scene(name, words, intended, regs):
+    front = vm.FrontEnd(regs).run(words)
+    proposed = [tuple(p) for p in front.proposals]
+    missing = [box for box in intended if box not in proposed]
+    extra = [box for box in proposed if box not in intended]
+    print("scene %-10s %6d cycles, %3d frames, %4d proposals (%d intended, %d missing, %d extra)"
+          % (name, len(words), front.frame, len(proposed), len(intended), len(missing), len(extra)))
+    for box in missing:
+        print("  missing %s" % (box,))
+    for box in extra:
+        print("  extra %s" % (box,))
+    if missing or extra:
+        raise SystemExit("gen_cases: scene %s does not propose the intended boxes" % name)
+    return front
+
+
+def write_case(out_dir, name, words, regs, entries, rows):
+    front, results = vm.run_stream(words, regs, entries)
+    failures = 0
+    incomplete = [r.proposal for r in results if not r.complete]
+    if incomplete:
+        print("  case %s: boxes sample unwritten words: %s" % (name, incomplete))
+        failures += 1
+
+    case_dir = os.path.join(out_dir, name)
+    os.makedirs(case_dir, exist_ok=True)
+    write_hex(os.path.join(case_dir, "pixels.hex"), words, 3)
+    write_hex(os.path.join(case_dir, "cascade.hex"), [vm.encode_entry(e) for e in entries], 16)
+    write_hex(os.path.join(case_dir, "regs.hex"), regs, 8)
+    write_hex(os.path.join(case_dir, "expected.hex"), [r.record for r in results], 8 * 2)
+    write_hex(os.path.join(case_dir, "counts.hex"), vm.counts(front), 8)
+
+    vehicles = sum(1 for r in results if r.vehicle)
+    passes = sum(1 for r in results if r.cascade.passed)
+    print("case %-10s frames=%d proposals=%d geometry_errors=%d vehicle=%d cascade_pass=%d"
+          % (name, front.frame, len(results), front.geometry_errors, vehicles, passes))
+    print("  %s" % histogram_text(results))
+    rows.append("%-12s  %6d  %9d  %9d  %7d  %12d  %11d"
+                % (name, front.frame, len(results), front.geometry_errors, vehicles, passes,
+                   regs.cascade_len))
+    return failures
 
 
 def generate(out_dir, only=None):
@@ -773,19 +917,8 @@ def generate(out_dir, only=None):
     for name, (seed, builder, cascade_len) in CASES.items():
         rng = np.random.default_rng(seed)
         words, intended = builder(rng)
-        front = vm.FrontEnd(scan_regs).run(words)
+        front = scan_scene(name, words, intended, scan_regs)
         scenes[name] = (words, intended, front, cascade_len)
-        proposed = [tuple(p) for p in front.proposals]
-        missing = [box for box in intended if box not in proposed]
-        extra = [box for box in proposed if box not in intended]
-        print("scene %-10s %6d cycles, %3d frames, %4d proposals (%d intended, %d missing, %d extra)"
-              % (name, len(words), front.frame, len(proposed), len(intended), len(missing), len(extra)))
-        for box in missing:
-            print("  missing %s" % (box,))
-        for box in extra:
-            print("  extra %s" % (box,))
-        if missing or extra:
-            raise SystemExit("gen_cases: scene %s does not propose the intended boxes" % name)
 
     # cascade and SYM_MAX from the tuning scenes
     # The workload has ten times the boxes of all other scenes together, so
@@ -830,34 +963,22 @@ def generate(out_dir, only=None):
             continue
         regs = vm.make_regs(dark_thresh=DARK_THRESH, edge_thresh=EDGE_THRESH, sym_max=sym_max,
                             cascade_len=cascade_len)
-        front, results = vm.run_stream(words, regs, cascades[name])
-        incomplete = [r.proposal for r in results if not r.complete]
-        if incomplete:
-            print("  case %s: boxes sample unwritten words: %s" % (name, incomplete))
-            failures += 1
+        failures += write_case(out_dir, name, words, regs, cascades[name], rows)
 
-        case_dir = os.path.join(out_dir, name)
-        os.makedirs(case_dir, exist_ok=True)
-        write_hex(os.path.join(case_dir, "pixels.hex"), words, 3)
-        write_hex(os.path.join(case_dir, "cascade.hex"), [vm.encode_entry(e) for e in cascades[name]], 16)
-        write_hex(os.path.join(case_dir, "regs.hex"), regs, 8)
-        write_hex(os.path.join(case_dir, "expected.hex"), [r.record for r in results], 8 * 2)
-        write_hex(os.path.join(case_dir, "counts.hex"), vm.counts(front), 8)
-
-        vehicles = sum(1 for r in results if r.vehicle)
-        passes = sum(1 for r in results if r.cascade.passed)
-        print("case %-10s frames=%d proposals=%d geometry_errors=%d vehicle=%d cascade_pass=%d"
-              % (name, front.frame, len(results), front.geometry_errors, vehicles, passes))
-        print("  %s" % histogram_text(results))
-        rows.append("%-12s  %6d  %9d  %9d  %7d  %12d  %11d"
-                    % (name, front.frame, len(results), front.geometry_errors, vehicles, passes,
-                       regs.cascade_len))
+    # cases with registers of their own
+    for name, (seed, builder, settings) in OWN_REGISTERS.items():
+        if only and name not in only:
+            continue
+        words, intended = builder(np.random.default_rng(seed))
+        regs = vm.make_regs(**settings)
+        scan_scene(name, words, intended, regs)
+        failures += write_case(out_dir, name, words, regs, entries, rows)
 
     if not only:
         stages = sum(e.last for e in entries)
         text = README_HEAD % dict(stages=stages, dark=DARK_THRESH, edge=EDGE_THRESH, sym=sym_max,
                                   table="\n".join(rows))
-        for name in CASES:
+        for name in list(CASES) + list(OWN_REGISTERS):
             text += "\n%s\n%s\n\n%s\n" % (name, "~" * len(name), DESCRIPTIONS[name])
         with open(os.path.join(out_dir, "README.rst"), "w") as handle:
             handle.write(text)
