@@ -35,6 +35,7 @@ module vdet_axi_master (
   int          errors;
   int          ready_delay;
   bit          hold_ready;
+  bit          hold_write_ready;
   bit          offered;
   logic [31:0] offered_data;
   bit          immediate;
@@ -47,6 +48,7 @@ module vdet_axi_master (
     errors       = 0;
     ready_delay  = 2;
     hold_ready   = 1'b0;
+    hold_write_ready = 1'b0;
     offered      = 1'b0;
     offered_data = '0;
     immediate    = 1'b0;
@@ -194,12 +196,12 @@ module vdet_axi_master (
     end
     write_taken = 1'b1;
 
-    // take the response after a random delay
+    // take the response after a random delay, or keep bready low while hold_write_ready is set
     ready_wait = random_below(ready_delay + 1);
     cycles = 0;
     forever begin
-      if (ready_wait == 0) bready = 1'b1;
-      else ready_wait--;
+      if (ready_wait > 0) ready_wait--;
+      else if (!hold_write_ready) bready = 1'b1;
       tick();
       if (!rst_n_seen) begin
         abandon();

@@ -11,7 +11,7 @@ module vdet_pixel_source (
 );
 
   localparam int          DEPTH      = 1 << 19;
-  localparam int          MAX_FRAMES = 15;
+  localparam int          MAX_FRAMES = 512;
   localparam logic [11:0] IDLE       = 12'h400;
   localparam logic [11:0] EMPTY      = 12'hfff;
   localparam real         SKEW       = 1.0;

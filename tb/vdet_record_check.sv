@@ -115,6 +115,11 @@ module vdet_record_check (
     end
   endtask
 
+  // records carry the frame number mod 16, as the model's do
+  function automatic bit in_frame(input int index, input int case_frame);
+    return int'(expected[index][63:60]) == case_frame % 16;
+  endfunction
+
   // bind a frame number of the design to a frame of the case
   task automatic start_frame(input int frame, input int case_frame, input int variant, input int sym_max);
     frame = frame % 16;
@@ -158,7 +163,7 @@ module vdet_record_check (
       return;
     end
     for (int i = 0; i < expected_count; i++) begin
-      if (int'(expected[i][63:60]) == case_frame && expected[i][59:36] == record[59:36]) index = i;
+      if (in_frame(i, case_frame) && expected[i][59:36] == record[59:36]) index = i;
     end
     if (index < 0) begin
       report($sformatf("record of a box the model never proposed: %s", fields(record)));
@@ -253,7 +258,7 @@ module vdet_record_check (
     int count;
     count = 0;
     for (int i = 0; i < expected_count; i++) begin
-      if (int'(expected[i][63:60]) == case_frame && int'(expected[i][59:52]) >= first_row &&
+      if (in_frame(i, case_frame) && int'(expected[i][59:52]) >= first_row &&
           int'(expected[i][59:52]) <= last_row) count++;
     end
     return count;
@@ -262,14 +267,14 @@ module vdet_record_check (
   // shadow row of the n-th box of a case frame, or -1
   function automatic int box_row(input int case_frame, input int order);
     for (int i = 0; i < expected_count; i++) begin
-      if (int'(expected[i][63:60]) == case_frame && order_in_frame[i] == order) return int'(expected[i][59:52]);
+      if (in_frame(i, case_frame) && order_in_frame[i] == order) return int'(expected[i][59:52]);
     end
     return -1;
   endfunction
 
   function automatic int box_column(input int case_frame, input int order);
     for (int i = 0; i < expected_count; i++) begin
-      if (int'(expected[i][63:60]) == case_frame && order_in_frame[i] == order)
+      if (in_frame(i, case_frame) && order_in_frame[i] == order)
         return int'(expected[i][51:43]) + int'(expected[i][42:36]) - 1;
     end
     return -1;
@@ -286,7 +291,7 @@ module vdet_record_check (
     missing    = 0;
     extra      = 0;
     for (int i = 0; i < expected_count; i++) begin
-      if (int'(expected[i][63:60]) == case_frame) begin
+      if (in_frame(i, case_frame)) begin
         wanted = int'(expected[i][59:52]) <= last_row && order_in_frame[i] < first_count;
         if (wanted && required && !seen(frame, i)) begin
           missing++;
