@@ -1727,6 +1727,39 @@ module vdet_tb;
     expect_counters(2, 1, proposed, 0, 0, check.transfers);
   endtask
 
+  // Line counter across 65,536
+
+  // lines started among a range of stream entries
+  function automatic int lines_in(input int first, input int last);
+    int count;
+    count = 0;
+    for (int i = first; i < last; i++) if (!pix.stream[i][10] && (pix.stream[i][8] || pix.stream[i][9])) count++;
+    return count;
+  endfunction
+
+  // One-pixel lines carry the line counter to 65,515, then the boxes of one frame straddle line 65,536
+  task automatic run_line_wrap();
+    int boxes_frame;
+
+    boot(0);
+    configure("line_wrap");
+    set_enable(1);
+    boxes_frame = pix.frames - 1;
+    play_case();
+    for (int f = 100; f < boxes_frame; f += 100) begin
+      pix.wait_position(pix.frame_end(f));
+      note($sformatf("%0d frames of one-pixel lines streamed", f));
+    end
+    pix.wait_position(pix.frame_first[boxes_frame]);
+    note($sformatf("%0d lines streamed before frame %0d", lines_in(0, pix.frame_first[boxes_frame]), boxes_frame));
+    pix.wait_position(pix.frame_end(boxes_frame));
+    note($sformatf("frame %0d streamed, %0d rows, %0d records so far", boxes_frame,
+                   lines_in(pix.frame_first[boxes_frame], pix.frame_end(boxes_frame)), check.transfers));
+    settle();
+    check.expect_rows(boxes_frame, ALL_ROWS);
+    expect_counters(case_counts[0], case_counts[2], case_counts[1], 0, 0, case_counts[1]);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1736,7 +1769,7 @@ module vdet_tb;
 
     // watchdog in simulated time, about twice what a passing run takes
     case (test)
-      "edges": limit_us = 6000.0;
+      "edges", "line_wrap": limit_us = 6000.0;
       "frames", "contention", "reset_min", "resets", "proj_init": limit_us = 4000.0;
       "workload", "backpressure", "cascade_write": limit_us = 2000.0;
       default: limit_us = 1500.0;
@@ -1763,6 +1796,7 @@ module vdet_tb;
       "axi_reset_toggle": run_axi_reset_toggle();
       "enable":           run_enable();
       "proj_init":        run_complete("proj_init", 100);
+      "line_wrap":        run_line_wrap();
       default:            fail({"unknown run ", test});
     endcase
     finish_run();
