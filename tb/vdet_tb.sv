@@ -1760,6 +1760,85 @@ module vdet_tb;
     expect_counters(case_counts[0], case_counts[2], case_counts[1], 0, 0, case_counts[1]);
   endtask
 
+  // Busy with detection off
+
+  // Dark runs stream with CTRL.enable clear while STATUS is read back to back and cascade entries are
+  // committed after about one read in four. No box may be proposed, so busy stays clear and every
+  // commit is taken.
+  task automatic run_busy_idle();
+    logic [31:0] status;
+    logic [1:0]  resp;
+    logic [1:0]  commit_resp [3];
+    int          reads;
+    int          wrong_reads;
+    int          commits;
+    int          refused;
+    int          index;
+    int          row;
+    int          reported_row;
+    int          value;
+    int          row_starts [$];
+
+    boot(0);
+    configure("busy_idle");
+    reads        = 0;
+    wrong_reads  = 0;
+    commits      = 0;
+    refused      = 0;
+    index        = 0;
+    reported_row = 0;
+    for (int r = 1; r < 200 && pix.row_first(1, r) < pix.frame_end(1); r++) row_starts.push_back(pix.row_first(1, r));
+    axi.ready_delay = 0;
+    play_frame(1, ALL_ROWS, AS_MODEL);
+    while (pix.position < pix.stop) begin
+      row = 0;
+      while (row < row_starts.size() && row_starts[row] <= pix.position) row++;
+      axi.immediate = (reads > 0);
+      axi.read(STATUS, status, resp);
+      reads++;
+      if (axi.aborted || resp !== OKAY || status !== 32'h4) begin
+        if (wrong_reads < 5)
+          fail($sformatf("STATUS read %0d in row %0d gave 0x%0x, %s with CTRL.enable clear", reads, row, status,
+                         response_name(resp)));
+        wrong_reads++;
+      end
+
+      // commit the case's entries in order
+      if (random_below(4) == 0) begin
+        axi.immediate = 1'b1;
+        axi.write(CASCADE_ADDR, 32'(index), 4'hf, TOGETHER, commit_resp[0]);
+        axi.immediate = 1'b1;
+        axi.write(CASCADE_LO, case_cascade[index][31:0], 4'hf, TOGETHER, commit_resp[1]);
+        axi.immediate = 1'b1;
+        axi.write(CASCADE_HI, case_cascade[index][63:32], 4'hf, TOGETHER, commit_resp[2]);
+        commits++;
+        if (commit_resp[0] !== OKAY || commit_resp[1] !== OKAY || commit_resp[2] !== OKAY) begin
+          if (refused < 5)
+            fail($sformatf("commit of entry %0d in row %0d answered %s, %s, %s", index, row,
+                           response_name(commit_resp[0]), response_name(commit_resp[1]),
+                           response_name(commit_resp[2])));
+          refused++;
+        end
+        index = (index + 1) % 512;
+      end
+
+      if (row >= reported_row + 8) begin
+        reported_row = row;
+        note($sformatf("row %0d: %0d STATUS reads, %0d not 0x4, %0d commits, %0d refused", row, reads, wrong_reads,
+                       commits, refused));
+      end
+    end
+    axi.ready_delay = 2;
+    note($sformatf("frame streamed: %0d STATUS reads, %0d not 0x4, %0d commits, %0d refused", reads, wrong_reads,
+                   commits, refused));
+    if (wrong_reads > 0) fail($sformatf("STATUS read other than 0x4 in %0d of %0d reads", wrong_reads, reads));
+    if (refused > 0) fail($sformatf("%0d of %0d cascade commits not answered OKAY", refused, commits));
+
+    read_counter(BOXES_PROPOSED, value);
+    if (value != 0) fail($sformatf("BOXES_PROPOSED reads %0d with CTRL.enable clear", value));
+    check.expect_rows(1, -1);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1797,6 +1876,7 @@ module vdet_tb;
       "enable":           run_enable();
       "proj_init":        run_complete("proj_init", 100);
       "line_wrap":        run_line_wrap();
+      "busy_idle":        run_busy_idle();
       default:            fail({"unknown run ", test});
     endcase
     finish_run();
