@@ -1839,6 +1839,27 @@ module vdet_tb;
     check.expect_rows(1, -1);
   endtask
 
+  // Short rows after a frame
+
+  // A frame of short rows follows a whole frame at once, while the engines still read its last boxes.
+  // Every box of the whole frame must give exactly its own record, whatever the short rows store.
+  task automatic run_short_rows();
+    boot(0);
+    configure("short_rows");
+    set_enable(1);
+    play_case();
+    pix.wait_position(pix.frame_end(1));
+    note($sformatf("frame 1 streamed, %0d records so far", check.transfers));
+    pix.wait_position(pix.frame_end(2));
+    note($sformatf("frame 2 of %0d short rows streamed, %0d records so far", lines_in(pix.frame_first[2],
+                   pix.frame_end(2)), check.transfers));
+    settle();
+    check.expect_rows(1, ALL_ROWS);
+    expect_counters(-1, -1, case_counts[1], 0, 0, case_counts[1]);
+    if (check.transfers != case_counts[1])
+      fail($sformatf("%0d records transferred, expected %0d", check.transfers, case_counts[1]));
+  endtask
+
   // Run selection
 
   initial begin
@@ -1849,6 +1870,7 @@ module vdet_tb;
     // watchdog in simulated time, about twice what a passing run takes
     case (test)
       "edges", "line_wrap": limit_us = 6000.0;
+      "short_rows": limit_us = 5000.0;
       "frames", "contention", "reset_min", "resets", "proj_init": limit_us = 4000.0;
       "workload", "backpressure", "cascade_write": limit_us = 2000.0;
       default: limit_us = 1500.0;
@@ -1877,6 +1899,7 @@ module vdet_tb;
       "proj_init":        run_complete("proj_init", 100);
       "line_wrap":        run_line_wrap();
       "busy_idle":        run_busy_idle();
+      "short_rows":       run_short_rows();
       default:            fail({"unknown run ", test});
     endcase
     finish_run();
