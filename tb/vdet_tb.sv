@@ -1860,6 +1860,118 @@ module vdet_tb;
       fail($sformatf("%0d records transferred, expected %0d", check.transfers, case_counts[1]));
   endtask
 
+  // Response valids in AXI reset
+
+  localparam real VALID_SAMPLE_NS = 0.25;
+
+  function automatic logic response_valid(input bit write);
+    return write ? axi_bvalid : axi_rvalid;
+  endfunction
+
+  function automatic logic response_ready(input bit write);
+    return write ? axi_bready : axi_rready;
+  endfunction
+
+  // Sample a response valid from just after the fall of axi_rst_n to its release, between the
+  // clock edges as well as at each axi_clk rise
+  task automatic watch_valid_in_reset(input bit write);
+    string   name;
+    logic    valid_before;
+    logic    ready_before;
+    realtime fall;
+    realtime first_high;
+    realtime last_high;
+    int      samples;
+    int      high_samples;
+    int      rises;
+    int      high_rises;
+
+    name         = write ? "axi_bvalid" : "axi_rvalid";
+    samples      = 0;
+    high_samples = 0;
+    rises        = 0;
+    high_rises   = 0;
+    first_high   = -1.0;
+    last_high    = -1.0;
+
+    // keep the last values before the fall
+    while (axi_rst_n !== 1'b0) begin
+      valid_before = response_valid(write);
+      ready_before = response_ready(write);
+      #(0.1);
+    end
+    fall = $realtime;
+    if (valid_before !== 1'b1 || ready_before !== 1'b0)
+      fail($sformatf("%s %b and its ready %b when axi_rst_n fell, expected a response waiting", name,
+                     valid_before, ready_before));
+    else note($sformatf("axi_rst_n fell with %s high and its ready low", name));
+
+    fork
+      begin
+        #(0.1);
+        while (axi_rst_n === 1'b0) begin
+          samples++;
+          if (response_valid(write) !== 1'b0) begin
+            high_samples++;
+            if (first_high < 0.0) first_high = $realtime - fall;
+            last_high = $realtime - fall;
+          end
+          #(VALID_SAMPLE_NS);
+        end
+      end
+      forever begin
+        @(posedge axi_clk or posedge axi_rst_n);
+        if (axi_rst_n !== 1'b0) break;
+        rises++;
+        if (response_valid(write) !== 1'b0) high_rises++;
+      end
+    join
+    note($sformatf("%s sampled %0d times in %0.1f ns of AXI reset and at %0d axi_clk rises: high at %0d samples and %0d rises",
+                   name, samples, $realtime - fall, rises, high_samples, high_rises));
+    if (high_samples > 0 || high_rises > 0)
+      fail($sformatf("%s high in AXI reset from %0.2f ns to %0.2f ns after the fall of axi_rst_n, at %0d of %0d axi_clk rises",
+                     name, first_high, last_high, high_rises, rises));
+  endtask
+
+  // hold a read of ID or a write of DARK_THRESH with its ready low, and pulse axi_rst_n for its minimum
+  task automatic response_in_reset(input bit write);
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    axi.hold_ready       = !write;
+    axi.hold_write_ready = write;
+    fork
+      if (write) axi.write(DARK_THRESH, 32'h5a, 4'hf, TOGETHER, resp);
+      else axi.read(ID, data, resp);
+      begin
+        do @(posedge axi_clk); while (response_valid(write) !== 1'b1);
+        repeat (2) @(posedge axi_clk);
+        fork
+          pulse_resets(0, 0, 1, 0, 0, AXI_RESET_MIN, -1, 0);
+          watch_valid_in_reset(write);
+        join
+      end
+    join
+    axi.hold_ready       = 1'b0;
+    axi.hold_write_ready = 1'b0;
+    if (!axi.aborted) fail("the waiting response was not cut by the AXI reset");
+
+    // check that the port serves the next accesses
+    expect_reg(ID, ID_VALUE, "ID after the AXI reset");
+    expect_reg(DARK_THRESH, 32'd40, "DARK_THRESH after the AXI reset");
+    write_reg(DARK_THRESH, 32'h33, OKAY);
+    expect_reg(DARK_THRESH, 32'h33, "DARK_THRESH written after the AXI reset");
+    note("accesses after the AXI reset answered");
+  endtask
+
+  task automatic run_axi_reset_valid();
+    boot(0);
+    note("read of ID waiting with axi_rready low");
+    response_in_reset(1'b0);
+    note("write of DARK_THRESH waiting with axi_bready low");
+    response_in_reset(1'b1);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1900,6 +2012,7 @@ module vdet_tb;
       "line_wrap":        run_line_wrap();
       "busy_idle":        run_busy_idle();
       "short_rows":       run_short_rows();
+      "axi_reset_valid":  run_axi_reset_valid();
       default:            fail({"unknown run ", test});
     endcase
     finish_run();
