@@ -89,7 +89,11 @@
       "+test=backpressure +seed=1",
       "+test=axi_reset_toggle",
       "+test=enable +seed=2",
-      "+test=proj_init"
+      "+test=proj_init",
+      "+test=line_wrap",
+      "+test=busy_idle",
+      "+test=short_rows",
+      "+test=axi_reset_valid"
     ]
   },
   "spec": "doc/plan.rst",
