@@ -64,13 +64,15 @@ set_output_delay {*}$outside -max 4.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
-# Each reset port is sampled by its own synchronizer, so it is bounded rather than timed to an edge.
+# Each reset port is sampled by its own synchronizer, and axi_rst_n also clears the AXI response valids
+# at once, so they are bounded rather than timed to an edge.
 set_max_delay 8.417 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n pix_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n pix_rst_n}]
 
 # pixel clock crossings
 # pix_clk is asynchronous to core_clk. The FIFO's Gray pointers, its held entries and the bridged
-# resets cross through synchronizers, and the bound keeps every bit of a pointer within one core cycle.
+# resets cross through synchronizers. The bound keeps every bit of a pointer within one core cycle, and
+# the sampled pixel reset within one core cycle of the cleared pointer that it has to stop.
 set_max_delay 8.417 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
 set_max_delay 8.417 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]

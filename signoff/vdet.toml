@@ -122,11 +122,11 @@ modes = ["func"]
 reason = "a core reset clears the FIFO's write side through a reset synchronizer in the pixel domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_clk_rst.u_pix_sync.stage[1]"]
 to = ["u_pix_cdc.u_pix_rst_bridge.stage"]
 modes = ["func"]
-reason = "a pixel reset clears the FIFO's read side through a reset synchronizer in the core domain"
+reason = "a pixel reset is sampled as data on core_clk and stops the FIFO's pops and clears its read pointer synchronously, two stages before the write pointer that it clears can pass the pointer's synchronizers"
 
 # Pixel FIFO
 [[crossing]]
@@ -134,7 +134,8 @@ scheme = "synchroniser"
 from = ["u_pix_cdc.write_gray"]
 to = ["u_pix_cdc.g_gray_sync*"]
 modes = ["func"]
-reason = "the FIFO's write pointer crosses in Gray code through two-stage synchronizers"
+stages = 4
+reason = "the FIFO's write pointer crosses in Gray code through four-stage synchronizers; the clear of a pixel reset, which is not a Gray step, reaches the read side only while the sampled pixel reset blocks it"
 
 [[crossing]]
 scheme = "qualified"

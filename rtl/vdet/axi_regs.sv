@@ -3,6 +3,7 @@
 module axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        response_rst_n,
   input  logic        test_en,
   input  logic        core_block,
 
@@ -163,8 +164,6 @@ module axi_regs (
       axi_arready <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
-      axi_rvalid  <= 1'b0;
-      axi_bvalid  <= 1'b0;
       axi_bresp   <= RESP_OKAY;
     end else begin
       case (state)
@@ -184,13 +183,11 @@ module axi_regs (
         end
         READ: begin
           axi_arready <= 1'b0;
-          axi_rvalid  <= 1'b1;
           state       <= READ_RESP;
         end
         READ_RESP: begin
           if (axi_rready) begin
-            axi_rvalid <= 1'b0;
-            state      <= IDLE;
+            state <= IDLE;
           end
         end
         WRITE: begin
@@ -199,27 +196,59 @@ module axi_regs (
           if (write_commit && !core_block) begin
             state <= COMMIT;
           end else begin
-            axi_bvalid <= 1'b1;
-            axi_bresp  <= (write_mapped && !write_commit) ? RESP_OKAY : RESP_SLVERR;
-            state      <= WRITE_RESP;
+            axi_bresp <= (write_mapped && !write_commit) ? RESP_OKAY : RESP_SLVERR;
+            state     <= WRITE_RESP;
           end
         end
         COMMIT: begin
           if (core_block) begin
-            axi_bvalid <= 1'b1;
-            axi_bresp  <= RESP_SLVERR;
-            state      <= WRITE_RESP;
+            axi_bresp <= RESP_SLVERR;
+            state     <= WRITE_RESP;
           end else if (commit_ack != ack_seen) begin
-            axi_bvalid <= 1'b1;
-            axi_bresp  <= commit_error ? RESP_SLVERR : RESP_OKAY;
-            state      <= WRITE_RESP;
+            axi_bresp <= commit_error ? RESP_SLVERR : RESP_OKAY;
+            state     <= WRITE_RESP;
           end
         end
         // WRITE_RESP, which also takes the unused codes
         default: begin
           if (axi_bready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Clear the response valids as soon as axi_rst_n falls, because the rest
+  // of the domain enters reset only once the crossings are blocked
+  always_ff @(posedge clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
+      axi_rvalid <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      case (state)
+        READ: begin
+          axi_rvalid <= 1'b1;
+        end
+        READ_RESP: begin
+          if (axi_rready) begin
+            axi_rvalid <= 1'b0;
+          end
+        end
+        WRITE: begin
+          if (!(write_commit && !core_block)) begin
+            axi_bvalid <= 1'b1;
+          end
+        end
+        COMMIT: begin
+          if (core_block || (commit_ack != ack_seen)) begin
+            axi_bvalid <= 1'b1;
+          end
+        end
+        // WRITE_RESP, where IDLE and the unused codes also land
+        default: begin
+          if (axi_bready) begin
             axi_bvalid <= 1'b0;
-            state      <= IDLE;
           end
         end
       endcase

@@ -11,6 +11,7 @@ module clk_rst (
   output logic core_rst_int_n,
   output logic core_block,
   output logic axi_rst_int_n,
+  output logic axi_response_rst_n,
   output logic axi_block,
   output logic pix_rst_int_n
 );
@@ -62,6 +63,10 @@ module clk_rst (
 
   assign axi_rst_int_n = test_mode ? axi_rst_n : (axi_port_sync | axi_port_later);
   assign axi_block     = ~(axi_port_sync | test_mode);
+
+  // Assert the response valids' reset with the port and release it with the
+  // domain, so that they are low throughout an AXI reset
+  assign axi_response_rst_n = axi_rst_n & axi_rst_int_n;
 
   // Assert the pixel reset at once and release it on the clock
   vd_sync #(

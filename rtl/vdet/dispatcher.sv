@@ -19,6 +19,7 @@ module dispatcher (
 
   output logic [3:0]       task_valid,
   output logic [3:0][33:0] task_data,
+  output logic [5:0]       task_top,
   input  logic [3:0]       task_credit,
 
   output logic [31:0]      proposed,
@@ -33,6 +34,15 @@ module dispatcher (
   localparam int DEPTH     = 16;
   localparam int MAX_AGE   = 43;
   localparam int HAND_OVER = 7;
+  localparam int LINES     = 65520;
+  localparam int SLOTS     = 48;
+
+  // subtract line numbers modulo the line counter's 65,520
+  function automatic logic [15:0] line_diff(input logic [15:0] later, input logic [15:0] earlier);
+    logic [16:0] diff;
+    diff = {1'b0, later} - {1'b0, earlier};
+    return diff[16] ? 16'(diff + 17'(LINES)) : diff[15:0];
+  endfunction
 
   typedef struct packed {
     logic [3:0]  frame;
@@ -101,6 +111,8 @@ module dispatcher (
   logic        head_measured;
   logic        head_checked;
   logic [5:0]  head_slot;
+  logic [5:0]  head_top_slot;
+  logic [6:0]  top_slot_sum;
   logic [15:0] head_top;
   logic [15:0] head_age;
   logic [15:0] head_lead;
@@ -136,8 +148,8 @@ module dispatcher (
       head_measured <= 1'b0;
       head_checked  <= 1'b0;
     end else if (head_ready) begin
-      head_age      <= line_cur - head_top;
-      head_lead     <= line_done - head.line;
+      head_age      <= line_diff(line_cur, head_top);
+      head_lead     <= line_diff(line_done, head.line);
       head_stale    <= line_cur_valid && (head_age > 16'(MAX_AGE));
       head_done     <= line_done_valid && (head_lead < 16'h8000);
       head_measured <= 1'b1;
@@ -177,13 +189,19 @@ module dispatcher (
     .gclk    (derive_clk)
   );
 
+  // The top slot is found as the engine finds it. Only boxes of at most 44
+  // rows pass the age check, so one correction is enough.
+  assign top_slot_sum = {1'b0, line_slot_value} + 7'd49 - {1'b0, head.w[6:1]};
+
   always_ff @(posedge derive_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_slot <= '0;
-      head_top  <= '0;
+      head_slot     <= '0;
+      head_top_slot <= '0;
+      head_top      <= '0;
     end else begin
-      head_slot <= line_slot_value;
-      head_top  <= head.line - 16'(head.w[6:1]) + 16'd1;
+      head_slot     <= line_slot_value;
+      head_top_slot <= (top_slot_sum >= 7'(SLOTS)) ? 6'(top_slot_sum - 7'(SLOTS)) : top_slot_sum[5:0];
+      head_top      <= line_diff(head.line, 16'(head.w[6:1]) - 16'd1);
     end
   end
 
@@ -252,8 +270,10 @@ module dispatcher (
   always_ff @(posedge task_clk or negedge rst_n) begin
     if (!rst_n) begin
       task_word <= '0;
+      task_top  <= '0;
     end else begin
       task_word <= {head.frame, head.y, head.x0, head.w, head_slot};
+      task_top  <= head_top_slot;
     end
   end
 

@@ -25,8 +25,9 @@ module frame_ctl (
   output logic [31:0] geom_errors
 );
 
-  localparam logic [8:0] COLUMNS = 9'd320;
-  localparam logic [7:0] ROWS    = 8'd200;
+  localparam logic [8:0]  COLUMNS   = 9'd320;
+  localparam logic [7:0]  ROWS      = 8'd200;
+  localparam logic [15:0] LINE_LAST = 16'd65519;
 
   logic       in_frame;
   logic [8:0] column;
@@ -51,6 +52,7 @@ module frame_ctl (
   logic       column_clk;
   logic       pixel_clk;
   logic       line_clk;
+  logic [15:0] line_next;
 
   // classify the pixel from the FIFO
   assign take        = fifo_valid & ~pix_abandon;
@@ -149,7 +151,7 @@ module frame_ctl (
       px_col       <= column_pixel;
       px_row       <= row_pixel;
       px_first_row <= row_pixel == 8'd0;
-      px_line      <= (row_load && line_cur_valid) ? line_cur + 16'd1 : line_cur;
+      px_line      <= (row_load && line_cur_valid) ? line_next : line_cur;
     end
   end
 
@@ -162,7 +164,10 @@ module frame_ctl (
     end
   end
 
-  // count lines, frames and geometry errors
+  // Count lines modulo 65,520, a multiple of the 48 line-store slots, so
+  // that the slot L mod 48 steps by one across the wrap.
+  assign line_next = (line_cur == LINE_LAST) ? 16'd0 : line_cur + 16'd1;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       line_cur_valid <= 1'b0;
@@ -182,10 +187,11 @@ module frame_ctl (
     if (!core_rst_n) begin
       line_cur <= '0;
     end else begin
-      line_cur <= line_cur + 16'd1;
+      line_cur <= line_next;
     end
   end
 
+  // count frames and geometry errors
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frames <= '0;

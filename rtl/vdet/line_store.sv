@@ -11,6 +11,11 @@ module line_store (
   input  logic [15:0]      px_line,
   input  logic             row_close,
 
+  input  logic [3:0]       task_valid,
+  input  logic [5:0]       task_top,
+  input  logic [5:0]       task_slot,
+  input  logic [3:0]       task_credit,
+
   input  logic [3:0]       ls_req_valid,
   input  logic [3:0][5:0]  ls_req_slot,
   input  logic [3:0][5:0]  ls_req_word,
@@ -35,6 +40,7 @@ module line_store (
   logic        row_open;
   logic [15:0] open_line;
   logic [1:0]  open_bank;
+  logic [5:0]  open_slot;
   logic [5:0]  start_slot;
   logic [3:0]  start_group;
   logic [8:0]  line_base;
@@ -44,6 +50,8 @@ module line_store (
   logic        done_clk;
   logic [55:0] word_bytes;
   logic        write_valid;
+  logic        write_kept;
+  logic        guard_hit;
   logic        write_last;
   logic [1:0]  write_bank;
   logic [8:0]  write_addr;
@@ -83,10 +91,12 @@ module line_store (
     if (!rst_n) begin
       open_line <= '0;
       open_bank <= '0;
+      open_slot <= '0;
       line_base <= '0;
     end else begin
       open_line <= px_line;
       open_bank <= start_slot[1:0];
+      open_slot <= start_slot;
       line_base <= {start_group, 5'd0} + {2'd0, start_group, 3'd0};
     end
   end
@@ -122,11 +132,15 @@ module line_store (
     .gclk    (write_clk)
   );
 
+  // A word whose slot an engine still has to read is not written, so a
+  // burst of short lines can't overwrite a box that is being loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_kept  <= 1'b0;
     end else begin
       write_valid <= word_end;
+      write_kept  <= word_end && !guard_hit;
     end
   end
 
@@ -176,7 +190,7 @@ module line_store (
 
   logic [ENGINES-1:0][BANKS-1:0]       request_bank;
   logic [ENGINES-1:0][8:0]             request_addr;
-  logic [ENGINES-1:0][DEPTH-1:0][12:0] fifo_entry;
+  logic [ENGINES-1:0][DEPTH-1:0][16:0] fifo_entry;
   logic [ENGINES-1:0][1:0]             fifo_write;
   logic [ENGINES-1:0][DEPTH-1:0]       fifo_read;
   logic [ENGINES-1:0][2:0]             fifo_count;
@@ -184,6 +198,7 @@ module line_store (
   logic [ENGINES-1:0]                  fifo_pop;
   logic [ENGINES-1:0][BANKS-1:0]       head_bank;
   logic [ENGINES-1:0][8:0]             head_addr;
+  logic [ENGINES-1:0][3:0]             head_group;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
     logic [3:0] row_group;
@@ -198,7 +213,7 @@ module line_store (
     // the grant off the data path.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic        entry_clk;
-      logic [12:0] entry;
+      logic [16:0] entry;
 
       vd_clock_gate u_gate (
         .clk     (clk),
@@ -211,7 +226,7 @@ module line_store (
         if (!rst_n) begin
           entry <= '0;
         end else begin
-          entry <= {request_bank[e], request_addr[e]};
+          entry <= {row_group, request_bank[e], request_addr[e]};
         end
       end
 
@@ -242,11 +257,13 @@ module line_store (
 
     // select the head with the one-hot read pointer
     always_comb begin
-      head_bank[e] = '0;
-      head_addr[e] = '0;
+      head_bank[e]  = '0;
+      head_addr[e]  = '0;
+      head_group[e] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_bank[e] = head_bank[e] | (fifo_read[e][i] ? fifo_entry[e][i][12:9] : 4'd0);
-        head_addr[e] = head_addr[e] | (fifo_read[e][i] ? fifo_entry[e][i][8:0] : 9'd0);
+        head_bank[e]  = head_bank[e] | (fifo_read[e][i] ? fifo_entry[e][i][12:9] : 4'd0);
+        head_addr[e]  = head_addr[e] | (fifo_read[e][i] ? fifo_entry[e][i][8:0] : 9'd0);
+        head_group[e] = head_group[e] | (fifo_read[e][i] ? fifo_entry[e][i][16:13] : 4'd0);
       end
     end
 
@@ -259,6 +276,65 @@ module line_store (
       end
     end
   end
+
+  // Read guards
+
+  // From its task to its credit, an engine reads the rows of one box in
+  // line order, so the slots from its last granted row to the shadow row
+  // are still to be read. The guard starts at the box's top slot.
+  logic [ENGINES-1:0]      guard_active;
+  logic [ENGINES-1:0][5:0] guard_next;
+  logic [ENGINES-1:0][5:0] guard_last;
+  logic [ENGINES-1:0][5:0] granted_slot;
+  logic [ENGINES-1:0]      guard_match;
+
+  // count slots from first to second around the ring of 48
+  function automatic logic [5:0] slot_distance(input logic [5:0] first, input logic [5:0] second);
+    return (second >= first) ? second - first : second + 6'(SLOTS) - first;
+  endfunction
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_guard
+    logic [1:0] granted_bank;
+
+    always_comb begin
+      granted_bank = 2'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        granted_bank = granted_bank | (head_bank[e][b] ? 2'(b) : 2'd0);
+      end
+    end
+
+    assign granted_slot[e] = {head_group[e], granted_bank};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        guard_active[e] <= 1'b0;
+        guard_next[e]   <= '0;
+        guard_last[e]   <= '0;
+      end else if (task_valid[e]) begin
+        guard_active[e] <= 1'b1;
+        guard_next[e]   <= task_top;
+        guard_last[e]   <= task_slot;
+      end else begin
+        if (task_credit[e]) begin
+          guard_active[e] <= 1'b0;
+        end
+        if (fifo_pop[e]) begin
+          guard_next[e] <= granted_slot[e];
+        end
+      end
+    end
+
+    assign guard_match[e] = guard_active[e]
+                         && (slot_distance(guard_next[e], open_slot) <= slot_distance(guard_next[e], guard_last[e]));
+
+    // Checks
+
+    read_in_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      fifo_pop[e] |-> guard_active[e]
+                      && (slot_distance(guard_next[e], granted_slot[e]) <= slot_distance(guard_next[e], guard_last[e])));
+  end
+
+  assign guard_hit = guard_match != '0;
 
   // Bank arbiters
 
@@ -280,7 +356,7 @@ module line_store (
   // off the path to the bank pins.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_hit[b] = write_valid && (write_bank == 2'(b));
+      write_hit[b] = write_kept && (write_bank == 2'(b));
       for (int e = 0; e < ENGINES; e++) begin
         bank_want[b][e] = fifo_ready[e] && head_bank[e][b];
       end

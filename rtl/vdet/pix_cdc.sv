@@ -18,13 +18,16 @@ module pix_cdc (
   output logic       pix_abandon
 );
 
-  localparam int DEPTH = 8;
-  localparam int WIDTH = 10;
+  localparam int DEPTH        = 8;
+  localparam int WIDTH        = 10;
+  localparam int SYNC_STAGES  = 2;
+  localparam int GRAY_STAGES  = 4;
 
   logic             core_ready_pix;
   logic             pix_ready_core;
   logic             write_rst_n;
-  logic             read_rst_n;
+  logic             entry_rst_n;
+  logic             read_block;
 
   logic             in_valid;
   logic [7:0]       in_data;
@@ -40,12 +43,13 @@ module pix_cdc (
   logic [3:0]       read_bin_next;
   logic [3:0]       read_gray;
   logic             pop;
+  logic             pop_allowed;
   logic [WIDTH-1:0] head;
   logic             pix_ready_seen;
   logic             pop_clk;
 
-  // Bridge each side's reset into the other, so that either reset empties
-  // both ends of the FIFO at once.
+  // Bridge a core reset into the pixel domain as a reset, so that it empties
+  // the write side too
   vd_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
@@ -56,18 +60,23 @@ module pix_cdc (
     .q     (core_ready_pix)
   );
 
+  // Sample a pixel reset as data on core_clk. The write side clears its
+  // Gray pointer at once, which is no Gray step, so the read side stops
+  // popping here, two stages ahead of the pointer's own synchronizers, and
+  // nothing on core_clk takes an asynchronous clear from the pixel side.
   vd_sync #(
-    .STAGES      (2),
+    .STAGES      (SYNC_STAGES),
     .RESET_VALUE (1'b0)
   ) u_pix_rst_bridge (
     .clk   (core_clk),
-    .rst_n (pix_rst_int_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (pix_rst_int_n),
     .q     (pix_ready_core)
   );
 
   assign write_rst_n = test_mode ? pix_rst_int_n : (pix_rst_int_n & core_ready_pix);
-  assign read_rst_n  = test_mode ? core_rst_int_n : (core_rst_int_n & pix_ready_core);
+  assign entry_rst_n = test_mode ? pix_rst_int_n : core_ready_pix;
+  assign read_block  = !test_mode && !pix_ready_core;
 
   // register the pixel port
   always_ff @(posedge pix_clk or negedge write_rst_n) begin
@@ -98,20 +107,21 @@ module pix_cdc (
   end
 
   // Give each entry a gate on the pixel clock, opened by a write at the
-  // write pointer. The entries stay in the pixel domain.
+  // write pointer. The entries stay in the pixel domain, and a pixel reset
+  // leaves them alone because the read side may be taking one.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] held;
 
     vd_clock_gate u_gate (
       .clk     (pix_clk),
-      .en      (in_valid && (write_bin[2:0] == 3'(slot)) || !write_rst_n),
+      .en      (in_valid && (write_bin[2:0] == 3'(slot)) || !entry_rst_n),
       .test_en (test_en),
       .gclk    (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
+    always_ff @(posedge entry_clk or negedge entry_rst_n) begin
+      if (!entry_rst_n) begin
         held <= '0;
       end else begin
         held <= {in_frame_start, in_line_start, in_data};
@@ -124,31 +134,35 @@ module pix_cdc (
   // bring the write pointer into the core domain
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_gray_sync
     vd_sync #(
-      .STAGES      (2),
+      .STAGES      (GRAY_STAGES),
       .RESET_VALUE (1'b0)
     ) u_sync (
       .clk   (core_clk),
-      .rst_n (read_rst_n),
+      .rst_n (core_rst_int_n),
       .d     (write_gray[bit_index]),
       .q     (write_gray_sync[bit_index])
     );
   end
 
-  // pop one entry a cycle while any is left
+  // pop one entry a cycle while any is left and no pixel reset is seen
   assign pop           = read_gray != write_gray_sync;
+  assign pop_allowed   = pop && !read_block;
   assign read_bin_next = read_bin + 4'd1;
   assign head          = entry[read_bin[2:0]];
 
-  // step the read pointer and the outputs on a gate opened by a pop
+  // step the read pointer on a gate opened by a pop or a pixel reset
   vd_clock_gate u_pop_gate (
     .clk     (core_clk),
-    .en      (pop || !read_rst_n || !core_rst_int_n),
+    .en      (pop_allowed || read_block || !core_rst_int_n),
     .test_en (test_en),
     .gclk    (pop_clk)
   );
 
-  always_ff @(posedge pop_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge pop_clk or negedge core_rst_int_n) begin
+    if (!core_rst_int_n) begin
+      read_bin  <= '0;
+      read_gray <= '0;
+    end else if (read_block) begin
       read_bin  <= '0;
       read_gray <= '0;
     end else begin
@@ -157,14 +171,12 @@ module pix_cdc (
     end
   end
 
-  // The outputs stay on the core reset alone. A pixel reset clears the read
-  // pointers at any moment, and this stage lets a disturbed pop settle for a
-  // cycle before frame_ctl sees it.
+  // take the head on a pop
   always_ff @(posedge core_clk or negedge core_rst_int_n) begin
     if (!core_rst_int_n) begin
       fifo_valid <= 1'b0;
     end else begin
-      fifo_valid <= pop;
+      fifo_valid <= pop_allowed;
     end
   end
 
@@ -173,7 +185,7 @@ module pix_cdc (
       fifo_data        <= '0;
       fifo_line_start  <= 1'b0;
       fifo_frame_start <= 1'b0;
-    end else begin
+    end else if (pop_allowed) begin
       fifo_data        <= head[7:0];
       fifo_line_start  <= head[8];
       fifo_frame_start <= head[9];

@@ -357,7 +357,8 @@ module shadow_search (
     end
   end
 
-  assign busy = run_open | cand_valid | prop_valid;
+  // A run or a candidate can become a box only while detection is active
+  assign busy = (det_active & (run_open | cand_valid)) | prop_valid;
 
   // check that one event never both finishes a candidate and closes a run
   property one_box_per_event;

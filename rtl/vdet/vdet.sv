@@ -42,22 +42,24 @@ module vdet (
   logic core_rst_int_n;
   logic core_block;
   logic axi_rst_int_n;
+  logic axi_response_rst_n;
   logic axi_block;
   logic pix_rst_int_n;
 
   clk_rst u_clk_rst (
-    .core_clk       (core_clk),
-    .pix_clk        (pix_clk),
-    .axi_clk        (axi_clk),
-    .core_rst_n     (core_rst_n),
-    .pix_rst_n      (pix_rst_n),
-    .axi_rst_n      (axi_rst_n),
-    .test_mode      (test_mode),
-    .core_rst_int_n (core_rst_int_n),
-    .core_block     (core_block),
-    .axi_rst_int_n  (axi_rst_int_n),
-    .axi_block      (axi_block),
-    .pix_rst_int_n  (pix_rst_int_n)
+    .core_clk           (core_clk),
+    .pix_clk            (pix_clk),
+    .axi_clk            (axi_clk),
+    .core_rst_n         (core_rst_n),
+    .pix_rst_n          (pix_rst_n),
+    .axi_rst_n          (axi_rst_n),
+    .test_mode          (test_mode),
+    .core_rst_int_n     (core_rst_int_n),
+    .core_block         (core_block),
+    .axi_rst_int_n      (axi_rst_int_n),
+    .axi_response_rst_n (axi_response_rst_n),
+    .axi_block          (axi_block),
+    .pix_rst_int_n      (pix_rst_int_n)
   );
 
   // Pixel front end
@@ -209,6 +211,7 @@ module vdet (
   logic             line_done_valid;
   logic [3:0]       task_valid;
   logic [3:0][33:0] task_data;
+  logic [5:0]       task_top;
   logic [3:0]       task_credit;
   logic [31:0]      proposed;
   logic [31:0]      dropped;
@@ -226,6 +229,10 @@ module vdet (
     .px_col          (px_col),
     .px_line         (px_line),
     .row_close       (row_close),
+    .task_valid      (task_valid),
+    .task_top        (task_top),
+    .task_slot       (task_data[0][5:0]),
+    .task_credit     (task_credit),
     .ls_req_valid    (ls_req_valid),
     .ls_req_slot     (ls_req_slot),
     .ls_req_word     (ls_req_word),
@@ -252,6 +259,7 @@ module vdet (
     .line_done_valid (line_done_valid),
     .task_valid      (task_valid),
     .task_data       (task_data),
+    .task_top        (task_top),
     .task_credit     (task_credit),
     .proposed        (proposed),
     .dropped         (dropped),
@@ -301,47 +309,48 @@ module vdet (
   logic        clear_toggle;
 
   axi_regs u_axi_regs (
-    .clk          (axi_clk),
-    .rst_n        (axi_rst_int_n),
-    .test_en      (scan_en),
-    .core_block   (core_block),
-    .axi_awvalid  (axi_awvalid),
-    .axi_awready  (axi_awready),
-    .axi_awaddr   (axi_awaddr),
-    .axi_wvalid   (axi_wvalid),
-    .axi_wready   (axi_wready),
-    .axi_wdata    (axi_wdata),
-    .axi_wstrb    (axi_wstrb),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .axi_bresp    (axi_bresp),
-    .axi_arvalid  (axi_arvalid),
-    .axi_arready  (axi_arready),
-    .axi_araddr   (axi_araddr),
-    .axi_rvalid   (axi_rvalid),
-    .axi_rready   (axi_rready),
-    .axi_rdata    (axi_rdata),
-    .axi_rresp    (axi_rresp),
-    .enable       (enable),
-    .dark_thresh  (dark_thresh),
-    .edge_thresh  (edge_thresh),
-    .sym_max      (sym_max),
-    .cascade_len  (cascade_len),
-    .status       (status),
-    .lost         (lost),
-    .take_toggle  (take_toggle),
-    .clear_toggle (clear_toggle),
-    .frames       (frames),
-    .geom_errors  (geom_errors),
-    .proposed     (proposed),
-    .dropped      (dropped),
-    .stale        (stale),
-    .records      (records),
-    .commit_req   (commit_req),
-    .commit_addr  (commit_addr),
-    .commit_data  (commit_data),
-    .commit_ack   (commit_ack),
-    .commit_error (commit_error)
+    .clk            (axi_clk),
+    .rst_n          (axi_rst_int_n),
+    .response_rst_n (axi_response_rst_n),
+    .test_en        (scan_en),
+    .core_block     (core_block),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .enable         (enable),
+    .dark_thresh    (dark_thresh),
+    .edge_thresh    (edge_thresh),
+    .sym_max        (sym_max),
+    .cascade_len    (cascade_len),
+    .status         (status),
+    .lost           (lost),
+    .take_toggle    (take_toggle),
+    .clear_toggle   (clear_toggle),
+    .frames         (frames),
+    .geom_errors    (geom_errors),
+    .proposed       (proposed),
+    .dropped        (dropped),
+    .stale          (stale),
+    .records        (records),
+    .commit_req     (commit_req),
+    .commit_addr    (commit_addr),
+    .commit_data    (commit_data),
+    .commit_ack     (commit_ack),
+    .commit_error   (commit_error)
   );
 
   cascade_load u_cascade_load (
