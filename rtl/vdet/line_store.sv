@@ -330,8 +330,8 @@ module line_store (
     // Checks
 
     read_in_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      fifo_pop[e] |-> guard_active[e]
-                      && (slot_distance(guard_next[e], granted_slot[e]) <= slot_distance(guard_next[e], guard_last[e])));
+      (fifo_pop[e] && guard_active[e])
+        |-> (slot_distance(guard_next[e], granted_slot[e]) <= slot_distance(guard_next[e], guard_last[e])));
   end
 
   assign guard_hit = guard_match != '0;
