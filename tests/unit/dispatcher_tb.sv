@@ -30,6 +30,7 @@ module dispatcher_tb;
   logic             line_done_valid = 1'b0;
   logic [3:0]       task_valid;
   logic [3:0][33:0] task_data;
+  logic [5:0]       task_top;
   logic [3:0]       task_credit = '0;
   logic [31:0]      proposed;
   logic [31:0]      dropped;
@@ -52,6 +53,7 @@ module dispatcher_tb;
     .line_done_valid (line_done_valid),
     .task_valid      (task_valid),
     .task_data       (task_data),
+    .task_top        (task_top),
     .task_credit     (task_credit),
     .proposed        (proposed),
     .dropped         (dropped),
@@ -70,6 +72,7 @@ module dispatcher_tb;
   // Expected tasks in dispatch order
 
   logic [33:0] expected [$];
+  int          expected_top [$];
   int          engine_order [$];
   int          dispatched = 0;
   int          last_dispatch_cycle = 0;
@@ -107,9 +110,14 @@ module dispatcher_tb;
             fail($sformatf("unexpected task %h to engine %0d", task_data[e], e));
           end else begin
             logic [33:0] want;
-            want = expected.pop_front();
+            int          want_top;
+            want     = expected.pop_front();
+            want_top = expected_top.pop_front();
             if (task_data[e] !== want) begin
               fail($sformatf("engine %0d: task %h, expected %h", e, task_data[e], want));
+            end
+            if (int'(task_top) != want_top) begin
+              fail($sformatf("engine %0d: top slot %0d, expected %0d", e, task_top, want_top));
             end
           end
           credit_due[e].push_back(cycle + int'($urandom_range(20, 4)));
@@ -140,6 +148,7 @@ module dispatcher_tb;
     prop_line  = 16'(line);
     if (goes) begin
       expected.push_back({frame, y, x0, 7'(w), 6'(line % 48)});
+      expected_top.push_back((line - w / 2 + 1 + 48) % 48);
     end
     @(negedge clk);
     prop_valid = 1'b0;
@@ -222,16 +231,16 @@ module dispatcher_tb;
     engine_order.delete();
     repeat (40) @(posedge clk);
 
-    // the head waits for its shadow line, also across the wrap of L
+    // the head waits for its shadow line, also across the wrap of L after 65,519
     $display("dispatcher_tb: head waits for its line");
-    set_lines(65535, 65534);
+    set_lines(65519, 65518);
     base_dispatched = dispatched;
-    propose(65535, 30, 1'b1);
+    propose(65519, 30, 1'b1);
     repeat (60) @(posedge clk);
     if (dispatched != base_dispatched) begin
       fail("box sent before its line was done");
     end
-    set_lines(0, 65535);
+    set_lines(0, 65519);
     repeat (8) @(posedge clk);
     if (dispatched != base_dispatched + 1) begin
       fail("box not sent once its line was done");
@@ -284,7 +293,7 @@ module dispatcher_tb;
     set_lines(37, 36);
     propose(5, 24, 1'b1);
     propose(5, 26, 1'b0);
-    propose(65535, 2, 1'b1);
+    propose(65519, 2, 1'b1);
     settle(300);
     if (int'(stale) != base_stale + 2) begin
       fail($sformatf("%0d stale boxes, expected 2", int'(stale) - base_stale));

@@ -23,6 +23,10 @@ module line_store_tb;
   logic [3:0]       ls_req_valid = '0;
   logic [3:0][5:0]  ls_req_slot = '0;
   logic [3:0][5:0]  ls_req_word = '0;
+  logic [3:0]       task_valid = '0;
+  logic [5:0]       task_top = '0;
+  logic [5:0]       task_slot = '0;
+  logic [3:0]       task_credit = '0;
   logic [3:0]       ls_credit;
   logic [3:0]       ls_rd_valid;
   logic [3:0][63:0] ls_rd_data;
@@ -40,6 +44,10 @@ module line_store_tb;
   logic [3:0]       dut_req_valid;
   logic [3:0][5:0]  dut_req_slot;
   logic [3:0][5:0]  dut_req_word;
+  logic [3:0]       dut_task_valid;
+  logic [5:0]       dut_task_top;
+  logic [5:0]       dut_task_slot;
+  logic [3:0]       dut_task_credit;
 
   assign #1 dut_px_valid  = px_valid;
   assign #1 dut_px_data   = px_data;
@@ -49,6 +57,10 @@ module line_store_tb;
   assign #1 dut_req_valid = ls_req_valid;
   assign #1 dut_req_slot  = ls_req_slot;
   assign #1 dut_req_word  = ls_req_word;
+  assign #1 dut_task_valid  = task_valid;
+  assign #1 dut_task_top    = task_top;
+  assign #1 dut_task_slot   = task_slot;
+  assign #1 dut_task_credit = task_credit;
 
   line_store dut (
     .clk             (clk),
@@ -59,6 +71,10 @@ module line_store_tb;
     .px_col          (dut_px_col),
     .px_line         (dut_px_line),
     .row_close       (dut_row_close),
+    .task_valid      (dut_task_valid),
+    .task_top        (dut_task_top),
+    .task_slot       (dut_task_slot),
+    .task_credit     (dut_task_credit),
     .ls_req_valid    (dut_req_valid),
     .ls_req_slot     (dut_req_slot),
     .ls_req_word     (dut_req_word),
@@ -97,6 +113,7 @@ module line_store_tb;
   bit  pixels_paused = 1'b0;
   bit  pixels_done = 1'b0;
   int  rows_sent = 0;
+  bit  guard_phase = 1'b0;
 
   task automatic send_row(input int line, input int length, input bit abandon);
     for (int col = 0; col < length; col++) begin
@@ -111,7 +128,9 @@ module line_store_tb;
       px_col    <= 9'(col);
       px_line   <= 16'(line);
       row_close <= (col == 0) && (line > 0) && (row_length[line - 1] < 320);
-      if (col % 8 == 7) begin
+      if (col % 8 == 7 && guard_phase) begin
+        model_written[line % 4][word_address(line % 48, col / 8)] = 1'b0;
+      end else if (col % 8 == 7) begin
         model[line % 4][word_address(line % 48, col / 8)]         = {pixel(line, col), pixel(line, col - 1),
                                                                      pixel(line, col - 2), pixel(line, col - 3),
                                                                      pixel(line, col - 4), pixel(line, col - 5),
@@ -203,6 +222,18 @@ module line_store_tb;
   localparam int MODE_ONE_BANK = 3;
   localparam int MODE_PACKED   = 4;
   localparam int MODE_REREAD   = 5;
+  localparam int MODE_GUARD    = 6;
+
+  // Reads of one guarded box: slot, word and the data held when the task was given
+  typedef struct {
+    int          slot;
+    int          word;
+    logic [63:0] data;
+  } guard_read_t;
+
+  guard_read_t guard_reads [$];
+  int          guard_next_cycle = 0;
+  int          guard_interval = 150;
 
   bit  reread_due [ENGINES];
 
@@ -297,6 +328,16 @@ module line_store_tb;
               if (reread_due[e]) begin
                 reread_due[e] = 1'b0;
                 issue(e, e, 0);
+              end
+            end
+            MODE_GUARD: begin
+              if (e == 0 && guard_reads.size() != 0 && cycle >= guard_next_cycle) begin
+                guard_read_t read;
+                read = guard_reads.pop_front();
+                issue(e, read.slot, read.word);
+                pending[e][pending[e].size() - 1].checked = 1'b1;
+                pending[e][pending[e].size() - 1].data    = read.data;
+                guard_next_cycle = cycle + guard_interval;
               end
             end
             default: ;
@@ -422,6 +463,79 @@ module line_store_tb;
     mode = MODE_REREAD;
     repeat (20) @(posedge clk);
     drain();
+
+    // A task guards the box's rows while engine 0 reads them slowly in line order and rows of
+    // 8 pixels lap the 48 slots. Every read must return the word held when the task was given.
+    // After the task credit the same slots must take new rows again.
+    $display("line_store_tb: read guard against short rows");
+    begin
+      int base;
+      int top;
+      int bottom;
+      int next_line;
+      base   = ROWS + 1;
+      top    = base + 2;
+      bottom = top + 19;
+      for (int line = base; line <= bottom + 2; line++) begin
+        row_length[line] = 16;
+        send_row(line, 16, 1'b0);
+      end
+      wait (line_done_valid && int'(line_done) >= bottom);
+      for (int line = top; line <= bottom; line++) begin
+        for (int word = 0; word < 2; word++) begin
+          guard_read_t read;
+          read.slot = line % 48;
+          read.word = word;
+          read.data = model[line % 4][word_address(line % 48, word)];
+          guard_reads.push_back(read);
+        end
+      end
+      @(posedge clk);
+      task_valid[0] <= 1'b1;
+      task_top      <= 6'(top % 48);
+      task_slot     <= 6'(bottom % 48);
+      @(posedge clk);
+      task_valid[0] <= 1'b0;
+      repeat (4) @(posedge clk);
+      guard_phase      = 1'b1;
+      guard_next_cycle = cycle;
+      mode             = MODE_GUARD;
+      next_line        = bottom + 3;
+      while (guard_reads.size() != 0) begin
+        row_length[next_line] = 8;
+        send_row(next_line, 8, 1'b0);
+        next_line++;
+      end
+      if (next_line <= bottom + 48) begin
+        fail($sformatf("the rows reached only line %0d, short of the guarded slots", next_line - 1));
+      end
+      drain();
+      $display("line_store_tb: %0d rows of 8 pixels sent while the box was read", next_line - bottom - 3);
+      @(posedge clk);
+      task_credit[0] <= 1'b1;
+      @(posedge clk);
+      task_credit[0] <= 1'b0;
+      repeat (4) @(posedge clk);
+      guard_phase = 1'b0;
+      for (int line = next_line; line < next_line + 49; line++) begin
+        row_length[line] = 8;
+        send_row(line, 8, 1'b0);
+      end
+      row_length[next_line + 49] = 8;
+      send_row(next_line + 49, 8, 1'b0);
+      repeat (4) @(posedge clk);
+      for (int line = next_line + 2; line < next_line + 50; line++) begin
+        guard_read_t read;
+        read.slot = line % 48;
+        read.word = 0;
+        read.data = model[line % 4][word_address(line % 48, 0)];
+        guard_reads.push_back(read);
+      end
+      guard_interval = 10;
+      mode = MODE_GUARD;
+      wait (guard_reads.size() == 0);
+      drain();
+    end
 
     $display("line_store_tb: %0d words returned, %0d exact latency checks, longest latency %0d",
              returned[0] + returned[1] + returned[2] + returned[3], exact_latency_checks, latency_max);
