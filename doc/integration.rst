@@ -123,7 +123,8 @@ clock        period (ns) source                                  setup        ho
 core_clk     8.417       port, 118.8 MHz                         0.253 ns     0.050 ns
 axi_clk      16.834      ``core_clk`` divided by two outside     0.506 ns     0.050 ns
                          the block, 59.4 MHz
-pix_clk      33.67       port, 29.7 MHz, asynchronous            1.011 ns     0.050 ns
+pix_clk      33.67       port, 29.7 MHz, asynchronous, at most   1.011 ns     0.050 ns
+                         1% fast (at least 33.34 ns)
 shift clock  40.0        one 25 MHz tester clock into all three  1.2 ns       0.050 ns
                          clock ports
 ============ =========== ======================================= ============ ============
@@ -135,7 +136,8 @@ constraints model this window as a source latency of -0.2 ns early and
 +0.2 ns late on ``axi_clk``, so every path between the two clocks is timed
 with the whole error. No single-cycle pulse crosses between them, so the
 window is all that the chip must hold. ``pix_clk`` may have any phase and may
-drift against ``core_clk``.
+drift against ``core_clk``. ``pix_clk`` may stop once one rising edge has
+followed the last pixel.
 
 Inside the block, the AXI tree is balanced against the core tree by delay
 cells at its root when the trees are built. In the layout of run vdet-s9 the
@@ -209,7 +211,8 @@ core_rst_n   32 cycles of ``core_clk`` 4 cycles after the fall, and 2 after  all
              (8 of ``pix_clk``)        the rise                              queue, line-store FIFOs, engines,
                                                                              result FIFOs) and the pixel FIFO
 axi_rst_n    8 cycles of ``axi_clk``   4 cycles after the fall, and 2 after  the AXI-side registers, so
-                                       the rise                              ``CTRL.enable`` clears
+                                       the rise (``axi_rvalid`` and          ``CTRL.enable`` clears
+                                       ``axi_bvalid`` fall at once)
 ============ ========================= ===================================== ======================================
 
 The core and AXI domains block their crossings two cycles before they clear,
@@ -224,12 +227,12 @@ Three effects matter to the chip:
 - A core reset drops an offered record without a transfer (``res_valid``
   falls). The result receiver must share ``core_rst_n``, or discard a record
   that was offered when the reset began.
-- During a core reset, AXI accesses to core-side registers are held with the
-  ready signal low until the core domain has left reset, and a cascade write
-  in progress ends with SLVERR.
-- A box still held by an engine after an AXI reset alone is verified with the
-  reset values of ``SYM_MAX`` and ``CASCADE_LEN``. Wait for ``STATUS.busy``
-  to clear before you reset the AXI domain alone.
+- During a core reset, reads of ``STATUS`` and the counters and writes of
+  ``CASCADE_HI`` are held with the ready signal low until the core domain has
+  left reset, and a cascade write in progress ends with SLVERR.
+- A box still held by an engine after an AXI reset alone may take the reset
+  value of ``SYM_MAX``, of ``CASCADE_LEN`` or of both. Wait for
+  ``STATUS.busy`` to clear before you reset the AXI domain alone.
 
 After the later of the rising edges of ``pix_rst_n`` and ``core_rst_n``, a
 frame start is taken from the eighth rising edge of ``pix_clk`` on, and never

@@ -13,7 +13,8 @@ Clocks and resets
 clock      period       notes
 ========== ============ ===============================================
 core_clk   8.417 ns     118.8 MHz, four times the pixel clock
-pix_clk    33.67 ns     29.7 MHz, asynchronous to core_clk
+pix_clk    33.67 ns     29.7 MHz, asynchronous to core_clk, at most 1% fast
+                        (at least 33.34 ns)
 axi_clk    16.834 ns    core_clk divided by 2 outside the block
 ========== ============ ===============================================
 
@@ -37,7 +38,9 @@ The core and AXI domains enter reset 4 cycles of their own clock after the
 port falls and leave it 2 cycles after the port rises. Before either of these
 domains clears its registers, the other side has already blocked the
 crossings between them, and both ends of every crossing are back at their
-reset values before the block is lifted. The pixel domain enters reset as
+reset values before the block is lifted. ``axi_rvalid`` and ``axi_bvalid``
+fall as soon as ``axi_rst_n`` falls and stay low until the AXI domain leaves
+reset. The pixel domain enters reset as
 soon as ``pix_rst_n`` falls and leaves it 2 cycles of ``pix_clk`` after it
 rises.
 
@@ -47,7 +50,9 @@ What a reset of one domain alone does:
   The pixel FIFO is emptied on both sides. The frame in progress is
   abandoned: no further box of it is proposed, and the core side waits for
   the next frame start. Boxes already proposed are still verified and their
-  records are sent. Registers and counters keep their values.
+  records are sent. Registers and counters keep their values, and the cut
+  frame counts no geometry error for its missing rows. ``STATUS.detection
+  active`` keeps its value.
 
 ``core_rst_n``
   All core-domain state returns to its reset value: counters, box queue,
@@ -55,18 +60,20 @@ What a reset of one domain alone does:
   (``res_valid`` falls without a transfer), so a receiver must share this
   reset or discard a record that was offered when the reset began. The pixel
   FIFO is emptied on both sides. A cascade write in progress completes with
-  SLVERR. AXI accesses to core-side registers are held (the AXI ready signal
-  stays low) until the core domain has left reset. AXI-side registers keep
-  their values.
+  SLVERR. Reads of ``STATUS`` and the counters and writes of ``CASCADE_HI``
+  are held (the AXI ready signal stays low) until the core domain has left
+  reset. Other accesses are served. AXI-side registers keep their values, and
+  the cascade store keeps its entries.
 
 ``axi_rst_n``
   AXI-side registers return to their reset values, so ``CTRL.enable`` clears
   and detection stops at once. No event reaches the core domain from the
   reset itself. A cascade entry already handed to the core is written
   completely into all four engines. Core-side counters keep their values.
-  A box still held by an engine is verified with the reset values of
-  ``SYM_MAX`` and ``CASCADE_LEN``, so wait until ``STATUS.busy`` is clear
-  before you reset the AXI domain alone if its records matter.
+  A box still held by an engine may take the reset value of ``SYM_MAX``, of
+  ``CASCADE_LEN`` or of both (see the rule under the register table), so
+  wait until ``STATUS.busy`` is clear before you reset the AXI domain alone
+  if its records matter.
 
 Frame start after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +178,7 @@ offset   name              type  reset       function
 =======  ================  ====  ==========  =============================================
 0x00     ID                RO    0x56444554  "VDET"
 0x04     CTRL              RW    0           bit 0 enable
-0x08     STATUS            RO    0           bit 0 detection active, bit 1 busy,
+0x08     STATUS            RO    0x4         bit 0 detection active, bit 1 busy,
                                              bit 2 cascade write allowed,
                                              bit 3 boxes lost
 0x0C     DARK_THRESH       RW    40          bits 7:0
@@ -191,8 +198,12 @@ offset   name              type  reset       function
 
 Counters are 32 bits, count in the core domain, wrap, and are cleared only by
 a core reset. A read returns the count at the ``axi_clk`` edge that takes the
-read address. An event in the same cycle may or may not be included.
-Registers marked RO ignore writes and respond OKAY.
+read address. An event in the ``axi_clk`` cycle that ends at that edge may or
+may not be included. Registers marked RO ignore writes and respond OKAY.
+
+``DARK_THRESH`` and ``EDGE_THRESH`` take effect within a few core cycles of
+the write's response, also inside a frame. A box takes ``CASCADE_LEN`` as its
+cascade starts and ``SYM_MAX`` as its sweep ends.
 
 Detection enable
 ~~~~~~~~~~~~~~~~
@@ -211,8 +222,8 @@ read last showed the bit set.
 Every box that is counted in ``BOXES_DROPPED`` or ``BOXES_STALE`` sets the
 bit, at the core clock edge at which the counter counts it. Call E the
 ``axi_clk`` edge that takes the address of a ``STATUS`` read. The read
-returns the bit as it was at E, under the rule for counters: a drop counted
-before E is included, and one counted at E may or may not be.
+returns the bit as it was at E: a drop counted before E is included, and one
+counted at E may or may not be.
 
 The bit is cleared only by a ``STATUS`` read that returned it set, when that
 read's R handshake completes (``axi_rvalid`` and ``axi_rready`` high at an
@@ -239,7 +250,8 @@ A write to ``CASCADE_HI`` commits the 64-bit entry {``CASCADE_HI``,
 ``CTRL.enable`` is clear, detection is not active, and busy is clear
 (``STATUS.cascade write allowed``). Then the entry is written into all four
 engines, and the write response (OKAY) is sent once all four hold it. Any
-other commit gets SLVERR and changes nothing. A core reset between the commit
+other commit gets SLVERR and writes no entry, but ``CASCADE_HI`` still takes
+the written value. A core reset between the commit
 and the response gives SLVERR, and the entry may or may not have been written.
 Records of a box never depend on entries written while it was in flight,
 because no commit is accepted while a box is in flight.
@@ -253,12 +265,24 @@ is dispatched to an engine that has a task credit, chosen round-robin after
 the engine used last, once both hold:
 
 - its shadow row has been written completely to the line store (its last
-  word, or a later line has started),
+  word, the next line or frame start, or a pixel reset that cuts the row),
 - its top row is at most 43 lines older than the line being written. A head
-  that is older is dropped and counted in ``BOXES_STALE``.
+  that is older is dropped at once, whether or not an engine has a task
+  credit, and counted in ``BOXES_STALE``.
 
-The window leaves 4 lines (5,120 core cycles) for the engine to read the box,
-against at most 3,000 cycles from dispatch to its last read request.
+A row shorter than 320 pixels ends only with the next line or frame start or
+a pixel reset, so its boxes wait, with ``STATUS.busy`` set, until then.
+
+With lines of 320 pixels at full rate, the window leaves 4 lines (5,120 core
+cycles) for the engine to read the box, against at most 3,000 cycles from
+dispatch to its last read request. Shorter lines can pass those 4 lines
+sooner. From a box's dispatch until its engine returns the task credit, the
+line store therefore writes no word into a slot that the engine has still to
+read (the slots from the row that it reads next to the shadow row). The
+pixels of such a word are not stored, and a box that needs them later reads
+what the slot held before. Only a line that starts 48 or more lines after a
+row that an engine has not yet read can lose words in this way, so it takes
+lines shorter than 320 pixels.
 
 Where requests meet
 -------------------
@@ -318,8 +342,8 @@ cl_valid             in   one-cycle pulse, a cascade entry to write
 cl_addr[8:0]         in   entry address
 cl_data[63:0]        in   entry
 cl_ack               out  one-cycle pulse, the entry is written
-cfg_cascade_len[9:0] in   CASCADE_LEN, changed only while the engine is idle
-cfg_sym_max[19:0]    in   SYM_MAX, changed only while the engine is idle
+cfg_cascade_len[9:0] in   CASCADE_LEN, taken as each cascade starts
+cfg_sym_max[19:0]    in   SYM_MAX, taken as each sweep ends
 idle                 out  no box held (records waiting count as idle)
 ==================== ==== ================================================
 

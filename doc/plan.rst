@@ -224,8 +224,8 @@ Top-level units
 
 ``line_store``
   The packer (8 pixels per 64-bit word), four banks, a request FIFO of four
-  entries per engine at the spine edge, a per-bank arbiter and the read
-  crossbar.
+  entries per engine at the spine edge, a per-bank arbiter, the read
+  crossbar and a read guard per engine.
 
 ``result_merge``
   A two-entry FIFO per engine, round-robin between them, and the output FIFO
@@ -303,12 +303,25 @@ Line-store organisation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Line ``L`` of the free-running line counter is kept in bank ``L mod 4`` at
-word ``((L mod 48) >> 2) * 40 + (column >> 3)``, byte ``column mod 8``. A
-word is written when its eighth pixel arrives. A partial word at the end of a
-short row is not written, so a box that needs it reads what the bank held
-before (a frame with a geometry error). An engine addresses a line by its slot ``L mod
-48`` and a word 0 to 39. The bank is ``slot mod 4`` and the address ``(slot >>
-2) * 40 + word``.
+word ``((L mod 48) >> 2) * 40 + (column >> 3)``, byte ``column mod 8``. The
+counter counts modulo 65,520 (1,365 x 48), so consecutive lines take
+consecutive slots across its wrap, and the dispatcher's age and line
+comparisons are taken modulo 65,520 too. A word is written when its eighth
+pixel arrives. A partial word at the end of a short row is not written, so a
+box that needs it reads what the bank held before (a frame with a geometry
+error). Nor is a word written into a slot that an engine still has to read
+for the box it loads, which only lines shorter than 320 pixels can bring
+about (Interface specification, section Box queue and line-store window). An
+engine addresses a line by its slot ``L mod 48`` and a word 0 to 39. The bank
+is ``slot mod 4`` and the address ``(slot >> 2) * 40 + word``.
+
+The line store follows each engine's load with a read guard. A task sets
+the guard to the slots from the box's top row to its shadow row, each grant
+of that engine's reads moves its start to the granted slot, and the engine's
+task credit, which comes only once every read has returned, clears it. A
+packer word whose slot lies in an active guard is not written. The
+resampler reads the rows of a box in line order, and an assertion in the
+line store checks that every grant made under an active guard lies in it.
 
 Reads return in request order, six cycles after the request when nothing
 contends. Cycle 0 is the engine's request register. Cycle 1 is the request
@@ -614,10 +627,19 @@ the registers are released and the crossings unblocked    2 after the rise
 The block comes two cycles before the clear, so the other domain never takes
 a change caused by the reset itself for an event. Both ends of each toggle
 return to their reset values while the block holds, so nothing is taken for
-an event when it lifts. The pixel domain is reset at once when ``pix_rst_n``
-falls and released two ``pix_clk`` cycles after it rises. A bridge
-synchronizer carries the pixel reset into the read side of the pixel FIFO and
-the core reset into its write side, so either reset empties both ends. The
+an event when it lifts. ``axi_rvalid`` and ``axi_bvalid`` are the exception:
+``axi_rst_n`` clears them as it falls, as AXI requires of a slave in reset,
+and the domain's own reset releases them. The pixel domain is reset at once
+when ``pix_rst_n`` falls and released two ``pix_clk`` cycles after it rises.
+A bridge synchronizer carries the core reset into the write side of the
+pixel FIFO as a reset. The read side samples the pixel reset as data with a
+two-stage synchronizer and, while it is seen, pops nothing and clears its
+read pointer on ``core_clk``. The pixel reset clears the write pointer at
+once, a change that is not a Gray step, and the pointer's synchronizers have
+four stages, so the read side is blocked before any bit of the cleared
+pointer reaches it. The FIFO entries are cleared by the core reset alone. No
+register on ``core_clk`` is cleared by the pixel side, so either reset
+empties both ends and none makes the core side take a pixel. The
 partition samples ``core_rst_n`` with its own synchronizer and the same
 timing, so top and partition leave reset at most one cycle apart. The
 minimum reset lengths and what a reset of one domain does are stated in the
@@ -630,11 +652,15 @@ Crossings
 from        to          signals and scheme                    bound
 =========== =========== ===================================== ===========================================
 pix_clk     core_clk    FIFO write pointer, 4 bits of Gray    max delay of 8.417 ns without clock
-                        code, each through a ``vd_sync``      latency, no hold check
+                        code, each through a four-stage       latency, no hold check
+                        ``vd_sync``
 pix_clk     core_clk    FIFO entries, 8 of 10 bits, read      the same
                         only after the pointer shows them
-pix_clk     core_clk    pixel reset into the FIFO read side,  the same
-                        through a bridge synchronizer
+pix_clk     core_clk    pixel reset into the FIFO read side,  the same, which also keeps the sampled
+                        sampled as data by a two-stage        reset within one core cycle of the
+                        ``vd_sync``, blocking pops and        cleared pointer
+                        clearing the read pointer on
+                        ``core_clk``
 core_clk    pix_clk     core reset into the FIFO write side,  the same
                         through a bridge synchronizer
 core_clk    axi_clk     counter values, status, commit        setup and hold of related clocks with the
@@ -643,7 +669,9 @@ axi_clk     core_clk    register values, cascade entry,       the same
                         commit request toggle, ``STATUS``
                         read and clear toggles, block
 ports       each domain ``core_rst_n``, ``axi_rst_n``,        max delay of 8.417 ns from the port, no
-                        ``pix_rst_n``, through synchronizers  hold check
+                        ``pix_rst_n``, through synchronizers, hold check
+                        and ``axi_rst_n`` to the clears of
+                        the AXI response valids
 =========== =========== ===================================== ===========================================
 
 The bound on the pixel crossing keeps every bit of a Gray pointer within one
