@@ -1842,9 +1842,16 @@ module vdet_tb;
   // Short rows after a frame
 
   // A frame of short rows follows a whole frame at once, while the engines still read its last boxes.
-  // Every box of the whole frame must give exactly its own record, whatever the short rows store.
+  // Queued boxes may go stale as the short rows pass, but every box that is dispatched must give
+  // exactly its own record, whatever the short rows store.
   task automatic run_short_rows();
+    int proposed;
+    int dropped;
+    int stale;
+    int records;
+
     boot(0);
+    drops_allowed = 1'b1;
     configure("short_rows");
     set_enable(1);
     play_case();
@@ -1854,10 +1861,21 @@ module vdet_tb;
     note($sformatf("frame 2 of %0d short rows streamed, %0d records so far", lines_in(pix.frame_first[2],
                    pix.frame_end(2)), check.transfers));
     settle();
-    check.expect_rows(1, ALL_ROWS);
-    expect_counters(-1, -1, case_counts[1], 0, 0, case_counts[1]);
-    if (check.transfers != case_counts[1])
-      fail($sformatf("%0d records transferred, expected %0d", check.transfers, case_counts[1]));
+    check.expect_any(1, ALL_ROWS);
+
+    // account for every proposed box
+    read_counter(BOXES_PROPOSED, proposed);
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    read_counter(RECORDS, records);
+    note($sformatf("%0d proposed, %0d records, %0d dropped, %0d stale", proposed, records, dropped, stale));
+    expect_counters(case_counts[0], -1, case_counts[1], -1, -1, check.transfers);
+    if (proposed != records + dropped + stale)
+      fail($sformatf("BOXES_PROPOSED %0d is not records + dropped + stale", proposed));
+
+    // Four engines are idle when row 195 is complete, so its first four boxes are dispatched at once.
+    if (records < 4) fail($sformatf("only %0d boxes of frame 1 gave a record", records));
+    lost_at_rest("after the short rows", -1);
   endtask
 
   // Response valids in AXI reset
