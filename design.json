@@ -89,11 +89,7 @@
       "+test=backpressure +seed=1",
       "+test=axi_reset_toggle",
       "+test=enable +seed=2",
-      "+test=proj_init",
-      "+test=line_wrap",
-      "+test=busy_idle",
-      "+test=short_rows",
-      "+test=axi_reset_valid"
+      "+test=proj_init"
     ]
   },
   "spec": "doc/plan.rst",

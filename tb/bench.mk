@@ -12,7 +12,7 @@ PERIOD_NS   ?= 8.417
 SEED        ?= 1
 
 RUNS ?= frames workload resets reset_min contention cascade_write edges axi backpressure \
-        axi_reset_toggle enable proj_init line_wrap busy_idle short_rows axi_reset_valid
+        axi_reset_toggle enable proj_init
 
 # Plusargs of each run; the seed also sets the pix_clk period offset
 args_frames           := +test=frames
@@ -27,10 +27,6 @@ args_backpressure     := +test=backpressure +seed=1
 args_axi_reset_toggle := +test=axi_reset_toggle
 args_enable           := +test=enable +seed=2
 args_proj_init        := +test=proj_init
-args_line_wrap        := +test=line_wrap
-args_busy_idle        := +test=busy_idle
-args_short_rows       := +test=short_rows
-args_axi_reset_valid  := +test=axi_reset_valid
 
 # Each run as NAME:PLUSARGS, with @ in place of spaces, for the shell loops below
 empty :=

@@ -705,6 +705,14 @@ module vdet_tb;
     load_cascade(cascade_loaded);
   endtask
 
+  // Pulse all three resets at their minimum between two parts of a run, so that the next part starts
+  // from the same state as after boot. The wait keeps its frame start clear of rises 1 and 2.
+  task automatic restart(input string part);
+    note($sformatf("all resets together before the %s part", part));
+    pulse_resets(1, 1, 1, PIX_RESET_MIN, CORE_RESET_MIN, AXI_RESET_MIN, -1, 0);
+    repeat (16) @(posedge pix_clk);
+  endtask
+
   // Runs
 
   // whole case, every record checked and nothing lost
@@ -1741,7 +1749,7 @@ module vdet_tb;
   task automatic run_line_wrap();
     int boxes_frame;
 
-    boot(0);
+    restart("line wrap");
     configure("line_wrap");
     set_enable(1);
     boxes_frame = pix.frames - 1;
@@ -1779,7 +1787,7 @@ module vdet_tb;
     int          value;
     int          row_starts [$];
 
-    boot(0);
+    restart("busy idle");
     configure("busy_idle");
     reads        = 0;
     wrong_reads  = 0;
@@ -1850,7 +1858,7 @@ module vdet_tb;
     int stale;
     int records;
 
-    boot(0);
+    restart("short rows");
     drops_allowed = 1'b1;
     configure("short_rows");
     set_enable(1);
@@ -1983,7 +1991,6 @@ module vdet_tb;
   endtask
 
   task automatic run_axi_reset_valid();
-    boot(0);
     note("read of ID waiting with axi_rready low");
     response_in_reset(1'b0);
     note("write of DARK_THRESH waiting with axi_bready low");
@@ -1999,10 +2006,11 @@ module vdet_tb;
 
     // watchdog in simulated time, about twice what a passing run takes
     case (test)
-      "edges", "line_wrap": limit_us = 6000.0;
-      "short_rows": limit_us = 5000.0;
-      "frames", "contention", "reset_min", "resets", "proj_init": limit_us = 4000.0;
-      "workload", "backpressure", "cascade_write": limit_us = 2000.0;
+      "edges": limit_us = 10000.0;
+      "proj_init": limit_us = 8000.0;
+      "frames", "contention", "reset_min", "resets": limit_us = 4000.0;
+      "cascade_write": limit_us = 3500.0;
+      "workload", "backpressure": limit_us = 2000.0;
       default: limit_us = 1500.0;
     endcase
     limit_us = limit_us * core_period / 8.417;
@@ -2017,20 +2025,16 @@ module vdet_tb;
     case (test)
       "frames":           run_complete("frames", 75);
       "workload":         run_workload();
-      "resets":           run_resets();
+      "resets":           begin run_resets(); run_axi_reset_valid(); end
       "reset_min":        run_reset_min();
       "contention":       run_complete("contention", 90);
-      "cascade_write":    run_cascade_write();
-      "edges":            run_complete("edges", 100);
+      "cascade_write":    begin run_cascade_write(); run_busy_idle(); end
+      "edges":            begin run_complete("edges", 100); run_short_rows(); end
       "axi":              run_axi();
       "backpressure":     run_backpressure();
       "axi_reset_toggle": run_axi_reset_toggle();
       "enable":           run_enable();
-      "proj_init":        run_complete("proj_init", 100);
-      "line_wrap":        run_line_wrap();
-      "busy_idle":        run_busy_idle();
-      "short_rows":       run_short_rows();
-      "axi_reset_valid":  run_axi_reset_valid();
+      "proj_init":        begin run_complete("proj_init", 100); run_line_wrap(); end
       default:            fail({"unknown run ", test});
     endcase
     finish_run();
