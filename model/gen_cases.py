@@ -846,14 +846,15 @@ three vehicles. The rows of the w 24 box (shadow row 14) come before line
 65,536, and those of the w 48 box (shadow row 30) and the w 64 box (shadow
 row 36) lie on both sides of it. A frame start closes that frame. Pixels
 arrive on every cycle. ``DARK_THRESH`` is 40, ``EDGE_THRESH`` 150,
-``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the line_wrap run.""",
+``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the second part of the
+proj_init run.""",
     "busy_idle": """\
 One frame of 40 rows of texture (60 to 255) with a dark run (value 25) 12
 to 41 columns wide on every row from row 8, each under columns that are not
 dark. With detection on, 29 of the runs would propose a box, and
 ``expected.hex`` holds their records. ``DARK_THRESH`` is 40,
 ``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the
-busy_idle run, which streams it with detection off.""",
+second part of the cascade_write run, which streams it with detection off.""",
     "short_rows": """\
 Frame 1 has 200 whole rows of texture (150 to 255). Rows 195, 197 and 199
 each hold eight dark runs (value 30) 12 to 14 columns wide at x0 = 2, 17,
@@ -861,7 +862,8 @@ each hold eight dark runs (value 30) 12 to 14 columns wide at x0 = 2, 17,
 once with 200 rows of 8 to 24 pixels and no idle cycle, so its lines pass
 while the last boxes of frame 1 are still read. It proposes nothing.
 ``DARK_THRESH`` is 40, ``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and
-``CASCADE_LEN`` 0. Used by the short_rows run.""",
+``CASCADE_LEN`` 0. Used by the second part of the edges run, which allows
+the last boxes to go stale.""",
 }
 
 
