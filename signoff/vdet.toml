@@ -107,6 +107,13 @@ modes = ["func"]
 reason = "each partition samples the reset port with its own two-stage synchronizer, which the partition's own sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_regs.axi_rvalid", "u_axi_regs.axi_bvalid"]
+modes = ["func"]
+reason = "the AXI reset port clears the two response valids as it falls, as AXI asks of a slave in reset, and the AXI domain's synchronized reset, ANDed with the port, releases them on axi_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
 to = ["u_clk_rst.u_pix_sync.stage"]

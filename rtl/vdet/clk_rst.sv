@@ -24,6 +24,12 @@ module clk_rst (
   logic axi_port_later;
   logic pix_release;
 
+  // Keep each domain's chosen reset as one net. Synthesis otherwise folds the test-mode choice into
+  // the clock-gate enables that read the reset, where a test_mode of 0 no longer blocks the port.
+  (* keep *) logic core_rst_chosen_n;
+  (* keep *) logic axi_rst_chosen_n;
+  (* keep *) logic pix_rst_chosen_n;
+
   // Sample the core port as data. Assertion is delayed two more cycles so
   // that core_block reaches the AXI side before any core register clears.
   vd_sync #(
@@ -42,8 +48,9 @@ module clk_rst (
     core_port_later <= core_port_late;
   end
 
-  assign core_rst_int_n = test_mode ? core_rst_n : (core_port_sync | core_port_later);
-  assign core_block     = ~(core_port_sync | test_mode);
+  assign core_rst_chosen_n = test_mode ? core_rst_n : (core_port_sync | core_port_later);
+  assign core_rst_int_n    = core_rst_chosen_n;
+  assign core_block        = ~(core_port_sync | test_mode);
 
   // same scheme for the AXI domain
   vd_sync #(
@@ -61,8 +68,9 @@ module clk_rst (
     axi_port_later <= axi_port_late;
   end
 
-  assign axi_rst_int_n = test_mode ? axi_rst_n : (axi_port_sync | axi_port_later);
-  assign axi_block     = ~(axi_port_sync | test_mode);
+  assign axi_rst_chosen_n = test_mode ? axi_rst_n : (axi_port_sync | axi_port_later);
+  assign axi_rst_int_n    = axi_rst_chosen_n;
+  assign axi_block        = ~(axi_port_sync | test_mode);
 
   // Assert the response valids' reset with the port and release it with the
   // domain, so that they are low throughout an AXI reset
@@ -79,6 +87,7 @@ module clk_rst (
     .q     (pix_release)
   );
 
-  assign pix_rst_int_n = test_mode ? pix_rst_n : pix_release;
+  assign pix_rst_chosen_n = test_mode ? pix_rst_n : pix_release;
+  assign pix_rst_int_n    = pix_rst_chosen_n;
 
 endmodule
