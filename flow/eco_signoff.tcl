@@ -154,6 +154,21 @@ if {$step eq "shift"} {
     puts "Port hold delay cells taken out for setup: [llength $dropped]"
   }
 
+  # Pad the hold paths between registers and memories that come within the routed repair's margin.
+  # The previous pin stage routes memory nets again after that repair, which can take a data pin's
+  # hold below zero.
+  set hold_pads 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set start_pin [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start_pin]] ne ""} { continue }
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin direction] ne "input"} { continue }
+    if {[get_property $end_pin slack_max] < $eco_hold_setup_reserve} { continue }
+    insert_buffer -buffer_cell $eco_hold_delay_cell -load_pins $end_pin -buffer_name eco_hold -net_name eco_hold
+    incr hold_pads
+  }
+  puts "Hold delay cells: $hold_pads"
+
   # Split again the nets that still break a slew or load limit. The routed repair's new wires can
   # run round a bank, which leaves a long net on a register or gate that no repeater drives.
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {

@@ -305,6 +305,8 @@ set eco_port_hold_margin 0.35
 # The cell takes up to 1.6 ns behind a slow rerouted input (run vdet-s9), so the reserve is well above it.
 set eco_port_setup_reserve 2.5
 set eco_hold_delay_cell sg13g2_dlygate4sd3_1
+# Setup slack (ns) that an endpoint must keep for a hold delay cell of the pin stage
+set eco_hold_setup_reserve 1.5
 
 # Extraction, as sign-off does it: the kit's nominal rules, with the capacitance of the kit's
 # maximum and minimum rule sets at the slow and fast corners

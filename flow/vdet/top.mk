@@ -182,13 +182,13 @@ $(VDET_DIR)/15_eco_shift.odb: $(VDET_DIR)/14_eco.odb flow/eco_signoff.tcl constr
 $(VDET_DIR)/16_eco_pins.odb: $(VDET_DIR)/15_eco_shift.odb flow/eco_signoff.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_ECO_STEP=pins FLOW_ECO_INPUT=15_eco_shift \
 	  FLOW_ECO_OUTPUT=16_eco_pins $(call layout,flow/eco_signoff.tcl,$(VDET_DIR)/16_eco_pins.log)
-	grep -E "^(Routed|Read|Pin|Nets routed again|Repaired)" $(VDET_DIR)/16_eco_pins.log
+	grep -E "^(Routed|Read|Pin|Hold|Nets routed again|Repaired)" $(VDET_DIR)/16_eco_pins.log
 
 # The pin stage once more on its own result, for the limits that its rerouted nets break again
 $(VDET_DIR)/17_eco_limits.odb: $(VDET_DIR)/16_eco_pins.odb flow/eco_signoff.tcl $(VDET_COMMON)
 	$(vdet_env) FLOW_CORNERS="slow fast" FLOW_ECO_STEP=pins FLOW_ECO_INPUT=16_eco_pins \
 	  FLOW_ECO_OUTPUT=17_eco_limits $(call layout,flow/eco_signoff.tcl,$(VDET_DIR)/17_eco_limits.log)
-	grep -E "^(Routed|Read|Pin|Nets routed again|Repaired)" $(VDET_DIR)/17_eco_limits.log
+	grep -E "^(Routed|Read|Pin|Hold|Nets routed again|Repaired)" $(VDET_DIR)/17_eco_limits.log
 
 # Final database, DEF and netlist, and the extracted timing
 $(VDET_DIR)/final.odb $(VDET_DIR)/final.def $(VDET_DIR)/final.v &: $(VDET_DIR)/17_eco_limits.odb flow/final.tcl $(VDET_COMMON)
