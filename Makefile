@@ -31,7 +31,7 @@ SIGNOFF ?= signoff
 # Give SIGNOFF_FLAGS=--release to make signoff for a release, whose bars leave nothing open
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases test unit bench random_start early ci ci_signoff port_checks signoff place synth handoff reference vdet_extra_drc
+.PHONY: all cases test unit bench random_start early ci ci_signoff ci_signoff_vdet ci_signoff_engine port_checks signoff place synth handoff reference vdet_extra_drc
 
 all: engine_place vdet_place
 
@@ -83,14 +83,19 @@ port_checks: $(REF_DIR)/vdet.v $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
 	port/check_records.sh $(REF_DIR)/vdet.v $(VDET_DIR)/synth.v $(ENGINE_DIR)/synth.v
 
 # Sign-off groups that need only the sources
-ci_signoff:
-	$(SIGNOFF) run signoff/vdet.toml --only lock,design,bench,mutants --out build/signoff/ci.vdet
-	$(SIGNOFF) run signoff/vdet_engine.toml --only lock,design,bench --out build/signoff/ci.vdet_engine
+# Both levels side by side, each with its bench, mutants and coverage
+ci_signoff: ci_signoff_vdet ci_signoff_engine
+
+ci_signoff_vdet:
+	$(SIGNOFF) run signoff/vdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.vdet
+
+ci_signoff_engine:
+	$(SIGNOFF) run signoff/vdet_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.vdet_engine
 
 # What CI runs on every landing
 ci:
 	$(MAKE) test
-	$(MAKE) ci_signoff
+	$(MAKE) -j2 ci_signoff
 	$(MAKE) engine_place engine_gpl_check engine_equiv engine_check
 	$(MAKE) vdet_synth vdet_equiv
 	$(MAKE) vdet_place vdet_check
