@@ -148,13 +148,31 @@ DR-34        minor    The metal-only stage compared only the registers' D   The 
                                                                             rebuilt with the register's own output fed back; a    reported as no change.
                                                                             widened one is refused, since the base's gates are
                                                                             never rewired.
-DR-35        minor    Release 1.5's clock gates took 23,400 um2 of cells    No floorplan change: release 1.5 keeps the outline    ``make vdet_check`` in CI (run ci-r1): MISS
-                      out of the top, so the spine that 50% needs (1,003.68 and macro places, and the projection memory fits      (listed) at 46.3% on the placed top; seen
-                      um) is narrower than the north row of memories        neither beside a bank nor in the middle region, and   to fail with the list emptied, with no
-                      (1,046.72 um). The top stands at 46.3% with scan      turned it faces its pins to the pixel gap or a halo   pixel gap and with a 46% target. Open: 3.7
-                      flops, and CI's floorplan check failed it.            (*Top-level layout*, section *Sizes*). The check      points under the target, 0.76% of die.
-                                                                            fails a spine wider than both needs and passes the
-                                                                            miss only while it is listed.
+DR-35        minor    Release 1.5's clock gates took 23,400 um2 of cells    No floorplan change: the outline and macro places     ``make vdet_check`` in CI (run ci-r1), seen
+                      out of the top, so the spine that 50% needed          stay, and the projection memory fits neither beside a to fail with the list emptied, with no
+                      (1,003.68 um) was narrower than the north row of      bank nor in the middle region, and turned it faces    pixel gap and with a 46% target. Release
+                      memories (1,046.72 um). The top stood at 46.3% with   its pins to the pixel gap or a halo (*Top-level       1.6's logic brings the top to 48.3%, inside
+                      scan flops, and CI's floorplan check failed it.       layout*, section *Sizes*). The check fails a spine    the band, and nothing is listed (run
+                                                                            wider than both needs and passes a miss only while it vdet-s10).
+                                                                            is listed.
+DR-36        serious  Boxes whose rows straddle line 65,536 got records of  The line counter counts modulo 65,520 (1,365 x 48),   Bench run ``proj_init``, line wrap part:
+                      overwritten rows: the 16-bit line counter wrapped at  so slots stay consecutive across its wrap, and the    65,515 one-pixel lines, then three boxes
+                      65,536, not a multiple of 48, so lines after the wrap dispatcher takes age and lead modulo 65,520 (plan,    around the wrap. Fails on release 1.5's RTL
+                      took slots 0 to 15 again 16 lines early.              Line-store organisation).                             (run rtl-r1).
+DR-37        serious  With detection off, dark runs set ``STATUS.busy``, so Runs and candidates count as busy only while          Bench run ``cascade_write``, busy part:
+                      cascade commits were refused at random while the      detection is active. A proposal still does.           4,270 STATUS reads and 1,071 commits. Fails
+                      camera ran.                                                                                                 on release 1.5's RTL (run rtl-r1).
+DR-38        serious  Short rows right after a frame overwrote the rows of  A read guard per engine, from task to task credit,    Bench run ``edges``, short rows part, and
+                      boxes still being read, since the age was tested only keeps the packer out of the slots that the engine     unit bench ``line_store_tb``, seen to fail
+                      before dispatch.                                      still has to read (Interface specification, Box queue without the guard. Fails on release 1.5's
+                                                                            and line-store window, gives the cost).               RTL (run rtl-r1).
+DR-39        minor    ``axi_rvalid`` and ``axi_bvalid`` stayed high for up  ``axi_rst_n`` clears both as it falls, and the        Bench run ``resets``, AXI reset part: each
+                      to 4 ``axi_clk`` edges after ``axi_rst_n`` fell.      domain's reset releases them.                         valid sampled 538 times in a minimum reset.
+                                                                                                                                  Fails on release 1.5's RTL (run rtl-r1).
+DR-40        serious  The pixel reset cleared the FIFO's read pointer and   The read side samples the pixel reset as data and     The sign-off's crossing entries and check
+                      the pointer's synchronizers asynchronously, so skew   blocks its pops on ``core_clk``, two stages before    (run vdet-s10). No simulation can show the
+                      could make a core register take a false pixel or      the cleared pointer can pass its four-stage           skew (run rtl-r1).
+                      frame start.                                          synchronizers (plan, Crossings).
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513
@@ -170,8 +188,9 @@ C-1          serious  The top's spine was 30.2% full, against 50%, because  The 
                       about 1,000 nets crossed the stacked banks, and the   south edges and every engine pin faces the middle     global route 0.4% over, routed with 0
                       die was 8,597,785 um2 against the goal of 8,100,000.  region, so no engine net passes a bank. The strips    violations. The CI floorplan check holds
                                                                             beside the pairs are closed to cells and keep their   the top to 50% and failed on a 1,112.16 um
-                                                                            full tracks, and the engines' port registers are not  spine. Since release 1.5 it passes the
-                                                                            fenced.                                               north row's 46.3% as a listed miss (DR-35).
+                                                                            full tracks, and the engines' port registers are not  spine. It passes a shortfall where the
+                                                                            fenced.                                               north row sets the spine only as a listed
+                                                                                                                                  miss (DR-35).
 C-2          serious  No bench case had a one-entry stage after a stage     Case ``long_stage`` streamed in ``cascade_write``:    Sign-off mutants of the partition, 26 of 30
                       that rejects, so a mutant that keeps the cascade      stage sums past 2^14, a one-entry second stage, and   (run mut-r1). The four survivors are proved
                       running after a rejection survived (83.3%).           passes and rejections in the last stage.              equivalent at their module's ports (run

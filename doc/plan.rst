@@ -513,13 +513,13 @@ In the partition, scan flops, port buffers and repair add about 10 points,
 and the clock tree and hold repair about 8 more (Layout flow, section
 Floorplan).
 
-These are release 1.4's figures. Release 1.5 kept both outlines. Its
-partition synthesizes to 55.7% of the same core. The top's clock gates took
-its cells to 307,341 um2 as synthesized and 375,185 um2 with scan flops, so
-50% would need a spine of 1,003.68 um. The north row of memories still needs
-1,046.88 um, and the top holds 46.3% with scan flops (37.9% as
-synthesized), 3.7 points under the plan. This is an open miss
-(*Top-level layout*, section *Sizes*; design review DR-35).
+These are release 1.4's figures. Releases 1.5 and 1.6 kept both outlines.
+The partition synthesizes to 55.7% of the same core. The top's cells come
+to 321,521 um2 as synthesized and 391,441 um2 with scan flops in release
+1.6, so 50% would need a spine of 1,027.20 um. The north row of memories
+needs 1,046.88 um, and the top holds 48.3% with scan flops (39.7% as
+synthesized), inside the plan's 2-point band (*Top-level layout*, section
+*Sizes*; design review DR-35).
 
 Outline history
 ~~~~~~~~~~~~~~~
