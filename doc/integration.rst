@@ -88,14 +88,14 @@ VSS    21.12        the same
 The static drop limit is 2% of the supply on each rail for the block as a
 whole. It is shared as 1% for the top's grid from the feed points and 1%
 inside each engine from its own supply pins (Narrows-VDET specification,
-section Power). The sign-offs of release 1.5's bases measured, on the
+section Power). The sign-offs of release 1.6's bases measured, on the
 sustained workload:
 
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       5.87 mV, 0.49%    7.15 mV, 0.60%    108.8 mW  vdet-s9
-vdet_engine       1%       0.69 mV, 0.057%   0.47 mV, 0.039%   24.5 mW   eng-s8
+vdet, top grid    1%       5.89 mV, 0.49%    7.18 mV, 0.60%    109.3 mW  vdet-s10
+vdet_engine       1%       0.69 mV, 0.057%   0.47 mV, 0.039%   24.5 mW   eng-s9
                                                                each
 sum of the two    2%       0.55%             0.64%
 ================= ======== ================= ================= ========= ========
@@ -140,18 +140,18 @@ drift against ``core_clk``. ``pix_clk`` may stop once one rising edge has
 followed the last pixel.
 
 Inside the block, the AXI tree is balanced against the core tree by delay
-cells at its root when the trees are built. In the layout of run vdet-s9 the
-AXI tree arrives 0.40 ns after the core tree at the slow corner, on the
-mean of the registers (0.56 ns in run vdet-s6). Every path between the two clocks is timed
-with these arrivals. The mean clock arrival at the registers, from the
+cells at its root when the trees are built. In the layout of run vdet-s10
+the AXI tree arrives 0.011 ns after the core tree at the slow corner, on
+the mean of the registers (0.40 ns in run vdet-s9). Every path between the
+two clocks is timed with these arrivals. The mean clock arrival at the registers, from the
 ports, was in the last sign-off:
 
 =========================== ========= ========= ========= =======
 clock                       slow (ns) typ (ns)  fast (ns) run
 =========================== ========= ========= ========= =======
-core_clk                    2.781     1.764     1.183     vdet-s9
-axi_clk                     3.185     2.010     1.361     vdet-s9
-pix_clk                     2.693     1.682     1.127     vdet-s9
+core_clk                    2.607     1.654     1.128     vdet-s10
+axi_clk                     2.618     1.643     1.104     vdet-s10
+pix_clk                     2.759     1.723     1.152     vdet-s10
 core_clk of ``vdet_engine`` 1.776     1.123     0.748     eng-s8
 =========================== ========= ========= ========= =======
 
@@ -687,8 +687,8 @@ A pin fails when its difference exceeds 0.06 ns. The views' wires come from
 the hand-off extraction, which gives the partition 4.8% more capacitance
 than the sign-off's own extraction, and the views' arcs are interpolated from
 tables. Both move with the layout by a few picoseconds. On the top's layout
-of run vdet-s9 the largest difference is 0.038 ns (setup into
-``u_engine2/core_rst_n`` at slow in shift mode), and 0.036 ns on the placed
+of run vdet-s10 the largest difference is 0.037 ns (setup into
+``u_engine1/core_rst_n`` at slow in shift mode), and 0.036 ns on the placed
 top (0.052 ns and 0.054 ns in runs vdet-s6 and vdet-s8), so a new layout may
 need the tolerance set again from its own figures. The top's
 worst hold is 0.020 ns (run vdet-s6), less than the tolerance, so the hold of
@@ -697,10 +697,11 @@ signoff`` runs too, and not on the views. The reset input ``core_rst_n`` of each
 copy is judged on its flat slack alone in the functional views, because the
 top bounds the reset with ``set_max_delay -ignore_clock_latency``, which
 ignores the latency at the macro's clock pin but not the partition's own
-insertion inside the arc. There the view reads 1.68 ns (slow) and 0.71 ns
-(fast) more slack than flat timing, and the flat slack is 4.786 ns and
-7.133 ns. The pins that the functional views leave untimed in shift mode are
-judged on their flat slack too (``core_rst_n`` hold, 0.452 ns at fast).
+insertion inside the arc. There the view reads 1.53 ns (slow) and 0.68 ns
+(fast) more slack than flat timing, and the flat slack is 4.781 ns and
+7.045 ns (run vdet-s10). The pins that the functional views leave untimed in
+shift mode are judged on their flat slack too (``core_rst_n`` hold, 0.493 ns
+at fast).
 
 Read-back
 ~~~~~~~~~
@@ -725,18 +726,19 @@ Known limitations
 -----------------
 
 - The outline, pin tables and feed points above are those of release 1.2,
-  which releases 1.3 to 1.5 keep. The drop, power, clock and spare figures
-  are those of the bases of release 1.5 (runs eng-s8 and vdet-s9). The
+  which releases 1.3 to 1.6 keep. The drop, power and clock figures are
+  those of the bases of release 1.6 (runs eng-s9 and vdet-s10), and the
+  spare figures those named. The
   read-back tables above are those of run handoff-r2 and of later releases
   where named.
 - Release 1.4 (commit 5a6aee9, run rel-5) had the same outline, pins, macro
   places and spare groups, without the gates of release 1.5. Its views do
   not fit this release, because the partition's insertion delay and the
   arcs of the gated registers changed.
-- The global Metal2 density of the block is 35.50% against the kit's
+- The global Metal2 density of the block is 35.58% against the kit's
   minimum of 35%, and the partition alone reads 34.7%, so a reuse of the
   partition or a change that removes Metal2 fill must read it again
-  (run vdet-s9).
+  (run vdet-s10).
 - Release 1.3 (commit b4978a4, run rel-4) had STATUS bit 3 only in the
   metal-only change ``vdet_eco1`` and other spare groups at the top. Its
   views do not fit this release.

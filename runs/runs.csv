@@ -57,3 +57,6 @@ vdet-s9,2026-12-25,vdet,signoff,0.364,0.000,0.039,2698 tracks on 1693 gcell edge
 power-r2,2026-12-25,both,power,,,,,,,power of release 1.5 against power-r1 on eng-s8 and vdet-s9: partition 24.539 mW and top 108.815 mW with its own share 10.660 mW; every candidate's measured saving beside its estimate (lane banks 3.57 a copy against 3.33); the trees 7.78 to 5.28 mW and 5.06 to 3.36 mW
 rel-6,2026-12-25,both,release,0.430,0.000,0.039,2698 tracks on 1693 gcell edges at global route,0,453941,release 1.5 at c044800 from a clean checkout: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); power 24.539 mW an engine and 108.815 mW at the top against 30.0 and 138.0; final DEFs and GDS equal eng-s8 and vdet-s9; every own check passes; extra DRC rules on the top PASS; make handoff and make reference pass
 ci-r1,2026-12-25,vdet,placement,,,,,,,CI on release 1.5: the top's floorplan check failed on 46.3% in a spine of 1046.88 um (50% +- 2); the north row of memories sets the spine; the check now fails a spine wider than both needs and passes the shortfall only as a listed miss; seen to fail on three bad inputs; .ci/run passes on a fresh clone
+rtl-r1,2026-12-25,vdet,RTL,,,,,,,five faults of the top's RTL mended: line counter modulo 65520; busy only while detection is active; read guards in the line store; AXI response valids cleared with axi_rst_n; pixel reset sampled as data into the FIFO read side with four-stage pointer synchronizers; tests in proj_init cascade_write edges and resets fail on release 1.5's RTL and pass; unit bench line_store_tb seen to fail without the guard
+vdet-s10,2026-12-25,vdet,signoff,0.247,0.000,0.052,3115 tracks on 1655 gcell edges at global route,0,474344,base of release 1.6 on the mended RTL: keep on each chosen reset for the crossing check; pin stage pads hold under 0.05 ns; 48.3% utilization in the same spine; whole sign-off with --record SIGNOFF PASS (31 passed) after the partition's run; power 109.320 mW with own cells 11.165 mW
+eng-s9,2026-12-25,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,sign-off of release 1.6 on the layout of eng-s8 rebuilt to the byte; bench with the new parts of the top's runs; whole sign-off with --record SIGNOFF PASS (30 passed); mutants 90%/95%; lines and branches 100.0%/99.3%
