@@ -60,3 +60,4 @@ ci-r1,2026-12-25,vdet,placement,,,,,,,CI on release 1.5: the top's floorplan che
 rtl-r1,2026-12-25,vdet,RTL,,,,,,,five faults of the top's RTL mended: line counter modulo 65520; busy only while detection is active; read guards in the line store; AXI response valids cleared with axi_rst_n; pixel reset sampled as data into the FIFO read side with four-stage pointer synchronizers; tests in proj_init cascade_write edges and resets fail on release 1.5's RTL and pass; unit bench line_store_tb seen to fail without the guard
 vdet-s10,2026-12-25,vdet,signoff,0.247,0.000,0.052,3115 tracks on 1655 gcell edges at global route,0,474344,base of release 1.6 on the mended RTL: keep on each chosen reset for the crossing check; pin stage pads hold under 0.05 ns; 48.3% utilization in the same spine; whole sign-off with --record SIGNOFF PASS (31 passed) after the partition's run; power 109.320 mW with own cells 11.165 mW
 eng-s9,2026-12-25,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,sign-off of release 1.6 on the layout of eng-s8 rebuilt to the byte; bench with the new parts of the top's runs; whole sign-off with --record SIGNOFF PASS (30 passed); mutants 90%/95%; lines and branches 100.0%/99.3%
+rel-7,2026-12-26,both,release,0.247,0.000,0.052,3115 tracks on 1655 gcell edges at global route,0,474344,release 1.6 from a clean checkout of e7aae2b: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); final DEFs and GDS equal eng-s8 and vdet-s10; make power failed on stale register names and passed at 10e1695; handoff and reference pass; .ci/run passes on a fresh clone of 10e1695 in 30.7 minutes
