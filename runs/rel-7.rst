@@ -115,3 +115,7 @@ and coverage of both levels side by side (``make -j2 ci_signoff``). There
 the top's mutants took 1,313 s and the partition's 896 s. The stricter
 antenna reading and the clone's hand-off ran on the machine at the same
 time.
+
+On a fresh clone of the head 1c82b54, whose commits after 10e1695 change
+only documents and run records, with the machine otherwise idle,
+``.ci/run`` passed in 1,221 s (20.4 minutes, 0.4 over the aim).
