@@ -21,13 +21,14 @@ module dispatcher (
   output logic [3:0][33:0] task_data,
   output logic [5:0]       task_top,
   input  logic [3:0]       task_credit,
+  input  logic [3:0]       box_lost,
 
   output logic [31:0]      proposed,
   output logic [31:0]      dropped,
   output logic [31:0]      stale,
   output logic             busy,
   output logic             drop_full,
-  output logic             drop_stale
+  output logic             stale_event
 );
 
   localparam int ENGINES   = 4;
@@ -213,6 +214,8 @@ module dispatcher (
   logic [1:0]              last_engine;
   logic                    send;
 
+  logic drop_stale;
+
   assign drop_stale = head_checked && head_stale;
   assign send       = head_checked && !head_stale && head_done && (has_credit != '0);
   assign pop        = drop_stale || send;
@@ -310,15 +313,43 @@ module dispatcher (
     .count       (dropped)
   );
 
+  // Count the boxes that the age window drops and those whose rows the line
+  // store overwrote before their engine read them. Several can come in one
+  // cycle, so the counter takes one a cycle and the rest wait.
+  logic [2:0] stale_owed;
+  logic [2:0] stale_new;
+  logic [3:0] stale_total;
+
+  always_comb begin
+    stale_new = 3'(drop_stale);
+    for (int e = 0; e < ENGINES; e++) begin
+      stale_new = stale_new + 3'(box_lost[e]);
+    end
+  end
+
+  assign stale_total = {1'b0, stale_owed} + {1'b0, stale_new};
+  assign stale_event = stale_total != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_owed <= '0;
+    end else begin
+      stale_owed <= 3'(stale_total - 4'(stale_event));
+    end
+  end
+
   event_counter u_stale (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .event_valid (drop_stale),
+    .event_valid (stale_event),
     .count       (stale)
   );
 
   // Checks
+
+  stale_owed_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stale_total <= 4'd8);
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_check
     credit_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -14,7 +14,8 @@ module line_store (
   input  logic [3:0]       task_valid,
   input  logic [5:0]       task_top,
   input  logic [5:0]       task_slot,
-  input  logic [3:0]       task_credit,
+  input  logic [8:0]       task_x0,
+  input  logic [6:0]       task_w,
 
   input  logic [3:0]       ls_req_valid,
   input  logic [3:0][5:0]  ls_req_slot,
@@ -22,6 +23,8 @@ module line_store (
   output logic [3:0]       ls_credit,
   output logic [3:0]       ls_rd_valid,
   output logic [3:0][63:0] ls_rd_data,
+  output logic [3:0]       box_read,
+  output logic [3:0]       box_spoiled,
 
   output logic [15:0]      line_done,
   output logic             line_done_valid
@@ -32,6 +35,7 @@ module line_store (
   localparam int DEPTH      = 4;
   localparam int LINE_WORDS = 40;
   localparam int SLOTS      = 48;
+  localparam int PATCH_ROWS = 32;
 
   // Packer
 
@@ -50,10 +54,10 @@ module line_store (
   logic        done_clk;
   logic [55:0] word_bytes;
   logic        write_valid;
-  logic        write_kept;
-  logic        guard_hit;
   logic        write_last;
   logic [1:0]  write_bank;
+  logic [5:0]  write_slot;
+  logic [5:0]  write_word;
   logic [8:0]  write_addr;
   logic [63:0] write_data;
   logic [15:0] write_line;
@@ -132,15 +136,11 @@ module line_store (
     .gclk    (write_clk)
   );
 
-  // A word whose slot an engine still has to read is not written, so a
-  // burst of short lines can't overwrite a box that is being loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_kept  <= 1'b0;
     end else begin
       write_valid <= word_end;
-      write_kept  <= word_end && !guard_hit;
     end
   end
 
@@ -148,12 +148,16 @@ module line_store (
     if (!rst_n) begin
       write_last <= 1'b0;
       write_bank <= '0;
+      write_slot <= '0;
+      write_word <= '0;
       write_addr <= '0;
       write_data <= '0;
       write_line <= '0;
     end else begin
       write_last <= (px_col[8:3] == 6'(LINE_WORDS - 1));
       write_bank <= open_bank;
+      write_slot <= open_slot;
+      write_word <= px_col[8:3];
       write_addr <= line_base + 9'(px_col[8:3]);
       write_data <= {px_data, word_bytes};
       write_line <= open_line;
@@ -279,19 +283,31 @@ module line_store (
 
   // Read guards
 
-  // From its task to its credit, an engine reads the rows of one box in
-  // line order, so the slots from its last granted row to the shadow row
-  // are still to be read. The guard starts at the box's top slot.
+  // From its task until the grant of its last read, an engine reads the rows
+  // of one box in line order, so the slots from its last granted row to the
+  // shadow row are still to be read. Every word is written. A word written
+  // into the box's columns of such a slot spoils the box, which the result
+  // merge then removes and the dispatcher counts as stale.
   logic [ENGINES-1:0]      guard_active;
   logic [ENGINES-1:0][5:0] guard_next;
   logic [ENGINES-1:0][5:0] guard_last;
+  logic [ENGINES-1:0][5:0] guard_first_word;
+  logic [ENGINES-1:0][5:0] guard_last_word;
+  logic [ENGINES-1:0][9:0] reads_left;
+  logic [ENGINES-1:0]      guard_spoiled;
   logic [ENGINES-1:0][5:0] granted_slot;
-  logic [ENGINES-1:0]      guard_match;
+  logic [ENGINES-1:0]      guard_hit;
+  logic [ENGINES-1:0]      last_read;
 
   // count slots from first to second around the ring of 48
   function automatic logic [5:0] slot_distance(input logic [5:0] first, input logic [5:0] second);
     return (second >= first) ? second - first : second + 6'(SLOTS) - first;
   endfunction
+
+  // find the words of a box, as its engine reads them
+  logic [3:0] task_span;
+
+  assign task_span = 4'(({4'd0, task_x0[2:0]} + task_w - 7'd1) >> 3);
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_guard
     logic [1:0] granted_bank;
@@ -304,37 +320,65 @@ module line_store (
     end
 
     assign granted_slot[e] = {head_group[e], granted_bank};
+    assign last_read[e]    = fifo_pop[e] && (reads_left[e] == 10'd1);
+
+    // compare each written word with the part of the box still to be read
+    assign guard_hit[e] = guard_active[e] && write_valid
+                       && (slot_distance(guard_next[e], write_slot) <= slot_distance(guard_next[e], guard_last[e]))
+                       && (write_word >= guard_first_word[e]) && (write_word <= guard_last_word[e]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        guard_active[e] <= 1'b0;
-        guard_next[e]   <= '0;
-        guard_last[e]   <= '0;
+        guard_active[e]     <= 1'b0;
+        guard_next[e]       <= '0;
+        guard_last[e]       <= '0;
+        guard_first_word[e] <= '0;
+        guard_last_word[e]  <= '0;
+        reads_left[e]       <= '0;
+        guard_spoiled[e]    <= 1'b0;
       end else if (task_valid[e]) begin
-        guard_active[e] <= 1'b1;
-        guard_next[e]   <= task_top;
-        guard_last[e]   <= task_slot;
+        guard_active[e]     <= 1'b1;
+        guard_next[e]       <= task_top;
+        guard_last[e]       <= task_slot;
+        guard_first_word[e] <= task_x0[8:3];
+        guard_last_word[e]  <= task_x0[8:3] + {2'd0, task_span};
+        reads_left[e]       <= 10'(PATCH_ROWS) * ({6'd0, task_span} + 10'd1);
+        guard_spoiled[e]    <= 1'b0;
       end else begin
-        if (task_credit[e]) begin
+        if (last_read[e]) begin
           guard_active[e] <= 1'b0;
         end
         if (fifo_pop[e]) begin
           guard_next[e] <= granted_slot[e];
+          reads_left[e] <= reads_left[e] - 10'd1;
+        end
+        if (guard_hit[e]) begin
+          guard_spoiled[e] <= 1'b1;
         end
       end
     end
 
-    assign guard_match[e] = guard_active[e]
-                         && (slot_distance(guard_next[e], open_slot) <= slot_distance(guard_next[e], guard_last[e]));
+    // report each box once its last read is granted
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        box_read[e]    <= 1'b0;
+        box_spoiled[e] <= 1'b0;
+      end else begin
+        box_read[e]    <= last_read[e];
+        box_spoiled[e] <= last_read[e] && (guard_spoiled[e] || guard_hit[e]);
+      end
+    end
 
     // Checks
 
     read_in_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      (fifo_pop[e] && guard_active[e])
-        |-> (slot_distance(guard_next[e], granted_slot[e]) <= slot_distance(guard_next[e], guard_last[e])));
-  end
+      fifo_pop[e]
+        |-> guard_active[e]
+         && (slot_distance(guard_next[e], granted_slot[e]) <= slot_distance(guard_next[e], guard_last[e])));
 
-  assign guard_hit = guard_match != '0;
+    box_read_before_task: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      task_valid[e] |-> !guard_active[e]);
+  end
 
   // Bank arbiters
 
@@ -356,7 +400,7 @@ module line_store (
   // off the path to the bank pins.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_hit[b] = write_kept && (write_bank == 2'(b));
+      write_hit[b] = write_valid && (write_bank == 2'(b));
       for (int e = 0; e < ENGINES; e++) begin
         bank_want[b][e] = fifo_ready[e] && head_bank[e][b];
       end

@@ -8,6 +8,8 @@ module result_merge (
   input  logic [3:0]       rec_valid,
   input  logic [3:0][63:0] rec_data,
   output logic [3:0]       rec_credit,
+  input  logic [3:0]       box_read,
+  input  logic [3:0]       box_spoiled,
 
   output logic             res_valid,
   input  logic             res_ready,
@@ -19,15 +21,59 @@ module result_merge (
   localparam int ENGINES   = 4;
   localparam int IN_DEPTH  = 2;
   localparam int OUT_DEPTH = 4;
+  localparam int BOX_DEPTH = 4;
+
+  // Box flags
+
+  // Each engine gives one record a box, in task order, after the line store
+  // has granted the box's last read. A flag per box, queued at that grant,
+  // tells whether a newer line overwrote rows that the engine still had to
+  // read. Such a record is taken from its engine and never merged.
+  logic [ENGINES-1:0]                     record_spoiled;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_flag
+    logic [BOX_DEPTH-1:0] flags;
+    logic [1:0]           flag_write;
+    logic [1:0]           flag_read;
+    logic [2:0]           flag_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        flags      <= '0;
+        flag_write <= '0;
+        flag_read  <= '0;
+        flag_count <= '0;
+      end else begin
+        if (box_read[e]) begin
+          flags[flag_write] <= box_spoiled[e];
+          flag_write        <= flag_write + 2'd1;
+        end
+        if (rec_valid[e]) begin
+          flag_read <= flag_read + 2'd1;
+        end
+        flag_count <= flag_count + 3'(box_read[e]) - 3'(rec_valid[e]);
+      end
+    end
+
+    assign record_spoiled[e] = flags[flag_read];
+
+    flag_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (box_read[e] && !rec_valid[e]) |-> (flag_count != 3'(BOX_DEPTH)));
+
+    record_has_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      rec_valid[e] |-> (flag_count != 3'd0));
+  end
 
   // Engine FIFOs
 
   logic [ENGINES-1:0][IN_DEPTH-1:0][63:0] in_entry;
+  logic [ENGINES-1:0][IN_DEPTH-1:0]       in_spoiled;
   logic [ENGINES-1:0]                     in_write;
   logic [ENGINES-1:0]                     in_read;
   logic [ENGINES-1:0][1:0]                in_count;
   logic [ENGINES-1:0]                     in_pop;
   logic [ENGINES-1:0][63:0]               in_head;
+  logic [ENGINES-1:0]                     head_spoiled;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_in
     for (genvar i = 0; i < IN_DEPTH; i++) begin : g_entry
@@ -50,6 +96,15 @@ module result_merge (
       end
 
       assign in_entry[e][i] = entry;
+
+      // mark the record of a spoiled box
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          in_spoiled[e][i] <= 1'b0;
+        end else if (rec_valid[e] && (in_write[e] == 1'(i))) begin
+          in_spoiled[e][i] <= record_spoiled[e];
+        end
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +125,8 @@ module result_merge (
       end
     end
 
-    assign in_head[e] = in_entry[e][in_read[e]];
+    assign in_head[e]      = in_entry[e][in_read[e]];
+    assign head_spoiled[e] = in_spoiled[e][in_read[e]];
 
     record_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       rec_valid[e] |-> (in_count[e] != 2'(IN_DEPTH)));
@@ -122,7 +178,7 @@ module result_merge (
         end
       end
       if (merge_free) begin
-        merge_valid <= in_pop != '0;
+        merge_valid <= (in_pop & ~head_spoiled) != '0;
       end
     end
   end

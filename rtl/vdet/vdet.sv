@@ -218,7 +218,9 @@ module vdet (
   logic [31:0]      stale;
   logic             dispatch_busy;
   logic             drop_full;
-  logic             drop_stale;
+  logic             stale_event;
+  logic [3:0]       box_read;
+  logic [3:0]       box_spoiled;
 
   line_store u_line_store (
     .clk             (core_clk),
@@ -232,13 +234,16 @@ module vdet (
     .task_valid      (task_valid),
     .task_top        (task_top),
     .task_slot       (task_data[0][5:0]),
-    .task_credit     (task_credit),
+    .task_x0         (task_data[0][21:13]),
+    .task_w          (task_data[0][12:6]),
     .ls_req_valid    (ls_req_valid),
     .ls_req_slot     (ls_req_slot),
     .ls_req_word     (ls_req_word),
     .ls_credit       (ls_credit),
     .ls_rd_valid     (ls_rd_valid),
     .ls_rd_data      (ls_rd_data),
+    .box_read        (box_read),
+    .box_spoiled     (box_spoiled),
     .line_done       (line_done),
     .line_done_valid (line_done_valid)
   );
@@ -261,12 +266,13 @@ module vdet (
     .task_data       (task_data),
     .task_top        (task_top),
     .task_credit     (task_credit),
+    .box_lost        (box_read & box_spoiled),
     .proposed        (proposed),
     .dropped         (dropped),
     .stale           (stale),
     .busy            (dispatch_busy),
     .drop_full       (drop_full),
-    .drop_stale      (drop_stale)
+    .stale_event     (stale_event)
   );
 
   // Results
@@ -277,16 +283,18 @@ module vdet (
   logic [31:0]      records;
 
   result_merge u_result_merge (
-    .clk        (core_clk),
-    .rst_n      (core_rst_int_n),
-    .test_en    (scan_en),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data),
-    .rec_credit (rec_credit),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .records    (records)
+    .clk         (core_clk),
+    .rst_n       (core_rst_int_n),
+    .test_en     (scan_en),
+    .rec_valid   (rec_valid),
+    .rec_data    (rec_data),
+    .rec_credit  (rec_credit),
+    .box_read    (box_read),
+    .box_spoiled (box_spoiled),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .records     (records)
   );
 
   // Registers and cascade loading
@@ -381,7 +389,7 @@ module vdet (
     .rst_n        (core_rst_int_n),
     .axi_block    (axi_block),
     .drop_full    (drop_full),
-    .drop_stale   (drop_stale),
+    .drop_stale   (stale_event),
     .take_toggle  (take_toggle),
     .clear_toggle (clear_toggle),
     .lost         (lost)

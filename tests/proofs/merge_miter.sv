@@ -5,6 +5,8 @@ module merge_miter (
   input logic             test_en,
   input logic [3:0]       rec_valid,
   input logic [3:0][63:0] rec_data,
+  input logic [3:0]       box_read,
+  input logic [3:0]       box_spoiled,
   input logic             res_ready
 );
 
@@ -21,29 +23,33 @@ module merge_miter (
   proof_clock u_clock (.clk(clk));
 
   result_merge gold (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_en    (test_en),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data),
-    .rec_credit (gold_rec_credit),
-    .res_valid  (gold_res_valid),
-    .res_ready  (res_ready),
-    .res_data   (gold_res_data),
-    .records    (gold_records)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .rec_valid   (rec_valid),
+    .rec_data    (rec_data),
+    .rec_credit  (gold_rec_credit),
+    .box_read    (box_read),
+    .box_spoiled (box_spoiled),
+    .res_valid   (gold_res_valid),
+    .res_ready   (res_ready),
+    .res_data    (gold_res_data),
+    .records     (gold_records)
   );
 
   result_merge_mutant mutant (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_en    (test_en),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data),
-    .rec_credit (mutant_rec_credit),
-    .res_valid  (mutant_res_valid),
-    .res_ready  (res_ready),
-    .res_data   (mutant_res_data),
-    .records    (mutant_records)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .rec_valid   (rec_valid),
+    .rec_data    (rec_data),
+    .rec_credit  (mutant_rec_credit),
+    .box_read    (box_read),
+    .box_spoiled (box_spoiled),
+    .res_valid   (mutant_res_valid),
+    .res_ready   (res_ready),
+    .res_data    (mutant_res_data),
+    .records     (mutant_records)
   );
 
   // start in reset
