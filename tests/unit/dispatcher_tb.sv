@@ -32,10 +32,12 @@ module dispatcher_tb;
   logic [3:0][33:0] task_data;
   logic [5:0]       task_top;
   logic [3:0]       task_credit = '0;
+  logic [3:0]       box_lost = '0;
   logic [31:0]      proposed;
   logic [31:0]      dropped;
   logic [31:0]      stale;
   logic             busy;
+  logic             stale_event;
 
   dispatcher dut (
     .clk             (clk),
@@ -55,10 +57,12 @@ module dispatcher_tb;
     .task_data       (task_data),
     .task_top        (task_top),
     .task_credit     (task_credit),
+    .box_lost        (box_lost),
     .proposed        (proposed),
     .dropped         (dropped),
     .stale           (stale),
-    .busy            (busy)
+    .busy            (busy),
+    .stale_event     (stale_event)
   );
 
   // report a mismatch
@@ -130,6 +134,97 @@ module dispatcher_tb;
     end
   end
 
+  // The stale counter moves by one with each stale_event, never by more
+  logic [31:0] stale_last = '0;
+  logic        event_last = 1'b0;
+  int          stale_events = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (stale != stale_last && stale != stale_last + 32'd1) begin
+        fail($sformatf("stale counter went from %0d to %0d in one cycle", stale_last, stale));
+      end else if (stale != stale_last + 32'(event_last)) begin
+        fail($sformatf("stale counter %0d after %0d, but stale_event was %b", stale, stale_last, event_last));
+      end
+      if (stale_event === 1'b1) begin
+        stale_events++;
+      end else if (stale_event !== 1'b0) begin
+        fail("stale_event unknown");
+      end
+    end
+    stale_last = stale;
+    event_last = stale_event;
+  end
+
+  // Line store's lost boxes
+
+  // Directed patterns come from lost_queue. On top of them, lost_percent gives
+  // each engine a random lost box, and lose_with_drops gives some engines one
+  // in the cycles of the age window's drops. An engine loses at most one box
+  // every 32 cycles, because every box takes at least one read per patch row.
+  // Going faster would overrun the counter's backlog, which the line store
+  // never does.
+  localparam int LOST_SPACING = 32;
+
+  logic [3:0] lost_queue [$];
+  int         lost_percent = 0;
+  bit         lose_with_drops = 1'b0;
+  int         lost_driven = 0;
+  int         lost_with_drops = 0;
+  int         lost_cycle [ENGINES] = '{default: -1000};
+
+  always @(negedge clk) begin
+    logic [3:0] lost;
+    lost = '0;
+    if (lost_queue.size() != 0) begin
+      lost = lost_queue.pop_front();
+      for (int e = 0; e < ENGINES; e++) begin
+        if (lost[e] && cycle - lost_cycle[e] < LOST_SPACING) begin
+          fail($sformatf("bench loses two boxes of engine %0d within %0d cycles", e, LOST_SPACING));
+        end
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (cycle - lost_cycle[e] >= LOST_SPACING) begin
+        if (int'($urandom_range(99)) < lost_percent) begin
+          lost[e] = 1'b1;
+        end
+        if (lose_with_drops && dut.drop_stale && $urandom_range(1)) begin
+          lost[e] = 1'b1;
+        end
+      end
+      if (lost[e]) begin
+        lost_cycle[e] = cycle;
+      end
+    end
+    if (lost != '0 && dut.drop_stale) begin
+      lost_with_drops++;
+    end
+    lost_driven += $countones(lost);
+    box_lost = lost;
+  end
+
+  // queue lost boxes on consecutive cycles and wait until every engine may lose again
+  task automatic lose(input logic [3:0] pattern [$]);
+    foreach (pattern[i]) begin
+      lost_queue.push_back(pattern[i]);
+    end
+    while (lost_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (LOST_SPACING + 8) @(posedge clk);
+  endtask
+
+  // check the stale counter and its events against the boxes counted so far
+  task automatic check_stale(input string part, input int base_stale, input int base_events, input int want);
+    if (int'(stale) != base_stale + want) begin
+      fail($sformatf("%s: stale rose by %0d, expected %0d", part, int'(stale) - base_stale, want));
+    end
+    if (stale_events != base_events + want) begin
+      fail($sformatf("%s: %0d stale events, expected %0d", part, stale_events - base_events, want));
+    end
+  endtask
+
   // Offer one box and note whether it should reach an engine. Inputs
   // change on the falling edge, away from the gated entry clocks.
   task automatic propose(input int line, input int w, input bit goes);
@@ -182,6 +277,10 @@ module dispatcher_tb;
     int base_stale;
     int base_dispatched;
     int base_proposed;
+    int base_events;
+    int base_lost;
+    int drops;
+    int with_drops;
     for (int e = 0; e < ENGINES; e++) begin
       hold_credit[e] = 1'b0;
     end
@@ -318,6 +417,78 @@ module dispatcher_tb;
       fail($sformatf("%0d stale boxes after the wait, expected 3", int'(stale) - base_stale));
     end
 
+    // boxes lost in the line store, alone, together and with the age window's drops
+    $display("dispatcher_tb: lost boxes");
+    base_stale  = int'(stale);
+    base_events = stale_events;
+    base_lost   = lost_driven;
+    drops       = 0;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      lose('{4'(1 << e)});
+    end
+    check_stale("one engine at a time", base_stale, base_events, 4);
+
+    lose('{4'b1111});
+    lose('{4'b0110});
+    lose('{4'b1011});
+    check_stale("several engines in one cycle", base_stale, base_events, 4 + 4 + 2 + 3);
+
+    lose('{4'b0011, 4'b0100, 4'b1000});
+    lose('{4'b0001, 4'b0010, 4'b0100, 4'b1000});
+    lose('{4'b1100, 4'b0011});
+    lose('{4'b1110, 4'b0000, 4'b0001});
+    check_stale("bursts on consecutive cycles", base_stale, base_events, 13 + 4 + 4 + 4 + 4);
+
+    // stale boxes back to back, some engines losing boxes in the cycles of their drops.
+    // Fourteen boxes keep the queue short of full, since a drop takes five cycles.
+    set_lines(700, 699);
+    base_dropped    = int'(dropped);
+    lose_with_drops = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      propose(600, 20, 1'b0);
+      drops++;
+    end
+    settle(500);
+    lose_with_drops = 1'b0;
+    repeat (LOST_SPACING) @(posedge clk);
+    check_stale("with the age window's drops", base_stale, base_events, drops + lost_driven - base_lost);
+
+    // all four engines in the cycle of a drop
+    with_drops = lost_with_drops;
+    propose(600, 20, 1'b0);
+    drops++;
+    wait (dut.drop_stale);
+    lost_queue.push_back(4'b1111);
+    repeat (LOST_SPACING + 8) @(posedge clk);
+    check_stale("all engines with a drop", base_stale, base_events, drops + lost_driven - base_lost);
+    if (with_drops == 0 || lost_with_drops != with_drops + 1) begin
+      fail("lost boxes missed the age window's drops");
+    end
+
+    // random lost boxes under dispatched and stale boxes
+    lost_percent    = 10;
+    lose_with_drops = 1'b1;
+    set_lines(800, 799);
+    for (int i = 0; i < 200; i++) begin
+      if ($urandom_range(2) == 0) begin
+        propose(799, int'($urandom_range(60, 12)), 1'b1);
+      end else begin
+        propose(700, 20, 1'b0);
+        drops++;
+      end
+      repeat (int'($urandom_range(12, 4))) @(posedge clk);
+    end
+    lost_percent    = 0;
+    lose_with_drops = 1'b0;
+    settle(2000);
+    check_stale("random mix", base_stale, base_events, drops + lost_driven - base_lost);
+    if (int'(dropped) != base_dropped) begin
+      fail("boxes dropped on a full queue while boxes were lost");
+    end
+    $display("dispatcher_tb: %0d age window drops and %0d lost boxes, %0d lost with a drop",
+             drops, lost_driven - base_lost, lost_with_drops);
+
     // full queue past 2^16 proposals, so the counters carry into their upper halves
     $display("dispatcher_tb: %0d proposals into a full queue", FLOOD + 16);
     set_lines(500, 499);
@@ -346,8 +517,12 @@ module dispatcher_tb;
     end
     $display("dispatcher_tb: proposed %0d, dispatched %0d, dropped %0d, stale %0d",
              proposed, dispatched, dropped, stale);
-    if (int'(proposed) != dispatched + int'(dropped) + int'(stale)) begin
+    // lost boxes were dispatched first, so they count twice
+    if (int'(proposed) != dispatched + int'(dropped) + int'(stale) - lost_driven) begin
       fail("counters do not add up");
+    end
+    if (stale_events != int'(stale)) begin
+      fail($sformatf("%0d stale events since reset, stale counter %0d", stale_events, stale));
     end
 
     if (errors == 0) begin
