@@ -6,6 +6,7 @@ module result_merge_tb;
 
   localparam int ENGINES = 4;
   localparam int CYCLES  = 30000;
+  localparam int BOXES   = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -21,22 +22,26 @@ module result_merge_tb;
   logic [3:0]       rec_valid = '0;
   logic [3:0][63:0] rec_data = '0;
   logic [3:0]       rec_credit;
+  logic [3:0]       box_read = '0;
+  logic [3:0]       box_spoiled = '0;
   logic             res_valid;
   logic             res_ready = 1'b0;
   logic [63:0]      res_data;
   logic [31:0]      records;
 
   result_merge dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_en    (1'b0),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data),
-    .rec_credit (rec_credit),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .records    (records)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (1'b0),
+    .rec_valid   (rec_valid),
+    .rec_data    (rec_data),
+    .rec_credit  (rec_credit),
+    .box_read    (box_read),
+    .box_spoiled (box_spoiled),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .records     (records)
   );
 
   // A second counter, stepped almost every cycle, to cross the carry into
@@ -75,18 +80,63 @@ module result_merge_tb;
   int  transfers = 0;
   int  pushes [ENGINES] = '{default: 0};
 
-  // Engines and receiver change their outputs on the falling edge
+  // Line store: it reports each box with its last read, before the engine's
+  // record, and holds at most four boxes of an engine without a record
+  int  read_percent = 60;
+  int  spoil_percent = 0;
+  bit  boxes [ENGINES][$];
+  int  spoiled [ENGINES] = '{default: 0};
+  int  credits_back [ENGINES] = '{default: 0};
+
+  // records that the port must give, in each engine's order
+  logic [63:0] expected [ENGINES][$];
+
+  function automatic int unspoiled_left();
+    int total;
+    total = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      total += expected[e].size();
+      for (int i = 0; i < boxes[e].size(); i++) begin
+        total += int'(!boxes[e][i]);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int merged();
+    int total;
+    total = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      total += sent[e] - spoiled[e];
+    end
+    return total;
+  endfunction
+
+  // Engines, line store and receiver change their outputs on the falling edge
   always @(negedge clk) begin
     if (rst_n) begin
       cycle++;
       for (int e = 0; e < ENGINES; e++) begin
         rec_valid[e] = 1'b0;
-        if (credits[e] > 0 && (pushes[e] > 0 || (!stop_sending && int'($urandom_range(99)) < send_percent))) begin
+        if (credits[e] > 0 && boxes[e].size() != 0
+            && (pushes[e] > 0 || (!stop_sending && int'($urandom_range(99)) < send_percent))) begin
           pushes[e]    = (pushes[e] > 0) ? pushes[e] - 1 : 0;
           rec_valid[e] = 1'b1;
           rec_data[e]  = record(e, sent[e]);
+          if (boxes[e].pop_front()) begin
+            spoiled[e]++;
+          end else begin
+            expected[e].push_back(rec_data[e]);
+          end
           sent[e]++;
           credits[e]--;
+        end
+        box_read[e]    = 1'b0;
+        box_spoiled[e] = 1'b0;
+        if (boxes[e].size() < BOXES && int'($urandom_range(99)) < read_percent) begin
+          box_read[e]    = 1'b1;
+          box_spoiled[e] = int'($urandom_range(99)) < spoil_percent;
+          boxes[e].push_back(box_spoiled[e]);
         end
       end
       res_ready = int'($urandom_range(99)) < ready_percent;
@@ -109,6 +159,7 @@ module result_merge_tb;
       for (int e = 0; e < ENGINES; e++) begin
         if (rec_credit[e]) begin
           credits[e]++;
+          credits_back[e]++;
           if (credits[e] > 2) begin
             fail($sformatf("engine %0d holds %0d record credits", e, credits[e]));
           end
@@ -128,10 +179,15 @@ module result_merge_tb;
         transfers++;
         if (engine >= ENGINES) begin
           fail($sformatf("record from unknown engine %0d", engine));
-        end else if (res_data !== record(engine, received[engine])) begin
-          fail($sformatf("engine %0d: record %h, expected number %0d", engine, res_data, received[engine]));
-          received[engine] = sequence_number + 1;
+        end else if (expected[engine].size() == 0) begin
+          fail($sformatf("engine %0d: record number %0d, none expected", engine, sequence_number));
+          received[engine]++;
         end else begin
+          logic [63:0] want;
+          want = expected[engine].pop_front();
+          if (res_data !== want) begin
+            fail($sformatf("engine %0d: record %h, expected number %0d", engine, res_data, int'(want[55:32])));
+          end
           received[engine]++;
         end
         held_valid = 1'b0;
@@ -147,11 +203,13 @@ module result_merge_tb;
     ready_percent = 100;
     repeat (50) @(posedge clk);
     for (int e = 0; e < ENGINES; e++) begin
-      if (received[e] != sent[e]) begin
-        fail($sformatf("engine %0d: %0d records sent, %0d received", e, sent[e], received[e]));
+      if (received[e] != sent[e] - spoiled[e] || expected[e].size() != 0) begin
+        fail($sformatf("engine %0d: %0d records sent, %0d of them spoiled, %0d received",
+                       e, sent[e], spoiled[e], received[e]));
       end
-      if (credits[e] != 2) begin
-        fail($sformatf("engine %0d: %0d credits after draining", e, credits[e]));
+      if (credits[e] != 2 || credits_back[e] != sent[e]) begin
+        fail($sformatf("engine %0d: %0d credits after draining, %0d returned for %0d records",
+                       e, credits[e], credits_back[e], sent[e]));
       end
     end
     stop_sending = 1'b0;
@@ -178,6 +236,10 @@ module result_merge_tb;
   initial begin : sequence_main
     int start [ENGINES];
     int share;
+    int base_merged;
+    int base_transfers;
+    int base_records;
+    int quiet_transfers;
     for (int e = 0; e < ENGINES; e++) begin
       credits[e]  = 2;
       sent[e]     = 0;
@@ -226,6 +288,59 @@ module result_merge_tb;
         held_pair(last, engine);
       end
     end
+
+    $display("result_merge_tb: spoiled boxes at random shares");
+    for (int e = 0; e < ENGINES; e++) begin
+      start[e] = spoiled[e];
+    end
+    base_merged    = merged();
+    base_transfers = transfers;
+    base_records   = int'(records);
+    for (int round = 0; round < 40; round++) begin
+      spoil_percent = int'($urandom_range(90, 10));
+      read_percent  = int'($urandom_range(100, 5));
+      send_percent  = int'($urandom_range(100, 20));
+      ready_percent = (round % 4 == 3) ? 0 : int'($urandom_range(100, 10));
+      repeat (int'($urandom_range(1200, 200))) @(posedge clk);
+      if (round % 10 == 9) begin
+        drain();
+      end
+    end
+
+    // every box spoiled, so the port stays quiet while the credits keep coming back
+    spoil_percent = 100;
+    read_percent  = 60;
+    send_percent  = 100;
+    ready_percent = 100;
+    while (unspoiled_left() != 0) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+    quiet_transfers = transfers;
+    repeat (1000) @(posedge clk);
+    if (transfers != quiet_transfers) begin
+      fail($sformatf("%0d records of spoiled boxes reached the port", transfers - quiet_transfers));
+    end
+    spoil_percent = 0;
+    drain();
+
+    share = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      share += spoiled[e] - start[e];
+      $display("result_merge_tb: engine %0d, %0d records since reset, %0d of them spoiled", e, sent[e], spoiled[e]);
+      if (spoiled[e] - start[e] < 1000) begin
+        fail($sformatf("engine %0d: only %0d spoiled records", e, spoiled[e] - start[e]));
+      end
+    end
+    if (transfers - base_transfers != merged() - base_merged) begin
+      fail($sformatf("%0d records at the port for %0d unspoiled ones", transfers - base_transfers,
+                     merged() - base_merged));
+    end
+    if (int'(records) - base_records != merged() - base_merged) begin
+      fail($sformatf("RECORDS rose by %0d for %0d unspoiled records", int'(records) - base_records,
+                     merged() - base_merged));
+    end
+    $display("result_merge_tb: %0d records merged, %0d spoiled ones taken", merged() - base_merged, share);
 
     $display("result_merge_tb: %0d records, counter %0d", transfers, records);
     if (int'(records) != transfers) begin
