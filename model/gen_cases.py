@@ -500,6 +500,63 @@ def case_short_rows(rng):
     return idle(16) + stream(frame_rows(image)) + stream(rows) + idle(16), intended
 
 
+def case_held_frame(rng):
+    # one run a row from row 30, never under a dark column of the row above
+    image = texture(rng, vm.HEIGHT, 150, 255)
+    intended = []
+    previous = (0, -1)
+    for y in range(HELD_FIRST_ROW, vm.HEIGHT):
+        low = HELD_EVEN_X0 if y % 2 == 0 else HELD_ODD_X0
+        while True:
+            x0 = int(rng.integers(low, low + 40))
+            w = int(rng.integers(40, 60))
+            if x0 + w <= previous[0] or x0 > previous[1]:
+                break
+        image[y - 1, x0:x0 + w] = 255
+        image[y, x0:x0 + w] = SHORT_DARK
+        previous = (x0, x0 + w - 1)
+        intended.append((1, y, x0, w))
+    return idle(16) + stream(frame_rows(image)) + idle(16), intended
+
+
+def short_gap_frames(rng):
+    first = texture(rng, vm.HEIGHT, 60, 255)
+    first[GAP_FIRST_ROW - 1, GAP_FIRST_X0:GAP_FIRST_X0 + 12] = 255
+    first[GAP_FIRST_ROW, GAP_FIRST_X0:GAP_FIRST_X0 + 12] = SHORT_DARK
+    third = texture(rng, vm.HEIGHT, 60, 255)
+    boxes = []
+    for index, x0 in enumerate(range(4, vm.WIDTH - 16, 35)):
+        w = 12 + 2 * (index % 3)
+        y = (w >> 1) - 1
+        third[y - 1, x0:x0 + w] = 255
+        third[y, x0:x0 + w] = SHORT_DARK
+        boxes.append((3, y, x0, w))
+    return first, third, boxes
+
+
+def case_short_gap(rng):
+    first, third, boxes = short_gap_frames(rng)
+
+    # one-pixel rows between two whole frames, with no idle cycle
+    gap = [0x200 | 200] + [0x100 | 200] * GAP_LINES
+    words = idle(16) + stream(frame_rows(first)) + gap + stream(frame_rows(third, 0x200)) + idle(16)
+    return words, [(1, GAP_FIRST_ROW, GAP_FIRST_X0, 12)] + boxes
+
+
+def check_short_gap():
+    # Row 0 of frame 3 takes the slot of frame 1's row 199. A box of frame 3 that read frame 1's row
+    # there must give another record, or the case could not tell the two apart.
+    regs = vm.make_regs(**OWN_REGISTERS["short_gap"][2])
+    first, third, boxes = short_gap_frames(np.random.default_rng(OWN_REGISTERS["short_gap"][0]))
+    mixed = third.copy()
+    mixed[0] = first[vm.HEIGHT - 1]
+    for box in boxes:
+        own = vm.evaluate_box(third, vm.Proposal(*box), [], regs).record
+        other = vm.evaluate_box(mixed, vm.Proposal(*box), [], regs).record
+        if own == other:
+            raise SystemExit("gen_cases: box %s of short_gap reads the same from frame 1's row 199" % (box,))
+
+
 # rows streamed of each shortened frame
 FRAMES_ROWS = 78
 WORKLOAD_ROWS = 72
@@ -532,11 +589,22 @@ IDLE_DARK = 25
 SHORT_SHADOWS = (195, 197, 199)
 SHORT_DARK = 30
 
+HELD_FIRST_ROW = 30
+HELD_EVEN_X0 = 20
+HELD_ODD_X0 = 100
+
+GAP_FIRST_ROW = 199
+GAP_FIRST_X0 = 150
+GAP_LINES = 46
+
 # cases with registers of their own and the shared cascade, left out of the tuning
 OWN_REGISTERS = {
     "line_wrap": (909, case_line_wrap, dict(dark_thresh=40, edge_thresh=150, sym_max=0xFFFFF, cascade_len=0)),
     "busy_idle": (1010, case_busy_idle, dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
     "short_rows": (1111, case_short_rows, dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
+    "held_frame": (1212, case_held_frame,
+                   dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
+    "short_gap": (1313, case_short_gap, dict(dark_thresh=40, edge_thresh=100, sym_max=0xFFFFF, cascade_len=0)),
 }
 
 
@@ -750,8 +818,8 @@ Every case except long_stage holds the same cascade of %(stages)d stages over
 512 entries. Its thresholds and votes are tuned on the boxes of the other
 cases, so that a share of the boxes passes every stage and the others are
 rejected early or late. The registers are the same in every case except
-``CASCADE_LEN``, apart from line_wrap, busy_idle and short_rows, which give
-their own below:
+``CASCADE_LEN``, apart from line_wrap, busy_idle, short_rows, held_frame and
+short_gap, which give their own below:
 
 =============  ========
 register       value
@@ -864,6 +932,26 @@ while the last boxes of frame 1 are still read. It proposes nothing.
 ``DARK_THRESH`` is 40, ``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and
 ``CASCADE_LEN`` 0. Used by the second part of the edges run, which allows
 the last boxes to go stale.""",
+    "held_frame": """\
+One whole frame of texture (150 to 255) with pixels on every cycle and no
+idle cycle between rows. Every row from row 30 holds one dark run (value 30)
+40 to 59 columns wide, under pixels of 255, at x0 = 20 to 59 on even rows
+and 100 to 139 on odd rows. No run lies under a dark column of the row
+above, so each of the 170 runs proposes a box. ``DARK_THRESH`` is 40,
+``EDGE_THRESH`` 100, ``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the
+second part of the backpressure run, which holds ``res_ready`` low until
+row 150 starts.""",
+    "short_gap": """\
+Frame 1 is a whole frame of texture (60 to 255) with one dark run (value 30,
+under pixels of 255) of 12 columns at x0 = 150 on row 199. Frame 2 follows
+at once with a frame start and 46 line starts, each a row of one pixel, so
+row 0 of frame 3 takes the slot of frame 1's row 199. Frame 3 is a whole
+frame of texture with nine runs at x0 = 4, 39, 74, ..., 284, of 12, 14 and
+16 columns in turn on rows 5, 6 and 7, so every box starts at row 0. The
+generator checks that each box of frame 3 would give another record if its
+row 0 held frame 1's row 199. ``DARK_THRESH`` is 40, ``EDGE_THRESH`` 100,
+``SYM_MAX`` 0xFFFFF and ``CASCADE_LEN`` 0. Used by the second part of the
+contention run.""",
 }
 
 
@@ -974,6 +1062,8 @@ def generate(out_dir, only=None):
         words, intended = builder(np.random.default_rng(seed))
         regs = vm.make_regs(**settings)
         scan_scene(name, words, intended, regs)
+        if name == "short_gap":
+            check_short_gap()
         failures += write_case(out_dir, name, words, regs, entries, rows)
 
     if not only:
