@@ -280,8 +280,9 @@ module vdet_record_check (
     return -1;
   endfunction
 
-  // require the boxes of a frame that pass the filter and forbid the rest
-  task automatic judge(input int frame, input int last_row, input int first_count, input bit required);
+  // require the boxes of a frame that pass the filter from first_row on, and forbid those that fail it
+  task automatic judge(input int frame, input int first_row, input int last_row, input int first_count,
+                       input bit required);
     int case_frame;
     int missing;
     int extra;
@@ -293,7 +294,7 @@ module vdet_record_check (
     for (int i = 0; i < expected_count; i++) begin
       if (in_frame(i, case_frame)) begin
         wanted = int'(expected[i][59:52]) <= last_row && order_in_frame[i] < first_count;
-        if (wanted && required && !seen(frame, i)) begin
+        if (wanted && required && int'(expected[i][59:52]) >= first_row && !seen(frame, i)) begin
           missing++;
           report($sformatf("no record for %s", fields(expected_record(i, frame))));
         end
@@ -310,6 +311,7 @@ module vdet_record_check (
   // one process judges every frame, which keeps the simulator from copying the loop into each caller
   bit judge_pending;
   int judge_frame;
+  int judge_first_row;
   int judge_last_row;
   int judge_first_count;
   bit judge_required;
@@ -318,13 +320,15 @@ module vdet_record_check (
     judge_pending = 1'b0;
     forever begin
       wait (judge_pending);
-      judge(judge_frame, judge_last_row, judge_first_count, judge_required);
+      judge(judge_frame, judge_first_row, judge_last_row, judge_first_count, judge_required);
       judge_pending = 1'b0;
     end
   end
 
-  task automatic expect_boxes(input int frame, input int last_row, input int first_count, input bit required);
+  task automatic expect_boxes(input int frame, input int last_row, input int first_count, input bit required,
+                              input int first_row = 0);
     judge_frame       = frame;
+    judge_first_row   = first_row;
     judge_last_row    = last_row;
     judge_first_count = first_count;
     judge_required    = required;
@@ -342,6 +346,11 @@ module vdet_record_check (
 
   task automatic expect_any(input int frame, input int last_row);
     expect_boxes(frame, last_row, MAX_RECORDS, 1'b0);
+  endtask
+
+  // every box from a shadow row on, any before it
+  task automatic expect_from(input int frame, input int first_row);
+    expect_boxes(frame, 255, MAX_RECORDS, 1'b1, first_row);
   endtask
 
 endmodule

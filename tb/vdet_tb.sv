@@ -1886,6 +1886,100 @@ module vdet_tb;
     lost_at_rest("after the short rows", -1);
   endtask
 
+  // Result port held through a whole frame
+
+  // Every row from row 30 proposes one box while res_ready is low, so the queue fills, drops and
+  // ages out boxes, and the engines hold their finished boxes as the packer laps the 48 slots. Once
+  // the port opens at row 150, every later box must give exactly the model's record.
+  task automatic run_backpressure_frame();
+    localparam int OPEN_ROW = 150;
+    int proposed;
+    int dropped;
+    int stale;
+    int records;
+
+    restart("backpressure frame");
+    configure("held_frame");
+    set_enable(1);
+    check.ready_mode = READY_LOW;
+    play_case();
+    for (int row = 50; row < OPEN_ROW; row += 50) begin
+      wait_row(1, row, 0);
+      note($sformatf("row %0d with res_ready low", row));
+    end
+
+    // open the port as the row starts, then count the drops made so far
+    wait_row(1, OPEN_ROW, 0);
+    check.ready_mode = READY_HIGH;
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    note($sformatf("res_ready high in row %0d, %0d dropped and %0d stale so far", OPEN_ROW, dropped, stale));
+    if (dropped == 0) fail("no box dropped for a full queue while res_ready was low");
+    if (stale == 0) fail("no box went stale while res_ready was low");
+    pix.wait_position(pix.frame_end(1));
+    note($sformatf("frame streamed, %0d records so far", check.transfers));
+    settle();
+    check.expect_any(1, ALL_ROWS);
+    check.expect_from(1, OPEN_ROW);
+
+    // account for every proposed box
+    read_counter(BOXES_PROPOSED, proposed);
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    read_counter(RECORDS, records);
+    note($sformatf("%0d proposed, %0d records, %0d dropped, %0d stale", proposed, records, dropped, stale));
+    expect_counters(case_counts[0], case_counts[2], case_counts[1], -1, -1, check.transfers);
+    if (proposed != records + dropped + stale)
+      fail($sformatf("BOXES_PROPOSED %0d is not records + dropped + stale", proposed));
+    lost_at_rest("after the held frame", -1);
+  endtask
+
+  // One-pixel rows between two whole frames
+
+  // The 47 lines of frame 2 bring row 0 of frame 3 into the slot of frame 1's row 199, while the
+  // last box of frame 1 may still be read. That box gives its record or goes stale, and every box
+  // of frame 3 must give its own record, never one read from frame 1.
+  task automatic run_short_gap();
+    localparam int LAST_ROW = 10;
+    int proposed;
+    int dropped;
+    int stale;
+    int records;
+    int first_records;
+
+    restart("short gap");
+    drops_allowed = 1'b1;
+    configure("short_gap");
+    set_enable(1);
+
+    // stream frame 3 up to the rows that hold its boxes
+    for (int f = 1; f <= 3; f++) start_frame(f, AS_MODEL);
+    pix.play(0, pix.row_first(3, LAST_ROW));
+    pix.wait_position(pix.frame_end(1));
+    note($sformatf("frame 1 streamed, %0d records so far", check.transfers));
+    pix.wait_position(pix.frame_end(2));
+    note($sformatf("frame 2 of %0d one-pixel rows streamed", lines_in(pix.frame_first[2], pix.frame_end(2))));
+    settle();
+    note($sformatf("%0d rows of frame 3 streamed, %0d records", LAST_ROW, check.transfers));
+    check.expect_any(1, ALL_ROWS);
+    check.expect_rows(3, ALL_ROWS);
+
+    // account for every proposed box; only frame 1's box may go stale
+    first_records = check.frame_records[1];
+    read_counter(BOXES_PROPOSED, proposed);
+    read_counter(BOXES_DROPPED, dropped);
+    read_counter(BOXES_STALE, stale);
+    read_counter(RECORDS, records);
+    note($sformatf("%0d proposed, %0d records, %0d dropped, %0d stale, frame 1 gave %0d", proposed, records,
+                   dropped, stale, first_records));
+    expect_counters(case_counts[0], case_counts[2], case_counts[1], 0, -1, check.transfers);
+    if (proposed != records + dropped + stale)
+      fail($sformatf("BOXES_PROPOSED %0d is not records + dropped + stale", proposed));
+    if (stale != 1 - first_records)
+      fail($sformatf("BOXES_STALE %0d with %0d records of frame 1", stale, first_records));
+    lost_at_rest("after the gap of one-pixel rows", -1);
+  endtask
+
   // Response valids in AXI reset
 
   localparam real VALID_SAMPLE_NS = 0.25;
@@ -2008,9 +2102,11 @@ module vdet_tb;
     case (test)
       "edges": limit_us = 10000.0;
       "proj_init": limit_us = 8000.0;
-      "frames", "contention", "reset_min", "resets": limit_us = 4000.0;
+      "contention": limit_us = 9000.0;
+      "backpressure": limit_us = 7000.0;
+      "frames", "reset_min", "resets": limit_us = 4000.0;
       "cascade_write": limit_us = 3500.0;
-      "workload", "backpressure": limit_us = 2000.0;
+      "workload": limit_us = 2000.0;
       default: limit_us = 1500.0;
     endcase
     limit_us = limit_us * core_period / 8.417;
@@ -2027,11 +2123,11 @@ module vdet_tb;
       "workload":         run_workload();
       "resets":           begin run_resets(); run_axi_reset_valid(); end
       "reset_min":        run_reset_min();
-      "contention":       run_complete("contention", 90);
+      "contention":       begin run_complete("contention", 90); run_short_gap(); end
       "cascade_write":    begin run_cascade_write(); run_busy_idle(); end
       "edges":            begin run_complete("edges", 100); run_short_rows(); end
       "axi":              run_axi();
-      "backpressure":     run_backpressure();
+      "backpressure":     begin run_backpressure(); run_backpressure_frame(); end
       "axi_reset_toggle": run_axi_reset_toggle();
       "enable":           run_enable();
       "proj_init":        begin run_complete("proj_init", 100); run_line_wrap(); end
