@@ -26,7 +26,10 @@ module line_store_tb;
   logic [3:0]       task_valid = '0;
   logic [5:0]       task_top = '0;
   logic [5:0]       task_slot = '0;
-  logic [3:0]       task_credit = '0;
+  logic [8:0]       task_x0 = '0;
+  logic [6:0]       task_w = '0;
+  logic [3:0]       box_read;
+  logic [3:0]       box_spoiled;
   logic [3:0]       ls_credit;
   logic [3:0]       ls_rd_valid;
   logic [3:0][63:0] ls_rd_data;
@@ -47,7 +50,8 @@ module line_store_tb;
   logic [3:0]       dut_task_valid;
   logic [5:0]       dut_task_top;
   logic [5:0]       dut_task_slot;
-  logic [3:0]       dut_task_credit;
+  logic [8:0]       dut_task_x0;
+  logic [6:0]       dut_task_w;
 
   assign #1 dut_px_valid  = px_valid;
   assign #1 dut_px_data   = px_data;
@@ -60,7 +64,8 @@ module line_store_tb;
   assign #1 dut_task_valid  = task_valid;
   assign #1 dut_task_top    = task_top;
   assign #1 dut_task_slot   = task_slot;
-  assign #1 dut_task_credit = task_credit;
+  assign #1 dut_task_x0     = task_x0;
+  assign #1 dut_task_w      = task_w;
 
   line_store dut (
     .clk             (clk),
@@ -74,7 +79,10 @@ module line_store_tb;
     .task_valid      (dut_task_valid),
     .task_top        (dut_task_top),
     .task_slot       (dut_task_slot),
-    .task_credit     (dut_task_credit),
+    .task_x0         (dut_task_x0),
+    .task_w          (dut_task_w),
+    .box_read        (box_read),
+    .box_spoiled     (box_spoiled),
     .ls_req_valid    (dut_req_valid),
     .ls_req_slot     (dut_req_slot),
     .ls_req_word     (dut_req_word),
@@ -101,6 +109,7 @@ module line_store_tb;
   // Model of the banks, filled as the packer completes words
   logic [63:0] model [4][512];
   bit          model_written [4][512];
+  int          model_cycle [4][512];
 
   function automatic int word_address(input int slot, input int word);
     return (slot / 4) * 40 + word;
@@ -113,7 +122,6 @@ module line_store_tb;
   bit  pixels_paused = 1'b0;
   bit  pixels_done = 1'b0;
   int  rows_sent = 0;
-  bit  guard_phase = 1'b0;
 
   task automatic send_row(input int line, input int length, input bit abandon);
     for (int col = 0; col < length; col++) begin
@@ -128,14 +136,13 @@ module line_store_tb;
       px_col    <= 9'(col);
       px_line   <= 16'(line);
       row_close <= (col == 0) && (line > 0) && (row_length[line - 1] < 320);
-      if (col % 8 == 7 && guard_phase) begin
-        model_written[line % 4][word_address(line % 48, col / 8)] = 1'b0;
-      end else if (col % 8 == 7) begin
+      if (col % 8 == 7) begin
         model[line % 4][word_address(line % 48, col / 8)]         = {pixel(line, col), pixel(line, col - 1),
                                                                      pixel(line, col - 2), pixel(line, col - 3),
                                                                      pixel(line, col - 4), pixel(line, col - 5),
                                                                      pixel(line, col - 6), pixel(line, col - 7)};
         model_written[line % 4][word_address(line % 48, col / 8)] = 1'b1;
+        model_cycle[line % 4][word_address(line % 48, col / 8)]   = cycle;
       end
     end
     @(posedge clk);
@@ -204,6 +211,9 @@ module line_store_tb;
     bit          checked;
     logic [63:0] data;
     int          bank;
+    int          addr;
+    bit          box;
+    bit          last;
   } pending_t;
 
   pending_t pending [ENGINES][$];
@@ -224,16 +234,26 @@ module line_store_tb;
   localparam int MODE_REREAD   = 5;
   localparam int MODE_GUARD    = 6;
 
-  // Reads of one guarded box: slot, word and the data held when the task was given
+  // Reads of a box in patch order, then of words read back
   typedef struct {
-    int          slot;
-    int          word;
-    logic [63:0] data;
+    int slot;
+    int word;
   } guard_read_t;
 
   guard_read_t guard_reads [$];
   int          guard_next_cycle = 0;
   int          guard_interval = 150;
+  int          box_reads_left = 0;
+  int          last_issued = 0;
+  int          last_returned = 0;
+  int          box_words_checked = 0;
+  int          box_words_racing = 0;
+
+  // box_read pulses of each engine, and when engine 0 gave its last one
+  int          boxes_read [ENGINES];
+  int          box_read_cycle = 0;
+  logic        box_read_spoiled = 1'b0;
+  int          box_line = 0;
 
   bit  reread_due [ENGINES];
 
@@ -257,6 +277,9 @@ module line_store_tb;
     request.checked = model_written[bank][addr];
     request.data    = model[bank][addr];
     request.bank    = bank;
+    request.addr    = addr;
+    request.box     = 1'b0;
+    request.last    = 1'b0;
     pending[e].push_back(request);
     credits[e]--;
     ls_req_valid[e] <= 1'b1;
@@ -287,8 +310,18 @@ module line_store_tb;
             if (latency < 5) begin
               fail($sformatf("engine %0d: latency %0d", e, latency));
             end
-            if (request.checked && ls_rd_data[e] !== request.data) begin
+            if (request.last) begin
+              last_returned = cycle;
+            end
+
+            // A packer write can land between the request and its grant, so a box read is judged
+            // only when its word had not been written for 8 cycles before the request.
+            if (request.box && model_cycle[request.bank][request.addr] >= request.issued - 8) begin
+              box_words_racing++;
+            end else if (request.checked && ls_rd_data[e] !== request.data) begin
               fail($sformatf("engine %0d: data %h, expected %h", e, ls_rd_data[e], request.data));
+            end else if (request.box && request.checked) begin
+              box_words_checked++;
             end
             if (request.alone) begin
               exact_latency_checks++;
@@ -335,8 +368,14 @@ module line_store_tb;
                 guard_read_t read;
                 read = guard_reads.pop_front();
                 issue(e, read.slot, read.word);
-                pending[e][pending[e].size() - 1].checked = 1'b1;
-                pending[e][pending[e].size() - 1].data    = read.data;
+                pending[e][pending[e].size() - 1].box = 1'b1;
+                if (box_reads_left > 0) begin
+                  box_reads_left--;
+                  if (box_reads_left == 0) begin
+                    pending[e][pending[e].size() - 1].last = 1'b1;
+                    last_issued = cycle + 1;
+                  end
+                end
                 guard_next_cycle = cycle + guard_interval;
               end
             end
@@ -346,6 +385,123 @@ module line_store_tb;
       end
     end
   end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if ($isunknown(box_read[e])) begin
+          fail($sformatf("engine %0d: box_read unknown", e));
+        end else if (box_read[e]) begin
+          boxes_read[e]++;
+          if (e == 0) begin
+            box_read_cycle   = cycle;
+            box_read_spoiled = box_spoiled[0];
+          end
+        end
+      end
+    end
+  end
+
+  // queue the reads of a box as the engine makes them: 32 patch rows, each over the box's words
+  task automatic queue_box(input int top, input int x0, input int w);
+    int h;
+    h = w >> 1;
+    for (int v = 0; v < 32; v++) begin
+      for (int word = x0 / 8; word <= (x0 + w - 1) / 8; word++) begin
+        guard_read_t read;
+        read.slot = (top + (((2 * v + 1) * h) >> 6)) % 48;
+        read.word = word;
+        guard_reads.push_back(read);
+      end
+    end
+    box_reads_left = guard_reads.size();
+  endtask
+
+  // Give engine 0 a box and read it in patch order every interval cycles, sending rows of 8
+  // pixels meanwhile when asked, then check its box_read pulse and box_spoiled bit.
+  task automatic read_box(inout int next_line, input int top, input int x0, input int w, input int interval,
+                          input bit lap, input bit spoiled, input string name);
+    int bottom;
+    int first_lap;
+    int reads;
+    int pulses;
+    int checked;
+    bottom = top + (w >> 1) - 1;
+    wait (line_done_valid && int'(line_done) >= bottom);
+    queue_box(top, x0, w);
+    reads   = guard_reads.size();
+    pulses  = boxes_read[0];
+    checked = box_words_checked;
+    @(posedge clk);
+    task_valid[0] <= 1'b1;
+    task_top      <= 6'(top % 48);
+    task_slot     <= 6'(bottom % 48);
+    task_x0       <= 9'(x0);
+    task_w        <= 7'(w);
+    @(posedge clk);
+    task_valid[0] <= 1'b0;
+    repeat (4) @(posedge clk);
+    guard_interval   = interval;
+    guard_next_cycle = cycle;
+    mode             = MODE_GUARD;
+    first_lap        = next_line;
+    while (guard_reads.size() != 0) begin
+      if (lap) begin
+        row_length[next_line] = 8;
+        send_row(next_line, 8, 1'b0);
+        next_line++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+    drain();
+    repeat (8) @(posedge clk);
+    $display("line_store_tb: %s: %0d reads, %0d of them checked, while %0d rows of 8 pixels were sent", name,
+             reads, box_words_checked - checked, next_line - first_lap);
+    if (lap && next_line - first_lap < 48) begin
+      fail($sformatf("%s: only %0d rows of 8 pixels, short of a lap", name, next_line - first_lap));
+    end
+    if (!lap && box_words_checked - checked != reads) begin
+      fail($sformatf("%s: %0d of %0d words checked", name, box_words_checked - checked, reads));
+    end
+
+    // one pulse, with the last read's grant, and the spoiled bit
+    if (boxes_read[0] != pulses + 1) begin
+      fail($sformatf("%s: %0d box_read pulses, expected 1", name, boxes_read[0] - pulses));
+    end else begin
+      $display("line_store_tb: %s: box_read in cycle %0d, last read requested in %0d and returned in %0d, box_spoiled %b",
+               name, box_read_cycle, last_issued, last_returned, box_read_spoiled);
+      if (box_read_cycle < last_issued || box_read_cycle > last_returned) begin
+        fail($sformatf("%s: box_read in cycle %0d, outside the last read's cycles %0d to %0d", name,
+                       box_read_cycle, last_issued, last_returned));
+      end
+      if (box_read_spoiled !== spoiled) begin
+        fail($sformatf("%s: box_spoiled %b, expected %b", name, box_read_spoiled, spoiled));
+      end
+    end
+  endtask
+
+  // Read a box of 16 columns on fresh rows of 32 pixels while short rows lap the slots. Then read
+  // back the last 48 lines as two boxes of 64 columns, which sample each of their 32 rows once and
+  // must find every word that the packer wrote last.
+  task automatic box_against_rows(inout int next_line, input int x0, input bit spoiled, input string name);
+    int top;
+    for (int line = next_line; line < next_line + 12; line++) begin
+      row_length[line] = 32;
+      send_row(line, 32, 1'b0);
+    end
+    top       = next_line + 2;
+    next_line = next_line + 12;
+    read_box(next_line, top, x0, 16, 150, 1'b1, spoiled, name);
+
+    // close the last short row, so that its line is done
+    row_length[next_line] = 8;
+    send_row(next_line, 8, 1'b0);
+    next_line++;
+    repeat (16) @(posedge clk);
+    read_box(next_line, next_line - 49, 0, 64, 2, 1'b0, 1'b0, {name, ", read back of the older lines"});
+    read_box(next_line, next_line - 33, 0, 64, 2, 1'b0, 1'b0, {name, ", read back of the newer lines"});
+  endtask
 
   // wait until every engine has all its data and credits back
   task automatic drain();
@@ -381,6 +537,12 @@ module line_store_tb;
     rst_n <= 1'b0;
     repeat (12) @(posedge clk);
     rst_n <= 1'b1;
+
+    // The line store asserts that every read belongs to a box. The parts up to the box reads read
+    // words at random, so that assertion alone is held off until then, and box_read is counted
+    // only from there.
+    $assertoff(0, dut.g_guard[0].read_in_guard, dut.g_guard[1].read_in_guard, dut.g_guard[2].read_in_guard,
+               dut.g_guard[3].read_in_guard);
 
     // random reads while the packer writes
     wait (line_done_valid && line_done >= 16'd8);
@@ -464,77 +626,22 @@ module line_store_tb;
     repeat (20) @(posedge clk);
     drain();
 
-    // A task guards the box's rows while engine 0 reads them slowly in line order and rows of
-    // 8 pixels lap the 48 slots. Every read must return the word held when the task was given.
-    // After the task credit the same slots must take new rows again.
-    $display("line_store_tb: read guard against short rows");
-    begin
-      int base;
-      int top;
-      int bottom;
-      int next_line;
-      base   = ROWS + 1;
-      top    = base + 2;
-      bottom = top + 19;
-      for (int line = base; line <= bottom + 2; line++) begin
-        row_length[line] = 16;
-        send_row(line, 16, 1'b0);
-      end
-      wait (line_done_valid && int'(line_done) >= bottom);
-      for (int line = top; line <= bottom; line++) begin
-        for (int word = 0; word < 2; word++) begin
-          guard_read_t read;
-          read.slot = line % 48;
-          read.word = word;
-          read.data = model[line % 4][word_address(line % 48, word)];
-          guard_reads.push_back(read);
-        end
-      end
-      @(posedge clk);
-      task_valid[0] <= 1'b1;
-      task_top      <= 6'(top % 48);
-      task_slot     <= 6'(bottom % 48);
-      @(posedge clk);
-      task_valid[0] <= 1'b0;
-      repeat (4) @(posedge clk);
-      guard_phase      = 1'b1;
-      guard_next_cycle = cycle;
-      mode             = MODE_GUARD;
-      next_line        = bottom + 3;
-      while (guard_reads.size() != 0) begin
-        row_length[next_line] = 8;
-        send_row(next_line, 8, 1'b0);
-        next_line++;
-      end
-      if (next_line <= bottom + 48) begin
-        fail($sformatf("the rows reached only line %0d, short of the guarded slots", next_line - 1));
-      end
-      drain();
-      $display("line_store_tb: %0d rows of 8 pixels sent while the box was read", next_line - bottom - 3);
-      @(posedge clk);
-      task_credit[0] <= 1'b1;
-      @(posedge clk);
-      task_credit[0] <= 1'b0;
-      repeat (4) @(posedge clk);
-      guard_phase = 1'b0;
-      for (int line = next_line; line < next_line + 49; line++) begin
-        row_length[line] = 8;
-        send_row(line, 8, 1'b0);
-      end
-      row_length[next_line + 49] = 8;
-      send_row(next_line + 49, 8, 1'b0);
-      repeat (4) @(posedge clk);
-      for (int line = next_line + 2; line < next_line + 50; line++) begin
-        guard_read_t read;
-        read.slot = line % 48;
-        read.word = 0;
-        read.data = model[line % 4][word_address(line % 48, 0)];
-        guard_reads.push_back(read);
-      end
-      guard_interval = 10;
-      mode = MODE_GUARD;
-      wait (guard_reads.size() == 0);
-      drain();
+    // Engine 0 reads a box slowly in patch order while rows of 8 pixels lap the 48 slots. Every
+    // word must be written, and box_spoiled must be set only when a word of the box's own columns
+    // was written into a slot that the engine had still to read. Box A covers words 0 and 1, which
+    // the short rows overwrite, and box B words 2 and 3, which they leave alone.
+    $display("line_store_tb: box reads against short rows");
+    $asserton(0, dut.g_guard[0].read_in_guard, dut.g_guard[1].read_in_guard, dut.g_guard[2].read_in_guard,
+              dut.g_guard[3].read_in_guard);
+    for (int e = 0; e < ENGINES; e++) begin
+      boxes_read[e] = 0;
+    end
+    box_line = ROWS + 1;
+    box_against_rows(box_line, 0, 1'b1, "box A");
+    box_against_rows(box_line, 16, 1'b0, "box B");
+    if (boxes_read[0] != 6 || boxes_read[1] + boxes_read[2] + boxes_read[3] != 0) begin
+      fail($sformatf("box_read pulses %0d %0d %0d %0d, expected 6 0 0 0", boxes_read[0], boxes_read[1],
+                     boxes_read[2], boxes_read[3]));
     end
 
     $display("line_store_tb: %0d words returned, %0d exact latency checks, longest latency %0d",
