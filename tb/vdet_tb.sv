@@ -1898,7 +1898,7 @@ module vdet_tb;
     int stale;
     int records;
 
-    restart("backpressure frame");
+    restart("held frame");
     configure("held_frame");
     set_enable(1);
     check.ready_mode = READY_LOW;
