@@ -55,6 +55,7 @@ module dispatcher_tb;
     .task_data       (task_data),
     .task_top        (task_top),
     .task_credit     (task_credit),
+    .box_lost        ('0),
     .proposed        (proposed),
     .dropped         (dropped),
     .stale           (stale),

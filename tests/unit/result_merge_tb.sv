@@ -21,6 +21,8 @@ module result_merge_tb;
   logic [3:0]       rec_valid = '0;
   logic [3:0][63:0] rec_data = '0;
   logic [3:0]       rec_credit;
+  logic [3:0]       box_read = '0;
+  logic [3:0]       box_spoiled = '0;
   logic             res_valid;
   logic             res_ready = 1'b0;
   logic [63:0]      res_data;
@@ -33,6 +35,8 @@ module result_merge_tb;
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
     .rec_credit (rec_credit),
+    .box_read   (box_read),
+    .box_spoiled(box_spoiled),
     .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_data   (res_data),
@@ -74,14 +78,25 @@ module result_merge_tb;
   bit  stop_sending = 1'b0;
   int  transfers = 0;
   int  pushes [ENGINES] = '{default: 0};
+  int  flagged [ENGINES] = '{default: 0};
 
   // Engines and receiver change their outputs on the falling edge
   always @(negedge clk) begin
     if (rst_n) begin
       cycle++;
       for (int e = 0; e < ENGINES; e++) begin
+        bit flag_ready;
+        flag_ready   = flagged[e] > sent[e];
         rec_valid[e] = 1'b0;
-        if (credits[e] > 0 && (pushes[e] > 0 || (!stop_sending && int'($urandom_range(99)) < send_percent))) begin
+        box_read[e]  = 1'b0;
+
+        // give each box's flag ahead of its record, as the line store does at the last read
+        if (flagged[e] - sent[e] < 2) begin
+          box_read[e] = 1'b1;
+          flagged[e]++;
+        end
+        if (flag_ready && credits[e] > 0
+            && (pushes[e] > 0 || (!stop_sending && int'($urandom_range(99)) < send_percent))) begin
           pushes[e]    = (pushes[e] > 0) ? pushes[e] - 1 : 0;
           rec_valid[e] = 1'b1;
           rec_data[e]  = record(e, sent[e]);
