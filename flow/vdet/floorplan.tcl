@@ -72,7 +72,15 @@ set area_spine_width [expr {ceil(($free_area + $sram_area) / $core_height / $pit
 # Widen it where the north row of memories needs more: a bank, the pixel pins' gap and the
 # projection memory between the engines' halos
 set row_width [expr {$bank_width + $pixel_gap + $proj_width + 2 * $engine_halo}]
-set spine_width [expr {max($area_spine_width, ceil($row_width / $pitch_x - 1e-6) * $pitch_x)}]
+set row_spine_width [expr {ceil($row_width / $pitch_x - 1e-6) * $pitch_x}]
+set spine_width [expr {max($area_spine_width, $row_spine_width)}]
+
+# Keep the north row's width while the cells fill it no more than 2 points over the target, the
+# plan's band, so that a little more logic moves neither the outline nor the pins and macros
+set row_fill [expr {$scan_area / ($row_spine_width * $core_height - $sram_area)}]
+if {$row_fill <= $utilization + 0.02} {
+  set spine_width $row_spine_width
+}
 
 # Stack each bank pair from its core edge: the outer bank at the edge, the capture channel, then
 # the inner bank, both with their pins toward the middle region
