@@ -143,7 +143,10 @@ of ``core_clk`` with ``res_valid`` and ``res_ready`` both high. While
 ``res_valid`` is high without a transfer, ``res_data`` holds. Records of one
 engine leave in the order its boxes were dispatched. The order between
 records of different engines is not specified. Every dispatched box gives
-exactly one record unless a core reset intervenes.
+exactly one record unless a core reset intervenes or a newer line overwrites
+rows of the box before its engine reads them (section Box queue and
+line-store window). Such a box gives no record and is counted in
+``BOXES_STALE``.
 
 Record
 ~~~~~~
@@ -189,7 +192,9 @@ offset   name              type  reset       function
 0x24     GEOMETRY_ERRORS   RO    0           frames with a geometry error
 0x28     BOXES_PROPOSED    RO    0           boxes proposed
 0x2C     BOXES_DROPPED     RO    0           boxes dropped because the queue was full
-0x30     BOXES_STALE       RO    0           boxes dropped by the age window
+0x30     BOXES_STALE       RO    0           boxes dropped by the age window, and
+                                             dispatched boxes whose rows a newer line
+                                             overwrote before they were read
 0x34     RECORDS           RO    0           records transferred on the result port
 0x40     CASCADE_ADDR      RW    0           bits 8:0, entry to write
 0x44     CASCADE_LO        RW    0           entry bits 31:0
@@ -276,13 +281,16 @@ a pixel reset, so its boxes wait, with ``STATUS.busy`` set, until then.
 With lines of 320 pixels at full rate, the window leaves 4 lines (5,120 core
 cycles) for the engine to read the box, against at most 3,000 cycles from
 dispatch to its last read request. Shorter lines can pass those 4 lines
-sooner. From a box's dispatch until its engine returns the task credit, the
-line store therefore writes no word into a slot that the engine has still to
-read (the slots from the row that it reads next to the shadow row). The
-pixels of such a word are not stored, and a box that needs them later reads
-what the slot held before. Only a line that starts 48 or more lines after a
-row that an engine has not yet read can lose words in this way, so it takes
-lines shorter than 320 pixels.
+sooner. Every word of every line is written, so the line store follows each
+engine's reads from the box's dispatch until it grants the box's last read.
+If a newer line writes a word of the box's columns into a slot that the
+engine has still to read (the slots from the row that it reads next to the
+shadow row), the box gives no record. It is counted in ``BOXES_STALE``, as a
+box that the age window drops, and so sets ``STATUS.boxes lost``. Only a
+line that starts 48 or more lines after a row that an engine has not yet
+read can overwrite it, so this takes lines shorter than 320 pixels. No
+record ever comes from the rows of another line or frame, and lines of 320
+pixels never lose a word.
 
 Where requests meet
 -------------------

@@ -229,14 +229,15 @@ Top-level units
 
 ``result_merge``
   A two-entry FIFO per engine, round-robin between them, and the output FIFO
-  that drives ``res_*``.
+  that drives ``res_*``. A queue of box flags per engine removes the record
+  of a box whose rows were overwritten before they were read.
 
 ``axi_regs``
   AXI4-Lite slave, register file, counter readback and cascade staging.
 
 ``lost_flag``
-  ``STATUS.boxes lost`` (bit 3) in the core domain, set by every box that the
-  dispatcher drops, whether the queue is full or the box is stale. The AXI
+  ``STATUS.boxes lost`` (bit 3) in the core domain, set by every box that is
+  counted in ``BOXES_DROPPED`` or ``BOXES_STALE``. The AXI
   side flips one toggle at the edge that takes the address of a ``STATUS``
   read and another at the R handshake of a ``STATUS`` read that returned the
   bit set. A second register collects the drops from the address edge on,
@@ -309,19 +310,27 @@ consecutive slots across its wrap, and the dispatcher's age and line
 comparisons are taken modulo 65,520 too. A word is written when its eighth
 pixel arrives. A partial word at the end of a short row is not written, so a
 box that needs it reads what the bank held before (a frame with a geometry
-error). Nor is a word written into a slot that an engine still has to read
-for the box it loads, which only lines shorter than 320 pixels can bring
-about (Interface specification, section Box queue and line-store window). An
+error). Every other word is written, also into a slot that an engine still
+has to read for the box it loads, which only lines shorter than 320 pixels
+can bring about. That box then gives no record and is counted as stale
+(Interface specification, section Box queue and line-store window). An
 engine addresses a line by its slot ``L mod 48`` and a word 0 to 39. The bank
 is ``slot mod 4`` and the address ``(slot >> 2) * 40 + word``.
 
 The line store follows each engine's load with a read guard. A task sets
-the guard to the slots from the box's top row to its shadow row, each grant
-of that engine's reads moves its start to the granted slot, and the engine's
-task credit, which comes only once every read has returned, clears it. A
-packer word whose slot lies in an active guard is not written. The
-resampler reads the rows of a box in line order, and an assertion in the
-line store checks that every grant made under an active guard lies in it.
+the guard to the slots from the box's top row to its shadow row, and to the
+words of its columns, and loads a count of the box's reads, 32 patch rows
+of ``((x0 mod 8) + w - 1) / 8 + 1`` words. Each grant of that engine's reads
+moves the guard's start to the granted slot and lowers the count, and the
+grant of the last read clears the guard, so the guard never waits for the
+task credit or for room for the record. A packer word written into the
+guarded slots and words spoils the box. With the last grant the line store
+reports the box and whether it was spoiled. The result merge queues that
+flag for the engine's next record and removes a spoiled record without
+merging it, and the dispatcher counts the box in ``BOXES_STALE``. The
+resampler reads the rows of a box in line order, and assertions in the line
+store check that every grant lies in its engine's active guard and that each
+guard has ended before its engine's next task.
 
 Reads return in request order, six cycles after the request when nothing
 contends. Cycle 0 is the engine's request register. Cycle 1 is the request
