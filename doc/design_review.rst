@@ -162,10 +162,12 @@ DR-36        serious  Boxes whose rows straddle line 65,536 got records of  The 
 DR-37        serious  With detection off, dark runs set ``STATUS.busy``, so Runs and candidates count as busy only while          Bench run ``cascade_write``, busy part:
                       cascade commits were refused at random while the      detection is active. A proposal still does.           4,270 STATUS reads and 1,071 commits. Fails
                       camera ran.                                                                                                 on release 1.5's RTL (run rtl-r1).
-DR-38        serious  Short rows right after a frame overwrote the rows of  A read guard per engine, from task to task credit,    Bench run ``edges``, short rows part, and
-                      boxes still being read, since the age was tested only keeps the packer out of the slots that the engine     unit bench ``line_store_tb``, seen to fail
-                      before dispatch.                                      still has to read (Interface specification, Box queue without the guard. Fails on release 1.5's
-                                                                            and line-store window, gives the cost).               RTL (run rtl-r1).
+DR-38        serious  Short rows right after a frame overwrote the rows of  A read guard per engine, from the task to the grant   Bench run ``edges``, short rows part, and
+                      boxes still being read, since the age was tested only of the box's last read, marks the slots and words     unit bench ``line_store_tb``, guard part.
+                      before dispatch.                                      still to be read. A word written there spoils the     Fails on release 1.5's RTL (run rtl-r1).
+                                                                            box, which gives no record and is counted in
+                                                                            ``BOXES_STALE`` (Interface specification, Box queue
+                                                                            and line-store window).
 DR-39        minor    ``axi_rvalid`` and ``axi_bvalid`` stayed high for up  ``axi_rst_n`` clears both as it falls, and the        Bench run ``resets``, AXI reset part: each
                       to 4 ``axi_clk`` edges after ``axi_rst_n`` fell.      domain's reset releases them.                         valid sampled 538 times in a minimum reset.
                                                                                                                                   Fails on release 1.5's RTL (run rtl-r1).
@@ -173,6 +175,14 @@ DR-40        serious  The pixel reset cleared the FIFO's read pointer and   The 
                       the pointer's synchronizers asynchronously, so skew   blocks its pops on ``core_clk``, two stages before    (run vdet-s10). No simulation can show the
                       could make a core register take a false pixel or      the cleared pointer can pass its four-stage           skew (run rtl-r1).
                       frame start.                                          synchronizers (plan, Crossings).
+DR-41        serious  Under result back-pressure the read guard outlived    The guard ends with the grant of the box's last read  Bench run ``backpressure``, held_frame
+                      its box's reads, because only the task credit cleared (32 patch rows of the box's words), and every word is part: every box from row 150 gives the
+                      it, so lines of 320 pixels lost their words.          written (plan, Line-store organisation).              model's record. Fails on release 1.6's RTL
+                                                                                                                                  (run rtl-r2).
+DR-42        serious  One-pixel rows between two whole frames made the      No word is held back. A box whose unread rows a newer Bench run ``contention``, short_gap part:
+                      guard drop the next frame's first row, so that        line overwrites gives no record and counts in         every box of frame 3 gives the model's
+                      frame's boxes read a row of the frame before.         ``BOXES_STALE``. No record comes from another frame's record. Fails on release 1.6's RTL (run
+                                                                            rows.                                                 rtl-r2).
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513
