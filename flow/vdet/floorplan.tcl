@@ -72,15 +72,7 @@ set area_spine_width [expr {ceil(($free_area + $sram_area) / $core_height / $pit
 # Widen it where the north row of memories needs more: a bank, the pixel pins' gap and the
 # projection memory between the engines' halos
 set row_width [expr {$bank_width + $pixel_gap + $proj_width + 2 * $engine_halo}]
-set row_spine_width [expr {ceil($row_width / $pitch_x - 1e-6) * $pitch_x}]
-set spine_width [expr {max($area_spine_width, $row_spine_width)}]
-
-# Keep the north row's width while the cells fill it no more than 2 points over the target, the
-# plan's band, so that a little more logic moves neither the outline nor the pins and macros
-set row_fill [expr {$scan_area / ($row_spine_width * $core_height - $sram_area)}]
-if {$row_fill <= $utilization + 0.02} {
-  set spine_width $row_spine_width
-}
+set spine_width [expr {max($area_spine_width, ceil($row_width / $pitch_x - 1e-6) * $pitch_x)}]
 
 # Stack each bank pair from its core edge: the outer bank at the edge, the capture channel, then
 # the inner bank, both with their pins toward the middle region
@@ -145,8 +137,11 @@ proc lay_out_strip {spine_width} {
   set region_y0 [expr {$core_y0 + 2 * $bank_height + $pair_channel + $sram_halo}]
   set region_y1 [expr {$core_y1 - 2 * $bank_height - $pair_channel - $sram_halo}]
 
-  # Put the projection memory at the north edge against the east engines' halo, pins facing south
-  set proj_x [expr {floor(($spine_x1 - $engine_halo - $::proj_width) / $pitch_x + 1e-6) * $pitch_x}]
+  # Put the projection memory at the north edge beside the pixel pins' gap, pins facing south. Where
+  # the cells widen the spine beyond the north row, the room goes east of it, so that it keeps its
+  # place against the supply straps: moved 4.32 um east, it left TopVia1 cuts of the grid too close.
+  set proj_x [expr {floor(min($spine_x1 - $engine_halo - $::proj_width, $bank_x1 + $::pixel_gap) / $pitch_x + 1e-6) \
+    * $pitch_x}]
   place_macro -macro_name [$::proj_inst getName] -location [list $proj_x [expr {$core_y1 - $::proj_height}]] \
     -orientation R0 -exact
   foreach inst [macro_insts] { $inst setPlacementStatus FIRM }
@@ -238,8 +233,13 @@ proc guide_box {area cells} {
 
   switch -glob $area {
     pins:* {
-      # Rows along a bank's pin edge, clear of its halo
-      set bank [find_insts $::bank_master [string range $area 5 end] 1]
+      # Rows along a memory's pin edge, clear of its halo
+      set pattern [string range $area 5 end]
+      if {[string match $pattern [string map {\\ ""} [$::proj_inst getName]]]} {
+        set bank $::proj_inst
+      } else {
+        set bank [find_insts $::bank_master $pattern 1]
+      }
       set box [$bank getBBox]
       set x0 [microns [$box xMin]]
       set x1 [microns [$box xMax]]

@@ -78,11 +78,15 @@ set proj_pin_rows 4
 #   of their pair, the inner banks' at the edges of the middle region.
 # - Each engine's result FIFO entries and line-store return register are not fenced. Fenced beside
 #   its pins they crowded the vertical tracks along the engine edges (run vdet-b1).
+# - The projection memory's read registers stand in the rows under its pins, and the fence keeps the
+#   update's logic and registers out of them, so its paths cross the strip beside the north pair once
+#   (run vdet-s11).
 set guides {
-  {capture_0 pins:*u_bank0*  {u_line_store/u_bank0/*}}
-  {capture_1 pins:*u_bank1*  {u_line_store/u_bank1/*}}
-  {capture_2 pins:*u_bank2*  {u_line_store/u_bank2/*}}
-  {capture_3 pins:*u_bank3*  {u_line_store/u_bank3/*}}
+  {capture_0    pins:*u_bank0*    {u_line_store/u_bank0/*}}
+  {capture_1    pins:*u_bank1*    {u_line_store/u_bank1/*}}
+  {capture_2    pins:*u_bank2*    {u_line_store/u_bank2/*}}
+  {capture_3    pins:*u_bank3*    {u_line_store/u_bank3/*}}
+  {capture_proj pins:*u_proj_mem* {u_edge_proj/u_proj_mem/*}}
 }
 set guide_density 0.6
 set guide_max_density 0.7
@@ -232,8 +236,8 @@ set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set tie_separation 1.0
 set max_fanout 8
 # The repair counts the engines and memories against the whole core, which they fill to 87% before
-# any buffer, so its bound sits higher than at the partition.
-set max_utilization 95
+# any buffer, so its bound sits higher than at the partition. The rows bind before 97% does.
+set max_utilization 97
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
