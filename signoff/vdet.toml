@@ -57,8 +57,8 @@ built = "build/handoff/vdet/vdet.spares.csv"
 # The top is fed from the system interconnect along its south edge, at eight points a net on the
 # southmost TopMetal2 strap of that net. The power-grid stage picks them and writes them in this form.
 [power]
-sources.VDD = [["TopMetal2", 368.55, 41.12], ["TopMetal2", 1074.93, 41.12], ["TopMetal2", 1781.31, 41.12], ["TopMetal2", 2487.69, 41.12], ["TopMetal2", 3194.07, 41.12], ["TopMetal2", 3900.45, 41.12], ["TopMetal2", 4606.83, 41.12], ["TopMetal2", 5313.21, 41.12]]
-sources.VSS = [["TopMetal2", 368.55, 21.12], ["TopMetal2", 1074.93, 21.12], ["TopMetal2", 1781.31, 21.12], ["TopMetal2", 2487.69, 21.12], ["TopMetal2", 3194.07, 21.12], ["TopMetal2", 3900.45, 21.12], ["TopMetal2", 4606.83, 21.12], ["TopMetal2", 5313.21, 21.12]]
+sources.VDD = [["TopMetal2", 368.82, 41.12], ["TopMetal2", 1075.74, 41.12], ["TopMetal2", 1782.66, 41.12], ["TopMetal2", 2489.58, 41.12], ["TopMetal2", 3196.50, 41.12], ["TopMetal2", 3903.42, 41.12], ["TopMetal2", 4610.34, 41.12], ["TopMetal2", 5317.26, 41.12]]
+sources.VSS = [["TopMetal2", 368.82, 21.12], ["TopMetal2", 1075.74, 21.12], ["TopMetal2", 1782.66, 21.12], ["TopMetal2", 2489.58, 21.12], ["TopMetal2", 3196.50, 21.12], ["TopMetal2", 3903.42, 21.12], ["TopMetal2", 4610.34, 21.12], ["TopMetal2", 5317.26, 21.12]]
 
 [[allow]]
 what = "latch"
