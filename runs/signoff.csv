@@ -1,18 +1,18 @@
 name,figure,value
 vdet,bench_box_interval_cycles,524
-vdet,cell_area_um2,474344
-vdet,core_area_um2,1.44757e+06
-vdet,die_area_um2,8.07537e+06
+vdet,cell_area_um2,492034
+vdet,core_area_um2,1.45358e+06
+vdet,die_area_um2,8.08151e+06
 vdet,excepted_endpoints,76
 vdet,exceptions,10
-vdet,hold_slack_ns,0.051938
+vdet,hold_slack_ns,0.092037
 vdet,max_delays_ns,8.417
 vdet,period_ns,8.417
-vdet,power_mw,109.32
-vdet,setup_slack_ns,0.247182
-vdet,synth_cells,13587
-vdet,timed_endpoints,31276
-vdet,wire_length_um,2.33483e+06
+vdet,power_mw,110.128
+vdet,setup_slack_ns,0.172668
+vdet,synth_cells,14495
+vdet,timed_endpoints,32206
+vdet,wire_length_um,2.408e+06
 vdet_engine,bench_box_interval_cycles,524
 vdet_engine,cell_area_um2,792296
 vdet_engine,core_area_um2,1.49392e+06
