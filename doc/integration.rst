@@ -20,16 +20,16 @@ Outline
 Both levels have their die origin at (0, 0). The figures come from the
 floorplan summary of each level (``reports/floorplan.txt`` in ``build/vdet``
 and ``build/vdet_engine``) and agree with the DIEAREA of each final DEF
-(5,681,760 by 1,421,280 and 2,302,080 by 687,960 database units of 1 nm):
+(5,686,080 by 1,421,280 and 2,302,080 by 687,960 database units of 1 nm):
 
 ============= ===================== ============== ======================================== =====================
 level         die (um)              die (um2)      core, lower left to upper right (um)     core (um)
 ============= ===================== ============== ======================================== =====================
-vdet          5,681.76 x 1,421.28   8,075,372      (15.36, 15.12) to (5,666.40, 1,406.16)   5,651.04 x 1,391.04
+vdet          5,686.08 x 1,421.28   8,081,512      (15.36, 15.12) to (5,670.72, 1,406.16)   5,655.36 x 1,391.04
 vdet_engine   2,302.08 x 687.96     1,583,739      (15.36, 15.12) to (2,286.72, 672.84)     2,271.36 x 657.72
 ============= ===================== ============== ======================================== =====================
 
-The spine of the top runs from x = 2,317.44 to 3,364.32 um (1,046.88 um
+The spine of the top runs from x = 2,317.44 to 3,368.64 um (1,051.20 um
 wide). The engines are placed as follows in the top's final DEF, and the two
 engines of a side are 15.12 um apart:
 
@@ -38,8 +38,8 @@ instance    corner      lower left (um)           orientation
 =========== =========== ========================= ============
 u_engine0   north-west  (15.36, 718.20)           R0
 u_engine1   south-west  (15.36, 15.12)            MX
-u_engine2   north-east  (3,364.32, 718.20)        MY
-u_engine3   south-east  (3,364.32, 15.12)         R180
+u_engine2   north-east  (3,368.64, 718.20)        MY
+u_engine3   south-east  (3,368.64, 15.12)         R180
 =========== =========== ========================= ============
 
 The block's abstract obstructs the whole die on every layer from Metal1 to
@@ -80,30 +80,30 @@ feed these points at least as well:
 ====== ============ ============================================================
 net    strap y (um) feed points x (um)
 ====== ============ ============================================================
-VDD    41.12        368.55, 1,074.93, 1,781.31, 2,487.69, 3,194.07, 3,900.45,
-                    4,606.83, 5,313.21 (every 706.38)
+VDD    41.12        368.82, 1,075.74, 1,782.66, 2,489.58, 3,196.50, 3,903.42,
+                    4,610.34, 5,317.26 (every 706.92)
 VSS    21.12        the same
 ====== ============ ============================================================
 
 The static drop limit is 2% of the supply on each rail for the block as a
 whole. It is shared as 1% for the top's grid from the feed points and 1%
 inside each engine from its own supply pins (Narrows-VDET specification,
-section Power). The sign-offs of release 1.6's bases measured, on the
+section Power). The sign-offs of release 1.7's bases measured, on the
 sustained workload:
 
 ================= ======== ================= ================= ========= ========
 level             share    VDD worst drop    VSS worst drop    power     run
 ================= ======== ================= ================= ========= ========
-vdet, top grid    1%       5.89 mV, 0.49%    7.18 mV, 0.60%    109.3 mW  vdet-s10
-vdet_engine       1%       0.69 mV, 0.057%   0.47 mV, 0.039%   24.5 mW   eng-s9
+vdet, top grid    1%       5.92 mV, 0.49%    7.26 mV, 0.61%    110.1 mW  vdet-s11
+vdet_engine       1%       0.69 mV, 0.057%   0.47 mV, 0.039%   24.5 mW   eng-s10
                                                                each
-sum of the two    2%       0.55%             0.64%
+sum of the two    2%       0.55%             0.65%
 ================= ======== ================= ================= ========= ========
 
 The percentages are those of the sign-off power check, taken of the 1.20 V
 supply that it analyses. The specification states the limit at the slow
 corner, where 2% of 1.08 V is 21.6 mV, and the worst drops of the two levels
-add up to 6.56 mV on VDD and 7.62 mV on VSS. Of the top's 108.8 mW, 100.6 mW
+add up to 6.61 mV on VDD and 7.73 mV on VSS. Of the top's 108.8 mW, 100.6 mW
 is drawn by macros: the four engines at 24.5 mW each and the top's five
 memories at 2.4 mW. The top's own cells draw 10.7 mW, of which its flops
 take 3.6 mW and its clock tree 3.6 mW (run power-r2, which breaks both
@@ -725,13 +725,18 @@ hold into the block 1.128               0.414
 Known limitations
 -----------------
 
-- The outline, pin tables and feed points above are those of release 1.2,
-  which releases 1.3 to 1.6 keep. The drop, power and clock figures are
-  those of the bases of release 1.6 (runs eng-s9 and vdet-s10), and the
-  spare figures those named. The
+- The outline, pin tables and feed points above are those of release 1.7
+  (run vdet-s11). Releases 1.2 to 1.6 had a die 4.32 um narrower (5,681.76
+  um), with the east engines 4.32 um and the south pins 2.40 um further west
+  and the feed points every 706.38 um. The drop and power figures are those
+  of release 1.7 (runs eng-s10 and vdet-s11). The clock arrivals and the
+  views' largest difference from flat timing in the sections Clocks and
+  Views are those of release 1.6 (run vdet-s10) and were not measured again;
+  on release 1.7's layout the views differ from flat timing by 0.031 ns at
+  most (run vdet-s11). The spare figures are those named. The
   read-back tables above are those of run handoff-r2 and of later releases
   where named.
-- Release 1.4 (commit 5a6aee9, run rel-5) had the same outline, pins, macro
+- Release 1.4 (commit 5a6aee9, run rel-5) had release 1.6's outline, pins, macro
   places and spare groups, without the gates of release 1.5. Its views do
   not fit this release, because the partition's insertion delay and the
   arcs of the gated registers changed.
@@ -744,7 +749,7 @@ Known limitations
   views do not fit this release.
 - Release 1.2 (commit 1750abd, run rel-3) had no spare cells. Its views do
   not fit this release.
-- Release 1.1 (commit 463c40d, run rel-2) had the same outline and pins, but
+- Release 1.1 (commit 463c40d, run rel-2) had release 1.2's outline and pins, but
   another top layout, views of the functional mode only and no fill. Its
   views do not fit this release.
 - Release 1.0 (commit 3bb8763, run rel-1) had a wider outline (5,772.96 by

@@ -522,13 +522,14 @@ In the partition, scan flops, port buffers and repair add about 10 points,
 and the clock tree and hold repair about 8 more (Layout flow, section
 Floorplan).
 
-These are release 1.4's figures. Releases 1.5 and 1.6 kept both outlines.
-The partition synthesizes to 55.7% of the same core. The top's cells come
-to 321,521 um2 as synthesized and 391,441 um2 with scan flops in release
-1.6, so 50% would need a spine of 1,027.20 um. The north row of memories
-needs 1,046.88 um, and the top holds 48.3% with scan flops (39.7% as
-synthesized), inside the plan's 2-point band (*Top-level layout*, section
-*Sizes*; design review DR-35).
+These are release 1.4's figures. Releases 1.5 and 1.6 kept both outlines,
+and release 1.7 the partition's. The partition synthesizes to 55.7% of the
+same core. The top's cells come to 335,793 um2 as synthesized and 407,948
+um2 with scan flops in release 1.7, so 50% needs a spine of 1,051.20 um,
+wider than the north row of memories (1,046.88 um). The top's die is
+5,686.08 x 1,421.28 um (8,081,512 um2) and holds 50.0% with scan flops
+(41.1% as synthesized) (*Top-level layout*, section *Sizes*; design review
+DR-35).
 
 Outline history
 ~~~~~~~~~~~~~~~
