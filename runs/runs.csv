@@ -61,3 +61,6 @@ rtl-r1,2026-12-25,vdet,RTL,,,,,,,five faults of the top's RTL mended: line count
 vdet-s10,2026-12-25,vdet,signoff,0.247,0.000,0.052,3115 tracks on 1655 gcell edges at global route,0,474344,base of release 1.6 on the mended RTL: keep on each chosen reset for the crossing check; pin stage pads hold under 0.05 ns; 48.3% utilization in the same spine; whole sign-off with --record SIGNOFF PASS (31 passed) after the partition's run; power 109.320 mW with own cells 11.165 mW
 eng-s9,2026-12-25,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,sign-off of release 1.6 on the layout of eng-s8 rebuilt to the byte; bench with the new parts of the top's runs; whole sign-off with --record SIGNOFF PASS (30 passed); mutants 90%/95%; lines and branches 100.0%/99.3%
 rel-7,2026-12-26,both,release,0.247,0.000,0.052,3115 tracks on 1655 gcell edges at global route,0,474344,release 1.6 from a clean checkout of e7aae2b: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); final DEFs and GDS equal eng-s8 and vdet-s10; make power failed on stale register names and passed at 10e1695; handoff and reference pass; .ci/run passes on a fresh clone of 10e1695 in 30.7 minutes
+rtl-r2,2026-12-26,vdet,RTL,,,,,,,line store mended for release 1.7: every word written; each read guard ends with the box's last grant; a box whose unread rows a newer line overwrites gives no record and counts in BOXES_STALE; held_frame part of backpressure and short_gap part of contention fail on release 1.6's RTL and pass; unit benches of line store dispatcher and result merge seen to fail on broken copies
+eng-s10,2026-12-26,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,sign-off of release 1.7 on the layout of eng-s8 (final DEF 8a90626c); bench with the held_frame and short_gap parts; whole sign-off with --record SIGNOFF PASS (30 passed); mutants 90%/95%; lines and branches 100.0%/99.3%; bench 132 s
+vdet-s11,2026-12-26,vdet,signoff,0.173,0.000,0.092,2892 tracks on 1659 gcell edges at global route,0,492034,base of release 1.7 after eight layouts: spine sized for 50% again (die 5686.08 x 1421.28 um); projection memory kept beside the pixel pins' gap; fence for its read registers; routed repair bound 97%; whole sign-off with --record SIGNOFF PASS (31 passed); power 110.128 mW with own cells 11.973 mW; mutants 90%/75%
