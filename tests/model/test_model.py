@@ -287,8 +287,8 @@ class StoredCases(unittest.TestCase):
     def test_cases_match_fresh_run(self):
         root = CASES
         names = sorted(name for name in os.listdir(root) if os.path.isdir(os.path.join(root, name)))
-        self.assertEqual(names, ["busy_idle", "cascade", "contention", "edges", "frames", "line_wrap", "long_stage",
-                                 "proj_init", "resets", "short_rows", "workload"])
+        self.assertEqual(names, ["busy_idle", "cascade", "contention", "edges", "frames", "held_frame", "line_wrap",
+                                 "long_stage", "proj_init", "resets", "short_gap", "short_rows", "workload"])
         for name in names:
             with self.subTest(case=name):
                 self.assertEqual(vm.check_case(os.path.join(root, name), quiet=True), 0)
