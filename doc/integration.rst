@@ -740,10 +740,10 @@ Known limitations
   places and spare groups, without the gates of release 1.5. Its views do
   not fit this release, because the partition's insertion delay and the
   arcs of the gated registers changed.
-- The global Metal2 density of the block is 35.58% against the kit's
+- The global Metal2 density of the block is 35.55% against the kit's
   minimum of 35%, and the partition alone reads 34.7%, so a reuse of the
   partition or a change that removes Metal2 fill must read it again
-  (run vdet-s10).
+  (run vdet-s11).
 - Release 1.3 (commit b4978a4, run rel-4) had STATUS bit 3 only in the
   metal-only change ``vdet_eco1`` and other spare groups at the top. Its
   views do not fit this release.

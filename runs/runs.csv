@@ -64,3 +64,4 @@ rel-7,2026-12-26,both,release,0.247,0.000,0.052,3115 tracks on 1655 gcell edges 
 rtl-r2,2026-12-26,vdet,RTL,,,,,,,line store mended for release 1.7: every word written; each read guard ends with the box's last grant; a box whose unread rows a newer line overwrites gives no record and counts in BOXES_STALE; held_frame part of backpressure and short_gap part of contention fail on release 1.6's RTL and pass; unit benches of line store dispatcher and result merge seen to fail on broken copies
 eng-s10,2026-12-26,vdet_engine,signoff,0.430,0.000,0.107,0,0,792296,sign-off of release 1.7 on the layout of eng-s8 (final DEF 8a90626c); bench with the held_frame and short_gap parts; whole sign-off with --record SIGNOFF PASS (30 passed); mutants 90%/95%; lines and branches 100.0%/99.3%; bench 132 s
 vdet-s11,2026-12-26,vdet,signoff,0.173,0.000,0.092,2892 tracks on 1659 gcell edges at global route,0,492034,base of release 1.7 after eight layouts: spine sized for 50% again (die 5686.08 x 1421.28 um); projection memory kept beside the pixel pins' gap; fence for its read registers; routed repair bound 97%; whole sign-off with --record SIGNOFF PASS (31 passed); power 110.128 mW with own cells 11.973 mW; mutants 90%/75%
+rel-8,2026-12-26,both,release,0.173,0.000,0.092,2892 tracks on 1659 gcell edges at global route,0,492034,release 1.7 from a clean checkout of 26c6003: vdet_engine and vdet SIGNOFF PASS with --release (31 and 32 passed); final DEFs and GDS equal eng-s8 and vdet-s11; make signoff 0 steps failed; power and handoff pass; .ci/run passes on a fresh clone of 57ad6ab in 30.5 minutes under load
