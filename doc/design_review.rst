@@ -176,13 +176,13 @@ DR-40        serious  The pixel reset cleared the FIFO's read pointer and   The 
                       could make a core register take a false pixel or      the cleared pointer can pass its four-stage           skew (run rtl-r1).
                       frame start.                                          synchronizers (plan, Crossings).
 DR-41        serious  Under result back-pressure the read guard outlived    The guard ends with the grant of the box's last read  Bench run ``backpressure``, held_frame
-                      its box's reads, because only the task credit cleared (32 patch rows of the box's words), and every word is part: every box from row 150 gives the
-                      it, so lines of 320 pixels lost their words.          written (plan, Line-store organisation).              model's record. Fails on release 1.6's RTL
+                      its box's reads, because only the task credit cleared (32 patch rows of the box's words), and no word is    part: every box from row 150 gives the
+                      it, so lines of 320 pixels lost their words.          held back (plan, Line-store organisation).            model's record. Fails on release 1.6's RTL
                                                                                                                                   (run rtl-r2).
 DR-42        serious  One-pixel rows between two whole frames made the      No word is held back. A box whose unread rows a newer Bench run ``contention``, short_gap part:
                       guard drop the next frame's first row, so that        line overwrites gives no record and counts in         every box of frame 3 gives the model's
-                      frame's boxes read a row of the frame before.         ``BOXES_STALE``. No record comes from another frame's record. Fails on release 1.6's RTL (run
-                                                                            rows.                                                 rtl-r2).
+                      frame's boxes read a row of the frame before.         ``BOXES_STALE``.                                      record. Fails on release 1.6's RTL (run
+                                                                                                                                  rtl-r2).
 R2-1         serious  Result back-pressure stalls the sweep, so a           An engine takes a task only with a record slot        Bench run ``backpressure``.
                       dispatched box loads after its rows are overwritten.  reserved, so no load waits for the result port.
 R2-2         serious  An AXI reset alone clears the commit toggle, which    The core and AXI domains enter reset 4 cycles after   Bench run ``axi_reset_toggle`` (513

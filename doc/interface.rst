@@ -281,16 +281,18 @@ a pixel reset, so its boxes wait, with ``STATUS.busy`` set, until then.
 With lines of 320 pixels at full rate, the window leaves 4 lines (5,120 core
 cycles) for the engine to read the box, against at most 3,000 cycles from
 dispatch to its last read request. Shorter lines can pass those 4 lines
-sooner. Every word of every line is written, so the line store follows each
-engine's reads from the box's dispatch until it grants the box's last read.
-If a newer line writes a word of the box's columns into a slot that the
-engine has still to read (the slots from the row that it reads next to the
-shadow row), the box gives no record. It is counted in ``BOXES_STALE``, as a
-box that the age window drops, and so sets ``STATUS.boxes lost``. Only a
-line that starts 48 or more lines after a row that an engine has not yet
-read can overwrite it, so this takes lines shorter than 320 pixels. No
-record ever comes from the rows of another line or frame, and lines of 320
-pixels never lose a word.
+sooner. The line store holds no word back for an engine's reads: it follows
+each engine's reads from the box's dispatch until it grants the box's last
+read. If a newer line writes a word of the box's columns into a slot that
+the engine has still to read (the slots from the row that it reads next to
+the shadow row), the box gives no record. It is counted in ``BOXES_STALE``,
+as a box that the age window drops, and so sets ``STATUS.boxes lost``. Only
+a line that starts 48 or more lines after a row that an engine has not yet
+read can overwrite it, so this takes lines shorter than 320 pixels.
+
+Lines of 320 pixels never lose a word. A record comes only from the rows of
+its own frame, except for the words that a short row leaves unwritten, which
+keep what their slot held before (a frame with a geometry error).
 
 Where requests meet
 -------------------
